@@ -1,0 +1,36 @@
+{
+  "top": "pasid",
+  "files": [
+    "rtl/pasid_pkg.sv",
+    "rtl/pasid.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "hif_clk",  "period_ns": 1.7778, "target_ns": 1.7778},
+    {"port": "prq_clk",  "period_ns": 2.0,    "target_ns": 2.0},
+    {"port": "reg_clk",  "period_ns": 5.0,    "target_ns": 5.0},
+    {"port": "scan_clk", "period_ns": 10.0,   "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hif_rst_n", "active": "low", "sync": false},
+    {"port": "prq_rst_n", "active": "low", "sync": false},
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "pasid_tb",
+    "files": ["tb/pasid_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/pasid_ref.sv",
+  "macros": ["fakeregfile_128x64", "fakeram7_256x32", "fakeram_256x64", "fakeram_256x128", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pasid_func.sdc"]},
+  "goal": {"figure": "bench_hit_throughput_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
