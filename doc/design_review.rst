@@ -1,0 +1,122 @@
+========================================
+PASID Request Generator: Design Review
+========================================
+
+1 Scope
+=======
+
+The architecture was reviewed twice against the requirements, each time by
+reviewers who had only the requirements and the plan. Every finding was
+worked as a concrete case, and the plan was corrected for each of them. The
+findings of the first review are numbered R1 to R10 and those of the second
+S1 to S6. The rules that settle them are stated in *Specification* and
+*Interface*.
+
+2 Findings
+==========
+
+The table below gives each failing case with its severity, its fix and the
+test or run that covers it.
+
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| No.  | Failing case                                 | Severity | Fix, or reason for none                      | Covering test or run     |
++======+==============================================+==========+==============================================+==========================+
+| R1   | A page response frees the fault entry but    | High     | The response is applied in a decision slot   | Protocol models,         |
+|      | leaves the cached context marked not         |          | of its own that writes the context invalid   | ``test=fault``           |
+|      | resident. The replay hits it, faults again   |          | and frees the entry. Lookups of that set in  |                          |
+|      | and repeats forever, and same-PASID requests |          | flight are looked up again, and waiters      |                          |
+|      | read before the response raise duplicates.   |          | replay only after the write.                 |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| R2   | Behind a fault the 512 park entries fill.    | High     | Only intake reserves a park entry. A replay  | Protocol models,         |
+|      | The response arrives, but every replay needs |          | keeps its own entry at the head and waits    | ``test=parkfull``        |
+|      | a free entry at admission, so all queues     |          | again in place, and replay has priority over |                          |
+|      | stop. Re-parking a replay at the tail would  |          | intake.                                      |                          |
+|      | also let later requests pass it.             |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| R3   | In one cycle parking writes the new entry's  | Medium   | Tail link words are held in per-queue        | ``test=replay``          |
+|      | link and the old tail's link while replay    |          | registers, the free list is in flip-flops,   |                          |
+|      | reads a link. Two single-port link SRAMs     |          | and new entries come from the bank that      |                          |
+|      | without masks cannot serve all three, so     |          | replay does not read next.                   |                          |
+|      | replay starves while another queue parks.    |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| R4   | A credit or completion held for a whole hif  | Medium   | Hif inputs are sampled once per hif cycle on | ``test=workload``,       |
+|      | cycle is counted at two core edges, and a    |          | the pair-load phase, and credit return has   | ``test=credit``          |
+|      | single credit bit caps hits at 50%.          |          | one bit per header slot.                     |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| R5   | With a toggle handshake on the register      | High     | Four-phase level handshake. On the other     | ``test=reset_reg``,      |
+|      | port, a reset of the reg side repeats an     |          | side's reset each side drops its half and    | ``test=reset_core``      |
+|      | access and a reset of the core side          |          | starts again only after the other half is    |                          |
+|      | acknowledges one and loses it.               |          | low.                                         |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| R6   | A reset of one side of a page-request queue  | High     | Both ends reset from either reset and held   | ``test=reset_prq``,      |
+|      | clears only its own Gray pointer. The other  |          | at zero until both are released, with the    | ``test=reset_core``      |
+|      | side sees stale entries, and the pointer     |          | page port closed. Pending faults are aborted |                          |
+|      | jump changes several bits at once.           |          | and raised again, and unmatched responses    |                          |
+|      |                                              |          | are dropped and counted.                     |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| R7   | Credits and fetch tags kept in the core      | High     | Credit and in-flight fetch counts live in    | ``test=reset_hif``,      |
+|      | domain go wrong at a core reset, and a stale |          | the hif domain. After a core reset           | ``test=reset_core``      |
+|      | completion with a reused tag fills another   |          | completions are dropped until no fetch is in |                          |
+|      | context. A hif reset loses a fetch whose     |          | flight. A hif reset aborts every fetch,      |                          |
+|      | waiters then park forever.                   |          | wakes its waiters and relearns credits.      |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| R8   | The reset reaches ``intake_ready`` through a | High     | Port ready and valid outputs are gated ahead | Port assertion in        |
+|      | three-level tree, so three descriptors are   |          | of the reset tree, and ports open only after | ``test=reset_core``,     |
+|      | accepted after reset asserts and then lost.  |          | the tree releases, intake after the          | ``test=reset_hif``,      |
+|      |                                              |          | initialization walk.                         | ``test=reset_prq``,      |
+|      |                                              |          |                                              | ``test=reset_reg``       |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| R9   | Reserved M7 tracks drawn as obstructions in  | High     | Blockages only in the block's own layout.    | Floorplan check, check   |
+|      | the abstract leave the top no M7 track over  |          | The abstract obstructs M7 except the         | of the written LEF at    |
+|      | the block, and a default abstract blocks all |          | reserved tracks.                             | hand-off                 |
+|      | of M7.                                       |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| R10  | The power mesh needs M7 landings between M8  | Medium   | M7 carries only 0.032 um landings on free    | Sign-off grid, ir, drc,  |
+|      | and M6, but wide landings cannot fit between |          | tracks, with M5 straps and via stacks on the | floorplan check          |
+|      | reserved tracks 0.192 um apart, so the mesh  |          | 0.192 um period and single cut columns.      |                          |
+|      | floats or shorts into the top's buses.       |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| S1   | After a hif reset an old completion returns  | High     | The fetch tag carries a 5-bit generation,    | ``test=reset_hif``       |
+|      | with a tag now reused by another context's   |          | advanced at each hif reset. Completions of   |                          |
+|      | fetch, and fills it with the wrong PASID and |          | another generation are dropped and counted.  |                          |
+|      | permissions.                                 |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| S2   | Parking in one queue must write the old      | High     | Decision-stage writes take the bank first,   | Protocol models,         |
+|      | tail's link into the bank that replay of     |          | and the replay read, not yet in the          | ``test=replay``          |
+|      | another queue is reading, and the decision   |          | pipeline, waits one cycle.                   |                          |
+|      | stage cannot stall.                          |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| S3   | After one miss, a busy queue replays one     | High     | Replay streams a list in consecutive cycles  | ``test=miss``,           |
+|      | request per six cycles, because each         |          | with links read ahead. When the head must    | ``test=replay``          |
+|      | successor starts only when its head leaves   |          | wait again, the replays behind it are        |                          |
+|      | the decision, so its list never drains and   |          | dropped and stay parked in place.            |                          |
+|      | hits run near 17%.                           |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| S4   | A fetch completing with an error status, or  | High     | Both end in an error outcome in queue order, | ``test=miss``,           |
+|      | a failed permission check, has no defined    |          | with no header, freeing their entries and    | ``test=fault``,          |
+|      | outcome. The request either refetches        |          | recording queue and cause in                 | ``test=csr``             |
+|      | forever or holds its queue until the park    |          | ``ERROR_EVENT``.                             |                          |
+|      | buffer stops all intake.                     |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| S5   | Port valid and ready outputs gated by an     | Medium   | Ports are gated from registers that          | Port assertion in        |
+|      | asynchronously asserted reset change inside  |          | synchronize both assertion and release. The  | ``test=reset_core``,     |
+|      | the neighbour's setup window, which can go   |          | logic behind enters reset after the gate     | ``test=reset_hif``,      |
+|      | metastable and lose or repeat transfers.     |          | closes and opens after it releases.          | ``test=reset_prq``,      |
+|      |                                              |          |                                              | ``test=reset_reg``       |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| S6   | While a page request is pending its recorded | High     | The fault entry keeps the handle. The        | Protocol models,         |
+|      | way is replaced, and the context is fetched  |          | response invalidates the way whose tag       | ``test=fault``           |
+|      | again into another way. The response         |          | matches, and a fetch of that handle in       |                          |
+|      | invalidates the wrong way and the replay     |          | flight is marked stale.                      |                          |
+|      | faults again.                                |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+
+3 Budgets Without a Fault
+=========================
+
+The area and outline, the pin counts per edge, the hit latency, the SRAM read
+and write paths with their derate, the four port budgets, the core-to-hif
+hold, the hold-buffer share and the scan chain balance were recomputed in the
+first review and found to close. The insertion delay of ``core_clk`` at the
+slow corner was estimated at 315 to 400 ps against the 350 ps limit. This is
+a risk to be measured at the first clock tree, not a shown fault.
