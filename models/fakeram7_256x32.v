@@ -3,9 +3,9 @@
 // ============================================================================
 
 module fakeram7_256x32 (
-  input  wire          clk,
-  input  wire          ce_in,
-  input  wire          we_in,
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
   input  wire [7:0]  addr_in,
   input  wire [31:0] wd_in,
   output reg  [31:0] rd_out

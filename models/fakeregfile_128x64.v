@@ -3,12 +3,12 @@
 // ============================================================================
 
 module fakeregfile_128x64 (
-  input  wire          rclk,
-  input  wire          wclk,
-  input  wire          ren_in,
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
   input  wire [6:0]  raddr_in,
   output reg  [63:0] rdata_out,
-  input  wire          wen_in,
+  input  wire        wen_in,
   input  wire [6:0]  waddr_in,
   input  wire [63:0] wdata_in,
   input  wire [63:0] wmask_in

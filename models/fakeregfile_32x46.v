@@ -3,12 +3,12 @@
 // ============================================================================
 
 module fakeregfile_32x46 (
-  input  wire          rclk,
-  input  wire          wclk,
-  input  wire          ren_in,
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
   input  wire [4:0]  raddr_in,
   output reg  [45:0] rdata_out,
-  input  wire          wen_in,
+  input  wire        wen_in,
   input  wire [4:0]  waddr_in,
   input  wire [45:0] wdata_in,
   input  wire [45:0] wmask_in
