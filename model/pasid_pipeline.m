@@ -1,0 +1,877 @@
+-- ===========================================================================
+-- pasid_pipeline.m
+-- Decision pipeline with its tables, cycle by cycle
+-- ===========================================================================
+
+-- ---------------------------------------------------------------------------
+-- Sizes
+-- ---------------------------------------------------------------------------
+-- Stage 0 reads the table (cycle 4), stage 2 writes it (cycle 6) and
+-- stage 3 is the decision (cycle 7). Admission (cycles 2 and 3) is the
+-- step that loads stage 0.
+const
+  QUEUES     : 2;
+  Q0_REQUESTS: 3;
+  REQUESTS   : 4;
+  CONTEXTS   : 2;
+  WAYS       : 2;
+  PARK       : 3;
+  FETCHES    : 1;
+  FAULTS     : 1;
+  STAGES     : 4;
+  READ_AT    : 0;
+  WRITE_AT   : 2;
+  DECIDE_AT  : 3;
+
+  -- The stream does not read past a tail until that tail's replay has
+  -- decided. Set to false for the bypass exactly as first specified.
+  TAIL_WAIT  : true;
+
+type
+  queue_t   : 0..QUEUES-1;
+  count_t   : 0..Q0_REQUESTS;
+  request_t : 0..REQUESTS-1;
+  handle_t  : 0..CONTEXTS-1;
+  pasid_t   : 0..1;
+  way_t     : 0..WAYS-1;
+  entry_t   : 0..PARK-1;
+  bank_t    : 0..1;
+  fetch_t   : 0..FETCHES-1;
+  fault_t   : 0..FAULTS-1;
+  stage_t   : 0..STAGES-1;
+  reserve_t : 0..PARK;
+
+  request_state_t : enum { R_IDLE, R_ACTIVE, R_DONE };
+  reason_t        : enum { W_READY, W_FETCH, W_FETCH_FULL, W_FAULT, W_FAULT_FULL };
+  op_kind_t       : enum { OP_NONE, OP_LOOKUP, OP_FILL, OP_RESPONSE };
+  fetch_state_t   : enum { F_FREE, F_SENT, F_COMPLETED, F_IN_PIPE };
+  fault_state_t   : enum { P_FREE, P_SENT, P_RESPONDED, P_IN_PIPE };
+
+  request_r : record
+    state  : request_state_t;
+    handle : handle_t;
+  end;
+
+  -- per-queue list registers; armed and successor hold the tail bypass
+  queue_r : record
+    issued    : count_t;
+    done      : count_t;
+    count     : count_t;
+    head      : entry_t;
+    tail      : entry_t;
+    reason    : reason_t;
+    ref       : 0..1;
+    armed     : boolean;
+    successor : entry_t;
+  end;
+
+  -- descriptor and link SRAM words of one park entry
+  entry_r : record
+    free       : boolean;
+    request    : request_t;
+    queue      : queue_t;
+    next_valid : boolean;
+    next       : entry_t;
+  end;
+
+  way_r : record
+    valid    : boolean;
+    tag      : handle_t;
+    resident : boolean;
+  end;
+
+  fetch_r : record
+    state    : fetch_state_t;
+    handle   : handle_t;
+    stale    : boolean;
+    resident : boolean;
+  end;
+
+  fault_r : record
+    state  : fault_state_t;
+    handle : handle_t;
+    pasid  : pasid_t;
+  end;
+
+  op_r : record
+    kind       : op_kind_t;
+    request    : request_t;
+    replay     : boolean;
+    entry      : entry_t;
+    next_valid : boolean;
+    next       : entry_t;
+    reserved   : boolean;
+    conflict   : boolean;
+    hit        : boolean;
+    way        : way_t;
+    resident   : boolean;
+    index      : 0..1;
+  end;
+
+  stream_r : record
+    active  : boolean;
+    queue   : queue_t;
+    pending : boolean;
+    next    : entry_t;
+  end;
+
+var
+  requests      : array [request_t] of request_r;
+  queues        : array [queue_t] of queue_r;
+  entries       : array [entry_t] of entry_r;
+  reserved      : reserve_t;
+  ways          : array [way_t] of way_r;
+  fetches       : array [fetch_t] of fetch_r;
+  faults        : array [fault_t] of fault_r;
+  pipe          : array [stage_t] of op_r;
+  stream        : stream_r;
+  host_resident : array [handle_t] of boolean;
+  pasid_of      : array [handle_t] of pasid_t;
+  replay_stalls : 0..2;
+
+-- ---------------------------------------------------------------------------
+-- Helpers
+-- ---------------------------------------------------------------------------
+function queue_of(r: request_t): queue_t;
+begin
+  if r < Q0_REQUESTS then return 0; else return 1; end;
+end;
+
+function first_of(q: queue_t): request_t;
+begin
+  if q = 0 then return 0; else return Q0_REQUESTS; end;
+end;
+
+function total_of(q: queue_t): count_t;
+begin
+  if q = 0 then return Q0_REQUESTS; else return REQUESTS - Q0_REQUESTS; end;
+end;
+
+function bank_of(e: entry_t): bank_t;
+begin
+  return e % 2;
+end;
+
+function free_entries(): reserve_t;
+var n: reserve_t;
+begin
+  n := 0;
+  for e: entry_t do
+    if entries[e].free then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function ready(q: queue_t): boolean;
+begin
+  if queues[q].count = 0 then
+    return false;
+  end;
+  return queues[q].reason = W_READY;
+end;
+
+procedure clear_op(var op: op_r);
+begin
+  undefine op;
+  op.kind := OP_NONE;
+end;
+
+procedure finish(r: request_t; emitted: boolean);
+var q: queue_t;
+begin
+  q := queue_of(r);
+  assert requests[r].state = R_ACTIVE "request leaves twice";
+  assert r = first_of(q) + queues[q].done "outcome out of queue order";
+  if emitted then
+    assert host_resident[requests[r].handle] "header emitted for a context that is not resident";
+  end;
+  requests[r].state := R_DONE;
+  queues[q].done := queues[q].done + 1;
+end;
+
+procedure wake(reason: reason_t; ref: 0..1);
+begin
+  for q: queue_t do
+    if queues[q].count > 0 then
+      if queues[q].reason = reason then
+        if reason = W_FETCH_FULL | reason = W_FAULT_FULL then
+          queues[q].reason := W_READY;
+        elsif queues[q].ref = ref then
+          queues[q].reason := W_READY;
+          undefine queues[q].ref;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure stop_stream(q: queue_t);
+begin
+  if stream.active then
+    if stream.queue = q then
+      undefine stream;
+      stream.active := false;
+    end;
+  end;
+end;
+
+-- ---------------------------------------------------------------------------
+-- Park list writes
+-- ---------------------------------------------------------------------------
+-- New entries come from the bank that the stream reads next when the other
+-- bank has none free.
+procedure append(r: request_t; q: queue_t; var written: array [bank_t] of boolean);
+var
+  e     : entry_t;
+  found : boolean;
+  avoid : bank_t;
+  have  : boolean;
+begin
+  have := false;
+  if stream.active then
+    if stream.pending then
+      avoid := bank_of(stream.next);
+      have := true;
+    end;
+  end;
+  found := false;
+  for i: entry_t do
+    if !found & entries[i].free & (!have | bank_of(i) != avoid) then
+      found := true;
+      e := i;
+    end;
+  end;
+  for i: entry_t do
+    if !found & entries[i].free then
+      found := true;
+      e := i;
+    end;
+  end;
+  assert found "park entry taken without a free entry";
+
+  entries[e].free := false;
+  entries[e].request := r;
+  entries[e].queue := q;
+  entries[e].next_valid := false;
+  undefine entries[e].next;
+  written[bank_of(e)] := true;
+
+  if queues[q].count = 0 then
+    queues[q].head := e;
+  else
+    entries[queues[q].tail].next_valid := true;
+    entries[queues[q].tail].next := e;
+    written[bank_of(queues[q].tail)] := true;
+    if queues[q].armed then
+      queues[q].armed := false;
+      queues[q].successor := e;
+    end;
+    if stream.active then
+      if stream.queue = q & !stream.pending & !TAIL_WAIT then
+        stream.pending := true;
+        stream.next := e;
+      end;
+    end;
+  end;
+  queues[q].tail := e;
+  queues[q].count := queues[q].count + 1;
+end;
+
+procedure pop(q: queue_t; op: op_r);
+var e: entry_t;
+begin
+  e := op.entry;
+  undefine entries[e];
+  entries[e].free := true;
+  queues[q].count := queues[q].count - 1;
+  if queues[q].count = 0 then
+    undefine queues[q].head;
+    undefine queues[q].tail;
+    undefine queues[q].reason;
+    undefine queues[q].ref;
+    queues[q].armed := false;
+    undefine queues[q].successor;
+    stop_stream(q);
+  else
+    if op.next_valid then
+      queues[q].head := op.next;
+    else
+      if isundefined(queues[q].successor) then
+        error "successor of a replayed tail lost";
+      end;
+      queues[q].head := queues[q].successor;
+      cover "tail bypass gives the new head" true;
+      undefine queues[q].successor;
+    end;
+    queues[q].reason := W_READY;
+    undefine queues[q].ref;
+    if TAIL_WAIT then
+      if stream.active then
+        if stream.queue = q & !stream.pending then
+          stream.pending := true;
+          stream.next := queues[q].head;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- A waiting request parks as the head (new) or stays in place (replayed head).
+procedure wait(op: op_r; q: queue_t; reason: reason_t; ref: 0..1; var written: array [bank_t] of boolean);
+begin
+  if !op.replay then
+    assert queues[q].count = 0 "new request waits behind parked requests";
+    append(op.request, q, written);
+  else
+    stop_stream(q);
+  end;
+  queues[q].reason := reason;
+  if reason = W_FETCH | reason = W_FAULT then
+    queues[q].ref := ref;
+  else
+    undefine queues[q].ref;
+  end;
+end;
+
+-- ---------------------------------------------------------------------------
+-- Decision (rules 1 to 10 that apply here)
+-- ---------------------------------------------------------------------------
+procedure decide_lookup(op: op_r; var written: array [bank_t] of boolean);
+var
+  r     : request_t;
+  q     : queue_t;
+  h     : handle_t;
+  found : boolean;
+  f     : fetch_t;
+  p     : fault_t;
+begin
+  r := op.request;
+  q := queue_of(r);
+  h := requests[r].handle;
+
+  if !op.replay then
+    reserved := reserved - 1;
+  end;
+
+  -- rule 1
+  if op.replay then
+    if queues[q].count = 0 then
+      return;
+    end;
+    if queues[q].head != op.entry then
+      cover "speculative replay dropped" true;
+      return;
+    end;
+  end;
+
+  -- rule 2
+  if !op.replay & queues[q].count > 0 then
+    append(r, q, written);
+    return;
+  end;
+
+  -- rule 3
+  if op.conflict then
+    cover "conflict sends a replayed head back" op.replay;
+    cover "conflict parks a new request" !op.replay;
+    wait(op, q, W_READY, 0, written);
+    return;
+  end;
+
+  -- rule 5
+  if !op.hit then
+    found := false;
+    for i: fetch_t do
+      if fetches[i].state != F_FREE then
+        if fetches[i].handle = h & !fetches[i].stale then
+          found := true;
+          f := i;
+        end;
+      end;
+    end;
+    if found then
+      wait(op, q, W_FETCH, f, written);
+      return;
+    end;
+    for i: fetch_t do
+      if !found & fetches[i].state = F_FREE then
+        found := true;
+        f := i;
+      end;
+    end;
+    if !found then
+      cover "wait for a free fetch entry" true;
+      wait(op, q, W_FETCH_FULL, 0, written);
+      return;
+    end;
+    fetches[f].state := F_SENT;
+    fetches[f].handle := h;
+    fetches[f].stale := false;
+    fetches[f].resident := host_resident[h];
+    wait(op, q, W_FETCH, f, written);
+    return;
+  end;
+
+  -- rule 8
+  for i: fault_t do
+    if faults[i].state != P_FREE then
+      if faults[i].pasid = pasid_of[h] then
+        wait(op, q, W_FAULT, i, written);
+        return;
+      end;
+    end;
+  end;
+
+  -- rule 9
+  if !op.resident then
+    found := false;
+    for i: fault_t do
+      if !found & faults[i].state = P_FREE then
+        found := true;
+        p := i;
+      end;
+    end;
+    if !found then
+      cover "wait for a free fault entry" true;
+      wait(op, q, W_FAULT_FULL, 0, written);
+      return;
+    end;
+    assert !host_resident[h] "second page request for one fault";
+    faults[p].state := P_SENT;
+    faults[p].handle := h;
+    faults[p].pasid := pasid_of[h];
+    wait(op, q, W_FAULT, p, written);
+    return;
+  end;
+
+  -- rule 10
+  cover "replayed head emits" op.replay;
+  finish(r, true);
+  if op.replay then
+    pop(q, op);
+  end;
+end;
+
+procedure decide(op: op_r; var written: array [bank_t] of boolean);
+var h: handle_t;
+begin
+  switch op.kind
+  case OP_NONE:
+
+  case OP_LOOKUP:
+    decide_lookup(op, written);
+
+  -- fill frees its fetch entry and wakes the waiters
+  case OP_FILL:
+    if op.conflict then
+      fetches[op.index].state := F_COMPLETED;
+    else
+      undefine fetches[op.index];
+      fetches[op.index].state := F_FREE;
+      wake(W_FETCH, op.index);
+      wake(W_FETCH_FULL, 0);
+    end;
+
+  -- response frees its fault, stales fetches of the handle, wakes the waiters
+  case OP_RESPONSE:
+    if op.conflict then
+      faults[op.index].state := P_RESPONDED;
+    else
+      h := faults[op.index].handle;
+      undefine faults[op.index];
+      faults[op.index].state := P_FREE;
+      for f: fetch_t do
+        if fetches[f].state != F_FREE then
+          if fetches[f].handle = h & !fetches[f].stale then
+            fetches[f].stale := true;
+            wake(W_FETCH, f);
+          end;
+        end;
+      end;
+      wake(W_FAULT, op.index);
+      wake(W_FAULT_FULL, 0);
+    end;
+  end;
+end;
+
+-- ---------------------------------------------------------------------------
+-- Table read (stage 0) and write (stage 2)
+-- ---------------------------------------------------------------------------
+procedure table_read(var op: op_r);
+var h: handle_t; found: boolean;
+begin
+  switch op.kind
+  case OP_NONE:
+
+  case OP_LOOKUP:
+    h := requests[op.request].handle;
+    op.hit := false;
+    for i: way_t do
+      if ways[i].valid then
+        if ways[i].tag = h then
+          assert !op.hit "two ways hold one handle";
+          op.hit := true;
+          op.way := i;
+          op.resident := ways[i].resident;
+        end;
+      end;
+    end;
+
+  case OP_FILL:
+    h := fetches[op.index].handle;
+    found := false;
+    for i: way_t do
+      if !found & ways[i].valid then
+        if ways[i].tag = h then
+          found := true;
+          op.way := i;
+        end;
+      end;
+    end;
+    for i: way_t do
+      if !found & !ways[i].valid then
+        found := true;
+        op.way := i;
+      end;
+    end;
+    if !found then
+      op.way := 0;
+    end;
+
+  case OP_RESPONSE:
+    h := faults[op.index].handle;
+    op.hit := false;
+    for i: way_t do
+      if ways[i].valid then
+        if ways[i].tag = h then
+          op.hit := true;
+          op.way := i;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure table_write(op: op_r);
+var wrote: boolean;
+begin
+  wrote := false;
+  if op.kind = OP_FILL & !op.conflict then
+    if !fetches[op.index].stale then
+      ways[op.way].valid := true;
+      ways[op.way].tag := fetches[op.index].handle;
+      ways[op.way].resident := fetches[op.index].resident;
+      wrote := true;
+    end;
+  end;
+  if op.kind = OP_RESPONSE & !op.conflict then
+    if op.hit then
+      cover "response invalidates its way" true;
+      undefine ways[op.way];
+      ways[op.way].valid := false;
+      wrote := true;
+    end;
+  end;
+
+  -- conflict flag
+  if wrote then
+    assert pipe[READ_AT].kind = OP_NONE "table read in the cycle of a table write";
+    for s: stage_t do
+      if s > READ_AT & s < WRITE_AT then
+        if pipe[s].kind != OP_NONE then
+          pipe[s].conflict := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- ---------------------------------------------------------------------------
+-- Start
+-- ---------------------------------------------------------------------------
+ruleset shared_pasid: pasid_t; resident_one: boolean do
+startstate "reset"
+  for r: request_t do
+    requests[r].state := R_IDLE;
+    undefine requests[r].handle;
+  end;
+  for q: queue_t do
+    undefine queues[q];
+    queues[q].issued := 0;
+    queues[q].done := 0;
+    queues[q].count := 0;
+    queues[q].armed := false;
+  end;
+  for e: entry_t do
+    undefine entries[e];
+    entries[e].free := true;
+  end;
+  reserved := 0;
+  for w: way_t do
+    undefine ways[w];
+    ways[w].valid := false;
+  end;
+  for f: fetch_t do
+    undefine fetches[f];
+    fetches[f].state := F_FREE;
+  end;
+  for p: fault_t do
+    undefine faults[p];
+    faults[p].state := P_FREE;
+  end;
+  for s: stage_t do
+    clear_op(pipe[s]);
+  end;
+  undefine stream;
+  stream.active := false;
+  host_resident[0] := false;
+  host_resident[1] := resident_one;
+  pasid_of[0] := 0;
+  pasid_of[1] := shared_pasid;
+  replay_stalls := 0;
+end;
+end;
+
+-- ---------------------------------------------------------------------------
+-- One core cycle
+-- ---------------------------------------------------------------------------
+-- offer: queue offering a descriptor (QUEUES = none); h: its handle;
+-- completion and response: the host answers this cycle; start: queue
+-- whose stream starts if the engine is idle; take_fill: fill before response.
+ruleset offer: 0..QUEUES; h: handle_t; completion: boolean; response: boolean;
+        start: queue_t; take_fill: boolean do
+rule "cycle"
+  (offer < QUEUES | h = 0) &
+  (offer = QUEUES | queues[offer].issued < total_of(offer)) &
+  (!completion | exists f: fetch_t do fetches[f].state = F_SENT endexists) &
+  (!response | exists p: fault_t do faults[p].state = P_SENT endexists) &
+  (start = 0 | !stream.active) &
+  !(forall r: request_t do requests[r].state = R_DONE endforall)
+==>
+var
+  written  : array [bank_t] of boolean;
+  admitted : op_r;
+  taken    : boolean;
+  found    : boolean;
+  e        : entry_t;
+  r        : request_t;
+  q        : queue_t;
+  stalled  : boolean;
+begin
+  written[0] := false;
+  written[1] := false;
+
+  -- host and operating system
+  if completion then
+    found := false;
+    for f: fetch_t do
+      if !found & fetches[f].state = F_SENT then
+        found := true;
+        fetches[f].state := F_COMPLETED;
+      end;
+    end;
+  end;
+  if response then
+    found := false;
+    for p: fault_t do
+      if !found & faults[p].state = P_SENT then
+        found := true;
+        host_resident[faults[p].handle] := true;
+        faults[p].state := P_RESPONDED;
+      end;
+    end;
+  end;
+
+  -- decision, table write, table read
+  decide(pipe[DECIDE_AT], written);
+  table_write(pipe[WRITE_AT]);
+  table_read(pipe[READ_AT]);
+
+  -- admission: fill and response, then replay, then intake
+  clear_op(admitted);
+  taken := false;
+  -- bubble so that no table read meets the write of a fill or response
+  if pipe[WRITE_AT-1].kind = OP_FILL | pipe[WRITE_AT-1].kind = OP_RESPONSE then
+    taken := true;
+  end;
+
+  for f: fetch_t do
+    if !taken & fetches[f].state = F_COMPLETED &
+       (take_fill | !exists p: fault_t do faults[p].state = P_RESPONDED endexists) then
+      taken := true;
+      fetches[f].state := F_IN_PIPE;
+      admitted.kind := OP_FILL;
+      admitted.index := f;
+      admitted.conflict := false;
+    end;
+  end;
+  for p: fault_t do
+    if !taken & faults[p].state = P_RESPONDED then
+      taken := true;
+      faults[p].state := P_IN_PIPE;
+      admitted.kind := OP_RESPONSE;
+      admitted.index := p;
+      admitted.conflict := false;
+    end;
+  end;
+
+  -- stream start
+  if !stream.active then
+    found := false;
+    if ready(start) then
+      found := true;
+      q := start;
+    end;
+    for i: queue_t do
+      if !found & ready(i) then
+        found := true;
+        q := i;
+      end;
+    end;
+    if found then
+      stream.active := true;
+      stream.queue := q;
+      stream.pending := true;
+      stream.next := queues[q].head;
+    end;
+  end;
+
+  -- replay read, delayed by a decision write to its bank
+  stalled := false;
+  if !taken & stream.active then
+    if stream.pending then
+      if written[bank_of(stream.next)] then
+        cover "replay read waits for a bank write" true;
+        stalled := true;
+      else
+        taken := true;
+        e := stream.next;
+        cover "replay with the park buffer full" free_entries() = 0;
+        admitted.kind := OP_LOOKUP;
+        admitted.request := entries[e].request;
+        admitted.replay := true;
+        admitted.entry := e;
+        admitted.next_valid := entries[e].next_valid;
+        if entries[e].next_valid then
+          admitted.next := entries[e].next;
+          stream.next := entries[e].next;
+        else
+          undefine stream.next;
+          stream.pending := false;
+          queues[stream.queue].armed := true;
+          undefine queues[stream.queue].successor;
+        end;
+        admitted.reserved := false;
+        admitted.conflict := false;
+      end;
+    end;
+  end;
+
+  if stalled then
+    replay_stalls := replay_stalls + 1;
+  else
+    replay_stalls := 0;
+  end;
+
+  -- intake with a park reservation
+  if !taken & offer < QUEUES then
+    if free_entries() > reserved then
+      taken := true;
+      r := first_of(offer) + queues[offer].issued;
+      queues[offer].issued := queues[offer].issued + 1;
+      requests[r].state := R_ACTIVE;
+      requests[r].handle := h;
+      reserved := reserved + 1;
+      admitted.kind := OP_LOOKUP;
+      admitted.request := r;
+      admitted.replay := false;
+      admitted.reserved := true;
+      admitted.conflict := false;
+    end;
+  end;
+
+  -- advance
+  for s := STAGES-1 to 1 by -1 do
+    pipe[s] := pipe[s-1];
+  end;
+  pipe[0] := admitted;
+end;
+end;
+
+-- ---------------------------------------------------------------------------
+-- End of traffic
+-- ---------------------------------------------------------------------------
+function all_done(): boolean;
+begin
+  return forall r: request_t do requests[r].state = R_DONE endforall;
+end;
+
+rule "quiescent"
+  all_done()
+==>
+begin
+end;
+
+-- ---------------------------------------------------------------------------
+-- Properties
+-- ---------------------------------------------------------------------------
+function list_ok(q: queue_t): boolean;
+var
+  e : entry_t;
+  n : count_t;
+begin
+  if queues[q].count = 0 then
+    return true;
+  end;
+  e := queues[q].head;
+  n := 1;
+  while n < queues[q].count do
+    if entries[e].free | entries[e].queue != q | !entries[e].next_valid then
+      return false;
+    end;
+    if entries[e].request != first_of(q) + queues[q].done + n - 1 then
+      return false;
+    end;
+    e := entries[e].next;
+    n := n + 1;
+  end;
+  if entries[e].free | entries[e].next_valid | e != queues[q].tail then
+    return false;
+  end;
+  return entries[e].request = first_of(q) + queues[q].done + n - 1;
+end;
+
+invariant "park lists hold the oldest requests in order"
+  forall q: queue_t do list_ok(q) endforall;
+
+invariant "park entries accounted"
+  free_entries() + queues[0].count + queues[1].count = PARK &
+  reserved <= free_entries();
+
+invariant "one way per handle"
+  forall i: way_t do forall j: way_t do
+    (i != j & ways[i].valid & ways[j].valid) -> ways[i].tag != ways[j].tag
+  endforall endforall;
+
+invariant "table sees the response"
+  forall i: way_t do
+    (ways[i].valid & !ways[i].resident & host_resident[ways[i].tag]) ->
+      exists p: fault_t do faults[p].state != P_FREE & faults[p].handle = ways[i].tag endexists
+  endforall;
+
+invariant "one page request per PASID"
+  forall p: fault_t do forall o: fault_t do
+    (p != o & faults[p].state != P_FREE & faults[o].state != P_FREE) -> faults[p].pasid != faults[o].pasid
+  endforall endforall;
+
+invariant "waiting head has its entry"
+  forall q: queue_t do
+    (queues[q].count > 0 & queues[q].reason = W_FETCH -> fetches[queues[q].ref].state != F_FREE) &
+    (queues[q].count > 0 & queues[q].reason = W_FAULT -> faults[queues[q].ref].state != P_FREE)
+  endforall;
+
+invariant "replay loses at most every other cycle to parking"
+  replay_stalls <= 1;
+
+liveness "every request leaves"
+  all_done();
