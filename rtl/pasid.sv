@@ -126,6 +126,7 @@ module pasid
   logic [1:0]              cfg_inject_data_bits;
   logic                    inject_done;
   logic                    init_done;
+  logic                    flush_busy;
   logic                    ev_hit;
   logic                    ev_miss;
   logic                    ev_fault;
@@ -134,6 +135,8 @@ module pasid
   logic                    ev_ecc_detected;
   logic                    ev_rsp_dropped;
   logic                    ev_cpl_dropped;
+  logic                    cpl_dropped_hif;
+  logic                    cpl_dropped_core;
   logic                    ev_error;
   logic [2:0]              ev_error_cause;
   logic [QW-1:0]           ev_error_queue;
@@ -168,6 +171,7 @@ module pasid
     .cfg_inject_data_bits (cfg_inject_data_bits),
     .inject_done          (inject_done),
     .init_done            (init_done),
+    .flush_busy           (flush_busy),
     .ev_hit               (ev_hit),
     .ev_miss              (ev_miss),
     .ev_fault             (ev_fault),
@@ -264,6 +268,7 @@ module pasid
     .cfg_inject_data_bits (cfg_inject_data_bits),
     .inject_done          (inject_done),
     .init_done            (init_done),
+    .flush_busy           (flush_busy),
     .intake_avail         (intake_avail),
     .intake_take          (intake_take),
     .intake_desc          (intake_rd_desc),
@@ -398,6 +403,7 @@ module pasid
     .prq_rsp_ready     (prq_rsp_ready),
     .prq_rsp_msg       (prq_rsp_msg),
     .ev_miss           (ev_miss),
+    .ev_cpl_dropped    (cpl_dropped_core),
     .ev_fault          (ev_fault),
     .ev_replay         (ev_replay),
     .ev_rsp_dropped    (ev_rsp_dropped),
@@ -409,8 +415,9 @@ module pasid
     .fetches_used      (fetches_used)
   );
 
-  assign ev_emit       = emit_valid;
-  assign ev_emit_queue = emit_queue;
+  assign ev_emit        = emit_valid;
+  assign ev_cpl_dropped = cpl_dropped_hif || cpl_dropped_core;
+  assign ev_emit_queue  = emit_queue;
 
   // --------------------------------------------------------------------------
   // Request generator and host interface
@@ -436,6 +443,7 @@ module pasid
     .fetch_valid      (fetch_valid),
     .fetch_ready      (fetch_ready),
     .fetch_header     (fetch_header),
+    .hif_in_reset     (hif_in_reset_core),
     .pair_load        (pair_load),
     .credit_avail     (credit_avail),
     .credit_take      (credit_take),
@@ -460,7 +468,7 @@ module pasid
     .cpl_tag           (cpl_tag),
     .cpl_status        (cpl_status),
     .cpl_data          (cpl_data),
-    .ev_cpl_dropped    (ev_cpl_dropped),
+    .ev_cpl_dropped    (cpl_dropped_hif),
     .host_hdr_valid    (host_hdr_valid),
     .host_hdr          (host_hdr),
     .host_credit       (host_credit),

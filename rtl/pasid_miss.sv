@@ -1,0 +1,315 @@
+// ============================================================================
+// pasid_miss.sv: fetch entries, fetch headers and completions
+// ============================================================================
+
+module pasid_miss
+  import pasid_pkg::*;
+#(
+  parameter  int QUEUES = 64,
+  localparam int QW     = $clog2(QUEUES)
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic [ENTRY_W-1:0]      cfg_table_base,
+  input  logic                    hif_in_reset,
+
+  // decision stage
+  input  logic [HANDLE_W-1:0]     match_handle,
+  input  logic [QW-1:0]           alloc_queue,
+  input  logic                    alloc,
+  input  logic                    release_valid,
+  input  logic [FETCH_W-1:0]      release_index,
+  input  logic                    stale,
+  input  logic [HANDLE_W-1:0]     stale_handle,
+  output logic                    match,
+  output logic [FETCH_W-1:0]      match_index,
+  output logic                    free_found,
+  output logic [FETCH_W-1:0]      free_index,
+  output logic [FETCHES-1:0]      woken,
+  output logic [QW-1:0]           release_queue,
+
+  // fetch headers
+  output logic                    fetch_valid,
+  input  logic                    fetch_ready,
+  output logic [HDR_W-1:0]        fetch_header,
+
+  // completions
+  input  logic                    cpl_valid,
+  input  logic [CPL_TAG_W-1:0]    cpl_tag,
+  input  logic [CPL_STATUS_W-1:0] cpl_status,
+  input  logic [ENTRY_W-1:0]      cpl_data,
+
+  // fills
+  output logic                    fill_valid,
+  input  logic                    fill_ready,
+  output logic [HANDLE_W-1:0]     fill_handle,
+  output logic [ENTRY_W-1:0]      fill_entry,
+  output logic                    fill_error,
+  output logic [FETCH_W-1:0]      fill_index,
+
+  output logic                    ev_miss,
+  output logic                    ev_cpl_dropped,
+  output logic [FETCH_W:0]        fetches_used
+);
+
+  localparam logic [2:0] F_FREE    = 3'd0;
+  localparam logic [2:0] F_NEW     = 3'd1;
+  localparam logic [2:0] F_SENDING = 3'd2;
+  localparam logic [2:0] F_WAIT    = 3'd3;
+  localparam logic [2:0] F_DONE    = 3'd4;
+  localparam logic [2:0] F_FILLING = 3'd5;
+
+  // --------------------------------------------------------------------------
+  // Fetch entries
+  // --------------------------------------------------------------------------
+
+  logic [2:0]           state  [FETCHES];
+  logic [FETCHES-1:0]   stale_flag;
+  logic [HANDLE_W-1:0]  handle [FETCHES];
+  logic [CONTEXT_W-1:0] data   [FETCHES];
+  logic [FETCHES-1:0]   error;
+  logic [QW-1:0]        queue  [FETCHES];
+
+  logic [GEN_W-1:0]     generation;
+  logic                 hif_reset_seen;
+  logic                 abort;
+
+  // entries whose header may be lost end at the start of a host reset
+  assign abort = hif_in_reset && !hif_reset_seen;
+
+  // --------------------------------------------------------------------------
+  // Matching and free entry
+  // --------------------------------------------------------------------------
+
+  logic [FETCHES-1:0] match_map;
+  logic [FETCHES-1:0] free_map;
+  logic [FETCHES-1:0] new_map;
+  logic [FETCHES-1:0] fill_map;
+  logic [FETCHES-1:0] used_map;
+
+  for (genvar f = 0; f < FETCHES; f++) begin : g_map
+    assign match_map[f] = state[f] != F_FREE && !stale_flag[f] && handle[f] == match_handle;
+    assign free_map[f]  = state[f] == F_FREE;
+    assign new_map[f]   = state[f] == F_NEW;
+    assign fill_map[f]  = state[f] == F_DONE && !stale_flag[f];
+    assign used_map[f]  = state[f] != F_FREE;
+  end
+
+  pasid_order_first #(.WIDTH(FETCHES)) u_match (
+    .bits  (match_map),
+    .found (match),
+    .index (match_index)
+  );
+
+  pasid_order_first #(.WIDTH(FETCHES)) u_free (
+    .bits  (free_map),
+    .found (free_found),
+    .index (free_index)
+  );
+
+  assign release_queue = queue[release_index];
+
+  always_comb begin
+    fetches_used = '0;
+    for (int f = 0; f < FETCHES; f++) begin
+      fetches_used = fetches_used + (FETCH_W + 1)'(used_map[f]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Header sender
+  // --------------------------------------------------------------------------
+
+  logic                 load_found;
+  logic [FETCH_W-1:0]   load_index;
+  logic                 load;
+  logic                 send_valid;
+  logic [FETCH_W-1:0]   send_index;
+  logic [ENTRY_W-1:0]   send_address;
+  logic [CPL_TAG_W-1:0] send_tag;
+  logic                 send_fire;
+
+  pasid_order_first #(.WIDTH(FETCHES)) u_load (
+    .bits  (new_map),
+    .found (load_found),
+    .index (load_index)
+  );
+
+  assign load      = !send_valid && load_found && !hif_in_reset;
+  assign send_fire = fetch_valid && fetch_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_valid   <= 1'b0;
+      send_index   <= '0;
+      send_address <= '0;
+      send_tag     <= '0;
+      ev_miss      <= 1'b0;
+    end else begin
+      ev_miss <= send_fire;
+      if (abort || send_fire) begin
+        send_valid <= 1'b0;
+      end else if (load) begin
+        send_valid   <= 1'b1;
+        send_index   <= load_index;
+        send_address <= cfg_table_base + {29'd0, handle[load_index], 3'd0};
+        send_tag     <= {generation, load_index};
+      end
+    end
+  end
+
+  assign fetch_valid = send_valid && !hif_in_reset;
+
+  always_comb begin
+    fetch_header                                   = '0;
+    fetch_header[ENTRY_W-1:0]                      = send_address;
+    fetch_header[H_FETCH_TAG +: CPL_TAG_W]         = send_tag;
+    fetch_header[H_KIND]                           = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Completions and fills
+  // --------------------------------------------------------------------------
+
+  logic               cpl_hit;
+  logic [FETCH_W-1:0] cpl_index;
+  logic               fill_fire;
+
+  assign cpl_index = cpl_tag[FETCH_W-1:0];
+  assign cpl_hit   = cpl_valid && cpl_tag[CPL_TAG_W-1:FETCH_W] == generation
+                  && state[cpl_index] == F_WAIT;
+
+  pasid_order_first #(.WIDTH(FETCHES)) u_fill (
+    .bits  (fill_map),
+    .found (fill_valid),
+    .index (fill_index)
+  );
+
+  // completions of an older generation or of an idle entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_cpl_dropped <= 1'b0;
+    end else begin
+      ev_cpl_dropped <= cpl_valid && !cpl_hit;
+    end
+  end
+
+  assign fill_handle = handle[fill_index];
+  assign fill_entry  = {(ENTRY_W - CONTEXT_W)'(0), data[fill_index]};
+  assign fill_error  = error[fill_index];
+  assign fill_fire   = fill_valid && fill_ready;
+
+  // --------------------------------------------------------------------------
+  // Entry update
+  // --------------------------------------------------------------------------
+
+  for (genvar f = 0; f < FETCHES; f++) begin : g_entry
+
+    logic aborted;
+    logic completed;
+    logic dropped;
+    logic marked;
+
+    assign aborted   = abort && (state[f] == F_NEW || state[f] == F_SENDING || state[f] == F_WAIT);
+    assign completed = cpl_hit && cpl_index == FETCH_W'(f);
+    assign dropped   = (completed && stale_flag[f]) || (state[f] == F_DONE && stale_flag[f]);
+    assign marked    = stale && handle[f] == stale_handle && state[f] != F_FREE && state[f] != F_FILLING
+                    && !(fill_fire && fill_index == FETCH_W'(f));
+    assign woken[f]  = aborted || dropped;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state[f]      <= F_FREE;
+        stale_flag[f] <= 1'b0;
+        handle[f]     <= '0;
+        data[f]       <= '0;
+        error[f]      <= 1'b0;
+        queue[f]      <= '0;
+      end else if (free_found && free_index == FETCH_W'(f)) begin
+        state[f]      <= alloc ? F_NEW : F_FREE;
+        stale_flag[f] <= 1'b0;
+        handle[f]     <= match_handle;
+        queue[f]      <= alloc_queue;
+      end else if (aborted || dropped) begin
+        state[f]      <= F_FREE;
+        stale_flag[f] <= 1'b0;
+      end else begin
+        if (marked) begin
+          stale_flag[f] <= 1'b1;
+        end
+        case (state[f])
+          F_NEW: begin
+            if (load && load_index == FETCH_W'(f)) begin
+              state[f] <= F_SENDING;
+            end
+          end
+          F_SENDING: begin
+            if (send_fire && send_index == FETCH_W'(f)) begin
+              state[f] <= F_WAIT;
+            end
+          end
+          F_WAIT: begin
+            if (completed) begin
+              state[f] <= F_DONE;
+              data[f]  <= cpl_data[CONTEXT_W-1:0];
+              error[f] <= cpl_status != CPL_OK;
+            end
+          end
+          F_DONE: begin
+            if (fill_fire && fill_index == FETCH_W'(f)) begin
+              state[f] <= F_FILLING;
+            end
+          end
+          F_FILLING: begin
+            if (release_valid && release_index == FETCH_W'(f)) begin
+              state[f] <= F_FREE;
+            end
+          end
+          default: begin
+            state[f] <= state[f];
+          end
+        endcase
+      end
+    end
+
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      generation     <= '0;
+      hif_reset_seen <= 1'b0;
+    end else begin
+      hif_reset_seen <= hif_in_reset;
+      if (abort) begin
+        generation <= generation + GEN_W'(1);
+      end
+    end
+  end
+
+  // host table bits above the context are not stored
+  logic unused_cpl_data;
+  assign unused_cpl_data = ^cpl_data[ENTRY_W-1:CONTEXT_W];
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  a_match_unique: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(match_map));
+
+  a_release_filling: assert property (@(posedge clk) disable iff (rst)
+    release_valid |-> state[release_index] == F_FILLING);
+
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst)
+    alloc |-> free_found);
+
+  for (genvar f = 0; f < FETCHES; f++) begin : g_check
+    a_state_legal: assert property (@(posedge clk) disable iff (rst)
+      state[f] <= F_FILLING);
+    a_stale_state: assert property (@(posedge clk) disable iff (rst)
+      stale_flag[f] |-> state[f] != F_FREE && state[f] != F_FILLING);
+    a_sending_held: assert property (@(posedge clk) disable iff (rst)
+      state[f] == F_SENDING |-> send_valid && send_index == FETCH_W'(f));
+  end
+
+endmodule
