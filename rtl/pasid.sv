@@ -344,6 +344,7 @@ module pasid
     .clk               (core_gclk),
     .rst               (core_rst),
     .cfg_table_base    (cfg_table_base),
+    .cfg_flush         (cfg_flush),
     .cfg_queue_enable  (cfg_queue_enable),
     .cfg_queue_priv    (cfg_queue_priv),
     .hif_in_reset      (hif_in_reset_core),

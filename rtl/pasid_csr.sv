@@ -18,7 +18,10 @@ module pasid_csr
   input  logic                  reg_in_reset_core,
   input  logic                  csr_req,
   input  logic                  csr_write,
+  // byte address bits [1:0] are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [CSR_ADDR_W-1:0] csr_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [CSR_DATA_W-1:0] csr_wdata,
   output logic                  csr_ack,
   output logic [CSR_DATA_W-1:0] csr_rdata,
@@ -32,6 +35,7 @@ module pasid_csr
   output logic [1:0]            cfg_inject_data_bits,
   input  logic                  inject_done,
   input  logic                  init_done,
+  input  logic                  flush_busy,
   input  logic                  ev_hit,
   input  logic                  ev_miss,
   input  logic                  ev_fault,
@@ -102,7 +106,7 @@ module pasid_csr
   logic                  start;
   logic                  busy;
   logic                  hold_write;
-  logic [CSR_ADDR_W-1:0] hold_addr;
+  logic [CSR_ADDR_W-1:2] hold_addr;
   logic [CSR_DATA_W-1:0] hold_wdata;
 
   pasid_sync #(.RESET(1'b1)) u_request_sync (
@@ -127,9 +131,13 @@ module pasid_csr
   end
 
   always_ff @(posedge core_clk) begin
-    if (start) begin
+    if (core_rst) begin
+      hold_write <= 1'b0;
+      hold_addr  <= '0;
+      hold_wdata <= '0;
+    end else if (start) begin
       hold_write <= csr_write;
-      hold_addr  <= csr_addr;
+      hold_addr  <= csr_addr[CSR_ADDR_W-1:2];
       hold_wdata <= csr_wdata;
     end
   end
@@ -138,7 +146,6 @@ module pasid_csr
   // Address decode
   // --------------------------------------------------------------------------
 
-  logic       word;
   logic       global_space;
   logic [3:0] global_index;
   logic [7:0] queue_index;
@@ -147,11 +154,10 @@ module pasid_csr
   logic       emitted_space;
   logic       write_strobe;
 
-  assign word          = hold_addr[1:0] == 2'b00;
-  assign global_space  = word && hold_addr[11:6] == '0;
+  assign global_space  = hold_addr[11:6] == '0;
   assign global_index  = hold_addr[5:2];
   assign queue_index   = hold_addr[9:2];
-  assign queue_space   = word && queue_index < 8'(QUEUES);
+  assign queue_space   = queue_index < 8'(QUEUES);
   assign config_space  = queue_space && hold_addr[11:10] == 2'b01;
   assign emitted_space = queue_space && hold_addr[11:10] == 2'b10;
   assign write_strobe  = busy && hold_write;
@@ -164,20 +170,16 @@ module pasid_csr
   // Configuration
   // --------------------------------------------------------------------------
 
-  logic flush_busy;
-
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       cfg_enable           <= 1'b1;
       cfg_flush            <= 1'b0;
-      flush_busy           <= 1'b0;
       cfg_table_base       <= '0;
       cfg_inject_arm       <= 1'b0;
       cfg_inject_tag_bits  <= 2'd0;
       cfg_inject_data_bits <= 2'd0;
     end else begin
-      cfg_flush  <= global_write(4'd1) && hold_wdata[1];
-      flush_busy <= cfg_flush || (flush_busy && !init_done);
+      cfg_flush <= global_write(4'd1) && hold_wdata[1];
       if (global_write(4'd1)) begin
         cfg_enable <= hold_wdata[0];
       end
@@ -223,14 +225,16 @@ module pasid_csr
                           global_write(4'd11), global_write(4'd10), global_write(4'd9),
                           global_write(4'd7), global_write(4'd6)};
 
+  // Counters stop at all ones. An event in the cycle of a clear is kept,
+  // so the counter then reads 1.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
         counter[i] <= '0;
       end else if (counter_clear[i]) begin
         counter[i] <= 32'(counter_event[i]);
-      end else begin
-        counter[i] <= counter[i] + 32'(counter_event[i]);
+      end else if (counter_event[i] && counter[i] != '1) begin
+        counter[i] <= counter[i] + 1'b1;
       end
     end
   end
@@ -279,9 +283,11 @@ module pasid_csr
   // At most one header is emitted in a cycle, so the queues share one
   // incrementer and each counter has its own clock gate.
   logic [31:0] emitted [QUEUES];
+  logic [31:0] emitted_now;
   logic [31:0] emitted_next;
 
-  assign emitted_next = emitted[ev_emit_queue] + 1'b1;
+  assign emitted_now  = emitted[ev_emit_queue];
+  assign emitted_next = emitted_now + 32'(emitted_now != '1);
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_emitted
     logic        hit;
@@ -343,7 +349,9 @@ module pasid_csr
   end
 
   always_ff @(posedge core_clk) begin
-    if (busy) begin
+    if (core_rst) begin
+      rdata_core <= '0;
+    end else if (busy) begin
       if (global_space) begin
         rdata_core <= global_data;
       end else if (config_space) begin

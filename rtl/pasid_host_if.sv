@@ -71,13 +71,17 @@ module pasid_host_if
 
   pasid_clock_gate u_host_gate (
     .clk         (hif_clk),
-    .enable      (pair_valid != 2'b00),
+    .enable      (pair_valid != 2'b00 || hif_rst),
     .test_enable (scan_en),
     .gclk        (host_clk)
   );
 
   always_ff @(posedge host_clk) begin
-    host_hdr <= pair_hdr;
+    if (hif_rst) begin
+      host_hdr <= '0;
+    end else begin
+      host_hdr <= pair_hdr;
+    end
   end
 
   always_ff @(posedge hif_clk) begin
@@ -163,15 +167,21 @@ module pasid_host_if
 
   pasid_clock_gate u_cpl_gate (
     .clk         (hif_clk),
-    .enable      (host_cpl_valid),
+    .enable      (host_cpl_valid || hif_rst),
     .test_enable (scan_en),
     .gclk        (cpl_clk)
   );
 
   always_ff @(posedge cpl_clk) begin
-    cpl_tag    <= host_cpl_tag;
-    cpl_status <= host_cpl_status;
-    cpl_data   <= host_cpl_data;
+    if (hif_rst) begin
+      cpl_tag    <= '0;
+      cpl_status <= '0;
+      cpl_data   <= '0;
+    end else begin
+      cpl_tag    <= host_cpl_tag;
+      cpl_status <= host_cpl_status;
+      cpl_data   <= host_cpl_data;
+    end
   end
 
   // core samples each hif cycle once, on the pair_load phase
@@ -184,8 +194,7 @@ module pasid_host_if
 
   always_ff @(posedge hif_clk) begin
     if (!hif_rst) begin
-      assert (credit_sum[CREDIT_W] || credit_sum[CREDIT_W-1:0] >= CREDIT_W'(credit_take))
-        else $error("headers sent without credits");
+      a_credit_per_header: assert (credit_sum[CREDIT_W] || credit_sum[CREDIT_W-1:0] >= CREDIT_W'(credit_take));
     end
   end
 

@@ -39,14 +39,19 @@ module pasid_intake
 
   pasid_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (accept || rst),
     .test_enable (scan_en),
     .gclk        (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    port_desc  <= intake_desc;
-    port_queue <= intake_queue;
+    if (rst) begin
+      port_desc  <= '0;
+      port_queue <= '0;
+    end else begin
+      port_desc  <= intake_desc;
+      port_queue <= intake_queue;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -76,7 +81,11 @@ module pasid_intake
   end
 
   always_ff @(posedge clk) begin
-    if (port_valid) begin
+    if (rst) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        side_queue[i] <= '0;
+      end
+    end else if (port_valid) begin
       side_queue[write_ptr] <= port_queue;
     end
   end
@@ -114,7 +123,9 @@ module pasid_intake
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (rst) begin
+      rd_queue <= '0;
+    end else if (take) begin
       rd_queue <= side_queue[read_ptr];
     end
   end
@@ -146,10 +157,8 @@ module pasid_intake
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!take || avail)
-        else $error("intake take without a buffered descriptor");
-      assert (count <= (AW+1)'(DEPTH))
-        else $error("intake buffer overflow");
+      a_take_buffered: assert (!take || avail);
+      a_no_overflow:   assert (count <= (AW+1)'(DEPTH));
     end
   end
 

@@ -22,6 +22,7 @@ module pasid_lookup
   input  logic [1:0]          cfg_inject_data_bits,
   output logic                inject_done,
   output logic                init_done,
+  output logic                flush_busy,
 
   // intake buffer
   input  logic                intake_avail,
@@ -116,12 +117,14 @@ module pasid_lookup
   // --------------------------------------------------------------------------
 
   logic                s3_valid;
+  logic                s3_stale;
   op_e                 s3_op;
   logic [RMW_W-1:0]    s3_rmw;
   logic [PARK_W-1:0]   s3_entry;
   logic [QW-1:0]       s3_queue;
 
   logic                s4_valid;
+  logic                s4_stale;
   op_e                 s4_op;
   logic [DESC_W-1:0]   s4_desc;
   logic [QW-1:0]       s4_queue;
@@ -131,6 +134,7 @@ module pasid_lookup
   logic [SET_W-1:0]    s4_set;
 
   logic                s5_valid;
+  logic                s5_stale;
   op_e                 s5_op;
   logic [DESC_W-1:0]   s5_desc;
   logic [QW-1:0]       s5_queue;
@@ -143,6 +147,7 @@ module pasid_lookup
   logic [WAY_W-1:0]    s5_victim;
 
   logic                s6_valid;
+  logic                s6_stale;
   op_e                 s6_op;
   logic [DESC_W-1:0]   s6_desc;
   logic [QW-1:0]       s6_queue;
@@ -159,11 +164,14 @@ module pasid_lookup
   logic [63:0]         s6_data_word [WAYS];
 
   logic [1:0]          inject_data_mask;
+  logic                dec_write;
 
   // --------------------------------------------------------------------------
   // Initialization and flush walk
   // --------------------------------------------------------------------------
 
+  // A flush during a walk starts it again at set 0. init_done stays set
+  // once the walk after reset has ended.
   logic                walk_busy;
   logic [SET_W-1:0]    walk_set;
   logic                flush_go;
@@ -184,6 +192,8 @@ module pasid_lookup
       end
     end
   end
+
+  assign flush_busy = walk_busy;
 
   // --------------------------------------------------------------------------
   // Cycle 2: admission
@@ -221,12 +231,14 @@ module pasid_lookup
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
+      s3_stale <= 1'b0;
       s3_op    <= OP_NONE;
       s3_rmw   <= '0;
       s3_entry <= '0;
       s3_queue <= '0;
     end else begin
       s3_valid <= rmw_go || flush_go || replay_go || intake_go;
+      s3_stale <= cfg_flush || (retry && s6_stale);
       s3_entry <= replay_entry;
       s3_queue <= replay_queue;
       if (retry) begin
@@ -323,6 +335,7 @@ module pasid_lookup
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid      <= 1'b0;
+      s4_stale      <= 1'b0;
       s4_op         <= OP_NONE;
       s4_desc       <= '0;
       s4_queue      <= '0;
@@ -332,6 +345,7 @@ module pasid_lookup
       s4_set        <= '0;
     end else begin
       s4_valid      <= s3_valid && s3_op != OP_FLUSH;
+      s4_stale      <= s3_stale || cfg_flush;
       s4_op         <= s3_op;
       s4_desc       <= c3_desc;
       s4_queue      <= s3_op == OP_INTAKE ? intake_queue : s3_queue;
@@ -346,7 +360,7 @@ module pasid_lookup
   // writes its data word in cycle 7, which keeps both in the slot that
   // admission leaves empty and saves a second register stage of data words.
   assign data_read  = s4_valid && is_lookup(s4_op);
-  assign data_write = dec_valid && dec_op == OP_FILL;
+  assign data_write = dec_write && dec_op == OP_FILL;
   assign data_addr  = data_write ? set_of(dec_desc[D_HANDLE_LSB +: HANDLE_W]) : s4_set;
   assign data_wdata = fill_data_word ^ {5'b0, inject_data_mask, 57'b0};
 
@@ -386,6 +400,7 @@ module pasid_lookup
   always_ff @(posedge clk) begin
     if (rst) begin
       s5_valid      <= 1'b0;
+      s5_stale      <= 1'b0;
       s5_op         <= OP_NONE;
       s5_desc       <= '0;
       s5_queue      <= '0;
@@ -399,6 +414,7 @@ module pasid_lookup
       end
     end else begin
       s5_valid      <= s4_valid;
+      s5_stale      <= s4_stale || cfg_flush;
       s5_op         <= s4_op;
       s5_desc       <= s4_desc;
       s5_queue      <= s4_queue;
@@ -427,6 +443,7 @@ module pasid_lookup
   logic [WAY_W-1:0] free_way;
   logic [WAY_W-1:0] fill_way;
   logic             conflict5;
+  logic             stale5;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_tag_check
     pasid_secded_tag_decode u_decode (
@@ -459,9 +476,15 @@ module pasid_lookup
   assign fill_way  = hit ? hit_way : free_way;
   assign conflict5 = s5_conflict || flag5;
 
+  // A fill still in the pipeline when a flush starts carries an entry read
+  // before the flush, so it reaches the decision without writing the table
+  // and its waiters fetch again.
+  assign stale5 = s5_stale || cfg_flush;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s6_valid         <= 1'b0;
+      s6_stale         <= 1'b0;
       s6_op            <= OP_NONE;
       s6_desc          <= '0;
       s6_queue         <= '0;
@@ -480,6 +503,7 @@ module pasid_lookup
       end
     end else begin
       s6_valid         <= s5_valid;
+      s6_stale         <= stale5;
       s6_op            <= s5_op;
       s6_desc          <= s5_desc;
       s6_queue         <= s5_queue;
@@ -490,7 +514,7 @@ module pasid_lookup
       s6_conflict      <= conflict5;
       s6_hit           <= hit;
       s6_way           <= s5_op == OP_FILL ? fill_way : hit_way;
-      s6_write         <= s5_valid && !conflict5 && (s5_op == OP_FILL || (s5_op == OP_RESPONSE && hit));
+      s6_write         <= s5_valid && !conflict5 && ((s5_op == OP_FILL && !stale5) || (s5_op == OP_RESPONSE && hit));
       s6_tag_corrected <= |tag_corrected;
       s6_tag_detected  <= |tag_uncorrectable;
       for (int w = 0; w < WAYS; w++) begin
@@ -558,6 +582,7 @@ module pasid_lookup
       ev_ecc_detected  <= 1'b0;
       inject_done      <= 1'b0;
       inject_data_mask <= '0;
+      dec_write        <= 1'b0;
     end else begin
       dec_valid        <= s6_valid && !retry;
       dec_op           <= s6_op;
@@ -575,6 +600,7 @@ module pasid_lookup
       ev_ecc_corrected <= s6_valid && (s6_tag_corrected || (data_used && data_corrected));
       ev_ecc_detected  <= s6_valid && (s6_tag_detected || (data_used && data_uncorrectable));
       inject_done      <= inject_now;
+      dec_write        <= s6_write;
       inject_data_mask <= inject_now ? {cfg_inject_data_bits[1], |cfg_inject_data_bits} : 2'b00;
     end
   end

@@ -12,6 +12,7 @@ module pasid_miss
   input  logic                    rst,
   input  logic [ENTRY_W-1:0]      cfg_table_base,
   input  logic                    hif_in_reset,
+  input  logic                    flush,
 
   // decision stage
   input  logic [HANDLE_W-1:0]     match_handle,
@@ -213,7 +214,8 @@ module pasid_miss
     assign aborted   = abort && (state[f] == F_NEW || state[f] == F_SENDING || state[f] == F_WAIT);
     assign completed = cpl_hit && cpl_index == FETCH_W'(f);
     assign dropped   = (completed && stale_flag[f]) || (state[f] == F_DONE && stale_flag[f]);
-    assign marked    = stale && handle[f] == stale_handle && state[f] != F_FREE && state[f] != F_FILLING
+    assign marked    = ((stale && handle[f] == stale_handle) || flush)
+                    && state[f] != F_FREE && state[f] != F_FILLING
                     && !(fill_fire && fill_index == FETCH_W'(f));
     assign woken[f]  = aborted || dropped;
 

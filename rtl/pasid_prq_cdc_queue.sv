@@ -95,7 +95,9 @@ module pasid_prq_cdc_queue #(
   end
 
   always_ff @(posedge read_clk) begin
-    if (read_pending) begin
+    if (read_hold) begin
+      pop_data <= '0;
+    end else if (read_pending) begin
       pop_data <= read_data;
     end
   end

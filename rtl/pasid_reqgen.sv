@@ -24,6 +24,7 @@ module pasid_reqgen
   input  logic              fetch_valid,
   output logic              fetch_ready,
   input  logic [HDR_W-1:0]  fetch_header,
+  input  logic              hif_in_reset,
   input  logic              pair_load,
   input  logic [2:0]        credit_avail,
   output logic [1:0]        credit_take,
@@ -64,7 +65,7 @@ module pasid_reqgen
 
     pasid_clock_gate u_gate (
       .clk         (clk),
-      .enable      (emit_valid && tail == PW'(i)),
+      .enable      ((emit_valid && tail == PW'(i)) || rst),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
@@ -72,7 +73,11 @@ module pasid_reqgen
     logic [HDR_W-1:0] data;
 
     always_ff @(posedge entry_clk) begin
-      data <= header;
+      if (rst) begin
+        data <= '0;
+      end else begin
+        data <= header;
+      end
     end
 
     assign entry[i] = data;
@@ -126,13 +131,17 @@ module pasid_reqgen
 
   pasid_clock_gate u_fetch_gate (
     .clk         (clk),
-    .enable      (fetch_valid && !fetch_full),
+    .enable      ((fetch_valid && !fetch_full) || rst),
     .test_enable (scan_en),
     .gclk        (fetch_clk)
   );
 
   always_ff @(posedge fetch_clk) begin
-    fetch_hdr <= fetch_header;
+    if (rst) begin
+      fetch_hdr <= '0;
+    end else begin
+      fetch_hdr <= fetch_header;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -154,17 +163,23 @@ module pasid_reqgen
   logic [1:0]       credits;
   logic [1:0]       room;
   logic [1:0]       take_total;
+  logic             load;
   logic             pair_clk;
   logic [HDR_W-1:0] slot0;
   logic [HDR_W-1:0] slot1;
+  logic             held;
+  logic [1:0]       held_valid;
+  logic             lost;
+  logic             resend;
 
   assign credits    = (credit_avail > 3'd2) ? 2'd2 : credit_avail[1:0];
-  assign take_fetch = pair_load && fetch_full && credits != 2'd0;
+  assign load       = pair_load && !held;
+  assign take_fetch = load && fetch_full && credits != 2'd0;
   assign room       = credits - 2'(take_fetch);
 
   always_comb begin
     pop = 2'd0;
-    if (pair_load) begin
+    if (load) begin
       if (count >= CW'(2)) begin
         pop = room;
       end else if (count[0] && room != 2'd0) begin
@@ -179,18 +194,46 @@ module pasid_reqgen
 
   pasid_clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (take_total != 2'd0),
+    .enable      (take_total != 2'd0 || rst),
     .test_enable (scan_en),
     .gclk        (pair_clk)
   );
 
   always_ff @(posedge pair_clk) begin
-    pair_hdr <= {slot1, slot0};
+    if (rst) begin
+      pair_hdr <= '0;
+    end else begin
+      pair_hdr <= {slot1, slot0};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Resend after a hif reset
+  // --------------------------------------------------------------------------
+
+  // A pair that the host register takes while the port is closed never
+  // reaches the host. Its headers stay in the pair register and are sent
+  // again once the port has opened and new credits have come for both.
+  assign lost   = pair_load && hif_in_reset && pair_valid != 2'b00;
+  assign resend = pair_load && held && !hif_in_reset && credits != 2'd0 && (!held_valid[1] || credits == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held       <= 1'b0;
+      held_valid <= 2'b00;
+    end else if (lost) begin
+      held       <= 1'b1;
+      held_valid <= pair_valid;
+    end else if (resend) begin
+      held <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_valid <= 2'b00;
+    end else if (resend) begin
+      pair_valid <= held_valid;
     end else if (pair_load) begin
       pair_valid <= {take_total == 2'd2, take_total != 2'd0};
     end
@@ -204,12 +247,10 @@ module pasid_reqgen
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!outq_reserve || outq_can_reserve)
-        else $error("output queue reserved without a free slot");
-      assert (committed >= count)
-        else $error("output queue holds more headers than reservations");
-      assert (!emit_valid || count < CW'(OUTQ_DEPTH))
-        else $error("emit into a full output queue");
+      a_reserve_room:       assert (!outq_reserve || outq_can_reserve);
+      a_reserved_headers:   assert (committed >= count);
+      a_emit_room:          assert (!emit_valid || count < CW'(OUTQ_DEPTH));
+      a_no_credit_in_reset: assert (!hif_in_reset || credit_avail == 3'd0);
     end
   end
 
