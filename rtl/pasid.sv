@@ -5,7 +5,7 @@
 module pasid
   import pasid_pkg::*;
 #(
-  parameter int QUEUES = 64,
+  parameter int QUEUES = 32,
   localparam int QW    = $clog2(QUEUES)
 ) (
   // clocks, resets and scan
