@@ -23,9 +23,13 @@ const
   WRITE_AT   : 2;
   DECIDE_AT  : 3;
 
-  -- The stream does not read past a tail until that tail's replay has
-  -- decided. Set to false for the bypass exactly as first specified.
-  TAIL_WAIT  : true;
+  -- Successor records, one for each tail read in flight. Two tail reads of
+  -- queue 0 can be in flight at this size.
+  RECORDS    : 2;
+
+  -- With TAIL_WAIT the stream does not read past a tail until that tail's
+  -- replay has decided, so one record is enough.
+  TAIL_WAIT  : false;
 
 type
   queue_t   : 0..QUEUES-1;
@@ -40,6 +44,7 @@ type
   fault_t   : 0..FAULTS-1;
   stage_t   : 0..STAGES-1;
   reserve_t : 0..PARK;
+  record_t  : 0..RECORDS-1;
 
   request_state_t : enum { R_IDLE, R_ACTIVE, R_DONE };
   reason_t        : enum { W_READY, W_FETCH, W_FETCH_FULL, W_FAULT, W_FAULT_FULL };
@@ -52,17 +57,15 @@ type
     handle : handle_t;
   end;
 
-  -- per-queue list registers; armed and successor hold the tail bypass
+  -- per-queue list registers
   queue_r : record
-    issued    : count_t;
-    done      : count_t;
-    count     : count_t;
-    head      : entry_t;
-    tail      : entry_t;
-    reason    : reason_t;
-    ref       : 0..1;
-    armed     : boolean;
-    successor : entry_t;
+    issued : count_t;
+    done   : count_t;
+    count  : count_t;
+    head   : entry_t;
+    tail   : entry_t;
+    reason : reason_t;
+    ref    : 0..1;
   end;
 
   -- descriptor and link SRAM words of one park entry
@@ -108,11 +111,16 @@ type
     index      : 0..1;
   end;
 
+  -- at_tail: the last read was the tail and no entry was appended since;
+  -- records: entries appended after tail reads, oldest first
   stream_r : record
     active  : boolean;
     queue   : queue_t;
     pending : boolean;
     next    : entry_t;
+    at_tail : boolean;
+    records : array [record_t] of entry_t;
+    count   : 0..RECORDS;
   end;
 
 var
@@ -218,9 +226,9 @@ end;
 -- ---------------------------------------------------------------------------
 -- Park list writes
 -- ---------------------------------------------------------------------------
--- New entries come from the bank that the stream reads next when the other
--- bank has none free.
-procedure append(r: request_t; q: queue_t; var written: array [bank_t] of boolean);
+-- The candidate comes from the bank that the stream reads next only when the
+-- other bank has none free.
+function candidate(): entry_t;
 var
   e     : entry_t;
   found : boolean;
@@ -248,7 +256,13 @@ begin
     end;
   end;
   assert found "park entry taken without a free entry";
+  return e;
+end;
 
+procedure append(r: request_t; q: queue_t; var written: array [bank_t] of boolean);
+var e: entry_t;
+begin
+  e := candidate();
   entries[e].free := false;
   entries[e].request := r;
   entries[e].queue := q;
@@ -262,14 +276,19 @@ begin
     entries[queues[q].tail].next_valid := true;
     entries[queues[q].tail].next := e;
     written[bank_of(queues[q].tail)] := true;
-    if queues[q].armed then
-      queues[q].armed := false;
-      queues[q].successor := e;
-    end;
+
+    -- record the successor of a tail read
     if stream.active then
-      if stream.queue = q & !stream.pending & !TAIL_WAIT then
-        stream.pending := true;
-        stream.next := e;
+      if stream.queue = q & stream.at_tail then
+        assert stream.count < RECORDS "successor record pushed into a full FIFO";
+        stream.records[stream.count] := e;
+        stream.count := stream.count + 1;
+        cover "successor FIFO full" stream.count = RECORDS;
+        stream.at_tail := false;
+        if !TAIL_WAIT then
+          stream.pending := true;
+          stream.next := e;
+        end;
       end;
     end;
   end;
@@ -281,28 +300,40 @@ procedure pop(q: queue_t; op: op_r);
 var e: entry_t;
 begin
   e := op.entry;
-  undefine entries[e];
-  entries[e].free := true;
   queues[q].count := queues[q].count - 1;
   if queues[q].count = 0 then
+    undefine entries[e];
+    entries[e].free := true;
     undefine queues[q].head;
     undefine queues[q].tail;
     undefine queues[q].reason;
     undefine queues[q].ref;
-    queues[q].armed := false;
-    undefine queues[q].successor;
     stop_stream(q);
   else
     if op.next_valid then
       queues[q].head := op.next;
     else
-      if isundefined(queues[q].successor) then
+      -- a tail read takes the oldest record
+      if !stream.active then
         error "successor of a replayed tail lost";
       end;
-      queues[q].head := queues[q].successor;
+      if stream.queue != q | stream.count = 0 then
+        error "successor of a replayed tail lost";
+      end;
+      assert entries[e].next_valid & entries[e].next = stream.records[0]
+        "successor record differs from the link word";
+      queues[q].head := stream.records[0];
       cover "tail bypass gives the new head" true;
-      undefine queues[q].successor;
+      for i: record_t do
+        if i + 1 < stream.count then
+          stream.records[i] := stream.records[i + 1];
+        end;
+      end;
+      stream.count := stream.count - 1;
+      undefine stream.records[stream.count];
     end;
+    undefine entries[e];
+    entries[e].free := true;
     queues[q].reason := W_READY;
     undefine queues[q].ref;
     if TAIL_WAIT then
@@ -449,6 +480,10 @@ begin
   finish(r, true);
   if op.replay then
     pop(q, op);
+  else
+    -- The descriptor is written into the candidate entry before the outcome
+    -- is known, so an intake that emits still takes its bank for a cycle.
+    written[bank_of(candidate())] := true;
   end;
 end;
 
@@ -600,7 +635,6 @@ startstate "reset"
     queues[q].issued := 0;
     queues[q].done := 0;
     queues[q].count := 0;
-    queues[q].armed := false;
   end;
   for e: entry_t do
     undefine entries[e];
@@ -733,6 +767,8 @@ begin
       stream.queue := q;
       stream.pending := true;
       stream.next := queues[q].head;
+      stream.at_tail := false;
+      stream.count := 0;
     end;
   end;
 
@@ -758,8 +794,7 @@ begin
         else
           undefine stream.next;
           stream.pending := false;
-          queues[stream.queue].armed := true;
-          undefine queues[stream.queue].successor;
+          stream.at_tail := true;
         end;
         admitted.reserved := false;
         admitted.conflict := false;
@@ -773,8 +808,9 @@ begin
     replay_stalls := 0;
   end;
 
-  -- intake with a park reservation
-  if !taken & offer < QUEUES then
+  -- Intake is held while a replay read waits for a bank write, to keep
+  -- parking from starving the stream.
+  if !taken & !stalled & offer < QUEUES then
     if free_entries() > reserved then
       taken := true;
       r := first_of(offer) + queues[offer].issued;
