@@ -421,17 +421,17 @@ module pasid_decide
   // --------------------------------------------------------------------------
 
   // a park always finds an entry, because admission reserved one
-  a_alloc_ready: assert property (@(posedge clk) disable iff (rst)
+  a_alloc_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     park_alloc |-> alloc_valid);
 
-  a_successor: assert property (@(posedge clk) disable iff (rst)
+  a_successor: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     successor_take |-> successor_valid);
 
-  a_reason_legal: assert property (@(posedge clk) disable iff (rst)
+  a_reason_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sel_kind <= WAIT_FAULT_FULL);
 
   // a replayed head carries a valid link only while it is not the tail
-  a_tail_link: assert property (@(posedge clk) disable iff (rst)
+  a_tail_link: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pop && dec_link_valid |-> sel_tail != dec_entry);
 
 endmodule

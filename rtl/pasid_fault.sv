@@ -257,19 +257,19 @@ module pasid_fault
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_match_unique: assert property (@(posedge clk) disable iff (rst)
+  a_match_unique: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(match_map));
 
-  a_release_responded: assert property (@(posedge clk) disable iff (rst)
+  a_release_responded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     release_valid |-> state[release_index] == P_RESPONDED);
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     alloc |-> free_found && !match);
 
   for (genvar p = 0; p < FAULTS; p++) begin : g_check
-    a_state_legal: assert property (@(posedge clk) disable iff (rst)
+    a_state_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       state[p] <= P_RESPONDED);
-    a_sending_held: assert property (@(posedge clk) disable iff (rst)
+    a_sending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       state[p] == P_SENDING |-> send_valid && send_index == FAULT_W'(p));
   end
 

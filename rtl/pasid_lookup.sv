@@ -615,16 +615,16 @@ module pasid_lookup
   // --------------------------------------------------------------------------
 
   // tag SRAM: a cycle 3 access never meets a cycle 6 write
-  assert property (@(posedge clk) disable iff (rst) !(s3_valid && s6_write));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s3_valid && s6_write));
 
   // data SRAM: a cycle 4 read never meets a cycle 7 write
-  assert property (@(posedge clk) disable iff (rst) !(data_read && data_write));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(data_read && data_write));
 
   // a retried fill or response always finds its slot free
-  assert property (@(posedge clk) disable iff (rst) retry |-> !slot_blocked);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) retry |-> !slot_blocked);
 
   // fills and responses are written only unflagged, so they never retry
   // after their own write
-  assert property (@(posedge clk) disable iff (rst) s6_write |-> !s6_conflict);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) s6_write |-> !s6_conflict);
 
 endmodule

@@ -296,21 +296,21 @@ module pasid_miss
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_match_unique: assert property (@(posedge clk) disable iff (rst)
+  a_match_unique: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(match_map));
 
-  a_release_filling: assert property (@(posedge clk) disable iff (rst)
+  a_release_filling: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     release_valid |-> state[release_index] == F_FILLING);
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     alloc |-> free_found);
 
   for (genvar f = 0; f < FETCHES; f++) begin : g_check
-    a_state_legal: assert property (@(posedge clk) disable iff (rst)
+    a_state_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       state[f] <= F_FILLING);
-    a_stale_state: assert property (@(posedge clk) disable iff (rst)
+    a_stale_state: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       stale_flag[f] |-> state[f] != F_FREE && state[f] != F_FILLING);
-    a_sending_held: assert property (@(posedge clk) disable iff (rst)
+    a_sending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       state[f] == F_SENDING |-> send_valid && send_index == FETCH_W'(f));
   end
 
