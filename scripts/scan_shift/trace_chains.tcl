@@ -1,0 +1,170 @@
+#!/usr/bin/env tclsh
+# ============================================================================
+# trace_chains.tcl: scan chains of a stitched netlist
+# ============================================================================
+# usage: trace_chains.tcl NETLIST CHAINS INCLUDE_FILE
+
+lassign $argv netlist chains include_file
+if {$include_file eq "" || ![string is integer -strict $chains]} {
+  puts stderr "usage: trace_chains.tcl NETLIST CHAINS INCLUDE_FILE"
+  exit 2
+}
+
+set max_spread 0.05
+
+proc fail {message} {
+  puts stderr "scan trace: $message"
+  puts "SCAN TRACE FAIL"
+  exit 1
+}
+
+proc plain {name} { return [string trim [string trimleft [string trim $name] \\]] }
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+if {[catch {open $netlist} channel]} { fail "can't read $netlist" }
+set text [read $channel]
+close $channel
+regsub -all -line {//.*$} $text {} text
+
+# Loads are kept only for the pins that a chain passes: SI of a scan flop, D of
+# a latch and A of a buffer or inverter. Assigns are buffers.
+set loads    {}
+set element  {}
+set flops    0
+set cells    0
+set skipped  {module input output wire inout endmodule}
+foreach statement [split $text ";"] {
+  set statement [string trim $statement]
+  if {$statement eq ""} { continue }
+  set word [lindex [split $statement " \t\n("] 0]
+  if {$word in $skipped} { continue }
+  if {$word eq "assign"} {
+    if {![regexp {^assign\s+(.+?)\s*=\s*(.+)$} $statement -> target source]} {
+      fail "unparsed assign: $statement"
+    }
+    set target [plain $target]
+    set source [plain $source]
+    if {[regexp {^[0-9]+'} $source]} { continue }
+    dict set element "assign $target" [list buffer $target 0]
+    dict lappend loads $source "assign $target"
+    continue
+  }
+  if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> master name body]} {
+    fail "unparsed statement: [string range $statement 0 120]"
+  }
+  set name [plain $name]
+  incr cells
+  set pins {}
+  foreach {match pin net} [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} $body] {
+    dict set pins $pin [plain $net]
+  }
+  if {[regexp {^SDF[HL]x\d+_ASAP7} $master]} {
+    incr flops
+    if {![dict exists $pins SI] || ![dict exists $pins QN]} { fail "$name ($master) lacks SI or QN" }
+    dict set element $name [list flop [dict get $pins QN] 1]
+    dict lappend loads [dict get $pins SI] $name
+  } elseif {[regexp {^D[HL]Lx\d+_ASAP7} $master]} {
+    dict set element $name [list latch [dict get $pins Q] 0]
+    dict lappend loads [dict get $pins D] $name
+  } elseif {[regexp {^(BUF|HB)\w*_ASAP7} $master]} {
+    dict set element $name [list buffer [dict get $pins Y] 0]
+    dict lappend loads [dict get $pins A] $name
+  } elseif {[regexp {^INV\w*_ASAP7} $master]} {
+    dict set element $name [list buffer [dict get $pins Y] 1]
+    dict lappend loads [dict get $pins A] $name
+  }
+}
+if {$cells == 0} { fail "no cells in $netlist" }
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+
+# From a net, the next chain element is the one scan flop, latch or scan_out
+# port that buffers and inverters reach from it. Inversions on the way count.
+proc next_element {net chain} {
+  set frontier [list [list $net 0]]
+  set found {}
+  set seen [dict create $net 1]
+  while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+      lassign $item current inverted
+      if {$current eq "scan_out\[$chain\]"} { lappend found [list port $current $inverted] }
+      if {![dict exists $::loads $current]} { continue }
+      foreach load [dict get $::loads $current] {
+        lassign [dict get $::element $load] kind output inverts
+        if {$kind eq "buffer"} {
+          if {![dict exists $seen $output]} {
+            dict set seen $output 1
+            lappend next [list $output [expr {$inverted ^ $inverts}]]
+          }
+        } else {
+          lappend found [list $load $current $inverted]
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $found] != 1} {
+    fail "chain $chain: [llength $found] scan elements follow net $net ([lrange $found 0 3])"
+  }
+  return [lindex $found 0]
+}
+
+set on_chain {}
+set lengths  {}
+set parities {}
+puts [format "%5s %8s %8s %10s" chain flops lockups inversions]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net      "scan_in\[$chain\]"
+  set length   0
+  set lockups  0
+  set inverted 0
+  while {1} {
+    lassign [next_element $net $chain] load via path_inverted
+    set inverted [expr {$inverted ^ $path_inverted}]
+    if {$load eq "port"} { break }
+    if {[dict exists $on_chain $load]} { fail "chain $chain: $load is reached twice" }
+    dict set on_chain $load $chain
+    lassign [dict get $element $load] kind net inverts
+    set inverted [expr {$inverted ^ $inverts}]
+    if {$kind eq "flop"} { incr length } else { incr lockups }
+  }
+  if {$length == 0} { fail "chain $chain holds no flop" }
+  lappend lengths $length
+  lappend parities $inverted
+  puts [format "%5d %8d %8d %10s" $chain $length $lockups [expr {$inverted ? "odd" : "even"}]]
+}
+
+# ----------------------------------------------------------------------------
+# Totals
+# ----------------------------------------------------------------------------
+
+set chained [tcl::mathop::+ {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+set spread   [expr {double($longest - $shortest) / $shortest}]
+puts [format "scan flops %d, on chains %d, lengths %d to %d (spread %.1f%%, limit %.0f%%)" \
+  $flops $chained $shortest $longest [expr {100 * $spread}] [expr {100 * $max_spread}]]
+
+set failures {}
+if {$chained != $flops} { lappend failures "[expr {$flops - $chained}] scan flops are on no chain" }
+if {$spread > $max_spread} { lappend failures "chain lengths differ by more than 5%" }
+
+set channel [open $include_file w]
+puts $channel "// generated by scripts/scan_shift/trace_chains.tcl from $netlist"
+puts $channel "localparam int CHAINS = $chains;"
+puts $channel "localparam int CHAIN_LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
+puts $channel "localparam bit CHAIN_INVERTS \[CHAINS\] = '{[join $parities {, }]};"
+close $channel
+
+if {[llength $failures]} {
+  foreach failure $failures { puts stderr "scan trace: $failure" }
+  puts "SCAN TRACE FAIL"
+  exit 1
+}
+puts "SCAN TRACE PASS"
