@@ -87,14 +87,32 @@
   "bench": {
     "top": "pasid_tb",
     "files": [
+      "tb/pasid_ref.sv",
+      "tb/pasid_tb_stim.sv",
+      "tb/pasid_tb_intake.sv",
+      "tb/pasid_tb_host.sv",
+      "tb/pasid_tb_page.sv",
+      "tb/pasid_tb_csr.sv",
       "tb/pasid_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=miss",
+      "+test=fault",
+      "+test=parkfull",
+      "+test=replay",
+      "+test=credit",
+      "+test=reset_core",
+      "+test=reset_hif",
+      "+test=reset_prq",
+      "+test=reset_reg",
+      "+test=ecc",
+      "+test=csr"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/pasid_ref.sv",

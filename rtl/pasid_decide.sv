@@ -420,18 +420,28 @@ module pasid_decide
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start once this unit has been reset: in a two-state run the
+  // reset tree starts at a random value, and so does every register here.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a park always finds an entry, because admission reserved one
-  a_alloc_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_alloc_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     park_alloc |-> alloc_valid);
 
-  a_successor: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_successor: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     successor_take |-> successor_valid);
 
-  a_reason_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_reason_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     sel_kind <= WAIT_FAULT_FULL);
 
   // a replayed head carries a valid link only while it is not the tail
-  a_tail_link: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_tail_link: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     pop && dec_link_valid |-> sel_tail != dec_entry);
 
 endmodule

@@ -257,19 +257,29 @@ module pasid_fault
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_match_unique: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once this unit has been reset: in a two-state run the
+  // reset tree starts at a random value, and so does every register here.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_match_unique: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     $onehot0(match_map));
 
-  a_release_responded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_release_responded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     release_valid |-> state[release_index] == P_RESPONDED);
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     alloc |-> free_found && !match);
 
   for (genvar p = 0; p < FAULTS; p++) begin : g_check
-    a_state_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_state_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       state[p] <= P_RESPONDED);
-    a_sending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_sending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       state[p] == P_SENDING |-> send_valid && send_index == FAULT_W'(p));
   end
 

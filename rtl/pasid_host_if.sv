@@ -192,8 +192,18 @@ module pasid_host_if
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start once this unit has been reset: in a two-state run the
+  // reset tree starts at a random value, and so does every register here.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge hif_clk) begin
-    if (!hif_rst) begin
+    if (hif_rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hif_clk) begin
+    if (!hif_rst && checks_on) begin
       a_credit_per_header: assert (credit_sum[CREDIT_W] || credit_sum[CREDIT_W-1:0] >= CREDIT_W'(credit_take));
     end
   end

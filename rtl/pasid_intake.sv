@@ -155,8 +155,18 @@ module pasid_intake
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start once this unit has been reset: in a two-state run the
+  // reset tree starts at a random value, and so does every register here.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       a_take_buffered: assert (!take || avail);
       a_no_overflow:   assert (count <= (AW+1)'(DEPTH));
     end

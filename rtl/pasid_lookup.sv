@@ -614,17 +614,27 @@ module pasid_lookup
   // Invariants
   // --------------------------------------------------------------------------
 
+  // Checks start once this unit has been reset: in a two-state run the
+  // reset tree starts at a random value, and so does every register here.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // tag SRAM: a cycle 3 access never meets a cycle 6 write
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s3_valid && s6_write));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(s3_valid && s6_write));
 
   // data SRAM: a cycle 4 read never meets a cycle 7 write
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(data_read && data_write));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) !(data_read && data_write));
 
   // a retried fill or response always finds its slot free
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) retry |-> !slot_blocked);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) retry |-> !slot_blocked);
 
   // fills and responses are written only unflagged, so they never retry
   // after their own write
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) s6_write |-> !s6_conflict);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) s6_write |-> !s6_conflict);
 
 endmodule

@@ -296,21 +296,31 @@ module pasid_miss
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_match_unique: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once this unit has been reset: in a two-state run the
+  // reset tree starts at a random value, and so does every register here.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_match_unique: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     $onehot0(match_map));
 
-  a_release_filling: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_release_filling: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     release_valid |-> state[release_index] == F_FILLING);
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     alloc |-> free_found);
 
   for (genvar f = 0; f < FETCHES; f++) begin : g_check
-    a_state_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_state_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       state[f] <= F_FILLING);
-    a_stale_state: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_stale_state: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       stale_flag[f] |-> state[f] != F_FREE && state[f] != F_FILLING);
-    a_sending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_sending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       state[f] == F_SENDING |-> send_valid && send_index == FETCH_W'(f));
   end
 

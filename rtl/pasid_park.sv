@@ -378,43 +378,53 @@ module pasid_park
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_used_matches_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once this unit has been reset: in a two-state run the
+  // reset tree starts at a random value, and so does every register here.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_used_matches_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     int'(park_used) == PARK_ENTRIES - $countones(free_map));
 
-  a_reserve_allowed: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_reserve_allowed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     park_reserve |-> park_can_reserve);
 
-  a_reservations_fit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_reservations_fit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     int'(available) + int'(park_used) <= PARK_ENTRIES);
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     park_alloc |-> alloc_valid && free_map[alloc_entry]);
 
-  a_free_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_free_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     park_free |-> !free_map[dec_entry]);
 
-  a_link_old_tail: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_link_old_tail: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     link_write |-> !free_map[link_entry]);
 
-  a_take_offered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_take_offered: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     replay_take |-> replay_valid);
 
-  a_link_mode: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_link_mode: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     stream_active && stream_mode == MODE_LINK |-> read_done && !read_tail && read_next_valid);
 
-  a_stream_list: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_stream_list: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     stream_active |-> list_nonempty[stream_queue]);
 
-  a_records_fit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_records_fit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !(record_push && record_count == 4'(RECORDS) && !successor_take));
 
   for (genvar b = 0; b < 2; b++) begin : g_check_candidate
-    a_candidate_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_candidate_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       candidate_valid[b] |-> free_map[{1'(b), candidate[b]}]);
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_check_list
-    a_list_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_list_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       list_nonempty[q] |-> !free_map[list_head[q*PARK_W +: PARK_W]]
         && !free_map[list_tail[q*PARK_W +: PARK_W]]);
   end

@@ -245,8 +245,18 @@ module pasid_reqgen
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start once this unit has been reset: in a two-state run the
+  // reset tree starts at a random value, and so does every register here.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       a_reserve_room:       assert (!outq_reserve || outq_can_reserve);
       a_reserved_headers:   assert (committed >= count);
       a_emit_room:          assert (!emit_valid || count < CW'(OUTQ_DEPTH));

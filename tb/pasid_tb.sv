@@ -1,0 +1,1587 @@
+// ============================================================================
+// pasid_tb.sv: self-checking top-level testbench of the pasid block
+// ============================================================================
+
+module pasid_tb;
+  import pasid_pkg::*;
+  import pasid_ref_pkg::*;
+  import pasid_tb_stim_pkg::*;
+
+  localparam int QW       = $clog2(QUEUES);
+  localparam int WATCHDOG = 200000;
+
+  // hif_clk cycles after hif_rst_n rises before the controller returns
+  // credits; the port opens "a few" cycles after release
+  localparam int CREDIT_START = 4;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam logic [11:0] R_ID            = 12'h000;
+  localparam logic [11:0] R_CONTROL       = 12'h004;
+  localparam logic [11:0] R_STATUS        = 12'h008;
+  localparam logic [11:0] R_TABLE_BASE_LO = 12'h00C;
+  localparam logic [11:0] R_TABLE_BASE_HI = 12'h010;
+  localparam logic [11:0] R_ECC_INJECT    = 12'h014;
+  localparam logic [11:0] R_ECC_CORRECTED = 12'h018;
+  localparam logic [11:0] R_ECC_DETECTED  = 12'h01C;
+  localparam logic [11:0] R_ERROR_EVENT   = 12'h020;
+  localparam logic [11:0] R_HITS          = 12'h024;
+  localparam logic [11:0] R_MISSES        = 12'h028;
+  localparam logic [11:0] R_FAULTS        = 12'h02C;
+  localparam logic [11:0] R_REPLAYS       = 12'h030;
+  localparam logic [11:0] R_RSP_DROPPED   = 12'h034;
+  localparam logic [11:0] R_CPL_DROPPED   = 12'h038;
+  localparam logic [11:0] R_QUEUE_CONFIG  = 12'h400;
+  localparam logic [11:0] R_QUEUE_EMITTED = 12'h800;
+
+  localparam logic [31:0] ID_VALUE        = 32'h5A51_0001;
+
+  // --------------------------------------------------------------------------
+  // Clocks, resets and ports
+  // --------------------------------------------------------------------------
+
+  logic                    core_clk;
+  logic                    hif_clk;
+  logic                    prq_clk;
+  logic                    reg_clk;
+  logic                    scan_clk;
+  logic                    core_rst_n;
+  logic                    hif_rst_n;
+  logic                    prq_rst_n;
+  logic                    reg_rst_n;
+  logic [SCAN_CHAINS-1:0]  scan_out;
+
+  logic                    intake_valid;
+  logic                    intake_ready;
+  logic [DESC_W-1:0]       intake_desc;
+  logic [QW-1:0]           intake_queue;
+  logic [1:0]              host_hdr_valid;
+  logic [PAIR_W-1:0]       host_hdr;
+  logic [1:0]              host_credit;
+  logic                    host_cpl_valid;
+  logic [CPL_TAG_W-1:0]    host_cpl_tag;
+  logic [CPL_STATUS_W-1:0] host_cpl_status;
+  logic [ENTRY_W-1:0]      host_cpl_data;
+  logic                    page_req_valid;
+  logic                    page_req_ready;
+  logic [PRQ_MSG_W-1:0]    page_req_msg;
+  logic                    page_rsp_valid;
+  logic                    page_rsp_ready;
+  logic [PRS_MSG_W-1:0]    page_rsp_msg;
+  logic                    csr_req;
+  logic                    csr_write;
+  logic [CSR_ADDR_W-1:0]   csr_addr;
+  logic [CSR_DATA_W-1:0]   csr_wdata;
+  logic                    csr_ack;
+  logic [CSR_DATA_W-1:0]   csr_rdata;
+
+  longint                  core_cycle;
+  real                     period_ns;
+  int                      core_high_ps;
+  int                      core_low_ps;
+
+  // hif_clk rises on every second rising edge of core_clk, in the same step
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8889;
+    core_high_ps = int'(period_ns * 1000.0) / 2;
+    core_low_ps  = int'(period_ns * 1000.0 + 0.5) - core_high_ps;
+    core_clk = 1'b0;
+    hif_clk  = 1'b0;
+    forever begin
+      #(core_low_ps * 1ps);
+      core_clk = 1'b1;
+      hif_clk  = !hif_clk;
+      #(core_high_ps * 1ps);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    prq_clk = 1'b0;
+    #(313ps);
+    forever #(1000ps) prq_clk = !prq_clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #(1171ps);
+    forever #(2500ps) reg_clk = !reg_clk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #(5000ps) scan_clk = !scan_clk;
+  end
+
+  initial begin
+    core_rst_n = 1'b0;
+    hif_rst_n  = 1'b0;
+    prq_rst_n  = 1'b0;
+    reg_rst_n  = 1'b0;
+    core_cycle = 0;
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // --------------------------------------------------------------------------
+  // Design and bench components
+  // --------------------------------------------------------------------------
+
+  pasid dut (
+    .core_clk        (core_clk),
+    .hif_clk         (hif_clk),
+    .prq_clk         (prq_clk),
+    .reg_clk         (reg_clk),
+    .scan_clk        (scan_clk),
+    .core_rst_n      (core_rst_n),
+    .hif_rst_n       (hif_rst_n),
+    .prq_rst_n       (prq_rst_n),
+    .reg_rst_n       (reg_rst_n),
+    .scan_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         ('0),
+    .scan_out        (scan_out),
+    .intake_valid    (intake_valid),
+    .intake_ready    (intake_ready),
+    .intake_desc     (intake_desc),
+    .intake_queue    (intake_queue),
+    .host_hdr_valid  (host_hdr_valid),
+    .host_hdr        (host_hdr),
+    .host_credit     (host_credit),
+    .host_cpl_valid  (host_cpl_valid),
+    .host_cpl_tag    (host_cpl_tag),
+    .host_cpl_status (host_cpl_status),
+    .host_cpl_data   (host_cpl_data),
+    .page_req_valid  (page_req_valid),
+    .page_req_ready  (page_req_ready),
+    .page_req_msg    (page_req_msg),
+    .page_rsp_valid  (page_rsp_valid),
+    .page_rsp_ready  (page_rsp_ready),
+    .page_rsp_msg    (page_rsp_msg),
+    .csr_req         (csr_req),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata)
+  );
+
+  pasid_tb_intake #(.QW(QW)) u_intake (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .cycle        (core_cycle),
+    .intake_valid (intake_valid),
+    .intake_desc  (intake_desc),
+    .intake_queue (intake_queue),
+    .intake_ready (intake_ready)
+  );
+
+  pasid_tb_host u_host (
+    .hif_clk         (hif_clk),
+    .hif_rst_n       (hif_rst_n),
+    .core_rst_n      (core_rst_n),
+    .cycle           (core_cycle),
+    .host_hdr_valid  (host_hdr_valid),
+    .host_hdr        (host_hdr),
+    .host_credit     (host_credit),
+    .host_cpl_valid  (host_cpl_valid),
+    .host_cpl_tag    (host_cpl_tag),
+    .host_cpl_status (host_cpl_status),
+    .host_cpl_data   (host_cpl_data)
+  );
+
+  pasid_tb_page u_page (
+    .prq_clk        (prq_clk),
+    .prq_rst_n      (prq_rst_n),
+    .core_rst_n     (core_rst_n),
+    .cycle          (core_cycle),
+    .page_req_valid (page_req_valid),
+    .page_req_ready (page_req_ready),
+    .page_req_msg   (page_req_msg),
+    .page_rsp_valid (page_rsp_valid),
+    .page_rsp_ready (page_rsp_ready),
+    .page_rsp_msg   (page_rsp_msg)
+  );
+
+  pasid_tb_csr u_csr (
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .core_rst_n (core_rst_n),
+    .csr_req    (csr_req),
+    .csr_write  (csr_write),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_ack    (csr_ack),
+    .csr_rdata  (csr_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Watchdog
+  // --------------------------------------------------------------------------
+
+  always @(posedge core_clk)
+    if (core_cycle == longint'(WATCHDOG)) begin
+      $display("ERROR %0t: watchdog after %0d core cycles", $time, WATCHDOG);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stimulus
+  // --------------------------------------------------------------------------
+
+  pasid_stimulus stim;
+
+  function automatic void send(int queue, logic [31:0] handle, bit timed);
+    u_intake.push(queue, stim.allowed_desc(queue, handle), timed);
+  endfunction
+
+  function automatic void send_random(int queue, logic [31:0] handle);
+    u_intake.push(queue, stim.random_desc(handle), 1'b0);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset sequences
+  // --------------------------------------------------------------------------
+
+  task automatic wait_init();
+    logic [31:0] status;
+    int          tries;
+    tries = 0;
+    do begin
+      u_csr.read(R_STATUS, status);
+      tries++;
+    end while (!status[0] && tries < 100);
+    if (!status[0])
+      fail("STATUS init done never set after core reset");
+    while (intake_ready !== 1'b1 && tries < 2000) begin
+      @(posedge core_clk);
+      tries++;
+    end
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    hif_rst_n  = 1'b0;
+    prq_rst_n  = 1'b0;
+    reg_rst_n  = 1'b0;
+    wait_cycles(24);
+    #(random_range(0, 3000) * 1ps);
+    reg_rst_n = 1'b1;
+    #(random_range(0, 3000) * 1ps);
+    prq_rst_n = 1'b1;
+    #(random_range(0, 3000) * 1ps);
+    hif_rst_n = 1'b1;
+
+    // core last, once the others are out of reset in every domain
+    wait_cycles(16);
+    #(random_range(0, 800) * 1ps);
+    core_rst_n = 1'b1;
+    wait_init();
+  endtask
+
+  // Host table base and the queues that allow privileged requests
+  task automatic setup(bit random_base, int privileged_queues);
+    logic [63:0] base;
+    base = random_base ? {random32(), random32()} : 64'd0;
+    base[2:0] = 3'd0;
+    u_csr.write(R_TABLE_BASE_LO, base[31:0]);
+    u_csr.write(R_TABLE_BASE_HI, base[63:32]);
+    model.table_base = base;
+    for (int q = 0; q < privileged_queues; q++) begin
+      u_csr.write(R_QUEUE_CONFIG + 12'(4 * q), 32'h3);
+      model.queue_priv[q] = 1'b1;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Waiting for an idle block
+  // --------------------------------------------------------------------------
+
+  task automatic wait_sent(int limit);
+    int waited;
+    waited = 0;
+    while (u_intake.waiting() > 0 && waited < limit) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    if (u_intake.waiting() > 0)
+      fail($sformatf("intake still holds %0d descriptors after %0d cycles", u_intake.waiting(), limit));
+  endtask
+
+  task automatic drain(int limit);
+    logic [31:0] status;
+    int          waited;
+    wait_sent(limit);
+    waited = 0;
+    while (model.emits_pending() > 0 && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (model.emits_pending() > 0) begin
+      fail($sformatf("%0d requests never came out", model.emits_pending()));
+      foreach (model.requests[s])
+        if (model.requests[s].outcome == EXPECT_EMIT) begin
+          $display("  missing: queue %0d serial %0d handle %08h", model.requests[s].queue, s,
+                   model.requests[s].desc[31:0]);
+          break;
+        end
+    end
+    waited = 0;
+    do begin
+      u_csr.read(R_STATUS, status);
+      waited++;
+    end while (status[21:2] != 0 && waited < 200);
+    if (status[21:2] != 0)
+      fail($sformatf("block not idle after drain, STATUS %08h", status));
+    wait_cycles(64);
+    model.retire_remaining();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register checks
+  // --------------------------------------------------------------------------
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] data);
+    u_csr.read(addr, data);
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] value);
+    u_csr.expect_read(addr, value, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic check_errors();
+    logic [31:0] event_word;
+    int          expected;
+    expected = model.error_tally + u_host.error_fills;
+    read_reg(R_ERROR_EVENT, event_word);
+    if (int'(event_word[30:16]) != (expected > 32767 ? 32767 : expected))
+      fail($sformatf("ERROR_EVENT counts %0d errors, expected %0d", event_word[30:16], expected));
+    if (event_word[31] != (expected > 0))
+      fail($sformatf("ERROR_EVENT valid is %0d with %0d errors", event_word[31], expected));
+    if (expected > 0 && !model.error_causes.exists(int'(event_word[10:8])) &&
+        !(u_host.error_fills > 0 && event_word[10:8] == CAUSE_FETCH))
+      fail($sformatf("ERROR_EVENT first cause %0d is none of the errors expected", event_word[10:8]));
+    u_csr.write(R_ERROR_EVENT, 32'h8000_0000);
+    expect_reg(R_ERROR_EVENT, 32'h0);
+    model.clear_errors();
+    u_host.error_fills = 0;
+  endtask
+
+  task automatic check_emitted();
+    for (int q = 0; q < QUEUES; q++)
+      expect_reg(R_QUEUE_EMITTED + 12'(4 * q), 32'(model.emitted[q]));
+  endtask
+
+  task automatic clear_counters();
+    u_csr.write(R_HITS, 32'h0);
+    u_csr.write(R_MISSES, 32'h0);
+    u_csr.write(R_FAULTS, 32'h0);
+    u_csr.write(R_REPLAYS, 32'h0);
+    u_host.clear_counts();
+  endtask
+
+  task automatic expect_at_least(logic [11:0] addr, int value, string name);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (int'(data) < value)
+      fail($sformatf("%s is %0d, expected at least %0d", name, data, value));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  logic [31:0] warm [$];
+
+  // Contexts that every test starts from, fetched and cached
+  task automatic warm_up(int count);
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] handle;
+      handle = stim.add_context(1'b1);
+      warm.push_back(handle);
+      send(int'(random_below(QUEUES)), handle, 1'b0);
+    end
+    drain(20000);
+  endtask
+
+  function automatic logic [31:0] any_warm();
+    return warm[random_below(warm.size())];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // workload: all-hit throughput and hit latency
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    localparam int REQUESTS = 4096;
+    real         percent;
+    logic [31:0] data;
+    u_host.pool      = 48;
+    u_host.delay_min = 2;
+    u_host.delay_max = 10;
+    power_on();
+    setup(1'b1, 16);
+    u_intake.gap_percent = 20;
+    warm_up(192);
+    expect_reg(R_MISSES, 32'd192);
+    foreach (warm[i])
+      if (u_host.fetches_of[warm[i]] != 1)
+        fail($sformatf("handle %08h fetched %0d times in the warm-up", warm[i], u_host.fetches_of[warm[i]]));
+    clear_counters();
+
+    // single hits into an idle pipeline
+    u_intake.gap_percent = 0;
+    for (int i = 0; i < 16; i++) begin
+      send(int'(random_below(QUEUES)), any_warm(), 1'b1);
+      wait_cycles(40);
+    end
+    drain(4000);
+
+    // sustained hits, intake valid every cycle
+    u_host.measuring = 1'b1;
+    for (int i = 0; i < REQUESTS; i++)
+      send(int'(random_below(QUEUES)), any_warm(), 1'b1);
+    drain(40000);
+    u_host.measuring = 1'b0;
+    percent = 100.0 * real'(u_host.measured) / real'(u_host.measure_last - u_host.measure_first + 2);
+    $display("FIGURE hit_throughput_pct %0.3f", percent);
+    $display("MEASURE hit_requests %0d cycles %0d latency_max %0d", u_host.measured,
+             u_host.measure_last - u_host.measure_first + 2, model.latency_max);
+    if (u_host.measured != REQUESTS)
+      fail($sformatf("throughput window holds %0d requests", u_host.measured));
+    if (percent < 99.9)
+      fail($sformatf("hit throughput %0.3f%% is below 99.9%%", percent));
+
+    expect_reg(R_HITS, 32'(REQUESTS + 16));
+    expect_reg(R_MISSES, 32'd0);
+    expect_reg(R_FAULTS, 32'd0);
+    expect_reg(R_REPLAYS, 32'd0);
+    read_reg(R_ECC_CORRECTED, data);
+    if (data != 0)
+      fail($sformatf("ECC_CORRECTED is %0d without injection", data));
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // miss: fetch limit, merged misses, slow and reordered completions, errors
+  // --------------------------------------------------------------------------
+
+  task automatic test_miss();
+    logic [31:0] handles [$];
+    logic [31:0] merged;
+    logic [31:0] failing;
+    logic [31:0] status;
+    logic [31:0] data;
+    int          waited;
+    u_host.delay_min = 4;
+    u_host.delay_max = 40;
+    power_on();
+    setup(1'b1, 8);
+    u_intake.gap_percent = 20;
+    warm_up(32);
+    clear_counters();
+
+    // eight fetches in flight, the rest wait for a free entry
+    u_host.hold_all = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] handle;
+      handle = stim.add_context(1'b1);
+      handles.push_back(handle);
+      send(i, handle, 1'b0);
+      send(i, any_warm(), 1'b0);
+    end
+    waited = 0;
+    while (u_host.outstanding() < FETCHES && waited < 3000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    wait_cycles(400);
+    if (u_host.outstanding() != FETCHES || u_host.outstanding_max != FETCHES)
+      fail($sformatf("%0d fetches in flight with twelve misses waiting (peak %0d)", u_host.outstanding(),
+                     u_host.outstanding_max));
+    read_reg(R_STATUS, status);
+    if (int'(status[21:18]) != FETCHES)
+      fail($sformatf("STATUS fetches used %0d, expected 8", status[21:18]));
+    u_host.delay_min = 4;
+    u_host.delay_max = 60;
+    u_host.hold_all  = 1'b0;
+    drain(20000);
+
+    // one fetch for a handle missed from several queues
+    merged = stim.add_context(1'b1);
+    u_host.hold_handle[merged] = 1'b1;
+    for (int q = 16; q < 22; q++) begin
+      send(q, merged, 1'b0);
+      send(q, any_warm(), 1'b0);
+      send(q, any_warm(), 1'b0);
+    end
+    wait_sent(4000);
+    wait_cycles(200);
+    send(22, merged, 1'b0);
+    wait_cycles(300);
+    if (!u_host.fetches_of.exists(merged) || u_host.fetches_of[merged] != 1)
+      fail("merged misses did not share one fetch");
+    u_host.hold_handle.delete(merged);
+    drain(20000);
+    if (u_host.fetches_of[merged] != 1)
+      fail($sformatf("handle of the merged misses fetched %0d times", u_host.fetches_of[merged]));
+
+    // random traffic, slow and reordered completions, permission and validity errors
+    for (int i = 0; i < 24; i++) begin
+      logic [31:0] handle;
+      context_t    entry;
+      handle = stim.new_handle(-1);
+      entry  = stim.context_of(stim.new_pasid(), 1'b1, 4'(random32()));
+      entry.present = !chance(15);
+      model.add_context(handle, entry);
+      handles.push_back(handle);
+    end
+    u_host.delay_min = 1;
+    u_host.delay_max = 80;
+    for (int i = 0; i < 1500; i++) begin
+      int queue;
+      queue = int'(random_below(QUEUES));
+      if (chance(60))
+        send(queue, any_warm(), 1'b0);
+      else
+        send_random(queue, handles[random_below(handles.size())]);
+    end
+    drain(40000);
+    check_errors();
+
+    // error completion: every waiter ends with CAUSE_NOT_VALID
+    failing = stim.add_context(1'b1);
+    model.fetch_fails[failing] = 1'b1;
+    u_host.hold_handle[failing] = 1'b1;
+    for (int q = 24; q < 27; q++) begin
+      send(q, failing, 1'b0);
+      send(q, any_warm(), 1'b0);
+      send(q, failing, 1'b0);
+    end
+    wait_sent(4000);
+    wait_cycles(200);
+    u_host.hold_handle.delete(failing);
+    drain(20000);
+    read_reg(R_ERROR_EVENT, data);
+    if (data[10:8] != CAUSE_FETCH)
+      fail($sformatf("first error after a failed fetch has cause %0d, expected CAUSE_FETCH", data[10:8]));
+    if (u_host.error_fills != 1)
+      fail($sformatf("%0d error completions for one failing fetch", u_host.error_fills));
+    check_errors();
+
+    // completion for an idle fetch entry
+    u_host.forge_completion();
+    wait_cycles(100);
+    expect_reg(R_CPL_DROPPED, 32'd1);
+
+    drain(4000);
+    expect_reg(R_MISSES, 32'(u_host.fetch_count));
+    expect_at_least(R_REPLAYS, int'(u_host.fetch_count), "REPLAYS");
+    expect_reg(R_FAULTS, 32'd0);
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fault: page requests, responses and replay
+  // --------------------------------------------------------------------------
+
+  task automatic wait_page_requests(int count, int limit);
+    int waited;
+    waited = 0;
+    while (u_page.requests_seen < count && waited < limit) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    if (u_page.requests_seen < count)
+      fail($sformatf("%0d page requests seen, expected %0d", u_page.requests_seen, count));
+  endtask
+
+  task automatic test_fault();
+    logic [31:0] faulting;
+    logic [31:0] sibling;
+    logic [31:0] status;
+    logic [19:0] pasid;
+    int          seen;
+    int          set;
+    u_host.delay_min = 2;
+    u_host.delay_max = 20;
+    u_page.delay_min = 20;
+    u_page.delay_max = 80;
+    power_on();
+    setup(1'b1, 8);
+    u_intake.gap_percent = 25;
+    warm_up(24);
+    clear_counters();
+
+    // one page request for a PASID used from many queues (R1)
+    pasid    = stim.new_pasid();
+    faulting = stim.add_context_in(-1, pasid, 1'b0);
+    sibling  = stim.add_context_in(-1, pasid, 1'b1);
+    u_page.hold_pasid[pasid] = 1'b1;
+    send(0, faulting, 1'b0);
+    for (int i = 0; i < 400; i++) begin
+      int queue;
+      queue = int'(random_below(10));
+      if (chance(30))
+        send(queue, faulting, 1'b0);
+      else if (chance(30))
+        send(queue, sibling, 1'b0);
+      else
+        send(queue, any_warm(), 1'b0);
+    end
+    wait_sent(20000);
+    wait_page_requests(1, 4000);
+    wait_cycles(300);
+    if (u_page.requests_seen != 1)
+      fail($sformatf("%0d page requests for one faulting PASID", u_page.requests_seen));
+    read_reg(R_STATUS, status);
+    if (status[17:12] != 1)
+      fail($sformatf("STATUS faults used %0d, expected 1", status[17:12]));
+    u_page.hold_pasid.delete(pasid);
+    drain(20000);
+
+    // context evicted and fetched again while its fault is pending (S6)
+    seen     = u_page.requests_seen;
+    set      = int'(random_below(256));
+    pasid    = stim.new_pasid();
+    faulting = stim.add_context_in(set, pasid, 1'b0);
+    u_page.hold_pasid[pasid] = 1'b1;
+    send(0, faulting, 1'b0);
+    wait_page_requests(seen + 1, 4000);
+    for (int i = 0; i < 6; i++)
+      send(1 + i % 3, stim.add_context_in(set, stim.new_pasid(), 1'b1), 1'b0);
+    wait_sent(4000);
+    wait_cycles(400);
+    send(4, faulting, 1'b0);
+    wait_sent(4000);
+    wait_cycles(400);
+    if (u_host.fetches_of[faulting] != 2)
+      fail($sformatf("evicted context fetched %0d times, expected 2", u_host.fetches_of[faulting]));
+    for (int i = 0; i < 6; i++)
+      send(1 + i % 3, stim.add_context_in(set, stim.new_pasid(), 1'b1), 1'b0);
+    wait_sent(4000);
+    wait_cycles(400);
+    u_host.hold_handle[faulting] = 1'b1;
+    send(5, faulting, 1'b0);
+    send(5, any_warm(), 1'b0);
+    wait_sent(4000);
+    wait_cycles(200);
+    if (u_host.fetches_of[faulting] != 3)
+      fail("no fetch of the evicted context in flight at its page response");
+    u_host.hold_older[faulting] = core_cycle;
+    u_host.hold_handle.delete(faulting);
+
+    // the response wakes queues 0 and 4, which fetch again past the stale fetch
+    u_page.hold_pasid.delete(pasid);
+    while (u_page.waiting() > 0)
+      wait_cycles(8);
+    wait_cycles(300);
+    if (u_host.fetches_of[faulting] != 4 || model.queue_depth(0) != 0 || model.queue_depth(4) != 0)
+      fail($sformatf("waiters of the response still wait behind the stale fetch (%0d fetches)",
+                     u_host.fetches_of[faulting]));
+    u_host.hold_older.delete(faulting);
+    wait_cycles(300);
+    send(6, faulting, 1'b0);
+    drain(20000);
+    if (u_page.requests_seen != seen + 1)
+      fail($sformatf("%0d page requests for the evicted context, expected one", u_page.requests_seen - seen));
+
+    // failed responses end the waiting heads with CAUSE_PAGE
+    for (int code = 1; code <= 3; code++) begin
+      pasid    = stim.new_pasid();
+      faulting = stim.add_context_in(-1, pasid, 1'b0);
+      u_page.next_code[pasid] = code;
+      send(10, faulting, 1'b0);
+      for (int i = 0; i < 4; i++)
+        send(10, any_warm(), 1'b0);
+      send(11, faulting, 1'b0);
+      send(12, faulting, 1'b0);
+      send(12, any_warm(), 1'b0);
+      drain(20000);
+      check_errors();
+    end
+
+    // unmatched responses: idle, and a wrong PASID for a pending fault
+    u_page.inject(int'(random_below(FAULTS)), PASID_UNUSED, 0);
+    wait_cycles(200);
+    expect_reg(R_RSP_DROPPED, 32'd1);
+    seen     = u_page.requests_seen;
+    pasid    = stim.new_pasid();
+    faulting = stim.add_context_in(-1, pasid, 1'b0);
+    u_page.hold_pasid[pasid] = 1'b1;
+    send(13, faulting, 1'b0);
+    wait_page_requests(seen + 1, 4000);
+    u_page.inject(u_page.last_index, pasid ^ 20'h00400, 0);
+    wait_cycles(300);
+    expect_reg(R_RSP_DROPPED, 32'd2);
+    read_reg(R_STATUS, status);
+    if (status[17:12] != 1)
+      fail("fault freed by a response with the wrong PASID");
+    u_page.hold_pasid.delete(pasid);
+    drain(20000);
+
+    // all 32 fault entries in use, one head of each queue waiting
+    seen = u_page.requests_seen;
+    u_page.hold_all = 1'b1;
+    for (int q = 0; q < QUEUES; q++) begin
+      send(q, stim.add_context(1'b0), 1'b0);
+      send(q, any_warm(), 1'b0);
+    end
+    wait_page_requests(seen + QUEUES, 20000);
+    wait_cycles(600);
+    if (u_page.requests_seen != seen + QUEUES)
+      fail($sformatf("%0d page requests for %0d faulting heads", u_page.requests_seen - seen, QUEUES));
+    read_reg(R_STATUS, status);
+    if (int'(status[17:12]) != (QUEUES < FAULTS ? QUEUES : FAULTS))
+      fail($sformatf("STATUS faults used %0d with every queue faulting", status[17:12]));
+    u_page.hold_all = 1'b0;
+    drain(20000);
+
+    expect_reg(R_FAULTS, 32'(u_page.requests_seen));
+    expect_reg(R_RSP_DROPPED, 32'(u_page.forced_accepted));
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // parkfull: 512 parked requests behind one fault (R2)
+  // --------------------------------------------------------------------------
+
+  task automatic test_parkfull();
+    logic [31:0] faulting;
+    logic [31:0] sibling;
+    logic [31:0] status;
+    logic [19:0] pasid;
+    longint      transfers;
+    int          waited;
+    int          still;
+    u_host.delay_min = 2;
+    u_host.delay_max = 10;
+    power_on();
+    setup(1'b1, 8);
+    u_intake.gap_percent = 10;
+    warm_up(16);
+    clear_counters();
+
+    pasid    = stim.new_pasid();
+    faulting = stim.add_context_in(-1, pasid, 1'b0);
+    sibling  = stim.add_context_in(-1, pasid, 1'b1);
+    send(0, sibling, 1'b0);
+    drain(4000);
+    u_page.hold_pasid[pasid] = 1'b1;
+    send(0, faulting, 1'b0);
+    wait_page_requests(1, 4000);
+
+    // flood until intake stops
+    u_intake.gap_percent = 0;
+    for (int i = 0; i < 720; i++) begin
+      int queue;
+      queue = int'(random_below(16));
+      if (chance(60))
+        send(queue, sibling, 1'b0);
+      else if (chance(60))
+        send(queue, faulting, 1'b0);
+      else
+        send(queue, any_warm(), 1'b0);
+    end
+    waited = 0;
+    still  = 0;
+    transfers = u_intake.transfers;
+    while (still < 300 && waited < 8000) begin
+      wait_cycles(1);
+      waited++;
+      if (u_intake.transfers == transfers)
+        still++;
+      else begin
+        still = 0;
+        transfers = u_intake.transfers;
+      end
+    end
+    if (still < 300)
+      fail("intake never stopped with the park buffer filling");
+    read_reg(R_STATUS, status);
+    if (int'(status[11:2]) != PARK_ENTRIES)
+      fail($sformatf("STATUS park entries used %0d, expected 512", status[11:2]));
+    wait_cycles(500);
+    if (u_intake.transfers != transfers)
+      fail("intake took descriptors with the park buffer full");
+    if (intake_ready !== 1'b0)
+      fail("intake_ready high with the park buffer full");
+    $display("MEASURE park_full_after %0d descriptors", transfers);
+
+    // response: the heads miss again and wait in place for the fetch
+    u_host.hold_handle[faulting] = 1'b1;
+    u_page.hold_pasid.delete(pasid);
+    wait_cycles(600);
+    u_host.hold_handle.delete(faulting);
+    drain(60000);
+    expect_reg(R_FAULTS, 32'd1);
+    expect_at_least(R_REPLAYS, PARK_ENTRIES, "REPLAYS");
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // replay: replay progress while another queue parks (R3), recovery (S3)
+  // --------------------------------------------------------------------------
+
+  task automatic test_replay();
+    logic [31:0] blocked_a;
+    logic [31:0] blocked_b;
+    logic [31:0] missing;
+    logic [19:0] pasid_a;
+    logic [19:0] pasid_b;
+    longint      span;
+    longint      parked_during;
+    int          count;
+    int          start;
+    int          found;
+    real         percent;
+    u_host.pool      = 48;
+    u_host.delay_min = 2;
+    u_host.delay_max = 6;
+    u_page.delay_min = 10;
+    u_page.delay_max = 20;
+    power_on();
+    setup(1'b1, 8);
+    u_intake.gap_percent = 10;
+    warm_up(8);
+    clear_counters();
+
+    // queue 1 parks 200 behind one fault, queue 0 behind another
+    pasid_a   = stim.new_pasid();
+    pasid_b   = stim.new_pasid();
+    blocked_a = stim.add_context_in(-1, pasid_a, 1'b0);
+    blocked_b = stim.add_context_in(-1, pasid_b, 1'b0);
+    u_page.hold_pasid[pasid_a] = 1'b1;
+    u_page.hold_pasid[pasid_b] = 1'b1;
+    send(0, blocked_a, 1'b0);
+    send(1, blocked_b, 1'b0);
+    wait_page_requests(2, 4000);
+    u_intake.gap_percent = 0;
+    for (int i = 0; i < 200; i++)
+      send(1, any_warm(), 1'b0);
+    wait_sent(4000);
+    wait_cycles(50);
+
+    // queue 0 parks every cycle while queue 1 replays
+    for (int i = 0; i < 260; i++)
+      send(0, any_warm(), 1'b0);
+    wait_cycles(40);
+    u_host.watch_queue = 1;
+    u_host.watch_cycles.delete();
+    parked_during = u_intake.transfers;
+    u_page.hold_pasid.delete(pasid_b);
+    count = 0;
+    while (u_host.watch_cycles.size() < 201 && count < 8000) begin
+      wait_cycles(8);
+      count += 8;
+    end
+    if (u_host.watch_cycles.size() < 201)
+      fail($sformatf("queue 1 replayed only %0d of 201", u_host.watch_cycles.size()));
+    else begin
+      span = u_host.watch_cycles[200] - u_host.watch_cycles[0];
+      $display("MEASURE replay_span %0d cycles for 200 replays, %0d intake transfers meanwhile", span,
+               u_intake.transfers - parked_during);
+      if (span > 2 * 200 + 24)
+        fail($sformatf("200 replays took %0d cycles, more than two a replay", span));
+    end
+    u_host.watch_queue = -1;
+    u_page.hold_pasid.delete(pasid_a);
+    drain(20000);
+
+    // one miss in a busy queue, then back to one request a cycle (S3)
+    missing = stim.add_context(1'b1);
+    u_host.delay_min = 30;
+    u_host.delay_max = 40;
+    u_host.watch_queue = 2;
+    u_host.watch_cycles.delete();
+    for (int i = 0; i < 400; i++)
+      send(2, any_warm(), 1'b0);
+    send(2, missing, 1'b0);
+    for (int i = 0; i < 3000; i++)
+      send(2, any_warm(), 1'b0);
+    drain(40000);
+    count = u_host.watch_cycles.size();
+    if (count != 3401)
+      fail($sformatf("queue 2 emitted %0d of 3401", count));
+    else begin
+      found = -1;
+      for (start = 401; start + 256 <= count && found < 0; start++)
+        if (u_host.watch_cycles[start + 255] - u_host.watch_cycles[start] + 2 <= 256)
+          found = start;
+      percent = 100.0 * 1000.0 / real'(u_host.watch_cycles[count - 1] - u_host.watch_cycles[count - 1000] + 2);
+      $display("MEASURE s3_recovery %0d cycles, final_rate_pct %0.2f",
+               found < 0 ? -1 : u_host.watch_cycles[found] - u_host.watch_cycles[400], percent);
+      if (found < 0)
+        fail("queue 2 never returned to one request a cycle after its miss");
+      if (percent < 99.0)
+        fail($sformatf("queue 2 runs at %0.2f%% after its miss", percent));
+    end
+    u_host.watch_queue = -1;
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // credit: starvation, return, both slots, no double counting (R4)
+  // --------------------------------------------------------------------------
+
+  task automatic expect_headers(longint expected, string step);
+    wait_cycles(300);
+    if (u_host.received != expected)
+      fail($sformatf("%s: %0d headers, expected %0d", step, u_host.received, expected));
+  endtask
+
+  task automatic test_credit();
+    longint      base;
+    logic [31:0] missing;
+    u_host.pool      = 16;
+    u_host.delay_min = 2;
+    u_host.delay_max = 10;
+    power_on();
+    setup(1'b1, 8);
+    u_intake.gap_percent = 10;
+    warm_up(16);
+    if (u_host.credits_held() != 16)
+      fail($sformatf("block holds %0d credits after the warm-up, expected 16", u_host.credits_held()));
+
+    // starvation: exactly the held credits are used
+    u_host.auto_return = 1'b0;
+    base = u_host.received;
+    for (int i = 0; i < 60; i++)
+      send(int'(random_below(QUEUES)), any_warm(), 1'b0);
+    expect_headers(base + 16, "starved");
+
+    // single returns on either slot
+    for (int i = 0; i < 5; i++) begin
+      u_host.script.push_back(2'b01);
+      repeat (int'(random_below(6)))
+        u_host.script.push_back(2'b00);
+    end
+    expect_headers(base + 21, "slot 0 returns");
+    for (int i = 0; i < 3; i++) begin
+      u_host.script.push_back(2'b10);
+      u_host.script.push_back(2'b00);
+    end
+    expect_headers(base + 24, "slot 1 returns");
+
+    // both slots in one hif cycle, four cycles running
+    repeat (4)
+      u_host.script.push_back(2'b11);
+    expect_headers(base + 32, "both slots");
+
+    // a return held for several hif cycles counts once a cycle
+    repeat (6)
+      u_host.script.push_back(2'b01);
+    expect_headers(base + 38, "held return");
+    repeat (3)
+      u_host.script.push_back(2'b11);
+    repeat (10)
+      u_host.script.push_back(2'b10);
+    expect_headers(base + 54, "mixed returns");
+    u_host.grant(6);
+    expect_headers(base + 60, "last returns");
+    drain(4000);
+
+    // a miss with no credit: the fetch waits too
+    missing = stim.add_context(1'b1);
+    base = u_host.received;
+    send(7, missing, 1'b0);
+    send(7, any_warm(), 1'b0);
+    expect_headers(base, "fetch without credit");
+    u_host.grant(1);
+    expect_headers(base + 1, "fetch with one credit");
+    u_host.grant(2);
+    expect_headers(base + 3, "requests after the fetch");
+
+    // random returns, bursts on both slots
+    u_host.auto_return      = 1'b1;
+    u_host.return_delay_max = 20;
+    u_host.grant(16 - u_host.credits_held());
+    u_intake.gap_percent = 0;
+    for (int i = 0; i < 1500; i++)
+      send(int'(random_below(QUEUES)), any_warm(), 1'b0);
+    drain(20000);
+    wait_cycles(200);
+    if (u_host.credits_held() != 16)
+      fail($sformatf("block holds %0d credits at the end, expected 16", u_host.credits_held()));
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core: core reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic traffic_mix(int count, logic [31:0] slow [$]);
+    for (int i = 0; i < count; i++) begin
+      int queue;
+      queue = 8 + int'(random_below(QUEUES - 8));
+      if (chance(70))
+        send(queue, any_warm(), 1'b0);
+      else if (chance(60))
+        send(queue, stim.add_context(1'b1), 1'b0);
+      else
+        send(queue, slow[random_below(slow.size())], 1'b0);
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] slow [$];
+    logic [31:0] data;
+    u_host.delay_min = 10;
+    u_host.delay_max = 60;
+    u_page.delay_min = 40;
+    u_page.delay_max = 120;
+    power_on();
+    setup(1'b0, 0);
+    u_intake.gap_percent = 20;
+    warm_up(16);
+    for (int i = 0; i < 4; i++)
+      slow.push_back(stim.add_context(1'b0));
+    traffic_mix(3000, slow);
+    wait_cycles(1500);
+
+    // register write whose request rises with the reset
+    fork
+      u_csr.write(R_QUEUE_CONFIG + 12'(4 * 5), 32'h3);
+    join_none
+    @(posedge csr_req);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    u_host.hold_all = 1'b1;
+    wait_cycles(12);
+    model.forget_lost();
+    wait_cycles(random_range(20, 60));
+    #(random_range(0, 800) * 1ps);
+    core_rst_n = 1'b1;
+    wait_cycles(400);
+    u_host.hold_all = 1'b0;
+    wait_init();
+    u_csr.expect_read(R_QUEUE_CONFIG + 12'(4 * 5), 32'h3, 32'h3);
+    model.queue_priv[5] = 1'b1;
+    u_csr.write(R_QUEUE_CONFIG + 12'(4 * 5), 32'h1);
+    model.queue_priv[5] = 1'b0;
+    u_csr.expect_read(R_QUEUE_CONFIG + 12'(4 * 5), 32'h1, 32'h3);
+
+    // traffic carries on from the first cycle intake is open
+    drain(60000);
+    read_reg(R_ID, data);
+    if (data != ID_VALUE)
+      fail("ID wrong after core reset");
+    check_emitted();
+    check_errors();
+
+    // second reset in a stream of hits, headers leaving every cycle
+    warm.delete();
+    warm_up(16);
+    u_intake.gap_percent = 0;
+    for (int i = 0; i < 1000; i++)
+      send(8 + int'(random_below(QUEUES - 8)), any_warm(), 1'b0);
+    wait_cycles(random_range(200, 400));
+
+    // falls in the core cycle that ends on a hif_clk edge
+    @(negedge hif_clk);
+    #(random_range(0, 400) * 1ps);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    wait_cycles(12);
+    model.forget_lost();
+    wait_cycles(random_range(20, 60));
+    #(random_range(0, 800) * 1ps);
+    core_rst_n = 1'b1;
+    wait_init();
+    drain(20000);
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_hif: hif reset alone, fetches aborted, stale completions (S1)
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_hif();
+    logic [31:0] slow [$];
+    longint      base;
+    int          held;
+    u_host.pool           = 24;
+    u_host.delay_min      = 20;
+    u_host.delay_max      = 90;
+    power_on();
+    setup(1'b1, 8);
+    u_host.start_delay = CREDIT_START;
+    u_intake.gap_percent = 15;
+    warm_up(16);
+    slow.push_back(any_warm());
+    clear_counters();
+    traffic_mix(2500, slow);
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      wait_cycles(1200);
+      if (u_host.outstanding() == 0)
+        $display("NOTE no fetch in flight at hif reset %0d", pulse);
+      #(random_range(0, 1700) * 1ps);
+      hif_rst_n = 1'b0;
+      u_host.noise_in_reset = 1'b1;
+      wait_cycles(random_range(20, 60));
+      u_host.noise_in_reset = 1'b0;
+      wait_cycles(4);
+      #(random_range(0, 1700) * 1ps);
+      hif_rst_n = 1'b1;
+    end
+    drain(60000);
+    expect_reg(R_CPL_DROPPED, 32'(u_host.stale_sent));
+    $display("MEASURE stale_completions %0d", u_host.stale_sent);
+
+    // the credits taken in the first cycle after the reset all count
+    u_host.auto_return = 1'b0;
+    held = u_host.credits_held();
+    base = u_host.received;
+    for (int i = 0; i < held + 4; i++)
+      send(int'(random_below(QUEUES)), any_warm(), 1'b0);
+    expect_headers(base + longint'(held), "credits after hif reset");
+    u_host.auto_return = 1'b1;
+    u_host.grant(4);
+    drain(4000);
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_prq: prq reset alone, pending faults raised again
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_prq();
+    logic [31:0] slow [$];
+    int          waited;
+    u_page.delay_min      = 100;
+    u_page.delay_max      = 300;
+    u_page.noise_in_reset = 1'b1;
+    power_on();
+    setup(1'b1, 8);
+    u_intake.gap_percent = 20;
+    warm_up(16);
+    clear_counters();
+    for (int i = 0; i < 8; i++)
+      slow.push_back(stim.add_context(1'b0));
+    for (int i = 0; i < 2000; i++) begin
+      int queue;
+      queue = int'(random_below(QUEUES));
+      if (chance(75))
+        send(queue, any_warm(), 1'b0);
+      else
+        send(queue, slow[random_below(slow.size())], 1'b0);
+    end
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      waited = 0;
+      while (u_page.waiting() < 2 && waited < 8000) begin
+        wait_cycles(8);
+        waited += 8;
+      end
+      wait_cycles(random_range(0, 200));
+      #(random_range(0, 1900) * 1ps);
+      prq_rst_n = 1'b0;
+      wait_cycles(random_range(24, 80));
+      #(random_range(0, 1900) * 1ps);
+      prq_rst_n = 1'b1;
+      wait_cycles(600);
+    end
+    drain(80000);
+    expect_reg(R_RSP_DROPPED, 32'(u_page.forced_accepted));
+    if (u_page.forced_accepted != 3)
+      fail($sformatf("%0d responses offered in reset were taken after it, expected 3", u_page.forced_accepted));
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_reg: reg reset alone during register traffic (R5)
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] config_word [QUEUES];
+    bit          done;
+    power_on();
+    setup(1'b1, 8);
+    u_intake.gap_percent = 20;
+    warm_up(16);
+    for (int q = 0; q < QUEUES; q++)
+      config_word[q] = q < 8 ? 32'h3 : 32'h1;
+    for (int i = 0; i < 2500; i++)
+      send(int'(random_below(QUEUES - 8)), any_warm(), 1'b0);
+
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      int queue;
+      queue = QUEUES - 8 + int'(random_below(8));
+
+      // a write cut by the reg reset
+      fork
+        begin
+          logic [31:0] unused;
+          u_csr.access(1'b1, R_QUEUE_CONFIG + 12'(4 * queue), 32'h2, unused, done);
+        end
+      join_none
+      @(posedge csr_req);
+      if (pulse < 2) begin
+        #(1ps);
+      end else begin
+        repeat (random_range(1, 4))
+          @(posedge reg_clk);
+        #(random_range(0, 4000) * 1ps);
+      end
+      reg_rst_n = 1'b0;
+      repeat (random_range(8, 14))
+        @(posedge reg_clk);
+      #(random_range(0, 4000) * 1ps);
+      reg_rst_n = 1'b1;
+      wait (u_csr.completed == u_csr.issued);
+
+      // first access after the reset, then no late repeat of the cut one
+      u_csr.read(R_QUEUE_CONFIG + 12'(4 * queue), data);
+      if (done)
+        config_word[queue] = 32'h2;
+      else if (data[1:0] == 2'h2)
+        config_word[queue] = 32'h2;
+      if (data[1:0] != config_word[queue][1:0])
+        fail($sformatf("queue %0d config reads %0h after the reg reset, expected %0h", queue, data[1:0],
+                       config_word[queue][1:0]));
+      value = 32'(random_range(0, 3));
+      u_csr.write(R_QUEUE_CONFIG + 12'(4 * queue), value);
+      config_word[queue] = value;
+      repeat (40)
+        @(posedge reg_clk);
+      u_csr.expect_read(R_QUEUE_CONFIG + 12'(4 * queue), value, 32'h3);
+      u_csr.expect_read(R_TABLE_BASE_LO, model.table_base[31:0], 32'hFFFF_FFFF);
+      u_csr.expect_read(R_TABLE_BASE_HI, model.table_base[63:32], 32'hFFFF_FFFF);
+      wait_cycles(random_range(100, 600));
+    end
+    for (int q = 0; q < QUEUES; q++)
+      u_csr.expect_read(R_QUEUE_CONFIG + 12'(4 * q), config_word[q], 32'h3);
+    drain(40000);
+    read_reg(R_ID, data);
+    if (data != ID_VALUE)
+      fail("ID wrong after reg reset");
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ecc: injected tag and data errors
+  // --------------------------------------------------------------------------
+
+  task automatic ecc_case(bit [1:0] tag_bits, bit [1:0] data_bits, int later, output int fetches);
+    logic [31:0] handle;
+    logic [31:0] data;
+    handle = stim.add_context(1'b1);
+    u_csr.write(R_ECC_INJECT, {23'd0, 1'b1, 4'd0, data_bits, tag_bits});
+    send(int'(random_below(QUEUES)), handle, 1'b0);
+    drain(4000);
+    read_reg(R_ECC_INJECT, data);
+    if (data[8])
+      fail("ECC_INJECT arm bit still set after the fill");
+    for (int i = 0; i < later; i++) begin
+      send(int'(random_below(QUEUES)), handle, 1'b0);
+      drain(2000);
+    end
+    fetches = u_host.fetches_of[handle];
+  endtask
+
+  task automatic test_ecc();
+    int          fetches;
+    power_on();
+    setup(1'b1, 8);
+    clear_counters();
+
+    // one check bit of the tag: corrected on every lookup of the set
+    ecc_case(2'd1, 2'd0, 5, fetches);
+    expect_reg(R_ECC_CORRECTED, 32'd6);
+    expect_reg(R_ECC_DETECTED, 32'd0);
+    if (fetches != 1)
+      fail($sformatf("corrected tag error caused %0d fetches", fetches));
+    u_csr.write(R_ECC_CORRECTED, 32'h0);
+    expect_reg(R_ECC_CORRECTED, 32'd0);
+
+    // one check bit of the data word
+    ecc_case(2'd0, 2'd1, 5, fetches);
+    expect_reg(R_ECC_CORRECTED, 32'd6);
+    expect_reg(R_ECC_DETECTED, 32'd0);
+    if (fetches != 1)
+      fail($sformatf("corrected data error caused %0d fetches", fetches));
+    u_csr.write(R_ECC_CORRECTED, 32'h0);
+
+    // two bits of the data word: a miss, one fetch more, then clean
+    ecc_case(2'd0, 2'd2, 5, fetches);
+    expect_reg(R_ECC_DETECTED, 32'd1);
+    expect_reg(R_ECC_CORRECTED, 32'd0);
+    if (fetches != 2)
+      fail($sformatf("detected data error caused %0d fetches, expected 2", fetches));
+    u_csr.write(R_ECC_DETECTED, 32'h0);
+    expect_reg(R_ECC_DETECTED, 32'd0);
+
+    // two bits of the tag: the way counts as invalid and is filled again, so
+    // the lookup and the second fill each read the bad word once
+    ecc_case(2'd2, 2'd0, 5, fetches);
+    expect_reg(R_ECC_DETECTED, 32'd2);
+    expect_reg(R_ECC_CORRECTED, 32'd0);
+    if (fetches != 2)
+      fail($sformatf("detected tag error caused %0d fetches, expected 2", fetches));
+    u_csr.write(R_ECC_DETECTED, 32'h0);
+
+    // both words at once, one count per table read
+    u_csr.write(R_ECC_DETECTED, 32'h0);
+    ecc_case(2'd1, 2'd1, 3, fetches);
+    expect_reg(R_ECC_CORRECTED, 32'd4);
+    expect_reg(R_ECC_DETECTED, 32'd0);
+
+    // three acts as two
+    u_csr.write(R_ECC_CORRECTED, 32'h0);
+    ecc_case(2'd0, 2'd3, 2, fetches);
+    expect_reg(R_ECC_DETECTED, 32'd1);
+    if (fetches != 2)
+      fail($sformatf("data inject of three bits caused %0d fetches, expected 2", fetches));
+
+    // the arm bit waits for a fill, and a flush leaves no error behind
+    u_csr.write(R_ECC_INJECT, 32'h0000_0105);
+    wait_cycles(200);
+    expect_reg(R_ECC_INJECT, 32'h0000_0105);
+    u_csr.write(R_ECC_INJECT, 32'h0);
+    expect_reg(R_ECC_INJECT, 32'h0);
+    expect_reg(R_MISSES, 32'(u_host.fetch_count));
+    check_emitted();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // csr: reset values, access types, queue configuration
+  // --------------------------------------------------------------------------
+
+  task automatic test_csr();
+    logic [31:0] data;
+    logic [31:0] values [QUEUES];
+    logic [31:0] handle;
+    logic [31:0] reader;
+    logic [31:0] missing;
+    logic [31:0] absent;
+    logic [31:0] status;
+    logic [19:0] pasid;
+    logic [11:0] unmapped [6];
+    longint      transfers;
+    int          hits;
+    power_on();
+
+    // reset values
+    expect_reg(R_ID, ID_VALUE);
+    expect_reg(R_CONTROL, 32'h1);
+    expect_reg(R_STATUS, 32'h1);
+    expect_reg(R_TABLE_BASE_LO, 32'h0);
+    expect_reg(R_TABLE_BASE_HI, 32'h0);
+    expect_reg(R_ECC_INJECT, 32'h0);
+    for (logic [11:0] a = R_ECC_CORRECTED; a <= R_CPL_DROPPED; a += 4)
+      expect_reg(a, 32'h0);
+    for (int q = 0; q < QUEUES; q++) begin
+      expect_reg(R_QUEUE_CONFIG + 12'(4 * q), 32'h1);
+      expect_reg(R_QUEUE_EMITTED + 12'(4 * q), 32'h0);
+    end
+    unmapped = '{12'h03C, 12'h100, 12'h3FC, 12'h400 + 12'(4 * QUEUES), 12'h800 + 12'(4 * QUEUES), 12'hFFC};
+    foreach (unmapped[i]) begin
+      u_csr.write(unmapped[i], 32'hFFFF_FFFF);
+      expect_reg(unmapped[i], 32'h0);
+    end
+
+    // read-only registers ignore writes
+    u_csr.write(R_ID, 32'h0);
+    expect_reg(R_ID, ID_VALUE);
+    u_csr.write(R_STATUS, 32'hFFFF_FFFF);
+    expect_reg(R_STATUS, 32'h1);
+
+    // read-write fields
+    u_csr.write(R_TABLE_BASE_LO, 32'hFFFF_FFFF);
+    expect_reg(R_TABLE_BASE_LO, 32'hFFFF_FFF8);
+    u_csr.write(R_TABLE_BASE_HI, 32'hFFFF_FFFF);
+    expect_reg(R_TABLE_BASE_HI, 32'hFFFF_FFFF);
+    u_csr.write(R_ECC_INJECT, 32'hFFFF_FEFF);
+    expect_reg(R_ECC_INJECT, 32'h0000_000F);
+    u_csr.write(R_ECC_INJECT, 32'h0);
+    for (int q = 0; q < QUEUES; q++) begin
+      values[q] = random32();
+      u_csr.write(R_QUEUE_CONFIG + 12'(4 * q), values[q]);
+    end
+    for (int q = 0; q < QUEUES; q++)
+      expect_reg(R_QUEUE_CONFIG + 12'(4 * q), values[q] & 32'h3);
+    for (int q = 0; q < QUEUES; q++)
+      u_csr.write(R_QUEUE_CONFIG + 12'(4 * q), 32'h1);
+    setup(1'b1, 8);
+
+    // counters count and clear on write
+    handle = stim.add_context(1'b1);
+    for (int i = 0; i < 6; i++) begin
+      send(3, handle, i > 0);
+      drain(4000);
+    end
+    expect_reg(R_MISSES, 32'd1);
+    expect_reg(R_HITS, 32'd6);
+    expect_reg(R_REPLAYS, 32'd1);
+    expect_reg(R_QUEUE_EMITTED + 12'(4 * 3), 32'd6);
+    u_csr.write(R_HITS, 32'h1234);
+    expect_reg(R_HITS, 32'h0);
+    u_csr.write(R_MISSES, 32'h0);
+    expect_reg(R_MISSES, 32'h0);
+    u_csr.write(R_REPLAYS, 32'h0);
+    expect_reg(R_REPLAYS, 32'h0);
+    u_csr.write(R_QUEUE_EMITTED + 12'(4 * 3), 32'h0);
+    expect_reg(R_QUEUE_EMITTED + 12'(4 * 3), 32'h0);
+    model.emitted[3] = 0;
+
+    // one fault, counted at each step
+    pasid   = stim.new_pasid();
+    missing = stim.add_context_in(-1, pasid, 1'b0);
+    u_page.hold_pasid[pasid] = 1'b1;
+    send(4, missing, 1'b0);
+    wait_page_requests(1, 4000);
+    wait_cycles(100);
+    read_reg(R_STATUS, status);
+    if (status[11:2] != 1 || status[17:12] != 1 || status[21:18] != 0)
+      fail($sformatf("STATUS %08h with one parked request waiting on a fault", status));
+    u_page.hold_pasid.delete(pasid);
+    drain(4000);
+    expect_reg(R_FAULTS, 32'd1);
+    expect_reg(R_MISSES, 32'd2);
+    expect_reg(R_HITS, 32'd2);
+    expect_reg(R_REPLAYS, 32'd3);
+    u_csr.write(R_FAULTS, 32'h0);
+    expect_reg(R_FAULTS, 32'h0);
+
+    // a disabled queue ends its requests with CAUSE_DISABLED
+    u_csr.write(R_QUEUE_CONFIG + 12'(4 * 5), 32'h0);
+    model.queue_enable[5] = 1'b0;
+    for (int i = 0; i < 3; i++)
+      send(5, handle, 1'b0);
+    drain(4000);
+    expect_reg(R_ERROR_EVENT, {1'b1, 15'd3, 5'd0, CAUSE_DISABLED, 1'b0, 7'd5});
+    check_errors();
+    u_csr.write(R_QUEUE_CONFIG + 12'(4 * 5), 32'h1);
+    model.queue_enable[5] = 1'b1;
+
+    // privileged requests need the queue's permission and the context's
+    u_intake.push(12, stim.make_desc(handle, 1'b0, 1'b0, 1'b1), 1'b0);
+    drain(4000);
+    expect_reg(R_ERROR_EVENT, {1'b1, 15'd1, 5'd0, CAUSE_PERMISSION, 1'b0, 7'd12});
+    check_errors();
+    u_intake.push(6, stim.make_desc(handle, 1'b1, 1'b1, 1'b1), 1'b1);
+    drain(4000);
+    expect_reg(R_ERROR_EVENT, 32'h0);
+
+    // context permissions
+    reader = stim.new_handle(-1);
+    model.add_context(reader, stim.context_of(stim.new_pasid(), 1'b1, 4'b0001));
+    absent = stim.new_handle(-1);
+    model.add_context(absent, stim.context_of(stim.new_pasid(), 1'b1, 4'hF));
+    model.host_table[absent].present = 1'b0;
+    u_intake.push(6, stim.make_desc(reader, 1'b0, 1'b0, 1'b0), 1'b0);
+    u_intake.push(6, stim.make_desc(reader, 1'b1, 1'b0, 1'b0), 1'b0);
+    u_intake.push(6, stim.make_desc(reader, 1'b0, 1'b1, 1'b0), 1'b0);
+    u_intake.push(6, stim.make_desc(reader, 1'b0, 1'b0, 1'b1), 1'b0);
+    u_intake.push(6, stim.make_desc(absent, 1'b0, 1'b0, 1'b0), 1'b0);
+    u_intake.push(6, stim.make_desc(reader, 1'b0, 1'b0, 1'b0), 1'b0);
+    drain(4000);
+    read_reg(R_ERROR_EVENT, data);
+    if (data[10:8] != CAUSE_PERMISSION || data[6:0] != 7'd6)
+      fail($sformatf("ERROR_EVENT %08h, expected a permission error of queue 6 first", data));
+    u_csr.write(R_ERROR_EVENT, 32'h0000_0000);
+    read_reg(R_ERROR_EVENT, data);
+    if (!data[31])
+      fail("ERROR_EVENT cleared by a write without bit 31");
+    check_errors();
+
+    // intake closed by CONTROL enable
+    u_csr.write(R_CONTROL, 32'h0);
+    wait_cycles(20);
+    transfers = u_intake.transfers;
+    send(7, handle, 1'b0);
+    wait_cycles(300);
+    if (u_intake.transfers != transfers || intake_ready !== 1'b0)
+      fail("intake open with CONTROL enable clear");
+    expect_reg(R_CONTROL, 32'h0);
+    u_csr.write(R_CONTROL, 32'h1);
+    drain(4000);
+
+    // flush: every context is fetched again
+    u_csr.write(R_CONTROL, 32'h3);
+    read_reg(R_STATUS, status);
+    if (!status[1])
+      fail("STATUS flush busy not set right after a flush write");
+    expect_reg(R_CONTROL, 32'h1);
+    wait_cycles(400);
+    expect_reg(R_STATUS, 32'h1);
+    hits = u_host.fetches_of[handle];
+    send(8, handle, 1'b0);
+    drain(4000);
+    if (u_host.fetches_of[handle] != hits + 1)
+      fail("context not fetched again after a flush");
+
+    check_emitted();
+    check_errors();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    string test;
+    int    seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_seed(seed);
+    model      = new();
+    stim       = new();
+    $display("test %s seed %0d core period %0.4f ns", test, seed, period_ns);
+
+    case (test)
+      "workload":   test_workload();
+      "miss":       test_miss();
+      "fault":      test_fault();
+      "parkfull":   test_parkfull();
+      "replay":     test_replay();
+      "credit":     test_credit();
+      "reset_core": test_reset_core();
+      "reset_hif":  test_reset_hif();
+      "reset_prq":  test_reset_prq();
+      "reset_reg":  test_reset_reg();
+      "ecc":        test_ecc();
+      "csr":        test_csr();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("done at core cycle %0d, %0d headers checked", core_cycle, model.headers);
+    if (failures() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,215 @@
+// ============================================================================
+// pasid_tb_page.sv: page-request responder on the prq clock
+// ============================================================================
+
+module pasid_tb_page
+  import pasid_pkg::*;
+  import pasid_ref_pkg::*;
+(
+  input  logic                 prq_clk,
+  input  logic                 prq_rst_n,
+  input  logic                 core_rst_n,
+  input  longint               cycle,
+  input  logic                 page_req_valid,
+  output logic                 page_req_ready,
+  input  logic [PRQ_MSG_W-1:0] page_req_msg,
+  output logic                 page_rsp_valid,
+  input  logic                 page_rsp_ready,
+  output logic [PRS_MSG_W-1:0] page_rsp_msg
+);
+
+  // A port closes by the third edge of its clock after a reset falls
+  localparam int CLOSE_EDGE = 3;
+
+  typedef struct {
+    int          index;
+    logic [19:0] pasid;
+    int          code;
+    longint      due;
+    bit          forced;
+    logic [31:0] handle;
+  } response_t;
+
+  // --------------------------------------------------------------------------
+  // Policy, set by the test
+  // --------------------------------------------------------------------------
+
+  int          ready_percent = 80;
+  int          delay_min = 10;
+  int          delay_max = 60;
+  bit          hold_all = 1'b0;
+  bit          hold_pasid [logic [19:0]];
+  int          next_code [logic [19:0]];
+  bit          noise_in_reset = 1'b0;
+
+  // --------------------------------------------------------------------------
+  // State and tallies
+  // --------------------------------------------------------------------------
+
+  longint      prq_cycle = 0;
+  response_t   responses [$];
+  response_t   current;
+  bit          presenting = 1'b0;
+  bit          reset_before = 1'b1;
+  int          reset_edges = 0;
+  bit          core_reset_before = 1'b1;
+  int          core_reset_edges = 0;
+  bit          released = 1'b0;
+  bit          request_held = 1'b0;
+  logic [PRQ_MSG_W-1:0] request_last;
+  int          requests_seen = 0;
+  int          forced_accepted = 0;
+  int          responses_sent = 0;
+  int          last_index;
+
+  initial begin
+    page_req_ready = 1'b0;
+    page_rsp_valid = 1'b0;
+    page_rsp_msg   = '0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Test interface
+  // --------------------------------------------------------------------------
+
+  function automatic void inject(int index, logic [19:0] pasid, int code);
+    response_t response;
+    response.index  = index;
+    response.pasid  = pasid;
+    response.code   = code;
+    response.due    = prq_cycle;
+    response.forced = 1'b1;
+    response.handle = '0;
+    responses.push_back(response);
+  endfunction
+
+  function automatic int waiting();
+    return responses.size() + int'(presenting);
+  endfunction
+
+  function automatic logic [PRS_MSG_W-1:0] message_of(response_t response);
+    logic [PRS_MSG_W-1:0] message;
+    message       = PRS_MSG_W'(random64());
+    message[4:0]  = 5'(response.index);
+    message[6:5]  = 2'(response.code);
+    message[26:7] = response.pasid;
+    return message;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Page clock
+  // --------------------------------------------------------------------------
+
+  always @(posedge prq_clk) begin
+    bit closed;
+    prq_cycle++;
+    if (!core_rst_n && !core_reset_before)
+      core_reset_edges = 0;
+    core_reset_edges++;
+    core_reset_before = !core_rst_n;
+
+    // port checks
+    reset_edges = prq_rst_n ? 0 : reset_edges + 1;
+    if (reset_edges >= CLOSE_EDGE) begin
+      if (page_req_valid && page_req_ready)
+        fail("page request transfer while the prq domain is in reset");
+      if (page_rsp_valid && page_rsp_ready)
+        fail("page response transfer while the prq domain is in reset");
+    end
+    if (!core_rst_n && core_reset_edges >= CLOSE_EDGE) begin
+      if (page_req_valid && page_req_ready)
+        fail("page request transfer while the core domain is in reset");
+      if (page_rsp_valid && page_rsp_ready)
+        fail("page response transfer while the core domain is in reset");
+    end
+    if (released && ($isunknown(page_req_valid) || $isunknown(page_rsp_ready)))
+      fail("page port control unknown after reset");
+    if (request_held && prq_rst_n && core_rst_n && page_req_valid !== 1'b1)
+      fail("page_req_valid dropped before its transfer");
+    if (request_held && prq_rst_n && core_rst_n && page_req_msg !== request_last)
+      fail("page_req_msg changed before its transfer");
+
+    closed = !prq_rst_n || !core_rst_n;
+
+    // page request
+    if (page_req_valid && page_req_ready && !closed) begin
+      response_t response;
+      int        index;
+      requests_seen++;
+      model.on_page_request(page_req_msg);
+      index           = int'(page_req_msg[80:76]);
+      last_index      = index;
+      response.index  = index;
+      response.pasid  = page_req_msg[71:52];
+      response.code   = next_code.exists(response.pasid) ? next_code[response.pasid] : 0;
+      response.due    = prq_cycle + longint'(random_range(delay_min, delay_max));
+      response.forced = 1'b0;
+      response.handle = model.page_handle(index);
+      if (next_code.exists(response.pasid))
+        next_code.delete(response.pasid);
+      responses.push_back(response);
+    end
+    request_held = page_req_valid === 1'b1 && page_req_ready !== 1'b1 && !closed;
+    request_last = page_req_msg;
+
+    // page response
+    if (page_rsp_valid && page_rsp_ready) begin
+      if (current.forced) begin
+        forced_accepted++;
+      end else if (!closed) begin
+        responses_sent++;
+        model.note_invalidate(current.handle, cycle + 64);
+        model.on_page_response(current.index, current.pasid, current.code, cycle);
+      end
+      presenting = 1'b0;
+    end
+
+    // core reset: the controller forgets what the block asked for
+    if (core_reset_edges == 1 && !core_rst_n) begin
+      responses.delete();
+      if (presenting && !current.forced)
+        presenting = 1'b0;
+    end
+
+    if (!prq_rst_n) begin
+      if (!reset_before) begin
+        responses.delete();
+        presenting = 1'b0;
+        model.page_side_reset();
+      end else if (noise_in_reset && !presenting) begin
+        current.index  = int'(random_below(FAULTS));
+        current.pasid  = PASID_UNUSED;
+        current.code   = 0;
+        current.forced = 1'b1;
+        current.handle = '0;
+        presenting     = 1'b1;
+        page_rsp_msg  <= message_of(current);
+      end
+      page_req_ready <= 1'b1;
+    end else begin
+      released = 1'b1;
+      page_req_ready <= chance(ready_percent);
+      if (!presenting) begin
+        int ready [$];
+        ready.delete();
+        foreach (responses[i])
+          if (responses[i].due <= prq_cycle && (responses[i].forced ||
+              (!hold_all && !hold_pasid.exists(responses[i].pasid))))
+            ready.push_back(i);
+        if (ready.size() > 0) begin
+          int pick;
+          pick    = ready[random_below(ready.size())];
+          current = responses[pick];
+          responses.delete(pick);
+          if (!current.forced && current.code == 0 && current.handle != 0)
+            model.set_resident(current.handle);
+          presenting    = 1'b1;
+          page_rsp_msg <= message_of(current);
+        end
+      end
+    end
+    page_rsp_valid <= presenting;
+    reset_before = !prq_rst_n;
+  end
+
+endmodule
