@@ -84,11 +84,13 @@ module pasid_host_if
     end
   end
 
+  // A pair loaded while the core reset reaches its tree is not sent: the
+  // core's port gate, seen here, closes the header valids first.
   always_ff @(posedge hif_clk) begin
     if (hif_rst) begin
       host_valid <= 2'b00;
     end else begin
-      host_valid <= pair_valid;
+      host_valid <= pair_valid & {2{!core_in_reset_hif}};
     end
   end
 
@@ -104,8 +106,12 @@ module pasid_host_if
   logic [CREDIT_W-1:0] credit_next;
   logic                drain;
 
+  // a pair dropped at a core reset spends no credit
+  logic [1:0] credit_spent;
+
+  assign credit_spent = core_in_reset_hif ? 2'd0 : credit_take;
   assign credit_sum  = (CREDIT_W+1)'(credit_count) + (CREDIT_W+1)'(credit_in[0]) + (CREDIT_W+1)'(credit_in[1]);
-  assign credit_next = credit_sum[CREDIT_W] ? '1 : credit_sum[CREDIT_W-1:0] - CREDIT_W'(credit_take);
+  assign credit_next = credit_sum[CREDIT_W] ? '1 : credit_sum[CREDIT_W-1:0] - CREDIT_W'(credit_spent);
 
   logic [2:0] credit_held;
 
@@ -204,7 +210,7 @@ module pasid_host_if
 
   always_ff @(posedge hif_clk) begin
     if (!hif_rst && checks_on) begin
-      a_credit_per_header: assert (credit_sum[CREDIT_W] || credit_sum[CREDIT_W-1:0] >= CREDIT_W'(credit_take));
+      a_credit_per_header: assert (credit_sum[CREDIT_W] || credit_sum[CREDIT_W-1:0] >= CREDIT_W'(credit_spent));
     end
   end
 
