@@ -9,8 +9,8 @@ The architecture was reviewed twice against the requirements, each time by
 reviewers who had only the requirements and the plan. Every finding was
 worked as a concrete case, and the plan was corrected for each of them. The
 findings of the first review are numbered R1 to R10 and those of the second
-S1 to S6. The rules that settle them are stated in *Specification* and
-*Interface*.
+S1 to S6. F1 is the finding of the protocol models (*Specification*, 14.3).
+The rules that settle them are stated in *Specification* and *Interface*.
 
 2 Findings
 ==========
@@ -21,7 +21,7 @@ test or run that covers it.
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
 | No.  | Failing case                                 | Severity | Fix, or reason for none                      | Covering test or run     |
 +======+==============================================+==========+==============================================+==========================+
-| R1   | A page response frees the fault entry but    | High     | The response is applied in a decision slot   | Protocol models,         |
+| R1   | A page response frees the fault entry but    | High     | The response is applied in a decision slot   | Message model,           |
 |      | leaves the cached context marked not         |          | of its own that writes the context invalid   | ``test=fault``           |
 |      | resident. The replay hits it, faults again   |          | and frees the entry. Lookups of that set in  |                          |
 |      | and repeats forever, and same-PASID requests |          | flight are looked up again, and waiters      |                          |
@@ -33,11 +33,11 @@ test or run that covers it.
 |      | stop. Re-parking a replay at the tail would  |          | intake.                                      |                          |
 |      | also let later requests pass it.             |          |                                              |                          |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
-| R3   | In one cycle parking writes the new entry's  | Medium   | Tail link words are held in per-queue        | ``test=replay``          |
-|      | link and the old tail's link while replay    |          | registers, the free list is in flip-flops,   |                          |
-|      | reads a link. Two single-port link SRAMs     |          | and new entries come from the bank that      |                          |
-|      | without masks cannot serve all three, so     |          | replay does not read next.                   |                          |
-|      | replay starves while another queue parks.    |          |                                              |                          |
+| R3   | In one cycle parking writes the new entry's  | Medium   | The old tail's link word is written in the   | ``test=replay``          |
+|      | link and the old tail's link while replay    |          | decision cycle, the free list is in          |                          |
+|      | reads a link. Two single-port link SRAMs     |          | flip-flops, new entries come from the bank   |                          |
+|      | without masks cannot serve all three, so     |          | that replay does not read next, and intake   |                          |
+|      | replay starves while another queue parks.    |          | waits while a replay is offered.             |                          |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
 | R4   | A credit or completion held for a whole hif  | Medium   | Hif inputs are sampled once per hif cycle on | ``test=workload``,       |
 |      | cycle is counted at two core edges, and a    |          | the pair-load phase, and credit return has   | ``test=credit``          |
@@ -60,10 +60,11 @@ test or run that covers it.
 |      | context. A hif reset loses a fetch whose     |          | flight. A hif reset aborts every fetch,      |                          |
 |      | waiters then park forever.                   |          | wakes its waiters and relearns credits.      |                          |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
-| R8   | The reset reaches ``intake_ready`` through a | High     | Port ready and valid outputs are gated ahead | Port assertion in        |
-|      | three-level tree, so three descriptors are   |          | of the reset tree, and ports open only after | ``test=reset_core``,     |
-|      | accepted after reset asserts and then lost.  |          | the tree releases, intake after the          | ``test=reset_hif``,      |
-|      |                                              |          | initialization walk.                         | ``test=reset_prq``,      |
+| R8   | The reset reaches ``intake_ready`` through a | High     | Port ready and valid outputs are gated ahead | Port checks of the       |
+|      | three-level tree, so three descriptors are   |          | of the reset tree, and ports open only after | testbench, in            |
+|      | accepted after reset asserts and then lost.  |          | the tree releases, intake after the          | ``test=reset_core``,     |
+|      |                                              |          | initialization walk.                         | ``test=reset_hif``,      |
+|      |                                              |          |                                              | ``test=reset_prq``,      |
 |      |                                              |          |                                              | ``test=reset_reg``       |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
 | R9   | Reserved M7 tracks drawn as obstructions in  | High     | Blockages only in the block's own layout.    | Floorplan check, check   |
@@ -81,34 +82,45 @@ test or run that covers it.
 |      | fetch, and fills it with the wrong PASID and |          | another generation are dropped and counted.  |                          |
 |      | permissions.                                 |          |                                              |                          |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
-| S2   | Parking in one queue must write the old      | High     | Decision-stage writes take the bank first,   | Protocol models,         |
+| S2   | Parking in one queue must write the old      | High     | Decision-stage writes take the bank first,   | Pipeline model,          |
 |      | tail's link into the bank that replay of     |          | and the replay read, not yet in the          | ``test=replay``          |
 |      | another queue is reading, and the decision   |          | pipeline, waits one cycle.                   |                          |
 |      | stage cannot stall.                          |          |                                              |                          |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
-| S3   | After one miss, a busy queue replays one     | High     | Replay streams a list in consecutive cycles  | ``test=miss``,           |
+| S3   | After one miss, a busy queue replays one     | High     | Replay streams a list in consecutive cycles  | Pipeline model,          |
 |      | request per six cycles, because each         |          | with links read ahead. When the head must    | ``test=replay``          |
 |      | successor starts only when its head leaves   |          | wait again, the replays behind it are        |                          |
 |      | the decision, so its list never drains and   |          | dropped and stay parked in place.            |                          |
 |      | hits run near 17%.                           |          |                                              |                          |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
-| S4   | A fetch completing with an error status, or  | High     | Both end in an error outcome in queue order, | ``test=miss``,           |
-|      | a failed permission check, has no defined    |          | with no header, freeing their entries and    | ``test=fault``,          |
+| S4   | A fetch completing with an error status, or  | High     | Both end in an error outcome in queue order, | Message model,           |
+|      | a failed permission check, has no defined    |          | with no header, freeing their entries and    | ``test=miss``,           |
 |      | outcome. The request either refetches        |          | recording queue and cause in                 | ``test=csr``             |
 |      | forever or holds its queue until the park    |          | ``ERROR_EVENT``.                             |                          |
 |      | buffer stops all intake.                     |          |                                              |                          |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
-| S5   | Port valid and ready outputs gated by an     | Medium   | Ports are gated from registers that          | Port assertion in        |
-|      | asynchronously asserted reset change inside  |          | synchronize both assertion and release. The  | ``test=reset_core``,     |
-|      | the neighbour's setup window, which can go   |          | logic behind enters reset after the gate     | ``test=reset_hif``,      |
-|      | metastable and lose or repeat transfers.     |          | closes and opens after it releases.          | ``test=reset_prq``,      |
+| S5   | Port valid and ready outputs gated by an     | Medium   | Ports are gated from registers that          | Port checks of the       |
+|      | asynchronously asserted reset change inside  |          | synchronize both assertion and release. The  | testbench, in            |
+|      | the neighbour's setup window, which can go   |          | logic behind enters reset after the gate     | ``test=reset_core``,     |
+|      | metastable and lose or repeat transfers.     |          | closes and opens after it releases.          | ``test=reset_hif``,      |
+|      |                                              |          |                                              | ``test=reset_prq``,      |
 |      |                                              |          |                                              | ``test=reset_reg``       |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
-| S6   | While a page request is pending its recorded | High     | The fault entry keeps the handle. The        | Protocol models,         |
+| S6   | While a page request is pending its recorded | High     | The fault entry keeps the handle. The        | Message model,           |
 |      | way is replaced, and the context is fetched  |          | response invalidates the way whose tag       | ``test=fault``           |
 |      | again into another way. The response         |          | matches, and a fetch of that handle in       |                          |
 |      | invalidates the wrong way and the replay     |          | flight is marked stale.                      |                          |
 |      | faults again.                                |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| F1   | The replay stream follows an entry appended  | High     | One successor record for each tail read in   | Pipeline model (``make   |
+|      | after it read the tail, and reads that entry |          | flight, kept in list order in a FIFO of      | model``), assertion      |
+|      | while it is the tail in turn, so a second    |          | eight that is emptied when the stream stops. | ``a_records_fit``. No    |
+|      | tail read takes place before the first one's |          | An assertion fails on a push into a full     | testbench run yet holds  |
+|      | replay decides. With one successor record    |          | FIFO.                                        | two records.             |
+|      | the second append is either dropped, leaving |          |                                              |                          |
+|      | the queue with no head after the next pop,   |          |                                              |                          |
+|      | or overwrites the first, so a later request  |          |                                              |                          |
+|      | passes an earlier one.                       |          |                                              |                          |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
 
 3 Budgets Without a Fault

@@ -39,12 +39,14 @@ controller ``hif_rst_n``, the page request handler ``prq_rst_n``, and the
 register master ``reg_rst_n``).
 
 After power-up all four resets are asserted together and then released. The
-intake port opens after the table's initialization walk, at least 256 core
-cycles after ``core_rst_n`` rises, and ``STATUS.init_done`` reads 1 from then
-on. The page port opens when both ``core_rst_n`` and ``prq_rst_n`` are high.
-The PCIe controller hands out its initial header credits through
-``host_credit`` after every ``hif_clk`` reset. What each reset alone does to
-traffic is given in *Interface*, section 7.
+intake port opens after the table's initialization walk, 262 ``core_clk``
+edges after ``core_rst_n`` rises, and ``STATUS.init_done`` reads 1 from then
+on. The page port opens once both ``core_rst_n`` and ``prq_rst_n`` are high
+and the crossing has restarted. The PCIe controller hands out its initial
+header credits through ``host_credit`` after every ``hif_clk`` reset, from the
+sixth ``hif_clk`` edge after ``hif_rst_n`` rises, because the block ignores
+credits before then. What each reset alone does to traffic is given in
+*Interface*, section 7.
 
 3 Port Timing
 =============

@@ -8,7 +8,7 @@ PASID Request Generator: Interface
 The block has four functional interfaces, each on its own clock and its own
 edge, and a group of clock, reset and scan pins. A transfer on a valid and
 ready pair takes place at a rising edge of the port's clock at which both are
-high. ``QW`` is ``$clog2(QUEUES)``, six at the default of 64 queues.
+high. ``QW`` is ``$clog2(QUEUES)``, five at the default of 32 queues.
 
 1.1 Clocks, resets and scan
 ---------------------------
@@ -121,7 +121,8 @@ acknowledge. The block sends a header only with a credit in hand, one credit
 per header. Credits are counted from ``host_credit``, which is sampled once
 per ``hif_clk`` cycle, and the count starts at zero after a ``hif_clk`` reset.
 The controller therefore hands out its initial credits through
-``host_credit`` too, at most two per cycle. The count saturates at 63. When
+``host_credit`` too, at most two per cycle, and only once the port has opened
+(7.1). The count saturates at 63. When
 two headers leave together, slot 0 holds the older, and a single header always
 uses slot 0. Request and fetch headers share the slots, and fetch headers go
 first.
@@ -329,7 +330,8 @@ Code   Name                  Meaning
 2      ``CAUSE_NOT_VALID``   Context entry not present, or cached as such after a failed fetch
 3      ``CAUSE_PERMISSION``  Permission check failed
 4      ``CAUSE_FETCH``       A fetch completed with an error status, recorded once per fetch
-                             with queue field 0 (no request ends with it)
+                             with the queue of the request that started the fetch (no
+                             request ends with it)
 5      ``CAUSE_PAGE``        The page response was a failure
 6      ``CAUSE_ECC``         Reserved, never recorded (an uncorrectable word makes a miss)
 =====  ====================  ===============================================================
@@ -358,18 +360,22 @@ Fill against lookup                A lookup that read the set before the fill wr
 Response against replay            The response invalidates the context and frees the page request before
                                    any waiting request is looked up again. The waiters miss and fetch the
                                    host entry as it is after the response. A fetch of that handle already
-                                   in flight is discarded at its completion and sent again.
+                                   in flight, whose entry the block has not yet begun to write, is
+                                   discarded at its completion and sent again.
 Flush against traffic              A request accepted after the ``csr_ack`` of the flush write sees only
                                    entries fetched after the flush started. Requests accepted before it may
                                    use older entries.
 Register write against traffic     A request accepted after ``csr_ack`` of a write sees the new value. For
                                    requests already accepted, the order is free.
 Counter clear against event        An event in the core cycle of the clear is kept, so the counter reads 1.
-Completion against hif reset       Completions during the reset are ignored. Completions of fetches sent
-                                   before it are dropped and counted. Their requests fetch again after it.
-Response against prq reset         Messages in flight are lost. The requests that waited send their page
-                                   requests again with new fault indices. A later response that matches no
-                                   pending page request is dropped and counted in ``RSP_DROPPED``.
+Completion against hif reset       Completions during the reset are ignored. A completion that reached the
+                                   core before the reset is used as usual. Later completions of fetches sent
+                                   before it are dropped and counted, and their requests fetch again after it.
+Response against prq reset         Messages in flight are lost. A response that reached the core before the
+                                   reset is applied as usual. The other requests that waited send their page
+                                   requests again after it, in fault entries that may reuse an index. A later
+                                   response that matches no pending page request is dropped and counted in
+                                   ``RSP_DROPPED``.
 Park buffer full                   Intake stops for every queue, and ``intake_ready`` falls once the intake
                                    buffer is full. Replay, fills and responses go on, and intake resumes
                                    when an entry frees.
@@ -377,6 +383,8 @@ Fetch entries full                 A miss of a new handle waits until any fetch 
                                    its fetch. A miss of a handle being fetched joins that fetch.
 Fault entries full                 A request that needs a 33rd page request waits until any fault entry
                                    frees and then sends it. Requests of a pending PASID wait as usual.
+                                   Only a queue's oldest request waits on a page request, so this case
+                                   arises only when ``QUEUES`` is 64 or 128.
 No credits                         Headers wait in the output queue (16 entries), then admission stops and
                                    ``intake_ready`` falls once the intake buffer is full.
 =================================  ===========================================================================
@@ -415,10 +423,12 @@ Address       Register              Bits     Access  Reset        Field
 0x020         ``ERROR_EVENT``       [10:8]   RO      0            Cause of that error (4.2)
 0x020         ``ERROR_EVENT``       [30:16]  RO      0            Errors since the last clear, saturating
 0x020         ``ERROR_EVENT``       [31]     W1C     0            ``valid``, clearing it clears the whole register
-0x024         ``HITS``              [31:0]   WC      0            Lookups that hit, replays included
+0x024         ``HITS``              [31:0]   WC      0            Table lookups that hit, whatever their outcome
+                                                                    (lookups that then wait, replays included)
 0x028         ``MISSES``            [31:0]   WC      0            Fetch headers sent
 0x02C         ``FAULTS``            [31:0]   WC      0            Page requests sent
-0x030         ``REPLAYS``           [31:0]   WC      0            Replayed lookups
+0x030         ``REPLAYS``           [31:0]   WC      0            Replays decided, without speculative replays
+                                                                    dropped behind a head that waits again
 0x034         ``RSP_DROPPED``       [31:0]   WC      0            Page responses matching no pending page request
 0x038         ``CPL_DROPPED``       [31:0]   WC      0            Completions matching no waiting fetch
 0x400 + 4q    ``QUEUE_CONFIG[q]``   [0]      RW      1            ``enable``
@@ -444,24 +454,50 @@ was last cleared, while its count goes on.
 7.1 Closing and opening
 -----------------------
 
-A port closes by the third edge of its own clock after its reset input
-falls, and its ready and valid outputs are then low. They change only at a
-clock edge. A transfer before that edge is taken normally. From that edge
-until the port opens no transfer takes place, whatever the other side drives.
-Each reset must be held low for at least 8 cycles of its clock with the clock
-running. The ports close and open as below.
+Each reset input must be held low for at least 8 cycles of its own clock,
+with that clock running. The outputs of a port change only at an edge of the
+port's clock. The tables below count edges of the named clock from the
+change of the reset input, the first edge being the first one after it. A
+change within the setup window of an edge may count from the next edge.
 
-==============  ==================================================  ==============================================
-Reset           Ports closed                                        Opening
-==============  ==================================================  ==============================================
-``core_rst_n``  ``intake_ready``, ``page_req_valid``,               Intake after the initialization walk, at least
-                ``page_rsp_ready`` and ``csr_ack`` low, no new      256 core cycles after release. Page port when
-                headers on ``host_hdr_valid``                       ``prq_rst_n`` is also high
-``hif_rst_n``   ``host_hdr_valid`` low, completions and credits     A few ``hif_clk`` cycles after release
-                ignored
-``prq_rst_n``   ``page_req_valid`` and ``page_rsp_ready`` low       When ``core_rst_n`` is also high
-``reg_rst_n``   ``csr_ack`` low, requests ignored                   A few ``reg_clk`` cycles after release
-==============  ==================================================  ==============================================
+A port's outputs are low after the edge given below, so the last transfer
+can take place at that edge. From the next edge until the port opens, no
+transfer takes place, whatever the other side drives.
+
+==============  ===========================================  ===============================================
+Reset falls     Port outputs                                 Low after
+==============  ===========================================  ===============================================
+``core_rst_n``  ``intake_ready``                             Second ``core_clk`` edge
+``core_rst_n``  ``host_hdr_valid``                           First ``hif_clk`` edge, or the second when the
+                                                             first ``core_clk`` edge after the fall is a
+                                                             ``hif_clk`` edge. A pair dropped then spends no
+                                                             credit.
+``core_rst_n``  ``page_rsp_ready``                           Third or fourth ``prq_clk`` edge, by the phase
+``core_rst_n``  ``page_req_valid``                           One ``prq_clk`` edge after ``page_rsp_ready``
+``core_rst_n``  ``csr_ack``                                  No new acknowledge rises after the third
+                                                             ``reg_clk`` edge. One already high stays high
+                                                             until ``csr_req`` falls.
+``hif_rst_n``   ``host_hdr_valid``                           First ``hif_clk`` edge, credits and
+                                                             completions ignored from the second
+``prq_rst_n``   ``page_req_valid``, ``page_rsp_ready``       First ``prq_clk`` edge
+``reg_rst_n``   ``csr_ack``, ``csr_req`` ignored             First ``reg_clk`` edge
+==============  ===========================================  ===============================================
+
+The ports open after the release as below.
+
+==============  ===============================================================================================
+Reset rises     Opening
+==============  ===============================================================================================
+``core_rst_n``  ``intake_ready`` rises after the initialization walk, at the 262nd ``core_clk`` edge when
+                ``CONTROL.enable`` keeps its reset value of 1. The page port opens when the restart handshake of
+                the crossing completes, about six ``prq_clk`` edges after the release, by the phase. Headers
+                leave again once every fetch sent before the reset has completed.
+``hif_rst_n``   The host port opens at the fifth ``hif_clk`` edge. Credits and completions are taken from the
+                sixth edge on, and the controller must not return any before then (9).
+``prq_rst_n``   The page port opens when the restart handshake completes, about eight ``prq_clk`` edges after
+                the release, by the phase, and only while ``core_rst_n`` is high.
+``reg_rst_n``   The register port opens at the fourth ``reg_clk`` edge, and a request is taken from the fifth.
+==============  ===============================================================================================
 
 7.2 Traffic seen at the ports
 -----------------------------
@@ -471,24 +507,27 @@ The effect of each reset alone, as seen at the ports, is described below.
 ``core_rst_n``
    Accepted descriptors without an outcome are lost and never produce a
    header or an error. Header credits are kept. Completions are dropped
-   until every fetch sent before the reset has completed, and no fetch
-   header leaves before then. Page requests not yet taken are lost. A later
+   until every fetch sent before the reset has completed, and no header
+   leaves before then. Page requests not yet taken are lost. A later
    response to an earlier page request is dropped and counted, unless its
    index and PASID match a new page request. A register access held on the
    port is acknowledged once after the reset, on the reset register values.
 
 ``hif_rst_n``
    The credit count restarts at zero. Request headers not yet in the host
-   register are kept and leave after the port opens, each with a credit
-   returned after the reset. Every fetch in flight is abandoned, and its
-   requests send new fetch headers after the port opens. A fetch header of
-   an abandoned fetch may still leave, and its completion is then dropped.
-   Outcomes and order are otherwise unchanged.
+   register, and a pair that the host register took while the port was
+   closed, are kept and leave after the port opens, each with a credit
+   returned after the reset. Every fetch whose completion has not arrived is
+   abandoned, and its requests send new fetch headers, with the new
+   generation, after the port opens. A fetch header of an abandoned fetch may
+   still leave, and its completion is then dropped. Outcomes and order are
+   otherwise unchanged.
 
 ``prq_rst_n``
    Page requests and responses in flight are lost. Every pending page
-   request is abandoned, and the requests that waited send their page
-   requests again after the port opens. Outcomes and order are unchanged.
+   request whose response has not reached the core is abandoned, and the
+   requests that waited send their page requests again after the port
+   opens. Outcomes and order are unchanged.
 
 ``reg_rst_n``
    Only the handshake restarts, and configuration and counters are kept. An
@@ -507,7 +546,10 @@ cycle, when every request hits, the queue engines offer a descriptor every
 cycle and the controller returns two credits per ``hif_clk`` cycle. The
 testbench measures this as ``hit_throughput_pct``, 100 times the request
 headers per core cycle over at least 2,000 requests, and the limit is 99.9.
-A fill or response takes two admission slots and a flush walk takes 256.
+A fill or response takes two admission slots, and the block takes at most
+one of them every four core cycles. A flush walk takes 256 slots. The page
+port carries at most one page request every two ``prq_clk`` cycles, and takes
+a page response on every ``prq_clk`` cycle while its 32-entry queue has room.
 
 8.2 Latency
 -----------
@@ -555,3 +597,7 @@ The block relies on the rules below from the blocks around it.
 4. The page request handler, which follows ``prq_rst_n``, returns no response
    to a page request sent before its reset.
 5. Software flushes the table after it changes an entry of the host table.
+6. After ``hif_rst_n`` rises, the controller returns no credit and no
+   completion before the sixth ``hif_clk`` edge (7.1).
+7. The page request handler updates the host table entry before it sends a
+   successful page response for it.

@@ -54,10 +54,10 @@ Intake             ``pasid_intake``    core         Port register, intake buffer
 Lookup             ``pasid_lookup``    core         Admission, set index, table read, SEC-DED, tag compare,
                                                     pseudo-LRU, fill, invalidate and flush writes
 Ordering engine    ``pasid_order``     core         Decision, park buffer, fault unit and miss handler below
-Decision           ``pasid_decide``    core         Permission check, pending-fault match, queue order check
+Decision           ``pasid_decide``    core         Permission check, pending-fault match, per-queue lists
 Miss handler       ``pasid_miss``      core         Eight fetch entries, fetch headers, completion matching
 Fault unit         ``pasid_fault``     core         32 pending page requests, messages, responses
-Park buffer        ``pasid_park``      core         512 entries, per-queue lists, free list, replay stream
+Park buffer        ``pasid_park``      core         512 entries, free list, replay stream, successor records
 Request generator  ``pasid_reqgen``    core         Header build, output queue (16), credits, pair register
 Host interface     ``pasid_host_if``   core, hif    Header-pair crossing, credit count, completions
 Page crossing      ``pasid_prq_cdc``   core, prq    Three two-clock SRAM queues with Gray pointers
@@ -68,15 +68,26 @@ Clocks and resets  ``pasid_clkrst``    all          Clock selects for shift, res
 1.4 Sizing parameter
 --------------------
 
-``QUEUES`` sets the number of queues. The default is 64, and 32 and 128 are
-also allowed. It must be a power of two, because the intake queue field is
-``$clog2(QUEUES)`` bits wide and every value of it must name a queue. The
-per-queue state scales with it (configuration, park-list pointers and tail
-link words, ordering state and emitted-header counters). The final value and
-the instance count are set after the first synthesis, choosing the value
-whose placed design, with scan flip-flops, comes nearest 48,000 instances.
+``QUEUES`` sets the number of queues. It is 32, so the queue field of the
+intake port is 5 bits wide, and 64 and 128 are also allowed. It must be a
+power of two, because the queue field is ``$clog2(QUEUES)`` bits wide and
+every value of it must name a queue. The per-queue state scales with it
+(configuration, park-list pointers, wait reasons and emitted-header
+counters).
 
-Instance count at QUEUES = 64: to be filled from the first synthesis.
+The value was chosen from the first synthesis at the slow corner, whose
+counts before scan insertion, clock tree and repair are given below.
+
+======  ======  =========
+Queues  Cells   Registers
+======  ======  =========
+64      65,496  16,062
+32      55,910  13,962
+======  ======  =========
+
+Scan, the clock tree and repair add to these counts, so 32 queues comes
+nearest the planned 48,000 placed instances. The placed count, measured
+after placement, is given in the results table of the README.
 
 2 Hit Pipeline
 ==============
@@ -95,12 +106,14 @@ Cycle  Stage             Work
 0      Intake register   Descriptor and queue number registered at the port
 1      Buffer write      Intake buffer write
 2      Admission         Buffer or park read address at the SRAM, choice of operation
-3      Table address     Read data registered, set index hashed, address at the tag and
-                         data SRAMs
-4      Table read        Tag and data words registered
-5      Tag check         Tag correction and compare, hit way
-6      Data select       Way select and data correction, context word
-7      Decision          Order, fault, fetch and permission checks, one outcome
+3      Tag read          Descriptor read, set index hashed, address at the tag SRAMs
+4      Data read         Tag words out of the SRAMs and registered, address at the data
+                         SRAMs, pseudo-LRU victim read
+5      Tag check         Tag correction and compare, hit way, data words registered
+6      Data select       Way select and data correction, context word, tag write of a
+                         fill or response
+7      Decision          Order, fault, fetch and permission checks, one outcome, data
+                         write of a fill
 8      Header            Header built and written to the output queue
 9      Pair              Two headers in the 320-bit pair register
 10-11  Host register     Captured by the next ``hif_clk`` edge
@@ -109,9 +122,11 @@ Cycle  Stage             Work
 2.2 Latency
 -----------
 
-The pair register is loaded on the core edges that fall between ``hif_clk``
-edges, and the host register captures it at the following ``hif_clk`` edge,
-one core cycle later. A header written to the output queue at cycle 8 is
+The pair register is loaded only at the end of a core cycle that ends between
+two ``hif_clk`` edges. This is the pair-load phase (``pair_load``), which the
+core derives from a register that toggles on every ``hif_clk`` edge. The host
+register captures the pair at the following ``hif_clk`` edge, one core cycle
+later. A header written to the output queue at cycle 8 is
 therefore loaded at cycle 9 or, when cycle 9 starts on a ``hif_clk`` edge, at
 cycle 10. It reaches the host register at cycle 10 or 11. The worst hif phase
 gives 11 core cycles from the intake register to the host register, one cycle
@@ -130,10 +145,12 @@ bypass.
 
 Admission chooses one operation per core cycle, in the priority order below.
 
-1. Fill and page-response operations.
-2. The flush or initialization walk.
-3. Replay.
-4. Intake.
+1. A fill or page-response operation flagged by a table write, which is
+   redone (7.3).
+2. A new fill, then a new page-response operation.
+3. The flush or initialization walk.
+4. Replay.
+5. Intake.
 
 An intake request reserves a park entry and an output-queue slot. A replayed
 request reserves only an output-queue slot, because it keeps its own park
@@ -141,6 +158,11 @@ entry. Reservations that the decision does not use are returned. Fill,
 response and flush operations need none. A full park buffer therefore stops
 intake but never replay. The output queue has 16 entries, and an empty slot is
 admitted when no reservation can be made.
+
+Intake is admitted only while no replay is offered (``park_can_reserve`` is
+low while the replay stream offers an entry, 4.4), so a stream is never held
+back by intake. A fill or response is taken at most once every four cycles,
+and the slot three cycles after it stays empty (7.3).
 
 3 Memories
 ==========
@@ -210,9 +232,10 @@ SRAM output to flop    888.9 - 239.8 - 27                    622.1
 Flop to SRAM input     888.9 - 55 - 27                       806.9
 =====================  ====================================  ========
 
-The read data are registered at cycle 4 with no logic in front of the
-register, so the 622 ps cover wire and the register's setup only. Correction
-and compare take the next cycle. The input side carries the set-index hash
+The tag words are registered at the end of cycle 4 and the data words at the
+end of cycle 5, each with no logic in front of the register, so the 622 ps
+cover wire and the register's setup only. Correction and compare take the
+next cycle. The input side carries the set-index hash
 (two levels of exclusive OR) and the address multiplexer. The hold time of
 55 ps is met mainly by the clock tree (11.1).
 
@@ -240,8 +263,8 @@ place with its new wait reason.
 Rule  Condition                                                       Result
 ====  ==============================================================  ===================================
 1     Replay of an entry that is not the head of its list             Dropped, entry stays parked
-2     New request and its queue has parked requests                   Park, wait reason ORDER
-3     Head woken by a failed page response                            Error CAUSE_PAGE
+2     New request and its queue has parked requests                   Park at the tail of the list
+3     Replayed head marked by a failed page response                  Error CAUSE_PAGE
 4     Lookup flagged by a table write to its set (7.3)                Wait, reason READY
 5     Queue disabled                                                  Error CAUSE_DISABLED
 6     Miss, or uncorrectable data word in the hit way                 Wait on the fetch of the same handle,
@@ -254,25 +277,44 @@ Rule  Condition                                                       Result
 11    Otherwise                                                       Emit
 ====  ==============================================================  ===================================
 
-Rule 3 marks the queue, not the fault entry, because the entry is freed when
-its waiters are woken (6.2). A replayed head that emits or ends in an error is
-popped, and its entry is freed. A miss joins a fetch of the same handle only
-when that fetch is not stale (7.2).
+A failed page response marks the head of every queue that waits on that
+fault, by setting its wait reason to PAGE. The fault entry is freed by the
+same decision (6.2), so the mark is kept with the queue. The marked head is
+then replayed, and rule 3 ends it with cause PAGE right after rule 1, ahead of
+the conflict flag. A replayed head that emits or ends in an error is popped,
+and its entry is freed. A miss joins a fetch of the same handle only when that
+fetch is not stale (7.2).
+
+The decision also counts the events below.
+
+- ``REPLAYS`` counts every replay that reaches the decision, except the
+  speculative replays dropped by rule 1.
+- ``HITS`` counts every table lookup that hit a valid way with a usable data
+  word, whatever its decision, so it includes lookups that then park, wait or
+  are dropped, and their replays.
 
 4.3 Park lists
 --------------
 
-Each queue has one list, with head and tail pointers, a count and the head's
-wait reason in registers. The free list is a 512-bit map in flip-flops. A new
-entry is taken from the bank that replay will not read next, and the tail's
-link word is held in a per-queue register, which is written to the link SRAM
-only when a successor parks behind it.
+Each queue has one list, with head and tail pointers, a flag that it is not
+empty and the head's wait reason in registers. The free list is a 512-bit map
+in flip-flops, with one free entry of each bank found ahead of use as that
+bank's candidate. A new entry is taken from the candidate of the bank that the
+offered replay does not read, or from the other bank when that bank has none.
 
-Each bank has one port. The decision stage writes a new entry's descriptor
-and the old tail's link word, and these writes take the bank first. A replay
-read that needs a bank written in that cycle waits one cycle. Because new
-entries come from the other bank, a ready replay stream still reads at least
-one entry every two cycles while another queue parks every cycle.
+Every intake writes its descriptor into the candidate entry in its decision
+cycle, whether it parks or not, so that the write enable does not wait for the
+outcome. When the request parks behind an existing tail, the old tail's link
+word (next entry, next valid and queue) is written in the same cycle. The
+link word of a new tail is not written, and the replay stream ignores it
+(4.4). Each bank has one port, and these decision-stage writes take it first.
+A replay read of a bank written in that cycle waits one cycle.
+
+A ready replay waits at most five cycles in a row, while the intake requests
+already admitted reach the decision. Intake is not admitted while a replay is
+offered (2.3), so after that the stream waits at most one cycle in a row when
+both banks have free entries. The testbench run ``test=replay`` measures the
+replay rate while another queue parks at every chance.
 
 4.4 Replay stream
 -----------------
@@ -282,24 +324,42 @@ The wait reasons are woken by the events below.
 ===============  ============================================================
 Reason           Woken by
 ===============  ============================================================
-ORDER            Never by itself, the entry follows its head
-READY            At once
-FETCH f          Fill of fetch f, its abort, or its completion when stale
+READY            Ready at once
+PAGE             Ready at once, ends the head with cause PAGE (rule 3)
+FETCH f          Decision of the fill of fetch f, the abort of f at a hif
+                 reset, or the drop of f once it is stale and completed
 FETCH_FULL       Any fetch entry freed
-FAULT p          The decision of the response to fault p, or its abort
+FAULT p          Decision of the response to fault p (PAGE when it failed),
+                 or a prq reset abort
 FAULT_FULL       Any fault entry freed
 ===============  ============================================================
 
-The replay engine picks a ready queue in round-robin order and reads its list
-from the head in consecutive cycles, following the links, until it reaches the
-tail. Entries appended while the stream is at the tail are followed too. When
-the stream read entry *e* as the tail and a successor is appended before the
-decision of *e*, the decision takes the first appended entry as the next head.
-Each replayed entry stays in the list until it leaves the decision stage. If
-the head must wait again, the stream of that queue stops, and the replays
-behind it are dropped at the decision by rule 1. The stream restarts from the
-head when the new reason is woken. A queue that missed once therefore drains
-at one request per core cycle once its head emits.
+Entries behind the head have no wait reason of their own and follow it in
+list order.
+
+One replay stream runs at a time. When no stream runs, the replay engine
+picks a queue whose head is ready, in round-robin order, and the stream
+starts at that queue's head. It stays on that queue until its head must wait
+again or its list is empty. It reads the list in consecutive cycles,
+following the link word read with each entry. A replayed entry stays in the
+list until its replay leaves the decision. When its head emits or ends in an
+error, the entry is popped and the next entry becomes the head, with reason
+READY, because the stream is already reading it. When the head must wait
+again, the stream stops, and the replays behind it are dropped at the
+decision by rule 1. The stream restarts from the head when the new reason is
+woken. A queue that missed once therefore drains at one request per core
+cycle once its head emits.
+
+An entry read while it is the tail has no valid link. The stream then waits
+at the tail, with intake admitted, until an entry is appended to its queue,
+and follows that entry. The appended entry is kept as a successor record, so
+that the pop of the entry read as the tail takes it as the next head. One
+record is kept for each tail read in flight, in a FIFO of eight records in
+list order, and the FIFO is emptied when the stream stops. A stream can read
+a tail again before the first one's replay decides, so one record would not
+do (finding F1, 14.3). Tail reads of one stream are at least two cycles apart
+and a replay decides five cycles after its read, so at most three records are
+held at once.
 
 5 Misses and Fetches
 ====================
@@ -316,12 +376,27 @@ generation is the current one and its entry is waiting. Any other completion
 is dropped and counted. The count of fetches in flight and the header
 credit count are kept in the hif domain, so that they survive a core reset.
 After a core reset the hif side drops completions until the count of fetches
-in flight reaches zero, and no fetch header is sent before then.
+in flight reaches zero, and offers no credit to the core before then, so no
+header of any kind is sent.
+
+A ``hif_clk`` reset aborts the fetches in the first core cycle in which the
+core sees it. Every entry whose completion has not arrived is freed and its
+waiters are woken, and the generation is incremented in that cycle. An entry
+whose completion has already arrived is not aborted and fills as usual. A
+miss decided while the reset lasts allocates an entry that waits, and its
+fetch header is sent after the reset with the new generation.
+
+A response of the entry's handle (7.2) or a flush (7.4) marks a fetch stale
+only while its fill has not been accepted by the lookup. A stale fetch is no
+longer joined by new misses. It is freed, and its waiters woken, when its
+completion arrives, or at once when the completion has already arrived. A
+stale fetch is never written to the table.
 
 A completion with ``CPL_OK`` becomes a fill operation (7.1). A completion with
 any other status becomes a fill that writes the context with its present bit
 clear, records one error event with cause CAUSE_FETCH and wakes the waiters,
-which then end with CAUSE_NOT_VALID. The context stays cached as not present
+which then end with CAUSE_NOT_VALID. The event carries the queue of the
+request that started the fetch. The context stays cached as not present
 until it is evicted or the table is flushed.
 
 6 Faults and Page Requests
@@ -335,17 +410,37 @@ address and the access flags of the request that raised it. A page request
 message is written into the core-to-prq SRAM queue (two ``fakeregfile_32x46``
 side by side, 92 bits) and leaves on ``page_req_msg``. At most one page
 request is pending per PASID, because rule 9 comes ahead of rule 10 and the
-decision updates the fault entries in one cycle.
+decision updates the fault entries in one cycle. The queue is read one entry
+at a time, so ``page_req_valid`` carries at most one message every two
+``prq_clk`` cycles. Page responses are taken on every ``prq_clk`` cycle while
+the prq-to-core queue has room.
+
+Only a queue head waits on a fault, and it waits on one fault at most. At 32
+queues the 32 fault entries can therefore never all be taken when a head
+needs one, and the FAULT_FULL wait is reachable only at 64 or 128 queues.
+Coverage of that wait needs one of those sizes.
 
 6.2 Responses
 -------------
 
-A page response crosses through the prq-to-core queue. A response whose index
-is not pending, or whose PASID differs from the entry's, is dropped and
-counted. A matched response becomes a response operation (7.2). Its decision
-frees the fault entry and wakes the queues whose heads wait on it. After a
-failed response (code 1, 2 or 3) the woken heads end with CAUSE_PAGE, and the
-later requests of those queues are looked up again normally.
+A page response crosses through the prq-to-core queue. A response is accepted
+for its entry only after that entry's page request has been handed to the
+crossing queue. A response whose index is not pending in that sense, or whose
+PASID differs from the entry's, is dropped and counted. A matched response
+becomes a response operation (7.2). Its decision frees the fault entry and
+wakes the queues whose heads wait on it. After a failed response (code 1, 2
+or 3) the woken heads are marked and end with CAUSE_PAGE (4.2), and the later
+requests of those queues are looked up again normally.
+
+6.3 Abort at a prq reset
+------------------------
+
+A ``prq_clk`` reset aborts the faults in the first core cycle in which the
+core sees it. Every entry whose response has not arrived is freed, and the
+heads waiting on a fault are woken. Their replays raise the page requests
+again. An entry whose response has already arrived is not aborted, and its
+response operation completes as usual. A fault allocated while the reset lasts
+waits, and its page request is sent once the page port has opened.
 
 7 Table Operations
 ==================
@@ -356,29 +451,37 @@ later requests of those queues are looked up again normally.
 A fill reads the four tag words of its set. The victim is the way whose tag
 already matches the handle, else the first invalid way, else the pseudo-LRU
 way (three bits per set, in flip-flops). An uncorrectable tag counts as
-invalid. The tag and data words are written with fresh check bits, plus the
-injected error when one is armed (7.5). The fill then reaches the decision,
-which frees its fetch entry and wakes its waiters.
+invalid. The tag word (cycle 6) and the data word (cycle 7) are written with
+fresh check bits, plus the injected error when one is armed (7.5). The fill
+then reaches the decision, which frees its fetch entry and wakes its waiters.
 
 7.2 Response invalidate
 -----------------------
 
 A response operation reads the set of the fault's handle and writes the way
 whose tag matches invalid, with correct check bits. When no way matches,
-nothing is written. A fetch of that handle in flight is marked stale, so its
-completion is not written to the table and its waiters are woken to look up
-again. A replay after a response therefore misses and fetches the updated
-host entry instead of faulting again.
+nothing is written. A fetch of that handle whose fill the lookup has not yet
+accepted is marked stale (5), so its completion is not written to the table
+and its waiters are woken to look up again. A replay after a response
+therefore misses and fetches the updated host entry instead of faulting
+again.
 
 7.3 Write timing and conflicts
 ------------------------------
 
-Fill and response operations read the table at cycle 3 and write it at cycle 6
-of their own slot. Admission leaves empty the slot that would present its
-read address in that cycle, which is the slot three cycles later. A table
-write to set *s* flags every operation of set *s* that has read the table and
-not yet reached the decision. A flagged lookup waits with reason READY
-(rule 4), and a flagged fill or response re-enters admission and is redone.
+The tag SRAMs are read in cycle 3 and the data SRAMs in cycle 4. A fill or
+response writes the tag word of its way in cycle 6, and a fill writes its
+data word in cycle 7. Admission leaves empty the slot three cycles after a
+fill or response, whose tag read would meet the tag write and whose data read
+would meet the data write. The lookup holds one fill or response in cycles 3
+to 5 at a time, so it takes one at most once every four cycles.
+
+A table write to set *s*, by a fill, a response or the walk, flags every
+operation of set *s* that has read the tags and not yet reached the
+decision. The writer itself is never flagged. A flagged lookup waits with
+reason READY (rule 4). A flagged fill or response writes nothing and is
+redone inside the lookup: it re-enters admission from cycle 6, ahead of every
+other operation, and reads the set again.
 
 7.4 Flush and initialization walk
 ---------------------------------
@@ -386,10 +489,12 @@ not yet reached the decision. A flagged lookup waits with reason READY
 After a core reset, and on a write of 1 to ``CONTROL.flush``, the walk writes
 every tag word of all four ways invalid with correct check bits, one set per
 admitted slot at cycle 3, in 256 slots. The walk also marks every fetch in
-flight stale, so that no entry read before the flush is written after it. A
-flush requested during a walk restarts it at set 0. The intake port stays
-closed until the walk after reset has ended (``STATUS.init_done``). A flush
-does not close it.
+flight stale (5), and a fill that has been admitted but has not reached
+cycle 6 when the flush is written does not write the table. It still reaches
+the decision, which frees its fetch entry and wakes its waiters, and they
+fetch again. No entry read before the flush is therefore written after it. A flush requested
+during a walk restarts it at set 0. The intake port stays closed until the
+walk after reset has ended (``STATUS.init_done``). A flush does not close it.
 
 7.5 ECC and injection
 ---------------------
@@ -473,6 +578,33 @@ the request falls. When either side sees the other side in reset, it drops
 its half and starts again only after the other half is low. An access is thus
 neither repeated nor lost by a reset of one side (9.2).
 
+8.5 Host port
+-------------
+
+The credit count (six bits, saturating at 63) and the count of fetches in
+flight are kept in the hif domain. The core sees the credits through a 3-bit
+view, registered on ``hif_clk``, which saturates at 7 and is zero while the
+core is in reset, while completions are being drained after a core reset, and
+while the host port is closed. At each pair-load phase the request
+generator takes one or two headers against that view, a fetch header first,
+and the hif side subtracts the headers of the pair that the host register
+takes.
+
+Credits and completions are ignored while the host port is closed. After a
+``hif_clk`` reset the host must not return credits before the port has
+opened (*Interface*, 7.1 and 9).
+
+A header pair that the host register takes while the host port is closed
+does not reach the host. The request generator keeps it in the pair
+register, loads no other pair, and sends it again once the port has opened
+and fresh credits have arrived for each of its headers.
+
+At a core reset the core gate, seen in the hif domain, closes the header
+valids before the reset tree reaches the request generator, because a pair
+loaded meanwhile belongs to state that the reset discards. A pair dropped at
+the close spends no credit. The edge at which the valids close is given in
+*Interface*, 7.1.
+
 9 Resets
 ========
 
@@ -487,13 +619,35 @@ reset synchronously or has none, and registers without reset are qualified by
 valid bits that have one. The synchronized reset is distributed through a
 register tree.
 
-Every port's ready and valid outputs are gated by a register that
-synchronizes both assertion and release of the reset, so the outputs change
-only at a clock edge. The port closes by the third edge of its clock after the
-reset input falls. The last level of the reset tree asserts only after the
-port has closed, and the port opens only after the last level has released.
-No port therefore accepts a transfer while the logic behind it is in reset.
-The other domains see each reset through a synchronized status bit.
+Every port's ready and valid outputs are gated by a register of its own
+domain (the port gate), which closes at the first edge after the synchronizer
+asserts and opens one edge after the last level of the reset tree has
+released, so the outputs change only at a clock edge. The depths and edges of
+each domain are given below, counted in edges of the domain's own clock after
+its reset input falls or rises.
+
+=======  ===========  ===============  ===========  ============  ===========
+Domain   Tree levels  Tree asserts at  Gate closes  Tree release  Gate opens
+=======  ===========  ===============  ===========  ============  ===========
+core     3            3rd edge         1st edge     5th edge      6th edge
+hif      2            2nd edge         1st edge     4th edge      5th edge
+prq      1            1st edge         1st edge     3rd edge      4th edge
+reg      1            1st edge         1st edge     3rd edge      4th edge
+=======  ===========  ===============  ===========  ============  ===========
+
+The last level of a tree therefore never asserts before its gate has closed,
+and the gate opens only after the last level has released, so no port
+accepts a transfer while the logic behind it is in reset. The other domains
+see each reset through the gate register, directly between core and hif,
+which share a PLL, and through a two-flop synchronizer elsewhere.
+
+The edges at which each port closes and opens, including the ports that
+another domain's reset closes, are given in *Interface*, section 7.1.
+
+The minimum reset pulse of 8 cycles of the domain's own clock, with that
+clock running (*Interface*, 7.1), follows from this structure. The gate and
+the tree need the clock to close and release, and the low pulse of the core
+gate must be long enough for the ``reg_clk`` synchronizer to sample it.
 
 9.2 Reset of one domain alone
 -----------------------------
@@ -505,20 +659,28 @@ Reset            Effect on traffic in flight
 ===============  ===========================================================================================
 ``core_rst_n``   Everything queued, parked, fetched or pending in the core is lost without an outcome. The
                  page port closes and both ends of the three crossing queues are reset. The hif side keeps
-                 its credits and drops completions until no fetch is in flight. The register handshake waits
-                 and completes the access after the reset. Intake reopens after the initialization walk.
+                 its credits, drops completions until no fetch is in flight and sends no header before then.
+                 The register handshake waits and completes the access after the reset. Intake reopens after
+                 the initialization walk.
 ``hif_rst_n``    The host registers are cleared and the credit count restarts at zero. Headers in the output
-                 queue and the pair register are kept and leave once new credits arrive. Every fetch entry is
-                 aborted and its waiters are woken, and the generation is incremented.
+                 queue and the pair register, and a pair that the host register took while the port was
+                 closed, are kept and leave once new credits arrive. Every fetch whose completion has not
+                 arrived is aborted and its waiters are woken, and the generation is incremented (5).
 ``prq_rst_n``    Both ends of the three crossing queues are reset and their messages lost. The page port stays
-                 closed until both domains are out of reset. Every pending fault is aborted and its waiters are
-                 woken, so that their requests raise the page request again.
+                 closed until both domains are out of reset. Every fault whose response has not arrived is
+                 aborted and the waiting heads are woken, so that their requests raise the page request
+                 again (6.3).
 ``reg_rst_n``    Only the handshake restarts. The configuration and counters, which are in the core, are kept.
 ===============  ===========================================================================================
 
 The pointers of a crossing queue are held at zero until both of its domains
-are out of reset. The port-level view of each reset is given in *Interface*,
-section 7.
+are out of reset. A restart handshake between core and prq (a request and an
+acknowledge, each through a two-flop synchronizer) holds them there. Either
+reset drops one half, and both sides run again only after the handshake has
+completed once more. The page port therefore closes at a core reset only
+when the prq side has seen the core gate close through its synchronizer, and
+opens only when the handshake completes. The port-level view of each reset is given in
+*Interface*, section 7.
 
 10 Floorplan
 ============
@@ -552,15 +714,15 @@ outline is frozen at RTL freeze.
 10.2 Pins
 ---------
 
-Pins are placed on the edges below, at the widths of the fixed ports. The
-north and south edges carry vertical pins and the east and west edges
-horizontal ones.
+Pins are placed on the edges below, at the widths of the ports with 32
+queues, 798 pins in all. The north and south edges carry vertical pins and
+the east and west edges horizontal ones.
 
 =====  ===================================  ====  ======================
 Edge   Interface                            Pins  Mean pitch (um)
 =====  ===================================  ====  ======================
 North  Host port (``host_``)                399   0.55
-South  Intake (``intake_``)                 136   1.62
+South  Intake (``intake_``)                 135   1.63
 East   Page-request port (``page_``)        142   1.03
 West   Registers (``csr_``), clocks,        122   1.20
        resets, scan
@@ -688,11 +850,167 @@ Routing                     Signals M2 to M7 with one M7 track in three left fre
 14 Protocol Models
 ==================
 
-The ordering and replay rules are checked on two small models before the
-ordering engine is written, at the smallest size at which requests collide.
-One covers the messages (requests, misses, fills, faults, page requests,
-responses and replay), and one covers the decision pipeline cycle by cycle
-with its tables and only the stalls and bypasses stated here. Both check
-per-queue order, that each request leaves exactly once, and freedom from
-deadlock. Their results, and what they leave out, are given in *Protocol
-models*.
+14.1 Models
+-----------
+
+The ordering and replay rules were checked on two Murphi models before the
+ordering engine was written. ``make model`` runs both with rumur, outside CI.
+Each checker is compiled with ``-O2 -mcx16``, runs on four threads under a
+limit of 300 s, and fails on an error, a deadlock, a failed liveness or cover
+property, a time-out or a missing tool.
+
+The message model treats each intake decision, replay, completion, page
+response, host action and domain reset as one atomic rule. It covers
+requests, misses, fetches, fills, faults, page requests, page responses,
+replay, failed fetches, failed page responses, the hif reset abort with its
+fetch-tag generation and the prq reset abort. A completion or response that
+its entry does not expect is an error.
+
+The pipeline model steps the decision pipeline one core cycle per rule, with
+every table that the decision reads and writes: the per-queue list state and
+wait reasons, the replay stream with its successor records, the park entries
+and their link words, the free list, the park reservations, the fault and
+fetch tables and the cache set. Its stages are the table read, the table
+write of a fill or response (cycle 6) and the decision (cycle 7). It has only
+the stalls and bypasses stated in sections 2 to 7: the admission priority,
+the park reservation of intake, the empty slot after a fill or response, the
+conflict flag, the dropped speculative replays, the successor records, the
+bank choice for new entries with the replay read delayed by a bank write,
+and intake held while a replay is offered. The pipeline model checks the
+successor-record rule of 4.4 as the RTL builds it, a FIFO that is emptied when
+the stream stops.
+
+14.2 Sizes and results
+----------------------
+
+Each model is cut to the smallest size at which requests collide, as given
+below.
+
+=========================  ==================  ==================
+Item                       Message model       Pipeline model
+=========================  ==================  ==================
+Queues                     2                   2
+Requests                   2 per queue         3 and 1
+Contexts (one set)         2                   2
+PASIDs                     2, or 1 shared      2, or 1 shared
+Ways                       1 (fills evict)     2
+Park entries               2                   3 (banks 0, 1, 0)
+Fetch entries              1                   1
+Fault entries              1                   1
+Successor records          none                2
+Fetch-tag generations      2                   none
+hif and prq resets         at most 1 each      none
+=========================  ==================  ==================
+
+Both models check per-queue order at every outcome (emits and errors alike),
+that each request leaves exactly once and can still leave from every state,
+one way per handle, and that a replayed head sees the table write of its
+response. The message model also checks that no second page request is raised
+for a resident context. The pipeline model checks the park lists by walking
+them, the count of park entries and reservations, that no table read meets a
+table write, and that the record taken at a pop equals the link word written
+into the popped entry. Cover properties make each hazard reachable, so a
+size that cannot reach one fails the run. The runs are given below, on four
+threads.
+
+===========================================  ==========  ===========  ===========
+Model                                        States      Rules fired  Run time
+===========================================  ==========  ===========  ===========
+Message model                                7,323,360   24,512,886   85 to 109 s
+Pipeline model, successor FIFO               152,537     1,105,760    15 to 17 s
+Pipeline model, stream waits at the tail     158,915     1,107,920    14 s
+===========================================  ==========  ===========  ===========
+
+Every cover property is reached. Each checker was seen to fail on a copy of
+its model with one rule broken, for 15 of 17 broken rules. The two left
+undetected are the bank choice for new entries and the descriptor write of an
+intake that emits, because at this size no queue parks in two consecutive
+cycles while another replays. The replay bound of 4.3 is therefore checked by
+the testbench (``test=replay``) and not by the models.
+
+14.3 Finding F1
+---------------
+
+The stream-at-tail bypass was first specified with one successor record. The
+stream follows the entry appended after a tail read and may read it while it
+is the tail in turn, so a second tail read takes place before the first one's
+replay decides. The pipeline model, with one record, fails in cycle 13 (context
+0 not resident, context 1 resident, one shared PASID) as below.
+
+1. Request 0 of queue 0 misses, sends a fetch and parks in entry 0.
+2. The completion's fill decides in cycle 10 and wakes queue 0. The stream
+   reads entry 0, which is the tail.
+3. In cycle 11 request 1 parks in entry 1 and becomes the first record. The
+   stream follows it, waiting one cycle for the write to its bank.
+4. In cycle 12 the stream reads entry 1, again the tail.
+5. In cycle 13 request 2 parks in entry 2. The replay of entry 0 decides only
+   in cycle 14, so a second record is needed while the first is held.
+
+A dropped second record leaves queue 0 with no head after entry 1 pops, and an
+overwritten first record lets entry 2 pass entry 1. The rule of 4.4 (one
+record for each tail read in flight, a FIFO of eight emptied when the stream
+stops) passes with two records at this size. Stopping the stream at a tail
+until that tail's replay has decided also passes with one record, at the cost
+of a gap of up to five cycles in replay. The RTL assertion on a push into a
+full FIFO (``a_records_fit``) is the check at full size.
+
+The counterexample is not yet a testbench case. No run of the testbench holds
+two successor records at once, so the second record is checked only by the
+pipeline model and the assertion.
+
+14.4 Decisions
+--------------
+
+Writing the models settled the rules below, which sections 4 to 6 state as
+the RTL builds them.
+
+- When the preferred bank has no free entry, a new entry comes from the other
+  bank, and a replay read of that bank waits one cycle.
+- Intake is held while a replay read waits for a bank write. Letting intake
+  take that slot also passes (156,151 states).
+- Every intake writes its descriptor into the candidate entry, parked or not.
+- The replay engine stays on a queue until its head waits again or its list
+  is empty.
+- A failed page response also ends, with cause PAGE, a head of another
+  context that waits on that fault through its PASID.
+- After a prq reset the not-resident way stays in the table, so a replay
+  raises the page request again even when the host has already made the
+  context resident.
+- The host makes a context resident before it sends a successful page
+  response, and a fetch may return the entry as it was when the fetch was
+  sent (*Interface*, 9).
+
+14.5 Not covered
+----------------
+
+The models leave out the core reset, the flush and initialization walk, queue
+enable and permission errors, ECC errors, the output queue and host credits
+(always available), pseudo-LRU (a fill evicts way 0 when no way is free) and
+the hif and prq clock crossings. The pipeline model also leaves out domain
+resets, failed fetches and failed page responses. With two ways for two
+contexts no fill evicts, so the stale completion is reached only in the
+message model. For the same reason a fetch and a fault of one context are
+never in flight together, so the rule that a response marks stale only a
+fetch whose fill the lookup has not accepted is not tested.
+
+The models also differ from the RTL. The stream starts in the
+cycle in which its head becomes ready, one or two cycles earlier than in the
+RTL. The waiters of a fetch that a response marks stale are woken at the
+response, where the RTL wakes them at the stale completion (5). The message
+model has neither the failed-response mark of rule 3 nor aborts that act when
+a reset is first seen. Generation reuse after 32 hif resets is not modelled.
+
+15 Known Weaknesses
+===================
+
+The weaknesses below are known and not removed by the design.
+
+- More than four handles of one set fetched at once can evict each other's
+  fills before their waiters replay, which then miss and fetch again. Forward
+  progress then rests on timing and is not proved.
+- The 5-bit completion generation is reused after 32 ``hif_clk`` resets, so a
+  completion held that long could fill a later fetch (*Interface*, 9).
+- Single errors in data bits cannot be injected from the ports, because
+  ``ECC_INJECT`` flips check bits only. Correction of data bits is therefore
+  not exercised by the testbench and needs a unit test of the decoders, which
+  the repository does not yet hold.
