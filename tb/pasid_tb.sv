@@ -51,6 +51,9 @@ module pasid_tb;
   logic                    hif_rst_n;
   logic                    prq_rst_n;
   logic                    reg_rst_n;
+  logic                    scan_mode;
+  logic                    reg_port_clk;
+  logic                    prq_port_clk;
   logic [SCAN_CHAINS-1:0]  scan_out;
 
   logic                    intake_valid;
@@ -116,6 +119,13 @@ module pasid_tb;
     forever #(5000ps) scan_clk = !scan_clk;
   end
 
+  // the register master and the page responder follow the clock selects
+  initial
+    scan_mode = 1'b0;
+
+  assign reg_port_clk = scan_mode ? scan_clk : reg_clk;
+  assign prq_port_clk = scan_mode ? scan_clk : prq_clk;
+
   initial begin
     core_rst_n = 1'b0;
     hif_rst_n  = 1'b0;
@@ -141,7 +151,7 @@ module pasid_tb;
     .hif_rst_n       (hif_rst_n),
     .prq_rst_n       (prq_rst_n),
     .reg_rst_n       (reg_rst_n),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_en         (1'b0),
     .scan_in         ('0),
     .scan_out        (scan_out),
@@ -195,7 +205,7 @@ module pasid_tb;
   );
 
   pasid_tb_page u_page (
-    .prq_clk        (prq_clk),
+    .prq_clk        (prq_port_clk),
     .prq_rst_n      (prq_rst_n),
     .core_rst_n     (core_rst_n),
     .cycle          (core_cycle),
@@ -208,7 +218,7 @@ module pasid_tb;
   );
 
   pasid_tb_csr u_csr (
-    .reg_clk    (reg_clk),
+    .reg_clk    (reg_port_clk),
     .reg_rst_n  (reg_rst_n),
     .core_rst_n (core_rst_n),
     .csr_req    (csr_req),
@@ -565,10 +575,12 @@ module pasid_tb;
     check_errors();
 
     // error completion: every waiter ends with CAUSE_NOT_VALID
+    // The miss of queue 25 comes first in intake order, so its request
+    // starts the fetch and names the queue of the CAUSE_FETCH event.
     failing = stim.add_context(1'b1);
     model.fetch_fails[failing] = 1'b1;
     u_host.hold_handle[failing] = 1'b1;
-    for (int q = 24; q < 27; q++) begin
+    for (int q = 25; q < 28; q++) begin
       send(q, failing, 1'b0);
       send(q, any_warm(), 1'b0);
       send(q, failing, 1'b0);
@@ -580,6 +592,9 @@ module pasid_tb;
     read_reg(R_ERROR_EVENT, data);
     if (data[10:8] != CAUSE_FETCH)
       fail($sformatf("first error after a failed fetch has cause %0d, expected CAUSE_FETCH", data[10:8]));
+    if (data[6:0] != 7'd25)
+      fail($sformatf("CAUSE_FETCH event names queue %0d, expected 25, the queue that started the fetch",
+                     data[6:0]));
     if (u_host.error_fills != 1)
       fail($sformatf("%0d error completions for one failing fetch", u_host.error_fills));
     check_errors();
@@ -1541,6 +1556,46 @@ module pasid_tb;
 
     check_emitted();
     check_errors();
+    scan_capture();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan capture: scan_mode 1, scan_en 0, every domain on scan_clk
+  // --------------------------------------------------------------------------
+
+  // The select is switched while scan_clk is low, so every domain clock can
+  // only fall at the switch. The block is idle, and the register and page
+  // ports must still work with the reg, core and prq domains on scan_clk.
+  task automatic scan_capture();
+    logic [31:0] value;
+    logic [31:0] dropped;
+    int          earlier;
+    int          waited;
+    @(negedge scan_clk);
+    #(1ns);
+    scan_mode = 1'b1;
+    earlier = failures();
+    expect_reg(R_ID, ID_VALUE);
+    if (failures() != earlier)
+      return;
+    value = random32();
+    u_csr.write(R_TABLE_BASE_HI, value);
+    model.table_base[63:32] = value;
+    expect_reg(R_TABLE_BASE_HI, value);
+    expect_reg(R_TABLE_BASE_LO, model.table_base[31:0]);
+    u_csr.expect_read(R_QUEUE_CONFIG + 12'(4 * 5), 32'h1, 32'h3);
+
+    // an unmatched page response crosses from prq to core and is counted
+    read_reg(R_RSP_DROPPED, dropped);
+    u_page.inject(int'(random_below(FAULTS)), PASID_UNUSED, 0);
+    waited = 0;
+    while (u_page.waiting() > 0 && waited < 100) begin
+      @(posedge scan_clk);
+      waited++;
+    end
+    repeat (40)
+      @(posedge scan_clk);
+    expect_reg(R_RSP_DROPPED, dropped + 32'd1);
   endtask
 
   // ==========================================================================
