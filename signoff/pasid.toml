@@ -45,3 +45,29 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
+
+# ----------------------------------------------------------------------------
+# Ports outside the specification's budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+# The tester's own timing while the chains shift, on the 10 ns scan_clk.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------------------
+# Scan, added by the layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops become scan flip-flops and are stitched into chains after placement; the RTL ties scan_out low"
