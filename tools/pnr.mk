@@ -1,0 +1,77 @@
+# ============================================================================
+# pnr.mk: layout stages in laypnr, pictures and views
+# ============================================================================
+
+LAYPNR   ?= laypnr
+OPENROAD ?= openroad
+PNR_CPUS ?= 0-7
+
+# Each stage is one laypnr session, pinned to PNR_CPUS, that reads the
+# database of the stage before and saves its own.
+PNR = taskset -c $(PNR_CPUS) $(LAYPNR) -threads $(NUM_CORES) -no_splash -exit
+
+# laypnr's tree builder spends skew on timing unless it is bounded (ps)
+export CTS_ARGS ?= -max_skew 50
+
+PDN_DB := $(BUILD)/pdn/$(DESIGN).odb
+
+# every stage reads the libraries, constraints and settings again
+PNR_COMMON := flow/setup.tcl flow/config.mk $(SDC_FUNC)
+PNR_ENV = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(abspath $(SDC_FUNC)) RESULTS_DIR=$(@D)
+
+# laypnr's own settings, given after setup.tcl: estimates from the
+# platform's extraction rules rather than from setRC.tcl alone
+PNR_OWN = 'set_extraction_rules_file $(PLATFORM_DIR)/rcx_patterns.rules'
+
+# run_stage NAME, INPUT, SCRIPTS, WRITES: writes the session's script and runs it
+define run_stage
+	@mkdir -p $(@D)
+	@printf '%s\n' 'source flow/setup.tcl' $(PNR_OWN) $(foreach script,$(3),'source flow/$(script)') $(4) \
+	  > $(@D)/run.tcl
+	@echo "$(1): laypnr, $(NUM_CORES) threads"
+	@start=$$(date +%s); \
+	$(PNR_ENV) $(2) $(PNR) $(@D)/run.tcl > $(@D)/$(1).log 2>&1 \
+	  || { tail -30 $(@D)/$(1).log; echo "$(1): failed, see $(@D)/$(1).log" >&2; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl
+	$(call run_stage,floorplan,SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)),\
+	  floorplan.tcl scan_swap.tcl,'write_db $@')
+
+$(PDN_DB): $(FLOORPLAN_DB) $(PNR_COMMON) flow/pdn.tcl
+	$(call run_stage,pdn,ODB_FILE=$(abspath $<),pdn.tcl,'write_db $@')
+
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(PDN_DB) $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl
+	$(call run_stage,place,ODB_FILE=$(abspath $<),place.tcl,\
+	  'write_db $(PLACE_DB)' 'write_def $(PLACE_DEF)' 'write_verilog $(PLACE_NETLIST)')
+
+$(CTS_DB): $(PLACE_DB) $(PNR_COMMON) flow/cts.tcl
+	$(call run_stage,cts,ODB_FILE=$(abspath $<),cts.tcl,'write_db $@' 'write_def $(@D)/$(DESIGN).def')
+
+$(ROUTE_DB): $(CTS_DB) $(PNR_COMMON) flow/route.tcl
+	$(call run_stage,route,ODB_FILE=$(abspath $<),route.tcl,'write_db $@' 'write_def $(@D)/$(DESIGN).def')
+
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(ROUTE_DB) $(PNR_COMMON) flow/final.tcl
+	$(call run_stage,final,ODB_FILE=$(abspath $<),final.tcl,'write_db $(@D)/$(DESIGN).odb')
+
+.PHONY: pdn
+pdn: $(PDN_DB)
+
+# ----------------------------------------------------------------------------
+# Picture of the placed layout
+# ----------------------------------------------------------------------------
+
+# OpenROAD draws it large enough to show single cells, and ImageMagick scales
+# it down to 900 pixels in 16 colours, which keeps it near 120 kB.
+doc/layout_placed.png: $(PLACE_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1400 DEF_FILE=$(PLACE_DEF) PICTURE_FILE=$(BUILD)/place/picture.png \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	convert $(BUILD)/place/picture.png -resize 900x -colors 16 PNG8:$@
+
+.PHONY: picture
+picture: doc/layout_placed.png
