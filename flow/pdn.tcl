@@ -1,0 +1,109 @@
+# ============================================================================
+# pdn.tcl: power grid and the reserved M7 tracks
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc phase {value period} { return [expr {$value - floor($value / $period) * $period}] }
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M7 keeps one track in three for the top, so the grid has no M7 strap. The
+# M5 straps reach M8 through single columns of cuts whose M7 landing sits on
+# a free track: each strap centre is 0.080 um past a reserved track, and the
+# pair spacing and pitch are whole periods of 0.192 um. The offset of
+# add_pdn_stripe counts from the core edge to the strap centre.
+set m7_period   0.192
+set m7_free     0.080
+set m5_width    0.120
+set m5_spacing  0.072
+set m5_pitch    [expr {28 * $m7_period}]
+set m5_offset   [phase [expr {$m7_free - $core_x0}] $m7_period]
+set m5_offset   [expr {$m5_offset + 8 * $m7_period}]
+
+# M6 straps as in the platform; M8 straps sit between M6 pairs, so that the
+# M6 pads of the M5 to M8 stacks never meet an M6 strap of the other net.
+# M8 stays under 1 um wide, where the spacing rule would double.
+set m6_width    0.288
+set m6_spacing  0.096
+set m6_pitch    5.4
+set m6_offset   0.513
+set m8_width    0.8
+set m8_spacing  0.6
+set m8_pitch    [expr {2 * $m6_pitch}]
+set m8_offset   [expr {$m6_offset + 2 * $m6_width + $m6_spacing + 1.1}]
+set m9_width    1.6
+set m9_spacing  1.0
+set m9_pitch    [expr {112 * $m7_period}]
+set m9_offset   5.0
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
+  -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset $m9_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+
+# The core straps cross the macros, whose supply pins are M4 stripes, so the
+# macro grid only adds the M4 to M5 vias.
+set macro_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ni $macro_masters} {
+    lappend macro_masters $master
+  }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Reserved M7 tracks
+# ----------------------------------------------------------------------------
+
+# One M7 track in three belongs to the top. Each is a routing blockage of
+# one wire width across the whole die, so no shape of the block lands on it.
+# They follow pdngen, which drops any via stack that meets a blockage; the
+# strap alignment above already keeps the M7 landings off these tracks.
+set m7        [[ord::get_db_tech] findLayer M7]
+set die       [$block getDieArea]
+set m7_pitch  0.064
+set m7_offset 0.016
+set m7_width  0.032
+for {set x [expr {$m7_offset}]} {[um $x] < [$die xMax]} {set x [expr {$x + 3 * $m7_pitch}]} {
+  odb::dbObstruction_create $block $m7 \
+    [um [expr {$x - $m7_width / 2}]] 0 [um [expr {$x + $m7_width / 2}]] [$die yMax]
+}

@@ -1,0 +1,54 @@
+# ============================================================================
+# route.tcl: global and detailed routing
+# ============================================================================
+
+set results $::env(RESULTS_DIR)
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $results/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+set before [instance_names]
+# Extraction after detailed routing read hold up to 24 ps worse than the
+# estimates, so repair aims 10 ps past zero.
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+repair_timing -setup -hold -hold_margin $hold_margin
+name_hold_buffers $before
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# every flavour in the netlist needs its own fillers
+set fillers {}
+foreach vt $vt_all {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_[dict get $vt_tag $vt]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
