@@ -105,6 +105,40 @@ package pasid_ref_pkg;
     pasid_report::fail(message);
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Edges of a port clock since a reset input changed
+  // --------------------------------------------------------------------------
+
+  // A reset change within this window before an edge may be counted from
+  // the next edge, so every rule that counts edges allows one more then.
+  localparam realtime SETUP_WINDOW_NS = 0.1;
+
+  class pasid_edges;
+    int      count = 0;
+    bit      late = 1'b0;
+    realtime changed_at = 0.0;
+    realtime edge_at = -1.0;
+
+    // An edge in the same time step as the change counts as the first.
+    function void change(realtime now);
+      changed_at = now;
+      count      = edge_at == now ? 1 : 0;
+      late       = edge_at == now;
+    endfunction
+
+    function void tick(realtime now);
+      edge_at = now;
+      count++;
+      if (count == 1)
+        late = now - changed_at < SETUP_WINDOW_NS;
+    endfunction
+
+    // Edge n of the documents, seen at or after this edge of the bench
+    function bit past(int n);
+      return count >= n + int'(late);
+    endfunction
+  endclass
+
   function automatic int failures();
     return pasid_report::count;
   endfunction

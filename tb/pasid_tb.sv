@@ -10,9 +10,11 @@ module pasid_tb;
   localparam int QW       = $clog2(QUEUES);
   localparam int WATCHDOG = 200000;
 
-  // hif_clk cycles after hif_rst_n rises before the controller returns
-  // credits; the port opens "a few" cycles after release
-  localparam int CREDIT_START = 4;
+  // Interface 7.1 and 9: credits and completions are taken from the sixth
+  // hif_clk edge after hif_rst_n rises, requests from the fifth reg_clk edge
+  // after reg_rst_n rises
+  localparam int HIF_TAKE_EDGE    = 6;
+  localparam int REG_REQUEST_EDGE = 5;
 
   // --------------------------------------------------------------------------
   // Register map
@@ -856,6 +858,56 @@ module pasid_tb;
   // replay: replay progress while another queue parks (R3), recovery (S3)
   // --------------------------------------------------------------------------
 
+  // Finding F1: request 0 misses and parks, and requests 1 and 2 of its
+  // queue arrive around the fill, so that the stream reads the tail, follows
+  // the entry appended to it and reads that while it is again the tail. The
+  // completion is taken at a known hif_clk edge, and the two arrivals are
+  // swept over every pair of offsets from it up to TAIL_SPAN core cycles.
+  localparam int TAIL_QUEUE = 3;
+  localparam int TAIL_SPAN  = 8;
+
+  task automatic tail_case(int first, int second);
+    logic [31:0] handle;
+    longint      taken;
+    int          waited;
+    handle = stim.add_context(1'b1);
+    u_host.hold_handle[handle] = 1'b1;
+    send(TAIL_QUEUE, handle, 1'b0);
+    waited = 0;
+    while (!u_host.fetches_of.exists(handle) && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!u_host.fetches_of.exists(handle)) begin
+      fail($sformatf("no fetch for the parked request of offsets %0d and %0d", first, second));
+      return;
+    end
+    wait_cycles(20);
+
+    // The hold ends half a core cycle after hif edge 0, the completion is
+    // driven at hif edge 1 and taken at hif edge 2, four core cycles on. A
+    // descriptor pushed at negedge k is taken at core edge 2 + k.
+    @(posedge hif_clk);
+    @(negedge core_clk);
+    u_host.hold_handle.delete(handle);
+    taken = core_cycle + 3;
+    for (int k = 0; k <= second + 2; k++) begin
+      if (k == first + 2 || k == second + 2)
+        send(TAIL_QUEUE, handle, 1'b0);
+      @(negedge core_clk);
+    end
+    waited = 0;
+    while (model.emits_pending() > 0 && waited < 2000) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    if (model.emits_pending() > 0)
+      fail($sformatf("requests of offsets %0d and %0d never came out", first, second));
+    if (u_intake.last_transfer - taken != longint'(second))
+      fail($sformatf("request 2 taken %0d core cycles after the completion, intended %0d",
+                     u_intake.last_transfer - taken, second));
+  endtask
+
   task automatic test_replay();
     logic [31:0] blocked_a;
     logic [31:0] blocked_b;
@@ -950,6 +1002,15 @@ module pasid_tb;
         fail($sformatf("queue 2 runs at %0.2f%% after its miss", percent));
     end
     u_host.watch_queue = -1;
+
+    // two tail reads in flight (F1)
+    u_host.delay_min = 2;
+    u_host.delay_max = 4;
+    u_intake.gap_percent = 0;
+    for (int first = 0; first < TAIL_SPAN; first++)
+      for (int second = first + 1; second <= TAIL_SPAN; second++)
+        tail_case(first, second);
+    drain(4000);
     check_emitted();
     check_errors();
   endtask
@@ -1058,9 +1119,20 @@ module pasid_tb;
     end
   endtask
 
+  // The descriptor held on the port is taken at the edge that intake opens.
+  task automatic expect_intake_opening();
+    $display("MEASURE intake_open_edge %0d", u_intake.open_edge);
+    if (u_intake.open_edge == 0 || !u_intake.open_transfer)
+      fail($sformatf("no intake transfer at the edge that intake opened after the core reset (edge %0d)",
+                     u_intake.open_edge));
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] slow [$];
     logic [31:0] data;
+    longint      base;
+    int          held;
+    int          forced;
     u_host.delay_min = 10;
     u_host.delay_max = 60;
     u_page.delay_min = 40;
@@ -1073,6 +1145,7 @@ module pasid_tb;
       slow.push_back(stim.add_context(1'b0));
     traffic_mix(3000, slow);
     wait_cycles(1500);
+    u_intake.gap_percent = 0;
 
     // register write whose request rises with the reset
     fork
@@ -1090,6 +1163,7 @@ module pasid_tb;
     wait_cycles(400);
     u_host.hold_all = 1'b0;
     wait_init();
+    expect_intake_opening();
     u_csr.expect_read(R_QUEUE_CONFIG + 12'(4 * 5), 32'h3, 32'h3);
     model.queue_priv[5] = 1'b1;
     u_csr.write(R_QUEUE_CONFIG + 12'(4 * 5), 32'h1);
@@ -1119,11 +1193,32 @@ module pasid_tb;
     model.core_reset();
     wait_cycles(12);
     model.forget_lost();
+
+    // a response offered while the page port is closed, taken once it opens
+    forced = u_page.forced_accepted;
+    u_page.inject(int'(random_below(FAULTS)), PASID_UNUSED, 0);
     wait_cycles(random_range(20, 60));
     #(random_range(0, 800) * 1ps);
     core_rst_n = 1'b1;
     wait_init();
+    expect_intake_opening();
     drain(20000);
+    if (u_page.forced_accepted != forced + 1)
+      fail("page response offered during the core reset not taken after it");
+    expect_reg(R_RSP_DROPPED, 32'd1);
+    check_emitted();
+    check_errors();
+
+    // the pair dropped at the reset spent no credit
+    u_host.auto_return = 1'b0;
+    held = u_host.credits_held();
+    base = u_host.received;
+    for (int i = 0; i < held + 4; i++)
+      send(8 + int'(random_below(QUEUES - 8)), any_warm(), 1'b0);
+    expect_headers(base + longint'(held), "credits kept over the core reset");
+    u_host.auto_return = 1'b1;
+    u_host.grant(4);
+    drain(4000);
     check_emitted();
     check_errors();
   endtask
@@ -1141,7 +1236,8 @@ module pasid_tb;
     u_host.delay_max      = 90;
     power_on();
     setup(1'b1, 8);
-    u_host.start_delay = CREDIT_START;
+    u_host.credit_edge     = HIF_TAKE_EDGE;
+    u_host.completion_edge = HIF_TAKE_EDGE;
     u_intake.gap_percent = 15;
     warm_up(16);
     slow.push_back(any_warm());
@@ -1157,9 +1253,19 @@ module pasid_tb;
       u_host.noise_in_reset = 1'b1;
       wait_cycles(random_range(20, 60));
       u_host.noise_in_reset = 1'b0;
+
+      // a stale completion is due at the first edge that takes one
+      u_host.forge_completion();
       wait_cycles(4);
       #(random_range(0, 1700) * 1ps);
       hif_rst_n = 1'b1;
+      wait_cycles(20);
+      $display("MEASURE hif_open credit_edge %0d completion_edge %0d", u_host.first_credit_edge,
+               u_host.first_completion_edge);
+      if (u_host.first_credit_edge != HIF_TAKE_EDGE + int'(u_host.hif_edges.late) ||
+          u_host.first_completion_edge != HIF_TAKE_EDGE + int'(u_host.hif_edges.late))
+        fail($sformatf("first credit at hif_clk edge %0d and completion at edge %0d after the hif reset",
+                       u_host.first_credit_edge, u_host.first_completion_edge));
     end
     drain(60000);
     expect_reg(R_CPL_DROPPED, 32'(u_host.stale_sent));
@@ -1271,8 +1377,13 @@ module pasid_tb;
       reg_rst_n = 1'b1;
       wait (u_csr.completed == u_csr.issued);
 
-      // first access after the reset, then no late repeat of the cut one
+      // First access after the reset, then no late repeat of the cut one.
+      // The first two requests rise while the port is still closed, the
+      // last two at the first edge that takes a request.
+      if (pulse >= 2)
+        u_csr.request_edge = REG_REQUEST_EDGE;
       u_csr.read(R_QUEUE_CONFIG + 12'(4 * queue), data);
+      u_csr.request_edge = 2;
       if (done)
         config_word[queue] = 32'h2;
       else if (data[1:0] == 2'h2)
@@ -1613,6 +1724,7 @@ module pasid_tb;
     model      = new();
     stim       = new();
     $display("test %s seed %0d core period %0.4f ns", test, seed, period_ns);
+    u_host.core_period_ns = period_ns;
 
     case (test)
       "workload":   test_workload();

@@ -17,21 +17,27 @@ module pasid_tb_csr
   input  logic [CSR_DATA_W-1:0] csr_rdata
 );
 
-  // A port closes by the third edge of its clock after a reset falls
-  localparam int CLOSE_EDGE = 3;
-  localparam int ACCESS_TIMEOUT   = 4000;
+  // Interface 7.1: csr_ack low after the first edge of a reg reset, port
+  // open at the fourth edge of the release, no new acknowledge after the
+  // third edge of a core reset
+  localparam int REG_CLOSE_EDGE = 1;
+  localparam int REG_OPEN_EDGE  = 4;
+  localparam int CORE_ACK_EDGE  = 3;
+  localparam int ACCESS_TIMEOUT = 4000;
 
   bit      busy = 1'b0;
   bit      reset_before = 1'b1;
-  int      reset_edges = 0;
-  bit      core_reset_before = 1'b1;
-  int      core_reset_edges = 0;
+  pasid_edges reg_edges = new();
+  pasid_edges core_edges = new();
   bit      released = 1'b0;
   bit      ack_before = 1'b0;
   bit      req_before = 1'b0;
   int      acks = 0;
   longint  accesses = 0;
   longint  reg_cycle = 0;
+
+  // reg_clk edge after the release at which a request is first seen
+  int      request_edge = 2;
 
   initial begin
     csr_req   = 1'b0;
@@ -110,6 +116,8 @@ module pasid_tb_csr
         @(posedge reg_clk);
       while (!reg_rst_n || csr_ack !== 1'b0);
       @(negedge reg_clk);
+      while (!reg_rst_n || !reg_edges.past(request_edge - 1))
+        @(negedge reg_clk);
       csr_req   = 1'b1;
       csr_write = current.write;
       csr_addr  = current.addr;
@@ -153,17 +161,28 @@ module pasid_tb_csr
   // Handshake monitor
   // --------------------------------------------------------------------------
 
+  always @(reg_rst_n)
+    reg_edges.change($realtime);
+
+  always @(core_rst_n)
+    core_edges.change($realtime);
+
   always @(posedge reg_clk) begin
     reg_cycle++;
-    if (!core_rst_n && !core_reset_before)
-      core_reset_edges = 0;
-    core_reset_edges++;
-    core_reset_before = !core_rst_n;
-    reset_edges = reg_rst_n ? 0 : reset_edges + 1;
-    if (reset_edges >= CLOSE_EDGE && csr_ack === 1'b1)
-      fail("csr_ack high while the reg domain is in reset");
-    if (!core_rst_n && core_reset_edges >= CLOSE_EDGE && csr_ack === 1'b1 && !ack_before)
-      fail("csr_ack raised while the core domain is in reset");
+    reg_edges.tick($realtime);
+    core_edges.tick($realtime);
+    if (released && csr_ack !== 1'b0) begin
+      if (!reg_rst_n && reg_edges.past(REG_CLOSE_EDGE + 1))
+        fail($sformatf("csr_ack high at reg_clk edge %0d after reg_rst_n fell", reg_edges.count));
+      if (reg_rst_n && reg_edges.count <= REG_OPEN_EDGE)
+        fail($sformatf("csr_ack high at reg_clk edge %0d after reg_rst_n rose", reg_edges.count));
+    end
+
+    // An acknowledge that rises after the third edge is seen from the fifth.
+    if (!core_rst_n && reg_rst_n && core_edges.past(CORE_ACK_EDGE + 2) && csr_ack === 1'b1 && !ack_before)
+      fail($sformatf("csr_ack rose at reg_clk edge %0d after core_rst_n fell", core_edges.count - 1));
+    if (!core_rst_n && reg_rst_n && ack_before && csr_ack !== 1'b1 && req_before)
+      fail("csr_ack dropped during a core reset while csr_req is high");
     if (released && $isunknown(csr_ack))
       fail("csr_ack unknown after reset");
 

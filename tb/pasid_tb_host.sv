@@ -19,8 +19,10 @@ module pasid_tb_host
   output logic [ENTRY_W-1:0]      host_cpl_data
 );
 
-  // A port closes by the third edge of its clock after a reset falls
-  localparam int CLOSE_EDGE = 3;
+  // Interface 7.1: valids low after the first hif_clk edge of a hif reset,
+  // port open at the fifth edge of its release
+  localparam int HIF_CLOSE_EDGE = 1;
+  localparam int HIF_OPEN_EDGE  = 5;
 
   typedef struct {
     logic [31:0] handle;
@@ -40,8 +42,9 @@ module pasid_tb_host
   int          pool = 32;
   bit          auto_return = 1'b1;
   int          return_delay_max = 0;
-  int          start_delay = 8;
-  int          cpl_start_delay = 8;
+  int          credit_edge = 10;
+  int          completion_edge = 10;
+  real         core_period_ns = 0.8889;
   bit          noise_in_reset = 1'b0;
   int          delay_min = 2;
   int          delay_max = 12;
@@ -55,14 +58,16 @@ module pasid_tb_host
   // --------------------------------------------------------------------------
 
   longint      hif_cycle = 0;
-  longint      release_cycle;
+  pasid_edges  hif_edges = new();
+  pasid_edges  core_edges = new();
+  int          core_close_edge = 1;
+  int          first_credit_edge = 0;
+  int          first_completion_edge = 0;
   int          hif_epoch = 0;
   logic [4:0]  generation = '0;
   bit          generation_moved = 1'b0;
   int          core_epoch = 0;
-  int          core_reset_edges = 0;
   bit          reset_before = 1'b1;
-  int          reset_edges = 0;
   bit          core_reset_before = 1'b1;
   bit          released = 1'b0;
   longint      granted = 0;
@@ -168,7 +173,7 @@ module pasid_tb_host
     fetch.arrival    = cycle;
     fetch.due        = hif_cycle + longint'(random_range(delay_min, delay_max));
     fetch.hif_epoch  = hif_epoch;
-    fetch.core_epoch = (core_reset_edges < CLOSE_EDGE && core_epoch > 0) ? core_epoch - 1 : core_epoch;
+    fetch.core_epoch = (!core_rst_n && core_epoch > 0) ? core_epoch - 1 : core_epoch;
 
     // A fetch abandoned by a hif reset may still leave with the old generation
     if (fetch.core_epoch == core_epoch && fetch.tag[7:3] != generation) begin
@@ -239,25 +244,43 @@ module pasid_tb_host
   // Host clock
   // --------------------------------------------------------------------------
 
+  always @(hif_rst_n)
+    hif_edges.change($realtime);
+
+  always @(core_rst_n) begin
+    core_edges.change($realtime);
+    core_close_edge = 2;
+  end
+
   always @(posedge hif_clk) begin
     hif_cycle++;
+    hif_edges.tick($realtime);
+    core_edges.tick($realtime);
+
+    // The valids close one hif_clk edge later when the first core_clk edge
+    // after the fall is a hif_clk edge, that is when this edge comes within
+    // one core period of the fall.
+    if (core_edges.count == 1)
+      core_close_edge = $realtime - core_edges.changed_at < core_period_ns + SETUP_WINDOW_NS ? 2 : 1;
 
     // core reset seen from the host side
     if (!core_rst_n && !core_reset_before) begin
       core_epoch++;
-      core_reset_edges = 0;
       generation       = '0;
       generation_moved = 1'b0;
     end
-    core_reset_edges++;
     core_reset_before = !core_rst_n;
 
     // port checks
-    reset_edges = hif_rst_n ? 0 : reset_edges + 1;
-    if (host_hdr_valid != 0 && reset_edges >= CLOSE_EDGE)
-      fail("host header valid while the hif domain is in reset");
-    if (host_hdr_valid != 0 && !core_rst_n && core_reset_edges >= CLOSE_EDGE)
-      fail($sformatf("host header valid at hif edge %0d after the core reset fell", core_reset_edges));
+    if (released && host_hdr_valid !== 2'b00) begin
+      if (!hif_rst_n && hif_edges.past(HIF_CLOSE_EDGE + 1))
+        fail($sformatf("host_hdr_valid high at hif_clk edge %0d after hif_rst_n fell", hif_edges.count));
+      if (hif_rst_n && hif_edges.count <= HIF_OPEN_EDGE)
+        fail($sformatf("host_hdr_valid high at hif_clk edge %0d after hif_rst_n rose", hif_edges.count));
+      if (!core_rst_n && core_edges.past(core_close_edge + 1))
+        fail($sformatf("host_hdr_valid high at hif_clk edge %0d after core_rst_n fell (closing edge %0d)",
+                       core_edges.count, core_close_edge));
+    end
     if (released && $isunknown(host_hdr_valid))
       fail("host_hdr_valid unknown after reset");
     if (host_hdr_valid === 2'b10)
@@ -279,19 +302,19 @@ module pasid_tb_host
         owed     = 0;
         due_returns.delete();
         script.delete();
-        host_credit <= 2'b00;
-      end else begin
-        host_credit <= noise_in_reset ? 2'b11 : 2'b00;
+        first_credit_edge     = 0;
+        first_completion_edge = 0;
       end
+
+      // credits are ignored from the second edge of the reset
+      host_credit    <= noise_in_reset && hif_edges.past(1) ? 2'b11 : 2'b00;
       host_cpl_valid <= 1'b0;
     end else begin
       logic [1:0] bits;
       int         count;
       int         ready [$];
-      if (reset_before) begin
-        release_cycle = hif_cycle;
+      if (reset_before)
         owed += pool;
-      end
       released = 1'b1;
 
       // credits
@@ -299,7 +322,7 @@ module pasid_tb_host
       if (script.size() > 0) begin
         bits = script.pop_front();
         granted += longint'(bits[0]) + longint'(bits[1]);
-      end else if (hif_cycle - release_cycle >= longint'(start_delay)) begin
+      end else if (hif_edges.past(credit_edge - 1)) begin
         while (due_returns.size() > 0 && due_returns[0] <= hif_cycle) begin
           void'(due_returns.pop_front());
           owed++;
@@ -313,13 +336,15 @@ module pasid_tb_host
         granted += longint'(count);
       end
       host_credit <= bits;
+      if (bits != 2'b00 && first_credit_edge == 0)
+        first_credit_edge = hif_edges.count + 1;
 
       // one completion, picked at random among those due
       ready.delete();
       foreach (fetches[i])
         if (fetches[i].due <= hif_cycle && !hold_all && !hold_handle.exists(fetches[i].handle) &&
             !(hold_older.exists(fetches[i].handle) && fetches[i].arrival <= hold_older[fetches[i].handle]) &&
-            hif_cycle - release_cycle >= longint'(cpl_start_delay))
+            hif_edges.past(completion_edge - 1))
           ready.push_back(i);
       if (ready.size() > 0) begin
         int     pick;
@@ -331,6 +356,8 @@ module pasid_tb_host
         host_cpl_tag    <= fetch.tag;
         host_cpl_status <= fetch.error ? CPL_ERROR : CPL_OK;
         host_cpl_data   <= fetch.data;
+        if (first_completion_edge == 0)
+          first_completion_edge = hif_edges.count + 1;
         if (fetch.hif_epoch != hif_epoch)
           stale_sent++;
         else if (fetch.error && fetch.core_epoch == core_epoch)

@@ -17,8 +17,10 @@ module pasid_tb_intake
   input  logic              intake_ready
 );
 
-  // A port closes by the third edge of its clock after a reset falls
-  localparam int CLOSE_EDGE = 3;
+  // Interface 7.1: ready low after the second edge of a core reset, high
+  // again after the 262nd edge of its release
+  localparam int CLOSE_EDGE = 2;
+  localparam int OPEN_EDGE  = 262;
 
   typedef struct {
     int           queue;
@@ -33,8 +35,10 @@ module pasid_tb_intake
   longint last_transfer;
   longint closed_cycles = 0;
   bit     reset_before = 1'b1;
-  int     reset_edges = 0;
   bit     released = 1'b0;
+  pasid_edges reset_edges = new();
+  int     open_edge = 0;
+  bit     open_transfer = 1'b0;
 
   initial begin
     intake_valid = 1'b0;
@@ -66,11 +70,29 @@ module pasid_tb_intake
   // Transfer, checks and next descriptor
   // --------------------------------------------------------------------------
 
+  always @(core_rst_n)
+    reset_edges.change($realtime);
+
   always @(posedge core_clk) begin
-    reset_edges = core_rst_n ? 0 : reset_edges + 1;
+    reset_edges.tick($realtime);
+
+    // port closed from the edge after CLOSE_EDGE until the walk ends
+    if (released && intake_ready !== 1'b0) begin
+      if (!core_rst_n && reset_edges.past(CLOSE_EDGE + 1))
+        fail($sformatf("intake_ready high at core_clk edge %0d after core_rst_n fell", reset_edges.count));
+      if (core_rst_n && reset_edges.count <= OPEN_EDGE)
+        fail($sformatf("intake_ready high at core_clk edge %0d after core_rst_n rose", reset_edges.count));
+    end
+    if (core_rst_n && open_edge == 0 && intake_ready === 1'b1) begin
+      open_edge     = reset_edges.count;
+      open_transfer = intake_valid;
+    end
+    if (core_rst_n && open_edge == 0 && reset_edges.count == OPEN_EDGE + 1 + int'(reset_edges.late))
+      fail($sformatf("intake_ready still low at core_clk edge %0d after core_rst_n rose", reset_edges.count));
+    if (!core_rst_n)
+      open_edge = 0;
+
     if (intake_valid && intake_ready) begin
-      if (reset_edges >= CLOSE_EDGE)
-        fail("intake transfer while the core domain is in reset");
       model.on_intake(int'(intake_queue), intake_desc, cycle, timed_now, !core_rst_n);
       transfers++;
       last_transfer = cycle;

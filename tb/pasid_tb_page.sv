@@ -18,8 +18,11 @@ module pasid_tb_page
   output logic [PRS_MSG_W-1:0] page_rsp_msg
 );
 
-  // A port closes by the third edge of its clock after a reset falls
-  localparam int CLOSE_EDGE = 3;
+  // Interface 7.1: both outputs low after the first edge of a prq reset.
+  // After a core reset page_rsp_ready is low after the third or fourth edge
+  // by the phase, and page_req_valid one edge later.
+  localparam int PRQ_CLOSE_EDGE  = 1;
+  localparam int CORE_CLOSE_LATE = 4;
 
   typedef struct {
     int          index;
@@ -51,9 +54,11 @@ module pasid_tb_page
   response_t   current;
   bit          presenting = 1'b0;
   bit          reset_before = 1'b1;
-  int          reset_edges = 0;
+  pasid_edges  prq_edges = new();
+  pasid_edges  core_edges = new();
+  int          rsp_close_edge = CORE_CLOSE_LATE;
+  bit          rsp_high_third = 1'b0;
   bit          core_reset_before = 1'b1;
-  int          core_reset_edges = 0;
   bit          released = 1'b0;
   bit          request_held = 1'b0;
   logic [PRQ_MSG_W-1:0] request_last;
@@ -100,27 +105,45 @@ module pasid_tb_page
   // Page clock
   // --------------------------------------------------------------------------
 
+  always @(prq_rst_n)
+    prq_edges.change($realtime);
+
+  always @(core_rst_n) begin
+    core_edges.change($realtime);
+    rsp_close_edge = CORE_CLOSE_LATE;
+    rsp_high_third = 1'b0;
+  end
+
   always @(posedge prq_clk) begin
     bit closed;
+    bit core_fall;
     prq_cycle++;
-    if (!core_rst_n && !core_reset_before)
-      core_reset_edges = 0;
-    core_reset_edges++;
+    prq_edges.tick($realtime);
+    core_edges.tick($realtime);
+    core_fall         = !core_rst_n && !core_reset_before;
     core_reset_before = !core_rst_n;
 
     // port checks
-    reset_edges = prq_rst_n ? 0 : reset_edges + 1;
-    if (reset_edges >= CLOSE_EDGE) begin
-      if (page_req_valid && page_req_ready)
-        fail("page request transfer while the prq domain is in reset");
-      if (page_rsp_valid && page_rsp_ready)
-        fail("page response transfer while the prq domain is in reset");
+    if (released && !prq_rst_n && prq_edges.past(PRQ_CLOSE_EDGE + 1)) begin
+      if (page_req_valid !== 1'b0)
+        fail($sformatf("page_req_valid high at prq_clk edge %0d after prq_rst_n fell", prq_edges.count));
+      if (page_rsp_ready !== 1'b0)
+        fail($sformatf("page_rsp_ready high at prq_clk edge %0d after prq_rst_n fell", prq_edges.count));
     end
-    if (!core_rst_n && core_reset_edges >= CLOSE_EDGE) begin
-      if (page_req_valid && page_req_ready)
-        fail("page request transfer while the core domain is in reset");
-      if (page_rsp_valid && page_rsp_ready)
-        fail("page response transfer while the core domain is in reset");
+
+    // The phase is read from page_rsp_ready: high at the third edge and low
+    // at the fourth means that it closed after the third.
+    if (!core_rst_n && core_edges.count == CORE_CLOSE_LATE - 1 + int'(core_edges.late))
+      rsp_high_third = page_rsp_ready === 1'b1;
+    if (!core_rst_n && core_edges.count == CORE_CLOSE_LATE + int'(core_edges.late) && rsp_high_third &&
+        page_rsp_ready === 1'b0)
+      rsp_close_edge = CORE_CLOSE_LATE - 1;
+    if (released && prq_rst_n && !core_rst_n) begin
+      if (page_rsp_ready !== 1'b0 && core_edges.past(CORE_CLOSE_LATE + 1))
+        fail($sformatf("page_rsp_ready high at prq_clk edge %0d after core_rst_n fell", core_edges.count));
+      if (page_req_valid !== 1'b0 && core_edges.past(rsp_close_edge + 2))
+        fail($sformatf("page_req_valid high at prq_clk edge %0d after core_rst_n fell (page_rsp_ready low after edge %0d)",
+                       core_edges.count, rsp_close_edge));
     end
     if (released && ($isunknown(page_req_valid) || $isunknown(page_rsp_ready)))
       fail("page port control unknown after reset");
@@ -165,7 +188,7 @@ module pasid_tb_page
     end
 
     // core reset: the controller forgets what the block asked for
-    if (core_reset_edges == 1 && !core_rst_n) begin
+    if (core_fall) begin
       responses.delete();
       if (presenting && !current.forced)
         presenting = 1'b0;
