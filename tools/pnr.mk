@@ -75,3 +75,9 @@ doc/layout_placed.png: $(PLACE_DEF) flow/picture.tcl
 
 .PHONY: picture
 picture: doc/layout_placed.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+include tools/views.mk
