@@ -7,10 +7,10 @@ include tools/checks.mk
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-PROJECT_CHECKS += check-skew check-vt check-hold check-scan check-xprop
+PROJECT_CHECKS += check-skew check-vt check-hold check-scan check-xprop check-lef
 
-.PHONY: checks check-skew check-vt check-hold check-scan check-xprop
-checks: check-skew check-vt check-hold check-scan check-xprop
+.PHONY: checks check-skew check-vt check-hold check-scan check-xprop check-lef
+checks: check-skew check-vt check-hold check-scan check-xprop check-lef
 
 # A check passes only when its tool exits 0 and it printed its own PASS line.
 # A missing input fails it, and no check builds the layout it reads.
@@ -97,3 +97,13 @@ check-xprop: $(RTL_FILES) $(wildcard models/*.v) scripts/xprop/pasid_xprop_tb.sv
 	  status=$$?; grep -v -e 'warning' $(XPROP_DIR)/sim.log | tail -40; \
 	  test $$status -eq 0 || echo "$@: the simulator exited $$status, see $(XPROP_DIR)/sim.log" >&2; \
 	  test $$status -eq 0 && grep -q '^XPROP PASS$$' $(XPROP_DIR)/sim.log
+
+# ----------------------------------------------------------------------------
+# LEF abstract against the final layout
+# ----------------------------------------------------------------------------
+
+check-lef: $(VIEW_LEF)
+	$(call need_file,$(FINAL_DEF),check-lef)
+	@mkdir -p $(CHECKS_DIR)
+	@scripts/check_lef.py $(VIEW_LEF) $(FINAL_DEF) > $(CHECKS_DIR)/check_lef.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/check_lef.log; test $$status -eq 0
