@@ -251,6 +251,7 @@ module pasid
   logic                dec_hit;
   logic [WAY_W-1:0]    dec_way;
   context_t            dec_context;
+  logic [19:0]         dec_match_pasid;
   logic                dec_conflict;
   logic                dec_ecc_detected;
   logic                dec_fill_error;
@@ -308,6 +309,7 @@ module pasid
     .dec_hit              (dec_hit),
     .dec_way              (dec_way),
     .dec_context          (dec_context),
+    .dec_match_pasid      (dec_match_pasid),
     .dec_conflict         (dec_conflict),
     .dec_ecc_detected     (dec_ecc_detected),
     .dec_fill_error       (dec_fill_error),
@@ -359,6 +361,7 @@ module pasid
     .dec_hit           (dec_hit),
     .dec_way           (dec_way),
     .dec_context       (dec_context),
+    .dec_match_pasid   (dec_match_pasid),
     .dec_conflict      (dec_conflict),
     .dec_ecc_detected  (dec_ecc_detected),
     .dec_fill_error    (dec_fill_error),

@@ -180,22 +180,18 @@ module pasid_decide
   assign class_hit        = judged && !page_error && !dec_conflict && sel_enable && !miss
                           && dec_context.present && !permission_fail;
 
-  logic               fault_wait;
+  logic               wait_early;
+  logic               hit_resident;
   logic               wait_now;
   logic               error_now;
   logic               emit_now;
   logic [2:0]         error_cause;
-  logic [2:0]         fetch_kind;
-  logic [FAULT_W-1:0] fetch_index;
-  logic [2:0]         fault_kind;
-  logic [FAULT_W-1:0] fault_index;
-  logic [2:0]         wait_kind;
-  logic [FAULT_W-1:0] wait_index;
 
-  assign fault_wait = class_hit && (fault_match || !dec_context.resident);
-  assign wait_now   = class_ready || class_miss || fault_wait;
-  assign emit_now   = class_hit && !fault_match && dec_context.resident;
-  assign error_now  = page_error || class_disabled || class_not_valid || class_permission;
+  assign wait_early   = class_ready || class_miss || (class_hit && !dec_context.resident);
+  assign hit_resident = class_hit && dec_context.resident;
+  assign wait_now     = wait_early || (class_hit && fault_match);
+  assign emit_now     = hit_resident && !fault_match;
+  assign error_now    = page_error || class_disabled || class_not_valid || class_permission;
 
   always_comb begin
     if (page_error) begin
@@ -210,26 +206,66 @@ module pasid_decide
   end
 
   // miss: join a fetch of the handle, else take a free fetch entry
-  assign fetch_kind  = (fetch_match || fetch_free_found) ? WAIT_FETCH : WAIT_FETCH_FULL;
+  logic [2:0]         fetch_kind;
+  logic [FAULT_W-1:0] fetch_index;
+  logic               fetch_outside;
+
   assign fetch_index = FAULT_W'(fetch_match ? fetch_match_index : fetch_free_index);
   assign fetch_alloc = class_miss && !fetch_match && fetch_free_found;
 
+  // a new wait can only meet a free of the same cycle made outside this op
+  always_comb begin
+    if (fetch_match || fetch_free_found) begin
+      fetch_kind = fetch_woken[fetch_index[FETCH_W-1:0]] ? WAIT_READY : WAIT_FETCH;
+    end else begin
+      fetch_kind = fetch_outside ? WAIT_READY : WAIT_FETCH_FULL;
+    end
+  end
+
   // not resident: join a fault of the PASID, else take a free fault entry
-  assign fault_kind  = (fault_match || fault_free_found) ? WAIT_FAULT : WAIT_FAULT_FULL;
-  assign fault_index = fault_match ? fault_match_index : fault_free_index;
+  logic [2:0]         fault_new_kind;
+  logic [2:0]         joined_kind;
+  logic [FAULT_W-1:0] joined_index;
+  logic [2:0]         single_kind;
+  logic [FAULT_W-1:0] single_index;
+  logic [2:0]         kind_next;
+  logic [FAULT_W-1:0] index_next;
+
   assign fault_alloc = class_hit && !fault_match && !dec_context.resident && fault_free_found;
 
   always_comb begin
-    wait_kind  = WAIT_READY;
-    wait_index = '0;
-    if (class_miss) begin
-      wait_kind  = fetch_kind;
-      wait_index = fetch_index;
-    end else if (fault_wait) begin
-      wait_kind  = fault_kind;
-      wait_index = fault_index;
+    if (fault_abort) begin
+      fault_new_kind = WAIT_READY;
+    end else if (fault_free_found) begin
+      fault_new_kind = WAIT_FAULT;
+    end else begin
+      fault_new_kind = WAIT_FAULT_FULL;
     end
   end
+
+  // reason when the PASID has a pending fault, and when it has none
+  always_comb begin
+    joined_kind  = WAIT_READY;
+    joined_index = '0;
+    single_kind  = WAIT_READY;
+    single_index = '0;
+    if (class_miss) begin
+      joined_kind  = fetch_kind;
+      joined_index = fetch_index;
+      single_kind  = fetch_kind;
+      single_index = fetch_index;
+    end else if (class_hit) begin
+      joined_kind  = fault_abort ? WAIT_READY : WAIT_FAULT;
+      joined_index = fault_match_index;
+      if (!dec_context.resident) begin
+        single_kind  = fault_new_kind;
+        single_index = fault_free_index;
+      end
+    end
+  end
+
+  assign kind_next  = fault_match ? joined_kind : single_kind;
+  assign index_next = fault_match ? joined_index : single_index;
 
   // --------------------------------------------------------------------------
   // List changes
@@ -256,19 +292,21 @@ module pasid_decide
   assign successor_take = pop && !pop_last && !dec_link_valid;
 
   // Values for the selected queue. A judged intake finds its list empty, so
-  // head, tail and reason may be written even when it leaves at once.
+  // head, tail and reason may be written even when it leaves at once. A
+  // replayed head that waits keeps its place, so the late wait only enables
+  // the head write.
   logic [PARK_W-1:0]  head_next;
+  logic               head_moves;
   logic               nonempty_next;
-  logic [2:0]         kind_next;
-  logic [FAULT_W-1:0] index_next;
+
+  assign head_moves = intake_op || !wait_now;
 
   always_comb begin
     if (intake_op) begin
       head_next     = alloc_entry;
       nonempty_next = wait_now;
     end else begin
-      head_next     = (wait_now || dec_link_valid) ? (wait_now ? sel_head : dec_link_next)
-                                                   : successor_entry;
+      head_next     = dec_link_valid ? dec_link_next : successor_entry;
       nonempty_next = wait_now || sel_tail != dec_entry;
     end
   end
@@ -279,7 +317,6 @@ module pasid_decide
 
   logic [FETCHES-1:0] fetch_wake;
   logic               fetch_any;
-  logic               fetch_outside;
   logic               fault_any;
 
   always_comb begin
@@ -296,32 +333,6 @@ module pasid_decide
   assign fetch_release = fill_op;
   assign fetch_stale   = response_op;
   assign fault_release = response_op;
-
-  // a new wait can only meet a free of the same cycle made outside this op
-  always_comb begin
-    kind_next  = wait_kind;
-    index_next = wait_index;
-    case (wait_kind)
-      WAIT_FETCH: begin
-        if (fetch_woken[wait_index[FETCH_W-1:0]]) begin
-          kind_next = WAIT_READY;
-        end
-      end
-      WAIT_FETCH_FULL: begin
-        if (fetch_outside) begin
-          kind_next = WAIT_READY;
-        end
-      end
-      WAIT_FAULT, WAIT_FAULT_FULL: begin
-        if (fault_abort) begin
-          kind_next = WAIT_READY;
-        end
-      end
-      default: begin
-        kind_next = wait_kind;
-      end
-    endcase
-  end
 
   // --------------------------------------------------------------------------
   // Per-queue update
@@ -373,7 +384,9 @@ module pasid_decide
         reason_kind[q]  <= WAIT_READY;
         reason_index[q] <= '0;
       end else if (selected && judged) begin
-        head[q]         <= head_next;
+        if (head_moves) begin
+          head[q] <= head_next;
+        end
         tail[q]         <= intake_op ? alloc_entry : tail[q];
         nonempty[q]     <= nonempty_next;
         reason_kind[q]  <= kind_next;

@@ -12,6 +12,7 @@ module pasid_fault
   // decision stage
   input  logic [DESC_W-1:0]    alloc_desc,
   input  logic [19:0]          alloc_pasid,
+  input  logic [19:0]          match_pasid,
   input  logic                 alloc,
   input  logic                 release_valid,
   input  logic [FAULT_W-1:0]   release_index,
@@ -20,7 +21,6 @@ module pasid_fault
   output logic                 free_found,
   output logic [FAULT_W-1:0]   free_index,
   output logic                 abort,
-  output logic [HANDLE_W-1:0]  release_handle,
 
   // page requests
   output logic                 prq_req_valid,
@@ -75,24 +75,27 @@ module pasid_fault
   logic [FAULTS-1:0] new_map;
 
   for (genvar p = 0; p < FAULTS; p++) begin : g_map
-    assign match_map[p] = state[p] != P_FREE && pasid[p] == alloc_pasid;
+    assign match_map[p] = state[p] != P_FREE && pasid[p] == match_pasid;
     assign free_map[p]  = state[p] == P_FREE;
     assign new_map[p]   = state[p] == P_NEW;
   end
 
-  pasid_order_first #(.WIDTH(FAULTS)) u_match (
-    .bits  (match_map),
-    .found (match),
-    .index (match_index)
-  );
+  // At most one entry matches (a_match_unique), so its index is an OR of
+  // the matching positions, with no priority chain behind the compare.
+  assign match = |match_map;
+
+  always_comb begin
+    match_index = '0;
+    for (int p = 0; p < FAULTS; p++) begin
+      match_index = match_index | (FAULT_W'(p) & {FAULT_W{match_map[p]}});
+    end
+  end
 
   pasid_order_first #(.WIDTH(FAULTS)) u_free (
     .bits  (free_map),
     .found (free_found),
     .index (free_index)
   );
-
-  assign release_handle = handle[release_index];
 
   always_comb begin
     faults_used = '0;
@@ -114,6 +117,9 @@ module pasid_fault
   logic [19:0]        send_pasid;
   logic [2:0]         send_flags;
   logic               send_fire;
+  logic               pick_valid;
+  logic [FAULTS-1:0]  pick;
+  logic [FAULT_W-1:0] pick_index;
 
   pasid_order_first #(.WIDTH(FAULTS)) u_load (
     .bits  (new_map),
@@ -121,11 +127,42 @@ module pasid_fault
     .index (load_index)
   );
 
-  assign load      = !send_valid && load_found && !prq_in_reset;
+  assign load      = !send_valid && !pick_valid && load_found && !prq_in_reset;
   assign send_fire = prq_req_valid && prq_req_ready;
+
+  logic [FAULTS-1:0] load_first;
+
+  for (genvar p = 0; p < FAULTS; p++) begin : g_first
+    if (p == 0) begin : g_lowest
+      assign load_first[p] = new_map[p];
+    end else begin : g_upper
+      assign load_first[p] = new_map[p] && !(|new_map[p-1:0]);
+    end
+  end
+
+  // The entry is picked one cycle before its fields are taken, through a
+  // one-hot select from a register, because the fields of 32 entries span
+  // too much of the die for a search and a wide multiplexer in one cycle.
+  logic [PAGE_W-1:0] pick_page;
+  logic [19:0]       pick_pasid;
+  logic [2:0]        pick_flags;
+
+  always_comb begin
+    pick_page  = '0;
+    pick_pasid = '0;
+    pick_flags = '0;
+    for (int p = 0; p < FAULTS; p++) begin
+      pick_page  = pick_page  | (page[p]  & {PAGE_W{pick[p]}});
+      pick_pasid = pick_pasid | (pasid[p] & {20{pick[p]}});
+      pick_flags = pick_flags | (flags[p] & {3{pick[p]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pick_valid <= 1'b0;
+      pick       <= '0;
+      pick_index <= '0;
       send_valid <= 1'b0;
       send_index <= '0;
       send_page  <= '0;
@@ -133,15 +170,20 @@ module pasid_fault
       send_flags <= '0;
       ev_fault   <= 1'b0;
     end else begin
-      ev_fault <= send_fire;
+      ev_fault   <= send_fire;
+      pick_valid <= load;
+      if (load) begin
+        pick       <= load_first;
+        pick_index <= load_index;
+      end
       if (abort || send_fire) begin
         send_valid <= 1'b0;
-      end else if (load) begin
+      end else if (pick_valid) begin
         send_valid <= 1'b1;
-        send_index <= load_index;
-        send_page  <= page[load_index];
-        send_pasid <= pasid[load_index];
-        send_flags <= flags[load_index];
+        send_index <= pick_index;
+        send_page  <= pick_page;
+        send_pasid <= pick_pasid;
+        send_flags <= pick_flags;
       end
     end
   end
@@ -273,6 +315,13 @@ module pasid_fault
   a_release_responded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     release_valid |-> state[release_index] == P_RESPONDED);
 
+  // the response operation brings the entry's handle back in its descriptor
+  a_release_handle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    release_valid |-> handle[release_index] == alloc_desc[D_HANDLE_LSB +: HANDLE_W]);
+
+  a_match_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    match_pasid == alloc_pasid);
+
   a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     alloc |-> free_found && !match);
 
@@ -280,7 +329,8 @@ module pasid_fault
     a_state_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       state[p] <= P_RESPONDED);
     a_sending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-      state[p] == P_SENDING |-> send_valid && send_index == FAULT_W'(p));
+      state[p] == P_SENDING |-> (send_valid && send_index == FAULT_W'(p))
+                             || (pick_valid && pick_index == FAULT_W'(p)));
   end
 
 endmodule

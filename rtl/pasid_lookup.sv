@@ -78,6 +78,7 @@ module pasid_lookup
   output logic                dec_hit,
   output logic [WAY_W-1:0]    dec_way,
   output context_t            dec_context,
+  output logic [19:0]         dec_match_pasid,
   output logic                dec_conflict,
   output logic                dec_ecc_detected,
   output logic                dec_fill_error,
@@ -563,6 +564,8 @@ module pasid_lookup
   // Decision stage outputs and events
   // --------------------------------------------------------------------------
 
+  // The PASID is registered twice. One copy feeds only the pending-fault
+  // match, the decision's latest input, and the other every other load.
   always_ff @(posedge clk) begin
     if (rst) begin
       dec_valid        <= 1'b0;
@@ -575,6 +578,7 @@ module pasid_lookup
       dec_hit          <= 1'b0;
       dec_way          <= '0;
       dec_context      <= '0;
+      dec_match_pasid  <= '0;
       dec_conflict     <= 1'b0;
       dec_ecc_detected <= 1'b0;
       ev_hit           <= 1'b0;
@@ -594,6 +598,7 @@ module pasid_lookup
       dec_hit          <= (s6_hit && !(lookup6 && data_uncorrectable)) || s6_op == OP_FILL;
       dec_way          <= s6_way;
       dec_context      <= data_payload[CONTEXT_W-1:0];
+      dec_match_pasid  <= data_payload[19:0];
       dec_conflict     <= s6_conflict || flag6;
       dec_ecc_detected <= data_used && data_uncorrectable;
       ev_hit           <= data_used && !data_uncorrectable;

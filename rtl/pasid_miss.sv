@@ -21,7 +21,6 @@ module pasid_miss
   input  logic                    release_valid,
   input  logic [FETCH_W-1:0]      release_index,
   input  logic                    stale,
-  input  logic [HANDLE_W-1:0]     stale_handle,
   output logic                    match,
   output logic [FETCH_W-1:0]      match_index,
   output logic                    free_found,
@@ -82,6 +81,7 @@ module pasid_miss
   // Matching and free entry
   // --------------------------------------------------------------------------
 
+  logic [FETCHES-1:0] same_handle;
   logic [FETCHES-1:0] match_map;
   logic [FETCHES-1:0] free_map;
   logic [FETCHES-1:0] new_map;
@@ -89,11 +89,12 @@ module pasid_miss
   logic [FETCHES-1:0] used_map;
 
   for (genvar f = 0; f < FETCHES; f++) begin : g_map
-    assign match_map[f] = state[f] != F_FREE && !stale_flag[f] && handle[f] == match_handle;
-    assign free_map[f]  = state[f] == F_FREE;
-    assign new_map[f]   = state[f] == F_NEW;
-    assign fill_map[f]  = state[f] == F_DONE && !stale_flag[f];
-    assign used_map[f]  = state[f] != F_FREE;
+    assign same_handle[f] = handle[f] == match_handle;
+    assign match_map[f]   = state[f] != F_FREE && !stale_flag[f] && same_handle[f];
+    assign free_map[f]    = state[f] == F_FREE;
+    assign new_map[f]     = state[f] == F_NEW;
+    assign fill_map[f]    = state[f] == F_DONE && !stale_flag[f];
+    assign used_map[f]    = state[f] != F_FREE;
   end
 
   pasid_order_first #(.WIDTH(FETCHES)) u_match (
@@ -214,7 +215,8 @@ module pasid_miss
     assign aborted   = abort && (state[f] == F_NEW || state[f] == F_SENDING || state[f] == F_WAIT);
     assign completed = cpl_hit && cpl_index == FETCH_W'(f);
     assign dropped   = (completed && stale_flag[f]) || (state[f] == F_DONE && stale_flag[f]);
-    assign marked    = ((stale && handle[f] == stale_handle) || flush)
+    // a response operation carries its fault's handle in the match field
+    assign marked    = ((stale && same_handle[f]) || flush)
                     && state[f] != F_FREE && state[f] != F_FILLING
                     && !(fill_fire && fill_index == FETCH_W'(f));
     assign woken[f]  = aborted || dropped;

@@ -29,6 +29,7 @@ module pasid_order
   input  logic                    dec_hit,
   input  logic [WAY_W-1:0]        dec_way,
   input  context_t                dec_context,
+  input  logic [19:0]             dec_match_pasid,
   input  logic                    dec_conflict,
   input  logic                    dec_ecc_detected,
   input  logic                    dec_fill_error,
@@ -141,7 +142,6 @@ module pasid_order
   logic                     fault_abort;
   logic                     fault_alloc;
   logic                     fault_release;
-  logic [HANDLE_W-1:0]      fault_handle;
 
   pasid_decide #(.QUEUES(QUEUES)) u_decide (
     .clk               (clk),
@@ -260,7 +260,6 @@ module pasid_order
     .release_valid  (fetch_release),
     .release_index  (dec_fill_index),
     .stale          (fetch_stale),
-    .stale_handle   (fault_handle),
     .match          (fetch_match),
     .match_index    (fetch_match_index),
     .free_found     (fetch_free_found),
@@ -295,6 +294,7 @@ module pasid_order
     .prq_in_reset   (prq_in_reset),
     .alloc_desc     (dec_desc),
     .alloc_pasid    (dec_context.pasid),
+    .match_pasid    (dec_match_pasid),
     .alloc          (fault_alloc),
     .release_valid  (fault_release),
     .release_index  (dec_rsp_index),
@@ -303,7 +303,6 @@ module pasid_order
     .free_found     (fault_free_found),
     .free_index     (fault_free_index),
     .abort          (fault_abort),
-    .release_handle (fault_handle),
     .prq_req_valid  (prq_req_valid),
     .prq_req_ready  (prq_req_ready),
     .prq_req_msg    (prq_req_msg),

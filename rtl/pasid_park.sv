@@ -142,12 +142,20 @@ module pasid_park
   // Free list with one prefetched candidate a bank
   // --------------------------------------------------------------------------
 
+  // A candidate leaves the free map when it is found, not when it is taken,
+  // so the search reads the map straight from its registers.
+
   logic [PARK_ENTRIES-1:0] free_map;
   logic [7:0]              candidate       [2];
   logic [1:0]              candidate_valid;
   logic                    prefer;
   logic                    alloc_bank;
   logic                    intake_op;
+  logic [7:0]              next_candidate  [2];
+  logic [1:0]              refill;
+  logic [1:0]              refill_hit;
+  logic                    free_pending;
+  logic [PARK_W-1:0]       free_entry;
 
   // new entries go to the bank that replay is not reading
   assign prefer      = offer_present && !offer_bank;
@@ -163,32 +171,25 @@ module pasid_park
 
   for (genvar b = 0; b < 2; b++) begin : g_candidate
 
-    logic [BANK_ENTRIES-1:0] search;
-    logic                    found;
-    logic [7:0]              index;
-    logic                    taken;
-
-    always_comb begin
-      search = free_map[b*BANK_ENTRIES +: BANK_ENTRIES];
-      if (candidate_valid[b]) begin
-        search[candidate[b]] = 1'b0;
-      end
-    end
+    logic found;
+    logic taken;
 
     pasid_order_first #(.WIDTH(BANK_ENTRIES)) u_first (
-      .bits  (search),
+      .bits  (free_map[b*BANK_ENTRIES +: BANK_ENTRIES]),
       .found (found),
-      .index (index)
+      .index (next_candidate[b])
     );
 
-    assign taken = park_alloc && alloc_bank == 1'(b);
+    assign taken         = park_alloc && alloc_bank == 1'(b);
+    assign refill[b]     = taken || !candidate_valid[b];
+    assign refill_hit[b] = refill[b] && found;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         candidate[b]       <= '0;
         candidate_valid[b] <= 1'b0;
-      end else if (taken || !candidate_valid[b]) begin
-        candidate[b]       <= index;
+      end else if (refill[b]) begin
+        candidate[b]       <= next_candidate[b];
         candidate_valid[b] <= found;
       end
     end
@@ -199,12 +200,26 @@ module pasid_park
     if (rst) begin
       free_map <= '1;
     end else begin
-      if (park_alloc) begin
-        free_map[alloc_entry] <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        if (refill_hit[b]) begin
+          free_map[{1'(b), next_candidate[b]}] <= 1'b0;
+        end
       end
-      if (park_free) begin
-        free_map[dec_entry] <= 1'b1;
+      if (free_pending) begin
+        free_map[free_entry] <= 1'b1;
       end
+    end
+  end
+
+  // A popped entry returns to the map one cycle after its decision, which
+  // keeps the late pop off the 512 map bits.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_pending <= 1'b0;
+      free_entry   <= '0;
+    end else begin
+      free_pending <= park_free;
+      free_entry   <= dec_entry;
     end
   end
 
@@ -212,16 +227,24 @@ module pasid_park
   // Reservations and use
   // --------------------------------------------------------------------------
 
+  // The counters take the decision's changes one cycle late, from registers,
+  // because the decision settles too late in its cycle to feed an adder.
   logic [PARK_W:0] available;
+  logic            alloc_pending;
+  logic            return_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      available <= (PARK_W + 1)'(PARK_ENTRIES);
-      park_used <= '0;
+      available      <= (PARK_W + 1)'(PARK_ENTRIES);
+      park_used      <= '0;
+      alloc_pending  <= 1'b0;
+      return_pending <= 1'b0;
     end else begin
-      available <= available - (PARK_W + 1)'(park_reserve) + (PARK_W + 1)'(park_return)
-                 + (PARK_W + 1)'(park_free);
-      park_used <= park_used + (PARK_W + 1)'(park_alloc) - (PARK_W + 1)'(park_free);
+      alloc_pending  <= park_alloc;
+      return_pending <= park_return;
+      available      <= available - (PARK_W + 1)'(park_reserve) + (PARK_W + 1)'(return_pending)
+                      + (PARK_W + 1)'(free_pending);
+      park_used      <= park_used + (PARK_W + 1)'(alloc_pending) - (PARK_W + 1)'(free_pending);
     end
   end
 
@@ -389,7 +412,8 @@ module pasid_park
   end
 
   a_used_matches_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-    int'(park_used) == PARK_ENTRIES - $countones(free_map));
+    int'(park_used) + int'(alloc_pending)
+      == PARK_ENTRIES - $countones(free_map) - $countones(candidate_valid));
 
   a_reserve_allowed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     park_reserve |-> park_can_reserve);
@@ -398,10 +422,11 @@ module pasid_park
     int'(available) + int'(park_used) <= PARK_ENTRIES);
 
   a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-    park_alloc |-> alloc_valid && free_map[alloc_entry]);
+    park_alloc |-> alloc_valid && !free_map[alloc_entry]);
 
   a_free_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-    park_free |-> !free_map[dec_entry]);
+    park_free |-> !free_map[dec_entry]
+      && !(candidate_valid[dec_entry[PARK_W-1]] && candidate[dec_entry[PARK_W-1]] == dec_entry[7:0]));
 
   a_link_old_tail: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     link_write |-> !free_map[link_entry]);
@@ -420,7 +445,7 @@ module pasid_park
 
   for (genvar b = 0; b < 2; b++) begin : g_check_candidate
     a_candidate_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-      candidate_valid[b] |-> free_map[{1'(b), candidate[b]}]);
+      candidate_valid[b] |-> !free_map[{1'(b), candidate[b]}]);
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_check_list
