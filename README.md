@@ -32,7 +32,7 @@ holds the records.
 | Equivalence of the placed netlist with the RTL | proved | proved | ci-1, 7367f6c |
 | Utilization at the floorplan, 3:2 outline | 53% | 53.0% (54.4% placed), 225.07 x 149.58 um | ci-1, 7367f6c |
 | Scan chains | 16, within 5% | 16 of 872 to 873 flops | ci-1, 7367f6c |
-| Placed setup slack, SS, `func` | no worse than -45 ps | -122 ps | pnr-1, 7367f6c |
+| Placed setup slack, SS, `func` | no worse than -45 ps | +1.3 ps (flow report), -8.6 ps re-estimated | rtlfix-3, 6865be2 |
 | Setup and hold, both modes, SS/TT/FF | no violation | open | |
 | `core_clk` skew and insertion at SS | 80 ps, 350 ps | 56 ps, 375 to 431 ps | pnr-1, 7367f6c |
 | Hold buffers, share of cell area | at most 10% | 6.2% | pnr-1, 7367f6c |
