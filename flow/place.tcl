@@ -18,6 +18,9 @@ global_placement -timing_driven -routability_driven -density $density
 # flop and its successor tend to share a clock leaf, which spares hold cells.
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# the lockup latches are new cells: tie their supplies to the grid
+global_connect
+
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
@@ -37,3 +40,5 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -format full_clock_expanded -digits 1
+
+source $::env(FLOW_DIR)/place_checks.tcl

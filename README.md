@@ -69,7 +69,11 @@ a stage is redone only when the content of its inputs changes.
 The test command is `make ci`, which `.ci/run` runs with an empty HOME. It
 runs the sign-off lock, design, bench, coverage and mutant checks, the flow
 through placement with scan stitching, the equivalence proof, the early
-sign-off run on the placed layout and the floorplan check. Every step runs
+sign-off run on the placed layout and the floorplan check. The placement
+stage stops on an unconstrained endpoint, an illegal macro or a supply pin
+off the grid (flow/place_checks.tcl, seen to fail on
+tests/cases/place_check_overlap.tcl and on a run without constraints), and
+the early run fails on a constraint that matches nothing. Every step runs
 even after another has failed, and any failure fails the whole. It took
 786 s on a clean clone (run ci-1).
 
