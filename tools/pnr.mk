@@ -73,8 +73,15 @@ doc/layout_placed.png: $(PLACE_DEF) flow/picture.tcl
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	convert $(BUILD)/place/picture.png -resize 900x -colors 16 PNG8:$@
 
+# The routed picture shows the signal wires over the macros, at the same size.
+doc/layout_routed.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1400 PICTURE_WIRES=1 DEF_FILE=$(FINAL_DEF) \
+	  PICTURE_FILE=$(BUILD)/final/picture.png \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $(BUILD)/final/picture.png -resize 900x -colors 16 PNG8:$@
+
 .PHONY: picture
-picture: doc/layout_placed.png
+picture: doc/layout_placed.png doc/layout_routed.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views
