@@ -154,3 +154,21 @@ set_max_delay 888.9 -ignore_clock_latency -to [get_ports scan_out*]
 
 # Same chain ends: the top samples scan_out on no functional edge.
 set_false_path -hold -to [get_ports scan_out*]
+
+# The scan flip-flop's SI pin has an unconditional setup and hold arc beside
+# the arcs qualified by SE, so the timer checks SI in this mode too, across
+# clocks at every lockup latch. With scan_en held at 0 above, SE is a constant
+# 0 at every scan flip-flop and its own mux passes D alone, so nothing that
+# reaches SI is captured in this mode. A lockup latch drives only SI, so its
+# input is not observed either. The paths keep a bound like a crossing, and
+# lose their hold check. Shift mode times both.
+set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SI"]
+set lockup_inputs [get_pins -quiet scan_lockup_*/D]
+if {[llength $scan_inputs]} {
+  set_max_delay 888.9 -ignore_clock_latency -to [concat $scan_inputs $lockup_inputs]
+}
+
+# Same scan inputs: no functional edge captures them.
+if {[llength $scan_inputs]} {
+  set_false_path -hold -to [concat $scan_inputs $lockup_inputs]
+}

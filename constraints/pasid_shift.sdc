@@ -81,3 +81,18 @@ set_max_delay 888.9 -ignore_clock_latency -from $reset_ports
 # Release passes the synchronizer's two stages before any logic sees it, so
 # removal at the first stage needs no check.
 set_false_path -hold -from $reset_ports
+
+# ----------------------------------------------------------------------------
+# Functional data inputs
+# ----------------------------------------------------------------------------
+
+# The D pin of the scan flip-flop has an unconditional setup and hold arc
+# beside the arcs qualified by SE. With scan_en held at 1 above, SE is a
+# constant 1 at every scan flip-flop and its own mux passes SI alone, so
+# nothing that reaches D is captured while the chains shift. Without this the
+# functional paths between domains, whose trees differ on scan_clk, read as
+# hold misses.
+set flop_data_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
+if {[llength $flop_data_pins]} {
+  set_false_path -to $flop_data_pins
+}

@@ -41,6 +41,14 @@ export PLACE_DENSITY     = 0.60
 export SCAN_CHAINS       = 16
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Hold after extraction of the routed wires read up to 24 ps worse than the
+# estimates that repair sees, so repair aims 20 ps past zero (ps).
+export HOLD_SLACK_MARGIN = 20
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

@@ -44,12 +44,30 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The RTL's gates are ICGx1 at RVT, whose slow edge costs two tree levels
+# below each gate; a third of the core_clk registers are gated, and the
+# whole tree is balanced to them. Each gate is taken to ICGx4 at LVT, the
+# same function, so that it drives the root of its own branch at once.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock gates: $gates to [$gate_master getName]"
+
+# ----------------------------------------------------------------------------
 # Trunks to the middle
 # ----------------------------------------------------------------------------
 
 # Each clock with many registers is carried from its select to the middle of
 # its registers by one buffer there, and the tree branches from that buffer.
-set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set roots {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
@@ -95,7 +113,7 @@ set_wire_rc -clock -layer M5
 # CTS_BUF_LIST may take the tree to another flavour; its last cell is the root.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 set cts_buffers [expr {[info exists ::env(CTS_BUF_LIST)] ? $::env(CTS_BUF_LIST) :
-                       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}}]
+                       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}]
 unset_dont_use $cts_buffers
 clock_tree_synthesis -root_buf [lindex $cts_buffers end] -buf_list $cts_buffers \
   -sink_clustering_enable {*}$cts_args
@@ -105,8 +123,93 @@ foreach root [dict keys $roots] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock ports and the tops of the trees
+# ----------------------------------------------------------------------------
+
+# The tree builder buffers each clock port net in two levels, though the
+# select sits 2 um from its pin, which cost every register 56 ps at SS. The
+# buffers go again and the select takes the port net.
+proc buffer_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+
+set selects {}
+foreach port {core_clk hif_clk prq_clk reg_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set removed 0
+  while {[llength [set buffers [buffer_loads $net]]]} {
+    foreach buffer $buffers {
+      set out [[$buffer findITerm Y] getNet]
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      incr removed
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend selects [$iterm getInst] }
+  }
+  puts "clock port: $port, $removed buffers removed"
+}
+
+# The select and the first three buffer levels below it are common to nearly
+# every register of a tree, so they are taken to SLVT: insertion delay falls
+# and skew stays. That is about 30 cells in 60,000.
+proc to_slvt {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} fast]} {
+    set master [[ord::get_db] findMaster $fast]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      return 1
+    }
+  }
+  return 0
+}
+
+set fast_cells 0
+foreach select [lsort -unique $selects] {
+  incr fast_cells [to_slvt $select]
+  set level [list [[$select findITerm Y] getNet]]
+  for {set depth 1} {$depth <= 3} {incr depth} {
+    set next {}
+    foreach net $level {
+      foreach buffer [buffer_loads $net] {
+        incr fast_cells [to_slvt $buffer]
+        lappend next [[$buffer findITerm Y] getNet]
+      }
+    }
+    set level $next
+  }
+}
+puts "tree tops: $fast_cells cells to SLVT"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins onto their trees
 # ----------------------------------------------------------------------------
+
+proc tree_depth {net} {
+  set depth 0
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return $depth
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
 
 set leaves {}
 foreach net [$block getNets] {
@@ -118,32 +221,57 @@ foreach net [$block getNets] {
   }
   if {$registers == 0} { continue }
   lassign [[$driver getInst] getLocation] x y
-  dict lappend leaves [tree_root $net] [list $net $x $y]
+  dict lappend leaves [tree_root $net] [list $net $x $y [tree_depth $net]]
 }
 
+# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the
+# net that feeds the nearest leaf, so that it is clocked with that leaf and
+# slightly ahead of its registers. Hung on the leaf itself, the macro's pin
+# and wire slowed the leaf and every clock gate on it by up to 60 ps.
+set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_buffers 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
   set pin_box [$iterm getBBox]
   set macro_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set macro_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best NULL
-  set best_distance 1e30
+  set best_cost 1e30
+  set best_distance 0
   if {[dict exists $leaves $root]} {
+    set deepest [tcl::mathfunc::max {*}[lmap leaf [dict get $leaves $root] { lindex $leaf 3 }]]
     foreach leaf [dict get $leaves $root] {
-      lassign $leaf net x y
+      lassign $leaf net x y depth
+      # a leaf that hangs higher in the tree counts 20 um further per level
       set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-      if {$distance < $best_distance} {
+      set cost [expr {$distance + ($deepest - $depth) * 20 * $dbu}]
+      if {$cost < $best_cost} {
         set best $net
+        set best_cost $cost
         set best_distance $distance
       }
     }
   }
-  if {$best eq "NULL"} { set best [$block findNet $root] }
+  if {$best eq "NULL"} {
+    $iterm connect [$block findNet $root]
+    puts "sram clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its root, no leaf found"
+    continue
+  }
 
-  $iterm connect $best
-  puts [format "sram clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
+  set feed [[[[driver_iterm $best] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_$sram_buffers]
+  set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $macro_x $macro_y
+  $buffer setPlacementStatus PLACED
+  incr sram_buffers
+  puts [format "sram clock: %s/%s beside the leaf %s, %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -165,9 +293,8 @@ report_clock_latency
 # shortest path through it. The hold report sums area by these prefixes.
 repair_design
 set before [instance_names]
-# Extraction after detailed routing read hold up to 24 ps worse than the
-# estimates, so repair aims 10 ps past zero.
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+# HOLD_SLACK_MARGIN (flow/config.mk) allows for what extraction adds.
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 20}]
 repair_timing -setup -hold -hold_margin $hold_margin
 name_hold_buffers $before
 detailed_placement

@@ -68,7 +68,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -cut_pitch {0.08 0.08}
+# Under the 0.8 um M8 strap a full stack leaves M6 pads 0.774 um tall, past
+# the deck's 0.64 um limit across that horizontal layer (M6.W.2), so the
+# stack keeps to six rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 6 -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------

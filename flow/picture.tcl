@@ -16,12 +16,16 @@ read_def $::env(DEF_FILE)
 # View
 # ----------------------------------------------------------------------------
 
-# Only the cells, macros and M9 straps are drawn, so the picture stays small
+# Only the cells, macros and M9 straps are drawn, so the picture stays small.
+# PICTURE_WIRES keeps the signal layers M2 to M7 of a routed layout.
+set hidden {Layers/M1 Layers/M8 Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5 Layers/V6
+            Layers/V7 Layers/V8 Instances/Physical/Welltap Instances/Physical/Endcap
+            Misc/Instances/Pins Misc/Instances/Names Blockages/Routing}
+if {![info exists ::env(PICTURE_WIRES)]} {
+  lappend hidden Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7
+}
 set options {}
-foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7
-                 Layers/M8 Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5 Layers/V6
-                 Layers/V7 Layers/V8 Instances/Physical/Welltap Instances/Physical/Endcap
-                 Misc/Instances/Pins Misc/Instances/Names Blockages/Routing} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 

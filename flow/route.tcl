@@ -18,9 +18,8 @@ global_route -congestion_report_file $results/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 set before [instance_names]
-# Extraction after detailed routing read hold up to 24 ps worse than the
-# estimates, so repair aims 10 ps past zero.
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+# HOLD_SLACK_MARGIN (flow/config.mk) allows for what extraction adds.
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 20}]
 repair_timing -setup -hold -hold_margin $hold_margin
 name_hold_buffers $before
 

@@ -5,6 +5,11 @@
 include = "signoff/pasid.limits.toml"
 design  = "design.json"
 
+# hif_clk is divided from the core PLL and rises on every second core_clk
+# edge, so paths between the two are timed as synchronous.
+related_clocks = [["core_clk", "hif_clk"]]
+
+# Synthesized netlist, and the routed layout after fill and extraction
 [files]
 synth = "build/pasid/synth/pasid.v"
 def   = "build/pasid/final/pasid.def"
@@ -71,3 +76,86 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops become scan flip-flops and are stitched into chains after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches, added by the scan stitch where a chain passes to another clock domain; they hold the bit for half a cycle of the launching clock"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]", "host_cpl_data[26]", "host_cpl_data[27]", "host_cpl_data[28]",
+          "host_cpl_data[29]", "host_cpl_data[30]", "host_cpl_data[31]", "host_cpl_data[32]",
+          "host_cpl_data[33]", "host_cpl_data[34]", "host_cpl_data[35]", "host_cpl_data[36]",
+          "host_cpl_data[37]", "host_cpl_data[38]", "host_cpl_data[39]", "host_cpl_data[40]",
+          "host_cpl_data[41]", "host_cpl_data[42]", "host_cpl_data[43]", "host_cpl_data[44]",
+          "host_cpl_data[45]", "host_cpl_data[46]", "host_cpl_data[47]", "host_cpl_data[48]",
+          "host_cpl_data[49]", "host_cpl_data[50]", "host_cpl_data[51]", "host_cpl_data[52]",
+          "host_cpl_data[53]", "host_cpl_data[54]", "host_cpl_data[55]", "host_cpl_data[56]",
+          "host_cpl_data[57]", "host_cpl_data[58]", "host_cpl_data[59]", "host_cpl_data[60]",
+          "host_cpl_data[61]", "host_cpl_data[62]", "host_cpl_data[63]"]
+reason = "ignored by the interface: registers are word addressed, so csr_addr[1:0] is unused, and bits [63:26] of a host table entry are not stored (Interface, 1.5 and 3.3)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Shift mode holds every synchronizer clear off, so the reset entry is for the
+# functional mode alone.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "hif_rst_n", "prq_rst_n", "reg_rst_n"]
+to     = ["u_clkrst.u_core_reset_sync.stage", "u_clkrst.u_hif_reset_sync.stage",
+          "u_clkrst.u_prq_reset_sync.stage", "u_clkrst.u_reg_reset_sync.stage"]
+reason = "each reset port clears its own two-stage reset synchronizer asynchronously and is released through both stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_prq_cdc.u_request_queue.write_gray", "u_prq_cdc.u_request_queue.read_gray",
+          "u_prq_cdc.u_response_queue.write_gray", "u_prq_cdc.u_response_queue.read_gray"]
+gated_by = ["u_prq_cdc.core_run", "u_prq_cdc.link_ack"]
+reason = "Gray pointers of the two-clock page-request queues, each bit into a two-flop synchronizer of the other clock; both synchronizers are held clear until the link handshake has run on each side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.request", "u_csr.ack_core"]
+reason = "four-phase register handshake: the request into core_clk and the acknowledge into reg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_prq_cdc.link_request", "u_prq_cdc.link_ack"]
+reason = "handshake of the page-request link between core_clk and prq_clk, each direction through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkrst.u_core_tree.open", "u_clkrst.u_prq_tree.open", "u_clkrst.u_reg_tree.open"]
+reason = "reset status of each domain, into a two-flop synchronizer in every receiving domain"
+
+# The load enable of these fields follows from the request synchronizer,
+# which is out of reg_clk and not out of the ports, so the structure check
+# cannot tie the two: the entry is taken on its reason.
+[[crossing]]
+scheme = "other"
+from   = ["csr_write", "csr_addr", "csr_wdata"]
+reason = "held by the host while csr_req is high; core loads them only after the request has passed its reg_clk register and the two-flop synchronizer into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.rdata_core"]
+reason = "read data held in core until the request falls; reg_clk loads it only after the acknowledge has passed its synchronizer"
+
+# ----------------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------------
+
+# The targets hold at SS, so the drop is taken at that corner's power. The
+# supplies are fed over the block's own pins, the M9 straps, where the top's
+# grid lands on them.
+[power]
+mode   = "func"
+corner = "SS"
