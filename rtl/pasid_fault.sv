@@ -320,7 +320,7 @@ module pasid_fault
     release_valid |-> handle[release_index] == alloc_desc[D_HANDLE_LSB +: HANDLE_W]);
 
   a_match_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-    match_pasid == alloc_pasid);
+    match_pasid === alloc_pasid);
 
   a_alloc_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     alloc |-> free_found && !match);
