@@ -94,9 +94,10 @@ ci-floorplan: $(PLACE_DEF)
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final
-	$(SIGNOFF)
-	$(foreach check,$(PROJECT_CHECKS),$(MAKE) $(check) &&) true
+	$(MAKE) final views
+	-$(SIGNOFF); echo $$? > $(BUILD)/signoff.status
+	$(MAKE) -k $(PROJECT_CHECKS)
+	test "$$(cat $(BUILD)/signoff.status)" = 0
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -65,7 +65,7 @@ package pasid_ref_pkg;
   endclass
 
   class pasid_report;
-    static int count;
+    static int count = 0;
 
     static function void fail(string message);
       count++;
@@ -137,6 +137,12 @@ package pasid_ref_pkg;
     function bit past(int n);
       return count >= n + int'(late);
     endfunction
+
+    // A reset that is already low when the simulation starts may act only
+    // at the first edge that samples it, so edge n is counted from there.
+    function bit past_held(int n);
+      return count >= n + 1 + int'(late);
+    endfunction
   endclass
 
   function automatic int failures();
@@ -198,13 +204,13 @@ package pasid_ref_pkg;
     bit          error_causes [int];
     int          page_requests;
     int          latency_max;
-    longint      first_header_cycle;
-    longint      last_header_cycle;
-    int          window_headers;
 
     function new();
-      serial_next = 1;
-      epoch       = 0;
+      serial_next   = 1;
+      epoch         = 0;
+      headers       = 0;
+      page_requests = 0;
+      latency_max   = 0;
       reset_registers();
     endfunction
 

@@ -30,6 +30,7 @@ module pasid_tb_csr
   pasid_edges reg_edges = new();
   pasid_edges core_edges = new();
   bit      released = 1'b0;
+  bit      judging = 1'b0;
   bit      ack_before = 1'b0;
   bit      req_before = 1'b0;
   int      acks = 0;
@@ -59,8 +60,8 @@ module pasid_tb_csr
   access_t     pending [$];
   int          issued = 0;
   int          completed = 0;
-  logic [31:0] result_data;
-  bit          result_done;
+  logic [31:0] result_data = '0;
+  bit          result_done = 1'b0;
 
   // done is 0 when a reg reset aborted the access
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -114,7 +115,7 @@ module pasid_tb_csr
       result_data = '0;
       do
         @(posedge reg_clk);
-      while (!reg_rst_n || csr_ack !== 1'b0);
+      while (!reg_rst_n || !judging || csr_ack !== 1'b0);
       @(negedge reg_clk);
       while (!reg_rst_n || !reg_edges.past(request_edge - 1))
         @(negedge reg_clk);
@@ -171,40 +172,48 @@ module pasid_tb_csr
     reg_cycle++;
     reg_edges.tick($realtime);
     core_edges.tick($realtime);
-    if (released && csr_ack !== 1'b0) begin
-      if (!reg_rst_n && reg_edges.past(REG_CLOSE_EDGE + 1))
-        fail($sformatf("csr_ack high at reg_clk edge %0d after reg_rst_n fell", reg_edges.count));
-      if (reg_rst_n && reg_edges.count <= REG_OPEN_EDGE)
-        fail($sformatf("csr_ack high at reg_clk edge %0d after reg_rst_n rose", reg_edges.count));
-    end
 
-    // An acknowledge that rises after the third edge is seen from the fifth.
-    if (!core_rst_n && reg_rst_n && core_edges.past(CORE_ACK_EDGE + 2) && csr_ack === 1'b1 && !ack_before)
-      fail($sformatf("csr_ack rose at reg_clk edge %0d after core_rst_n fell", core_edges.count - 1));
-    if (!core_rst_n && reg_rst_n && ack_before && csr_ack !== 1'b1 && req_before)
-      fail("csr_ack dropped during a core reset while csr_req is high");
-    if (released && $isunknown(csr_ack))
-      fail("csr_ack unknown after reset");
+    // The registers start at random, so the port is judged only once the
+    // reg reset has closed it.
+    if (!reg_rst_n && reg_edges.past_held(REG_CLOSE_EDGE + 1))
+      judging = 1'b1;
 
-    if (reg_rst_n && !reset_before) begin
-      if (csr_req && !req_before)
-        acks = 0;
-      if (csr_ack === 1'b1 && !ack_before) begin
-        if (!csr_req)
-          fail("csr_ack raised without a request");
-        acks++;
-        if (acks > 1)
-          fail("one register request acknowledged twice");
+    if (judging) begin
+      if (released && csr_ack !== 1'b0) begin
+        if (!reg_rst_n && reg_edges.past(REG_CLOSE_EDGE + 1))
+          fail($sformatf("csr_ack high at reg_clk edge %0d after reg_rst_n fell", reg_edges.count));
+        if (reg_rst_n && reg_edges.count <= REG_OPEN_EDGE)
+          fail($sformatf("csr_ack high at reg_clk edge %0d after reg_rst_n rose", reg_edges.count));
       end
-      if (csr_ack === 1'b0 && ack_before && csr_req && req_before && core_rst_n)
-        fail("csr_ack dropped while the request is still high");
-    end
-    if (!reg_rst_n)
-      acks = 0;
-    if (reg_rst_n && reset_before)
-      released = 1'b1;
 
-    ack_before   = csr_ack === 1'b1;
+      // An acknowledge that rises after the third edge is seen from the fifth.
+      if (!core_rst_n && reg_rst_n && core_edges.past(CORE_ACK_EDGE + 2) && csr_ack === 1'b1 && !ack_before)
+        fail($sformatf("csr_ack rose at reg_clk edge %0d after core_rst_n fell", core_edges.count - 1));
+      if (!core_rst_n && reg_rst_n && ack_before && csr_ack !== 1'b1 && req_before)
+        fail("csr_ack dropped during a core reset while csr_req is high");
+      if (released && $isunknown(csr_ack))
+        fail("csr_ack unknown after reset");
+
+      if (reg_rst_n && !reset_before) begin
+        if (csr_req && !req_before)
+          acks = 0;
+        if (csr_ack === 1'b1 && !ack_before) begin
+          if (!csr_req)
+            fail("csr_ack raised without a request");
+          acks++;
+          if (acks > 1)
+            fail("one register request acknowledged twice");
+        end
+        if (csr_ack === 1'b0 && ack_before && csr_req && req_before && core_rst_n)
+          fail("csr_ack dropped while the request is still high");
+      end
+      if (!reg_rst_n)
+        acks = 0;
+      if (reg_rst_n && reset_before)
+        released = 1'b1;
+    end
+
+    ack_before   = judging && csr_ack === 1'b1;
     req_before   = csr_req;
     reset_before = !reg_rst_n;
   end

@@ -70,6 +70,7 @@ module pasid_tb_host
   bit          reset_before = 1'b1;
   bit          core_reset_before = 1'b1;
   bit          released = 1'b0;
+  bit          judging = 1'b0;
   longint      granted = 0;
   longint      received = 0;
   int          owed = 0;
@@ -80,12 +81,12 @@ module pasid_tb_host
   int          stale_sent = 0;
   int          error_fills = 0;
   int          outstanding_max = 0;
-  logic [7:0]  last_tag;
+  logic [7:0]  last_tag = '0;
 
   bit          measuring = 1'b0;
   int          measured = 0;
-  longint      measure_first;
-  longint      measure_last;
+  longint      measure_first = 0;
+  longint      measure_last = 0;
   int          watch_queue = -1;
   longint      watch_cycles [$];
 
@@ -271,26 +272,33 @@ module pasid_tb_host
     end
     core_reset_before = !core_rst_n;
 
-    // port checks
-    if (released && host_hdr_valid !== 2'b00) begin
-      if (!hif_rst_n && hif_edges.past(HIF_CLOSE_EDGE + 1))
-        fail($sformatf("host_hdr_valid high at hif_clk edge %0d after hif_rst_n fell", hif_edges.count));
-      if (hif_rst_n && hif_edges.count <= HIF_OPEN_EDGE)
-        fail($sformatf("host_hdr_valid high at hif_clk edge %0d after hif_rst_n rose", hif_edges.count));
-      if (!core_rst_n && core_edges.past(core_close_edge + 1))
-        fail($sformatf("host_hdr_valid high at hif_clk edge %0d after core_rst_n fell (closing edge %0d)",
-                       core_edges.count, core_close_edge));
-    end
-    if (released && $isunknown(host_hdr_valid))
-      fail("host_hdr_valid unknown after reset");
-    if (host_hdr_valid === 2'b10)
-      fail("single header in slot 1");
+    // The registers start at random, so the port is judged only once the
+    // hif reset has closed it.
+    if (!hif_rst_n && hif_edges.past_held(HIF_CLOSE_EDGE + 1))
+      judging = 1'b1;
 
-    // headers, slot 0 first
-    if (host_hdr_valid[0] === 1'b1)
-      take_header(host_hdr[HDR_W-1:0]);
-    if (host_hdr_valid[1] === 1'b1)
-      take_header(host_hdr[PAIR_W-1:HDR_W]);
+    // port checks
+    if (judging) begin
+      if (released && host_hdr_valid !== 2'b00) begin
+        if (!hif_rst_n && hif_edges.past(HIF_CLOSE_EDGE + 1))
+          fail($sformatf("host_hdr_valid high at hif_clk edge %0d after hif_rst_n fell", hif_edges.count));
+        if (hif_rst_n && hif_edges.count <= HIF_OPEN_EDGE)
+          fail($sformatf("host_hdr_valid high at hif_clk edge %0d after hif_rst_n rose", hif_edges.count));
+        if (!core_rst_n && core_edges.past(core_close_edge + 1))
+          fail($sformatf("host_hdr_valid high at hif_clk edge %0d after core_rst_n fell (closing edge %0d)",
+                         core_edges.count, core_close_edge));
+      end
+      if (released && $isunknown(host_hdr_valid))
+        fail("host_hdr_valid unknown after reset");
+      if (host_hdr_valid === 2'b10)
+        fail("single header in slot 1");
+
+      // headers, slot 0 first
+      if (host_hdr_valid[0] === 1'b1)
+        take_header(host_hdr[HDR_W-1:0]);
+      if (host_hdr_valid[1] === 1'b1)
+        take_header(host_hdr[PAIR_W-1:HDR_W]);
+    end
 
     if (!hif_rst_n) begin
       if (!reset_before) begin

@@ -51,7 +51,7 @@ module pasid_tb_page
 
   longint      prq_cycle = 0;
   response_t   responses [$];
-  response_t   current;
+  response_t   current = '{index: 0, pasid: '0, code: 0, due: 0, forced: 1'b0, handle: '0};
   bit          presenting = 1'b0;
   bit          reset_before = 1'b1;
   pasid_edges  prq_edges = new();
@@ -60,12 +60,13 @@ module pasid_tb_page
   bit          rsp_high_third = 1'b0;
   bit          core_reset_before = 1'b1;
   bit          released = 1'b0;
+  bit          judging = 1'b0;
   bit          request_held = 1'b0;
-  logic [PRQ_MSG_W-1:0] request_last;
+  logic [PRQ_MSG_W-1:0] request_last = '0;
   int          requests_seen = 0;
   int          forced_accepted = 0;
   int          responses_sent = 0;
-  int          last_index;
+  int          last_index = 0;
 
   initial begin
     page_req_ready = 1'b0;
@@ -123,36 +124,43 @@ module pasid_tb_page
     core_fall         = !core_rst_n && !core_reset_before;
     core_reset_before = !core_rst_n;
 
+    // The registers start at random, so the port is judged only once the
+    // prq reset has closed it.
+    if (!prq_rst_n && prq_edges.past_held(PRQ_CLOSE_EDGE + 1))
+      judging = 1'b1;
+
     // port checks
-    if (released && !prq_rst_n && prq_edges.past(PRQ_CLOSE_EDGE + 1)) begin
-      if (page_req_valid !== 1'b0)
-        fail($sformatf("page_req_valid high at prq_clk edge %0d after prq_rst_n fell", prq_edges.count));
-      if (page_rsp_ready !== 1'b0)
-        fail($sformatf("page_rsp_ready high at prq_clk edge %0d after prq_rst_n fell", prq_edges.count));
+    if (judging) begin
+      if (released && !prq_rst_n && prq_edges.past(PRQ_CLOSE_EDGE + 1)) begin
+        if (page_req_valid !== 1'b0)
+          fail($sformatf("page_req_valid high at prq_clk edge %0d after prq_rst_n fell", prq_edges.count));
+        if (page_rsp_ready !== 1'b0)
+          fail($sformatf("page_rsp_ready high at prq_clk edge %0d after prq_rst_n fell", prq_edges.count));
+      end
+
+      // The phase is read from page_rsp_ready: high at the third edge and
+      // low at the fourth means that it closed after the third.
+      if (!core_rst_n && core_edges.count == CORE_CLOSE_LATE - 1 + int'(core_edges.late))
+        rsp_high_third = page_rsp_ready === 1'b1;
+      if (!core_rst_n && core_edges.count == CORE_CLOSE_LATE + int'(core_edges.late) && rsp_high_third &&
+          page_rsp_ready === 1'b0)
+        rsp_close_edge = CORE_CLOSE_LATE - 1;
+      if (released && prq_rst_n && !core_rst_n) begin
+        if (page_rsp_ready !== 1'b0 && core_edges.past(CORE_CLOSE_LATE + 1))
+          fail($sformatf("page_rsp_ready high at prq_clk edge %0d after core_rst_n fell", core_edges.count));
+        if (page_req_valid !== 1'b0 && core_edges.past(rsp_close_edge + 2))
+          fail($sformatf("page_req_valid high at prq_clk edge %0d after core_rst_n fell (page_rsp_ready low after edge %0d)",
+                         core_edges.count, rsp_close_edge));
+      end
+      if (released && ($isunknown(page_req_valid) || $isunknown(page_rsp_ready)))
+        fail("page port control unknown after reset");
+      if (request_held && prq_rst_n && core_rst_n && page_req_valid !== 1'b1)
+        fail("page_req_valid dropped before its transfer");
+      if (request_held && prq_rst_n && core_rst_n && page_req_msg !== request_last)
+        fail("page_req_msg changed before its transfer");
     end
 
-    // The phase is read from page_rsp_ready: high at the third edge and low
-    // at the fourth means that it closed after the third.
-    if (!core_rst_n && core_edges.count == CORE_CLOSE_LATE - 1 + int'(core_edges.late))
-      rsp_high_third = page_rsp_ready === 1'b1;
-    if (!core_rst_n && core_edges.count == CORE_CLOSE_LATE + int'(core_edges.late) && rsp_high_third &&
-        page_rsp_ready === 1'b0)
-      rsp_close_edge = CORE_CLOSE_LATE - 1;
-    if (released && prq_rst_n && !core_rst_n) begin
-      if (page_rsp_ready !== 1'b0 && core_edges.past(CORE_CLOSE_LATE + 1))
-        fail($sformatf("page_rsp_ready high at prq_clk edge %0d after core_rst_n fell", core_edges.count));
-      if (page_req_valid !== 1'b0 && core_edges.past(rsp_close_edge + 2))
-        fail($sformatf("page_req_valid high at prq_clk edge %0d after core_rst_n fell (page_rsp_ready low after edge %0d)",
-                       core_edges.count, rsp_close_edge));
-    end
-    if (released && ($isunknown(page_req_valid) || $isunknown(page_rsp_ready)))
-      fail("page port control unknown after reset");
-    if (request_held && prq_rst_n && core_rst_n && page_req_valid !== 1'b1)
-      fail("page_req_valid dropped before its transfer");
-    if (request_held && prq_rst_n && core_rst_n && page_req_msg !== request_last)
-      fail("page_req_msg changed before its transfer");
-
-    closed = !prq_rst_n || !core_rst_n;
+    closed = !judging || !prq_rst_n || !core_rst_n;
 
     // page request
     if (page_req_valid && page_req_ready && !closed) begin
@@ -176,7 +184,7 @@ module pasid_tb_page
     request_last = page_req_msg;
 
     // page response
-    if (page_rsp_valid && page_rsp_ready) begin
+    if (judging && page_rsp_valid && page_rsp_ready) begin
       if (current.forced) begin
         forced_accepted++;
       end else if (!closed) begin

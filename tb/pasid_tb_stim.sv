@@ -13,6 +13,8 @@ package pasid_tb_stim_pkg;
     logic [19:0] pasid_next;
 
     function new();
+      foreach (set_fill[i])
+        set_fill[i] = 0;
       pasid_next = 20'(random_below(1 << 19));
     endfunction
 
