@@ -16,8 +16,9 @@ export CTS_ARGS ?= -max_skew 50
 PDN_DB := $(BUILD)/pdn/$(DESIGN).odb
 
 # every stage reads the libraries, constraints and settings again
-PNR_COMMON := flow/setup.tcl flow/config.mk $(SDC_FUNC)
-PNR_ENV = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(abspath $(SDC_FUNC)) RESULTS_DIR=$(@D)
+PNR_COMMON := flow/setup.tcl flow/config.mk $(SDC_FUNC) $(SDC_SHIFT)
+PNR_ENV = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(abspath $(SDC_FUNC)) SHIFT_SDC_FILE=$(abspath $(SDC_SHIFT)) \
+          RESULTS_DIR=$(@D)
 
 # laypnr's own settings, given after setup.tcl: estimates from the
 # platform's extraction rules rather than from setRC.tcl alone
