@@ -33,6 +33,13 @@ export CORE_ASPECT_RATIO = 0.666667
 
 export CORE_MARGIN       = 2.16
 
+# Outline frozen at RTL freeze. The floorplan sized it from the netlist of
+# 53,579 cells at 53% and 3:2: 9,019 um2 of cells (flops at scan size) and
+# 8,593 um2 of macros over a core of 222.912 x 149.04 um (4,128 sites by 552
+# rows), at 53.0%.
+export DIE_AREA          = 0 0 227.232 153.36
+export CORE_AREA         = 2.16 2.16 225.072 151.2
+
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------
@@ -47,6 +54,16 @@ export SCAN_CHAINS       = 16
 # Hold after extraction of the routed wires read up to 24 ps worse than the
 # estimates that repair sees, so repair aims 20 ps past zero (ps).
 export HOLD_SLACK_MARGIN = 20
+
+# Sign-off's extraction read the host header paths 16 ps slower than the
+# global-route estimates that repair sees, so setup repair aims 25 ps past
+# zero (ps).
+export SETUP_SLACK_MARGIN = 25
+
+# Shift mode has a 10 ns clock and no scan path near its setup limit. Most
+# scan inputs meet hold by about 20 ps on estimates, and a margin of 20 ps
+# there cost 12,500 buffers, so the shift pass aims only 5 ps past zero (ps).
+export SHIFT_HOLD_MARGIN = 5
 
 # ----------------------------------------------------------------------------
 # Routing

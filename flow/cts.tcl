@@ -128,7 +128,8 @@ foreach root [dict keys $roots] {
 
 # The tree builder buffers each clock port net in two levels, though the
 # select sits 2 um from its pin, which cost every register 56 ps at SS. The
-# buffers go again and the select takes the port net.
+# buffers go again, and a single buffer at the pin drives the select, because
+# every switching port needs a buffer of its own.
 proc buffer_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -139,6 +140,8 @@ proc buffer_loads {net} {
   return $found
 }
 
+set port_buffer BUFx4_ASAP7_75t_L
+set port_buffers {}
 set selects {}
 foreach port {core_clk hif_clk prq_clk reg_clk} {
   set net [[$block findBTerm $port] getNet]
@@ -157,10 +160,18 @@ foreach port {core_clk hif_clk prq_clk reg_clk} {
       incr removed
     }
   }
-  foreach iterm [$net getITerms] {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port -location $location
+  set buffer [lindex [buffer_loads $net] 0]
+  lappend selects $buffer
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} { lappend selects [$iterm getInst] }
   }
-  puts "clock port: $port, $removed buffers removed"
+  lappend port_buffers $buffer
+  puts "clock port: $port, $removed buffers removed, [$buffer getName] at the pin"
 }
 
 # The select and the first three buffer levels below it are common to nearly
@@ -194,6 +205,9 @@ foreach select [lsort -unique $selects] {
   }
 }
 puts "tree tops: $fast_cells cells to SLVT"
+
+# repair leaves the port buffers as they are
+foreach buffer $port_buffers { set_dont_touch [$buffer getName] }
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto their trees
@@ -295,11 +309,16 @@ repair_design
 set before [instance_names]
 # HOLD_SLACK_MARGIN (flow/config.mk) allows for what extraction adds.
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 20}]
-repair_timing -setup -hold -hold_margin $hold_margin
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 name_hold_buffers $before
-detailed_placement
-check_placement -verbose
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# hold in shift mode, after the functional repair
+set shift_margin [expr {[info exists ::env(SHIFT_HOLD_MARGIN)] ? $::env(SHIFT_HOLD_MARGIN) : 5}]
+repair_shift_hold $shift_margin -placement
+detailed_placement
+check_placement -verbose

@@ -5,6 +5,10 @@
 set results  $::env(RESULTS_DIR)
 set design   [[ord::get_db_block] getName]
 
+# The clocks are propagated, as after the tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
 # ----------------------------------------------------------------------------
 # DEF and netlist
 # ----------------------------------------------------------------------------

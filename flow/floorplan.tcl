@@ -51,6 +51,11 @@ if {[info exists ::env(CORE_AREA)]} {
 }
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+if {[info exists ::env(DIE_AREA)]} {
+  lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+  set die_width  [expr {$die_x1 - $die_x0}]
+  set die_height [expr {$die_y1 - $die_y0}]
+}
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \

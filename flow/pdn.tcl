@@ -39,14 +39,16 @@ set m5_offset   [expr {$m5_offset + 8 * $m7_period}]
 
 # M6 straps as in the platform; M8 straps sit between M6 pairs, so that the
 # M6 pads of the M5 to M8 stacks never meet an M6 strap of the other net.
-# M8 stays under 1 um wide, where the spacing rule would double.
+# M8 stays under 1 um wide, where the spacing rule would double. A pair in
+# every gap between M6 pairs feeds the M5 straps every 5.4 um: with one in
+# two gaps, the east crossing SRAMs drew their 3 mW down 10 um of 0.12 um M5.
 set m6_width    0.288
 set m6_spacing  0.096
 set m6_pitch    5.4
 set m6_offset   0.513
 set m8_width    0.8
 set m8_spacing  0.6
-set m8_pitch    [expr {2 * $m6_pitch}]
+set m8_pitch    $m6_pitch
 set m8_offset   [expr {$m6_offset + 2 * $m6_width + $m6_spacing + 1.1}]
 set m9_width    1.6
 set m9_spacing  1.0
@@ -75,21 +77,41 @@ add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 6 -cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ----------------------------------------------------------------------------
 
 # The core straps cross the macros, whose supply pins are M4 stripes, so the
-# macro grid only adds the M4 to M5 vias.
-set macro_masters {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] && $master ni $macro_masters} {
-    lappend macro_masters $master
-  }
-}
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -halo {2.0 2.0 2.0 2.0}
+# macro grid of a wide macro only adds the M4 to M5 vias.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# A macro narrower than two strap pitches meets one pair of core straps at
+# most, and its current then runs the length of its thin M4 stripes. Each
+# gets M5 straps of its own, a pair every 0.96 um on the same 0.192 um
+# period, tied to its stripes and up to M8. Its grid takes the core's M6
+# straps off the macro, so the current comes down the stacks under the M8
+# straps alone, and a pair every 1.536 um left the east crossing SRAM 0.2%
+# over the limit on VDD. The offset counts from the macro's west edge to
+# the centre of its first strap.
+set narrow_macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getWidth] < [um [expr {2 * $m5_pitch}]]} { lappend narrow_macros $inst }
+}
+set macro_m5_pitch [expr {5 * $m7_period}]
+foreach inst $narrow_macros {
+  set name   [$inst getName]
+  set grid   macro_[$inst getId]
+  set west   [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set offset [expr {[phase [expr {$m7_free - $west}] $m7_period] + $m7_period}]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro \
+    -instances [list "^[regsub -all {[^A-Za-z0-9_]} $name .]\$"] -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $macro_m5_pitch -offset $offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M5 M8} -max_columns 1 -max_rows 6 -cut_pitch {0.08 0.08}
+}
 
 pdngen
 

@@ -18,7 +18,47 @@ global_placement -timing_driven -routability_driven -density $density
 # flop and its successor tend to share a clock leaf, which spares hold cells.
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
-# the lockup latches are new cells: tie their supplies to the grid
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own. buffer_ports leaves out
+# the clocks, whose buffers the clock tree step places, and the inputs held
+# by case analysis in functional mode (scan_mode, scan_clk, scan_en and
+# scan_in), which switch in shift mode and get theirs here.
+set port_buffer BUFx4_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set held_inputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} { continue }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 0} { continue }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} { continue }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name ${name}_port_buffer -net_name ${name}_port -location $location
+  incr held_inputs
+}
+foreach inst [$block getInsts] {
+  if {[string match *_port_buffer* [$inst getName]]} { set_dont_touch [$inst getName] }
+}
+puts "port buffers: $held_inputs inputs under case analysis buffered"
+
+# the lockup latches and port buffers are new cells: tie their supplies to the grid
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,10 @@
 
 set results $::env(RESULTS_DIR)
 
+# The clocks are propagated from here on, as after the tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
@@ -20,16 +24,21 @@ repair_design
 set before [instance_names]
 # HOLD_SLACK_MARGIN (flow/config.mk) allows for what extraction adds.
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 20}]
-repair_timing -setup -hold -hold_margin $hold_margin
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 name_hold_buffers $before
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# hold in shift mode, after the functional repair
+set shift_margin [expr {[info exists ::env(SHIFT_HOLD_MARGIN)] ? $::env(SHIFT_HOLD_MARGIN) : 5}]
+repair_shift_hold $shift_margin -global_routing
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed routing

@@ -148,35 +148,117 @@ foreach domain $domains {
 }
 
 # ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+
+# A synchronizer's first stage takes its data from a flop of another domain,
+# and each stage but the last feeds the next one alone, through the gates of
+# its synchronous reset at most. The stages stay together on the chain, first
+# stage to last, so that no stage but the last feeds a lockup latch, a chain
+# end or another flop. Cones are followed through a few gates only.
+proc is_gate {inst} {
+  return [expr {[$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]}]
+}
+
+proc first_stage {inst} {
+  set own [dict get $::domain_of [$inst getName]]
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} { continue }
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} { continue }
+      set source [$driver getInst]
+      if {[dict exists $::domain_of [$source getName]]} {
+        if {[dict get $::domain_of [$source getName]] ne $own} { return 1 }
+      } elseif {[is_gate $source]} {
+        foreach iterm [$source getITerms] {
+          if {[$iterm isInputSignal]} { lappend next [$iterm getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# the one flop that a stage's output reaches through gates, or NULL
+proc next_stage {inst} {
+  set found {}
+  set nets [list [output_net $inst]]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [llength [$net getBTerms]]} { return NULL }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set load [$iterm getInst]
+        if {[is_gate $load]} {
+          lappend next [output_net $load]
+        } else {
+          dict set found [$load getName] $load
+        }
+      }
+    }
+    if {[dict size $found] > 1} { return NULL }
+    set nets $next
+  }
+  if {[llength $nets] || [dict size $found] != 1} { return NULL }
+  set stage [lindex [dict values $found] 0]
+  if {![dict exists $::domain_of [$stage getName]] ||
+      [dict get $::domain_of [$stage getName]] ne [dict get $::domain_of [$inst getName]]} {
+    return NULL
+  }
+  return $stage
+}
+
+set stages_of {}
+set later_stage {}
+foreach inst $order {
+  if {![first_stage $inst]} { continue }
+  set stages [list $inst]
+  set stage $inst
+  while {[set stage [next_stage $stage]] ne "NULL" && $stage ni $stages && [llength $stages] < 4} {
+    lappend stages $stage
+    dict set later_stage [$stage getName] 1
+  }
+  dict set stages_of [$inst getName] $stages
+}
+
+# The order becomes a list of units: a synchronizer's stages, or one flop.
+set units {}
+foreach inst $order {
+  if {[dict exists $later_stage [$inst getName]]} { continue }
+  if {[dict exists $stages_of [$inst getName]]} {
+    lappend units [dict get $stages_of [$inst getName]]
+  } else {
+    lappend units [list $inst]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Cut into chains
 # ----------------------------------------------------------------------------
 
-# A chain never ends on the first stage of a synchronizer, whose data comes
-# from a flop of another domain; such an end trades places with the nearest
-# flop before it.
-proc first_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  set driver [driver_iterm $net]
-  if {$driver eq "NULL" || ![is_flop [$driver getInst]]} { return 0 }
-  set source [[$driver getInst] getName]
-  if {![dict exists $::domain_of $source]} { return 1 }
-  return [expr {[dict get $::domain_of $source] ne [dict get $::domain_of [$inst getName]]}]
-}
-
+# A chain is cut only between units, and never after a first stage whose
+# output has several loads, since its data still comes from another domain.
 set chain_list {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {round($chain * $chain_len)}]
-  set last  [expr {round(($chain + 1) * $chain_len) - 1}]
-  set flops [lrange $order $first $last]
-  for {set end [expr {[llength $flops] - 1}]} {$end > 0 && [first_stage [lindex $flops $end]]} {incr end -1} {}
-  if {$end != [llength $flops] - 1} {
-    set tail [lindex $flops end]
-    lset flops end [lindex $flops $end]
-    lset flops $end $tail
+set flops {}
+set placed 0
+foreach unit $units {
+  lappend flops {*}$unit
+  incr placed [llength $unit]
+  set chain [llength $chain_list]
+  if {$chain < $chains - 1 && $placed >= round(($chain + 1) * $chain_len) &&
+      !([llength $unit] == 1 && [first_stage [lindex $unit 0]])} {
+    lappend chain_list $flops
+    set flops {}
   }
-  lappend chain_list $flops
 }
+lappend chain_list $flops
+set synchronizers [llength [lsearch -all -inline -not [lmap unit $units { llength $unit }] 1]]
+puts "scan stitch: [dict size $stages_of] first stages, $synchronizers kept with their later stages"
 
 # ----------------------------------------------------------------------------
 # Stitch

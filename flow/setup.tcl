@@ -161,6 +161,9 @@ proc hold_class {inst} {
             lappend next $sink
           }
         }
+        foreach bterm [[$iterm getNet] getBTerms] {
+          if {[string match scan_out* [$bterm getName]]} { return scan }
+        }
       }
     }
     set frontier $next
@@ -177,13 +180,37 @@ proc hold_class {inst} {
   return local
 }
 
-proc name_hold_buffers {before} {
+proc name_hold_buffers {before {mode func}} {
   set counts {sram 0 scan 0 cross 0 local 0}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} { continue }
     set class [hold_class $inst]
+    # Every path that shift mode times is a scan path, so a buffer that the
+    # shift pass adds on a functional output still counts as scan.
+    if {$mode eq "shift" && $class eq "local"} { set class scan }
     dict incr counts $class
     $inst rename hold_${class}_[$inst getId]
   }
   puts "hold buffers: $counts"
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair in shift mode
+# ----------------------------------------------------------------------------
+
+# The shift constraints replace the functional ones for this pass, so the
+# scan inputs, lockup latches and scan outputs get hold buffers between trees
+# of different depth on scan_clk. Shift mode false-paths every D pin, so the
+# pass pads only scan inputs, lockup latches and output ports. Each stage
+# that calls it ends there, and the next one reads the functional
+# constraints again.
+proc repair_shift_hold {margin estimate} {
+  set ::clock_tree_built 1
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  estimate_parasitics $estimate
+  report_worst_slack -min
+  set before [instance_names]
+  repair_timing -hold -hold_margin $margin
+  name_hold_buffers $before shift
+  report_worst_slack -min
 }

@@ -6,10 +6,12 @@ Every layout and sign-off run that decided something is listed below, with
 its record. Timing figures are at SS in ``func`` from the flow's own
 report after extraction unless the record says otherwise, hold over all
 three corners. The DRC column counts the router's own markers, and the
-KLayout deck's count stands in the sign-off records. The full1 row gives
-sign-off's own figures: its hold is the worst of both modes, and its area
-is the standard-cell area without fill. A commit marked ``+`` ran with the
-changes of its record on top of that commit.
+KLayout deck's count stands in the sign-off records. The full1 and full2
+rows give sign-off's own figures: hold is the worst of both modes, and area
+is the standard-cell area without fill. A commit
+marked ``+`` ran with the changes of its record on top of that commit. From
+pnr-5 on, the flow's final report times propagated clocks, where it had
+timed ideal ones.
 
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================
 Run        Commit      Stage reached   WNS (ps)     TNS (ns)  Hold WNS     Overflow     DRC    Area (um2)   Record
@@ -20,4 +22,7 @@ pnr-2      7367f6c     GDS             +85.1        0         -14.6        19   
 pnr-3      7367f6c+    GDS             +91.8        0         -9.4         19           0      18,463       ``pnr-3.rst``
 pnr-4      7367f6c+    GDS             +95.2        0         -14.3        11           0      18,463       ``pnr-4.rst``
 full1      7367f6c+    sign-off        +14.9        0         -122.4       11           0      10,055       ``signoff-1.rst``
+pnr-5      a72a33b+    GDS             +48.9        0         -11.2        27           0      18,226       ``pnr-5.rst``
+full2      a72a33b+    sign-off        -3.7         -0.008    +6.8         27           0      10,291       ``signoff-2.rst``
+pnr-6      a72a33b+    GDS             +79.8        0         -12.2        19           0      18,238       ``pnr-6.rst``
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================
