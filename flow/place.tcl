@@ -5,6 +5,47 @@
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 
 # ----------------------------------------------------------------------------
+# Lookup ways
+# ----------------------------------------------------------------------------
+
+# Ways 0 and 1 face the channel between their columns, and ways 2 and 3
+# theirs. The compare and select logic that all four share pulls the read
+# registers of way 2 into the first channel, so its read data would run
+# round two macros. Each way's read registers are held to its own channel.
+proc way_channel {way} {
+  set block [ord::get_db_block]
+  set left  [$block findInst "u_lookup.g_data\\\[[expr {$way & 2}]\\\].u_ram.u_ram"]
+  set right [$block findInst "u_lookup.g_data\\\[[expr {($way & 2) + 1}]\\\].u_ram.u_ram"]
+  if {$left eq "NULL" || $right eq "NULL"} {
+    error "place: data SRAMs of way $way not found"
+  }
+  set core [$block getCoreArea]
+  return [list [[$left getBBox] xMax] [$core yMin] [[$right getBBox] xMin] [$core yMax]]
+}
+
+set block [ord::get_db_block]
+foreach pair {0 2} {
+  lassign [way_channel $pair] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block lookup_ways_$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region lookup_ways_$pair]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach way [list $pair [expr {$pair + 1}]] {
+      set plain [string map {"\\" ""} $name]
+      if {[string first "u_lookup.s5_tag_word\[$way\]" $plain] == 0 ||
+          [string first "u_lookup.s6_data_word\[$way\]" $plain] == 0} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  puts "place: [expr {$members}] read registers of ways $pair and [expr {$pair + 1}] held to x [expr {$x0 / 1000.0}] to [expr {$x1 / 1000.0}] um"
+}
+
+# ----------------------------------------------------------------------------
 # Timing and routability driven placement
 # ----------------------------------------------------------------------------
 
