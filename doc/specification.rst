@@ -89,6 +89,14 @@ Scan, the clock tree and repair add to these counts, so 32 queues comes
 nearest the planned 48,000 placed instances. The placed count, measured
 after placement, is given in the results table of the README.
 
+1.5 RTL freeze
+--------------
+
+The RTL is frozen at commit ``7d6c6b0``, after the first whole sign-off runs,
+at 53,579 synthesized cells. The outline is frozen with it (10.1). A later
+change of the RTL needs a reason from a report, a review or a failing test,
+and is made as an ECO on the frozen design's database.
+
 2 Hit Pipeline
 ==============
 
@@ -705,11 +713,21 @@ Total                                      17     8,592.9
 
 For a standard-cell area *A* the core area is (*A* + 8,593) / 0.53, its width
 is the square root of 1.5 times that area, and its height is two thirds of
-the width. The planning estimate of 8,500 um2 at 64 queues, with scan
-flip-flops, gives 32,251 um2, or 219.9 um by 146.6 um. Rounded up to whole
-sites (0.054 um) and rows (0.27 um) this becomes 4,074 sites by 544 rows, or
-220.0 um by 146.9 um, at 52.9%. The first synthesis replaces *A*, and the
-outline is frozen at RTL freeze.
+the width. The synthesized netlist at 32 queues, with every flip-flop counted
+as a scan flip-flop, gives *A* = 9,019 um2 and a core of 33,223 um2. Rounded to
+whole sites (4,128) in x and whole rows (552) in y, the outline frozen
+at RTL freeze is as follows.
+
+=========  ===================  ===============
+Item       Size (um)            Area (um2)
+=========  ===================  ===============
+Core       222.912 x 149.04     33,223
+Die        227.232 x 153.36     34,849
+Margin     2.16 on every side
+=========  ===================  ===============
+
+The placed design reaches about 54.5% once placement has added its port and
+repair buffers; the clock tree and hold repair add more before routing.
 
 10.2 Pins
 ---------
@@ -751,10 +769,16 @@ West       Register unit, reset synchronizers and clock selects beside the clock
 
 Every macro is oriented so that its pin edge faces its logic. Each keeps a
 halo and is either flush with the core edge or leaves a channel wide enough
-for tap cells. The four context pairs take 100.3 um of the 220 um width
-(8.36 um plus 16.72 um each) and the two park data SRAMs side by side another
-33.4 um, which leaves about 86 um for the logic channels, the link and
-crossing SRAMs and the halos.
+for tap cells. The outline has no height for the intake SRAMs under the
+context band, so the two intake register files stand stacked in the
+south-west corner with their pins to the east. The context pairs stand tag
+above data, the narrow tag SRAM over the back half of its data SRAM, so that
+no gap is too narrow for tapped rows. Ways 0 and 1 face one channel and ways
+2 and 3 another; the read registers of each way are held to the channel its
+SRAMs face by an inclusive placement region, because the compare and select
+logic that all four ways share would otherwise pull them across a column.
+The park SRAMs face a channel of their own, and the three crossing register
+files are stacked at the east edge beside the page pins.
 
 10.4 M7 reservation
 -------------------
@@ -776,8 +800,13 @@ the macros, whose supply pins are M4 stripes. M7 carries no strap, only
 minimum-width (0.032 um) via landings on the two free tracks of each group of
 three. The M5 straps and the via stacks are aligned to the 0.192 um period,
 which is four M5 tracks and three M7 tracks, and use single columns of cuts.
-The floorplan check confirms that nothing of the block lies on a reserved
-track and that the abstract leaves exactly those tracks open.
+Via stacks from M5 to M8 have at most six rows of cuts, which keeps their M6
+pads within the deck's width rule. Macros narrower than two M5 strap pitches
+(the crossing, intake, tag and link SRAMs) get a grid of their own, an M5
+pair every 0.96 um on the 0.192 um period tied to their M4 stripes and up to
+M8, and the M8 straps repeat every 5.4 um. The floorplan check confirms that
+nothing of the block lies on a reserved track, and the LEF check that the
+abstract leaves exactly those tracks open.
 
 Static IR drop must stay within 2% on each rail, 12.6 mV at 0.63 V. The
 analysis adds 3 mW for each SRAM and 5 mW for each ``fakeram_256x128`` to the
