@@ -17,7 +17,11 @@ timed ideal ones.
 Run        Commit      Stage reached   WNS (ps)     TNS (ns)  Hold WNS     Overflow     DRC    Area (um2)   Record
                                                               (ps)         (tracks)
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================
+synth-1    ba5b138     synthesis       +5           n/a       n/a          n/a          n/a    17,927       ``synth-1.rst``
+ci-1       7367f6c     placement       n/a          n/a       n/a          n/a          n/a    n/a          ``ci-1.rst``
 pnr-1      7367f6c     GDS             +85          0         -16.5        20           0      n/a          ``pnr-1.rst``
+rtlfix-0   82d788e     placement       -50.3        -3.67     n/a          n/a          n/a    18,474       ``rtlfix.rst``
+rtlfix-3   6865be2     placement       +1.3         0         n/a          n/a          n/a    18,153       ``rtlfix.rst``
 pnr-2      7367f6c     GDS             +85.1        0         -14.6        19           0      18,474       ``pnr-2.rst``
 pnr-3      7367f6c+    GDS             +91.8        0         -9.4         19           0      18,463       ``pnr-3.rst``
 pnr-4      7367f6c+    GDS             +95.2        0         -14.3        11           0      18,463       ``pnr-4.rst``
@@ -25,4 +29,5 @@ full1      7367f6c+    sign-off        +14.9        0         -122.4       11   
 pnr-5      a72a33b+    GDS             +48.9        0         -11.2        27           0      18,226       ``pnr-5.rst``
 full2      a72a33b+    sign-off        -3.7         -0.008    +6.8         27           0      10,291       ``signoff-2.rst``
 pnr-6      a72a33b+    GDS             +79.8        0         -12.2        19           0      18,238       ``pnr-6.rst``
+orient-1   8ce25bf     placement       -69.2        -1.96     n/a          n/a          n/a    n/a          ``orient-1.rst``
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

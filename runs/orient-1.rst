@@ -1,0 +1,33 @@
+====================================================
+Run orient-1: tag SRAM of way 2 facing away from its logic
+====================================================
+
+The test command failed on a clean clone at commit ``a72a33b`` (run ci-2)::
+
+    orientation  FAIL  1 macros facing away from their logic
+                 {u_lookup.g_tag\[2\].u_ram.u_ram MY faces east, cells 31 west 4 east}
+
+The placed layout of run pnr-6 showed the same (28 west, 7 east). Reading
+the nets of that tag SRAM showed why: its 32 read-data pins are read by
+cells at x = 72 to 76 um, in the channel of ways 0 and 1, while the SRAM
+stands at x = 87.6 to 95.9 um with its pins to the east, facing the channel
+of ways 2 and 3. The compare and select logic that all four ways share had
+pulled way 2's read registers across two macro columns.
+
+The read registers of each pair of ways (``s5_tag_word`` and
+``s6_data_word``, 192 a pair) are now grouped in an inclusive region over
+their own channel before global placement (commit ``8ce25bf``).
+
+=====================================  ===============  ===============
+Figure, at placement                   pnr-6            orient-1
+=====================================  ===============  ===============
+Floorplan check, orientation           FAIL (1 macro)   pass
+Cells west / east of tag SRAM 2        28 / 7           facing
+Worst setup slack, flow report         +14.5 ps         -69.2 ps
+TNS, flow report                       0                -1.96 ns
+=====================================  ===============  ===============
+
+The placed slack moved on a miss-handler to decision path
+(``u_miss.handle`` to ``u_decide.reason_kind``), which the regions do not
+touch; the clock tree stage's setup repair, which aims 25 ps past zero,
+follows. Not checked in this run: anything after placement.
