@@ -19,27 +19,30 @@ The specification, interface, review table and integration notes are in
 
 The design is **not signed off**. The table gives each target against the
 latest measured figure, with the run and the commit it comes from; runs/
-holds the records.
+holds the records. The RTL is frozen at commit `7d6c6b0` with the outline
+(specification, section 1.5).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Hit throughput | at least 99.9% | 100.0% | bench `test=workload`, e0842f5 |
+| Hit throughput | at least 99.9% | 100.0% | full2, a72a33b+ |
 | Hit latency, intake register to host register | at most 12 core cycles | 11 | bench `test=workload`, e0842f5 |
-| Bench runs on the RTL | all pass | 12 of 12 | tb-3, e0842f5 |
-| Line and branch coverage | 90% each | 98.8% and 98.1% | tb-3, e0842f5 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | tb-3, e0842f5 |
+| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | full2, a72a33b+ |
+| Line and branch coverage | 90% each | 99.4% and 98.6% | full2, a72a33b+ |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | full2, a72a33b+ |
 | Protocol models | no error, under 5 minutes each | no error; 109 s and 17 s | model-2, 4ec29d4 |
-| Equivalence of the placed netlist with the RTL | proved | proved | ci-1, 7367f6c |
-| Utilization at the floorplan, 3:2 outline | 53% | 53.0% (54.4% placed), 225.07 x 149.58 um | ci-1, 7367f6c |
-| Scan chains | 16, within 5% | 16 of 872 to 873 flops | ci-1, 7367f6c |
-| Placed setup slack, SS, `func` | no worse than -45 ps | +1.3 ps (flow report), -8.6 ps re-estimated | rtlfix-3, 6865be2 |
-| Setup and hold, both modes, SS/TT/FF | no violation | open | |
-| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 56 ps, 375 to 431 ps | pnr-1, 7367f6c |
-| Hold buffers, share of cell area | at most 10% | 6.2% | pnr-1, 7367f6c |
-| SLVT share of instances | at most 28% | 0% | pnr-1, 7367f6c |
-| Static IR drop per rail | at most 2% | open | |
-| DRC and LVS | clean | open | |
-| Sign-off verdict | SIGNOFF PASS | open | |
+| Equivalence, final netlist with synthesis and RTL | proved | proved | full2, a72a33b+ |
+| Outline, 3:2 at 53% | frozen at RTL freeze | core 222.912 x 149.04 um, 53.0% | pnr-6, 76c8563 |
+| Instances (planned about 48,000) | at most 96,000 cells | 53,562 synthesized, 68,086 placed cells and 17 macros after trees and hold repair | full2, a72a33b+ |
+| Placed setup slack, SS, `func` | no worse than -45 ps | +1.3 ps (rtlfix-3); -69.2 ps with the way regions (orient-1), before the tree's repair | rtlfix-3, orient-1 |
+| Setup, both modes, SS/TT/FF | no violation | -3.7 ps at SS `func` on 3 endpoints (full2); +25.5 ps after the fix (pnr-6, groups re-run) | full2, pnr-6 |
+| Hold, both modes, SS/TT/FF | no violation | +6.8 ps worst (shift, FF) | full2, a72a33b+ |
+| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 31.9 ps, 315.3 ps | pnr-6, 76c8563 |
+| Hold buffers, share of cell area, every corner | at most 10% | 6.34% | pnr-6, 76c8563 |
+| SLVT share of instances | at most 28% | 0.23% | pnr-6, 76c8563 |
+| Static IR drop per rail | at most 2% | 2.20% VDD (full2); 1.69% VDD, 1.31% VSS after the fix (pnr-6) | full2, pnr-6 |
+| Scan chains | 16, within 5% | 16 of 863 to 890 flops (3.1%) | pnr-6, 76c8563 |
+| DRC and LVS | clean | clean (no marker beyond the stock blocks') | full2, a72a33b+ |
+| Sign-off verdict | SIGNOFF PASS | FAIL (full2: setup and drop, fixed since; the rest pending rows only) | full2, a72a33b+ |
 
 Open items stand in signoff/pending with their figures. Flat timing across
 levels does not apply: the block is a single flat level.
