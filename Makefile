@@ -34,7 +34,6 @@ EQ_NETLIST    := $(PLACE_NETLIST)
 include flow/config.mk
 include tools/tools.mk
 include model/model.mk
-include scripts/checks.mk
 
 ifneq ($(wildcard tools/pnr.mk),)
 include tools/pnr.mk
@@ -43,6 +42,9 @@ $(FLOORPLAN_DB) $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) $(CTS_DB) $(ROUTE_DB) 
 $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST):
 	@echo "layout: tools/pnr.mk is missing, so $@ can't be built" >&2; exit 1
 endif
+
+# the project's own checks read the layout's and the views' file names
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Stages
