@@ -29,5 +29,7 @@ full1      7367f6c+    sign-off        +14.9        0         -122.4       11   
 pnr-5      a72a33b+    GDS             +48.9        0         -11.2        27           0      18,226       ``pnr-5.rst``
 full2      a72a33b+    sign-off        -3.7         -0.008    +6.8         27           0      10,291       ``signoff-2.rst``
 pnr-6      a72a33b+    GDS             +79.8        0         -12.2        19           0      18,238       ``pnr-6.rst``
+ci-2       a72a33b     placement       n/a          n/a       n/a          n/a          n/a    n/a          ``ci-2.rst``
 orient-1   8ce25bf     placement       -69.2        -1.96     n/a          n/a          n/a    n/a          ``orient-1.rst``
+ci-3       8ce25bf     placement       n/a          n/a       n/a          n/a          n/a    n/a          ``ci-2.rst``
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================
