@@ -32,4 +32,6 @@ pnr-6      a72a33b+    GDS             +79.8        0         -12.2        19   
 ci-2       a72a33b     placement       n/a          n/a       n/a          n/a          n/a    n/a          ``ci-2.rst``
 orient-1   8ce25bf     placement       -69.2        -1.96     n/a          n/a          n/a    n/a          ``orient-1.rst``
 ci-3       8ce25bf     placement       n/a          n/a       n/a          n/a          n/a    n/a          ``ci-2.rst``
+pnr-7      8ce25bf     GDS             +55.9        0         n/a          52           0      18,278       ``signoff-3.rst``
+full3      8ce25bf     sign-off        +19.8        0         +8.0         52           0      10,494       ``signoff-3.rst``
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

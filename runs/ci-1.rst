@@ -1,6 +1,6 @@
-===============================
+=================================
 Run ci-1: test command on a clone
-===============================
+=================================
 
 ``.ci/run`` was run on a fresh clone of commit ``7367f6c`` in a folder of its
 own, with an empty HOME, as CI runs it. It passed in 786 s.

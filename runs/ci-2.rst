@@ -1,6 +1,6 @@
-=====================================
+======================================
 Runs ci-2 and ci-3: test command again
-=====================================
+======================================
 
 ``.ci/run`` was run twice more on fresh clones, each in a folder of its own
 with an empty HOME and the locked limits beside it, as CI runs it.

@@ -1,6 +1,6 @@
-====================================================
+==========================================================
 Run orient-1: tag SRAM of way 2 facing away from its logic
-====================================================
+==========================================================
 
 The test command failed on a clean clone at commit ``a72a33b`` (run ci-2)::
 

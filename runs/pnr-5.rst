@@ -1,6 +1,6 @@
-=====================================================
+===================================================
 Run pnr-5: shift hold, port buffers and macro grids
-=====================================================
+===================================================
 
 The layout was rebuilt on the netlist of commit ``a72a33b`` (53,579 cells,
 14,032 registers), whose RTL is newer than that of pnr-4, with the changes

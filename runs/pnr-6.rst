@@ -1,6 +1,6 @@
-================================================
+===============================================
 Run pnr-6: setup margin and denser macro straps
-================================================
+===============================================
 
 Two changes followed signoff-2, and the flow was run again on the same
 netlist (commit ``a72a33b``).

@@ -1,6 +1,6 @@
-=======================================
+======================================
 Run rtlfix: long paths back to the RTL
-=======================================
+======================================
 
 The placed design missed the 888.9 ps clock at SS in ``func``. Worst paths
 after placement, grouped by cause, went back to the RTL in three rounds,

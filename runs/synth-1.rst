@@ -1,6 +1,6 @@
-=====================================
+====================================
 Run synth-1: first synthesis, QUEUES
-=====================================
+====================================
 
 The whole RTL was synthesized for the first time at the slow corner (SS,
 0.63 V, 100 C), with the functional constraints and all three threshold
