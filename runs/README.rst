@@ -34,4 +34,5 @@ orient-1   8ce25bf     placement       -69.2        -1.96     n/a          n/a  
 ci-3       8ce25bf     placement       n/a          n/a       n/a          n/a          n/a    n/a          ``ci-2.rst``
 pnr-7      8ce25bf     GDS             +55.9        0         n/a          52           0      18,278       ``signoff-3.rst``
 full3      8ce25bf     sign-off        +19.8        0         +8.0         52           0      10,494       ``signoff-3.rst``
+region-2   e95bcd8+    placement       +14.5        0         n/a          n/a          n/a    n/a          ``orient-1.rst``
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

@@ -31,3 +31,18 @@ The placed slack moved on a miss-handler to decision path
 (``u_miss.handle`` to ``u_decide.reason_kind``), which the regions do not
 touch; the clock tree stage's setup repair, which aims 25 ps past zero,
 follows. Not checked in this run: anything after placement.
+
+The placed picture of run pnr-7 then showed both channels nearly empty: the
+placer keeps every other cell out of a region, so each 21.7 um by 149 um
+channel held 156 cells, 154 of them the grouped registers, and about a fifth
+of the core went unused. Run region-2 (commit after ``e95bcd8``) shrinks
+each region to a 12 um tall box about the top of the data SRAMs, between
+the data and tag pins.
+
+=====================================  ===============  ===============
+Figure, at placement                   orient-1         region-2
+=====================================  ===============  ===============
+Floorplan check, orientation           pass             pass
+Worst setup slack, flow report         -69.2 ps         +14.5 ps
+TNS, flow report                       -1.96 ns         0
+=====================================  ===============  ===============
