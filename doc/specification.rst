@@ -774,11 +774,9 @@ context band, so the two intake register files stand stacked in the
 south-west corner with their pins to the east. The context pairs stand tag
 above data, the narrow tag SRAM over the back half of its data SRAM, so that
 no gap is too narrow for tapped rows. Ways 0 and 1 face one channel and ways
-2 and 3 another. The read registers of each pair of ways are held by a
-placement region to a 12 um tall box in the channel that their SRAMs face,
-about the top of the data SRAMs, because the compare and select logic that
-all four ways share would otherwise pull them across a column. The box is
-kept small since the placer keeps other cells out of a region.
+2 and 3 another; the read registers of each way are held to the channel its
+SRAMs face by an inclusive placement region, because the compare and select
+logic that all four ways share would otherwise pull them across a column.
 The park SRAMs face a channel of their own, and the three crossing register
 files are stacked at the east edge beside the page pins.
 

@@ -19,11 +19,8 @@ proc way_channel {way} {
   if {$left eq "NULL" || $right eq "NULL"} {
     error "place: data SRAMs of way $way not found"
   }
-  # a box of 12 um about the top of the data SRAMs, between data and tag
-  # pins; the placer keeps other cells out of a region, so it stays small
-  set middle [[$left getBBox] yMax]
-  set half   [expr {6 * [$block getDbUnitsPerMicron]}]
-  return [list [[$left getBBox] xMax] [expr {$middle - $half}] [[$right getBBox] xMin] [expr {$middle + $half}]]
+  set core [$block getCoreArea]
+  return [list [[$left getBBox] xMax] [$core yMin] [[$right getBBox] xMin] [$core yMax]]
 }
 
 set block [ord::get_db_block]

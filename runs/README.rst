@@ -35,4 +35,5 @@ ci-3       8ce25bf     placement       n/a          n/a       n/a          n/a  
 pnr-7      8ce25bf     GDS             +55.9        0         n/a          52           0      18,278       ``signoff-3.rst``
 full3      8ce25bf     sign-off        +19.8        0         +8.0         52           0      10,494       ``signoff-3.rst``
 region-2   e95bcd8+    placement       +14.5        0         n/a          n/a          n/a    n/a          ``orient-1.rst``
+full4      2029999     sign-off        n/a          n/a       n/a          43           0      n/a          ``orient-1.rst``
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

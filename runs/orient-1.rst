@@ -46,3 +46,19 @@ Floorplan check, orientation           pass             pass
 Worst setup slack, flow report         -69.2 ps         +14.5 ps
 TNS, flow report                       -1.96 ns         0
 =====================================  ===============  ===============
+
+Run full4 rebuilt that layout (pnr-8) and ran the whole sign-off on it. It
+failed on one crossing, after 19 of the checks had passed::
+
+    fail synchroniser/u_clkrst.u_core_tree.open: ... stage 1 of 2
+         (u_clkrst.u_core_status_prq.meta) must feed one flip-flop of its own
+         clock and nothing else, and feeds scan_lockup_15_2,
+         u_clkrst.u_core_status_prq.q
+
+On the new placement the scan stitch did not find that synchronizer's
+second stage within the three gates it follows, so it treated the first
+stage as a flop of its own and put a domain change behind it. The run was
+stopped there, and the small regions were taken back out of the flow, so
+that the committed flow is the one that signed off (run full3, full-height
+regions). The stitch's search for a synchronizer's later stages, and then
+the small regions, are the next changes to make.
