@@ -49,8 +49,14 @@ records.
 | Scan chains | 16, within 5% | 16 of 866 to 887 flops (2.4%), shift simulated through every chain | pnr-7, 8ce25bf |
 | DRC and LVS | clean | clean (no marker beyond the stock blocks' rules) | full3, 8ce25bf |
 
-signoff/pending is empty. The placed slack after adding the way regions
-is over the 5% bar at placement and is repaired by the clock tree stage. Flat timing across
+signoff/pending is empty. Two weaknesses of the signed-off layout stand
+open. The placer keeps other cells out of the two full-height way regions,
+so their channels hold little more than the 384 grouped read registers and
+about a fifth of the core is unused; and the placed slack with those regions
+is over the 5% bar at placement (the clock tree stage repairs it). Cutting
+the regions to small boxes fixed both at placement (run region-2, +14.5 ps),
+but its whole sign-off (run full4) failed one crossing on the scan stitch's
+synchronizer search, so that change is not in the flow yet (runs/orient-1.rst). Flat timing across
 levels does not apply: the block is a single flat level.
 
 ## Building and checking
