@@ -100,3 +100,10 @@ fakeregfile_32x46  = 3.0
 [[goal]]
 figure = "bench_hit_throughput_pct"
 min    = 99.9
+
+# Outline frozen at RTL freeze: 227.232 x 153.36 um die (core 222.912 x
+# 149.04 um, 3:2 at 53% utilization)
+[[goal]]
+figure = "die_area_um2"
+min    = 34845
+max    = 34850
