@@ -151,79 +151,42 @@ foreach domain $domains {
 # Synchronizers
 # ----------------------------------------------------------------------------
 
-# A synchronizer's first stage takes its data from a flop of another domain,
-# and each stage but the last feeds the next one alone, through the gates of
-# its synchronous reset at most. The stages stay together on the chain, first
-# stage to last, so that no stage but the last feeds a lockup latch, a chain
-# end or another flop. Cones are followed through a few gates only.
-proc is_gate {inst} {
-  return [expr {[$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]}]
-}
+# Every two-flop synchronizer is an instance of the synchronizer wrapper, whose
+# registers are named meta and q, bit by bit (the database escapes the
+# brackets of a bit). Its stages are found by those
+# names, never by tracing gates, and stay together on a chain, first stage to
+# last, so that no lockup latch, chain end or other flop comes between them.
+# The reset synchronizers have an asynchronous clear, so they are no scan
+# flops and are not stitched.
+set sync_stages [expr {[info exists ::env(SYNC_STAGES)] ? $::env(SYNC_STAGES) : {meta q}}]
 
-proc first_stage {inst} {
-  set own [dict get $::domain_of [$inst getName]]
-  set nets [list [[$inst findITerm D] getNet]]
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} { continue }
-      set driver [driver_iterm $net]
-      if {$driver eq "NULL"} { continue }
-      set source [$driver getInst]
-      if {[dict exists $::domain_of [$source getName]]} {
-        if {[dict get $::domain_of [$source getName]] ne $own} { return 1 }
-      } elseif {[is_gate $source]} {
-        foreach iterm [$source getITerms] {
-          if {[$iterm isInputSignal]} { lappend next [$iterm getNet] }
-        }
-      }
-    }
-    set nets $next
-  }
-  return 0
-}
-
-# the one flop that a stage's output reaches through gates, or NULL
-proc next_stage {inst} {
-  set found {}
-  set nets [list [output_net $inst]]
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL" || [llength [$net getBTerms]]} { return NULL }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        set load [$iterm getInst]
-        if {[is_gate $load]} {
-          lappend next [output_net $load]
-        } else {
-          dict set found [$load getName] $load
-        }
-      }
-    }
-    if {[dict size $found] > 1} { return NULL }
-    set nets $next
-  }
-  if {[llength $nets] || [dict size $found] != 1} { return NULL }
-  set stage [lindex [dict values $found] 0]
-  if {![dict exists $::domain_of [$stage getName]] ||
-      [dict get $::domain_of [$stage getName]] ne [dict get $::domain_of [$inst getName]]} {
-    return NULL
-  }
-  return $stage
+proc stage_name {first stage} {
+  regexp {^(.*)\.[^.\\\[$]+(\\?\[[0-9]+\\?\])?(\$.*)?$} $first -> prefix bit suffix
+  return "$prefix.$stage$bit$suffix"
 }
 
 set stages_of {}
 set later_stage {}
+set first_pattern [format {^.*\.%s(\\?\[[0-9]+\\?\])?(\$.*)?$} [lindex $sync_stages 0]]
 foreach inst $order {
-  if {![first_stage $inst]} { continue }
+  set name [$inst getName]
+  if {![regexp $first_pattern $name]} { continue }
   set stages [list $inst]
-  set stage $inst
-  while {[set stage [next_stage $stage]] ne "NULL" && $stage ni $stages && [llength $stages] < 4} {
-    lappend stages $stage
-    dict set later_stage [$stage getName] 1
+  foreach stage [lrange $sync_stages 1 end] {
+    set later [$block findInst [stage_name $name $stage]]
+    if {$later eq "NULL" || ![dict exists $domain_of [$later getName]]} {
+      error "scan stitch: synchronizer stage $name has no scan flop [stage_name $name $stage]"
+    }
+    if {[dict get $domain_of [$later getName]] ne [dict get $domain_of $name]} {
+      error "scan stitch: the stages of synchronizer $name are clocked from two domains"
+    }
+    lappend stages $later
+    dict set later_stage [$later getName] 1
   }
-  dict set stages_of [$inst getName] $stages
+  dict set stages_of $name $stages
+}
+if {[dict size $stages_of] == 0} {
+  error "scan stitch: no synchronizer stage named [lindex $sync_stages 0] among the scan flops"
 }
 
 # The order becomes a list of units: a synchronizer's stages, or one flop.
@@ -241,8 +204,7 @@ foreach inst $order {
 # Cut into chains
 # ----------------------------------------------------------------------------
 
-# A chain is cut only between units, and never after a first stage whose
-# output has several loads, since its data still comes from another domain.
+# A chain is cut only between units.
 set chain_list {}
 set flops {}
 set placed 0
@@ -250,15 +212,13 @@ foreach unit $units {
   lappend flops {*}$unit
   incr placed [llength $unit]
   set chain [llength $chain_list]
-  if {$chain < $chains - 1 && $placed >= round(($chain + 1) * $chain_len) &&
-      !([llength $unit] == 1 && [first_stage [lindex $unit 0]])} {
+  if {$chain < $chains - 1 && $placed >= round(($chain + 1) * $chain_len)} {
     lappend chain_list $flops
     set flops {}
   }
 }
 lappend chain_list $flops
-set synchronizers [llength [lsearch -all -inline -not [lmap unit $units { llength $unit }] 1]]
-puts "scan stitch: [dict size $stages_of] first stages, $synchronizers kept with their later stages"
+puts "scan stitch: [dict size $stages_of] synchronizers of [llength $sync_stages] stages kept together"
 
 # ----------------------------------------------------------------------------
 # Stitch

@@ -154,6 +154,76 @@ result channels [expr {[llength $bad_gap] == 0}] \
   "[llength $bad_gap] gaps neither zero nor ${tap_channel} um [lrange $bad_gap 0 2]"
 
 # ----------------------------------------------------------------------------
+# Channel use
+# ----------------------------------------------------------------------------
+
+# A channel is the space between two macros that face each other across a
+# gap, over the span they share. A channel that the placer leaves nearly
+# empty (a region keeps other cells out) crowds the rest of the core, so each
+# must hold at least half the core's average standard-cell density.
+set channel_list {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach other $macros {
+    if {$other eq $macro} { continue }
+    set obox [$other getBBox]
+    if {[$obox xMin] >= [$box xMax] && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+      set blocked 0
+      set x0 [$box xMax]
+      set x1 [$obox xMin]
+      set y0 [expr {max([$box yMin], [$obox yMin])}]
+      set y1 [expr {min([$box yMax], [$obox yMax])}]
+      foreach third $macros {
+        set tbox [$third getBBox]
+        if {[$tbox xMin] < $x1 && [$tbox xMax] > $x0 && [$tbox yMin] < $y1 && [$tbox yMax] > $y0} { set blocked 1 }
+      }
+      if {!$blocked && $x1 > $x0} { lappend channel_list [list $x0 $y0 $x1 $y1] }
+    }
+  }
+}
+
+# Pieces of one gap between two columns of macros, split where a column's
+# stacked macros leave a sliver between them, make one channel.
+set merged {}
+foreach rect [lsort -integer -index 1 [lsort -unique $channel_list]] {
+  lassign $rect x0 y0 x1 y1
+  set joined 0
+  for {set i 0} {$i < [llength $merged]} {incr i} {
+    lassign [lindex $merged $i] mx0 my0 mx1 my1
+    if {$mx0 == $x0 && $mx1 == $x1 && $y0 <= $my1 + 5 * $dbu} {
+      lset merged $i [list $mx0 $my0 $mx1 [expr {max($my1, $y1)}]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} { lappend merged $rect }
+}
+set channel_list $merged
+
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set average [expr {$cell_area / $free_area}]
+set sparse {}
+foreach rect $channel_list {
+  lassign $rect x0 y0 x1 y1
+  set inside 0.0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+    set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+    if {$dx > 0 && $dy > 0} { set inside [expr {$inside + [um $dx] * [um $dy]}] }
+  }
+  set density [expr {$inside / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
+  puts [format "  channel x %7.2f to %7.2f, y %7.2f to %7.2f um: density %.2f, %.0f%% of average" \
+    [um $x0] [um $x1] [um $y0] [um $y1] $density [expr {100.0 * $density / $average}]]
+  if {$density < 0.5 * $average} {
+    lappend sparse [format "x %.1f to %.1f at %.0f%%" [um $x0] [um $x1] [expr {100.0 * $density / $average}]]
+  }
+}
+result channel-use [expr {[llength $channel_list] > 0 && [llength $sparse] == 0}] \
+  [format "%d channels, %d below half the core average density %.2f %s" \
+    [llength $channel_list] [llength $sparse] $average [lrange $sparse 0 2]]
+
+# ----------------------------------------------------------------------------
 # Macro orientation
 # ----------------------------------------------------------------------------
 
