@@ -44,7 +44,10 @@ export CORE_AREA         = 2.16 2.16 225.072 151.2
 # Placement and scan
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY     = 0.60
+# The cells fill about 42% of the core outside the macros. At a target of
+# 0.60 the placer left clusters and a channel at half the average density;
+# 0.50 spreads them over every channel, for 2 ps of placed slack.
+export PLACE_DENSITY     = 0.50
 export SCAN_CHAINS       = 16
 
 # ----------------------------------------------------------------------------

@@ -306,12 +306,10 @@ report_clock_latency
 # loads to an SRAM pin or scan input, or else compares the clocks of the
 # shortest path through it. The hold report sums area by these prefixes.
 repair_design
-set before [instance_names]
 # HOLD_SLACK_MARGIN (flow/config.mk) allows for what extraction adds.
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 20}]
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-name_hold_buffers $before
+repair_setup_and_hold $setup_margin $hold_margin
 
 report_worst_slack -max
 report_worst_slack -min

@@ -2,7 +2,7 @@
 # place.tcl: global placement, scan order, repair and legalization
 # ============================================================================
 
-set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.50}]
 
 # ----------------------------------------------------------------------------
 # Lookup ways
@@ -19,8 +19,11 @@ proc way_channel {way} {
   if {$left eq "NULL" || $right eq "NULL"} {
     error "place: data SRAMs of way $way not found"
   }
-  set core [$block getCoreArea]
-  return [list [[$left getBBox] xMax] [$core yMin] [[$right getBBox] xMin] [$core yMax]]
+  # a box of 12 um about the top of the data SRAMs, between data and tag
+  # pins; the placer keeps other cells out of a region, so it stays small
+  set middle [[$left getBBox] yMax]
+  set half   [expr {6 * [$block getDbUnitsPerMicron]}]
+  return [list [[$left getBBox] xMax] [expr {$middle - $half}] [[$right getBBox] xMin] [expr {$middle + $half}]]
 }
 
 set block [ord::get_db_block]

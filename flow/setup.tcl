@@ -110,7 +110,8 @@ set_dont_use $dont_use
 
 # The platform bars the xp67 cells for pin access, but the HB delay cells
 # among them mend hold with far fewer cells than buffers.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -204,6 +205,18 @@ proc name_hold_buffers {before {mode func}} {
 # pass pads only scan inputs, lockup latches and output ports. Each stage
 # that calls it ends there, and the next one reads the functional
 # constraints again.
+# Setup repair runs with the delay cells barred, so that every delay cell in
+# the layout is a hold buffer and no setup path rests on one. Hold repair
+# follows and keeps setup slack where it is.
+proc repair_setup_and_hold {setup_margin hold_margin} {
+  set before [instance_names]
+  set_dont_use $::delay_cells
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  name_hold_buffers $before
+}
+
 proc repair_shift_hold {margin estimate} {
   set ::clock_tree_built 1
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)

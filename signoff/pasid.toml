@@ -9,11 +9,15 @@ design  = "design.json"
 # edge, so paths between the two are timed as synchronous.
 related_clocks = [["core_clk", "hif_clk"]]
 
+# Build folder of the layout; -D build=FOLDER judges another one
+[vars]
+build = "build/pasid"
+
 # Synthesized netlist, and the routed layout after fill and extraction
 [files]
-synth = "build/pasid/synth/pasid.v"
-def   = "build/pasid/final/pasid.def"
-gds   = "build/pasid/final/pasid.gds"
+synth = "$build/synth/pasid.v"
+def   = "$build/final/pasid.def"
+gds   = "$build/final/pasid.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -159,3 +163,4 @@ reason = "read data held in core until the request falls; reg_clk loads it only 
 [power]
 mode   = "func"
 corner = "SS"
+
