@@ -60,5 +60,6 @@ sed -e "s|@TOP@|$TOP|g" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@LIBS@|${libs%, }|" -
 cd "$work_dir"
 status=0
 $EQCHECK --config job.yaml > eqcheck.out 2>&1 || status=$?
-grep -E 'Verdict|diagnosis' eqcheck.out | head -12
+grep -E 'diagnosis' eqcheck.out | head -10
+grep -E 'Found difference for|Verdict' eqcheck.out || true
 exit $status

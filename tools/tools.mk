@@ -60,6 +60,21 @@ EQ_WALL_S   ?= 600
 EQ_THREADS  ?= 8
 EQ_WORDS     = $(shell $(EQCHECK) --version) $(shell $(GATESYN) --version) wall=$(EQ_WALL_S)
 
+# EQ_EDIT names a sed script that alters a copy of the netlist (tests/cases).
+# The altered copy is proved in a folder of its own, so its failure leaves the
+# stamp of the real netlist alone.
+EQ_EDIT ?=
+ifneq ($(EQ_EDIT),)
+EQ_SOURCE  := $(EQ_NETLIST)
+EQ_DIR     := $(EQ_DIR)-$(basename $(notdir $(EQ_EDIT)))
+EQ_NETLIST := $(EQ_DIR)/edited.v
+
+$(EQ_NETLIST): $(EQ_SOURCE) $(EQ_EDIT)
+	@mkdir -p $(@D)
+	sed -f $(EQ_EDIT) $(EQ_SOURCE) > $@
+	@if cmp -s $(EQ_SOURCE) $@; then echo "equivalence: $(EQ_EDIT) changed nothing" >&2; rm -f $@; exit 1; fi
+endif
+
 # EQ_NETLIST, the netlist to prove, is set before this file is read.
 $(EQ_DIR)/pass: $(EQ_NETLIST) $(SYNTH_NETLIST) design.json $(RTL_FILES) \
                 tools/equivalence.sh tools/eqcheck.yaml.in tools/drop_outputs.py
