@@ -85,17 +85,31 @@ Queues  Cells   Registers
 32      55,910  13,962
 ======  ======  =========
 
-Scan, the clock tree and repair add to these counts, so 32 queues comes
-nearest the planned 48,000 placed instances. The placed count, measured
-after placement, is given in the results table of the README.
+The plan assumed about 48,000 placed instances. 32 queues is the smallest
+value allowed and still gives 55,910 cells before scan, so the plan cannot be
+met without cutting function. Scan flip-flops, clock trees, port buffers and
+hold repair add about a third to the synthesized count, so the planned size
+is about 70,000 placed instances (standard cells without taps and fill) with
+17 SRAMs at 32 queues. The measured counts are given in the results table of
+the README.
 
 1.5 RTL freeze
 --------------
 
-The RTL is frozen at commit ``7d6c6b0``, after the first whole sign-off runs,
+The RTL was frozen at commit ``7d6c6b0``, after the first whole sign-off runs,
 at 53,579 synthesized cells. The outline is frozen with it (10.1). A later
-change of the RTL needs a reason from a report, a review or a failing test,
-and is made as an ECO on the frozen design's database.
+change of the RTL needs a reason from a report, a review or a failing test.
+
+The freeze was reopened once, for review finding N1 (*Design Review*), whose
+directed run starved requests on the frozen RTL. The hold of a filled way
+(7.1) changes the victim choice, the fetch entries and the decision, several
+hundred gates across three units, which no tool can patch into a routed
+database. The block was therefore synthesized again and laid out afresh in
+the frozen outline, with the same floorplan, macro placement and pins. Two
+changes for timing came with it, each from the placed timing report: the
+pseudo-LRU read and the hold compare take a copy of the cycle-4 set register
+of their own, and the count of fault entries in use is registered before it
+reaches ``STATUS``, which a read therefore sees one cycle late.
 
 2 Hit Pipeline
 ==============
@@ -373,10 +387,11 @@ held at once.
 ====================
 
 The miss handler has eight fetch entries, each holding a handle, a state and
-a stale flag. A fetch header carries the entry address (``TABLE_BASE`` plus
-eight times the handle) and a tag made of a 5-bit generation and the 3-bit
-entry index. The request generator sends fetch headers ahead of request
-headers.
+a stale flag. An entry is taken by a miss and freed when the waiters of its
+fill have been judged (7.1), or when it is aborted or dropped as stale. A
+fetch header carries the entry address (``TABLE_BASE`` plus eight times the
+handle) and a tag made of a 5-bit generation and the 3-bit entry index. The
+request generator sends fetch headers ahead of request headers.
 
 The generation is kept in the core domain, starts at 0 after a core reset and
 is incremented at each ``hif_clk`` reset. A completion is used only when its
@@ -458,10 +473,45 @@ waits, and its page request is sent once the page port has opened.
 
 A fill reads the four tag words of its set. The victim is the way whose tag
 already matches the handle, else the first invalid way, else the pseudo-LRU
-way (three bits per set, in flip-flops). An uncorrectable tag counts as
-invalid. The tag word (cycle 6) and the data word (cycle 7) are written with
-fresh check bits, plus the injected error when one is armed (7.5). The fill
-then reaches the decision, which frees its fetch entry and wakes its waiters.
+way (three bits per set, in flip-flops) when it is not held, else the first
+way that is not held. An uncorrectable tag counts as invalid. The tag word
+(cycle 6) and the data word (cycle 7) are written with fresh check bits, plus
+the injected error when one is armed (7.5). The fill then reaches the
+decision, which wakes its waiters.
+
+The way that a fill writes is held for the waiters that it wakes. Their
+fetch entry is not freed at the fill's decision but stays held, with the set
+and way of the fill, until the lookup of every queue head woken by that fill
+has been judged. A lookup flagged by a table write (rule 4) is not judged in
+this sense, so the head keeps the hold and looks up again. A way that is
+held and valid is never a victim. A fill that finds all four ways valid and
+held, and none with its own handle, writes nothing and is redone like a
+flagged fill (7.3). No other fill or response is admitted while it is
+redone, so holds are only released meanwhile. The heads that hold the set
+are ready and need no fill to be judged, so the fill waits at most until the
+replay engine reaches them.
+
+A hold ends only when its head is judged or at a core reset. A flush, a
+response of the handle or an uncorrectable word can still empty a held way,
+and its waiters then miss. A held way whose tag is invalid can be taken by
+another fill. A held entry takes one of the eight fetch entries but is not
+counted in ``STATUS`` as a fetch in flight. Its release wakes the heads that
+wait for a free fetch entry (4.4).
+
+A request therefore waits on at most one fetch. The head that a fill wakes
+finds its context in the held way at its next judged lookup, unless before
+then its fetch was aborted by a ``hif_clk`` reset (5), made stale by a
+response or flush (7.2, 7.4), or its way emptied by a response, a flush or an
+uncorrectable word (7.5). Each such event lets the request wait on one more
+fetch. The bound counts fetches and not cycles. A woken head still waits for
+the replay engine to reach its queue (4.4), and a head that waits for a free
+fetch entry competes for it with every other miss.
+
+The testbench run ``test=setfill`` keeps five to eight handles of one set
+fetching at once and checks the bound at the ports. From the cycle in which
+a request becomes the oldest of its queue to its outcome, at most two
+fetches of its handle are sent: the one that it waits on, and at most one
+begun by another queue's head before its first lookup.
 
 7.2 Response invalidate
 -----------------------
@@ -1015,8 +1065,11 @@ the RTL builds them.
 The models leave out the core reset, the flush and initialization walk, queue
 enable and permission errors, ECC errors, the output queue and host credits
 (always available), pseudo-LRU (a fill evicts way 0 when no way is free) and
-the hif and prq clock crossings. The pipeline model also leaves out domain
-resets, failed fetches and failed page responses. With two ways for two
+the hif and prq clock crossings. The hold of a filled way (7.1) came after
+the models and is not in them. With at most two contexts a set never has more
+handles than ways, so the models cannot reach the case it serves, which the
+testbench run ``test=setfill`` covers. The pipeline model also leaves out
+domain resets, failed fetches and failed page responses. With two ways for two
 contexts no fill evicts, so the stale completion is reached only in the
 message model. For the same reason a fetch and a fault of one context are
 never in flight together, so the rule that a response marks stale only a
@@ -1034,9 +1087,10 @@ a reset is first seen. Generation reuse after 32 hif resets is not modelled.
 
 The weaknesses below are known and not removed by the design.
 
-- More than four handles of one set fetched at once can evict each other's
-  fills before their waiters replay, which then miss and fetch again. Forward
-  progress then rests on timing and is not proved.
+- The time a request waits is bounded in fetches (7.1) but not in cycles. A
+  woken head waits for the replay streams of other queues (4.4), and a head
+  that waits for a free fetch entry can lose each freed entry to a new miss
+  of another queue.
 - The 5-bit completion generation is reused after 32 ``hif_clk`` resets, so a
   completion held that long could fill a later fetch (*Interface*, 9).
 - Single errors in data bits cannot be injected from the ports, because

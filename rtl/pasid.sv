@@ -231,6 +231,7 @@ module pasid
   logic [ENTRY_W-1:0]  fill_entry;
   logic                fill_error;
   logic [FETCH_W-1:0]  fill_index;
+  logic [FETCHES-1:0]  fill_held;
   logic                rsp_valid;
   logic                rsp_ready;
   logic [HANDLE_W-1:0] rsp_handle;
@@ -287,6 +288,7 @@ module pasid
     .fill_entry           (fill_entry),
     .fill_error           (fill_error),
     .fill_index           (fill_index),
+    .fill_held            (fill_held),
     .rsp_valid            (rsp_valid),
     .rsp_ready            (rsp_ready),
     .rsp_handle           (rsp_handle),
@@ -383,6 +385,7 @@ module pasid
     .fill_entry        (fill_entry),
     .fill_error        (fill_error),
     .fill_index        (fill_index),
+    .fill_held         (fill_held),
     .rsp_valid         (rsp_valid),
     .rsp_ready         (rsp_ready),
     .rsp_handle        (rsp_handle),

@@ -57,6 +57,7 @@ module pasid_decide
   output logic                     fetch_alloc,
   output logic                     fetch_release,
   output logic                     fetch_stale,
+  output logic [FETCHES-1:0]       fetch_hold,
 
   // fault unit
   input  logic                     fault_match,
@@ -99,6 +100,7 @@ module pasid_decide
   logic [QUEUES-1:0]  nonempty;
   logic [2:0]         reason_kind [QUEUES];
   logic [FAULT_W-1:0] reason_index[QUEUES];
+  logic [QUEUES-1:0]  fill_waiter;
 
   logic [PARK_W-1:0]  sel_head;
   logic [PARK_W-1:0]  sel_tail;
@@ -334,6 +336,18 @@ module pasid_decide
   assign fetch_stale   = response_op;
   assign fault_release = response_op;
 
+  // A head woken by a fill keeps that fill's way from eviction until its
+  // lookup is judged, so it cannot miss again on its own handle. A lookup
+  // flagged by a table write looks up again and keeps the hold.
+  always_comb begin
+    fetch_hold = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (fill_waiter[q]) begin
+        fetch_hold[reason_index[q][FETCH_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Per-queue update
   // --------------------------------------------------------------------------
@@ -342,8 +356,11 @@ module pasid_decide
 
     logic       selected;
     logic [2:0] kind_woken;
+    logic       filled;
 
     assign selected = dec_queue == QW'(q);
+    assign filled   = fill_op && reason_kind[q] == WAIT_FETCH
+                   && reason_index[q][FETCH_W-1:0] == dec_fill_index;
 
     always_comb begin
       kind_woken = reason_kind[q];
@@ -383,19 +400,26 @@ module pasid_decide
         nonempty[q]     <= 1'b0;
         reason_kind[q]  <= WAIT_READY;
         reason_index[q] <= '0;
+        fill_waiter[q]  <= 1'b0;
       end else if (selected && judged) begin
         if (head_moves) begin
           head[q] <= head_next;
         end
-        tail[q]         <= intake_op ? alloc_entry : tail[q];
-        nonempty[q]     <= nonempty_next;
-        reason_kind[q]  <= kind_next;
-        reason_index[q] <= index_next;
+        tail[q]        <= intake_op ? alloc_entry : tail[q];
+        nonempty[q]    <= nonempty_next;
+        reason_kind[q] <= kind_next;
+        if (!class_ready) begin
+          reason_index[q] <= index_next;
+          fill_waiter[q]  <= 1'b0;
+        end
       end else begin
         if (selected && order_park) begin
           tail[q] <= alloc_entry;
         end
         reason_kind[q] <= kind_woken;
+        if (filled) begin
+          fill_waiter[q] <= 1'b1;
+        end
       end
     end
 
@@ -452,6 +476,12 @@ module pasid_decide
 
   a_reason_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     sel_kind <= WAIT_FAULT_FULL);
+
+  // a head that holds a fill's way is ready and not yet judged
+  for (genvar q = 0; q < QUEUES; q++) begin : g_check_hold
+    a_hold_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+      fill_waiter[q] |-> nonempty[q] && reason_kind[q] == WAIT_READY);
+  end
 
   // a replayed head carries a valid link only while it is not the tail
   a_tail_link: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)

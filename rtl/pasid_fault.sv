@@ -97,10 +97,22 @@ module pasid_fault
     .index (free_index)
   );
 
+  // The count feeds STATUS alone, so it is registered off the register read
+  // path, and a read sees it one cycle late.
+  logic [FAULT_W:0] faults_count;
+
   always_comb begin
-    faults_used = '0;
+    faults_count = '0;
     for (int p = 0; p < FAULTS; p++) begin
-      faults_used = faults_used + (FAULT_W + 1)'(!free_map[p]);
+      faults_count = faults_count + (FAULT_W + 1)'(!free_map[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      faults_used <= '0;
+    end else begin
+      faults_used <= faults_count;
     end
   end
 

@@ -48,6 +48,7 @@ module pasid_lookup
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                fill_error,
   input  logic [FETCH_W-1:0]  fill_index,
+  input  logic [FETCHES-1:0]  fill_held,
 
   // page response
   input  logic                rsp_valid,
@@ -133,6 +134,9 @@ module pasid_lookup
   logic                s4_link_valid;
   logic [PARK_W-1:0]   s4_link_next;
   logic [SET_W-1:0]    s4_set;
+  // s4_set also drives the data SRAM addresses across the core, so the
+  // pseudo-LRU read and the hold compare take a copy that stays near them
+  logic [SET_W-1:0]    s4_set_near;
 
   logic                s5_valid;
   logic                s5_stale;
@@ -146,6 +150,7 @@ module pasid_lookup
   logic                s5_conflict;
   logic [31:0]         s5_tag_word [WAYS];
   logic [WAY_W-1:0]    s5_victim;
+  logic [WAYS-1:0]     s5_held;
 
   logic                s6_valid;
   logic                s6_stale;
@@ -344,6 +349,7 @@ module pasid_lookup
       s4_link_valid <= 1'b0;
       s4_link_next  <= '0;
       s4_set        <= '0;
+      s4_set_near   <= '0;
     end else begin
       s4_valid      <= s3_valid && s3_op != OP_FLUSH;
       s4_stale      <= s3_stale || cfg_flush;
@@ -354,6 +360,7 @@ module pasid_lookup
       s4_link_valid <= s3_op == OP_REPLAY && replay_link_valid;
       s4_link_next  <= replay_link_next;
       s4_set        <= c3_set;
+      s4_set_near   <= c3_set;
     end
   end
 
@@ -391,12 +398,26 @@ module pasid_lookup
   pasid_plru u_plru (
     .clk       (clk),
     .rst       (rst),
-    .read_set  (s4_set),
+    .read_set  (s4_set_near),
     .victim    (s5_victim),
     .touch     (plru_touch),
     .touch_set (s6_set),
     .touch_way (s6_way)
   );
+
+  // ways held for the waiters of a fill, by fetch entry
+  logic [SET_W-1:0] hold_set [FETCHES];
+  logic [WAY_W-1:0] hold_way [FETCHES];
+  logic [WAYS-1:0]  held4;
+
+  always_comb begin
+    held4 = '0;
+    for (int f = 0; f < FETCHES; f++) begin
+      if (fill_held[f] && hold_set[f] == s4_set_near) begin
+        held4[hold_way[f]] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -410,6 +431,7 @@ module pasid_lookup
       s5_link_next  <= '0;
       s5_set        <= '0;
       s5_conflict   <= 1'b0;
+      s5_held       <= '0;
       for (int w = 0; w < WAYS; w++) begin
         s5_tag_word[w] <= '0;
       end
@@ -424,6 +446,7 @@ module pasid_lookup
       s5_link_next  <= s4_link_next;
       s5_set        <= s4_set;
       s5_conflict   <= flag4;
+      s5_held       <= held4;
       for (int w = 0; w < WAYS; w++) begin
         s5_tag_word[w] <= tag_rdata[w];
       end
@@ -441,10 +464,14 @@ module pasid_lookup
   logic [WAYS-1:0]  way_match;
   logic             hit;
   logic [WAY_W-1:0] hit_way;
+  logic [WAY_W-1:0] spare_way;
+  logic [WAY_W-1:0] victim_way;
   logic [WAY_W-1:0] free_way;
   logic [WAY_W-1:0] fill_way;
+  logic             all_held;
   logic             conflict5;
   logic             stale5;
+  logic             blocked5;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_tag_check
     pasid_secded_tag_decode u_decode (
@@ -461,9 +488,23 @@ module pasid_lookup
 
   assign hit = |way_match;
 
+  // A held way is replaced only when its tag is invalid, since its waiters
+  // then miss whatever the fill does.
+  always_comb begin
+    spare_way = s5_victim;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (!s5_held[w]) begin
+        spare_way = WAY_W'(w);
+      end
+    end
+  end
+
+  assign victim_way = s5_held[s5_victim] ? spare_way : s5_victim;
+  assign all_held   = &s5_held;
+
   always_comb begin
     hit_way  = '0;
-    free_way = s5_victim;
+    free_way = victim_way;
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (way_match[w]) begin
         hit_way = WAY_W'(w);
@@ -481,6 +522,9 @@ module pasid_lookup
   // before the flush, so it reaches the decision without writing the table
   // and its waiters fetch again.
   assign stale5 = s5_stale || cfg_flush;
+
+  // a fill that finds every way valid and held is redone like a flagged one
+  assign blocked5 = conflict5 || (s5_op == OP_FILL && !stale5 && !hit && all_held && &way_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -512,10 +556,10 @@ module pasid_lookup
       s6_link_valid    <= s5_link_valid;
       s6_link_next     <= s5_link_next;
       s6_set           <= s5_set;
-      s6_conflict      <= conflict5;
+      s6_conflict      <= blocked5;
       s6_hit           <= hit;
       s6_way           <= s5_op == OP_FILL ? fill_way : hit_way;
-      s6_write         <= s5_valid && !conflict5 && ((s5_op == OP_FILL && !stale5) || (s5_op == OP_RESPONSE && hit));
+      s6_write         <= s5_valid && !blocked5 && ((s5_op == OP_FILL && !stale5) || (s5_op == OP_RESPONSE && hit));
       s6_tag_corrected <= |tag_corrected;
       s6_tag_detected  <= |tag_uncorrectable;
       for (int w = 0; w < WAYS; w++) begin
@@ -559,6 +603,24 @@ module pasid_lookup
   assign fill_tag_word = fill_tag_code ^ {4'b0, inject_now ? {cfg_inject_tag_bits[1], |cfg_inject_tag_bits} : 2'b00, 26'b0};
 
   assign plru_touch = data_used || (s6_write && s6_op == OP_FILL);
+
+  // The last pass of a fill through cycle 6 leaves its set and way here,
+  // and its fetch entry, held from its decision on, marks them in use.
+  logic [FETCH_W-1:0] fill_index6;
+
+  assign fill_index6 = s6_desc[R_INDEX_LSB +: FETCH_W];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int f = 0; f < FETCHES; f++) begin
+        hold_set[f] <= '0;
+        hold_way[f] <= '0;
+      end
+    end else if (s6_valid && s6_op == OP_FILL) begin
+      hold_set[fill_index6] <= s6_set;
+      hold_way[fill_index6] <= s6_way;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Decision stage outputs and events
@@ -637,6 +699,14 @@ module pasid_lookup
 
   // a retried fill or response always finds its slot free
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) retry |-> !slot_blocked);
+
+  // a fill replaces no held way that is valid and holds another handle
+  a_hold_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    s5_valid && s5_op == OP_FILL && !blocked5 && !stale5 |-> hit || !way_valid[fill_way] || !s5_held[fill_way]);
+
+  // a held entry is never filled again while its waiters hold the way
+  a_hold_refill: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    s6_valid && s6_op == OP_FILL |-> !fill_held[fill_index6]);
 
   // fills and responses are written only unflagged, so they never retry
   // after their own write

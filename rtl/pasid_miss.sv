@@ -21,6 +21,7 @@ module pasid_miss
   input  logic                    release_valid,
   input  logic [FETCH_W-1:0]      release_index,
   input  logic                    stale,
+  input  logic [FETCHES-1:0]      hold,
   output logic                    match,
   output logic [FETCH_W-1:0]      match_index,
   output logic                    free_found,
@@ -46,6 +47,7 @@ module pasid_miss
   output logic [ENTRY_W-1:0]      fill_entry,
   output logic                    fill_error,
   output logic [FETCH_W-1:0]      fill_index,
+  output logic [FETCHES-1:0]      fill_held,
 
   output logic                    ev_miss,
   output logic                    ev_cpl_dropped,
@@ -58,6 +60,7 @@ module pasid_miss
   localparam logic [2:0] F_WAIT    = 3'd3;
   localparam logic [2:0] F_DONE    = 3'd4;
   localparam logic [2:0] F_FILLING = 3'd5;
+  localparam logic [2:0] F_HELD    = 3'd6;
 
   // --------------------------------------------------------------------------
   // Fetch entries
@@ -90,11 +93,12 @@ module pasid_miss
 
   for (genvar f = 0; f < FETCHES; f++) begin : g_map
     assign same_handle[f] = handle[f] == match_handle;
-    assign match_map[f]   = state[f] != F_FREE && !stale_flag[f] && same_handle[f];
+    assign match_map[f]   = state[f] != F_FREE && state[f] != F_HELD && !stale_flag[f] && same_handle[f];
     assign free_map[f]    = state[f] == F_FREE;
     assign new_map[f]     = state[f] == F_NEW;
     assign fill_map[f]    = state[f] == F_DONE && !stale_flag[f];
-    assign used_map[f]    = state[f] != F_FREE;
+    assign used_map[f]    = state[f] != F_FREE && state[f] != F_HELD;
+    assign fill_held[f]   = state[f] == F_HELD;
   end
 
   pasid_order_first #(.WIDTH(FETCHES)) u_match (
@@ -210,16 +214,18 @@ module pasid_miss
     logic aborted;
     logic completed;
     logic dropped;
+    logic unheld;
     logic marked;
 
     assign aborted   = abort && (state[f] == F_NEW || state[f] == F_SENDING || state[f] == F_WAIT);
     assign completed = cpl_hit && cpl_index == FETCH_W'(f);
     assign dropped   = (completed && stale_flag[f]) || (state[f] == F_DONE && stale_flag[f]);
+    assign unheld    = state[f] == F_HELD && !hold[f];
     // a response operation carries its fault's handle in the match field
     assign marked    = ((stale && same_handle[f]) || flush)
-                    && state[f] != F_FREE && state[f] != F_FILLING
+                    && state[f] != F_FREE && state[f] != F_FILLING && state[f] != F_HELD
                     && !(fill_fire && fill_index == FETCH_W'(f));
-    assign woken[f]  = aborted || dropped;
+    assign woken[f]  = aborted || dropped || unheld;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -234,7 +240,7 @@ module pasid_miss
         stale_flag[f] <= 1'b0;
         handle[f]     <= match_handle;
         queue[f]      <= alloc_queue;
-      end else if (aborted || dropped) begin
+      end else if (aborted || dropped || unheld) begin
         state[f]      <= F_FREE;
         stale_flag[f] <= 1'b0;
       end else begin
@@ -264,9 +270,10 @@ module pasid_miss
               state[f] <= F_FILLING;
             end
           end
+          // the entry stays taken while the fill's waiters hold its way
           F_FILLING: begin
             if (release_valid && release_index == FETCH_W'(f)) begin
-              state[f] <= F_FREE;
+              state[f] <= F_HELD;
             end
           end
           default: begin
@@ -319,9 +326,11 @@ module pasid_miss
 
   for (genvar f = 0; f < FETCHES; f++) begin : g_check
     a_state_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-      state[f] <= F_FILLING);
+      state[f] <= F_HELD);
     a_stale_state: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-      stale_flag[f] |-> state[f] != F_FREE && state[f] != F_FILLING);
+      stale_flag[f] |-> state[f] != F_FREE && state[f] != F_FILLING && state[f] != F_HELD);
+    a_hold_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+      hold[f] |-> state[f] == F_HELD);
     a_sending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       state[f] == F_SENDING |-> send_valid && send_index == FETCH_W'(f));
   end

@@ -57,6 +57,7 @@ module pasid_order
   output logic [ENTRY_W-1:0]      fill_entry,
   output logic                    fill_error,
   output logic [FETCH_W-1:0]      fill_index,
+  output logic [FETCHES-1:0]      fill_held,
   output logic                    rsp_valid,
   input  logic                    rsp_ready,
   output logic [HANDLE_W-1:0]     rsp_handle,
@@ -134,6 +135,7 @@ module pasid_order
   logic                     fetch_alloc;
   logic                     fetch_release;
   logic                     fetch_stale;
+  logic [FETCHES-1:0]       fetch_hold;
 
   logic                     fault_match;
   logic [FAULT_W-1:0]       fault_match_index;
@@ -187,6 +189,7 @@ module pasid_order
     .fetch_alloc       (fetch_alloc),
     .fetch_release     (fetch_release),
     .fetch_stale       (fetch_stale),
+    .fetch_hold        (fetch_hold),
     .fault_match       (fault_match),
     .fault_match_index (fault_match_index),
     .fault_free_found  (fault_free_found),
@@ -260,6 +263,7 @@ module pasid_order
     .release_valid  (fetch_release),
     .release_index  (dec_fill_index),
     .stale          (fetch_stale),
+    .hold           (fetch_hold),
     .match          (fetch_match),
     .match_index    (fetch_match_index),
     .free_found     (fetch_free_found),
@@ -279,6 +283,7 @@ module pasid_order
     .fill_entry     (fill_entry),
     .fill_error     (fill_error),
     .fill_index     (fill_index),
+    .fill_held      (fill_held),
     .ev_miss        (ev_miss),
     .ev_cpl_dropped (ev_cpl_dropped),
     .fetches_used   (fetches_used)
