@@ -34,6 +34,7 @@ EQ_NETLIST    := $(PLACE_NETLIST)
 include flow/config.mk
 include tools/tools.mk
 include model/model.mk
+include tb/unit.mk
 
 ifneq ($(wildcard tools/pnr.mk),)
 include tools/pnr.mk
@@ -78,7 +79,7 @@ MAKEFLAGS += -k
 endif
 
 .PHONY: ci ci-bench ci-floorplan
-ci: ci-bench equivalence early ci-floorplan
+ci: ci-bench unit equivalence early ci-floorplan
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants

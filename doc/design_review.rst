@@ -10,6 +10,7 @@ reviewers who had only the requirements and the plan. Every finding was
 worked as a concrete case, and the plan was corrected for each of them. The
 findings of the first review are numbered R1 to R10 and those of the second
 S1 to S6. F1 is the finding of the protocol models (*Specification*, 14.3).
+N1 to N3 come from a review of the frozen design (*Specification*, 1.5).
 The rules that settle them are stated in *Specification* and *Interface*.
 
 2 Findings
@@ -121,6 +122,29 @@ test or run that covers it.
 |      | the queue with no head after the next pop,   |          |                                              |                          |
 |      | or overwrites the first, so a later request  |          |                                              |                          |
 |      | passes an earlier one.                       |          |                                              |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| N1   | With more than four handles of one set       | High     | A filled way is held, and its fetch entry    | ``test=miss`` (set-fill  |
+|      | fetched at once, a fill evicts the way of an |          | kept, until every queue head that the fill   | rounds), assertions      |
+|      | earlier fill whose waiters have not yet      |          | woke has had its lookup judged. A held valid | ``a_hold_entry``,        |
+|      | replayed. They miss and fetch again, and     |          | way is never a victim, and a fill that finds | ``a_hold_ready``,        |
+|      | later fills can evict their ways again, so   |          | all four ways held is redone. A request      | ``a_hold_kept`` and      |
+|      | whether a request ever leaves rests on       |          | waits on at most one fetch unless a          | ``a_hold_refill``        |
+|      | timing.                                      |          | response, flush, uncorrectable error or hif  |                          |
+|      |                                              |          | reset intervenes.                            |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| N2   | Correction of a data bit of a SEC-DED word   | Medium   | None in the design. A unit testbench of the  | ``make unit``            |
+|      | is reached by no test. Error injection flips |          | tag and data codecs checks that every single | (``pasid_secded_tb``)    |
+|      | only check bits, so a data decoder that      |          | error at every position is corrected and     |                          |
+|      | leaves one data position uncorrected passes  |          | flagged, that every double error is detected |                          |
+|      | every run, and the mutant survives.          |          | and that clean words pass unflagged, on 64   |                          |
+|      |                                              |          | words of each code.                          |                          |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
+| N3   | The page port's opening after a reset is     | Medium   | *Interface* (7.1) gives the exact opening    | Port checks of the       |
+|      | given only as about six or eight edges, so   |          | edge from the synchronizer and tree stages,  | testbench,               |
+|      | no run can check it. No run has ``csr_ack``  |          | and the bench checks it after every release. | ``test=reset_core``,     |
+|      | rising or held high during a core reset, so  |          | Core resets are swept around a register      | ``test=reset_prq``       |
+|      | its two rules there are never exercised.     |          | write, and each core and prq reset ends with |                          |
+|      |                                              |          | a transfer at the edge that the port opens.  |                          |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+
 
 3 Budgets Without a Fault

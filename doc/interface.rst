@@ -354,7 +354,9 @@ Same PASID                         At most one page request is pending per PASID
                                    before it are not held. Order between the queues is otherwise free.
 Same set                           A table write to a set sends every lookup of that set in flight to be
                                    looked up again. Only latency changes. A fill may evict a context that
-                                   others then fetch again.
+                                   others then fetch again, but not one whose fill has woken a request that
+                                   has not yet been looked up again. A request waits on a second fetch only
+                                   after a response, a flush, an uncorrectable error or a hif reset.
 Fill against lookup                A lookup that read the set before the fill wrote it is looked up again,
                                    and no second fetch of the same handle is sent while one is in flight.
 Response against replay            The response invalidates the context and frees the page request before
@@ -490,14 +492,29 @@ Reset rises     Opening
 ==============  ===============================================================================================
 ``core_rst_n``  ``intake_ready`` rises after the initialization walk, at the 262nd ``core_clk`` edge when
                 ``CONTROL.enable`` keeps its reset value of 1. The page port opens when the restart handshake of
-                the crossing completes, about six ``prq_clk`` edges after the release, by the phase. Headers
-                leave again once every fetch sent before the reset has completed.
+                the crossing completes, at the third ``prq_clk`` edge after the eighth ``core_clk`` edge, which
+                is the sixth or seventh ``prq_clk`` edge by the phase. Headers leave again once every fetch sent
+                before the reset has completed.
 ``hif_rst_n``   The host port opens at the fifth ``hif_clk`` edge. Credits and completions are taken from the
                 sixth edge on, and the controller must not return any before then (9).
-``prq_rst_n``   The page port opens when the restart handshake completes, about eight ``prq_clk`` edges after
-                the release, by the phase, and only while ``core_rst_n`` is high.
+``prq_rst_n``   The page port opens when the restart handshake completes, at the third ``prq_clk`` edge after
+                the third ``core_clk`` edge that follows the fourth ``prq_clk`` edge, which is the seventh or
+                eighth ``prq_clk`` edge by the phase. It opens only while ``core_rst_n`` is high.
 ``reg_rst_n``   The register port opens at the fourth ``reg_clk`` edge, and a request is taken from the fifth.
 ==============  ===============================================================================================
+
+The page port opens with ``page_rsp_ready``, and a response is taken from the next ``prq_clk``
+edge. ``page_req_valid`` rises no earlier. The restart request of the crossing leaves the core
+at a ``core_clk`` edge, and ``page_rsp_ready`` rises at the third ``prq_clk`` edge after it,
+through the two-stage request synchronizer and the acknowledge register of the prq domain. After
+``core_rst_n`` rises, the core reset synchronizer (two edges), the three levels of the core
+reset tree and the two-stage synchronizers of the prq status and of the acknowledge let the
+request rise at the eighth ``core_clk`` edge. After ``prq_rst_n`` rises, the prq reset
+synchronizer and the one-level prq tree open the prq gate at the fourth ``prq_clk`` edge, and
+the core sees it through a two-stage synchronizer and raises the request at the third
+``core_clk`` edge after that. When both resets were released, the later of the two request
+edges counts. A ``core_clk`` or ``prq_clk`` edge within the setup window of the change that it
+samples may count from the next edge, as for a reset input.
 
 7.2 Traffic seen at the ports
 -----------------------------

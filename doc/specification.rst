@@ -507,8 +507,8 @@ fetch. The bound counts fetches and not cycles. A woken head still waits for
 the replay engine to reach its queue (4.4), and a head that waits for a free
 fetch entry competes for it with every other miss.
 
-The testbench run ``test=setfill`` keeps five to eight handles of one set
-fetching at once and checks the bound at the ports. From the cycle in which
+The set-fill rounds of the testbench run ``test=miss`` keep five to eight
+handles of one set fetching at once and checks the bound at the ports. From the cycle in which
 a request becomes the oldest of its queue to its outcome, at most two
 fetches of its handle are sent: the one that it waits on, and at most one
 begun by another queue's head before its first lookup.
@@ -1068,7 +1068,7 @@ enable and permission errors, ECC errors, the output queue and host credits
 the hif and prq clock crossings. The hold of a filled way (7.1) came after
 the models and is not in them. With at most two contexts a set never has more
 handles than ways, so the models cannot reach the case it serves, which the
-testbench run ``test=setfill`` covers. The pipeline model also leaves out
+set-fill rounds of the testbench run ``test=miss`` cover. The pipeline model also leaves out
 domain resets, failed fetches and failed page responses. With two ways for two
 contexts no fill evicts, so the stale completion is reached only in the
 message model. For the same reason a fetch and a fault of one context are

@@ -205,12 +205,19 @@ package pasid_ref_pkg;
     int          page_requests;
     int          latency_max;
 
+    // fetches of each handle, and the most that one request waited through
+    longint      fetch_times [logic [31:0]][$];
+    longint      head_since [int];
+    int          fetch_window_max;
+    longint      outcome_wait_max;
+
     function new();
       serial_next   = 1;
       epoch         = 0;
       headers       = 0;
       page_requests = 0;
       latency_max   = 0;
+      clear_waits();
       reset_registers();
     endfunction
 
@@ -232,6 +239,11 @@ package pasid_ref_pkg;
     function void clear_errors();
       error_tally = 0;
       error_causes.delete();
+    endfunction
+
+    function void clear_waits();
+      fetch_window_max = 0;
+      outcome_wait_max = 0;
     endfunction
 
     function void clear_emitted();
@@ -378,12 +390,44 @@ package pasid_ref_pkg;
       if (r.epoch == epoch)
         emitted[queue]++;
       headers++;
+      note_wait(r, cycle);
       if (r.timed) begin
         if (cycle - r.intake_cycle > longint'(HIT_LATENCY))
           fail($sformatf("hit latency of serial %0d is %0d core cycles", serial, cycle - r.intake_cycle));
         if (cycle - r.intake_cycle > longint'(latency_max))
           latency_max = int'(cycle - r.intake_cycle);
       end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Time from intake to header, and the fetches of the handle meanwhile
+    // ------------------------------------------------------------------------
+
+    // The fetches are counted from the cycle in which the request became the
+    // oldest of its queue, since a request behind its queue's head waits for
+    // the head and not for a fetch of its own.
+    function void note_wait(request_t r, longint cycle);
+      longint times [$];
+      longint since;
+      int     fetches;
+      fetches = 0;
+      since   = r.intake_cycle;
+      if (head_since.exists(r.queue) && head_since[r.queue] > since)
+        since = head_since[r.queue];
+      head_since[r.queue] = cycle;
+      if (fetch_times.exists(r.desc[31:0]))
+        times = fetch_times[r.desc[31:0]];
+      foreach (times[i])
+        if (times[i] >= since && times[i] <= cycle)
+          fetches++;
+      if (fetches > fetch_window_max)
+        fetch_window_max = fetches;
+      if (cycle - r.intake_cycle > outcome_wait_max)
+        outcome_wait_max = cycle - r.intake_cycle;
+    endfunction
+
+    function void on_fetch(logic [31:0] handle, longint cycle);
+      fetch_times[handle].push_back(cycle);
     endfunction
 
     // ------------------------------------------------------------------------

@@ -207,6 +207,7 @@ module pasid_tb;
   );
 
   pasid_tb_page u_page (
+    .core_clk       (core_clk),
     .prq_clk        (prq_port_clk),
     .prq_rst_n      (prq_rst_n),
     .core_rst_n     (core_rst_n),
@@ -610,6 +611,165 @@ module pasid_tb;
     expect_reg(R_MISSES, 32'(u_host.fetch_count));
     expect_at_least(R_REPLAYS, int'(u_host.fetch_count), "REPLAYS");
     expect_reg(R_FAULTS, 32'd0);
+    check_emitted();
+    check_errors();
+
+    // more handles of one set fetched at once than the set has ways
+    setfill_rounds();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // setfill: more handles of one set fetched at once than the set has ways
+  // --------------------------------------------------------------------------
+
+  // A request waits on at most one fetch (Specification, 7.1). Seen from the
+  // ports, the fetches of its handle from the cycle in which it became the
+  // oldest of its queue to its header are that one, and at most one more
+  // begun by another queue's head before its first lookup.
+  localparam int SETFILL_FETCH_BOUND = 2;
+
+  int setfill_set;
+  int setfill_fetches_max = 0;
+  int setfill_window_max  = 0;
+  longint setfill_wait_max = 0;
+
+  // One round: every queue's head misses on one of the handles, with a list
+  // of hits and further misses of the set parked behind it. The completions
+  // are held until every fetch is in flight, then come back at the given
+  // delays in hif_clk cycles, and later fetches take refetch cycles.
+  task automatic setfill_round(string name, int delays [$], int refetch, int long_list, int feed,
+                               int miss_percent);
+    logic [31:0] handles [$];
+    int          lengths [QUEUES];
+    int          longest;
+    int          waited;
+    int          fetches_max;
+    int          count;
+    count = delays.size();
+    for (int i = 0; i < count; i++)
+      handles.push_back(stim.add_context_in(setfill_set, stim.new_pasid(), 1'b1));
+    u_host.clear_counts();
+    model.clear_waits();
+    u_host.hold_all = 1'b1;
+    foreach (handles[i])
+      u_host.delay_of[handles[i]] = refetch;
+
+    // heads first, then the lists behind them
+    for (int q = 0; q < QUEUES; q++)
+      send(q, handles[q % count], 1'b0);
+    longest = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      lengths[q] = q == 0 ? long_list : random_range(2, 12);
+      if (lengths[q] > longest)
+        longest = lengths[q];
+    end
+    for (int k = 0; k < longest; k++)
+      for (int q = 0; q < QUEUES; q++)
+        if (k < lengths[q]) begin
+          if (chance(miss_percent))
+            send(q, handles[random_below(count)], 1'b0);
+          else
+            send(q, any_warm(), 1'b0);
+        end
+    wait_sent(8000);
+    waited = 0;
+    while (u_host.outstanding() < count && waited < 2000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    wait_cycles(100);
+    if (u_host.outstanding() != count || u_host.fetch_count != longint'(count))
+      fail($sformatf("setfill %s: %0d fetches in flight for %0d handles of set %0d", name,
+                     u_host.outstanding(), count, setfill_set));
+
+    // completions at the pattern's delays, one queue fed from intake
+    foreach (handles[i])
+      u_host.schedule(handles[i], delays[i]);
+    u_host.hold_all = 1'b0;
+    for (int i = 0; i < feed; i++)
+      send(0, any_warm(), 1'b0);
+    drain(40000);
+
+    fetches_max = 0;
+    foreach (handles[i])
+      if (u_host.fetches_of[handles[i]] > fetches_max)
+        fetches_max = u_host.fetches_of[handles[i]];
+    $display("MEASURE setfill %s handles %0d fetches %0d fetches_per_handle_max %0d window_max %0d wait_max %0d",
+             name, count, u_host.fetch_count, fetches_max, model.fetch_window_max, model.outcome_wait_max);
+    if (fetches_max > setfill_fetches_max)
+      setfill_fetches_max = fetches_max;
+    if (model.fetch_window_max > setfill_window_max)
+      setfill_window_max = model.fetch_window_max;
+    if (model.outcome_wait_max > setfill_wait_max)
+      setfill_wait_max = model.outcome_wait_max;
+    foreach (handles[i])
+      u_host.delay_of.delete(handles[i]);
+  endtask
+
+  // The rounds run at the end of the miss run, on the contexts it warmed up.
+  task automatic setfill_rounds();
+    int delays [$];
+    u_host.pool      = 48;
+    u_host.delay_min = 2;
+    u_host.delay_max = 40;
+    do
+      setfill_set = int'(random_below(256));
+    while (stim.set_fill[setfill_set] != 0);
+    u_intake.gap_percent = 0;
+    u_host.in_order = 1'b1;
+
+    // back to back in fetch order, then the slowest first
+    delays = {};
+    for (int i = 0; i < 8; i++)
+      delays.push_back(1 + i);
+    setfill_round("in_order", delays, 2, 8, 0, 15);
+    delays = {};
+    for (int i = 0; i < 8; i++)
+      delays.push_back(8 - i);
+    setfill_round("slowest_first", delays, 2, 8, 0, 15);
+
+    // spacing swept over the replay of the earlier fill's waiters
+    for (int spacing = 1; spacing <= 8; spacing++) begin
+      delays = {};
+      for (int i = 0; i < 5 + spacing % 4; i++)
+        delays.push_back(1 + spacing * i);
+      setfill_round($sformatf("spacing_%0d", spacing), delays, spacing, 8, 0, 15);
+    end
+
+    // random latencies and order
+    u_host.in_order = 1'b0;
+    for (int round = 0; round < 6; round++) begin
+      delays = {};
+      for (int i = 0; i < 5 + round % 4; i++)
+        delays.push_back(random_range(1, 30));
+      setfill_round($sformatf("random_%0d", round), delays, random_range(1, 20), 8, 0, 15);
+    end
+    u_host.in_order = 1'b1;
+
+    // queue 0 woken first with a long list, the other fills right behind it
+    delays = {};
+    for (int i = 0; i < 8; i++)
+      delays.push_back(1 + i);
+    setfill_round("long_list", delays, 2, 200, 0, 15);
+
+    // queue 0 fed from intake while the others wait to replay
+    setfill_round("fed_queue", delays, 2, 8, 1500, 15);
+
+    // half the lists' requests miss in the set, refetched as fast as the
+    // replay engine turns round the waiting queues
+    for (int refetch = 4; refetch <= 9; refetch++) begin
+      delays = {};
+      for (int i = 0; i < 8; i++)
+        delays.push_back(1 + refetch * i);
+      setfill_round($sformatf("rotation_%0d", refetch), delays, refetch, 12, 0, 50);
+    end
+
+    $display("FIGURE setfill_fetches_per_handle_max %0d", setfill_fetches_max);
+    $display("FIGURE setfill_request_fetches_max %0d", setfill_window_max);
+    $display("FIGURE setfill_outcome_cycles_max %0d", setfill_wait_max);
+    if (setfill_window_max > SETFILL_FETCH_BOUND)
+      fail($sformatf("a request waited through %0d fetches of its handle, more than %0d", setfill_window_max,
+                     SETFILL_FETCH_BOUND));
     check_emitted();
     check_errors();
   endtask
@@ -1127,12 +1287,67 @@ module pasid_tb;
                      u_intake.open_edge));
   endtask
 
+  // The response held on the page port is taken at the edge that it opens.
+  task automatic expect_page_opening();
+    if (u_page.opening || !u_page.open_transfer)
+      fail("no page response taken at the edge that the page port opened after the reset");
+  endtask
+
+  // One core reset with a write to QUEUE_CONFIG[queue] in flight, falling at
+  // the given reg_clk edge after csr_req rises, or after csr_ack rises when
+  // held is set. A write acknowledged before the release was made before
+  // the reset and is lost with it. A later one is made on the reset values.
+  task automatic ack_case(int queue, int offset, bit held, output bit after_release);
+    realtime     released_at;
+    logic [31:0] expected;
+    u_csr.hold_cycles = held ? 10 : 0;
+    fork
+      u_csr.write(R_QUEUE_CONFIG + 12'(4 * queue), 32'h3);
+    join_none
+    if (held)
+      @(posedge csr_ack);
+    else
+      @(posedge csr_req);
+    repeat (offset)
+      @(posedge reg_clk);
+    #(random_range(0, 4900) * 1ps);
+    core_rst_n = 1'b0;
+    model.core_reset();
+    wait_cycles(12);
+    model.forget_lost();
+
+    // an access on each closed port for the edge that it opens
+    for (int i = 0; i < 40; i++)
+      send(8 + int'(random_below(QUEUES - 8)), any_warm(), 1'b0);
+    u_page.inject(int'(random_below(FAULTS)), PASID_UNUSED, 0);
+    wait_cycles(held ? random_range(60, 90) : random_range(20, 60));
+    #(random_range(0, 800) * 1ps);
+    core_rst_n  = 1'b1;
+    released_at = $realtime;
+    wait (u_csr.completed == u_csr.issued);
+    after_release     = u_csr.ack_rose_at > released_at;
+    u_csr.hold_cycles = 0;
+    wait_init();
+    expect_intake_opening();
+    expect_page_opening();
+
+    expected = after_release ? 32'h3 : 32'h1;
+    $display("MEASURE ack_case offset %0d held %0d acknowledged %0s the release", offset, held,
+             after_release ? "after" : "before");
+    u_csr.expect_read(R_QUEUE_CONFIG + 12'(4 * queue), expected, 32'h3);
+    u_csr.write(R_QUEUE_CONFIG + 12'(4 * queue), 32'h1);
+    drain(20000);
+    check_emitted();
+    check_errors();
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] slow [$];
     logic [31:0] data;
     longint      base;
     int          held;
     int          forced;
+    int          after_release;
     u_host.delay_min = 10;
     u_host.delay_max = 60;
     u_page.delay_min = 40;
@@ -1157,6 +1372,8 @@ module pasid_tb;
     u_host.hold_all = 1'b1;
     wait_cycles(12);
     model.forget_lost();
+    forced = u_page.forced_accepted;
+    u_page.inject(int'(random_below(FAULTS)), PASID_UNUSED, 0);
     wait_cycles(random_range(20, 60));
     #(random_range(0, 800) * 1ps);
     core_rst_n = 1'b1;
@@ -1164,6 +1381,9 @@ module pasid_tb;
     u_host.hold_all = 1'b0;
     wait_init();
     expect_intake_opening();
+    expect_page_opening();
+    if (u_page.forced_accepted != forced + 1)
+      fail("page response offered during the first core reset not taken after it");
     u_csr.expect_read(R_QUEUE_CONFIG + 12'(4 * 5), 32'h3, 32'h3);
     model.queue_priv[5] = 1'b1;
     u_csr.write(R_QUEUE_CONFIG + 12'(4 * 5), 32'h1);
@@ -1202,6 +1422,7 @@ module pasid_tb;
     core_rst_n = 1'b1;
     wait_init();
     expect_intake_opening();
+    expect_page_opening();
     drain(20000);
     if (u_page.forced_accepted != forced + 1)
       fail("page response offered during the core reset not taken after it");
@@ -1221,6 +1442,31 @@ module pasid_tb;
     drain(4000);
     check_emitted();
     check_errors();
+
+    // Core resets around a register write. The acknowledge needs about five
+    // reg_clk edges, so these offsets let it rise before the reset, at its
+    // first three edges or after the release.
+    after_release = 0;
+    for (int offset = 0; offset < 7; offset++) begin
+      bit late;
+      ack_case(int'(random_below(8)), offset, 1'b0, late);
+      after_release += int'(late);
+    end
+    for (int offset = 0; offset < 3; offset += 2) begin
+      bit late;
+      ack_case(int'(random_below(8)), offset, 1'b1, late);
+      if (late)
+        fail("held acknowledge not seen before the release");
+    end
+    $display("MEASURE csr_ack rose in core reset %0d, held in core reset %0d, after the release %0d",
+             u_csr.acks_in_core_reset, u_csr.acks_held_in_core_reset, after_release);
+    if (u_csr.acks_in_core_reset == 0)
+      fail("no acknowledge rose during a core reset");
+    if (u_csr.acks_held_in_core_reset < 2)
+      fail($sformatf("%0d acknowledges held high into a core reset, expected at least 2",
+                     u_csr.acks_held_in_core_reset));
+    if (after_release == 0)
+      fail("no access held over a core reset and acknowledged after it");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1324,6 +1570,7 @@ module pasid_tb;
       #(random_range(0, 1900) * 1ps);
       prq_rst_n = 1'b1;
       wait_cycles(600);
+      expect_page_opening();
     end
     drain(80000);
     expect_reg(R_RSP_DROPPED, 32'(u_page.forced_accepted));

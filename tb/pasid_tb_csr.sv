@@ -40,6 +40,14 @@ module pasid_tb_csr
   // reg_clk edge after the release at which a request is first seen
   int      request_edge = 2;
 
+  // reg_clk cycles that csr_req stays high after the acknowledge
+  int      hold_cycles = 0;
+
+  // acknowledges around core resets
+  realtime ack_rose_at = 0.0;
+  int      acks_in_core_reset = 0;
+  int      acks_held_in_core_reset = 0;
+
   initial begin
     csr_req   = 1'b0;
     csr_write = 1'b0;
@@ -131,6 +139,8 @@ module pasid_tb_csr
         if (csr_ack === 1'b1) begin
           result_data = csr_rdata;
           result_done = 1'b1;
+          repeat (hold_cycles)
+            @(posedge reg_clk);
           break;
         end
         waited++;
@@ -191,6 +201,9 @@ module pasid_tb_csr
         fail($sformatf("csr_ack rose at reg_clk edge %0d after core_rst_n fell", core_edges.count - 1));
       if (!core_rst_n && reg_rst_n && ack_before && csr_ack !== 1'b1 && req_before)
         fail("csr_ack dropped during a core reset while csr_req is high");
+      if (!core_rst_n && reg_rst_n && ack_before && csr_ack === 1'b1 && req_before &&
+          core_edges.count == CORE_ACK_EDGE + 2 + int'(core_edges.late))
+        acks_held_in_core_reset++;
       if (released && $isunknown(csr_ack))
         fail("csr_ack unknown after reset");
 
@@ -200,6 +213,9 @@ module pasid_tb_csr
         if (csr_ack === 1'b1 && !ack_before) begin
           if (!csr_req)
             fail("csr_ack raised without a request");
+          ack_rose_at = $realtime;
+          if (!core_rst_n)
+            acks_in_core_reset++;
           acks++;
           if (acks > 1)
             fail("one register request acknowledged twice");

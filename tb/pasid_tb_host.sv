@@ -49,6 +49,8 @@ module pasid_tb_host
   int          delay_min = 2;
   int          delay_max = 12;
   bit          hold_all = 1'b0;
+  bit          in_order = 1'b0;
+  int          delay_of [logic [31:0]];
   bit          hold_handle [logic [31:0]];
   longint      hold_older [logic [31:0]];
   logic [1:0]  script [$];
@@ -127,6 +129,13 @@ module pasid_tb_host
     error_fills = 0;
   endfunction
 
+  // Completions of a handle due this many hif_clk cycles from now
+  function automatic void schedule(logic [31:0] handle, int delay);
+    foreach (fetches[i])
+      if (fetches[i].handle == handle)
+        fetches[i].due = hif_cycle + longint'(delay);
+  endfunction
+
   // Completion with the tag of the last fetch, whose entry is idle by now
   function automatic void forge_completion();
     fetch_t fetch;
@@ -172,7 +181,8 @@ module pasid_tb_host
     if (!fetch.error)
       fetch.data[CONTEXT_W-1:0] = model.host_table[handle];
     fetch.arrival    = cycle;
-    fetch.due        = hif_cycle + longint'(random_range(delay_min, delay_max));
+    fetch.due        = hif_cycle + (delay_of.exists(handle) ? longint'(delay_of[handle]) :
+                                        longint'(random_range(delay_min, delay_max)));
     fetch.hif_epoch  = hif_epoch;
     fetch.core_epoch = (!core_rst_n && core_epoch > 0) ? core_epoch - 1 : core_epoch;
 
@@ -208,6 +218,7 @@ module pasid_tb_host
       outstanding_max = current + 1;
 
     fetches.push_back(fetch);
+    model.on_fetch(handle, cycle);
     last_tag = fetch.tag;
     fetch_count++;
     if (fetches_of.exists(handle))
@@ -357,7 +368,14 @@ module pasid_tb_host
       if (ready.size() > 0) begin
         int     pick;
         fetch_t fetch;
-        pick  = ready[random_below(ready.size())];
+        if (in_order) begin
+          pick = ready[0];
+          foreach (ready[k])
+            if (fetches[ready[k]].due < fetches[pick].due)
+              pick = ready[k];
+        end else begin
+          pick = ready[random_below(ready.size())];
+        end
         fetch = fetches[pick];
         fetches.delete(pick);
         host_cpl_valid  <= 1'b1;

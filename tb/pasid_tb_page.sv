@@ -6,6 +6,7 @@ module pasid_tb_page
   import pasid_pkg::*;
   import pasid_ref_pkg::*;
 (
+  input  logic                 core_clk,
   input  logic                 prq_clk,
   input  logic                 prq_rst_n,
   input  logic                 core_rst_n,
@@ -23,6 +24,16 @@ module pasid_tb_page
   // by the phase, and page_req_valid one edge later.
   localparam int PRQ_CLOSE_EDGE  = 1;
   localparam int CORE_CLOSE_LATE = 4;
+
+  // Interface 7.1: the core raises the restart request at the eighth core_clk
+  // edge after core_rst_n rises, or at the third after the fourth prq_clk
+  // edge after prq_rst_n rises, whichever is later. page_rsp_ready rises at
+  // the third prq_clk edge after it.
+  localparam int CORE_REQUEST_EDGE = 8;
+  localparam int PRQ_GATE_EDGE     = 4;
+  localparam int GATE_REQUEST_EDGE = 3;
+  localparam int REQUEST_OPEN_EDGE = 3;
+  localparam int HISTORY           = 64;
 
   typedef struct {
     int          index;
@@ -68,6 +79,15 @@ module pasid_tb_page
   int          responses_sent = 0;
   int          last_index = 0;
 
+  // opening after a release
+  realtime     core_times [$];
+  realtime     prq_times [$];
+  realtime     core_rose_at = 0.0;
+  realtime     prq_rose_at = 0.0;
+  bit          opening = 1'b0;
+  int          open_edge = 0;
+  bit          open_transfer = 1'b0;
+
   initial begin
     page_req_ready = 1'b0;
     page_rsp_valid = 1'b0;
@@ -103,16 +123,82 @@ module pasid_tb_page
   endfunction
 
   // --------------------------------------------------------------------------
+  // Opening edge
+  // --------------------------------------------------------------------------
+
+  // Time of edge n at or after a change at time after, or -1 while it is
+  // still to come. A change in the time step of an edge counts that edge
+  // when same_step is set, as for the reset inputs. The late form skips an
+  // edge within the setup window of the change. A change older than the
+  // history has long acted and gives 0.
+  function automatic realtime edge_after(realtime times [$], realtime after, int n, bit same_step, bit late);
+    int seen;
+    seen = 0;
+    if (times.size() == 0)
+      return -1.0;
+    if (times[0] > after)
+      return 0.0;
+    foreach (times[i]) begin
+      if (late ? times[i] >= after + SETUP_WINDOW_NS : (same_step ? times[i] >= after : times[i] > after)) begin
+        seen++;
+        if (seen == n)
+          return times[i];
+      end
+    end
+    return -1.0;
+  endfunction
+
+  function automatic realtime later_of(realtime first, realtime second);
+    if (first < 0.0 || second < 0.0)
+      return -1.0;
+    return first > second ? first : second;
+  endfunction
+
+  // earliest and latest prq_clk edge at which page_rsp_ready may rise
+  function automatic void open_bounds(output realtime early, output realtime late);
+    realtime request [2];
+    for (int bound = 0; bound < 2; bound++) begin
+      realtime gate;
+      realtime from_prq;
+      gate     = edge_after(prq_times, prq_rose_at, PRQ_GATE_EDGE, 1'b1, bit'(bound));
+      from_prq = gate < 0.0 ? -1.0 : edge_after(core_times, gate, GATE_REQUEST_EDGE, 1'b0, bit'(bound));
+      request[bound] = later_of(edge_after(core_times, core_rose_at, CORE_REQUEST_EDGE, 1'b1, bit'(bound)),
+                                from_prq);
+    end
+    early = request[0] < 0.0 ? -1.0 : edge_after(prq_times, request[0], REQUEST_OPEN_EDGE, 1'b0, 1'b0);
+    late  = request[1] < 0.0 ? -1.0 : edge_after(prq_times, request[1], REQUEST_OPEN_EDGE, 1'b0, 1'b1);
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_times.push_back($realtime);
+    if (core_times.size() > HISTORY)
+      void'(core_times.pop_front());
+  end
+
+  // --------------------------------------------------------------------------
   // Page clock
   // --------------------------------------------------------------------------
 
-  always @(prq_rst_n)
+  always @(prq_rst_n) begin
     prq_edges.change($realtime);
+    if (prq_rst_n) begin
+      prq_rose_at   = $realtime;
+      opening       = 1'b1;
+      open_edge     = 0;
+      open_transfer = 1'b0;
+    end
+  end
 
   always @(core_rst_n) begin
     core_edges.change($realtime);
     rsp_close_edge = CORE_CLOSE_LATE;
     rsp_high_third = 1'b0;
+    if (core_rst_n) begin
+      core_rose_at  = $realtime;
+      opening       = 1'b1;
+      open_edge     = 0;
+      open_transfer = 1'b0;
+    end
   end
 
   always @(posedge prq_clk) begin
@@ -158,6 +244,36 @@ module pasid_tb_page
         fail("page_req_valid dropped before its transfer");
       if (request_held && prq_rst_n && core_rst_n && page_req_msg !== request_last)
         fail("page_req_msg changed before its transfer");
+
+      // Opening, judged on the value set at the previous edge. No page
+      // request may leave before the port opens.
+      if (opening && prq_rst_n && core_rst_n) begin
+        realtime early;
+        realtime late;
+        realtime previous;
+        int      edge_number;
+        open_bounds(early, late);
+        previous    = prq_times.size() > 0 ? prq_times[$] : 0.0;
+        edge_number = prq_rose_at > core_rose_at ? prq_edges.count - 1 : core_edges.count - 1;
+        if (page_req_valid === 1'b1 && page_rsp_ready !== 1'b1)
+          fail($sformatf("page_req_valid high at prq_clk edge %0d after the release, before the port opened",
+                         edge_number));
+        if (page_rsp_ready === 1'b1) begin
+          if (early < 0.0 || previous < early) begin
+            fail($sformatf("page_rsp_ready rose at prq_clk edge %0d after %0s rose, before the restart handshake",
+                           edge_number, prq_rose_at > core_rose_at ? "prq_rst_n" : "core_rst_n"));
+          end else begin
+            open_edge     = edge_number;
+            open_transfer = page_rsp_valid === 1'b1;
+            $display("MEASURE page_open_edge %0d after %0s", open_edge,
+                     prq_rose_at > core_rose_at ? "prq_rst_n" : "core_rst_n");
+          end
+          opening = 1'b0;
+        end else if (late >= 0.0 && previous >= late) begin
+          fail($sformatf("page_rsp_ready still low after prq_clk edge %0d after the release", edge_number));
+          opening = 1'b0;
+        end
+      end
     end
 
     closed = !judging || !prq_rst_n || !core_rst_n;
@@ -241,6 +357,10 @@ module pasid_tb_page
     end
     page_rsp_valid <= presenting;
     reset_before = !prq_rst_n;
+
+    prq_times.push_back($realtime);
+    if (prq_times.size() > HISTORY)
+      void'(prq_times.pop_front());
   end
 
 endmodule
