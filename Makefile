@@ -108,15 +108,134 @@ signoff:
 
 VIEWS_DIR := $(BUILD)/views
 
-# LAYOUT_VIEWS (LEF, Liberty for each corner, SPEF) come from tools/pnr.mk.
+# LAYOUT_VIEWS (LEF, Liberty for each mode and corner, SPEF, the netlist with
+# supply pins and the hold report) come from tools/pnr.mk.
 LAYOUT_VIEWS ?=
 
+# Timer sessions on the routed netlist and its parasitics, one corner each
+STA          ?= sta
+VIEW_CPUS    ?= 0-7
+VIEW_THREADS ?= $(NUM_CORES)
+STA_RUN       = taskset -c $(VIEW_CPUS) $(STA) -threads $(VIEW_THREADS) -no_splash -exit
+
+# view_env CORNER: the session's netlist, parasitics and libraries
+view_env = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN) VIEW_CORNER=$(1) \
+           VIEW_NETLIST=$(FINAL_NETLIST) VIEW_SPEF=$(BUILD)/timing/func_$(1)/$(DESIGN)_$(1).spef
+
+SDC_MODES   := func shift
+SDC_CORNERS := ss tt ff
+SDC_DIR     := $(BUILD)/sdc
+SDC_SOURCE_func  := $(SDC_FUNC)
+SDC_SOURCE_shift := $(SDC_SHIFT)
+VIEW_SDCS   := $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(SDC_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+
+# ----------------------------------------------------------------------------
+# Stand-alone SDC for each mode and corner
+# ----------------------------------------------------------------------------
+
+# The project's constraints count port budgets from the built tree through
+# the sign-off helper. The written file holds the numbers instead.
+define mode_sdc
+$(SDC_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(SDC_SOURCE_$(1)) $(FINAL_NETLIST) $(BUILD)/timing/func_$(2)/$(DESIGN)_$(2).spef \
+    scripts/views/write_sdc.tcl scripts/views/read_block.tcl
+	@mkdir -p $$(@D)
+	@echo "sdc $(1) $(2): $(STA)"
+	@$(call view_env,$(2)) VIEW_MODE=$(1) MODE_SDC=$(SDC_SOURCE_$(1)) OUT_SDC=$$@ \
+	  $(STA_RUN) scripts/views/write_sdc.tcl > $$(@D)/$(1)_$(2).log 2>&1 \
+	  && grep -q '^write_sdc: ' $$(@D)/$(1)_$(2).log \
+	  || { tail -20 $$(@D)/$(1)_$(2).log; rm -f $$@; echo "sdc $(1) $(2): failed" >&2; exit 1; }
+endef
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call mode_sdc,$(mode),$(corner)))))
+
+.PHONY: sdc
+sdc: $(VIEW_SDCS)
+
+# ----------------------------------------------------------------------------
+# Views folder
+# ----------------------------------------------------------------------------
+
 .PHONY: views
-views: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_VIEWS)
+views: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_VIEWS) $(VIEW_SDCS) scripts/views/manifest.tcl
 	@test -n "$(LAYOUT_VIEWS)" || { echo "views: no LEF, Liberty or SPEF recipe" >&2; exit 1; }
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_VIEWS) $(VIEWS_DIR)/
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	cp $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT_VIEWS) $(VIEW_SDCS) $(VIEWS_DIR)/
+	tclsh scripts/views/manifest.tcl $(VIEWS_DIR) $(DESIGN)
+
+# ----------------------------------------------------------------------------
+# Stand-alone SDC against the project's
+# ----------------------------------------------------------------------------
+
+# Each mode and corner is timed once with each SDC, and the worst setup and hold
+# slack must agree within 1 ps. SDC_EDIT names a sed script that alters the
+# copies of the written SDCs (tests/cases/views).
+SDC_EDIT      ?=
+SDC_TOLERANCE := 1.0
+SDC_CHECK_DIR := $(CHECKS_DIR)/sdc
+SDC_CHECKED   := $(SDC_CHECK_DIR)/$(if $(SDC_EDIT),$(basename $(notdir $(SDC_EDIT))),written)
+
+define sdc_check
+$(SDC_CHECK_DIR)/project/$(1)_$(2).log: $(SDC_SOURCE_$(1)) $(FINAL_NETLIST) $(BUILD)/timing/func_$(2)/$(DESIGN)_$(2).spef \
+    scripts/views/worst_slack.tcl scripts/views/read_block.tcl
+	@mkdir -p $$(@D)
+	@$(call view_env,$(2)) CHECK_SDC=$(SDC_SOURCE_$(1)) $(STA_RUN) scripts/views/worst_slack.tcl > $$@ 2>&1 \
+	  || { tail -20 $$@; mv $$@ $$@.failed; echo "check-sdc: the session failed, see $$@.failed" >&2; exit 1; }
+
+$(SDC_CHECKED)/$(1)_$(2).log: $(SDC_DIR)/$(DESIGN)_$(1)_$(2).sdc $(SDC_EDIT) \
+    scripts/views/worst_slack.tcl scripts/views/read_block.tcl
+	@mkdir -p $$(@D)
+	@sed $(if $(SDC_EDIT),-E -f $(SDC_EDIT),-n p) $$< > $$(@D)/$(DESIGN)_$(1)_$(2).sdc
+	@$(call view_env,$(2)) CHECK_SDC=$$(@D)/$(DESIGN)_$(1)_$(2).sdc $(STA_RUN) scripts/views/worst_slack.tcl > $$@ 2>&1 \
+	  || { tail -20 $$@; mv $$@ $$@.failed; echo "check-sdc: the session failed, see $$@.failed" >&2; exit 1; }
+endef
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call sdc_check,$(mode),$(corner)))))
+
+SDC_PAIRS := $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),\
+               $(SDC_CHECK_DIR)/project/$(mode)_$(corner).log $(SDC_CHECKED)/$(mode)_$(corner).log))
+
+.PHONY: check-sdc
+check-sdc: $(SDC_PAIRS) scripts/views/compare_slack.tcl
+	@tclsh scripts/views/compare_slack.tcl $(SDC_TOLERANCE) $(SDC_PAIRS) > $(SDC_CHECKED)/compare.log; \
+	  status=$$?; cat $(SDC_CHECKED)/compare.log; test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# Liberty model against the block
+# ----------------------------------------------------------------------------
+
+# At each corner the functional model and the routed block are timed with the
+# same stand-alone SDC. Every port arc must agree within 2% or 2 ps, the
+# larger. LIB_EDIT names a sed script that alters the copies of the models
+# (tests/cases/views).
+LIB_EDIT      ?=
+LIB_CHECK_DIR := $(CHECKS_DIR)/liberty
+LIB_CHECKED   := $(LIB_CHECK_DIR)/$(if $(LIB_EDIT),$(basename $(notdir $(LIB_EDIT))),written)
+
+define liberty_check
+$(LIB_CHECK_DIR)/block/$(1).log: $(SDC_DIR)/$(DESIGN)_func_$(1).sdc $(FINAL_NETLIST) \
+    $(BUILD)/timing/func_$(1)/$(DESIGN)_$(1).spef scripts/views/port_timing.tcl scripts/views/read_block.tcl
+	@mkdir -p $$(@D)
+	@$(call view_env,$(1)) PORT_SIDE=block CHECK_SDC=$$< $(STA_RUN) scripts/views/port_timing.tcl > $$@ 2>&1 \
+	  || { tail -20 $$@; mv $$@ $$@.failed; echo "check-liberty: the session failed, see $$@.failed" >&2; exit 1; }
+
+$(LIB_CHECKED)/$(1).log: $(BUILD)/timing/func_$(1)/$(DESIGN)_func_$(1).lib $(SDC_DIR)/$(DESIGN)_func_$(1).sdc \
+    $(LIB_EDIT) scripts/views/port_timing.tcl
+	@mkdir -p $$(@D)
+	@sed $(if $(LIB_EDIT),-E -f $(LIB_EDIT),-n p) $$< > $$(@D)/$(DESIGN)_func_$(1).lib
+	@$(call view_env,$(1)) PORT_SIDE=model CHECK_SDC=$(SDC_DIR)/$(DESIGN)_func_$(1).sdc \
+	  MODEL_LIB=$$(@D)/$(DESIGN)_func_$(1).lib PORT_SCRATCH=$$(@D) \
+	  $(STA_RUN) scripts/views/port_timing.tcl > $$@ 2>&1 \
+	  || { tail -20 $$@; mv $$@ $$@.failed; echo "check-liberty: the session failed, see $$@.failed" >&2; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,$(corner))))
+
+LIB_PAIRS := $(foreach corner,$(VIEW_CORNERS),$(LIB_CHECK_DIR)/block/$(corner).log $(LIB_CHECKED)/$(corner).log)
+
+.PHONY: check-liberty
+check-liberty: $(LIB_PAIRS) scripts/views/compare_ports.tcl
+	@tclsh scripts/views/compare_ports.tcl $(LIB_PAIRS) > $(LIB_CHECKED)/compare.log; \
+	  status=$$?; cat $(LIB_CHECKED)/compare.log; test $$status -eq 0
+
+PROJECT_CHECKS += check-sdc check-liberty
 
 .PHONY: clean
 clean:

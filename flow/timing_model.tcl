@@ -4,6 +4,7 @@
 
 set results $::env(RESULTS_DIR)
 set design  [[ord::get_db_block] getName]
+set mode    [expr {[info exists ::env(MODEL_MODE)] ? $::env(MODEL_MODE) : "func"}]
 
 # A session loads one corner, because with several loaded every corner's
 # model takes the slow clock-to-output and hides hold at the top.
@@ -40,5 +41,5 @@ report_worst_slack -min
 # Liberty model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $results/${design}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
+  $results/${design}_${mode}_$corner.lib
