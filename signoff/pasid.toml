@@ -164,3 +164,33 @@ reason = "read data held in core until the request falls; reg_clk loads it only 
 mode   = "func"
 corner = "SS"
 
+# ----------------------------------------------------------------------------
+# Special faults
+# ----------------------------------------------------------------------------
+
+# A completion in flight across a hif_clk reset must be dropped by its
+# generation (reset_hif).
+[[fault]]
+patch = "tests/cases/faults/stale_completion_taken.patch"
+fails = "bench"
+
+# No port may take a transfer while the logic behind it is in reset. The
+# bench checks the edge at which each port opens after every reset.
+[[fault]]
+patch = "tests/cases/faults/intake_ready_in_reset.patch"
+fails = "bench"
+
+# A reg_clk reset that falls while csr_ack is high must take it low at the
+# second edge; reset_reg resets in every cycle of an access.
+[[fault]]
+patch = "tests/cases/faults/csr_ack_in_reset.patch"
+fails = "bench"
+
+# A lockup latch between the two stages of a synchronizer, planted in the
+# stitched netlist after placement.
+[[fault]]
+name    = "scan_lockup_in_sync"
+needs   = ["build/pasid/place/pasid.v"]
+build   = "sed -i -f tests/cases/faults/scan_lockup_in_sync.sed build/pasid/place/pasid.v && grep -q scan_lockup_sync build/pasid/place/pasid.v"
+command = "make check-scan"
+says    = "u_csr.u_ack_sync.meta$_DFF_P_ is followed by scan_lockup_sync"

@@ -1589,6 +1589,9 @@ module pasid_tb;
     logic [31:0] value;
     logic [31:0] config_word [QUEUES];
     bit          done;
+    int          latency;
+    int          resets_before_ack;
+    resets_before_ack = 0;
     power_on();
     setup(1'b1, 8);
     u_intake.gap_percent = 20;
@@ -1648,6 +1651,60 @@ module pasid_tb;
       u_csr.expect_read(R_TABLE_BASE_HI, model.table_base[63:32], 32'hFFFF_FFFF);
       wait_cycles(random_range(100, 600));
     end
+
+    // one reset at every reg_clk cycle of a write, from its request to the
+    // fall of an acknowledge held for three cycles
+    u_csr.read(R_ID, data);
+    latency = u_csr.ack_edges;
+    for (int offset = 0; offset <= latency + 3; offset++) begin
+      int queue;
+      int expected_edges;
+      queue          = QUEUES - 8 + int'(random_below(8));
+      value          = config_word[queue] ^ 32'h2;
+      expected_edges = u_csr.ack_edges;
+      u_csr.hold_cycles = 3;
+      fork
+        begin
+          logic [31:0] unused;
+          u_csr.access(1'b1, R_QUEUE_CONFIG + 12'(4 * queue), value, unused, done);
+        end
+      join_none
+      @(posedge csr_req);
+      repeat (offset)
+        @(posedge reg_clk);
+      #(random_range(300, 4700) * 1ps);
+      reg_rst_n = 1'b0;
+      if (offset == expected_edges - 2)
+        resets_before_ack++;
+      repeat (random_range(8, 10))
+        @(posedge reg_clk);
+      #(random_range(300, 4700) * 1ps);
+      reg_rst_n = 1'b1;
+      wait (u_csr.completed == u_csr.issued);
+      u_csr.hold_cycles = 0;
+
+      // The cut write either took effect once or was dropped, and a write
+      // acknowledged before the reset took effect.
+      if (offset % 2 == 1)
+        u_csr.request_edge = REG_REQUEST_EDGE;
+      u_csr.read(R_QUEUE_CONFIG + 12'(4 * queue), data);
+      u_csr.request_edge = 2;
+      $display("MEASURE reg_reset_case offset %0d acknowledge edge %0d acknowledged %0d written %0d", offset,
+               expected_edges, done, data[1:0] == value[1:0]);
+      if (done || data[1:0] == value[1:0])
+        config_word[queue] = value;
+      if (data[1:0] != config_word[queue][1:0])
+        fail($sformatf("queue %0d config reads %0h after the reg reset at offset %0d, expected %0h", queue,
+                       data[1:0], offset, config_word[queue][1:0]));
+      config_word[queue] = config_word[queue] ^ 32'h1;
+      u_csr.write(R_QUEUE_CONFIG + 12'(4 * queue), config_word[queue]);
+    end
+    $display("MEASURE reg_resets_in_ack %0d before_ack %0d", u_csr.resets_in_ack, resets_before_ack);
+    if (u_csr.resets_in_ack < 3)
+      fail($sformatf("only %0d reg resets fell while csr_ack was high", u_csr.resets_in_ack));
+    if (resets_before_ack == 0)
+      fail("no reg reset fell in the cycle before an acknowledge");
+
     for (int q = 0; q < QUEUES; q++)
       u_csr.expect_read(R_QUEUE_CONFIG + 12'(4 * q), config_word[q], 32'h3);
     drain(40000);

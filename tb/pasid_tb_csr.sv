@@ -43,6 +43,12 @@ module pasid_tb_csr
   // reg_clk cycles that csr_req stays high after the acknowledge
   int      hold_cycles = 0;
 
+  // reg_clk edges from the request to the acknowledge of the last access
+  int      ack_edges = 0;
+
+  // reg resets that fell while csr_ack and csr_req were high
+  int      resets_in_ack = 0;
+
   // acknowledges around core resets
   realtime ack_rose_at = 0.0;
   int      acks_in_core_reset = 0;
@@ -139,6 +145,7 @@ module pasid_tb_csr
         if (csr_ack === 1'b1) begin
           result_data = csr_rdata;
           result_done = 1'b1;
+          ack_edges   = waited + 1;
           repeat (hold_cycles)
             @(posedge reg_clk);
           break;
@@ -206,6 +213,8 @@ module pasid_tb_csr
         acks_held_in_core_reset++;
       if (released && $isunknown(csr_ack))
         fail("csr_ack unknown after reset");
+      if (released && !reg_rst_n && reg_edges.count == 1 && csr_ack === 1'b1 && csr_req)
+        resets_in_ack++;
 
       if (reg_rst_n && !reset_before) begin
         if (csr_req && !req_before)
