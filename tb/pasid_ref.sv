@@ -428,6 +428,40 @@ package pasid_ref_pkg;
 
     function void on_fetch(logic [31:0] handle, longint cycle);
       fetch_times[handle].push_back(cycle);
+      if (woken_heads.exists(handle)) begin
+        foreach (woken_heads[handle][i])
+          if (requests.exists(woken_heads[handle][i]))
+            fail($sformatf("handle %08h fetched again before serial %0d, which its fill woke, came out",
+                           handle, woken_heads[handle][i]));
+        woken_heads.delete(handle);
+      end
+    endfunction
+
+    // A fill holds its way until the heads that it woke have been judged
+    // (Specification, 7.1), so no fetch of the handle may follow until they
+    // are out. In the rounds that ask for this check, at most eight handles
+    // are fetched at once with every fetch entry free at the start, so every
+    // head of the handle that has been the oldest of its queue for 32 cycles
+    // has looked up and waits on the fetch. Elsewhere a head may wait for a
+    // free fetch entry instead, which no fill wakes.
+    bit          check_woken;
+    int unsigned woken_heads [logic [31:0]][$];
+
+    function void on_completion(logic [31:0] handle, longint cycle);
+      longint since;
+      if (!check_woken)
+        return;
+      foreach (order[q]) begin
+        if (order[q].size() == 0 || !requests.exists(order[q][0]))
+          continue;
+        if (requests[order[q][0]].desc[31:0] != handle)
+          continue;
+        since = requests[order[q][0]].intake_cycle;
+        if (head_since.exists(q) && head_since[q] > since)
+          since = head_since[q];
+        if (cycle - since >= 32)
+          woken_heads[handle].push_back(order[q][0]);
+      end
     endfunction
 
     // ------------------------------------------------------------------------

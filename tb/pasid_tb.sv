@@ -722,6 +722,7 @@ module pasid_tb;
     delays = {};
     for (int i = 0; i < 8; i++)
       delays.push_back(1 + i);
+    model.check_woken = 1'b1;
     setfill_round("in_order", delays, 2, 8, 0, 15);
     delays = {};
     for (int i = 0; i < 8; i++)
@@ -738,12 +739,13 @@ module pasid_tb;
 
     // random latencies and order
     u_host.in_order = 1'b0;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 12; round++) begin
       delays = {};
       for (int i = 0; i < 5 + round % 4; i++)
         delays.push_back(random_range(1, 30));
       setfill_round($sformatf("random_%0d", round), delays, random_range(1, 20), 8, 0, 15);
     end
+    model.check_woken = 1'b0;
     u_host.in_order = 1'b1;
 
     // queue 0 woken first with a long list, the other fills right behind it

@@ -388,6 +388,8 @@ module pasid_tb_host
           stale_sent++;
         else if (fetch.error && fetch.core_epoch == core_epoch)
           error_fills++;
+        else if (fetch.core_epoch == core_epoch)
+          model.on_completion(fetch.handle, cycle);
       end else begin
         host_cpl_valid  <= 1'b0;
         host_cpl_tag    <= CPL_TAG_W'(random32());
