@@ -13,3 +13,4 @@ documents are listed below.
    interface
    integration
    design_review
+   release_notes

@@ -12,21 +12,23 @@ both ways with no exception, so the top must deliver them with their edges
 aligned at the pins and must not insert any divider or gate between them
 that shifts one against the other. The clocks are listed below.
 
-============  =========  ==========================================================
-Clock         Period     Relation
-============  =========  ==========================================================
-``core_clk``  888.9 ps   Reference
-``hif_clk``   1777.8 ps  Synchronous 2:1 with ``core_clk``, edges aligned
-``prq_clk``   2000 ps    Asynchronous, from the PCIe controller
-``reg_clk``   5000 ps    Asynchronous
-``scan_clk``  10 ns      Shift mode only, drives every domain
-============  =========  ==========================================================
+============  =========  ==================  ===================================================
+Clock         Period     Source              Phase and relation
+============  =========  ==================  ===================================================
+``core_clk``  888.9 ps   Core PLL            Reference
+``hif_clk``   1777.8 ps  Core PLL, divided   Rises on every second ``core_clk`` rising edge,
+                                             edges aligned at the pins
+``prq_clk``   2000 ps    PCIe controller     Asynchronous to all others
+``reg_clk``   5000 ps    Register master     Asynchronous to all others
+``scan_clk``  10 ns      Tester              Shift mode only; drives every domain
+============  =========  ==================  ===================================================
 
 Each clock runs through a clock select beside the west edge, which passes
-``scan_clk`` instead when ``scan_mode`` is 1. The ``core_clk`` tree has an
-insertion delay of at most 350 ps, and the ``hif_clk`` tree is built to the
-same insertion delay. The insertion delays are measured at the first clock
-tree and given in the Liberty model.
+``scan_clk`` instead when ``scan_mode`` is 1, so in shift mode ``scan_clk``
+clocks all four domains. The ``core_clk`` tree has an insertion delay of at
+most 350 ps at SS, and the other trees are built to about the same. The
+insertion delays of the routed block are in the Liberty models, one per corner
+(section 10), and the top balances its own clock tree against them.
 
 2 Resets
 ========
@@ -39,22 +41,73 @@ controller ``hif_rst_n``, the page request handler ``prq_rst_n``, and the
 register master ``reg_rst_n``).
 
 After power-up all four resets are asserted together and then released. The
-intake port opens after the table's initialization walk, 262 ``core_clk``
-edges after ``core_rst_n`` rises, and ``STATUS.init_done`` reads 1 from then
-on. The page port opens once both ``core_rst_n`` and ``prq_rst_n`` are high
-and the crossing has restarted. The PCIe controller hands out its initial
-header credits through ``host_credit`` after every ``hif_clk`` reset, from the
-sixth ``hif_clk`` edge after ``hif_rst_n`` rises, because the block ignores
-credits before then. What each reset alone does to traffic is given in
-*Interface*, section 7.
+intake port opens after the table's initialization walk, at the 262nd
+``core_clk`` edge after ``core_rst_n`` rises, and ``STATUS.init_done`` reads
+1 from then on. The table below gives what a reset of one domain alone does
+at each port. *Interface*, section 7, gives the exact closing and opening
+edges and what happens to the traffic in flight.
 
-3 Port Timing
+==============  ==========================  ==============================  ==========================  ==========================
+Reset alone     Intake port                 Host port                       Page port                   Register port
+==============  ==========================  ==============================  ==========================  ==========================
+``core_rst_n``  Closes at the second edge;  Header valids close; credits    Closes, then reopens        A held access is
+                accepted descriptors are    kept; completions dropped       through the crossing's      acknowledged once after
+                lost; reopens after the     until every earlier fetch has   restart handshake           the reset, on reset values
+                walk                        completed
+``hif_rst_n``   Unaffected                  Closes at the first edge;       Unaffected                  Unaffected
+                                            credit count restarts at 0;
+                                            reopens at the fifth edge,
+                                            credits and completions taken
+                                            from the sixth
+``prq_rst_n``   Unaffected                  Unaffected                      Closes at the first edge;   Unaffected
+                                                                            pending page requests are
+                                                                            sent again after it
+                                                                            reopens
+``reg_rst_n``   Unaffected                  Unaffected                      Unaffected                  ``csr_ack`` low from the
+                                                                                                        second edge; opens at the
+                                                                                                        fourth edge; configuration
+                                                                                                        kept
+==============  ==========================  ==============================  ==========================  ==========================
+
+3 Pin Map
+=========
+
+Every signal pin is on the die edge that faces its neighbour, on M4 (west
+and east) or M5 (north and south). The pins of each edge are listed below,
+with the span that they take along the edge.
+
+======  ==============================================================  =====  =================
+Edge    Pins                                                            Pins   Span (um)
+======  ==============================================================  =====  =================
+North   ``host_hdr[319:0]``, ``host_hdr_valid[1:0]``,                   399    x 2.0 to 225.1
+        ``host_credit[1:0]``, ``host_cpl_valid``,
+        ``host_cpl_tag[7:0]``, ``host_cpl_status[1:0]``,
+        ``host_cpl_data[63:0]``
+South   ``intake_valid``, ``intake_ready``, ``intake_queue[4:0]``,      135    x 7.0 to 54.4
+        ``intake_desc[127:0]``
+East    ``page_req_valid``, ``page_req_ready``,                         142    y 43.8 to 94.5
+        ``page_req_msg[91:0]``, ``page_rsp_valid``,
+        ``page_rsp_ready``, ``page_rsp_msg[45:0]``
+West    ``csr_req``, ``csr_ack``, ``csr_write``, ``csr_addr[11:0]``,    122    y 2.0 to 151.1
+        ``csr_wdata[31:0]``, ``csr_rdata[31:0]``, the five clocks,
+        the four resets, ``scan_mode``, ``scan_en``,
+        ``scan_in[15:0]``, ``scan_out[15:0]``
+======  ==============================================================  =====  =================
+
+The exact pin positions are in the LEF abstract. The width of
+``intake_queue`` follows ``QUEUES``: it is 5 bits at the 32 queues of this
+release. The requirements assumed 6 bits for 64 queues, so the top must
+connect the queue engines' low 5 bits and keep queue numbers below 32.
+
+4 Port Timing
 =============
 
 The port budgets below are the external input and output delays, counted
 from the mean arrival of the port's clock at the block's port registers. The
 internal share is what remains of the period after the budget and the 27 ps
-setup uncertainty.
+setup uncertainty. Hold is met against a minimum delay of zero at the same
+reference, so the top must hold each input for as long as its own register's
+clock-to-output at that reference.
 
 =================  ============  ===============  ================
 Interface          Clock         Budget (ps)      Internal (ps)
@@ -68,69 +121,157 @@ Interface          Clock         Budget (ps)      Internal (ps)
 The host port is timed on ``hif_clk`` only, never on ``core_clk``. Every port
 of the block is driven from or captured by a register next to its pins.
 
-4 Drive and Load
+5 Exceptions at the Ports
+=========================
+
+Some port arcs carry an exception inside the block, and the top must
+constrain them the same way, because the Liberty models leave out every
+exception given with ``-through`` or ``-to`` (section 10). They are listed
+below.
+
+======================================  =============================================  ==============================================
+Ports                                   In the block                                   At the top
+======================================  =============================================  ==============================================
+``core_rst_n``, ``hif_rst_n``,          Asynchronous; assertion bounded to 888.9 ps,   ``set_max_delay 888.9 -ignore_clock_latency``
+``prq_rst_n``, ``reg_rst_n``            removal not checked (two-stage synchronizer)   and ``set_false_path -hold`` from the ports
+``csr_write``, ``csr_addr``,            Held by the master while ``csr_req`` is high,  The same pair from the ports, and the master
+``csr_wdata``                           sampled into ``core_clk`` after the request    must keep the fields stable from before
+                                        synchronizer; bounded like a crossing          ``csr_req`` rises until ``csr_ack`` rises
+``scan_out``                            Read only while shifting; bounded to 888.9 ps  The same pair to the ports in ``func``; timed
+                                        in ``func``, no hold check                     on ``scan_clk`` in ``shift``
+``scan_in``, ``scan_en``,               Held at 0 by case analysis in ``func``         ``set_case_analysis 0`` in ``func``
+``scan_mode``, ``scan_clk``
+======================================  =============================================  ==============================================
+
+The stand-alone SDC of each mode (section 10) holds these lines as written.
+
+6 Drive and Load
 ================
 
 Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every
-output to drive 2 fF. The top must drive each input at least as strongly and
-must buffer an output next to the pin where its load exceeds 2 fF.
+output to drive 2 fF. The top must buffer an output next to the pin where
+its load exceeds 2 fF. A stronger driver on an input only helps setup. Hold
+at the ``scan_in`` pins in shift mode is thin (+5.1 ps at SS with the assumed
+driver, +1.7 ps with an ideal edge, in the hand-off views of run views-2),
+so the top's scan-input path must not arrive earlier than a ``BUFx2`` driver
+would.
 
-5 Routing Over the Block
+7 Routing Over the Block
 ========================
 
 The top routes its packet buses over the block on M7. One M7 track in three
-is reserved for the top across the whole block, a period of 0.192 um on the
-0.064 um M7 pitch. The LEF abstract obstructs M7 everywhere except these
-tracks, so that it gives their positions exactly, and obstructs M1 to M6
-entirely. The block places no shape of its own on a reserved track or within
-spacing of one. M8 and M9 carry the block's power mesh and are not free for
-top signals.
+is reserved for the top across the whole block. The reserved tracks are the
+vertical M7 tracks at x = 0.016 + 0.192 *k* um from the die origin, 1,184 of
+them, each 0.032 um wide, on the 0.064 um M7 pitch. The LEF abstract
+obstructs M7 everywhere except these tracks, so that it gives their positions
+exactly, and obstructs M1 to M6 entirely. The block places no shape of its
+own on a reserved track or within spacing of one. Any top-level signal may
+use them, and the packet buses between the PCIe controller and the queue
+engines are the ones planned there. M8 and M9 carry the block's power mesh
+and are not free for top signals.
 
-6 Supply Pins
+8 Supply Pins
 =============
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's mesh, which the LEF
-abstract gives as pins. The top connects its own M9 supply to them.
+abstract gives as pins. Each is 1.6 um wide and runs north to south from y =
+2.151 to 151.209 um. They repeat every 21.504 um (112 reserved-track
+periods), as listed below.
 
-7 IR Drop Share
+=======  =======  ============================================
+Net      Straps   Centre x (um)
+=======  =======  ============================================
+``VSS``  11       7.160 + 21.504 *k*, *k* = 0 to 10 (to 222.2)
+``VDD``  11       9.760 + 21.504 *k*, *k* = 0 to 10 (to 224.8)
+=======  =======  ============================================
+
+The top's M9 grid must land on these straps, at the same pitch and offset,
+or connect to them from M9 stripes of its own. The block's IR drop was
+analysed with every strap fed over its whole length.
+
+9 IR Drop Share
 ===============
 
 The drops of the levels add, so the 2% static IR limit of each rail is shared
-between the block and the top. The block holds its own drop, from its M9
-supply pins to every cell and macro, within 2% per rail (12.6 mV at 0.63 V).
-The analysis uses the power of the sustained workload, with 3 mW added for
-each SRAM and 5 mW for each ``fakeram_256x128``, 55 mW for the 17 macros. The
-top must keep the drop of its own grid, up to the block's M9 pins, within the
-chip's limit less this share.
+between the block and the top. The block's own drop, from its M9 supply pins
+to every cell and macro, is given in the README's results table, for the
+power of the sustained workload at SS with 3 mW added for each SRAM and 5 mW
+for each ``fakeram_256x128`` (55 mW for the 17 macros). The top must keep the
+drop of its own grid, up to the block's M9 pins, within the chip's limit less
+this figure.
 
-8 Scan
-======
+10 Hand-off Views
+=================
 
-The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, whose lengths
-differ by at most 5%. In the ``shift`` mode ``scan_mode`` and ``scan_en`` are
-both 1 and ``scan_clk`` is the only clock. In the ``func`` mode both are tied
-to 0. The chains change domain only at lockup latches, and every stage
-inverts, so a chain of odd length delivers its input inverted. The reset
-synchronizers and the SRAMs are not on the chains. The chain lengths are
-measured at the first stitching.
+``make views`` builds the views from the routed layout into
+``build/pasid/views``. Beside them, ``MANIFEST`` lists every file with its
+kind, mode, corner, size and SHA-256 sum, and the commit that built them,
+marked ``-dirty`` where the working tree differed from it. The views are
+listed in the following table.
 
-9 Hand-off Views
-================
+===============================  ===========  ==========  ================================================
+File                             Mode         Corner      Contents
+===============================  ===========  ==========  ================================================
+``pasid.gds``                    all          all         Layout with the standard cells merged
+``pasid.lef``                    all          all         Abstract (sections 3, 7 and 8)
+``pasid.def``                    all          all         Placed and routed layout
+``pasid.v``                      all          all         Routed netlist, scan chains stitched
+``pasid_supply.v``               all          all         Routed netlist with ``VDD`` and ``VSS`` on every
+                                                          cell, for LVS at the top
+``pasid_<corner>.spef``          all          SS, TT, FF  Extracted parasitics
+``pasid_func_<corner>.lib``      ``func``     SS, TT, FF  Liberty timing model
+``pasid_shift_<corner>.lib``     ``shift``    SS, FF      Liberty timing model
+``pasid_<mode>_<corner>.sdc``    ``func``,    SS, TT, FF  Stand-alone constraints
+                                 ``shift``
+``pasid_hold.rpt``               both         SS, TT, FF  Hold buffers by class and cause
+===============================  ===========  ==========  ================================================
 
-The views below are handed to chip integration.
+The SRAM macros have no layout in the PDK, so the GDS holds an empty cell for
+each under its macro name, and the top must merge the memory layouts in
+their place.
 
-===================  ===============================================================
-View                 Contents
-===================  ===============================================================
-GDS                  Layout of the block, macros merged
-LEF                  Abstract with pins on their edges, M7 open on the reserved
-                     tracks, supply pins on M9
-Liberty              Timing model at each corner (SS, TT and FF)
-Netlist              Routed netlist with scan chains stitched
-SPEF                 Extracted parasitics at each corner
-SDC                  Constraints for each mode (``func``, ``shift``)
-Hold report          Hold-buffer area by class (cross-domain, SRAM, scan) per corner
-===================  ===============================================================
+Each Liberty model is written with one corner loaded alone, from the mode's
+constraints without ``set_driving_cell``, so that its arcs hold the block's
+own clock insertion and no input driver. The delay arcs (clock to output)
+carry no OCV derate, and the top applies its own 5% to them as to any cell.
+The setup and hold arcs already include the block's derates. The shift model
+is written at SS and FF only, which bound setup and hold on the 10 ns
+``scan_clk``. The models leave out every exception with ``-through`` or
+``-to`` (section 5). In the ``func`` model, ``scan_out`` therefore has an
+ordinary clock-to-output arc, and the resets and the held register-port
+fields keep a setup arc against ``core_clk``.
 
-The SRAM timing in these views rests on typical-only SRAM Liberty with a 10%
-derate, so SRAM-related figures are estimates.
+``check-liberty`` compares the model's port arcs with a timer session on the
+routed netlist and its parasitics at each corner. Setup arcs agree within
+0.3 ps and minimum clock-to-output within 0.5 ps, but most hold arcs of the
+model are 2.0 to 3.3 ps larger than the block's (11 ps on ``page_rsp_valid``),
+beyond the 2 ps or 2% bound, so the check fails. The layout tool that writes
+the model times the clock select on the late clock path 3.3 ps slower at SS
+than the sign-off timer does. The error makes the model's hold arcs
+pessimistic, which is the safe side for the top.
+
+The SDC files are written from the project's constraints for each mode and
+corner. The project's constraints count each port budget from the mean clock
+arrival at the block's registers, and the written files give the result as a
+number, so they read no other file and name no path of the build machine.
+Because those numbers hold only for the built tree, each file sets
+``set_propagated_clock [all_clocks]``. ``check-sdc`` times the routed netlist
+with both and fails unless the worst setup and hold slack agree within 1 ps
+in each mode at each corner.
+
+The hold report gives at SS, TT and FF the count and area of the hold
+buffers by class, and the worst hold slack of the paths through each class
+in both modes, against the limit of 10% of the standard-cell area. Buffers
+outside the cross-domain, SRAM and scan classes are named by their cause:
+port minimum delays against the built tree, SRAM pins behind logic, a gated
+branch that arrives late, and local functional paths.
+
+11 Estimates
+============
+
+The SRAM macros have a typical Liberty view only, which every corner reads
+with a 10% derate either way. Every figure on a path that starts or ends at
+an SRAM is therefore an estimate: setup and hold slack at the SRAM pins, the
+SRAM hold buffers, the clock-to-output of the SRAM read paths inside the
+Liberty models, and the macro power behind the IR drop, which adds the fixed
+figures of section 9 for the macros.

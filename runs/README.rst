@@ -11,7 +11,8 @@ rows give sign-off's own figures: hold is the worst of both modes, and area
 is the standard-cell area without fill. A commit
 marked ``+`` ran with the changes of its record on top of that commit. From
 pnr-5 on, the flow's final report times propagated clocks, where it had
-timed ideal ones.
+timed ideal ones. From closure-1 on, WNS, hold and area are sign-off's own
+figures; (1) marks a run of the slack and electrical groups alone.
 
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================
 Run        Commit      Stage reached   WNS (ps)     TNS (ns)  Hold WNS     Overflow     DRC    Area (um2)   Record
@@ -36,4 +37,9 @@ pnr-7      8ce25bf     GDS             +55.9        0         n/a          52   
 full3      8ce25bf     sign-off        +19.8        0         +8.0         52           0      10,494       ``signoff-3.rst``
 region-2   e95bcd8+    placement       +14.5        0         n/a          n/a          n/a    n/a          ``orient-1.rst``
 full4      2029999     sign-off        n/a          n/a       n/a          43           0      n/a          ``orient-1.rst``
+views-2    a4c7916+    views           n/a          n/a       n/a          n/a          n/a    n/a          ``views-2.rst``
+closure-1  eefd5b0     sign-off (1)    +33.1        0         +4.8         52           0      n/a          ``closure.rst``
+place-n1   6b91d29+    placement       -31.5        n/a       n/a          n/a          n/a    n/a          ``closure.rst``
+closure-2  8fffcea     sign-off        +13.3        0         +6.1         101          0      10,446       ``closure.rst``
+closure-3  8fffcea     record          +13.3        0         +6.1         101          0      10,446       ``closure.rst``
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

@@ -1,15 +1,15 @@
 name,figure,value
 pasid,bench_hit_throughput_pct,100
-pasid,cell_area_um2,10494.2
+pasid,cell_area_um2,10446.4
 pasid,core_area_um2,33222.8
 pasid,die_area_um2,34848.3
 pasid,excepted_endpoints,42145
 pasid,exceptions,26
-pasid,hold_slack_ns,0.007969
+pasid,hold_slack_ns,0.006128
 pasid,max_delays_ns,0.8889
 pasid,period_ns,0.8889
-pasid,power_mw,139.468
-pasid,setup_slack_ns,0.019773
-pasid,synth_cells,53562
+pasid,power_mw,138.881
+pasid,setup_slack_ns,0.013308
+pasid,synth_cells,55044
 pasid,timed_endpoints,44911
-pasid,wire_length_um,568903
+pasid,wire_length_um,551372

@@ -12,52 +12,88 @@ one flat level in ASAP7 with 17 SRAMs, timed at 1.125 GHz (`core_clk`), with
 
 ![Placed layout](doc/layout_placed.png)
 
-The specification, interface, review table and integration notes are in
-[doc/](doc/index.rst).
+The specification, interface, review table, integration notes and release
+notes are in [doc/](doc/index.rst).
 
-## Status
+## Release 1.0
 
-The block gives **SIGNOFF PASS** in run full3: `make final` rebuilt commit
-`8ce25bf` from synthesis to GDS, `signoff run signoff/pasid.toml --record`
-passed 28 checks (frozen, antenna, rebuilt, levels, faults and record do not
-apply), and the project's own checks pass on the same layout. `make signoff`,
-which also removes the build first, was not run as such from a clean
-checkout. The RTL is frozen at commit `7d6c6b0` with the outline
-(specification, section 1.5). The table gives each target against its
-measured figure, with the run and the commit it comes from; runs/ holds the
-records.
+This commit is the candidate for release 1.0. Its layout, rebuilt from
+synthesis in run closure-2, passed every check of the whole sign-off but
+`record`, whose figures had moved with the RTL change and were renewed in
+run closure-3; the release runs from a clean checkout of this commit are
+recorded in a later commit. The RTL at 32 queues was frozen at `7d6c6b0` and
+reopened once, for review finding N1 (specification, section 1.5), and the
+outline stays frozen (die 227.232 x 153.36 um).
+
+The table gives each target against its measured figure, with the run and
+the commit that it comes from; [runs/](runs/README.rst) holds the records.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | full3, 8ce25bf |
-| Hit throughput | at least 99.9% | 100.0% | full3, 8ce25bf |
-| Hit latency, intake register to host register | at most 12 core cycles | 11 | bench `test=workload`, e0842f5 |
-| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | full3, 8ce25bf |
-| Line and branch coverage | 90% each | 99.4% and 98.6% | full3, 8ce25bf |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | full3, 8ce25bf |
-| Protocol models | no error, under 5 minutes each | no error; 109 s and 17 s | model-2, 4ec29d4 |
-| Equivalence, final netlist with synthesis and RTL | proved | proved (62 of 44,191 RTL points on random cycles) | full3, 8ce25bf |
-| Outline, 3:2 at 53% | frozen at RTL freeze | die 227.232 x 153.36 um, core 222.912 x 149.04 um at 53.0% | full3, 8ce25bf |
-| Instances (planned about 48,000) | at most 96,000 cells | 53,562 synthesized; 70,672 placed cells and 17 macros after trees and hold repair | full3, 8ce25bf |
-| Placed setup slack, SS, `func` | no worse than -45 ps | +1.3 ps (rtlfix-3); -69.2 ps before the tree's repair once the way regions were added | rtlfix-3, orient-1 |
-| Setup, both modes, SS/TT/FF | no violation | +19.8 ps worst (SS, `func`) | full3, 8ce25bf |
-| Hold, both modes, SS/TT/FF | no violation | +8.0 ps worst (FF, `shift`); +22.4 ps in `func` at FF, +35.1 ps at TT | full3, 8ce25bf |
-| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 41.6 ps, 293.6 to 335.2 ps | pnr-7, 8ce25bf |
-| Hold buffers, share of cell area, every corner | at most 10% | 6.98% (cross-domain 8.0, SRAM 56.8, scan 335.5, other 332.6 um2) | pnr-7, 8ce25bf |
-| SLVT share of instances | at most 28% | 0.39% | pnr-7, 8ce25bf |
-| Static IR drop per rail | at most 2% | 1.70% | full3, 8ce25bf |
-| Scan chains | 16, within 5% | 16 of 866 to 887 flops (2.4%), shift simulated through every chain | pnr-7, 8ce25bf |
-| DRC and LVS | clean | clean (no marker beyond the stock blocks' rules) | full3, 8ce25bf |
+| Sign-off verdict | SIGNOFF PASS | all checks pass but `record` (renewed in closure-3) | closure-2, 8fffcea |
+| Hit throughput | at least 99.9% | 99.951% | closure-2, 8fffcea |
+| Hit latency, intake register to host register | at most 12 core cycles | 11 | closure-2, 8fffcea |
+| Forward progress, more handles of one set than ways | at most one fetch waited on per request (specification 7.1) | at most 2 fetches of its handle seen per request at the ports (bound 2); no refetch before a woken head is out | closure-2, 8fffcea |
+| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | closure-2, 8fffcea |
+| SEC-DED unit testbench | all single errors corrected, double errors detected | pass (2,048 and 4,096 single, 31,744 and 129,024 double) | `make unit`, a4c7916 |
+| Line and branch coverage | 90% each | 99.0% and 97.9% | closure-2, 8fffcea |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | closure-2, 8fffcea |
+| Special faults planted by sign-off | each caught | 4 of 4 | closure-2, 8fffcea |
+| Protocol models | no error, under 5 minutes each | no error; 109 s and 17 s (before the N1 hold, which they do not model) | model-2, 4ec29d4 |
+| Equivalence, final netlist with synthesis and RTL | proved | proved (67 of 44,384 RTL points on random cycles) | closure-2, 8fffcea |
+| Outline, 3:2 at 53% | frozen at RTL freeze | die 227.232 x 153.36 um (34,848 um2), core 222.912 x 149.04 um | closure-2, 8fffcea |
+| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 55,044 synthesized; 69,179 placed cells and 17 macros | closure-2, 8fffcea |
+| Channel use, each macro channel | at least half the core average | 74% to 105% of the average | closure-2, 8fffcea |
+| Placed setup slack, SS, `func` | no worse than -45 ps | -31.5 ps | place-n1, 6b91d29 |
+| Setup, both modes, SS/TT/FF | no violation | +13.3 ps worst (SS, `func`) | closure-2, 8fffcea |
+| Hold, both modes, SS/TT/FF | no violation | +6.1 ps worst (FF, `shift`); +21.7 ps in `func` at FF | closure-2, 8fffcea |
+| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 27.9 ps, 286.2 to 314.2 ps | closure-2, 8fffcea |
+| Hold buffers, share of cell area, every corner | at most 10% | 6.08% at SS, TT and FF | closure-2, 8fffcea |
+| SLVT share of instances | at most 28% | 0.28% | closure-2, 8fffcea |
+| Static IR drop per rail | at most 2% | 1.69% (10.7 mV) | closure-2, 8fffcea |
+| Scan chains | 16, within 5% | 16 of 884 to 885 flops, shift simulated through every chain; 32 synchronizers with stages adjacent | closure-2, 8fffcea |
+| DRC and LVS | clean | clean (no marker beyond the stock blocks' rules, 74 of 368 windows drawn) | closure-2, 8fffcea |
+| Stand-alone SDC against the project's | within 1 ps | within 0.001 ps, both modes, 3 corners | views-2, a4c7916 |
+| Liberty model against the block's port timing | within 2% or 2 ps | FAIL: setup within 0.22 ps, hold arcs 2.0 to 3.3 ps over (11 ps on `page_rsp_valid`) | views-2, a4c7916 |
 
-signoff/pending is empty. Two weaknesses of the signed-off layout stand
-open. The placer keeps other cells out of the two full-height way regions,
-so their channels hold little more than the 384 grouped read registers and
-about a fifth of the core is unused; and the placed slack with those regions
-is over the 5% bar at placement (the clock tree stage repairs it). Cutting
-the regions to small boxes fixed both at placement (run region-2, +14.5 ps),
-but its whole sign-off (run full4) failed one crossing on the scan stitch's
-synchronizer search, so that change is not in the flow yet (runs/orient-1.rst). Flat timing across
-levels does not apply: the block is a single flat level.
+## What is open
+
+`signoff/pending` is empty. The items below are open or were not judged.
+
+- The Liberty models miss the project's 2 ps bound on most hold arcs
+  (`check-liberty` fails, a listed miss): the layout tool that writes them
+  times the clock select 3.3 ps slower on the late clock path than the
+  sign-off timer. The error is on the safe side for the top.
+- Not judged by sign-off: the DRC deck ran on 74 of the 368 windows of the
+  die (two further draws, `--seed 2` and `--seed 3`, are in runs/closure.rst);
+  67 of the 44,384 points of the RTL comparison rest on random cycles rather
+  than proof; every figure on an SRAM path rests on the typical-only SRAM
+  views with a 10% derate.
+- The planned size of about 48,000 instances is not met: 32 queues is the
+  smallest value that the specification allows and already gives 55,910
+  cells before scan, trees and repair (specification, section 1.4). Nothing
+  was padded or cut.
+- Seven mutants survive for the reasons in tb/README.rst, one of them
+  (the hold's fetch index) caught by the bench on other seeds only.
+- The hif outputs carry more hold buffers than their slack needs (over
+  50 ps left at FF); the cause was not found. Hold buffers stay at 6.08%.
+- Global routing ends with 101 tracks of overflow at the pin face of the
+  `fakeram_256x128` column, which the detailed router clears.
+- The request wait is bounded in fetches, not in cycles, and the completion
+  generation is reused after 32 `hif_clk` resets (specification, section 15).
+- Flat timing across levels does not apply: the block is one flat level.
+
+## Hand-off views
+
+`make views` builds the hand-off set from the routed layout into
+`build/pasid/views`, with a manifest that names each file, its mode and
+corner, its SHA-256 sum and the commit: the merged GDS and the DEF, the LEF
+abstract, the routed netlist and one with supply connections, SPEF at SS, TT
+and FF, Liberty models for `func` at SS, TT and FF and for `shift` at SS and
+FF, stand-alone SDC for each mode and corner, and the hold report.
+[doc/integration.rst](doc/integration.rst) describes each view and what the
+top must do with it. `check-sdc` and `check-liberty` compare the SDC and the
+Liberty models with the routed block.
 
 ## Building and checking
 
@@ -75,14 +111,17 @@ a stage is redone only when the content of its inputs changes.
 | `make cts` | Clock trees and timing repair |
 | `make route` | Routed layout |
 | `make final` | GDS, DEF and netlist |
-| `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make views` | Hand-off views with manifest (section above) |
+| `make check-sdc`, `make check-liberty` | Stand-alone SDC and Liberty models against the routed block |
+| `make unit` | SEC-DED unit testbench |
 | `make equivalence` | Proof that the placed netlist equals the RTL |
 | `make early` | Sign-off constraint and tap checks on the placed layout |
 | `make model` | Protocol models (needs the Debian package rumur) |
 | `make signoff` | Rebuild from a clean tree to GDS, then sign-off and the project's own checks |
 
 The test command is `make ci`, which `.ci/run` runs with an empty HOME. It
-runs the sign-off lock, design, bench, coverage and mutant checks, the flow
+runs the sign-off lock, design, bench, coverage and mutant checks, the
+SEC-DED unit testbench, the flow
 through placement with scan stitching, the equivalence proof, the early
 sign-off run on the placed layout and the floorplan check. The placement
 stage stops on an unconstrained endpoint, an illegal macro or a supply pin
