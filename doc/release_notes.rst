@@ -56,7 +56,9 @@ and the testbench notes give the design's own.
 - The equivalence recipe and the sign-off RTL comparison leave a few points
   (the SRAM write-data pins) to random simulation rather than proof.
 - The hif outputs carry hold buffers that leave more than 50 ps of hold slack
-  at FF, more than the flow's 20 ps margin asks. The cause was not found.
+  at FF (92.5 ps on ``host_hdr[17]``), more than the flow's 20 ps margin
+  asks. A repair session with three corners loaded times them as a session
+  with one does, so that is not the cause, and the cause was not found.
 - Hold at ``scan_in`` in shift mode is thin (+1.7 ps with an ideal input
   edge at SS).
 - Global routing ends with about 100 tracks of overflow at the pin face of

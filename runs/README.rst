@@ -42,4 +42,6 @@ closure-1  eefd5b0     sign-off (1)    +33.1        0         +4.8         52   
 place-n1   6b91d29+    placement       -31.5        n/a       n/a          n/a          n/a    n/a          ``closure.rst``
 closure-2  8fffcea     sign-off        +13.3        0         +6.1         101          0      10,446       ``closure.rst``
 closure-3  8fffcea     record          +13.3        0         +6.1         101          0      10,446       ``closure.rst``
+release-1  4a802a4     sign-off        +13.3        0         +6.1         101          0      10,446       ``release.rst``
+closure-4  4a802a4     record          n/a          n/a       n/a          n/a          n/a    n/a          ``release.rst``
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

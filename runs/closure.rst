@@ -77,3 +77,15 @@ coverage 99.0% of lines and 97.9% of branches; IR drop 1.69% (10.7 mV);
 power 138.9 mW at SS; 69,179 placed cells. The DRC group was also run with
 ``--seed 2`` and ``--seed 3`` on this layout, each on another draw of
 windows (below).
+
+=====================  ==============  ==================  =========================
+DRC draw               Windows drawn   Verdict             Markers in stock rules
+=====================  ==============  ==================  =========================
+default (closure-2)    74 of 368       pass, 0 judged      36,713 in 14 rules
+``--seed 2``           74 of 368       pass, 0 judged      35,762 in 15 rules
+``--seed 3``           74 of 368       pass, 0 judged      36,423 in 16 rules
+=====================  ==============  ==================  =========================
+
+Each draw ran as ``signoff run signoff/pasid.toml --only drc --seed N`` with
+its own ``--out`` on the closure-2 layout. The three draws together cover at
+most 222 of the 368 windows; the rest of the die was not drawn.

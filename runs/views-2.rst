@@ -53,7 +53,11 @@ layout's report is in the release record).
 The largest groups by cause were the ``hif_clk`` outputs of the host
 interface (786 buffers, 59.5 um2, worst hold +58.4 ps at FF), the intake
 inputs (515, 48.1 um2), SRAM pins behind the intake logic (478, 44.3 um2) and
-late gated branches in the request generator (237, 19.3 um2). The host
-outputs keep far more slack than the 20 ps margin of the flow's repair asks,
-which points at the repair session, with three corners loaded, taking a
-later reference arrival than sign-off does; that was not confirmed.
+late gated branches in the request generator (237, 19.3 um2).
+
+The host outputs keep far more slack than the 20 ps margin of the flow's
+repair asks. A later probe timed ``host_hdr[17]`` on the routed closure-2
+database with placement estimates, once with all three corners loaded and
+once with FF alone. Both gave 92.5 ps of hold slack at FF (clock at 133.8
+ps, 76 ps of buffers after the flop), so the multi-corner session is not the
+cause. The cause was not found.

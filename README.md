@@ -17,20 +17,21 @@ notes are in [doc/](doc/index.rst).
 
 ## Release 1.0
 
-This commit is the candidate for release 1.0. Its layout, rebuilt from
-synthesis in run closure-2, passed every check of the whole sign-off but
-`record`, whose figures had moved with the RTL change and were renewed in
-run closure-3; the release runs from a clean checkout of this commit are
-recorded in a later commit. The RTL at 32 queues was frozen at `7d6c6b0` and
-reopened once, for review finding N1 (specification, section 1.5), and the
-outline stays frozen (die 227.232 x 153.36 um).
+This commit is the candidate for release 1.0. Its layout, rebuilt from a
+clean clone by `make signoff` (run release-1 of the previous candidate,
+`4a802a4`, identical layout), passed every check of the whole sign-off but
+`record`, whose figures are renewed here (run closure-4). The release runs
+from a clean checkout of this commit are recorded in a later commit. The RTL
+at 32 queues was frozen at `7d6c6b0` and reopened once, for review finding
+N1 (specification, section 1.5), and the outline stays frozen (die 227.232 x
+153.36 um).
 
 The table gives each target against its measured figure, with the run and
 the commit that it comes from; [runs/](runs/README.rst) holds the records.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | all checks pass but `record` (renewed in closure-3) | closure-2, 8fffcea |
+| Sign-off verdict | SIGNOFF PASS | all checks pass but `record` (renewed in closure-4) | release-1, 4a802a4 |
 | Hit throughput | at least 99.9% | 99.951% | closure-2, 8fffcea |
 | Hit latency, intake register to host register | at most 12 core cycles | 11 | closure-2, 8fffcea |
 | Forward progress, more handles of one set than ways | at most one fetch waited on per request (specification 7.1) | at most 2 fetches of its handle seen per request at the ports (bound 2); no refetch before a woken head is out | closure-2, 8fffcea |
@@ -75,8 +76,14 @@ the commit that it comes from; [runs/](runs/README.rst) holds the records.
   was padded or cut.
 - Seven mutants survive for the reasons in tb/README.rst, one of them
   (the hold's fetch index) caught by the bench on other seeds only.
-- The hif outputs carry more hold buffers than their slack needs (over
-  50 ps left at FF); the cause was not found. Hold buffers stay at 6.08%.
+- The hif outputs carry more hold buffers than their slack needs (92.5 ps
+  left on `host_hdr[17]` at FF); a probe ruled out the multi-corner repair
+  session, and the cause was not found. Hold buffers stay at 6.08%.
+- A probe of the reset runs found that removing the reset gating of
+  `host_hdr_valid`, the credit input, completion arrival, `page_req_valid`,
+  `page_rsp_ready` or the register request was not caught by that domain's
+  reset run in the simulator with seed 1 (the logic behind them may already
+  be idle in reset); this was not looked into further.
 - Global routing ends with 101 tracks of overflow at the pin face of the
   `fakeram_256x128` column, which the detailed router clears.
 - The request wait is bounded in fetches, not in cycles, and the completion
