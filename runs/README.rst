@@ -44,4 +44,6 @@ closure-2  8fffcea     sign-off        +13.3        0         +6.1         101  
 closure-3  8fffcea     record          +13.3        0         +6.1         101          0      10,446       ``closure.rst``
 release-1  4a802a4     sign-off        +13.3        0         +6.1         101          0      10,446       ``release.rst``
 closure-4  4a802a4     record          n/a          n/a       n/a          n/a          n/a    n/a          ``release.rst``
+release-2  809e822     sign-off        +13.3        0         +6.1         101          0      10,446       ``release.rst``
+release-3  809e822     release         +13.3        0         +6.1         101          0      10,446       ``release.rst``
 =========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

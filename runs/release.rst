@@ -48,3 +48,29 @@ The hold report of the release-1 views, at FF, is excerpted below.
 The share is 6.08% at SS, TT and FF alike. The largest groups keep far more
 hold slack than the flow's 20 ps margin (72 ps on the host outputs and 163 ps
 on the register-port logic at FF), whose cause was not found (run views-2).
+
+Run release-2 was ``make signoff`` on a clean clone of the release commit
+``809e822``, with ``build/`` empty, in 4,365 s. The layout was again
+identical, and sign-off passed::
+
+    PASS  faults       4 of 4 items passed, 139 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pasid: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The project checks then ran: skew (27.9 ps, insertion 314.2 ps at SS), SLVT
+share (0.28%), hold buffers (6.08% at every corner), scan trace and shift
+(16 chains of 884 to 885 flops, 32 synchronizers with adjacent stages),
+unknown outputs after reset, the LEF check and ``check-sdc`` all passed.
+``check-liberty`` failed as in release-1 (94, 88 and 84 of 1,344 arcs over
+the bound), so ``make signoff`` ended with exit status 2 after the verdict.
+
+Run release-3 was ``signoff run signoff/pasid.toml --release --out
+build/signoff/release`` on the same build, in about 2,470 s, part of it beside
+the last project checks of release-2::
+
+    SIGNOFF PASS pasid: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make views`` then rewrote the views folder with its manifest
+(``manifest: 20 views, commit 809e82239c2c91c48601c85d2f7433a939d76c77``).
+The DRC deck drew 74 of the 368 windows in each of these runs (the default
+draw); the draws with seeds 2 and 3 are in runs/closure.rst.

@@ -17,45 +17,49 @@ notes are in [doc/](doc/index.rst).
 
 ## Release 1.0
 
-This commit is the candidate for release 1.0. Its layout, rebuilt from a
-clean clone by `make signoff` (run release-1 of the previous candidate,
-`4a802a4`, identical layout), passed every check of the whole sign-off but
-`record`, whose figures are renewed here (run closure-4). The release runs
-from a clean checkout of this commit are recorded in a later commit. The RTL
-at 32 queues was frozen at `7d6c6b0` and reopened once, for review finding
-N1 (specification, section 1.5), and the outline stays frozen (die 227.232 x
-153.36 um).
+**Release 1.0 is commit `809e822`.** From a clean clone of that commit,
+with `build/` empty, `make signoff` (run release-2, 4,365 s) rebuilt the
+block from synthesis to GDS and the hand-off views and gave **SIGNOFF PASS**
+(30 checks passed; frozen, antenna, rebuilt and levels do not apply). Every
+project check passed but `check-liberty`, a listed miss (below), so the make
+target itself ended with exit status 2 after the sign-off verdict. Then
+`signoff run signoff/pasid.toml --release` on the same build (run release-3,
+about 2,470 s, partly beside the project checks) gave **SIGNOFF PASS**, and
+`make views` wrote the hand-off set with its manifest at that commit. The RTL at 32 queues was frozen at
+`7d6c6b0` and reopened once, for review finding N1 (specification, section
+1.5), and the outline stays frozen (die 227.232 x 153.36 um).
 
 The table gives each target against its measured figure, with the run and
 the commit that it comes from; [runs/](runs/README.rst) holds the records.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | all checks pass but `record` (renewed in closure-4) | release-1, 4a802a4 |
-| Hit throughput | at least 99.9% | 99.951% | closure-2, 8fffcea |
-| Hit latency, intake register to host register | at most 12 core cycles | 11 | closure-2, 8fffcea |
-| Forward progress, more handles of one set than ways | at most one fetch waited on per request (specification 7.1) | at most 2 fetches of its handle seen per request at the ports (bound 2); no refetch before a woken head is out | closure-2, 8fffcea |
-| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | closure-2, 8fffcea |
+| Sign-off verdict, `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-2, 809e822 |
+| Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | release-3, 809e822 |
+| Hit throughput | at least 99.9% | 99.951% | release-2, 809e822 |
+| Hit latency, intake register to host register | at most 12 core cycles | 11 | release-2, 809e822 |
+| Forward progress, more handles of one set than ways | at most one fetch waited on per request (specification 7.1) | at most 2 fetches of its handle seen per request at the ports (bound 2); no refetch before a woken head is out | release-2, 809e822 |
+| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | release-2, 809e822 |
 | SEC-DED unit testbench | all single errors corrected, double errors detected | pass (2,048 and 4,096 single, 31,744 and 129,024 double) | `make unit`, a4c7916 |
-| Line and branch coverage | 90% each | 99.0% and 97.9% | closure-2, 8fffcea |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | closure-2, 8fffcea |
-| Special faults planted by sign-off | each caught | 4 of 4 | closure-2, 8fffcea |
+| Line and branch coverage | 90% each | 99.0% and 97.9% | release-2, 809e822 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | release-2, 809e822 |
+| Special faults planted by sign-off | each caught | 4 of 4 | release-2, 809e822 |
 | Protocol models | no error, under 5 minutes each | no error; 109 s and 17 s (before the N1 hold, which they do not model) | model-2, 4ec29d4 |
-| Equivalence, final netlist with synthesis and RTL | proved | proved (67 of 44,384 RTL points on random cycles) | closure-2, 8fffcea |
-| Outline, 3:2 at 53% | frozen at RTL freeze | die 227.232 x 153.36 um (34,848 um2), core 222.912 x 149.04 um | closure-2, 8fffcea |
-| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 55,044 synthesized; 69,179 placed cells and 17 macros | closure-2, 8fffcea |
-| Channel use, each macro channel | at least half the core average | 74% to 105% of the average | closure-2, 8fffcea |
-| Placed setup slack, SS, `func` | no worse than -45 ps | -31.5 ps | place-n1, 6b91d29 |
-| Setup, both modes, SS/TT/FF | no violation | +13.3 ps worst (SS, `func`) | closure-2, 8fffcea |
-| Hold, both modes, SS/TT/FF | no violation | +6.1 ps worst (FF, `shift`); +21.7 ps in `func` at FF | closure-2, 8fffcea |
-| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 27.9 ps, 286.2 to 314.2 ps | closure-2, 8fffcea |
-| Hold buffers, share of cell area, every corner | at most 10% | 6.08% at SS, TT and FF | closure-2, 8fffcea |
-| SLVT share of instances | at most 28% | 0.28% | closure-2, 8fffcea |
-| Static IR drop per rail | at most 2% | 1.69% (10.7 mV) | closure-2, 8fffcea |
-| Scan chains | 16, within 5% | 16 of 884 to 885 flops, shift simulated through every chain; 32 synchronizers with stages adjacent | closure-2, 8fffcea |
-| DRC and LVS | clean | clean (no marker beyond the stock blocks' rules, 74 of 368 windows drawn) | closure-2, 8fffcea |
-| Stand-alone SDC against the project's | within 1 ps | within 0.001 ps, both modes, 3 corners | views-2, a4c7916 |
-| Liberty model against the block's port timing | within 2% or 2 ps | FAIL: setup within 0.22 ps, hold arcs 2.0 to 3.3 ps over (11 ps on `page_rsp_valid`) | views-2, a4c7916 |
+| Equivalence, final netlist with synthesis and RTL | proved | proved (67 of 44,384 RTL points on random cycles) | release-2, 809e822 |
+| Outline, 3:2 at 53% | frozen at RTL freeze | die 227.232 x 153.36 um (34,848 um2), core 222.912 x 149.04 um | release-2, 809e822 |
+| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 55,044 synthesized; 69,179 placed cells and 17 macros | release-2, 809e822 |
+| Channel use, each macro channel | at least half the core average | 74% to 105% of the average | release-2, 809e822 |
+| Placed setup slack, SS, `func` | no worse than -45 ps | -31.5 ps | release-2, 809e822 |
+| Setup, both modes, SS/TT/FF | no violation | +13.3 ps worst (SS, `func`) | release-2, 809e822 |
+| Hold, both modes, SS/TT/FF | no violation | +6.1 ps worst (FF, `shift`); +21.7 ps in `func` at FF | release-2, 809e822 |
+| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 27.9 ps, 286.2 to 314.2 ps | release-2, 809e822 |
+| Hold buffers, share of cell area, every corner | at most 10% | 6.08% at SS, TT and FF | release-2, 809e822 |
+| SLVT share of instances | at most 28% | 0.28% | release-2, 809e822 |
+| Static IR drop per rail | at most 2% | 1.69% (10.7 mV) | release-2, 809e822 |
+| Scan chains | 16, within 5% | 16 of 884 to 885 flops, shift simulated through every chain; 32 synchronizers with stages adjacent | release-2, 809e822 |
+| DRC and LVS | clean | clean (no marker beyond the stock blocks' rules, 74 of 368 windows drawn) | release-2, 809e822 |
+| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners | release-2, 809e822 |
+| Liberty model against the block's port timing | within 2% or 2 ps | FAIL: 94, 88 and 84 of 1,344 arcs over at SS, TT and FF (hold arcs, largest difference 9.0 ps); setup within 0.3 ps | release-2, 809e822 |
 
 ## What is open
 
