@@ -243,9 +243,11 @@ fields keep a setup arc against ``core_clk``.
 
 ``check-liberty`` compares the model's port arcs with a timer session on the
 routed netlist and its parasitics at each corner. Setup arcs agree within
-0.3 ps and minimum clock-to-output within 0.5 ps, but most hold arcs of the
-model are 2.0 to 3.3 ps larger than the block's (11 ps on ``page_rsp_valid``),
-beyond the 2 ps or 2% bound, so the check fails. The layout tool that writes
+0.3 ps and minimum clock-to-output within 0.5 ps, but in the release layout
+94, 88 and 84 of the 1,344 arcs at SS, TT and FF are hold arcs of the model
+larger than the block's by more than the 2 ps or 2% bound, most by about
+2.8 ps and ``page_rsp_valid`` and ``page_req_ready`` by 9 ps, so the check
+fails. The layout tool that writes
 the model times the clock select on the late clock path 3.3 ps slower at SS
 than the sign-off timer does. The error makes the model's hold arcs
 pessimistic, which is the safe side for the top.

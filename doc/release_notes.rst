@@ -45,9 +45,11 @@ and the testbench notes give the design's own.
   bounded, because a woken head waits for the replay streams of other queues
   and a head that waits for a free fetch entry competes with new misses.
 - The 5-bit completion generation is reused after 32 ``hif_clk`` resets.
-- The Liberty models' hold arcs are 2.0 to 3.3 ps larger than the block's
-  own timing (11 ps on ``page_rsp_valid``), beyond the 2 ps bound of the
-  project's model check, which therefore fails. The error is pessimistic.
+- Some Liberty hold arcs are larger than the block's own timing by more
+  than the 2 ps bound of the project's model check (94, 88 and 84 of 1,344
+  arcs at SS, TT and FF, most by about 2.8 ps and ``page_rsp_valid`` and
+  ``page_req_ready`` by 9 ps), which therefore fails. The error is
+  pessimistic.
 - The models leave out the exceptions on the reset inputs, the held register
   fields and ``scan_out``, which the top must constrain itself
   (*Integration Notes*, 5).

@@ -65,9 +65,10 @@ the commit that it comes from; [runs/](runs/README.rst) holds the records.
 
 `signoff/pending` is empty. The items below are open or were not judged.
 
-- The Liberty models miss the project's 2 ps bound on most hold arcs
+- The Liberty models miss the project's 2 ps bound on 94, 88 and 84 of
+  1,344 arcs at SS, TT and FF, all hold arcs, most by about 2.8 ps
   (`check-liberty` fails, a listed miss): the layout tool that writes them
-  times the clock select 3.3 ps slower on the late clock path than the
+  times the clock select about 3 ps slower on the late clock path than the
   sign-off timer. The error is on the safe side for the top.
 - Not judged by sign-off: the DRC deck ran on 74 of the 368 windows of the
   die (two further draws, `--seed 2` and `--seed 3`, are in runs/closure.rst);
