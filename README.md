@@ -141,7 +141,7 @@ off the grid (flow/place_checks.tcl, seen to fail on
 tests/cases/place_check_overlap.tcl and on a run without constraints), and
 the early run fails on a constraint that matches nothing. Every step runs
 even after another has failed, and any failure fails the whole. It took
-736 s on a clean clone (run ci-3).
+823 s on a clean clone of commit `7d3ba7f`.
 
 ## Repository
 
