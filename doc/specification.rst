@@ -946,24 +946,30 @@ fetch-tag generation and the prq reset abort. A completion or response that
 its entry does not expect is an error.
 
 The pipeline model steps the decision pipeline one core cycle per rule, with
-every table that the decision reads and writes: the per-queue list state and
-wait reasons, the replay stream with its successor records, the park entries
-and their link words, the free list, the park reservations, the fault and
-fetch tables and the cache set. Its stages are the table read, the table
-write of a fill or response (cycle 6) and the decision (cycle 7). It has only
-the stalls and bypasses stated in sections 2 to 7: the admission priority,
-the park reservation of intake, the empty slot after a fill or response, the
-conflict flag, the dropped speculative replays, the successor records, the
-bank choice for new entries with the replay read delayed by a bank write,
-and intake held while a replay is offered. The pipeline model checks the
-successor-record rule of 4.4 as the RTL builds it, a FIFO that is emptied when
-the stream stops.
+every table that the decision reads and writes: the per-queue list state,
+wait reasons and hold flags, the replay stream with its successor records,
+the park entries and their link words, the free list, the park reservations,
+the fault table, the fetch table with its held entries and the cache set.
+Its stages are those of section 2.1 from the tag read (cycle 3) to the
+decision (cycle 7), and a value that the RTL registers is read from the
+state at the start of the cycle. It has only the stalls and bypasses stated
+in sections 2 to 7: the admission priority, one fill or response in cycles
+3 to 5, the park reservation of intake, the empty slot after a fill or
+response, the conflict flag with a flagged fill or response redone from
+cycle 6, the hold of a filled way (7.1), the dropped speculative replays,
+the successor records, the bank choice for new entries with the replay read
+delayed by a bank write, intake held while a replay is offered, and stale
+marking only of fetches whose fill has not been admitted (5). The pipeline
+model checks the successor-record rule of 4.4 as the RTL builds it, a FIFO
+that is emptied when the stream stops.
 
 14.2 Sizes and results
 ----------------------
 
 Each model is cut to the smallest size at which requests collide, as given
-below.
+below. With one way for two contexts, the pipeline model is the smallest
+set in which a woken head, a second fill of the same set and an eviction
+meet.
 
 =========================  ==================  ==================
 Item                       Message model       Pipeline model
@@ -972,9 +978,9 @@ Queues                     2                   2
 Requests                   2 per queue         3 and 1
 Contexts (one set)         2                   2
 PASIDs                     2, or 1 shared      2, or 1 shared
-Ways                       1 (fills evict)     2
+Ways                       1 (fills evict)     1 (fills evict)
 Park entries               2                   3 (banks 0, 1, 0)
-Fetch entries              1                   1
+Fetch entries              1                   2
 Fault entries              1                   1
 Successor records          none                2
 Fetch-tag generations      2                   none
@@ -987,25 +993,39 @@ one way per handle, and that a replayed head sees the table write of its
 response. The message model also checks that no second page request is raised
 for a resident context. The pipeline model checks the park lists by walking
 them, the count of park entries and reservations, that no table read meets a
-table write, and that the record taken at a pop equals the link word written
-into the popped entry. Cover properties make each hazard reachable, so a
-size that cannot reach one fails the run. The runs are given below, on four
-threads.
+table write, that the record taken at a pop equals the link word written
+into the popped entry, that a ready replay read waits at most five cycles
+in a row for bank writes (4.3), and the hold: a holding head is ready and
+its entry held, no fill evicts a held valid way, and no head waits on a
+held entry. It checks the bound of 7.1 by counting the fetches that each
+request waits on. A page response of the request's handle sets the count
+back to zero, and a second fetch without one is an error. Cover properties
+make each hazard reachable, so a size that cannot reach one fails the run.
+The runs are given below, on four threads pinned to two cores.
 
-===========================================  ==========  ===========  ===========
-Model                                        States      Rules fired  Run time
-===========================================  ==========  ===========  ===========
-Message model                                7,323,360   24,512,886   85 to 109 s
-Pipeline model, successor FIFO               152,537     1,105,760    15 to 17 s
-Pipeline model, stream waits at the tail     158,915     1,107,920    14 s
-===========================================  ==========  ===========  ===========
+===========================================  ==========  ===========  ========  ==================================
+Model                                        States      Rules fired  Run time  Result
+===========================================  ==========  ===========  ========  ==================================
+Message model                                7,323,360   24,512,886   182 s     No error
+Pipeline model                               361,418     1,552,120    11 s      Finding F2 in cycle 39
+Pipeline model without the checks of F2      680,349     2,320,799    85 s      No error, every cover reached
+===========================================  ==========  ===========  ========  ==================================
 
-Every cover property is reached. Each checker was seen to fail on a copy of
-its model with one rule broken, for 15 of 17 broken rules. The two left
-undetected are the bank choice for new entries and the descriptor write of an
-intake that emits, because at this size no queue parks in two consecutive
-cycles while another replays. The replay bound of 4.3 is therefore checked by
-the testbench (``test=replay``) and not by the models.
+``make model`` fails on the pipeline model for finding F2 (14.4). With the
+invariant on the response's table write and the assertion against a second
+page request removed from a copy, no other property fails, the bound of one
+fetch included, and every cover is reached: a fill redone because its only
+way is held, a fill that evicts a context, a flagged head that keeps its
+hold and a response that empties a held way among them. With the hold
+switched off (``tests/cases/model_no_hold.sed``, run by ``make
+model-cases``) the pipeline model reports a request that waits on a second
+fetch in cycle 23, because a second fill evicts the way that the first fill
+wrote before its woken head is looked up again. Each checker was also seen
+to fail, on the model before the hold was added, on a copy with one rule
+broken, for 15 of 17 broken rules. The two left undetected are the bank
+choice for new entries and the descriptor write of an intake that emits.
+The replay bound of 4.3 is therefore checked by the testbench
+(``test=replay``) and not by the models.
 
 14.3 Finding F1
 ---------------
@@ -1013,8 +1033,9 @@ the testbench (``test=replay``) and not by the models.
 The stream-at-tail bypass was first specified with one successor record. The
 stream follows the entry appended after a tail read and may read it while it
 is the tail in turn, so a second tail read takes place before the first one's
-replay decides. The pipeline model, with one record, fails in cycle 13 (context
-0 not resident, context 1 resident, one shared PASID) as below.
+replay decides. The pipeline model, then one stage shorter than the RTL and
+with one record, fails in cycle 13 (context 0 not resident, context 1
+resident, one shared PASID) as below.
 
 1. Request 0 of queue 0 misses, sends a fetch and parks in entry 0.
 2. The completion's fill decides in cycle 10 and wakes queue 0. The stream
@@ -1037,7 +1058,51 @@ The counterexample is not yet a testbench case. No run of the testbench holds
 two successor records at once, so the second record is checked only by the
 pipeline model and the assertion.
 
-14.4 Decisions
+14.4 Finding F2
+---------------
+
+A response marks stale only the fetches of its handle whose fill has not
+been admitted (5). Fills and responses are admitted at least four cycles
+apart, so a fill admitted while the response is in cycle 6 or 7 writes the
+table three or four cycles after the response has invalidated the way, and
+it is not stale. When its completion carries the host entry as it was
+before the page response, the context is cached as not resident after the
+response, and the head that the response wakes sends a second page request
+for a resident context. This breaks the rule of *Interface*, section 5
+(response against replay), that the waiters miss and fetch the entry as it
+is after the response. The outcomes stay correct, since the second response
+empties the way again. The pipeline model fails in cycle 39 (context 0 not
+resident, context 1 resident, one shared PASID) as below. The cycles are
+those of the model, in which a stream starts one or two cycles earlier than
+in the RTL.
+
+1. Request 3 of queue 1 (context 0) misses in cycle 6 and sends fetch 0,
+   and request 0 of queue 0 (context 1) misses in cycle 7 and sends
+   fetch 1. Fetch 0 completes with context 0 not resident.
+2. The fill of fetch 0 writes way 0 in cycle 12 and wakes queue 1. The
+   replay of request 3 hits the not-resident entry in cycle 18 and sends the
+   page request, which ends its hold.
+3. The fill of fetch 1 evicts context 0 in cycle 22. Request 0 emits in
+   cycle 28, and request 1 of queue 0 (context 0) misses in cycle 29 and
+   sends fetch 0 again while the host entry is still not resident.
+4. The host makes context 0 resident and sends the page response in
+   cycle 30. The response operation is admitted in cycle 31, when the
+   completion of fetch 0 arrives with the entry as it was sent.
+5. The response is in cycles 3 to 5 in cycles 32 to 34, so no fill is
+   taken. In cycle 35 it is in cycle 6 and finds no way of context 0, and
+   the fill of fetch 0 is admitted.
+6. The response decides in cycle 36, frees the fault and wakes queue 1. It
+   does not mark fetch 0 stale, because its fill has been admitted.
+7. The fill writes context 0 as not resident in cycle 39.
+
+In the RTL the window is a completion that reaches the fetch entry after
+the response operation has been admitted and no later than its cycle 6.
+With four ways the context must first leave the table while its page
+request is pending, by four fills of other contexts of its set or by a
+flush, so that a request of another queue misses and fetches it. The
+counterexample is not yet a testbench case, and the RTL is unchanged.
+
+14.5 Decisions
 --------------
 
 Writing the models settled the rules below, which sections 4 to 6 state as
@@ -1046,7 +1111,7 @@ the RTL builds them.
 - When the preferred bank has no free entry, a new entry comes from the other
   bank, and a replay read of that bank waits one cycle.
 - Intake is held while a replay read waits for a bank write. Letting intake
-  take that slot also passes (156,151 states).
+  take that slot also passed the earlier pipeline model (156,151 states).
 - Every intake writes its descriptor into the candidate entry, parked or not.
 - The replay engine stays on a queue until its head waits again or its list
   is empty.
@@ -1058,29 +1123,44 @@ the RTL builds them.
 - The host makes a context resident before it sends a successful page
   response, and a fetch may return the entry as it was when the fetch was
   sent (*Interface*, 9).
+- The bound of 7.1 counts a page response of the request's handle as the
+  event that allows one more fetch, whether or not the response still found
+  the way or a fetch to mark, because the entry cached before the response
+  is of no further use.
 
-14.5 Not covered
+14.6 Not covered
 ----------------
 
 The models leave out the core reset, the flush and initialization walk, queue
 enable and permission errors, ECC errors, the output queue and host credits
-(always available), pseudo-LRU (a fill evicts way 0 when no way is free) and
-the hif and prq clock crossings. The hold of a filled way (7.1) came after
-the models and is not in them. With at most two contexts a set never has more
-handles than ways, so the models cannot reach the case it serves, which the
-set-fill rounds of the testbench run ``test=miss`` cover. The pipeline model also leaves out
-domain resets, failed fetches and failed page responses. With two ways for two
-contexts no fill evicts, so the stale completion is reached only in the
-message model. For the same reason a fetch and a fault of one context are
-never in flight together, so the rule that a response marks stale only a
-fetch whose fill the lookup has not accepted is not tested.
+(always available), pseudo-LRU (the victim is way 0 unless it is held) and
+the hif and prq clock crossings. The pipeline model also leaves out domain
+resets, failed fetches and failed page responses, which the message model
+covers.
+
+The hold is checked with one way. The choice of a way that is not held, a
+fill that takes a held way emptied by a response and the wait for a free
+fetch entry are therefore not reached by the pipeline model. With two ways
+and three contexts the model passed 4.1 million states in 150 s without an
+end. For the same reason the model does not detect a flagged head that
+loses its hold, because with one way every write that flags a woken head
+follows or is a response of its handle. A head that waits on a fault of
+another context of its PASID (rule 9) has been judged, so its hold ends.
+With a third queue, a fill of that queue can evict its context during the
+wait, and after the response the head waits on a second fetch with no
+response of its own handle between, which the bound of 7.1 does not allow.
+At two queues the only fill that can follow is that of the other queue,
+written after the woken head has been looked up again, so the model cannot
+reach this case. The set-fill rounds of the testbench run ``test=miss``
+remain the check of the hold at full size.
 
 The models also differ from the RTL. The stream starts in the
 cycle in which its head becomes ready, one or two cycles earlier than in the
-RTL. The waiters of a fetch that a response marks stale are woken at the
-response, where the RTL wakes them at the stale completion (5). The message
-model has neither the failed-response mark of rule 3 nor aborts that act when
-a reset is first seen. Generation reuse after 32 hif resets is not modelled.
+RTL. In the message model the waiters of a fetch that a response marks stale
+are woken at the response, where the RTL and the pipeline model wake them
+at the stale completion (5). The message model has neither the
+failed-response mark of rule 3 nor aborts that act when a reset is first
+seen. Generation reuse after 32 hif resets is not modelled.
 
 15 Known Weaknesses
 ===================

@@ -44,3 +44,32 @@ $(MODEL_RUNS): model-%: $(MODEL_BUILD)/%
 	  exit 1; \
 	fi
 	@grep -E "states, .* rules fired" $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*/model: $* /'
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+# Each case edits a copy of the pipeline model, which must then fail with the
+# error named on the "fails:" line of the case.
+MODEL_CASES := $(basename $(notdir $(wildcard tests/cases/model_*.sed)))
+MODEL_CASE_RUNS := $(MODEL_CASES:%=model-case-%)
+
+.PHONY: model-cases $(MODEL_CASE_RUNS)
+
+model-cases: $(MODEL_CASE_RUNS)
+
+$(MODEL_CASE_RUNS): model-case-%: tests/cases/%.sed model/pasid_pipeline.m
+	@command -v rumur >/dev/null || { echo "model: rumur not found (Debian package rumur)"; exit 1; }
+	mkdir -p $(MODEL_BUILD)
+	sed -f $< model/pasid_pipeline.m > $(MODEL_BUILD)/$*.m
+	@if cmp -s model/pasid_pipeline.m $(MODEL_BUILD)/$*.m; then echo "model: $* changes nothing"; exit 1; fi
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
+	@expected=$$(sed -n 's/^# fails: //p' $<); \
+	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	if [ -z "$$expected" ] || [ $$status -ne 1 ] || ! grep -qF -e "\"$$expected\" failed" -e ": $$expected" $(MODEL_BUILD)/$*.log; then \
+	  tail -20 $(MODEL_BUILD)/$*.log; \
+	  echo "model: $* FAILED to give \"$$expected\" (exit $$status, log $(MODEL_BUILD)/$*.log)"; \
+	  exit 1; \
+	fi
+	@echo "model: $* gives \"$$(sed -n 's/^# fails: //p' $<)\" as expected"

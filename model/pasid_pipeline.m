@@ -6,22 +6,25 @@
 -- ---------------------------------------------------------------------------
 -- Sizes
 -- ---------------------------------------------------------------------------
--- Stage 0 reads the table (cycle 4), stage 2 writes it (cycle 6) and
--- stage 3 is the decision (cycle 7). Admission (cycles 2 and 3) is the
--- step that loads stage 0.
+-- The stages are those of the RTL from the tag read on: S3 reads the tags,
+-- S4 takes the held ways, S5 chooses the way of a fill, S6 writes the table
+-- and DEC is the decision (cycle 7). Admission (cycle 2) is the step that
+-- loads S3.
 const
   QUEUES     : 2;
   Q0_REQUESTS: 3;
   REQUESTS   : 4;
   CONTEXTS   : 2;
-  WAYS       : 2;
+  WAYS       : 1;
   PARK       : 3;
-  FETCHES    : 1;
+  FETCHES    : 2;
   FAULTS     : 1;
-  STAGES     : 4;
-  READ_AT    : 0;
-  WRITE_AT   : 2;
-  DECIDE_AT  : 3;
+  STAGES     : 5;
+  S3         : 0;
+  S4         : 1;
+  S5         : 2;
+  S6         : 3;
+  DEC        : 4;
 
   -- Successor records, one for each tail read in flight. Two tail reads of
   -- queue 0 can be in flight at this size.
@@ -30,6 +33,13 @@ const
   -- With TAIL_WAIT the stream does not read past a tail until that tail's
   -- replay has decided, so one record is enough.
   TAIL_WAIT  : false;
+
+  -- Without HOLD a fill frees its fetch entry at its decision and no way is
+  -- held, which is the rule before finding N1.
+  HOLD       : true;
+
+  -- Stand-in for the pseudo-LRU way, which a held way overrides.
+  VICTIM     : 0;
 
 type
   queue_t   : 0..QUEUES-1;
@@ -45,19 +55,23 @@ type
   stage_t   : 0..STAGES-1;
   reserve_t : 0..PARK;
   record_t  : 0..RECORDS-1;
+  index_t   : 0..1;
 
   request_state_t : enum { R_IDLE, R_ACTIVE, R_DONE };
   reason_t        : enum { W_READY, W_FETCH, W_FETCH_FULL, W_FAULT, W_FAULT_FULL };
   op_kind_t       : enum { OP_NONE, OP_LOOKUP, OP_FILL, OP_RESPONSE };
-  fetch_state_t   : enum { F_FREE, F_SENT, F_COMPLETED, F_IN_PIPE };
+  fetch_state_t   : enum { F_FREE, F_SENT, F_DONE, F_FILLING, F_HELD };
   fault_state_t   : enum { P_FREE, P_SENT, P_RESPONDED, P_IN_PIPE };
 
+  -- fetches: fetches waited on since the last response of the handle
   request_r : record
-    state  : request_state_t;
-    handle : handle_t;
+    state   : request_state_t;
+    handle  : handle_t;
+    fetches : 0..1;
   end;
 
-  -- per-queue list registers
+  -- per-queue list registers; holder: the head was woken by the fill of
+  -- fetch ref and has not yet been judged
   queue_r : record
     issued : count_t;
     done   : count_t;
@@ -65,7 +79,8 @@ type
     head   : entry_t;
     tail   : entry_t;
     reason : reason_t;
-    ref    : 0..1;
+    ref    : index_t;
+    holder : boolean;
   end;
 
   -- descriptor and link SRAM words of one park entry
@@ -83,11 +98,13 @@ type
     resident : boolean;
   end;
 
+  -- way: the way of the last pass of its fill through S6
   fetch_r : record
     state    : fetch_state_t;
     handle   : handle_t;
     stale    : boolean;
     resident : boolean;
+    way      : way_t;
   end;
 
   fault_r : record
@@ -108,7 +125,8 @@ type
     hit        : boolean;
     way        : way_t;
     resident   : boolean;
-    index      : 0..1;
+    index      : index_t;
+    held       : array [way_t] of boolean;
   end;
 
   -- at_tail: the last read was the tail and no entry was appended since;
@@ -123,6 +141,8 @@ type
     count   : 0..RECORDS;
   end;
 
+  fetch_set_t : array [fetch_t] of boolean;
+
 var
   requests      : array [request_t] of request_r;
   queues        : array [queue_t] of queue_r;
@@ -135,7 +155,7 @@ var
   stream        : stream_r;
   host_resident : array [handle_t] of boolean;
   pasid_of      : array [handle_t] of pasid_t;
-  replay_stalls : 0..2;
+  replay_stalls : 0..6;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -155,9 +175,19 @@ begin
   if q = 0 then return Q0_REQUESTS; else return REQUESTS - Q0_REQUESTS; end;
 end;
 
+function head_request(q: queue_t): request_t;
+begin
+  return first_of(q) + queues[q].done;
+end;
+
 function bank_of(e: entry_t): bank_t;
 begin
   return e % 2;
+end;
+
+function is_rmw(op: op_r): boolean;
+begin
+  return op.kind = OP_FILL | op.kind = OP_RESPONSE;
 end;
 
 function free_entries(): reserve_t;
@@ -178,6 +208,14 @@ begin
   return queues[q].reason = W_READY;
 end;
 
+-- a woken head keeps the entry of the fill that woke it
+function held_by_head(f: fetch_t): boolean;
+begin
+  return exists q: queue_t do
+    queues[q].count > 0 & queues[q].holder & queues[q].ref = f
+  endexists;
+end;
+
 procedure clear_op(var op: op_r);
 begin
   undefine op;
@@ -193,11 +231,13 @@ begin
   if emitted then
     assert host_resident[requests[r].handle] "header emitted for a context that is not resident";
   end;
+  undefine requests[r];
   requests[r].state := R_DONE;
   queues[q].done := queues[q].done + 1;
 end;
 
-procedure wake(reason: reason_t; ref: 0..1);
+-- Heads woken by a fill hold its entry. Other wake-ups leave no hold.
+procedure wake(reason: reason_t; ref: index_t; fill: boolean);
 begin
   for q: queue_t do
     if queues[q].count > 0 then
@@ -206,7 +246,11 @@ begin
           queues[q].reason := W_READY;
         elsif queues[q].ref = ref then
           queues[q].reason := W_READY;
-          undefine queues[q].ref;
+          if fill & HOLD then
+            queues[q].holder := true;
+          else
+            undefine queues[q].ref;
+          end;
         end;
       end;
     end;
@@ -301,6 +345,7 @@ var e: entry_t;
 begin
   e := op.entry;
   queues[q].count := queues[q].count - 1;
+  queues[q].holder := false;
   if queues[q].count = 0 then
     undefine entries[e];
     entries[e].free := true;
@@ -347,25 +392,29 @@ begin
   end;
 end;
 
--- A waiting request parks as the head (new) or stays in place (replayed head).
-procedure wait(op: op_r; q: queue_t; reason: reason_t; ref: 0..1; var written: array [bank_t] of boolean);
+-- A waiting request parks as the head (new) or stays in place (replayed
+-- head). A head sent back by a table write keeps its hold.
+procedure wait(op: op_r; q: queue_t; reason: reason_t; ref: index_t; var written: array [bank_t] of boolean);
 begin
   if !op.replay then
     assert queues[q].count = 0 "new request waits behind parked requests";
     append(op.request, q, written);
+    queues[q].holder := false;
   else
     stop_stream(q);
   end;
   queues[q].reason := reason;
   if reason = W_FETCH | reason = W_FAULT then
     queues[q].ref := ref;
-  else
+    queues[q].holder := false;
+  elsif !(op.conflict & queues[q].holder) then
     undefine queues[q].ref;
+    queues[q].holder := false;
   end;
 end;
 
 -- ---------------------------------------------------------------------------
--- Decision (rules 1 to 10 that apply here)
+-- Decision (rules 1 to 11 that apply here)
 -- ---------------------------------------------------------------------------
 procedure decide_lookup(op: op_r; var written: array [bank_t] of boolean);
 var
@@ -401,59 +450,63 @@ begin
     return;
   end;
 
-  -- rule 3
+  -- rule 4
   if op.conflict then
     cover "conflict sends a replayed head back" op.replay;
     cover "conflict parks a new request" !op.replay;
+    cover "head sent back by a table write keeps its hold" op.replay & queues[q].holder;
     wait(op, q, W_READY, 0, written);
     return;
   end;
 
-  -- rule 5
+  -- rule 6
   if !op.hit then
     found := false;
     for i: fetch_t do
-      if fetches[i].state != F_FREE then
+      if fetches[i].state != F_FREE & fetches[i].state != F_HELD then
         if fetches[i].handle = h & !fetches[i].stale then
           found := true;
           f := i;
         end;
       end;
     end;
-    if found then
-      wait(op, q, W_FETCH, f, written);
-      return;
-    end;
-    for i: fetch_t do
-      if !found & fetches[i].state = F_FREE then
-        found := true;
-        f := i;
+    if !found then
+      for i: fetch_t do
+        if !found & fetches[i].state = F_FREE then
+          found := true;
+          f := i;
+          fetches[f].state := F_SENT;
+          fetches[f].handle := h;
+          fetches[f].stale := false;
+          fetches[f].resident := host_resident[h];
+        end;
       end;
     end;
     if !found then
-      cover "wait for a free fetch entry" true;
       wait(op, q, W_FETCH_FULL, 0, written);
       return;
     end;
-    fetches[f].state := F_SENT;
-    fetches[f].handle := h;
-    fetches[f].stale := false;
-    fetches[f].resident := host_resident[h];
+
+    -- The fill of a fetch wakes its waiters, and the hold keeps the way for
+    -- them, so a request misses again only after a response of its handle.
+    assert requests[r].fetches = 0 "request waits on a second fetch";
+    requests[r].fetches := 1;
     wait(op, q, W_FETCH, f, written);
     return;
   end;
 
-  -- rule 8
+  -- rule 9
   for i: fault_t do
     if faults[i].state != P_FREE then
       if faults[i].pasid = pasid_of[h] then
+        cover "hit waits on a fault of another context" faults[i].handle != h;
         wait(op, q, W_FAULT, i, written);
         return;
       end;
     end;
   end;
 
-  -- rule 9
+  -- rule 10
   if !op.resident then
     found := false;
     for i: fault_t do
@@ -475,7 +528,7 @@ begin
     return;
   end;
 
-  -- rule 10
+  -- rule 11
   cover "replayed head emits" op.replay;
   finish(r, true);
   if op.replay then
@@ -496,103 +549,126 @@ begin
   case OP_LOOKUP:
     decide_lookup(op, written);
 
-  -- fill frees its fetch entry and wakes the waiters
+  -- A fill wakes its waiters, and its entry stays held until their lookups
+  -- are judged.
   case OP_FILL:
-    if op.conflict then
-      fetches[op.index].state := F_COMPLETED;
+    assert fetches[op.index].state = F_FILLING "fill decides for an entry that is not filling";
+    if HOLD then
+      fetches[op.index].state := F_HELD;
     else
       undefine fetches[op.index];
       fetches[op.index].state := F_FREE;
-      wake(W_FETCH, op.index);
-      wake(W_FETCH_FULL, 0);
     end;
+    wake(W_FETCH, op.index, true);
+    wake(W_FETCH_FULL, 0, false);
 
-  -- response frees its fault, stales fetches of the handle, wakes the waiters
-  case OP_RESPONSE:
-    if op.conflict then
-      faults[op.index].state := P_RESPONDED;
-    else
-      h := faults[op.index].handle;
-      undefine faults[op.index];
-      faults[op.index].state := P_FREE;
-      for f: fetch_t do
-        if fetches[f].state != F_FREE then
-          if fetches[f].handle = h & !fetches[f].stale then
-            fetches[f].stale := true;
-            wake(W_FETCH, f);
-          end;
-        end;
-      end;
-      wake(W_FAULT, op.index);
-      wake(W_FAULT_FULL, 0);
-    end;
-  end;
-end;
-
--- ---------------------------------------------------------------------------
--- Table read (stage 0) and write (stage 2)
--- ---------------------------------------------------------------------------
-procedure table_read(var op: op_r);
-var h: handle_t; found: boolean;
-begin
-  switch op.kind
-  case OP_NONE:
-
-  case OP_LOOKUP:
-    h := requests[op.request].handle;
-    op.hit := false;
-    for i: way_t do
-      if ways[i].valid then
-        if ways[i].tag = h then
-          assert !op.hit "two ways hold one handle";
-          op.hit := true;
-          op.way := i;
-          op.resident := ways[i].resident;
-        end;
-      end;
-    end;
-
-  case OP_FILL:
-    h := fetches[op.index].handle;
-    found := false;
-    for i: way_t do
-      if !found & ways[i].valid then
-        if ways[i].tag = h then
-          found := true;
-          op.way := i;
-        end;
-      end;
-    end;
-    for i: way_t do
-      if !found & !ways[i].valid then
-        found := true;
-        op.way := i;
-      end;
-    end;
-    if !found then
-      op.way := 0;
-    end;
-
+  -- A response frees its fault and marks stale the fetches of its handle
+  -- whose fill has not been admitted. Their waiters wake at the completion.
   case OP_RESPONSE:
     h := faults[op.index].handle;
-    op.hit := false;
-    for i: way_t do
-      if ways[i].valid then
-        if ways[i].tag = h then
-          op.hit := true;
-          op.way := i;
+    undefine faults[op.index];
+    faults[op.index].state := P_FREE;
+    for f: fetch_t do
+      if fetches[f].state = F_SENT | fetches[f].state = F_DONE then
+        if fetches[f].handle = h then
+          fetches[f].stale := true;
         end;
       end;
     end;
+    for r: request_t do
+      if requests[r].state = R_ACTIVE then
+        if requests[r].handle = h then
+          requests[r].fetches := 0;
+        end;
+      end;
+    end;
+    wake(W_FAULT, op.index, false);
+    wake(W_FAULT_FULL, 0, false);
   end;
 end;
 
-procedure table_write(op: op_r);
+-- ---------------------------------------------------------------------------
+-- Table read (S3), held ways (S4), way choice (S5) and write (S6)
+-- ---------------------------------------------------------------------------
+procedure table_read(var op: op_r);
+var h: handle_t;
+begin
+  switch op.kind
+  case OP_LOOKUP:
+    h := requests[op.request].handle;
+  case OP_FILL:
+    h := fetches[op.index].handle;
+  case OP_RESPONSE:
+    h := faults[op.index].handle;
+  else
+    return;
+  end;
+  op.hit := false;
+  for i: way_t do
+    if ways[i].valid then
+      if ways[i].tag = h then
+        assert !op.hit "two ways hold one handle";
+        op.hit := true;
+        op.way := i;
+        op.resident := ways[i].resident;
+      end;
+    end;
+  end;
+  if op.kind != OP_LOOKUP then
+    undefine op.resident;
+  end;
+  if !op.hit & op.kind != OP_FILL then
+    undefine op.way;
+  end;
+end;
+
+-- Victim: the way of the handle, else the first invalid way, else the
+-- pseudo-LRU way when it is not held, else the first way that is not held.
+-- A fill that finds every way valid and held is redone.
+procedure choose_way(var op: op_r);
+var
+  victim  : way_t;
+  found   : boolean;
+  invalid : boolean;
+begin
+  if op.hit then
+    return;
+  end;
+  victim := VICTIM;
+  if op.held[victim] then
+    found := false;
+    for i: way_t do
+      if !found & !op.held[i] then
+        found := true;
+        victim := i;
+      end;
+    end;
+  end;
+  invalid := false;
+  for i: way_t do
+    if !invalid & !ways[i].valid then
+      invalid := true;
+      victim := i;
+    end;
+  end;
+  op.way := victim;
+  if !invalid & forall i: way_t do op.held[i] endforall then
+    cover "fill redone, every way held" true;
+    op.conflict := true;
+  end;
+  if !op.conflict & ways[victim].valid then
+    cover "fill evicts a context" true;
+    assert !op.held[victim] "fill evicts a held way";
+  end;
+end;
+
+procedure table_write(var op: op_r);
 var wrote: boolean;
 begin
   wrote := false;
-  if op.kind = OP_FILL & !op.conflict then
-    if !fetches[op.index].stale then
+  if op.kind = OP_FILL then
+    fetches[op.index].way := op.way;
+    if !op.conflict then
       ways[op.way].valid := true;
       ways[op.way].tag := fetches[op.index].handle;
       ways[op.way].resident := fetches[op.index].resident;
@@ -602,6 +678,8 @@ begin
   if op.kind = OP_RESPONSE & !op.conflict then
     if op.hit then
       cover "response invalidates its way" true;
+      cover "response empties a held way" exists f: fetch_t do
+        fetches[f].state = F_HELD & fetches[f].way = op.way endexists;
       undefine ways[op.way];
       ways[op.way].valid := false;
       wrote := true;
@@ -610,12 +688,10 @@ begin
 
   -- conflict flag
   if wrote then
-    assert pipe[READ_AT].kind = OP_NONE "table read in the cycle of a table write";
+    assert pipe[S3].kind = OP_NONE "table read in the cycle of a table write";
     for s: stage_t do
-      if s > READ_AT & s < WRITE_AT then
-        if pipe[s].kind != OP_NONE then
-          pipe[s].conflict := true;
-        end;
+      if (s = S4 | s = S5) & pipe[s].kind != OP_NONE then
+        pipe[s].conflict := true;
       end;
     end;
   end;
@@ -627,14 +703,15 @@ end;
 ruleset shared_pasid: pasid_t; resident_one: boolean do
 startstate "reset"
   for r: request_t do
+    undefine requests[r];
     requests[r].state := R_IDLE;
-    undefine requests[r].handle;
   end;
   for q: queue_t do
     undefine queues[q];
     queues[q].issued := 0;
     queues[q].done := 0;
     queues[q].count := 0;
+    queues[q].holder := false;
   end;
   for e: entry_t do
     undefine entries[e];
@@ -670,39 +747,105 @@ end;
 -- One core cycle
 -- ---------------------------------------------------------------------------
 -- offer: queue offering a descriptor (QUEUES = none); h: its handle;
--- completion and response: the host answers this cycle; start: queue
--- whose stream starts if the engine is idle; take_fill: fill before response.
-ruleset offer: 0..QUEUES; h: handle_t; completion: boolean; response: boolean;
-        start: queue_t; take_fill: boolean do
+-- completion: fetch entry whose completion arrives (FETCHES = none);
+-- response: the page response arrives; start: queue whose stream starts if
+-- the engine is idle.
+ruleset offer: 0..QUEUES; h: handle_t; completion: 0..FETCHES; response: boolean;
+        start: queue_t do
 rule "cycle"
   (offer < QUEUES | h = 0) &
   (offer = QUEUES | queues[offer].issued < total_of(offer)) &
-  (!completion | exists f: fetch_t do fetches[f].state = F_SENT endexists) &
+  (completion = FETCHES | fetches[completion].state = F_SENT) &
   (!response | exists p: fault_t do faults[p].state = P_SENT endexists) &
   (start = 0 | !stream.active) &
   !(forall r: request_t do requests[r].state = R_DONE endforall)
 ==>
 var
-  written  : array [bank_t] of boolean;
-  admitted : op_r;
-  taken    : boolean;
-  found    : boolean;
-  e        : entry_t;
-  r        : request_t;
-  q        : queue_t;
-  stalled  : boolean;
+  written      : array [bank_t] of boolean;
+  woken        : fetch_set_t;
+  completed    : fetch_set_t;
+  held         : array [way_t] of boolean;
+  retry        : boolean;
+  slot_blocked : boolean;
+  rmw_busy     : boolean;
+  rmw_go       : boolean;
+  admitted     : op_r;
+  taken        : boolean;
+  found        : boolean;
+  e            : entry_t;
+  r            : request_t;
+  q            : queue_t;
+  stalled      : boolean;
 begin
   written[0] := false;
   written[1] := false;
 
-  -- host and operating system
-  if completion then
-    found := false;
+  -- registered state of this cycle
+  retry := is_rmw(pipe[S6]) & pipe[S6].conflict;
+  slot_blocked := is_rmw(pipe[S5]);
+  rmw_busy := slot_blocked | is_rmw(pipe[S4]) | is_rmw(pipe[S3]) | retry;
+  assert !(retry & slot_blocked) "redone fill or response finds its slot taken";
+
+  for w: way_t do
+    held[w] := false;
+  end;
+  for f: fetch_t do
+    if fetches[f].state = F_HELD then
+      held[fetches[f].way] := true;
+    end;
+  end;
+
+  -- entries freed this cycle: a released hold, a stale entry that completed
+  for f: fetch_t do
+    completed[f] := false;
+    woken[f] := false;
+    if fetches[f].state = F_HELD & !held_by_head(f) then
+      woken[f] := true;
+    end;
+    if fetches[f].state = F_DONE & fetches[f].stale then
+      woken[f] := true;
+    end;
+  end;
+
+  -- admission of a redone operation, a fill or a response
+  clear_op(admitted);
+  rmw_go := false;
+  if retry then
+    rmw_go := true;
+    admitted := pipe[S6];
+    admitted.conflict := false;
+    undefine admitted.hit;
+    undefine admitted.way;
+    undefine admitted.held;
+    cover "fill redone" admitted.kind = OP_FILL;
+  elsif !rmw_busy then
     for f: fetch_t do
-      if !found & fetches[f].state = F_SENT then
-        found := true;
-        fetches[f].state := F_COMPLETED;
+      if !rmw_go & fetches[f].state = F_DONE & !fetches[f].stale then
+        rmw_go := true;
+        fetches[f].state := F_FILLING;
+        admitted.kind := OP_FILL;
+        admitted.index := f;
+        admitted.conflict := false;
       end;
+    end;
+    for p: fault_t do
+      if !rmw_go & faults[p].state = P_RESPONDED then
+        rmw_go := true;
+        faults[p].state := P_IN_PIPE;
+        admitted.kind := OP_RESPONSE;
+        admitted.index := p;
+        admitted.conflict := false;
+      end;
+    end;
+  end;
+
+  -- host and operating system
+  if completion < FETCHES then
+    if fetches[completion].stale then
+      cover "stale completion dropped" true;
+      woken[completion] := true;
+    else
+      completed[completion] := true;
     end;
   end;
   if response then
@@ -716,38 +859,33 @@ begin
     end;
   end;
 
-  -- decision, table write, table read
-  decide(pipe[DECIDE_AT], written);
-  table_write(pipe[WRITE_AT]);
-  table_read(pipe[READ_AT]);
-
-  -- admission: fill and response, then replay, then intake
-  clear_op(admitted);
-  taken := false;
-  -- bubble so that no table read meets the write of a fill or response
-  if pipe[WRITE_AT-1].kind = OP_FILL | pipe[WRITE_AT-1].kind = OP_RESPONSE then
-    taken := true;
-  end;
-
+  -- decision, then the wake-ups of freed entries
+  decide(pipe[DEC], written);
   for f: fetch_t do
-    if !taken & fetches[f].state = F_COMPLETED &
-       (take_fill | !exists p: fault_t do faults[p].state = P_RESPONDED endexists) then
-      taken := true;
-      fetches[f].state := F_IN_PIPE;
-      admitted.kind := OP_FILL;
-      admitted.index := f;
-      admitted.conflict := false;
+    if woken[f] then
+      wake(W_FETCH, f, false);
+      wake(W_FETCH_FULL, 0, false);
+      undefine fetches[f];
+      fetches[f].state := F_FREE;
+    end;
+    if completed[f] then
+      fetches[f].state := F_DONE;
     end;
   end;
-  for p: fault_t do
-    if !taken & faults[p].state = P_RESPONDED then
-      taken := true;
-      faults[p].state := P_IN_PIPE;
-      admitted.kind := OP_RESPONSE;
-      admitted.index := p;
-      admitted.conflict := false;
-    end;
+
+  -- table write, way choice, held ways, table read
+  table_write(pipe[S6]);
+  if pipe[S5].kind = OP_FILL then
+    choose_way(pipe[S5]);
   end;
+  if pipe[S4].kind = OP_FILL then
+    pipe[S4].held := held;
+  end;
+  table_read(pipe[S3]);
+
+  -- a fill or response holds the slot, and the slot three cycles behind it
+  -- stays empty so that no tag read meets its write
+  taken := rmw_go | slot_blocked;
 
   -- stream start
   if !stream.active then
@@ -803,7 +941,10 @@ begin
   end;
 
   if stalled then
-    replay_stalls := replay_stalls + 1;
+    if replay_stalls < 6 then
+      replay_stalls := replay_stalls + 1;
+    end;
+    cover "replay read waits two cycles in a row" replay_stalls = 2;
   else
     replay_stalls := 0;
   end;
@@ -817,6 +958,7 @@ begin
       queues[offer].issued := queues[offer].issued + 1;
       requests[r].state := R_ACTIVE;
       requests[r].handle := h;
+      requests[r].fetches := 0;
       reserved := reserved + 1;
       admitted.kind := OP_LOOKUP;
       admitted.request := r;
@@ -826,11 +968,15 @@ begin
     end;
   end;
 
-  -- advance
-  for s := STAGES-1 to 1 by -1 do
+  -- advance; a redone operation leaves S6 without a decision
+  pipe[DEC] := pipe[S6];
+  if retry then
+    clear_op(pipe[DEC]);
+  end;
+  for s := S6 to 1 by -1 do
     pipe[s] := pipe[s-1];
   end;
-  pipe[0] := admitted;
+  pipe[S3] := admitted;
 end;
 end;
 
@@ -902,12 +1048,31 @@ invariant "one page request per PASID"
 
 invariant "waiting head has its entry"
   forall q: queue_t do
-    (queues[q].count > 0 & queues[q].reason = W_FETCH -> fetches[queues[q].ref].state != F_FREE) &
+    (queues[q].count > 0 & queues[q].reason = W_FETCH ->
+       fetches[queues[q].ref].state != F_FREE & fetches[queues[q].ref].state != F_HELD) &
     (queues[q].count > 0 & queues[q].reason = W_FAULT -> faults[queues[q].ref].state != P_FREE)
   endforall;
 
-invariant "replay loses at most every other cycle to parking"
-  replay_stalls <= 1;
+-- a head that holds a way is ready and its entry is held (a_hold_ready,
+-- a_hold_entry)
+invariant "holding head is ready and its entry held"
+  forall q: queue_t do
+    queues[q].holder ->
+      queues[q].count > 0 & queues[q].reason = W_READY & fetches[queues[q].ref].state = F_HELD
+  endforall;
+
+-- one fetch of a handle joined by new misses
+invariant "one open fetch per handle"
+  forall f: fetch_t do forall g: fetch_t do
+    (f != g & fetches[f].state != F_FREE & fetches[g].state != F_FREE &
+     fetches[f].state != F_HELD & fetches[g].state != F_HELD &
+     !fetches[f].stale & !fetches[g].stale) -> fetches[f].handle != fetches[g].handle
+  endforall endforall;
+
+-- Intakes admitted before the stream offered its read may delay it on
+-- consecutive cycles as they decide.
+invariant "replay waits at most five cycles in a row for bank writes"
+  replay_stalls <= 5;
 
 liveness "every request leaves"
   all_done();
