@@ -827,8 +827,13 @@ no gap is too narrow for tapped rows. Ways 0 and 1 face one channel and ways
 2 and 3 another; the read registers of each way are held to the channel its
 SRAMs face by an inclusive placement region, because the compare and select
 logic that all four ways share would otherwise pull them across a column.
-The park SRAMs face a channel of their own, and the three crossing register
-files are stacked at the east edge beside the page pins.
+The park SRAMs face a channel of their own, with the link SRAMs above them.
+The park logic also reaches the south strip west of the pair (intake data
+in, replay data out), and that traffic can cross the 84 um park column only
+on M6, so the pair stands above a tapped strip of rows 19.44 um high, the
+height left above the link SRAMs, through which those wires pass on every
+layer. The three crossing register files are stacked at the east edge beside
+the page pins.
 
 10.4 M7 reservation
 -------------------

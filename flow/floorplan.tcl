@@ -161,13 +161,22 @@ foreach way {0 1 2 3} orient {MY R0 MY R0} {
   }
 }
 
-# Park data flush with the south edge, link macros above them, the first
-# column backed onto the last pair
-place [lindex $park_rams 0] $x $y0 MY
-place [lindex $link_rams 0] $x [expr {$y0 + $band_h + $stack_gap}] MY
+# Park data with link macros above them, the first column backed onto the
+# last pair. The park logic sits both in the channel of the pair and in the
+# south strip west of it. Standing on the south edge, the pair let that
+# traffic cross only over the first column, on M6 alone, and global routing
+# overflowed there. The pair is lifted by the height left above the link
+# macros, so a tapped strip of rows runs under it on every layer.
+set link_h   42.0
+set park_y   [expr {$y0 + [snap [expr {$y1 - $y0 - $band_h - $stack_gap - $link_h}] $y_grid]}]
+if {$park_y - $y0 < $channel} {
+  error "floorplan: no tapped strip under the park macros"
+}
+place [lindex $park_rams 0] $x $park_y MY
+place [lindex $link_rams 0] $x [expr {$park_y + $band_h + $stack_gap}] MY
 set x [snap_up [expr {$x + $ram_w + $unit}] $x_grid]
-place [lindex $park_rams 1] $x $y0 R0
-place [lindex $link_rams 1] [expr {$x + $ram_w - $tag_w}] [expr {$y0 + $band_h + $stack_gap}] R0
+place [lindex $park_rams 1] $x $park_y R0
+place [lindex $link_rams 1] [expr {$x + $ram_w - $tag_w}] [expr {$park_y + $band_h + $stack_gap}] R0
 
 # Crossing macros stacked at the east edge, centred on the page pins
 set cross_x [expr {$x1 - $cross_w}]
