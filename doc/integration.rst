@@ -30,6 +30,37 @@ most 350 ps at SS, and the other trees are built to about the same. The
 insertion delays of the routed block are in the Liberty models, one per corner
 (section 10), and the top balances its own clock tree against them.
 
+1.1 Skew Between core_clk and hif_clk
+-------------------------------------
+
+The block times every path between ``core_clk`` and ``hif_clk`` from the
+edges at its own two pins, so any skew that the top leaves between the pins
+moves all of these paths at once. A ``hif_clk`` edge that arrives later than
+its ``core_clk`` edge takes slack from hold on the core-to-hif paths and from
+setup on the hif-to-core paths, and an earlier one takes it from the other
+two checks. The table below gives the worst slack of each check in the
+layout of release 1.1 and the skew that the block tolerates in each
+direction, in ps. The slacks already include the block's clock uncertainty
+and derates, so the skew is allowed on top of them.
+
+======  ===========  ===========  ===========  ===========  ================  ================
+Corner  Core to hif  Core to hif  Hif to core  Hif to core  ``hif_clk``       ``hif_clk``
+        setup        hold         setup        hold         later, at most    earlier, at most
+======  ===========  ===========  ===========  ===========  ================  ================
+SS      317.6        49.6         21.0         95.2         21.0              95.2
+TT      482.7        33.7         288.5        53.3         33.7              53.3
+FF      572.9        24.7         434.0        27.8         24.7              27.8
+======  ===========  ===========  ===========  ===========  ================  ================
+
+At all three corners together, the ``hif_clk`` edge at its pin must
+therefore lie between 27.8 ps before and 21.0 ps after the ``core_clk`` edge
+at its pin. The port budgets of section 4 count from each port's own clock
+and do not change with this skew. The figures come from timer sessions on
+the routed layout of run park-1, the layout of release 1.1, with its sign-off
+parasitics, one corner per session, by the method recorded in
+runs/holddiag-1.rst. Wherever that run's sign-off slack report gives the same
+path, the hold slack is equal.
+
 2 Resets
 ========
 
@@ -121,6 +152,38 @@ Interface          Clock         Budget (ps)      Internal (ps)
 The host port is timed on ``hif_clk`` only, never on ``core_clk``. Every port
 of the block is driven from or captured by a register next to its pins.
 
+4.1 Scan Ports in Shift Mode
+----------------------------
+
+In shift mode the 16 ``scan_in`` and 16 ``scan_out`` ports are timed on
+``scan_clk``. The clock reaches the registers through the block's trees
+197 to 309 ps after its pin, so ``scan_in`` must be held well after each
+edge at the pins, and that hold is the only tight figure at these ports. The
+table below gives the timing at the pins in ps, counted from the
+``scan_clk`` rising edge at the ``scan_clk`` pin, for an ideal edge at
+``scan_in``. A new ``scan_in`` value must be valid at the pin from the first
+figure after the capturing edge and held until the second. ``scan_out``
+changes between the two clock-to-output figures after the launching edge.
+
+=================================================  =========  =========  =========
+Figure                                             SS         TT         FF
+=================================================  =========  =========  =========
+Mean ``scan_clk`` arrival at the registers         309.0      236.6      197.0
+``scan_in`` valid from, after the capturing edge   34.2       26.9       22.4
+``scan_in`` held until, after the capturing edge   278.9      206.2      167.5
+``scan_out`` clock to output, minimum              428.1      315.7      252.9
+``scan_out`` clock to output, maximum              750.3      545.7      429.3
+=================================================  =========  =========  =========
+
+Counted as the shift constraints count them, from the mean ``scan_clk``
+arrival, the minimum input delay at ``scan_in`` may fall to -2.2 ps at SS,
+-11.0 ps at TT and -13.7 ps at FF with an ideal edge (-10.6, -17.0 and -18.0
+ps with the assumed ``BUFx2`` driver), and the maximum may rise to 9.68 ns
+at every corner. At ``scan_out`` the minimum output delay may fall to
+-139.0, -90.5 and -63.7 ps and the maximum may rise to 9.56, 9.68 and 9.76
+ns. The constraints give 0 and 3 ns at both. The figures come from the same
+timer sessions as those of section 1.1.
+
 5 Exceptions at the Ports
 =========================
 
@@ -151,8 +214,8 @@ The stand-alone SDC of each mode (section 10) holds these lines as written.
 Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every
 output to drive 2 fF. The top must buffer an output next to the pin where
 its load exceeds 2 fF. A stronger driver on an input only helps setup. Hold
-at the ``scan_in`` pins in shift mode is thin (+5.1 ps at SS with the assumed
-driver, +1.7 ps with an ideal edge, in the hand-off views of run views-2),
+at the ``scan_in`` pins in shift mode is thin (+10.6 ps at SS with the assumed
+driver, +2.2 ps with an ideal edge, on the layout of run park-1),
 so the top's scan-input path must not arrive earlier than a ``BUFx2`` driver
 would.
 
