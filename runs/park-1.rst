@@ -26,7 +26,12 @@ Fix. The park pair and the link SRAMs above it are lifted by 19.44 um,
 the height left above the link SRAMs on the 2.16 um grid, so that a strip of
 tapped rows runs under the pair from the south-west strip to the east
 region. A trial with that strip under a soft placement blockage, as a
-routing channel only, placed at -70.8 ps and was not taken further.
+routing channel only, placed at -70.8 ps and was not taken further. A
+second trial on top of the lift made the region boxes of the way read
+registers 18 um high, where they are 12 um, to spread the crossings over
+the data SRAMs of ways 1 and 2 over more M6 tracks. It placed at -76.6 ps
+and ended global routing with 79 tracks over, 57 of them over those SRAMs,
+so the boxes stay at 12 um.
 
 The following table compares the two layouts, from the same netlist.
 
