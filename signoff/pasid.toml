@@ -194,3 +194,25 @@ needs   = ["build/pasid/place/pasid.v"]
 build   = "sed -i -f tests/cases/faults/scan_lockup_in_sync.sed build/pasid/place/pasid.v && grep -q scan_lockup_sync build/pasid/place/pasid.v"
 command = "make check-scan"
 says    = "u_csr.u_ack_sync.meta$_DFF_P_ is followed by scan_lockup_sync"
+
+# A hif reset that falls in a stream of headers: the pair that the host
+# register takes at its first edge must not reach the host (reset_hif).
+[[fault]]
+patch = "tests/cases/faults/host_valid_in_reset.patch"
+fails = "bench"
+
+# Credits and completions offered while the host port is closed, up to the
+# edge at which it opens, must not count (reset_hif).
+[[fault]]
+patch = "tests/cases/faults/host_credit_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/host_completion_in_reset.patch"
+fails = "bench"
+
+# A prq reset that falls while a page request waits on the port must take
+# page_req_valid low at its second edge (reset_prq).
+[[fault]]
+patch = "tests/cases/faults/page_request_in_reset.patch"
+fails = "bench"

@@ -54,6 +54,7 @@ module pasid_tb;
   logic                    prq_rst_n;
   logic                    reg_rst_n;
   logic                    scan_mode;
+  logic                    scan_en;
   logic                    reg_port_clk;
   logic                    prq_port_clk;
   logic [SCAN_CHAINS-1:0]  scan_out;
@@ -122,8 +123,10 @@ module pasid_tb;
   end
 
   // the register master and the page responder follow the clock selects
-  initial
+  initial begin
     scan_mode = 1'b0;
+    scan_en   = 1'b0;
+  end
 
   assign reg_port_clk = scan_mode ? scan_clk : reg_clk;
   assign prq_port_clk = scan_mode ? scan_clk : prq_clk;
@@ -154,7 +157,7 @@ module pasid_tb;
     .prq_rst_n       (prq_rst_n),
     .reg_rst_n       (reg_rst_n),
     .scan_mode       (scan_mode),
-    .scan_en         (1'b0),
+    .scan_en         (scan_en),
     .scan_in         ('0),
     .scan_out        (scan_out),
     .intake_valid    (intake_valid),
@@ -242,6 +245,17 @@ module pasid_tb;
       $display("BENCH FAIL");
       $finish;
     end
+
+  // --------------------------------------------------------------------------
+  // Scan enable
+  // --------------------------------------------------------------------------
+
+  // Every run is functional, scan_mode included, so the chains never shift.
+  // The false paths of the functional constraints into the scan inputs rest
+  // on it.
+  always @(scan_en or posedge core_clk)
+    if ($realtime > 0.0 && scan_en !== 1'b0)
+      fail($sformatf("scan_en is %b in a functional run", scan_en));
 
   // ==========================================================================
   // Common steps
@@ -706,6 +720,64 @@ module pasid_tb;
       u_host.delay_of.delete(handles[i]);
   endtask
 
+  // Eight queues each wait alone on their own handle of the set, fetched in
+  // queue order. The first fetch completes last and the others back to back,
+  // one hif_clk cycle apart. The head woken by the second fetch's fill then
+  // looks up while the next fills write the set, so its lookup is flagged,
+  // and it must keep the hold of its way, for which no other head waits,
+  // while the last fills look for victims.
+  task automatic setfill_single_round(int first);
+    logic [31:0] handles [$];
+    int          queues  [$];
+    int          waited;
+    int          fetches_max;
+    for (int i = 0; i < 8; i++) begin
+      handles.push_back(stim.add_context_in(setfill_set, stim.new_pasid(), 1'b1));
+      queues.push_back((first + i) % QUEUES);
+    end
+    u_host.clear_counts();
+    model.clear_waits();
+    u_host.hold_all = 1'b1;
+    foreach (handles[i]) begin
+      u_host.delay_of[handles[i]] = 2;
+      send(queues[i], handles[i], 1'b0);
+    end
+    for (int k = 0; k < 4; k++)
+      foreach (queues[i])
+        send(queues[i], any_warm(), 1'b0);
+    wait_sent(8000);
+    waited = 0;
+    while (u_host.outstanding() < 8 && waited < 2000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    wait_cycles(100);
+    if (u_host.outstanding() != 8 || u_host.fetch_count != 8)
+      fail($sformatf("setfill single_%0d: %0d fetches in flight for 8 handles of set %0d", first,
+                     u_host.outstanding(), setfill_set));
+
+    for (int i = 1; i < 8; i++)
+      u_host.schedule(handles[i], i);
+    u_host.schedule(handles[0], 8);
+    u_host.hold_all = 1'b0;
+    drain(40000);
+
+    fetches_max = 0;
+    foreach (handles[i])
+      if (u_host.fetches_of[handles[i]] > fetches_max)
+        fetches_max = u_host.fetches_of[handles[i]];
+    $display("MEASURE setfill single_%0d handles 8 fetches %0d fetches_per_handle_max %0d window_max %0d wait_max %0d",
+             first, u_host.fetch_count, fetches_max, model.fetch_window_max, model.outcome_wait_max);
+    if (fetches_max > setfill_fetches_max)
+      setfill_fetches_max = fetches_max;
+    if (model.fetch_window_max > setfill_window_max)
+      setfill_window_max = model.fetch_window_max;
+    if (model.outcome_wait_max > setfill_wait_max)
+      setfill_wait_max = model.outcome_wait_max;
+    foreach (handles[i])
+      u_host.delay_of.delete(handles[i]);
+  endtask
+
   // The rounds run at the end of the miss run, on the contexts it warmed up.
   task automatic setfill_rounds();
     int delays [$];
@@ -765,6 +837,12 @@ module pasid_tb;
         delays.push_back(1 + refetch * i);
       setfill_round($sformatf("rotation_%0d", refetch), delays, refetch, 12, 0, 50);
     end
+
+    // every queue in turn alone on the handle whose fill comes first
+    model.check_woken = 1'b1;
+    for (int queue = 0; queue < QUEUES; queue++)
+      setfill_single_round((queue + QUEUES - 1) % QUEUES);
+    model.check_woken = 1'b0;
 
     $display("FIGURE setfill_fetches_per_handle_max %0d", setfill_fetches_max);
     $display("FIGURE setfill_request_fetches_max %0d", setfill_window_max);
@@ -1479,6 +1557,8 @@ module pasid_tb;
     logic [31:0] slow [$];
     longint      base;
     int          held;
+    int          offers;
+    int          waited;
     u_host.pool           = 24;
     u_host.delay_min      = 20;
     u_host.delay_max      = 90;
@@ -1490,36 +1570,51 @@ module pasid_tb;
     warm_up(16);
     slow.push_back(any_warm());
     clear_counters();
-    traffic_mix(2500, slow);
 
     for (int pulse = 0; pulse < 2; pulse++) begin
+      traffic_mix(1500, slow);
       wait_cycles(1200);
       if (u_host.outstanding() == 0)
         $display("NOTE no fetch in flight at hif reset %0d", pulse);
-      #(random_range(0, 1700) * 1ps);
+
+      // The reset falls in a stream of headers, clear of the setup window
+      // of the next hif_clk edge, so that the pair taken at its first edge
+      // meets the port gate.
+      waited = 0;
+      do begin
+        @(posedge hif_clk);
+        waited++;
+      end while (host_hdr_valid === 2'b00 && waited < 4000);
+      if (host_hdr_valid === 2'b00)
+        fail($sformatf("no header leaving when hif reset %0d falls", pulse));
+      #(random_range(1, 1670) * 1ps);
       hif_rst_n = 1'b0;
-      u_host.noise_in_reset = 1'b1;
+      offers = u_host.opening_offers;
+      u_host.offer_closed = 1'b1;
       wait_cycles(random_range(20, 60));
-      u_host.noise_in_reset = 1'b0;
 
       // a stale completion is due at the first edge that takes one
       u_host.forge_completion();
-      wait_cycles(4);
-      #(random_range(0, 1700) * 1ps);
+      @(posedge hif_clk);
+      #(random_range(1, 1670) * 1ps);
       hif_rst_n = 1'b1;
       wait_cycles(20);
+      u_host.offer_closed = 1'b0;
       $display("MEASURE hif_open credit_edge %0d completion_edge %0d", u_host.first_credit_edge,
                u_host.first_completion_edge);
       if (u_host.first_credit_edge != HIF_TAKE_EDGE + int'(u_host.hif_edges.late) ||
           u_host.first_completion_edge != HIF_TAKE_EDGE + int'(u_host.hif_edges.late))
         fail($sformatf("first credit at hif_clk edge %0d and completion at edge %0d after the hif reset",
                        u_host.first_credit_edge, u_host.first_completion_edge));
+      if (u_host.opening_offers != offers + 1)
+        fail("no credit and completion offered at the edge that the host port opens");
     end
     drain(60000);
+    $display("MEASURE stale_completions %0d offered_while_closed %0d", u_host.stale_sent, u_host.closed_offers);
     expect_reg(R_CPL_DROPPED, 32'(u_host.stale_sent));
-    $display("MEASURE stale_completions %0d", u_host.stale_sent);
 
-    // the credits taken in the first cycle after the reset all count
+    // the credits taken in the first cycle after the reset all count, and
+    // none offered while the port was closed
     u_host.auto_return = 1'b0;
     held = u_host.credits_held();
     base = u_host.received;
@@ -1548,26 +1643,48 @@ module pasid_tb;
     u_intake.gap_percent = 20;
     warm_up(16);
     clear_counters();
-    for (int i = 0; i < 8; i++)
-      slow.push_back(stim.add_context(1'b0));
-    for (int i = 0; i < 2000; i++) begin
-      int queue;
-      queue = int'(random_below(QUEUES));
-      if (chance(75))
-        send(queue, any_warm(), 1'b0);
-      else
-        send(queue, slow[random_below(slow.size())], 1'b0);
-    end
 
     for (int pulse = 0; pulse < 2; pulse++) begin
+
+      // hits, with misses on contexts that are not resident yet
+      for (int i = 0; i < 6; i++)
+        slow.push_back(stim.add_context(1'b0));
+      for (int i = 0; i < 1000; i++) begin
+        int queue;
+        int pick;
+        queue = int'(random_below(QUEUES));
+        pick  = slow.size() - 6 + int'(random_below(6));
+        if (chance(75))
+          send(queue, any_warm(), 1'b0);
+        else
+          send(queue, slow[pick], 1'b0);
+      end
       waited = 0;
       while (u_page.waiting() < 2 && waited < 8000) begin
         wait_cycles(8);
         waited += 8;
       end
       wait_cycles(random_range(0, 200));
-      #(random_range(0, 1900) * 1ps);
+
+      // The reset falls while a page request waits on the port, clear of
+      // the setup window of the next prq_clk edge, so that the request is
+      // still offered at its first edge.
+      for (int i = 0; i < 3; i++) begin
+        slow.push_back(stim.add_context(1'b0));
+        send(int'(random_below(QUEUES)), slow[$], 1'b0);
+      end
+      u_page.hold_requests = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge prq_clk);
+        waited++;
+      end while (page_req_valid !== 1'b1 && waited < 8000);
+      if (page_req_valid !== 1'b1)
+        fail($sformatf("no page request waiting on the port when prq reset %0d falls", pulse));
+      #(random_range(1, 1890) * 1ps);
       prq_rst_n = 1'b0;
+      @(posedge prq_clk);
+      u_page.hold_requests = 1'b0;
       wait_cycles(random_range(24, 80));
       #(random_range(0, 1900) * 1ps);
       prq_rst_n = 1'b1;

@@ -45,7 +45,7 @@ module pasid_tb_host
   int          credit_edge = 10;
   int          completion_edge = 10;
   real         core_period_ns = 0.8889;
-  bit          noise_in_reset = 1'b0;
+  bit          offer_closed = 1'b0;
   int          delay_min = 2;
   int          delay_max = 12;
   bit          hold_all = 1'b0;
@@ -84,6 +84,9 @@ module pasid_tb_host
   int          error_fills = 0;
   int          outstanding_max = 0;
   logic [7:0]  last_tag = '0;
+  logic [7:0]  closed_tag = '0;
+  int          closed_offers = 0;
+  int          opening_offers = 0;
 
   bit          measuring = 1'b0;
   int          measured = 0;
@@ -253,6 +256,21 @@ module pasid_tb_host
   endfunction
 
   // --------------------------------------------------------------------------
+  // Offers on a closed port
+  // --------------------------------------------------------------------------
+
+  // Both credit bits and a completion with a tag of the fetches before the
+  // reset, sampled at the next edge. None of them may count.
+  function automatic void offer_on_closed_port();
+    host_credit     <= 2'b11;
+    host_cpl_valid  <= 1'b1;
+    host_cpl_tag    <= closed_tag;
+    host_cpl_status <= CPL_OK;
+    host_cpl_data   <= random64();
+    closed_offers++;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Host clock
   // --------------------------------------------------------------------------
 
@@ -313,6 +331,7 @@ module pasid_tb_host
 
     if (!hif_rst_n) begin
       if (!reset_before) begin
+        closed_tag = last_tag;
         hif_epoch++;
         generation++;
         generation_moved = 1'b1;
@@ -325,9 +344,22 @@ module pasid_tb_host
         first_completion_edge = 0;
       end
 
-      // credits are ignored from the second edge of the reset
-      host_credit    <= noise_in_reset && hif_edges.past(1) ? 2'b11 : 2'b00;
-      host_cpl_valid <= 1'b0;
+      // credits and completions are ignored from the second edge of the reset
+      if (offer_closed && hif_edges.past(1)) begin
+        offer_on_closed_port();
+      end else begin
+        host_credit    <= 2'b00;
+        host_cpl_valid <= 1'b0;
+      end
+    end else if (offer_closed && hif_edges.count < HIF_OPEN_EDGE) begin
+
+      // and up to the edge at which the port opens
+      if (reset_before)
+        owed += pool;
+      released = 1'b1;
+      if (hif_edges.count == HIF_OPEN_EDGE - 1)
+        opening_offers++;
+      offer_on_closed_port();
     end else begin
       logic [1:0] bits;
       int         count;

@@ -55,6 +55,7 @@ module pasid_tb_page
   bit          hold_pasid [logic [19:0]];
   int          next_code [logic [19:0]];
   bit          noise_in_reset = 1'b0;
+  bit          hold_requests = 1'b0;
 
   // --------------------------------------------------------------------------
   // State and tallies
@@ -335,7 +336,7 @@ module pasid_tb_page
       page_req_ready <= 1'b1;
     end else begin
       released = 1'b1;
-      page_req_ready <= chance(ready_percent);
+      page_req_ready <= chance(ready_percent) && !hold_requests;
       if (!presenting) begin
         int ready [$];
         ready.delete();

@@ -89,9 +89,11 @@ module pasid_scan_tb;
   int mismatched [CHAINS];
   int unknown    [CHAINS];
   int failures;
+  int enable_low;
 
   initial begin
-    longest = 0;
+    longest    = 0;
+    enable_low = 0;
     for (int c = 0; c < CHAINS; c++) begin
       longest = CHAIN_LENGTH[c] > longest ? CHAIN_LENGTH[c] : longest;
       checked[c]    = 0;
@@ -101,6 +103,20 @@ module pasid_scan_tb;
 
     for (int cycle = 1; cycle <= longest + PATTERN; cycle++) begin
       @(negedge scan_clk);
+
+      // every SE pin held high while the chains shift
+      if (scan_enables !== {ENABLES{1'b1}}) begin
+        if (enable_low == 0) begin
+          for (int e = 0; e < ENABLES; e++) begin
+            if (scan_enables[e] !== 1'b1) begin
+              $display("scan: SE net %s is %b in shift cycle %0d", ENABLE_NAME[e], scan_enables[e], cycle);
+              break;
+            end
+          end
+        end
+        enable_low++;
+      end
+
       for (int c = 0; c < CHAINS; c++) begin
         automatic int source = cycle - CHAIN_LENGTH[c];
         if (source >= 1 && source <= PATTERN) begin
@@ -129,7 +145,11 @@ module pasid_scan_tb;
                checked[c], mismatched[c], unknown[c]);
       if (checked[c] != PATTERN || mismatched[c] != 0 || unknown[c] != 0) failures++;
     end
-    if (failures != 0) begin
+    $display("scan enable nets %0d, shift cycles with one of them not high %0d of %0d", ENABLES, enable_low,
+             longest + PATTERN);
+    if (enable_low != 0) begin
+      $error("SCAN SHIFT FAIL: scan enable not held high while the chains shift");
+    end else if (failures != 0) begin
       $error("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
     end else begin
       $display("SCAN SHIFT PASS");
