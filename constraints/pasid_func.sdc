@@ -168,7 +168,9 @@ if {[llength $scan_inputs]} {
   set_max_delay 888.9 -ignore_clock_latency -to [concat $scan_inputs $lockup_inputs]
 }
 
-# Same scan inputs: no functional edge captures them.
+# Same scan inputs: no functional edge captures them. The case analysis rests
+# on scan_en staying 0, which the testbench asserts in every functional run
+# (tb/pasid_tb.sv, scan enable check).
 if {[llength $scan_inputs]} {
   set_false_path -hold -to [concat $scan_inputs $lockup_inputs]
 }

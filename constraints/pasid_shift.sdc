@@ -91,7 +91,8 @@ set_false_path -hold -from $reset_ports
 # constant 1 at every scan flip-flop and its own mux passes SI alone, so
 # nothing that reaches D is captured while the chains shift. Without this the
 # functional paths between domains, whose trees differ on scan_clk, read as
-# hold misses.
+# hold misses. The scan shift simulation (make check-scan) fails if any net
+# on an SE pin drops while the chains shift.
 set flop_data_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
 if {[llength $flop_data_pins]} {
   set_false_path -to $flop_data_pins
