@@ -615,6 +615,7 @@ The block relies on the rules below from the blocks around it.
    to a page request sent before its reset.
 5. Software flushes the table after it changes an entry of the host table.
 6. After ``hif_rst_n`` rises, the controller returns no credit and no
-   completion before the sixth ``hif_clk`` edge (7.1).
+   completion before the sixth ``hif_clk`` edge (7.1). The closed port
+   ignores one returned earlier, which is then lost.
 7. The page request handler updates the host table entry before it sends a
    successful page response for it.
