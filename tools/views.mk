@@ -18,11 +18,12 @@ HOLD_REPORT  := $(BUILD)/hold/$(DESIGN)_hold.rpt
 
 LAYOUT_VIEWS := $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SUPPLY_NETLIST) $(HOLD_REPORT)
 
-# run_view NAME, ENV, SCRIPT: one laypnr session on the final database,
-# which reads no SDC unless the script does
+# run_view NAME, ENV, SCRIPT, OWN: one laypnr session on the final database,
+# which reads no SDC unless the script does. OWN adds laypnr commands of its
+# own ahead of the script.
 define run_view
 	@mkdir -p $(@D)
-	@printf '%s\n' 'source flow/setup.tcl' $(PNR_OWN) 'source $(3)' > $(@D)/run.tcl
+	@printf '%s\n' 'source flow/setup.tcl' $(PNR_OWN) $(4) 'source $(3)' > $(@D)/run.tcl
 	@echo "$(1): laypnr, $(NUM_CORES) threads"
 	@start=$$(date +%s); \
 	FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(@D) ODB_FILE=$(abspath $(FINAL_DB)) $(2) \
@@ -63,12 +64,19 @@ endef
 $(eval $(call model_sdc,func,$(SDC_FUNC)))
 $(eval $(call model_sdc,shift,$(SDC_SHIFT)))
 
+# laypnr times the inputs of a gate that carry one signal as switching
+# together, and the sign-off timer times them one at a time. The clock selects
+# (OA222x2, the clock on B2 and C2) then came out 3.3 ps slower at SS and some
+# early data edges 6 ps faster, so the hold arcs of the model grew by 2 to
+# 11 ps. The models are written with the inputs timed one at a time.
+MODEL_OWN := 'set_joint_inputs 0'
+
 # corner_view MODE, CORNER: the model and the parasitics of one session
 define corner_view
 $(BUILD)/timing/$(1)_$(2)/$(DESIGN)_$(1)_$(2).lib $(BUILD)/timing/$(1)_$(2)/$(DESIGN)_$(2).spef &: \
-    $(FINAL_DEF) $(PNR_COMMON) $(BUILD)/timing/$(DESIGN)_$(1)_model.sdc flow/timing_model.tcl
+    $(FINAL_DEF) $(PNR_COMMON) $(BUILD)/timing/$(DESIGN)_$(1)_model.sdc flow/timing_model.tcl tools/views.mk
 	$$(call run_view,timing_$(1)_$(2),CORNERS=$(2) MODEL_MODE=$(1) \
-	  MODEL_SDC=$(abspath $(BUILD)/timing/$(DESIGN)_$(1)_model.sdc),flow/timing_model.tcl)
+	  MODEL_SDC=$(abspath $(BUILD)/timing/$(DESIGN)_$(1)_model.sdc),flow/timing_model.tcl,$(MODEL_OWN))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,func,$(corner))))
 $(foreach corner,$(SHIFT_CORNERS),$(eval $(call corner_view,shift,$(corner))))
