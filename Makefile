@@ -202,33 +202,36 @@ check-sdc: $(SDC_PAIRS) scripts/views/compare_slack.tcl
 # Liberty model against the block
 # ----------------------------------------------------------------------------
 
-# At each corner the functional model and the routed block are timed with the
-# same stand-alone SDC. Every port arc must agree within 2% or 2 ps, the
+# At each corner of each mode the model and the routed block are timed with
+# the same stand-alone SDC. Every port arc must agree within 2% or 2 ps, the
 # larger. LIB_EDIT names a sed script that alters the copies of the models
 # (tests/cases/views).
 LIB_EDIT      ?=
 LIB_CHECK_DIR := $(CHECKS_DIR)/liberty
 LIB_CHECKED   := $(LIB_CHECK_DIR)/$(if $(LIB_EDIT),$(basename $(notdir $(LIB_EDIT))),written)
 
+# liberty_check MODE, CORNER
 define liberty_check
-$(LIB_CHECK_DIR)/block/$(1).log: $(SDC_DIR)/$(DESIGN)_func_$(1).sdc $(FINAL_NETLIST) \
-    $(BUILD)/timing/func_$(1)/$(DESIGN)_$(1).spef scripts/views/port_timing.tcl scripts/views/read_block.tcl
+$(LIB_CHECK_DIR)/block/$(1)_$(2).log: $(SDC_DIR)/$(DESIGN)_$(1)_$(2).sdc $(FINAL_NETLIST) \
+    $(BUILD)/timing/func_$(2)/$(DESIGN)_$(2).spef scripts/views/port_timing.tcl scripts/views/read_block.tcl
 	@mkdir -p $$(@D)
-	@$(call view_env,$(1)) PORT_SIDE=block CHECK_SDC=$$< $(STA_RUN) scripts/views/port_timing.tcl > $$@ 2>&1 \
+	@$(call view_env,$(2)) PORT_SIDE=block VIEW_MODE=$(1) CHECK_SDC=$$< $(STA_RUN) scripts/views/port_timing.tcl > $$@ 2>&1 \
 	  || { tail -20 $$@; mv $$@ $$@.failed; echo "check-liberty: the session failed, see $$@.failed" >&2; exit 1; }
 
-$(LIB_CHECKED)/$(1).log: $(BUILD)/timing/func_$(1)/$(DESIGN)_func_$(1).lib $(SDC_DIR)/$(DESIGN)_func_$(1).sdc \
+$(LIB_CHECKED)/$(1)_$(2).log: $(BUILD)/timing/$(1)_$(2)/$(DESIGN)_$(1)_$(2).lib $(SDC_DIR)/$(DESIGN)_$(1)_$(2).sdc \
     $(LIB_EDIT) scripts/views/port_timing.tcl
 	@mkdir -p $$(@D)
-	@sed $(if $(LIB_EDIT),-E -f $(LIB_EDIT),-n p) $$< > $$(@D)/$(DESIGN)_func_$(1).lib
-	@$(call view_env,$(1)) PORT_SIDE=model CHECK_SDC=$(SDC_DIR)/$(DESIGN)_func_$(1).sdc \
-	  MODEL_LIB=$$(@D)/$(DESIGN)_func_$(1).lib PORT_SCRATCH=$$(@D) \
+	@sed $(if $(LIB_EDIT),-E -f $(LIB_EDIT),-n p) $$< > $$(@D)/$(DESIGN)_$(1)_$(2).lib
+	@$(call view_env,$(2)) PORT_SIDE=model VIEW_MODE=$(1) CHECK_SDC=$(SDC_DIR)/$(DESIGN)_$(1)_$(2).sdc \
+	  MODEL_LIB=$$(@D)/$(DESIGN)_$(1)_$(2).lib PORT_SCRATCH=$$(@D) \
 	  $(STA_RUN) scripts/views/port_timing.tcl > $$@ 2>&1 \
 	  || { tail -20 $$@; mv $$@ $$@.failed; echo "check-liberty: the session failed, see $$@.failed" >&2; exit 1; }
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,func,$(corner))))
+$(foreach corner,$(SHIFT_CORNERS),$(eval $(call liberty_check,shift,$(corner))))
 
-LIB_PAIRS := $(foreach corner,$(VIEW_CORNERS),$(LIB_CHECK_DIR)/block/$(corner).log $(LIB_CHECKED)/$(corner).log)
+LIB_PAIRS := $(foreach corner,$(VIEW_CORNERS),$(LIB_CHECK_DIR)/block/func_$(corner).log $(LIB_CHECKED)/func_$(corner).log) \
+             $(foreach corner,$(SHIFT_CORNERS),$(LIB_CHECK_DIR)/block/shift_$(corner).log $(LIB_CHECKED)/shift_$(corner).log)
 
 .PHONY: check-liberty
 check-liberty: $(LIB_PAIRS) scripts/views/compare_ports.tcl

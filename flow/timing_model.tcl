@@ -31,6 +31,13 @@ set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
+# The model leaves out every exception given with -to. Shift mode false-paths
+# the D pin of every scan flip-flop, so the session removes those setup and
+# hold checks instead, and the model then leaves them out as well.
+if {$mode eq "shift"} {
+  set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ SDF*"]
+}
+
 # loads of the SDC are timed only once the parasitics are read again
 read_spef $results/${design}_$corner.spef
 

@@ -4,7 +4,7 @@
 # ============================================================================
 
 # usage: compare_ports.tcl BLOCK_LOG MODEL_LOG ...
-# Each pair holds the port-arc lines of one corner, block first.
+# Each pair holds the port-arc lines of one mode at one corner, block first.
 set logs $argv
 if {[llength $logs] == 0 || [llength $logs] % 2} {
   puts "compare_ports: give the logs in pairs"
@@ -19,14 +19,14 @@ proc read_arcs {log} {
   set channel [open $log]
   set text [read $channel]
   close $channel
-  if {![regexp -line {^port-note \S+: \d+ arcs at (\S+)$} $text -> corner]} { return "" }
+  if {![regexp -line {^port-note \S+: \d+ arcs at (\S+) in (\S+)$} $text -> corner mode]} { return "" }
   set arcs {}
   foreach line [regexp -all -inline -line {^port-arc .*$} $text] {
     lassign $line - name direction kind value slack
     set side [expr {[regexp {^(setup|through_max|clock_to_output_max|none_max)$} $kind] ? "max" : "min"}]
     dict set arcs [list $name $side] [list $direction $kind $value]
   }
-  return [list $corner $arcs]
+  return [list "$mode $corner" $arcs]
 }
 
 # bus bits are listed once, by bus
@@ -40,7 +40,7 @@ proc buses {names} {
 }
 
 set failures 0
-puts [format "%-6s %7s %7s %11s %9s %9s  %s" corner arcs failed "worst ps" "no arc" "model only" result]
+puts [format "%-9s %7s %7s %11s %9s %9s  %s" view arcs failed "worst ps" "no arc" "model only" result]
 set details {}
 set notes   {}
 foreach {block_log model_log} $logs {
@@ -70,7 +70,7 @@ foreach {block_log model_log} $logs {
     incr compared
     if {$other eq "" || [lindex $other 1] ne $kind} {
       incr failed
-      lappend details [format "%-6s %-24s %-22s block %9.3f  model %s" $corner $name $kind $value \
+      lappend details [format "%-9s %-24s %-22s block %9.3f  model %s" $corner $name $kind $value \
         [expr {$other eq "" ? "missing" : [lindex $other 1]}]]
       continue
     }
@@ -79,12 +79,12 @@ foreach {block_log model_log} $logs {
     set worst [expr {max($worst, $difference)}]
     if {$difference > $allowed} {
       incr failed
-      lappend details [format "%-6s %-24s %-22s block %9.3f  model %9.3f" $corner $name $kind $value [lindex $other 2]]
+      lappend details [format "%-9s %-24s %-22s block %9.3f  model %9.3f" $corner $name $kind $value [lindex $other 2]]
     }
   }
   if {$compared == 0} { incr failed }
   if {$failed} { incr failures }
-  puts [format "%-6s %7d %7d %11.3f %9d %9d  %s" $corner $compared $failed $worst [llength $none] [llength $extra] \
+  puts [format "%-9s %7d %7d %11.3f %9d %9d  %s" $corner $compared $failed $worst [llength $none] [llength $extra] \
     [expr {$failed ? "FAIL" : "pass"}]]
   lappend notes "$corner: no arc in the block (an exception or no timed path): [buses [lmap item $none { lindex $item 0 }]]"
   if {[llength $extra]} {

@@ -4,6 +4,7 @@
 
 set view   $::env(PORT_SIDE)
 set corner $::env(VIEW_CORNER)
+set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "pasid"}]
 
 # ----------------------------------------------------------------------------
@@ -182,4 +183,4 @@ foreach {direction ports option} [list input [all_inputs] -from output [all_outp
     }
   }
 }
-puts "port-note $view: $arcs arcs at [string toupper $corner]"
+puts "port-note $view: $arcs arcs at [string toupper $corner] in $mode"
