@@ -300,20 +300,24 @@ carry no OCV derate, and the top applies its own 5% to them as to any cell.
 The setup and hold arcs already include the block's derates. The shift model
 is written at SS and FF only, which bound setup and hold on the 10 ns
 ``scan_clk``. The models leave out every exception with ``-through`` or
-``-to`` (section 5). In the ``func`` model, ``scan_out`` therefore has an
+``-to`` (section 5), except the D-pin checks of the ``shift`` model below. In the ``func`` model, ``scan_out`` therefore has an
 ordinary clock-to-output arc, and the resets and the held register-port
 fields keep a setup arc against ``core_clk``.
 
 ``check-liberty`` compares the model's port arcs with a timer session on the
-routed netlist and its parasitics at each corner. Setup arcs agree within
-0.3 ps and minimum clock-to-output within 0.5 ps, but in the release layout
-94, 88 and 84 of the 1,344 arcs at SS, TT and FF are hold arcs of the model
-larger than the block's by more than the 2 ps or 2% bound, most by about
-2.8 ps and ``page_rsp_valid`` and ``page_req_ready`` by 9 ps, so the check
-fails. The layout tool that writes
-the model times the clock select on the late clock path 3.3 ps slower at SS
-than the sign-off timer does. The error makes the model's hold arcs
-pessimistic, which is the safe side for the top.
+routed netlist and its parasitics in each mode and corner, and each arc must
+agree within 2 ps or 2%, the larger. The layout tool that writes the models
+times the inputs of a gate that carry one signal as switching together,
+which made the clock selects 3.3 ps slower and some early data edges 6 ps
+faster than the sign-off timer reads them. The models are therefore written
+with every input timed alone. In the ``shift`` session the D-pin checks of
+the scan flip-flops are disabled before the model is written, since the
+writer would otherwise keep the checks that the shift constraints cut with
+``-to``. In run views-3 every arc agreed, the worst by 0.84 ps (``shift`` at
+SS). In ``shift``, 666 arcs on 333 ports (the ``host_hdr`` outputs and a few
+scan ports) exist in the model only. Their registers sit behind clock gates
+whose test enable is held at 1, through which the timer passes no clock
+edge, so the check has no figure of the block to compare them with.
 
 The SDC files are written from the project's constraints for each mode and
 corner. The project's constraints count each port budget from the mean clock
