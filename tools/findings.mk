@@ -1,0 +1,16 @@
+# ============================================================================
+# findings.mk: simulator commands of the findings cases
+# ============================================================================
+
+POPPY         ?= poppy
+VERILATOR     ?= verilator
+FINDINGS_JOBS ?= 2
+
+# findings_sim FILELIST,TOP,PLUSARGS: four-state run
+findings_sim = $(POPPY) sim -f $(1) --top $(2) --seed 1 $(3)
+
+# findings_build FILELIST,TOP,DIR: two-state build, as sign-off makes it
+findings_build = $(VERILATOR) --binary --timing -Wno-fatal -j $(FINDINGS_JOBS) --top-module $(2) -Mdir $(3) -f $(1)
+
+# findings_run TOP,DIR,PLUSARGS: run of that build
+findings_run = $(2)/V$(1) $(3)
