@@ -35,6 +35,7 @@ include flow/config.mk
 include tools/tools.mk
 include model/model.mk
 include tb/unit.mk
+include tb/findings.mk
 
 ifneq ($(wildcard tools/pnr.mk),)
 include tools/pnr.mk

@@ -1105,7 +1105,16 @@ the response operation has been admitted and no later than its cycle 6.
 With four ways the context must first leave the table while its page
 request is pending, by four fills of other contexts of its set or by a
 flush, so that a request of another queue misses and fetches it. The
-counterexample is not yet a testbench case, and the RTL is unchanged.
+testbench case ``f2``, which ``make bench-findings`` runs outside the
+sign-off runs, builds this and drives the completion of that fetch one to
+seven ``hif_clk`` edges after the page response has been taken at the port.
+With seed 1 two of the seven reach the window, with the completion at the
+core in cycle 2 or 5 of the response and the fill admitted in its cycle 6.
+In both the woken heads send a second page request for the resident
+context, so the case fails in the four-state simulator and in Verilator.
+With every completion four edges later (``+cpl_late=4``) each fetch is
+marked stale by its response, no page request follows and the case fails
+with ``window not reached``. The RTL is unchanged.
 
 14.5 Decisions
 --------------

@@ -168,6 +168,31 @@ package pasid_ref_pkg;
            (desc[D_PRIV] && !(entry.priv && queue_priv));
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Table operations of one handle inside the block
+  // --------------------------------------------------------------------------
+
+  // Only the findings build binds the probe that fills this record, so in
+  // the sign-off runs it stays empty and no run reads it.
+  class pasid_window;
+    static bit          probed = 1'b0;
+    static logic [31:0] handle = '0;
+    static logic [7:0]  tag = '0;
+    static longint      response_taken = -1;
+    static longint      response_decided = -1;
+    static longint      completion_taken = -1;
+    static longint      fill_taken = -1;
+
+    static function void watch(logic [31:0] watched_handle, logic [7:0] watched_tag);
+      handle           = watched_handle;
+      tag              = watched_tag;
+      response_taken   = -1;
+      response_decided = -1;
+      completion_taken = -1;
+      fill_taken       = -1;
+    endfunction
+  endclass
+
   // ==========================================================================
   // Model
   // ==========================================================================

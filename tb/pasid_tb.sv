@@ -2133,6 +2133,141 @@ module pasid_tb;
   endtask
 
   // ==========================================================================
+  // Findings of the protocol models, outside the sign-off runs
+  // ==========================================================================
+
+  // Finding F2 (Specification, 14.4). A context that waits on its page
+  // request is evicted, and another queue fetches it again while the host
+  // still holds it as not resident. That completion is held and driven at
+  // hif_clk edge k after the page response transfer, one part for each k
+  // from 1 to F2_EDGES, so that some part lands in the window. After the
+  // response the waiters must fetch the entry as it is then (Interface, 5),
+  // so no page request may follow. The window is judged from the probe that
+  // the findings build binds into the ordering engine. +cpl_late=N drives
+  // every completion N edges later.
+  localparam int F2_EDGES  = 7;
+  localparam int F2_SETTLE = 600;
+
+  int f2_reached = 0;
+  int f2_broken  = 0;
+
+  task automatic f2_part(int edge_count);
+    logic [31:0] faulting;
+    logic [19:0] pasid;
+    logic [7:0]  tag;
+    int          set;
+    int          seen;
+    int          sent;
+    int          fetches;
+    int          waited;
+    longint      response_port;
+    longint      completion_port;
+    int          cycle_of_fill;
+    bit          in_window;
+
+    // a set of its own, a context that faults and its response held
+    do
+      set = int'(random_below(256));
+    while (stim.set_fill[set] != 0);
+    pasid    = stim.new_pasid();
+    faulting = stim.add_context_in(set, pasid, 1'b0);
+    u_page.hold_pasid[pasid] = 1'b1;
+    seen = u_page.requests_seen;
+    send(0, faulting, 1'b0);
+    wait_page_requests(seen + 1, 4000);
+
+    // six other contexts of the set evict it
+    for (int i = 0; i < 6; i++)
+      send(1 + i % 3, stim.add_context_in(set, stim.new_pasid(), 1'b1), 1'b0);
+    wait_sent(4000);
+    wait_cycles(400);
+
+    // another queue misses and fetches it, completion held
+    fetches = u_host.fetches_of[faulting];
+    u_host.hold_handle[faulting] = 1'b1;
+    send(4, faulting, 1'b0);
+    wait_sent(4000);
+    wait_cycles(200);
+    if (u_host.fetches_of[faulting] != fetches + 1) begin
+      fail($sformatf("F2 edge %0d: context %08h not evicted, %0d fetches", edge_count,
+                     faulting, u_host.fetches_of[faulting]));
+      u_host.hold_handle.delete(faulting);
+      u_page.hold_pasid.delete(pasid);
+      drain(20000);
+      return;
+    end
+    tag = u_host.last_tag;
+    pasid_window::watch(faulting, tag);
+
+    // page response, then the completion at the edge
+    sent = u_page.responses_sent;
+    seen = u_page.requests_seen;
+    u_page.hold_pasid.delete(pasid);
+    wait (u_page.responses_sent > sent);
+    response_port = u_page.response_cycle;
+    u_host.completion_cycle.delete(faulting);
+    u_host.release_at[faulting] = u_host.hif_cycle + longint'(edge_count);
+    waited = 0;
+    while (!u_host.completion_cycle.exists(faulting) && waited < F2_SETTLE) begin
+      wait_cycles(1);
+      waited++;
+    end
+    completion_port = u_host.completion_cycle.exists(faulting) ? u_host.completion_cycle[faulting] : -1;
+    wait_cycles(F2_SETTLE - waited);
+    u_host.hold_handle.delete(faulting);
+    u_host.release_at.delete(faulting);
+
+    cycle_of_fill = pasid_window::fill_taken < 0 || pasid_window::response_taken < 0 ? -1 :
+                    int'(pasid_window::fill_taken - pasid_window::response_taken) + 2;
+    in_window = pasid_window::fill_taken >= 0 && pasid_window::response_decided >= 0 &&
+                pasid_window::fill_taken >= pasid_window::response_decided - 1 &&
+                pasid_window::fill_taken <= pasid_window::response_decided;
+    $display("F2 edge %0d: response on the port at core cycle %0d, taken %0d, decided %0d",
+             edge_count, response_port, pasid_window::response_taken, pasid_window::response_decided);
+    $display("F2 edge %0d: completion on the port from %0d, taken %0d, fill taken %0d (response cycle %0d), %0s",
+             edge_count, completion_port, pasid_window::completion_taken, pasid_window::fill_taken, cycle_of_fill,
+             in_window ? "in the window" : "outside the window");
+    if (in_window)
+      f2_reached++;
+
+    // no page request for the context once the host holds it as resident
+    if (u_page.requests_seen != seen) begin
+      f2_broken++;
+      fail($sformatf("finding F2: %0d page requests for context %08h after its page response, with the context resident",
+                     u_page.requests_seen - seen, faulting));
+    end
+    drain(20000);
+  endtask
+
+  task automatic test_f2();
+    int late;
+    if (!$value$plusargs("cpl_late=%d", late))
+      late = 0;
+    u_host.delay_min = 2;
+    u_host.delay_max = 12;
+    u_page.delay_min = 20;
+    u_page.delay_max = 80;
+    power_on();
+    setup(1'b1, 8);
+    for (int k = 1; k <= F2_EDGES; k++)
+      f2_part(k + late);
+
+    if (!pasid_window::probed)
+      fail("finding F2: no probe bound in the block, so the window cannot be judged");
+    if (f2_reached == 0) begin
+      $display("FINDING F2 window not reached");
+      fail("finding F2: window not reached, no fill was taken in cycle 6 or 7 of its response");
+    end else if (f2_broken > 0) begin
+      $display("FINDING F2 reproduced, %0d parts in the window, %0d with a second page request",
+               f2_reached, f2_broken);
+    end else begin
+      $display("FINDING F2 not reproduced, %0d parts in the window", f2_reached);
+    end
+    check_emitted();
+    check_errors();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2162,6 +2297,7 @@ module pasid_tb;
       "reset_reg":  test_reset_reg();
       "ecc":        test_ecc();
       "csr":        test_csr();
+      "f2":         test_f2();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

@@ -53,6 +53,7 @@ module pasid_tb_host
   int          delay_of [logic [31:0]];
   bit          hold_handle [logic [31:0]];
   longint      hold_older [logic [31:0]];
+  longint      release_at [logic [31:0]];
   logic [1:0]  script [$];
 
   // --------------------------------------------------------------------------
@@ -94,6 +95,7 @@ module pasid_tb_host
   longint      measure_last = 0;
   int          watch_queue = -1;
   longint      watch_cycles [$];
+  longint      completion_cycle [logic [31:0]];
 
   initial begin
     host_credit     = '0;
@@ -151,6 +153,13 @@ module pasid_tb_host
     fetch.hif_epoch  = -1;
     fetch.core_epoch = core_epoch;
     fetches.push_back(fetch);
+  endfunction
+
+  // A held handle goes from the hif_clk cycle given in release_at
+  function automatic bit held(logic [31:0] handle);
+    if (release_at.exists(handle) && release_at[handle] <= hif_cycle)
+      return 1'b0;
+    return hold_all || hold_handle.exists(handle);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -393,7 +402,7 @@ module pasid_tb_host
       // one completion, picked at random among those due
       ready.delete();
       foreach (fetches[i])
-        if (fetches[i].due <= hif_cycle && !hold_all && !hold_handle.exists(fetches[i].handle) &&
+        if (fetches[i].due <= hif_cycle && !held(fetches[i].handle) &&
             !(hold_older.exists(fetches[i].handle) && fetches[i].arrival <= hold_older[fetches[i].handle]) &&
             hif_edges.past(completion_edge - 1))
           ready.push_back(i);
@@ -414,6 +423,7 @@ module pasid_tb_host
         host_cpl_tag    <= fetch.tag;
         host_cpl_status <= fetch.error ? CPL_ERROR : CPL_OK;
         host_cpl_data   <= fetch.data;
+        completion_cycle[fetch.handle] = cycle;
         if (first_completion_edge == 0)
           first_completion_edge = hif_edges.count + 1;
         if (fetch.hif_epoch != hif_epoch)

@@ -78,6 +78,7 @@ module pasid_tb_page
   int          requests_seen = 0;
   int          forced_accepted = 0;
   int          responses_sent = 0;
+  longint      response_cycle = -1;
   int          last_index = 0;
 
   // opening after a release
@@ -306,6 +307,7 @@ module pasid_tb_page
         forced_accepted++;
       end else if (!closed) begin
         responses_sent++;
+        response_cycle = cycle;
         model.note_invalidate(current.handle, cycle + 64);
         model.on_page_response(current.index, current.pasid, current.code, cycle);
       end

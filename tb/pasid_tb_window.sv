@@ -1,0 +1,63 @@
+// ============================================================================
+// pasid_tb_window.sv: table operation probe of the findings cases
+// ============================================================================
+
+module pasid_tb_window
+  import pasid_pkg::*;
+  import pasid_ref_pkg::*;
+(
+  input logic                 clk,
+  input logic                 rsp_valid,
+  input logic                 rsp_ready,
+  input logic [HANDLE_W-1:0]  rsp_handle,
+  input logic                 dec_valid,
+  input op_e                  dec_op,
+  input logic [DESC_W-1:0]    dec_desc,
+  input logic                 cpl_valid,
+  input logic [CPL_TAG_W-1:0] cpl_tag,
+  input logic                 fill_valid,
+  input logic                 fill_ready,
+  input logic [HANDLE_W-1:0]  fill_handle
+);
+
+  // counts every core_clk edge from time 0, as the bench's core_cycle does
+  longint count = 0;
+
+  initial
+    pasid_window::probed = 1'b1;
+
+  always @(posedge clk) begin
+    if (rsp_valid === 1'b1 && rsp_ready === 1'b1 && rsp_handle == pasid_window::handle &&
+        pasid_window::response_taken < 0)
+      pasid_window::response_taken = count;
+
+    if (dec_valid === 1'b1 && dec_op == OP_RESPONSE && dec_desc[D_HANDLE_LSB +: HANDLE_W] == pasid_window::handle &&
+        pasid_window::response_decided < 0)
+      pasid_window::response_decided = count;
+
+    if (cpl_valid === 1'b1 && cpl_tag == pasid_window::tag && pasid_window::completion_taken < 0)
+      pasid_window::completion_taken = count;
+
+    if (fill_valid === 1'b1 && fill_ready === 1'b1 && fill_handle == pasid_window::handle &&
+        pasid_window::fill_taken < 0)
+      pasid_window::fill_taken = count;
+
+    count++;
+  end
+
+endmodule
+
+bind pasid_order pasid_tb_window u_window (
+  .clk         (clk),
+  .rsp_valid   (rsp_valid),
+  .rsp_ready   (rsp_ready),
+  .rsp_handle  (rsp_handle),
+  .dec_valid   (dec_valid),
+  .dec_op      (dec_op),
+  .dec_desc    (dec_desc),
+  .cpl_valid   (cpl_valid),
+  .cpl_tag     (cpl_tag),
+  .fill_valid  (fill_valid),
+  .fill_ready  (fill_ready),
+  .fill_handle (fill_handle)
+);
