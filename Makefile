@@ -241,6 +241,9 @@ check-liberty: $(LIB_PAIRS) scripts/views/compare_ports.tcl
 
 PROJECT_CHECKS += check-sdc check-liberty
 
+# The protocol models and the findings cases run after sign-off too.
+PROJECT_CHECKS += model bench-findings
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
