@@ -24,16 +24,26 @@ PNR_ENV = FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(abspath $(SDC_FUNC)) SHIFT_SDC_FILE
 # platform's extraction rules rather than from setRC.tcl alone
 PNR_OWN = 'set_extraction_rules_file $(PLATFORM_DIR)/rcx_patterns.rules'
 
-# run_stage NAME, INPUT, SCRIPTS, WRITES: writes the session's script and runs it
+PNR_WORDS = $(shell $(LAYPNR) --version) threads=$(NUM_CORES)
+
+# run_stage NAME, INPUT, SCRIPTS, WRITES: writes the session's script and runs
+# it, unless the stage log's stamp shows the same inputs by content: the
+# prerequisites, the session's script, this file and the settings above.
 define run_stage
 	@mkdir -p $(@D)
 	@printf '%s\n' 'source flow/setup.tcl' $(PNR_OWN) $(foreach script,$(3),'source flow/$(script)') $(4) \
 	  > $(@D)/run.tcl
-	@echo "$(1): laypnr, $(NUM_CORES) threads"
-	@start=$$(date +%s); \
-	$(PNR_ENV) $(2) $(PNR) $(@D)/run.tcl > $(@D)/$(1).log 2>&1 \
-	  || { tail -30 $(@D)/$(1).log; echo "$(1): failed, see $(@D)/$(1).log" >&2; exit 1; }; \
-	echo "$(1): $$(( $$(date +%s) - start )) s"
+	@if scripts/same_inputs $(@D)/$(1).log $^ $(@D)/run.tcl tools/pnr.mk $(PNR_WORDS) $(2) $(CTS_ARGS); then \
+	  echo "$(1): inputs unchanged"; touch $(@D)/$(DESIGN).*; \
+	else \
+	  rm -f $(@D)/$(1).log.inputs; \
+	  echo "$(1): laypnr, $(NUM_CORES) threads"; \
+	  start=$$(date +%s); \
+	  $(PNR_ENV) $(2) $(PNR) $(@D)/run.tcl > $(@D)/$(1).log 2>&1 \
+	    || { tail -30 $(@D)/$(1).log; echo "$(1): failed, see $(@D)/$(1).log" >&2; exit 1; }; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	  scripts/same_inputs --record $(@D)/$(1).log $^ $(@D)/run.tcl tools/pnr.mk $(PNR_WORDS) $(2) $(CTS_ARGS); \
+	fi
 endef
 
 # ----------------------------------------------------------------------------
