@@ -1188,6 +1188,16 @@ The weaknesses below are known and not removed by the design.
 - The 5-bit completion generation is reused after 32 ``hif_clk`` resets, so a
   completion held that long could fill a later fetch (*Interface*, 9).
 - Single errors in data bits cannot be injected from the ports, because
-  ``ECC_INJECT`` flips check bits only. Correction of data bits is therefore
-  not exercised by the testbench and needs a unit test of the decoders, which
-  the repository does not yet hold.
+  ``ECC_INJECT`` flips check bits only. Correction of data bits is exercised
+  by the unit testbench of the decoders (``make unit``), not by the
+  testbench of the block.
+- A fill admitted while a page response is in its cycle 6 or 7 caches the
+  entry from before the response, and a second page request follows for a
+  resident context (finding F2, 14.4). The outcomes stay correct.
+- The bound of 7.1 may not hold for a head that waits on a fault of another
+  context of its PASID (rule 9 of 4.2). Such a head has been judged, so its
+  hold ends, and with a third queue a fill can evict its context during that
+  wait. After the response it would then wait on a second fetch with no
+  response of its own context in between. This follows from the RTL by
+  reasoning. The pipeline model, at two queues and one way, does not reach
+  it, and no testbench case holds it.
