@@ -1,18 +1,61 @@
 =====================================================
-PASID Request Generator: Release Notes, Version 1.0
+PASID Request Generator: Release Notes, Version 1.1
 =====================================================
 
 1 Release
 =========
 
-Version 1.0 is the first release of the ``pasid`` block for chip
-integration. It holds the RTL at 32 queues, with the hold of a filled way
-added after the RTL freeze for review finding N1 (*Specification*, 1.5), and
-the layout in the frozen outline of 227.232 x 153.36 um. The README names the
+Version 1.1 of the ``pasid`` block keeps the RTL of version 1.0 and its
+frozen outline of 227.232 x 153.36 um. It changes the macro placement, the
+way the Liberty models are written and checked, and the verification around
+the RTL: reset gating at the ports, a mutant that survived, and the pipeline
+model, which now holds a filled way as the RTL does. The README names the
 release commit, the runs that built and signed it off from a clean checkout,
 and their figures.
 
-2 Hand-off Views
+2 Changes from Version 1.0
+==========================
+
+The changes below were made for the open items of version 1.0. Each names
+the run or document that records it.
+
+=============================  ==============================================  ==============================================
+Item                           Version 1.0                                     Version 1.1
+=============================  ==============================================  ==============================================
+Liberty models                 94, 88 and 84 of 1,344 hold arcs over the       Every arc within the bound in ``func`` at
+                               2 ps bound at SS, TT and FF, so                 SS, TT and FF and in ``shift`` at SS and FF,
+                               ``check-liberty`` failed                        worst 0.84 ps. The models are written with
+                                                                               every gate input timed alone, as the sign-off
+                                                                               timer does, and the ``shift`` session drops
+                                                                               the D-pin checks that its constraints cut
+                                                                               (runs/views-3.rst)
+Reset gating at the ports      Removing the gate of six port handshakes went   The reset runs drive each port across its
+                               unseen in the reset runs                        closing and opening edges. Four removals fail
+                                                                               the bench and are sign-off faults. The
+                                                                               page-response and register-request gates
+                                                                               cannot be seen at any port, for the reasons
+                                                                               in the testbench notes
+Mutant of the hold's fetch     Caught on other seeds only                      Caught on seed 1 in both simulators by
+index (``class_ready``)                                                        single-waiter rounds in the set-fill test
+Pipeline model                 Checked before the hold of a filled way         Holds a filled way as the RTL does and checks
+                                                                               one fetch waited on per request. It found F2
+                                                                               (section 4), so ``make model`` fails
+Global-route overflow          101 tracks, 67 of them over the first park      25 tracks. The park SRAMs stand over a strip
+                               data column                                     of tapped rows that carries the park traffic
+                                                                               on every layer (runs/park-1.rst)
+Surplus hold buffers on the    Cause not found                                 Found: the shift-mode pass, against output
+outputs                                                                        delays counted from the mean ``scan_clk``
+                                                                               arrival in the ``core_clk`` tree. Not
+                                                                               recovered in this release
+                                                                               (runs/holddiag-1.rst)
+Integration notes              No skew tolerance, ``scan_in`` hold from an     Tolerated ``core_clk`` to ``hif_clk`` skew
+                               older layout                                    per corner and the scan port windows
+                                                                               (*Integration Notes*, 1.1 and 4.1)
+``scan_en`` in the modes       Case analysis only                              Asserted 0 in every functional run and 1
+                                                                               on every SE net while the chains shift
+=============================  ==============================================  ==============================================
+
+3 Hand-off Views
 ================
 
 ``make views`` builds the views below into ``build/pasid/views``, with a
@@ -35,21 +78,35 @@ Stand-alone constraints                 ``pasid_func_<corner>.sdc``,
 Hold report                             ``pasid_hold.rpt``
 ======================================  ============================================
 
-3 Known Weaknesses
+4 Known Weaknesses
 ==================
 
 The weaknesses below are known in this release. *Specification*, section 15,
 and the testbench notes give the design's own.
 
+- Finding F2 of the pipeline model (*Specification*, 14.4): a fill admitted
+  while a page response is in its cycle 6 or 7 is not marked stale, so it can
+  cache a context entry from before the response, and the woken request then
+  sends a second page request for a context that is already resident. The
+  outcomes stay correct. The RTL is unchanged in this release. ``make
+  model`` fails on it, and so does the directed testbench case of ``make
+  bench-findings``.
+- The placed setup slack is -62.6 ps against the project's placement bar of
+  -45 ps, on the fault unit's response registers. The clock-tree stage's
+  repair meets it and sign-off passes.
+- Global routing still ends with 25 tracks of overflow (all with free
+  tracks, cleared by the detailed router), over the first park column and
+  over the data SRAMs of ways 1 and 2.
+- The host and register outputs still carry the surplus hold buffers of the
+  shift-mode pass (runs/holddiag-1.rst). With the new macro placement the
+  hold buffers rose from 6.08% to 6.95% of the cell area, most of the rise
+  on scan paths, within the 10% budget.
+- In ``shift``, 666 model arcs on 333 ports (``host_hdr`` and a few scan
+  ports) have no block figure to compare with, because their registers sit
+  behind clock gates through which the check's timer passes no clock edge.
 - A request waits on at most one fetch, but its wait in cycles is not
-  bounded, because a woken head waits for the replay streams of other queues
-  and a head that waits for a free fetch entry competes with new misses.
-- The 5-bit completion generation is reused after 32 ``hif_clk`` resets.
-- Some Liberty hold arcs are larger than the block's own timing by more
-  than the 2 ps bound of the project's model check (94, 88 and 84 of 1,344
-  arcs at SS, TT and FF, most by about 2.8 ps and ``page_rsp_valid`` and
-  ``page_req_ready`` by 9 ps), which therefore fails. The error is
-  pessimistic.
+  bounded. The 5-bit completion generation is reused after 32 ``hif_clk``
+  resets.
 - The models leave out the exceptions on the reset inputs, the held register
   fields and ``scan_out``, which the top must constrain itself
   (*Integration Notes*, 5).
@@ -57,21 +114,14 @@ and the testbench notes give the design's own.
   10% derate, and is an estimate.
 - The equivalence recipe and the sign-off RTL comparison leave a few points
   (the SRAM write-data pins) to random simulation rather than proof.
-- The hif outputs carry hold buffers that leave more than 50 ps of hold slack
-  at FF (92.5 ps on ``host_hdr[17]``), more than the flow's 20 ps margin
-  asks. A repair session with three corners loaded times them as a session
-  with one does, so that is not the cause, and the cause was not found.
-- Hold at ``scan_in`` in shift mode is thin (+1.7 ps with an ideal input
-  edge at SS).
-- Global routing ends with about 100 tracks of overflow at the pin face of
-  the ``fakeram_256x128`` column, which the detailed router clears.
-- Seven mutants of the sign-off draws survive (26 of 30 and 17 of 20 are
-  caught), each for a reason given in the testbench notes, and the link
-  word's queue field is written but never read.
+- Mutants of the sign-off draws that survive are listed with their reasons in
+  the testbench notes, and the link word's queue field is written but never
+  read.
 
-4 Pending Items
+5 Pending Items
 ===============
 
-The README lists every sign-off item that is still open at release, and
-``signoff/pending`` holds it with its figure and cause. An empty list means
-that the release signs off.
+``signoff/pending`` holds every item of the project's own checks that is
+open at release, with its figure and cause, and the README lists them with
+any sign-off item. In version 1.1 these are the pipeline model (F2) and its
+directed testbench case.

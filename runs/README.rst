@@ -50,4 +50,7 @@ views-3     809e822+    views           n/a          n/a       n/a          n/a 
 holddiag-1  809e822     diagnosis       n/a          n/a       n/a          n/a          n/a    n/a          ``holddiag-1.rst``
 park-1      4ab2a70+    sign-off (1)    +21.0        0         +7.9         25           0      10,670       ``park-1.rst``
 record-5    cad94c6+    record          +21.0        0         +7.9         25           0      10,670       ``park-1.rst``
+ci-4        1f89b6f     placement       n/a          n/a       n/a          n/a          n/a    n/a          ``release11.rst``
+release-4   1f89b6f     sign-off        +21.0        0         +7.9         25           0      10,670       ``release11.rst``
+release-5   1f89b6f     release         +21.0        0         +7.9         25           0      10,670       ``release11.rst``
 ==========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

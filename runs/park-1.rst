@@ -35,31 +35,32 @@ so the boxes stay at 12 um.
 
 The following table compares the two layouts, from the same netlist.
 
-=========================================  ==================  ==================
-Figure                                     release-2           park-1
-=========================================  ==================  ==================
-Global route overflow                      101 tracks, 87      25 tracks, 25
-                                           edges               edges
-Overflow over the first park column        67 tracks           9 tracks
-Overflow over the data SRAMs of ways 1, 2  31 tracks           9 tracks
-Overflow in the park channel               3 tracks            5 tracks
-Tightest area                              106% at x 171, y 75 108% at x 168, y 79
-Global route wire length                   698,050 um          708,405 um
-Detailed route violations, first pass      5,046               5,184
-Detailed route violations, last pass       0                   0
-Placed setup slack (flow report)           -31.5 ps            -62.6 ps
-Setup slack after the tree (flow report)   +43.3 ps            +13.5 ps
-Setup slack on global routes (flow)        +32.1 ps            +29.9 ps
-Sign-off setup, worst of both modes        +13.3 ps            +21.0 ps
-Sign-off hold, worst of both modes         +6.1 ps (FF shift)  +7.9 ps (FF shift)
-Sign-off hold in ``func``                  +21.7 ps (FF)       +22.0 ps (FF)
-Channel use, macro channels                74% to 105%         91% to 104%
-=========================================  ==================  ==================
+==========================================  ======================  ======================
+Figure                                      release-2               park-1
+==========================================  ======================  ======================
+Global route overflow                       101 tracks, 87 edges    25 tracks, 25 edges
+Overflow over the first park column         67 tracks               9 tracks
+Overflow over the data SRAMs of ways 1, 2   31 tracks               9 tracks
+Overflow in the park channel                3 tracks                5 tracks
+Tightest area                               106% at x 171, y 75     108% at x 168, y 79
+Global route wire length                    698,050 um              708,405 um
+Detailed route violations, first pass       5,046                   5,184
+Detailed route violations, last pass        0                       0
+Placed setup slack (flow report)            -31.5 ps                -62.6 ps
+Setup slack after the tree (flow report)    +43.3 ps                +13.5 ps
+Setup slack on global routes (flow)         +32.1 ps                +29.9 ps
+Sign-off setup, worst of both modes         +13.3 ps                +21.0 ps
+Sign-off hold, worst of both modes          +6.1 ps (FF shift)      +7.9 ps (FF shift)
+Sign-off hold in ``func``                   +21.7 ps (FF)           +22.0 ps (FF)
+Channel use, macro channels                 74% to 105%             91% to 104%
+Hold buffers, share of cell area            6.08%                   6.95%
+==========================================  ======================  ======================
 
 The park-1 sign-off figures come from the ``timing`` and ``electrical``
 groups alone (``--only``), which passed in slack, corners, parasitics and
 electrical; the rest of that group was stopped before it ended. The whole
-sign-off of this layout is run release-4.
+sign-off of this layout is run release-4, which also gave the hold-buffer
+share of the table (runs/release11.rst).
 
 What is left open. Global routing still ends with 25 tracks over. The
 first park column still takes 9 of them, at gcell rows that hold an M6

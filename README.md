@@ -15,85 +15,104 @@ one flat level in ASAP7 with 17 SRAMs, timed at 1.125 GHz (`core_clk`), with
 The specification, interface, review table, integration notes and release
 notes are in [doc/](doc/index.rst).
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit `809e822`.** From a clean clone of that commit,
-with `build/` empty, `make signoff` (run release-2, 4,365 s) rebuilt the
-block from synthesis to GDS and the hand-off views and gave **SIGNOFF PASS**
-(30 checks passed; frozen, antenna, rebuilt and levels do not apply). Every
-project check passed but `check-liberty`, a listed miss (below), so the make
-target itself ended with exit status 2 after the sign-off verdict. Then
-`signoff run signoff/pasid.toml --release` on the same build (run release-3,
-about 2,470 s, partly beside the project checks) gave **SIGNOFF PASS**, and
-`make views` wrote the hand-off set with its manifest at that commit. The RTL at 32 queues was frozen at
-`7d6c6b0` and reopened once, for review finding N1 (specification, section
-1.5), and the outline stays frozen (die 227.232 x 153.36 um).
+**Release 1.1 is commit `1f89b6f`.** From a clean clone of that commit, with
+`build/` empty, `make signoff` (run release-4, 5,889 s) rebuilt the block
+from synthesis to GDS and the hand-off views and gave **SIGNOFF PASS** (30
+checks passed; frozen, antenna, rebuilt and levels do not apply). Every
+project check passed but the two that `signoff/pending` lists for finding F2
+(the pipeline model and its testbench case, below), so the make target
+itself ended with exit status 2 after the sign-off verdict. Then `signoff
+run signoff/pasid.toml --release` on the same build (run release-5, 2,908 s)
+gave **SIGNOFF PASS**, and `make views` had written the hand-off set with
+its manifest at that commit. Later commits change only the documents and
+records. The RTL is that of release 1.0 (frozen at `7d6c6b0`, reopened once
+for review finding N1, specification section 1.5), and the outline stays
+frozen (die 227.232 x 153.36 um). What changed from release 1.0 is in the
+[release notes](doc/release_notes.rst).
 
 The table gives each target against its measured figure, with the run and
 the commit that it comes from; [runs/](runs/README.rst) holds the records.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict, `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-2, 809e822 |
-| Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | release-3, 809e822 |
-| Hit throughput | at least 99.9% | 99.951% | release-2, 809e822 |
-| Hit latency, intake register to host register | at most 12 core cycles | 11 | release-2, 809e822 |
-| Forward progress, more handles of one set than ways | at most one fetch waited on per request (specification 7.1) | at most 2 fetches of its handle seen per request at the ports (bound 2); no refetch before a woken head is out | release-2, 809e822 |
-| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | release-2, 809e822 |
-| SEC-DED unit testbench | all single errors corrected, double errors detected | pass (2,048 and 4,096 single, 31,744 and 129,024 double) | `make unit`, a4c7916 |
-| Line and branch coverage | 90% each | 99.0% and 97.9% | release-2, 809e822 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | release-2, 809e822 |
-| Special faults planted by sign-off | each caught | 4 of 4 | release-2, 809e822 |
-| Protocol models | no error, under 5 minutes each | no error; 109 s and 17 s (before the N1 hold, which they do not model) | model-2, 4ec29d4 |
-| Equivalence, final netlist with synthesis and RTL | proved | proved (67 of 44,384 RTL points on random cycles) | release-2, 809e822 |
-| Outline, 3:2 at 53% | frozen at RTL freeze | die 227.232 x 153.36 um (34,848 um2), core 222.912 x 149.04 um | release-2, 809e822 |
-| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 55,044 synthesized; 69,179 placed cells and 17 macros | release-2, 809e822 |
-| Channel use, each macro channel | at least half the core average | 74% to 105% of the average | release-2, 809e822 |
-| Placed setup slack, SS, `func` | no worse than -45 ps | -31.5 ps | release-2, 809e822 |
-| Setup, both modes, SS/TT/FF | no violation | +13.3 ps worst (SS, `func`) | release-2, 809e822 |
-| Hold, both modes, SS/TT/FF | no violation | +6.1 ps worst (FF, `shift`); +21.7 ps in `func` at FF | release-2, 809e822 |
-| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 27.9 ps, 286.2 to 314.2 ps | release-2, 809e822 |
-| Hold buffers, share of cell area, every corner | at most 10% | 6.08% at SS, TT and FF | release-2, 809e822 |
-| SLVT share of instances | at most 28% | 0.28% | release-2, 809e822 |
-| Static IR drop per rail | at most 2% | 1.69% (10.7 mV) | release-2, 809e822 |
-| Scan chains | 16, within 5% | 16 of 884 to 885 flops, shift simulated through every chain; 32 synchronizers with stages adjacent | release-2, 809e822 |
-| DRC and LVS | clean | clean (no marker beyond the stock blocks' rules, 74 of 368 windows drawn) | release-2, 809e822 |
-| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners | release-2, 809e822 |
-| Liberty model against the block's port timing | within 2% or 2 ps | FAIL: 94, 88 and 84 of 1,344 arcs over at SS, TT and FF (hold arcs, largest difference 9.0 ps); setup within 0.3 ps | release-2, 809e822 |
+| Sign-off verdict, `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-4, 1f89b6f |
+| Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-5, 1f89b6f |
+| Hit throughput | at least 99.9% | 99.951% | release-4, 1f89b6f |
+| Hit latency, intake register to host register | at most 12 core cycles | 11 | release-4, 1f89b6f |
+| Forward progress, more handles of one set than ways | at most one fetch waited on per request (specification 7.1) | at most 2 fetches of its handle seen per request at the ports (bound 2); no refetch before a woken head is out | release-4, 1f89b6f |
+| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | release-4, 1f89b6f |
+| Port gating in reset, sign-off faults | each planted fault caught | 8 of 8, four of them gate removals at the ports | release-4, 1f89b6f |
+| SEC-DED unit testbench | all single errors corrected, double errors detected | pass | ci-4, 1f89b6f |
+| Line and branch coverage | 90% each | 99.7% and 98.9% | release-4, 1f89b6f |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | release-4, 1f89b6f |
+| Protocol models | no error, under 5 minutes each | MISS: the pipeline model fails on F2 in cycle 39 (listed); message model no error, 112 s | release-4, 1f89b6f |
+| Findings cases (`make bench-findings`) | pass | MISS: F2 reproduced in both simulators, 2 second page requests (listed) | release-4, 1f89b6f |
+| Equivalence, final netlist with synthesis and RTL | proved | proved (67 of 44,384 RTL points on random cycles) | release-4, 1f89b6f |
+| Outline, 3:2 at 53% | frozen at RTL freeze | die 227.232 x 153.36 um (34,848 um2), core 222.912 x 149.04 um | release-4, 1f89b6f |
+| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 55,044 synthesized; 71,199 standard cells and 17 macros in the layout | release-4, 1f89b6f |
+| Channel use, each macro channel | at least half the core average | 91% to 104% of the average | park-1, 4ab2a70+ |
+| Placed setup slack, SS, `func` | no worse than -45 ps | MISS: -62.6 ps | release-4, 1f89b6f |
+| Global route overflow | none | MISS: 25 tracks on 25 gcell edges, all with free tracks | release-4, 1f89b6f |
+| Setup, both modes, SS/TT/FF | no violation | +21.0 ps worst (SS, `func`) | release-4, 1f89b6f |
+| Hold, both modes, SS/TT/FF | no violation | +7.9 ps worst (FF, `shift`); +22.0 ps in `func` at FF | release-4, 1f89b6f |
+| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 34.6 ps, 311.1 to 345.7 ps | release-4, 1f89b6f |
+| Hold buffers, share of cell area, every corner | at most 10% | 6.95% at SS, TT and FF | release-4, 1f89b6f |
+| SLVT share of instances | at most 28% | 0.24% | release-4, 1f89b6f |
+| Static IR drop per rail | at most 2% | 1.70% (10.7 mV) | release-4, 1f89b6f |
+| Scan chains | 16, within 5% | 16 of 884 to 885 flops, shift simulated through every chain with every scan enable high; 32 synchronizers with stages adjacent | release-4, 1f89b6f |
+| DRC and LVS | clean | clean (no marker beyond the stock blocks' rules, 74 of 368 windows drawn) | release-4, 1f89b6f |
+| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners | release-4, 1f89b6f |
+| Liberty model against the block's port timing | within 2% or 2 ps | pass: `func` at SS, TT, FF and `shift` at SS, FF, worst 1.17 ps | release-4, 1f89b6f |
 
 ## What is open
 
-`signoff/pending` is empty. The items below are open or were not judged.
+`signoff/pending` lists the two project checks that fail on finding F2.
+The items below are open or were not judged.
 
-- The Liberty models miss the project's 2 ps bound on 94, 88 and 84 of
-  1,344 arcs at SS, TT and FF, all hold arcs, most by about 2.8 ps
-  (`check-liberty` fails, a listed miss): the layout tool that writes them
-  times the clock select about 3 ps slower on the late clock path than the
-  sign-off timer. The error is on the safe side for the top.
+- Finding F2 of the pipeline model (specification, section 14.4): a fill
+  admitted while a page response is in its cycle 6 or 7 caches the context
+  entry from before the response, and the woken request sends a second page
+  request for a resident context. The outcomes stay correct. `make model`
+  and `make bench-findings` fail on it, as listed; the RTL is unchanged in
+  this release.
+- The placed setup slack misses the project's placement bar (-62.6 ps
+  against -45 ps) since the park SRAMs were lifted, on the fault unit's
+  response registers. The clock-tree stage's repair meets it, and sign-off
+  passes with more setup slack than release 1.0 (runs/park-1.rst).
+- Global routing ends with 25 tracks of overflow, down from 101, over the
+  first park column and over the data SRAMs of ways 1 and 2; the detailed
+  router clears it (runs/park-1.rst).
+- The host and register outputs keep the surplus hold buffers that the
+  shift-mode pass adds against output delays counted from the mean
+  `scan_clk` arrival (runs/holddiag-1.rst); their recovery is left for a
+  later release.
+- The bound of one fetch per request may not hold for a head that waits on
+  a fault of another context of its PASID while a third queue fills its set
+  (specification, section 15). This follows from the RTL by reasoning and
+  is not checked by a model or a testbench case.
+- In `shift`, 666 Liberty arcs on 333 ports have no block figure to compare
+  with in `check-liberty`, because their registers sit behind clock gates
+  through which the check's timer passes no clock edge.
 - Not judged by sign-off: the DRC deck ran on 74 of the 368 windows of the
-  die (two further draws, `--seed 2` and `--seed 3`, are in runs/closure.rst);
-  67 of the 44,384 points of the RTL comparison rest on random cycles rather
-  than proof; every figure on an SRAM path rests on the typical-only SRAM
-  views with a 10% derate.
+  die (further draws for release 1.0 are in runs/closure.rst); 67 of the
+  44,384 points of the RTL comparison rest on random cycles rather than
+  proof; every figure on an SRAM path rests on the typical-only SRAM views
+  with a 10% derate.
 - The planned size of about 48,000 instances is not met: 32 queues is the
   smallest value that the specification allows and already gives 55,910
   cells before scan, trees and repair (specification, section 1.4). Nothing
   was padded or cut.
-- Seven mutants survive for the reasons in tb/README.rst, one of them
-  (the hold's fetch index) caught by the bench on other seeds only.
-- The hif outputs carry more hold buffers than their slack needs (92.5 ps
-  left on `host_hdr[17]` at FF); a probe ruled out the multi-corner repair
-  session, and the cause was not found. Hold buffers stay at 6.08%.
-- A probe of the reset runs found that removing the reset gating of
-  `host_hdr_valid`, the credit input, completion arrival, `page_req_valid`,
-  `page_rsp_ready` or the register request was not caught by that domain's
-  reset run in the simulator with seed 1 (the logic behind them may already
-  be idle in reset); this was not looked into further.
-- Global routing ends with 101 tracks of overflow at the pin face of the
-  `fakeram_256x128` column, which the detailed router clears.
+- Six mutants of the sign-off draws survive, for the reasons in
+  tb/README.rst. Removing the gate of `page_rsp_ready` or of the register
+  request cannot be seen at any port, for the reasons given there.
 - The request wait is bounded in fetches, not in cycles, and the completion
   generation is reused after 32 `hif_clk` resets (specification, section 15).
 - Flat timing across levels does not apply: the block is one flat level.
+
+Release 1.0 was commit `809e822` (runs release-2 and release-3,
+runs/release.rst).
 
 ## Hand-off views
 
@@ -113,7 +132,8 @@ The block builds from its own checkout with the installed tools.
 [tools/README.rst](tools/README.rst) lists them, their versions and the step
 that each one runs; the sign-off command is `signoff`, and only its
 `SIGNOFF PASS` signs the block off. Results go to `build/pasid/<stage>/`, and
-a stage is redone only when the content of its inputs changes.
+synthesis, each layout stage and the equivalence proof are redone only
+when the content of their inputs changes.
 
 | Target | Result |
 |---|---|
@@ -129,6 +149,8 @@ a stage is redone only when the content of its inputs changes.
 | `make equivalence` | Proof that the placed netlist equals the RTL |
 | `make early` | Sign-off constraint and tap checks on the placed layout |
 | `make model` | Protocol models (needs the Debian package rumur) |
+| `make model-cases` | Protocol model on its bad inputs, each of which must fail |
+| `make bench-findings` | Directed testbench cases of the model findings (F2), outside the sign-off runs |
 | `make signoff` | Rebuild from a clean tree to GDS, then sign-off and the project's own checks |
 
 The test command is `make ci`, which `.ci/run` runs with an empty HOME. It
@@ -141,7 +163,7 @@ off the grid (flow/place_checks.tcl, seen to fail on
 tests/cases/place_check_overlap.tcl and on a run without constraints), and
 the early run fails on a constraint that matches nothing. Every step runs
 even after another has failed, and any failure fails the whole. It took
-823 s on a clean clone of commit `7d3ba7f`.
+778 s on a clean clone of commit `1f89b6f` (run ci-4).
 
 ## Repository
 
