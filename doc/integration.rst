@@ -313,8 +313,8 @@ faster than the sign-off timer reads them. The models are therefore written
 with every input timed alone. In the ``shift`` session the D-pin checks of
 the scan flip-flops are disabled before the model is written, since the
 writer would otherwise keep the checks that the shift constraints cut with
-``-to``. In run views-3 every arc agreed, the worst by 0.84 ps (``shift`` at
-SS). In ``shift``, 666 arcs on 333 ports (the ``host_hdr`` outputs and a few
+``-to``. In run release-4, on the layout of release 1.1, every arc agreed, the
+worst by 1.17 ps (``shift`` at SS). In ``shift``, 666 arcs on 333 ports (the ``host_hdr`` outputs and a few
 scan ports) exist in the model only. Their registers sit behind clock gates
 whose test enable is held at 1, through which the timer passes no clock
 edge, so the check has no figure of the block to compare them with.
