@@ -53,4 +53,5 @@ record-5    cad94c6+    record          +21.0        0         +7.9         25  
 ci-4        1f89b6f     placement       n/a          n/a       n/a          n/a          n/a    n/a          ``release11.rst``
 release-4   1f89b6f     sign-off        +21.0        0         +7.9         25           0      10,670       ``release11.rst``
 release-5   1f89b6f     release         +21.0        0         +7.9         25           0      10,670       ``release11.rst``
+ci-5        2e5d870     placement       n/a          n/a       n/a          n/a          n/a    n/a          ``release11.rst``
 ==========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

@@ -78,3 +78,12 @@ mutant checks, the unit testbench, the flow through placement, the
 equivalence proof, the early sign-off run and the floorplan check all
 passed, in 778 s. The lock check found no locked copy beside the clone and
 compared nothing, as in CI.
+
+Two further draws of the DRC deck's windows on the release-4 layout,
+``signoff run signoff/pasid.toml --only drc --seed 2`` and ``--seed 3``
+(runs drc-seed2-11 and drc-seed3-11), passed in 648 s and 593 s, each on
+74 of the 368 windows, with only markers of the 14 rules that stock blocks
+break too.
+
+Run ci-5 was ``.ci/run`` itself on a clean clone of ``2e5d870``, the last
+commit of the release documents, with an empty HOME: it passed in 893 s.

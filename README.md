@@ -96,7 +96,8 @@ The items below are open or were not judged.
   with in `check-liberty`, because their registers sit behind clock gates
   through which the check's timer passes no clock edge.
 - Not judged by sign-off: the DRC deck ran on 74 of the 368 windows of the
-  die (further draws for release 1.0 are in runs/closure.rst); 67 of the
+  die, and two further draws (`--seed 2` and `--seed 3`) passed as well
+  (runs/release11.rst); 67 of the
   44,384 points of the RTL comparison rest on random cycles rather than
   proof; every figure on an SRAM path rests on the typical-only SRAM views
   with a 10% derate.
@@ -163,7 +164,8 @@ off the grid (flow/place_checks.tcl, seen to fail on
 tests/cases/place_check_overlap.tcl and on a run without constraints), and
 the early run fails on a constraint that matches nothing. Every step runs
 even after another has failed, and any failure fails the whole. It took
-778 s on a clean clone of commit `1f89b6f` (run ci-4).
+778 s on a clean clone of commit `1f89b6f` (run ci-4), and `.ci/run`
+itself 893 s on one of `2e5d870` (run ci-5).
 
 ## Repository
 
