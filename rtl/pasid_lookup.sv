@@ -229,6 +229,23 @@ module pasid_lookup
   assign replay_go = open_slot && !walk_busy && replay_valid && outq_can_reserve;
   assign intake_go = open_slot && !walk_busy && !replay_valid && intake_avail && park_can_reserve && outq_can_reserve;
 
+  // A response decides in its cycle 7. A fill of its handle admitted in the
+  // response's cycle 6, now in cycle 3, or admitted in this cycle carries a
+  // completion that may be older than the response, and it has read the
+  // tags after the response's write. Such a fill is made stale here, as a
+  // flush makes the fills in the pipeline stale: it reaches the decision
+  // without writing the table.
+  logic                rsp_decided;
+  logic [HANDLE_W-1:0] rsp_decided_handle;
+  logic                rsp_stale3;
+  logic                rsp_stale4;
+
+  assign rsp_decided        = dec_valid && dec_op == OP_RESPONSE;
+  assign rsp_decided_handle = dec_desc[D_HANDLE_LSB +: HANDLE_W];
+  assign rsp_stale3         = rsp_decided && fill_ready && fill_handle == rsp_decided_handle;
+  assign rsp_stale4         = rsp_decided && s3_valid && s3_op == OP_FILL
+                           && s3_rmw[HANDLE_W-1:0] == rsp_decided_handle;
+
   assign replay_take  = replay_go;
   assign intake_take  = intake_go;
   assign park_reserve = intake_go;
@@ -244,7 +261,7 @@ module pasid_lookup
       s3_queue <= '0;
     end else begin
       s3_valid <= rmw_go || flush_go || replay_go || intake_go;
-      s3_stale <= cfg_flush || (retry && s6_stale);
+      s3_stale <= cfg_flush || (retry && s6_stale) || rsp_stale3;
       s3_entry <= replay_entry;
       s3_queue <= replay_queue;
       if (retry) begin
@@ -352,7 +369,7 @@ module pasid_lookup
       s4_set_near   <= '0;
     end else begin
       s4_valid      <= s3_valid && s3_op != OP_FLUSH;
-      s4_stale      <= s3_stale || cfg_flush;
+      s4_stale      <= s3_stale || cfg_flush || rsp_stale4;
       s4_op         <= s3_op;
       s4_desc       <= c3_desc;
       s4_queue      <= s3_op == OP_INTAKE ? intake_queue : s3_queue;
@@ -707,6 +724,12 @@ module pasid_lookup
   // a held entry is never filled again while its waiters hold the way
   a_hold_refill: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     s6_valid && s6_op == OP_FILL |-> !fill_held[fill_index6]);
+
+  // A response decides with no fill or response in cycles 4 to 6, so the
+  // fills admitted after it are in cycle 3 or in admission, where the two
+  // response marks reach them.
+  a_rsp_marks_reach: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    rsp_decided |-> !(s4_valid && is_rmw(s4_op)) && !(s5_valid && is_rmw(s5_op)) && !(s6_valid && is_rmw(s6_op)));
 
   // fills and responses are written only unflagged, so they never retry
   // after their own write

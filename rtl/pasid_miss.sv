@@ -221,10 +221,13 @@ module pasid_miss
     assign completed = cpl_hit && cpl_index == FETCH_W'(f);
     assign dropped   = (completed && stale_flag[f]) || (state[f] == F_DONE && stale_flag[f]);
     assign unheld    = state[f] == F_HELD && !hold[f];
-    // a response operation carries its fault's handle in the match field
-    assign marked    = ((stale && same_handle[f]) || flush)
-                    && state[f] != F_FREE && state[f] != F_FILLING && state[f] != F_HELD
-                    && !(fill_fire && fill_index == FETCH_W'(f));
+    // A response operation carries its fault's handle in the match field.
+    // It also marks an entry whose fill the lookup has taken, which the
+    // lookup then keeps from the table, so that no later miss joins it. The
+    // flag of such an entry ends when its fill decides.
+    assign marked    = (stale && same_handle[f] && state[f] != F_FREE && state[f] != F_HELD)
+                    || (flush && state[f] != F_FREE && state[f] != F_FILLING && state[f] != F_HELD
+                        && !(fill_fire && fill_index == FETCH_W'(f)));
     assign woken[f]  = aborted || dropped || unheld;
 
     always_ff @(posedge clk) begin
@@ -273,7 +276,8 @@ module pasid_miss
           // the entry stays taken while the fill's waiters hold its way
           F_FILLING: begin
             if (release_valid && release_index == FETCH_W'(f)) begin
-              state[f] <= F_HELD;
+              state[f]      <= F_HELD;
+              stale_flag[f] <= 1'b0;
             end
           end
           default: begin
@@ -328,7 +332,7 @@ module pasid_miss
     a_state_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       state[f] <= F_HELD);
     a_stale_state: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-      stale_flag[f] |-> state[f] != F_FREE && state[f] != F_FILLING && state[f] != F_HELD);
+      stale_flag[f] |-> state[f] != F_FREE && state[f] != F_HELD);
     a_hold_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       hold[f] |-> state[f] == F_HELD);
     a_sending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
