@@ -67,7 +67,13 @@ $(CTS_DB): $(PLACE_DB) $(PNR_COMMON) flow/cts.tcl
 $(ROUTE_DB): $(CTS_DB) $(PNR_COMMON) flow/route.tcl
 	$(call run_stage,route,ODB_FILE=$(abspath $<),route.tcl,'write_db $@' 'write_def $(@D)/$(DESIGN).def')
 
-$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(ROUTE_DB) $(PNR_COMMON) flow/final.tcl
+# The functional ECO starts from the routed database of the start layout
+# (Makefile), and the final stage reads its result.
+$(ECO_DB): $(START_DB) $(ECO_CONES) $(PNR_COMMON) flow/eco.mk flow/eco.tcl
+	$(call run_stage,eco,ODB_FILE=$(abspath $(START_DB)) ECO_CONES=$(abspath $(ECO_CONES)),eco.tcl,\
+	  'write_db $@' 'write_def $(@D)/$(DESIGN).def')
+
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(ECO_DB) $(PNR_COMMON) flow/final.tcl
 	$(call run_stage,final,ODB_FILE=$(abspath $<),final.tcl,'write_db $(@D)/$(DESIGN).odb')
 
 .PHONY: pdn
