@@ -29,9 +29,27 @@ FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 
-EQ_NETLIST    := $(PLACE_NETLIST)
+# Release 1.2 is a functional ECO on the routed layout of release 1.1 (the
+# start), built again in a copy of this tree whose RTL eco/start_rtl.patch
+# takes back to release 1.1. The ECO stage copies into it the logic that the
+# new synthesis gives the registers of ECO_REGISTERS (flow/eco.mk), and
+# the final stage reads the ECO's database.
+START_DIR       := build/start
+START_PATCH     := eco/start_rtl.patch
+START_BUILD     := $(START_DIR)/build/$(DESIGN)
+START_DB        := $(START_BUILD)/route/$(DESIGN).odb
+START_DEF       := $(START_BUILD)/route/$(DESIGN).def
+START_PLACE_DEF := $(START_BUILD)/place/$(DESIGN).def
+ECO_DB          := $(BUILD)/eco/$(DESIGN).odb
+ECO_CONES       := $(BUILD)/eco/cones.tcl
+
+# the routed netlist, as sign-off's equivalence check reads it
+EQ_NETLIST    := $(FINAL_NETLIST)
+CHECK_DB      ?= $(ECO_DB)
+SCAN_NETLIST  ?= $(FINAL_NETLIST)
 
 include flow/config.mk
+include flow/eco.mk
 include tools/tools.mk
 include model/model.mk
 include tb/unit.mk
@@ -52,18 +70,44 @@ include scripts/checks.mk
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final equivalence early
+.PHONY: synth floorplan place cts route eco final equivalence early
 
 synth:       $(SYNTH_NETLIST)
 floorplan:   $(FLOORPLAN_DB)
 place:       $(PLACE_DEF) $(PLACE_NETLIST)
 cts:         $(CTS_DB)
 route:       $(ROUTE_DB)
+eco:         $(ECO_DB)
 final:       $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 equivalence: $(EQ_DIR)/pass
 
-early: $(PLACE_DEF)
-	$(SIGNOFF) --early $(PLACE_DEF)
+early: $(START_PLACE_DEF)
+	$(SIGNOFF) --early $(START_PLACE_DEF)
+
+# ----------------------------------------------------------------------------
+# Start of the ECO
+# ----------------------------------------------------------------------------
+
+# The copy holds the committed tree as it is here, so its make redoes a stage
+# only where an input's content differs.
+.PHONY: start start-tree
+start-tree:
+	@mkdir -p $(START_DIR)
+	@rsync -a --delete --exclude /build --exclude /.git --exclude /doc --exclude /runs ./ $(START_DIR)/
+	@patch -s -p1 -d $(START_DIR) < $(START_PATCH)
+
+$(START_DB) $(START_DEF) $(START_PLACE_DEF) &: start-tree
+	$(MAKE) -C $(START_DIR) route BUILD=build/$(DESIGN)
+
+start: $(START_DB)
+
+ECO_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+            $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(ECO_CONES): $(SYNTH_NETLIST) scripts/eco_cones.py flow/eco.mk
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(ECO_LEFS)) \
+	  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --prefix $(ECO_PREFIX) --out $@ --report $(@D)/cones.rpt
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -85,9 +129,9 @@ ci: ci-bench unit equivalence early ci-floorplan
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-ci-floorplan: $(PLACE_DEF)
+ci-floorplan: $(START_PLACE_DEF)
 	@test -x $(FLOORPLAN_CHECK) || { echo "ci: $(FLOORPLAN_CHECK) is missing" >&2; exit 1; }
-	$(FLOORPLAN_CHECK) $(PLACE_DEF)
+	$(FLOORPLAN_CHECK) $(START_PLACE_DEF)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -97,7 +141,7 @@ ci-floorplan: $(PLACE_DEF)
 
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(START_DIR)
 	$(MAKE) final views
 	-$(SIGNOFF); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k $(PROJECT_CHECKS)
@@ -246,4 +290,4 @@ PROJECT_CHECKS += model bench-findings
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(START_DIR)

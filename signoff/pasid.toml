@@ -9,15 +9,30 @@ design  = "design.json"
 # edge, so paths between the two are timed as synchronous.
 related_clocks = [["core_clk", "hif_clk"]]
 
-# Build folder of the layout; -D build=FOLDER judges another one
+# Build folder of the layout; -D build=FOLDER judges another one. The ECO's
+# start is the release 1.1 layout, built again from this tree (Makefile).
 [vars]
 build = "build/pasid"
+start = "build/start/build/pasid"
 
 # Synthesized netlist, and the routed layout after fill and extraction
 [files]
 synth = "$build/synth/pasid.v"
 def   = "$build/final/pasid.def"
 gds   = "$build/final/pasid.gds"
+
+# ----------------------------------------------------------------------------
+# Functional ECO on the release 1.1 layout
+# ----------------------------------------------------------------------------
+
+# Chip integration holds the views of release 1.1, so the change for finding
+# F2 is patched into its routed layout. The ECO adds cells and buffers and
+# reroutes the nets they touch; every cell of the start keeps its place and
+# size, and no register is added, so nothing is excepted.
+[frozen]
+start  = "$start/route/pasid.def"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "functional ECO for finding F2 on the routed layout of release 1.1, whose pins, outline, placement and clock tree chip integration already uses"
 
 # ----------------------------------------------------------------------------
 # Modes
