@@ -104,6 +104,12 @@ start: $(START_DB)
 ECO_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# The ECO's cells in red among the macros, drawn from the final DEF
+doc/layout_eco.png: $(FINAL_DEF) scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(filter-out %_1x_220121a.lef,$(ECO_LEFS))) \
+	  --prefix $(ECO_PREFIX) --out $(BUILD)/final/picture_eco.svg
+	convert $(BUILD)/final/picture_eco.svg -colors 16 PNG8:$@
+
 $(ECO_CONES): $(SYNTH_NETLIST) scripts/eco_cones.py flow/eco.mk
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(ECO_LEFS)) \

@@ -31,8 +31,33 @@ foreach net [$block getNets] {
 
 remove_fillers
 set start_insts {}
-foreach inst [$block getInsts] { lappend start_insts $inst }
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  lappend start_insts $inst
+  dict set start_places $inst [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
 foreach inst $start_insts { $inst setDoNotTouch 1 }
+
+# Repair makes room for a buffer by shifting its neighbours, and the
+# detailed placer moves whatever is not locked, so the start cells stay
+# locked until the fill.
+set start_status [dict create]
+foreach inst $start_insts {
+  dict set start_status $inst [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+# Counts the start cells that moved, turned or changed size since the start.
+proc start_changes {step} {
+  set changed {}
+  dict for {inst place} $::start_places {
+    if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne $place} {
+      lappend changed [$inst getName]
+    }
+  }
+  puts "eco: after $step, [llength $changed] start cells changed [lrange $changed 0 4]"
+  return [llength $changed]
+}
 puts "eco: start has [llength $start_insts] cells and [dict size $start_pins] nets, fill removed"
 
 global_route -start_incremental
@@ -149,20 +174,14 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
 }
 
-# Cells of the start are locked around each legalization, so only new cells
-# move.
-proc legalize_new {start_insts} {
-  set status [dict create]
-  foreach inst $start_insts {
-    dict set status $inst [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  }
-  detailed_placement
-  foreach inst $start_insts { $inst setPlacementStatus [dict get $status $inst] }
-}
-
+# Incremental global placement spreads the new cells among the locked ones
+# at the flow's density. Left at their starting points, the detailed placer
+# packed them into the nearest free sites, and global routing overflowed by
+# 727 tracks there.
 foreach inst $new_insts { $inst setPlacementStatus PLACED }
-legalize_new $start_insts
+global_placement -incremental -density $::env(PLACE_DENSITY)
+detailed_placement
+start_changes "placing the cones"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
@@ -194,7 +213,9 @@ global_route -start_incremental
 set hold_margin  [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 20}]
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 repair_design
+start_changes "repair_design"
 repair_setup_and_hold $setup_margin $hold_margin
+start_changes "functional repair"
 puts "eco: after functional repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -204,7 +225,9 @@ report_tns
 # constraints are not read again in this session.
 set shift_margin [expr {[info exists ::env(SHIFT_HOLD_MARGIN)] ? $::env(SHIFT_HOLD_MARGIN) : 5}]
 repair_shift_hold $shift_margin -global_routing
-legalize_new $start_insts
+start_changes "shift repair"
+detailed_placement
+start_changes "placing the repair"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
@@ -227,6 +250,7 @@ puts $channel [join [lsort $rerouted] "\n"]
 close $channel
 
 detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+start_changes "routing"
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -238,6 +262,8 @@ foreach vt $vt_all {
     lappend fillers ${cell}_ASAP7_75t_[dict get $vt_tag $vt]
   }
 }
+dict for {inst status} $start_status { $inst setPlacementStatus $status }
 filler_placement $fillers
 global_connect
 check_placement
+if {[start_changes "fill"] > 0} { error "eco: cells of the start changed" }
