@@ -11,9 +11,10 @@
 -- and DEC is the decision (cycle 7). Admission (cycle 2) is the step that
 -- loads S3.
 const
+  -- Queue 0 has Q0_REQUESTS requests and every other queue has one.
   QUEUES     : 2;
   Q0_REQUESTS: 3;
-  REQUESTS   : 4;
+  REQUESTS   : Q0_REQUESTS + QUEUES - 1;
   CONTEXTS   : 2;
   WAYS       : 1;
   PARK       : 3;
@@ -113,10 +114,12 @@ type
     pasid  : pasid_t;
   end;
 
+  -- stale: a fill that reaches the decision without writing the table
   op_r : record
     kind       : op_kind_t;
     request    : request_t;
     replay     : boolean;
+    stale      : boolean;
     entry      : entry_t;
     next_valid : boolean;
     next       : entry_t;
@@ -162,17 +165,17 @@ var
 -- ---------------------------------------------------------------------------
 function queue_of(r: request_t): queue_t;
 begin
-  if r < Q0_REQUESTS then return 0; else return 1; end;
+  if r < Q0_REQUESTS then return 0; else return r - Q0_REQUESTS + 1; end;
 end;
 
 function first_of(q: queue_t): request_t;
 begin
-  if q = 0 then return 0; else return Q0_REQUESTS; end;
+  if q = 0 then return 0; else return Q0_REQUESTS + q - 1; end;
 end;
 
 function total_of(q: queue_t): count_t;
 begin
-  if q = 0 then return Q0_REQUESTS; else return REQUESTS - Q0_REQUESTS; end;
+  if q = 0 then return Q0_REQUESTS; else return 1; end;
 end;
 
 function head_request(q: queue_t): request_t;
@@ -214,6 +217,14 @@ begin
   return exists q: queue_t do
     queues[q].count > 0 & queues[q].holder & queues[q].ref = f
   endexists;
+end;
+
+function fill_of(op: op_r; h: handle_t): boolean;
+begin
+  if op.kind != OP_FILL then
+    return false;
+  end;
+  return fetches[op.index].handle = h;
 end;
 
 procedure clear_op(var op: op_r);
@@ -550,9 +561,11 @@ begin
     decide_lookup(op, written);
 
   -- A fill wakes its waiters, and its entry stays held until their lookups
-  -- are judged.
+  -- are judged. A stale fill does the same, and its waiters miss.
   case OP_FILL:
     assert fetches[op.index].state = F_FILLING "fill decides for an entry that is not filling";
+    cover "stale fill decides" op.stale;
+    fetches[op.index].stale := false;
     if HOLD then
       fetches[op.index].state := F_HELD;
     else
@@ -563,13 +576,16 @@ begin
     wake(W_FETCH_FULL, 0, false);
 
   -- A response frees its fault and marks stale the fetches of its handle
-  -- whose fill has not been admitted. Their waiters wake at the completion.
+  -- that are not free or held, so that no new miss joins them. The waiters
+  -- of a fetch whose fill has not been admitted wake at the completion. A
+  -- fill already admitted is made stale in the pipeline as well, and its
+  -- flag ends at its decision.
   case OP_RESPONSE:
     h := faults[op.index].handle;
     undefine faults[op.index];
     faults[op.index].state := P_FREE;
     for f: fetch_t do
-      if fetches[f].state = F_SENT | fetches[f].state = F_DONE then
+      if fetches[f].state != F_FREE & fetches[f].state != F_HELD then
         if fetches[f].handle = h then
           fetches[f].stale := true;
         end;
@@ -624,7 +640,7 @@ end;
 
 -- Victim: the way of the handle, else the first invalid way, else the
 -- pseudo-LRU way when it is not held, else the first way that is not held.
--- A fill that finds every way valid and held is redone.
+-- A fill that finds every way valid and held is redone unless it is stale.
 procedure choose_way(var op: op_r);
 var
   victim  : way_t;
@@ -652,6 +668,9 @@ begin
     end;
   end;
   op.way := victim;
+  if op.stale then
+    return;
+  end;
   if !invalid & forall i: way_t do op.held[i] endforall then
     cover "fill redone, every way held" true;
     op.conflict := true;
@@ -668,7 +687,7 @@ begin
   wrote := false;
   if op.kind = OP_FILL then
     fetches[op.index].way := op.way;
-    if !op.conflict then
+    if !op.conflict & !op.stale then
       ways[op.way].valid := true;
       ways[op.way].tag := fetches[op.index].handle;
       ways[op.way].resident := fetches[op.index].resident;
@@ -776,6 +795,7 @@ var
   r            : request_t;
   q            : queue_t;
   stalled      : boolean;
+  handle       : handle_t;
 begin
   written[0] := false;
   written[1] := false;
@@ -825,6 +845,7 @@ begin
         fetches[f].state := F_FILLING;
         admitted.kind := OP_FILL;
         admitted.index := f;
+        admitted.stale := false;
         admitted.conflict := false;
       end;
     end;
@@ -856,6 +877,23 @@ begin
         host_resident[faults[p].handle] := true;
         faults[p].state := P_RESPONDED;
       end;
+    end;
+  end;
+
+  -- A fill admitted while the response was in cycle 6, or in this cycle,
+  -- may carry the entry from before the response, so it is made stale. No
+  -- fill or response can be further on.
+  if pipe[DEC].kind = OP_RESPONSE then
+    assert !is_rmw(pipe[S4]) & !is_rmw(pipe[S5]) & !is_rmw(pipe[S6])
+      "response decides with a fill or response in cycles 4 to 6";
+    handle := faults[pipe[DEC].index].handle;
+    if fill_of(pipe[S3], handle) then
+      cover "response makes a fill in cycle 3 stale" true;
+      pipe[S3].stale := true;
+    end;
+    if fill_of(admitted, handle) then
+      cover "response makes a fill in admission stale" true;
+      admitted.stale := true;
     end;
   end;
 
@@ -1026,8 +1064,18 @@ end;
 invariant "park lists hold the oldest requests in order"
   forall q: queue_t do list_ok(q) endforall;
 
+function parked(): reserve_t;
+var n: reserve_t;
+begin
+  n := 0;
+  for q: queue_t do
+    n := n + queues[q].count;
+  end;
+  return n;
+end;
+
 invariant "park entries accounted"
-  free_entries() + queues[0].count + queues[1].count = PARK &
+  free_entries() + parked() = PARK &
   reserved <= free_entries();
 
 invariant "one way per handle"
