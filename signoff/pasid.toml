@@ -231,3 +231,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/page_request_in_reset.patch"
 fails = "bench"
+
+# Finding F2: a fill admitted in cycle 6 or 7 of its context's page response
+# must not reach the table. The F2 parts of the fault run catch it.
+[[fault]]
+patch = "tests/cases/faults/f2_fix_reverted.patch"
+fails = "bench"

@@ -172,20 +172,26 @@ package pasid_ref_pkg;
   // Table operations of one handle inside the block
   // --------------------------------------------------------------------------
 
-  // Only the findings build binds the probe that fills this record, so in
-  // the sign-off runs it stays empty and no run reads it.
+  // Only the findings build binds the probe that fills this record. The
+  // sign-off runs leave it empty, and the fault run compares it with its own
+  // judgement from the ports only when the probe is bound.
   class pasid_window;
     static bit          probed = 1'b0;
     static logic [31:0] handle = '0;
+    static logic [31:0] response_handle = '0;
     static logic [7:0]  tag = '0;
+    static longint      response_offered = -1;
     static longint      response_taken = -1;
     static longint      response_decided = -1;
     static longint      completion_taken = -1;
     static longint      fill_taken = -1;
 
-    static function void watch(logic [31:0] watched_handle, logic [7:0] watched_tag);
+    static function void watch(logic [31:0] watched_handle, logic [7:0] watched_tag,
+                               logic [31:0] responding_handle);
       handle           = watched_handle;
       tag              = watched_tag;
+      response_handle  = responding_handle;
+      response_offered = -1;
       response_taken   = -1;
       response_decided = -1;
       completion_taken = -1;

@@ -1010,10 +1010,258 @@ module pasid_tb;
     u_page.hold_all = 1'b0;
     drain(20000);
 
+    f2_parts();
+
     expect_reg(R_FAULTS, 32'(u_page.requests_seen));
     expect_reg(R_RSP_DROPPED, 32'(u_page.forced_accepted));
     check_emitted();
     check_errors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fault: fills in cycles 6 and 7 of a page response (finding F2)
+  // --------------------------------------------------------------------------
+
+  // A fill admitted in cycle 6 or 7 of a page response of its context carries
+  // the entry from before the response, so it must not be written to the
+  // table (Specification, 14.4). Otherwise the woken head hits the stale
+  // entry and sends a second page request (Interface, 5). Each part holds a
+  // completion until the response has crossed the page port, and then drives
+  // it so that it reaches the core in a chosen cycle of the response. The
+  // cycles come from the ports alone, through the crossing latencies below.
+  //
+  // A response taken at a prq_clk edge is offered to admission at the fifth
+  // core_clk edge after the first one that follows the transfer: two
+  // synchronizer stages, the queue read, its data register and the fault
+  // match. A completion sampled at a hif_clk edge reaches the core in the
+  // cycle that ends at the next core_clk edge, its pair-load phase. The
+  // response is admitted in its cycle 2 unless a fill is offered in the same
+  // cycle, and a completion that reaches the core in cycles 2 to 6 has its
+  // fill admitted in cycle 6 or 7.
+  localparam int RESPONSE_CROSSING   = 5;
+  localparam int COMPLETION_CROSSING = 1;
+  localparam int F2_WINDOW_FIRST     = 2;
+  localparam int F2_WINDOW_LAST      = 6;
+  localparam int F2_SETTLE           = 600;
+
+  int f2_parts_run  = 0;
+  int f2_reached    = 0;
+  int f2_broken     = 0;
+  int f2_disagreed  = 0;
+
+  // last rising edges of the clocks, as the simulator places them
+  realtime core_rise_at     = 0.0;
+  realtime core_period_seen = 1.0;
+  longint  core_rise_number = 0;
+  longint  hif_rise_number  = 0;
+  realtime prq_rise_at      = 0.0;
+  realtime prq_period_seen  = 2.0;
+
+  always @(posedge core_clk) begin
+    core_period_seen = $realtime - core_rise_at;
+    core_rise_at     = $realtime;
+    core_rise_number = core_cycle;
+  end
+
+  always @(posedge hif_clk)
+    hif_rise_number = core_cycle;
+
+  always @(posedge prq_clk) begin
+    prq_period_seen = $realtime - prq_rise_at;
+    prq_rise_at     = $realtime;
+  end
+
+  // Times are compared in whole picoseconds, so that the choice of an edge
+  // and the judgement of the transfer at it agree at the window's bound.
+  function automatic longint core_phase_ps(realtime at);
+    return longint'(at * 1000.0) - longint'(core_rise_at * 1000.0);
+  endfunction
+
+  // number of the first core_clk edge after a time not before the last one
+  function automatic longint core_edge_after(realtime at);
+    return core_rise_number + core_phase_ps(at) / longint'(core_period_seen * 1000.0) + 1;
+  endfunction
+
+  // A transfer within the setup window of a core_clk edge, on either side,
+  // could be taken by either edge, so no part uses one.
+  function automatic bit clear_of_core(realtime at);
+    longint period;
+    longint phase;
+    longint window;
+    period = longint'(core_period_seen * 1000.0);
+    phase  = core_phase_ps(at) % period;
+    window = longint'(SETUP_WINDOW_NS * 1000.0);
+    return phase >= window && period - phase >= window;
+  endfunction
+
+  // One part. The completion of the watched handle reaches the core in cycle
+  // `cycle` of the response. With `other` it is a context that no page request
+  // names, whose fill must be written as usual.
+  task automatic f2_part(int cycle, bit other, int late);
+    logic [31:0] faulting;
+    logic [31:0] watched;
+    logic [19:0] pasid;
+    logic [7:0]  tag;
+    int          set;
+    int          seen;
+    int          sent;
+    int          fetches;
+    int          waited;
+    realtime     transfer;
+    bit          response_clear;
+    longint      first_edge;
+    longint      drive_edge;
+    longint      response_edge;
+    longint      completion_edge;
+    int          measured;
+    bit          in_window;
+    bit          probe_window;
+    string       kind;
+
+    // a context that faults, its page response held
+    pasid = stim.new_pasid();
+    if (other) begin
+      faulting = stim.add_context_in(-1, pasid, 1'b0);
+    end else begin
+      do
+        set = int'(random_below(256));
+      while (stim.set_fill[set] != 0);
+      faulting = stim.add_context_in(set, pasid, 1'b0);
+    end
+    u_page.hold_pasid[pasid] = 1'b1;
+    seen = u_page.requests_seen;
+    send(0, faulting, 1'b0);
+    wait_page_requests(seen + 1, 4000);
+
+    // Another queue misses and fetches the watched context, completion held.
+    // The faulting context itself is first evicted by six others of its set,
+    // so that the host still holds it as not resident when it is fetched.
+    if (other) begin
+      watched = stim.add_context(1'b1);
+    end else begin
+      watched = faulting;
+      for (int i = 0; i < 6; i++)
+        send(1 + i % 3, stim.add_context_in(set, stim.new_pasid(), 1'b1), 1'b0);
+      wait_sent(4000);
+      wait_cycles(400);
+    end
+    fetches = u_host.fetches_of.exists(watched) ? u_host.fetches_of[watched] : 0;
+    u_host.hold_handle[watched] = 1'b1;
+    send(4, watched, 1'b0);
+    wait_sent(4000);
+    wait_cycles(other ? 400 : 200);
+    if (!u_host.fetches_of.exists(watched) || u_host.fetches_of[watched] != fetches + 1) begin
+      fail($sformatf("F2 cycle %0d: context %08h not fetched by queue 4", cycle, watched));
+      u_host.hold_handle.delete(watched);
+      u_page.hold_pasid.delete(pasid);
+      drain(20000);
+      return;
+    end
+    tag = u_host.last_tag;
+    pasid_window::watch(watched, tag, faulting);
+
+    // The response is picked at the next prq_clk edge and taken at the one
+    // after. Its first core_clk edge must have the parity of the cycle, so
+    // that the completion can be sampled at a hif_clk edge.
+    do begin
+      @(negedge prq_clk);
+      transfer   = prq_rise_at + 2.0 * prq_period_seen;
+      first_edge = core_edge_after(transfer);
+    end while (!clear_of_core(transfer) || (first_edge + longint'(cycle) - hif_rise_number) % 2 != 0);
+    sent = u_page.responses_sent;
+    seen = u_page.requests_seen;
+    u_page.hold_pasid.delete(pasid);
+    wait (u_page.responses_sent > sent);
+    response_edge = core_edge_after(u_page.response_time) + RESPONSE_CROSSING;
+    response_clear = clear_of_core(u_page.response_time);
+
+    // completion driven at the hif_clk edge before the one that samples it
+    drive_edge = first_edge + longint'(cycle) + 2 * longint'(late);
+    u_host.completion_cycle.delete(watched);
+    do
+      @(negedge core_clk);
+    while (core_cycle < drive_edge);
+    if (core_cycle != drive_edge)
+      fail($sformatf("F2 cycle %0d: completion released after core_clk edge %0d", cycle, drive_edge));
+    u_host.hold_handle.delete(watched);
+    waited = 0;
+    while (!u_host.completion_cycle.exists(watched) && waited < F2_SETTLE) begin
+      wait_cycles(1);
+      waited++;
+    end
+
+    // judgement at the ports, before a later fetch of the context completes
+    completion_edge = u_host.completion_cycle.exists(watched) ?
+                      u_host.completion_cycle[watched] + 2 + COMPLETION_CROSSING : -1;
+    wait_cycles(F2_SETTLE - waited);
+    measured  = completion_edge < 0 ? -1 : int'(completion_edge - response_edge) + 2;
+    in_window = measured >= F2_WINDOW_FIRST && measured <= F2_WINDOW_LAST;
+    kind      = other ? "other context" : "faulting context";
+    if (!response_clear)
+      fail($sformatf("F2 cycle %0d: page response taken at %0.3f ns, within the setup window of a core_clk edge",
+                     cycle, u_page.response_time));
+    if (measured != cycle + 2 * late)
+      fail($sformatf("F2 cycle %0d: completion reached the core in cycle %0d of the response", cycle, measured));
+    $display("F2 part %0d (%0s): response taken at %0.3f ns, offered at core_clk edge %0d; completion at edge %0d, cycle %0d, %0s",
+             f2_parts_run, kind, u_page.response_time, response_edge, completion_edge, measured,
+             in_window ? "in the window" : "outside the window");
+    f2_parts_run++;
+    if (in_window && !other)
+      f2_reached++;
+
+    // judgement of the probe, in the findings build
+    if (pasid_window::probed) begin
+      probe_window = pasid_window::fill_taken >= 0 && pasid_window::response_decided >= 0 &&
+                     pasid_window::fill_taken >= pasid_window::response_decided - 1 &&
+                     pasid_window::fill_taken <= pasid_window::response_decided;
+      $display("F2 probe %0d: response offered %0d, taken %0d, decided %0d; completion %0d, fill taken %0d, %0s",
+               f2_parts_run - 1, pasid_window::response_offered, pasid_window::response_taken,
+               pasid_window::response_decided, pasid_window::completion_taken, pasid_window::fill_taken,
+               probe_window ? "in the window" : "outside the window");
+      if (probe_window != in_window || pasid_window::response_offered != response_edge ||
+          pasid_window::completion_taken != completion_edge) begin
+        f2_disagreed++;
+        fail($sformatf("F2 part %0d: the ports and the probe disagree", f2_parts_run - 1));
+      end
+    end
+
+    // no page request once the host holds the context as resident, and a
+    // fill of another context is written, so it is fetched once
+    if (u_page.requests_seen != seen) begin
+      f2_broken++;
+      fail($sformatf("finding F2: %0d page requests for context %08h after its page response, with the context resident",
+                     u_page.requests_seen - seen, faulting));
+    end
+    u_host.hold_handle.delete(watched);
+    drain(20000);
+    if (other && u_host.fetches_of[watched] != 1)
+      fail($sformatf("F2 cycle %0d: context %08h, filled in the window of another context's response, fetched %0d times",
+                     cycle, watched, u_host.fetches_of[watched]));
+  endtask
+
+  // The completion of the faulting context reaches the core in cycles 1 to 7
+  // of its response, that of another context in cycles 5 and 6. +cpl_late=N
+  // drives every completion N hif_clk edges later.
+  task automatic f2_parts();
+    int late;
+    if (!$value$plusargs("cpl_late=%d", late))
+      late = 0;
+    for (int cycle = 1; cycle <= 7; cycle++)
+      f2_part(cycle, 1'b0, late);
+    f2_part(5, 1'b1, late);
+    f2_part(6, 1'b1, late);
+
+    if (f2_reached == 0) begin
+      $display("FINDING F2 window not reached");
+      fail("finding F2: window not reached, no completion of the responding context reached the core in cycles 2 to 6");
+    end else if (f2_broken > 0) begin
+      $display("FINDING F2 reproduced, %0d parts in the window, %0d with a second page request",
+               f2_reached, f2_broken);
+    end else begin
+      $display("FINDING F2 not reproduced, %0d parts in the window", f2_reached);
+    end
+    if (pasid_window::probed)
+      $display("FINDING F2 probe agrees in %0d of %0d parts", f2_parts_run - f2_disagreed, f2_parts_run);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2133,141 +2381,6 @@ module pasid_tb;
   endtask
 
   // ==========================================================================
-  // Findings of the protocol models, outside the sign-off runs
-  // ==========================================================================
-
-  // Finding F2 (Specification, 14.4). A context that waits on its page
-  // request is evicted, and another queue fetches it again while the host
-  // still holds it as not resident. That completion is held and driven at
-  // hif_clk edge k after the page response transfer, one part for each k
-  // from 1 to F2_EDGES, so that some part lands in the window. After the
-  // response the waiters must fetch the entry as it is then (Interface, 5),
-  // so no page request may follow. The window is judged from the probe that
-  // the findings build binds into the ordering engine. +cpl_late=N drives
-  // every completion N edges later.
-  localparam int F2_EDGES  = 7;
-  localparam int F2_SETTLE = 600;
-
-  int f2_reached = 0;
-  int f2_broken  = 0;
-
-  task automatic f2_part(int edge_count);
-    logic [31:0] faulting;
-    logic [19:0] pasid;
-    logic [7:0]  tag;
-    int          set;
-    int          seen;
-    int          sent;
-    int          fetches;
-    int          waited;
-    longint      response_port;
-    longint      completion_port;
-    int          cycle_of_fill;
-    bit          in_window;
-
-    // a set of its own, a context that faults and its response held
-    do
-      set = int'(random_below(256));
-    while (stim.set_fill[set] != 0);
-    pasid    = stim.new_pasid();
-    faulting = stim.add_context_in(set, pasid, 1'b0);
-    u_page.hold_pasid[pasid] = 1'b1;
-    seen = u_page.requests_seen;
-    send(0, faulting, 1'b0);
-    wait_page_requests(seen + 1, 4000);
-
-    // six other contexts of the set evict it
-    for (int i = 0; i < 6; i++)
-      send(1 + i % 3, stim.add_context_in(set, stim.new_pasid(), 1'b1), 1'b0);
-    wait_sent(4000);
-    wait_cycles(400);
-
-    // another queue misses and fetches it, completion held
-    fetches = u_host.fetches_of[faulting];
-    u_host.hold_handle[faulting] = 1'b1;
-    send(4, faulting, 1'b0);
-    wait_sent(4000);
-    wait_cycles(200);
-    if (u_host.fetches_of[faulting] != fetches + 1) begin
-      fail($sformatf("F2 edge %0d: context %08h not evicted, %0d fetches", edge_count,
-                     faulting, u_host.fetches_of[faulting]));
-      u_host.hold_handle.delete(faulting);
-      u_page.hold_pasid.delete(pasid);
-      drain(20000);
-      return;
-    end
-    tag = u_host.last_tag;
-    pasid_window::watch(faulting, tag);
-
-    // page response, then the completion at the edge
-    sent = u_page.responses_sent;
-    seen = u_page.requests_seen;
-    u_page.hold_pasid.delete(pasid);
-    wait (u_page.responses_sent > sent);
-    response_port = u_page.response_cycle;
-    u_host.completion_cycle.delete(faulting);
-    u_host.release_at[faulting] = u_host.hif_cycle + longint'(edge_count);
-    waited = 0;
-    while (!u_host.completion_cycle.exists(faulting) && waited < F2_SETTLE) begin
-      wait_cycles(1);
-      waited++;
-    end
-    completion_port = u_host.completion_cycle.exists(faulting) ? u_host.completion_cycle[faulting] : -1;
-    wait_cycles(F2_SETTLE - waited);
-    u_host.hold_handle.delete(faulting);
-    u_host.release_at.delete(faulting);
-
-    cycle_of_fill = pasid_window::fill_taken < 0 || pasid_window::response_taken < 0 ? -1 :
-                    int'(pasid_window::fill_taken - pasid_window::response_taken) + 2;
-    in_window = pasid_window::fill_taken >= 0 && pasid_window::response_decided >= 0 &&
-                pasid_window::fill_taken >= pasid_window::response_decided - 1 &&
-                pasid_window::fill_taken <= pasid_window::response_decided;
-    $display("F2 edge %0d: response on the port at core cycle %0d, taken %0d, decided %0d",
-             edge_count, response_port, pasid_window::response_taken, pasid_window::response_decided);
-    $display("F2 edge %0d: completion on the port from %0d, taken %0d, fill taken %0d (response cycle %0d), %0s",
-             edge_count, completion_port, pasid_window::completion_taken, pasid_window::fill_taken, cycle_of_fill,
-             in_window ? "in the window" : "outside the window");
-    if (in_window)
-      f2_reached++;
-
-    // no page request for the context once the host holds it as resident
-    if (u_page.requests_seen != seen) begin
-      f2_broken++;
-      fail($sformatf("finding F2: %0d page requests for context %08h after its page response, with the context resident",
-                     u_page.requests_seen - seen, faulting));
-    end
-    drain(20000);
-  endtask
-
-  task automatic test_f2();
-    int late;
-    if (!$value$plusargs("cpl_late=%d", late))
-      late = 0;
-    u_host.delay_min = 2;
-    u_host.delay_max = 12;
-    u_page.delay_min = 20;
-    u_page.delay_max = 80;
-    power_on();
-    setup(1'b1, 8);
-    for (int k = 1; k <= F2_EDGES; k++)
-      f2_part(k + late);
-
-    if (!pasid_window::probed)
-      fail("finding F2: no probe bound in the block, so the window cannot be judged");
-    if (f2_reached == 0) begin
-      $display("FINDING F2 window not reached");
-      fail("finding F2: window not reached, no fill was taken in cycle 6 or 7 of its response");
-    end else if (f2_broken > 0) begin
-      $display("FINDING F2 reproduced, %0d parts in the window, %0d with a second page request",
-               f2_reached, f2_broken);
-    end else begin
-      $display("FINDING F2 not reproduced, %0d parts in the window", f2_reached);
-    end
-    check_emitted();
-    check_errors();
-  endtask
-
-  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2297,7 +2410,6 @@ module pasid_tb;
       "reset_reg":  test_reset_reg();
       "ecc":        test_ecc();
       "csr":        test_csr();
-      "f2":         test_f2();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

@@ -79,6 +79,7 @@ module pasid_tb_page
   int          forced_accepted = 0;
   int          responses_sent = 0;
   longint      response_cycle = -1;
+  realtime     response_time = -1.0;
   int          last_index = 0;
 
   // opening after a release
@@ -308,6 +309,7 @@ module pasid_tb_page
       end else if (!closed) begin
         responses_sent++;
         response_cycle = cycle;
+        response_time  = $realtime;
         model.note_invalidate(current.handle, cycle + 64);
         model.on_page_response(current.index, current.pasid, current.code, cycle);
       end

@@ -27,12 +27,15 @@ module pasid_tb_window
     pasid_window::probed = 1'b1;
 
   always @(posedge clk) begin
-    if (rsp_valid === 1'b1 && rsp_ready === 1'b1 && rsp_handle == pasid_window::handle &&
+    if (rsp_valid === 1'b1 && rsp_handle == pasid_window::response_handle && pasid_window::response_offered < 0)
+      pasid_window::response_offered = count;
+
+    if (rsp_valid === 1'b1 && rsp_ready === 1'b1 && rsp_handle == pasid_window::response_handle &&
         pasid_window::response_taken < 0)
       pasid_window::response_taken = count;
 
-    if (dec_valid === 1'b1 && dec_op == OP_RESPONSE && dec_desc[D_HANDLE_LSB +: HANDLE_W] == pasid_window::handle &&
-        pasid_window::response_decided < 0)
+    if (dec_valid === 1'b1 && dec_op == OP_RESPONSE &&
+        dec_desc[D_HANDLE_LSB +: HANDLE_W] == pasid_window::response_handle && pasid_window::response_decided < 0)
       pasid_window::response_decided = count;
 
     if (cpl_valid === 1'b1 && cpl_tag == pasid_window::tag && pasid_window::completion_taken < 0)
