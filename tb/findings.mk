@@ -42,3 +42,50 @@ bench-findings: $(FINDINGS_FILES)
 	done; \
 	if [ $$failed = 0 ]; then echo "F2 PASS$$summary"; else echo "F2 FAIL$$summary"; fi; \
 	test $$failed = 0
+
+# ----------------------------------------------------------------------------
+# Bound of one fetch per request
+# ----------------------------------------------------------------------------
+
+# Three checks of the bound of Specification 7.1 that the RTL does not keep
+# (Specification, 15): the pipeline model with three queues, the directed
+# case bound3 in both simulators, and the set-fill rounds of the miss run at
+# bench seed 38 in Verilator, where a head flagged again and again by table
+# writes sees a third fetch of its handle. Every check runs, and the target
+# passes only when all of them pass.
+BOUND_DIR ?= $(BUILD)/bound
+
+.PHONY: bound
+bound: $(FINDINGS_FILES) model/pasid_pipeline.m
+	@rm -rf $(BOUND_DIR)
+	@mkdir -p $(BOUND_DIR)
+	@printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(MODELS) > $(BOUND_DIR)/files.f
+
+	@echo "bound: pipeline model with three queues"
+	@-$(MAKE) --no-print-directory model-pasid_pipeline_3q > $(BOUND_DIR)/model.log 2>&1; \
+	  echo $$? > $(BOUND_DIR)/model.status
+
+	@echo "bound: bound3 in the four-state simulator"
+	@-$(call findings_sim,$(BOUND_DIR)/files.f,$(BENCH_TOP),+test=bound3) > $(BOUND_DIR)/bound3_four_state.log 2>&1
+
+	@echo "bound: bound3 and miss at seed 38 in Verilator"
+	@-$(call findings_build,$(BOUND_DIR)/files.f,$(BENCH_TOP),$(BOUND_DIR)/verilator) \
+	  > $(BOUND_DIR)/verilator_build.log 2>&1 \
+	  && $(call findings_run,$(BENCH_TOP),$(BOUND_DIR)/verilator,+test=bound3) > $(BOUND_DIR)/bound3_verilator.log 2>&1
+	@-test -x $(BOUND_DIR)/verilator/V$(BENCH_TOP) \
+	  && $(call findings_run,$(BENCH_TOP),$(BOUND_DIR)/verilator,+test=miss +seed=38) > $(BOUND_DIR)/miss_seed38.log 2>&1
+
+	@failed=0; summary=""; \
+	status=$$(cat $(BOUND_DIR)/model.status); \
+	result=$$(grep -E 'states, .* rules fired|FAILED|timed out' $(BOUND_DIR)/model.log | tail -1 | sed 's/^ *model: //'); \
+	test "$$status" = 0 || failed=1; \
+	summary="$$summary [model: $${result:-no result}]"; \
+	for run in bound3_four_state bound3_verilator miss_seed38; do \
+	  log=$(BOUND_DIR)/$$run.log; \
+	  figure=$$(grep -E '^FIGURE (bound3_fetches_max|setfill_request_fetches_max) ' $$log 2>/dev/null | tail -1 | cut -d' ' -f2-); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log 2>/dev/null | sort -u); \
+	  test "$$verdict" = "BENCH PASS" || failed=1; \
+	  summary="$$summary [$$run: $${figure:-no figure}, $${verdict:-no verdict}]"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "BOUND PASS$$summary"; else echo "BOUND FAIL$$summary"; fi; \
+	test $$failed = 0

@@ -470,27 +470,32 @@ package pasid_ref_pkg;
 
     // A fill holds its way until the heads that it woke have been judged
     // (Specification, 7.1), so no fetch of the handle may follow until they
-    // are out. In the rounds that ask for this check, at most eight handles
-    // are fetched at once with every fetch entry free at the start, so every
-    // head of the handle that has been the oldest of its queue for 32 cycles
-    // has looked up and waits on the fetch. Elsewhere a head may wait for a
-    // free fetch entry instead, which no fill wakes.
+    // are out. The ports show which heads a fill wakes only for the heads
+    // that looked up before any fill of their set. A later lookup can be
+    // flagged by a table write to the set (Specification, 4.2, rule 4), and
+    // its head then waits READY, holds nothing and may replay long after the
+    // fill. The rounds that ask for this check therefore name their heads
+    // once every fetch is in flight and before the first completion, with
+    // every fetch entry free at the start, so each named head waits on the
+    // fetch of its handle.
     bit          check_woken;
+    bit          waiting_head [int unsigned];
     int unsigned woken_heads [logic [31:0]][$];
 
-    function void on_completion(logic [31:0] handle, longint cycle);
-      longint since;
+    function void note_waiting_heads();
+      waiting_head.delete();
+      foreach (order[q])
+        if (order[q].size() > 0 && requests.exists(order[q][0]))
+          waiting_head[order[q][0]] = 1'b1;
+    endfunction
+
+    function void on_completion(logic [31:0] handle);
       if (!check_woken)
         return;
       foreach (order[q]) begin
-        if (order[q].size() == 0 || !requests.exists(order[q][0]))
+        if (order[q].size() == 0 || !waiting_head.exists(order[q][0]) || !requests.exists(order[q][0]))
           continue;
-        if (requests[order[q][0]].desc[31:0] != handle)
-          continue;
-        since = requests[order[q][0]].intake_cycle;
-        if (head_since.exists(q) && head_since[q] > since)
-          since = head_since[q];
-        if (cycle - since >= 32)
+        if (requests[order[q][0]].desc[31:0] == handle)
           woken_heads[handle].push_back(order[q][0]);
       end
     endfunction

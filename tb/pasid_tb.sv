@@ -699,6 +699,7 @@ module pasid_tb;
     // completions at the pattern's delays, one queue fed from intake
     foreach (handles[i])
       u_host.schedule(handles[i], delays[i]);
+    model.note_waiting_heads();
     u_host.hold_all = 1'b0;
     for (int i = 0; i < feed; i++)
       send(0, any_warm(), 1'b0);
@@ -759,6 +760,7 @@ module pasid_tb;
     for (int i = 1; i < 8; i++)
       u_host.schedule(handles[i], i);
     u_host.schedule(handles[0], 8);
+    model.note_waiting_heads();
     u_host.hold_all = 1'b0;
     drain(40000);
 
@@ -2381,6 +2383,199 @@ module pasid_tb;
   endtask
 
   // ==========================================================================
+  // Bound of one fetch with a third queue, outside the sign-off runs
+  // ==========================================================================
+
+  // Specification 7.1 and 15. The head of queue 0 misses, and its fill wakes
+  // it while queue 1 waits on a page request for another context of the same
+  // PASID, so its lookup hits and waits on that fault (rule 9). Queue 2 then
+  // fetches further contexts of the head's set, one after another, and the
+  // page response is held until they have come out. No other queue uses the
+  // head's handle and no event of 7.1 touches it (hif reset, response of the
+  // handle, flush, uncorrectable word), so every fetch of the handle from the
+  // head's intake to its header is one that the head waits on, and the bound
+  // allows one. Part n has queue 2 fetch n contexts of the set, 0 to 6.
+  localparam int BOUND3_FETCH_BOUND = 1;
+  localparam int BOUND3_FILLS       = 6;
+  localparam int BOUND3_SETTLE      = 300;
+  localparam int BOUND3_LIMIT       = 20000;
+
+  int bound3_fetches_max = 0;
+  int bound3_reached     = 0;
+
+  // core cycle at which a queue has no request left, once intake has taken
+  // every descriptor
+  task automatic bound3_wait_out(int queue, output longint out_cycle);
+    int waited;
+    waited = 0;
+    while ((u_intake.waiting() > 0 || model.queue_depth(queue) > 0) && waited < BOUND3_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    out_cycle = core_cycle;
+    if (model.queue_depth(queue) > 0)
+      fail($sformatf("bound3: queue %0d still holds %0d requests after %0d cycles", queue,
+                     model.queue_depth(queue), BOUND3_LIMIT));
+  endtask
+
+  task automatic bound3_part(int fills);
+    logic [31:0] head_handle;
+    logic [31:0] faulting;
+    logic [31:0] filler;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    logic [31:0] status;
+    logic [19:0] pasid;
+    int          set;
+    int          other_set;
+    int          seen;
+    int          sent;
+    int          waited;
+    int          fetches;
+    bit          waiting;
+    longint      request_cycle;
+    longint      completion_cycle;
+    longint      out_cycle;
+    longint      response_cycle;
+    longint      times [$];
+    string       line;
+
+    // the head's context alone in its set, a second context of its PASID
+    // not resident in another set
+    do
+      set = int'(random_below(256));
+    while (stim.set_fill[set] != 0);
+    do
+      other_set = int'(random_below(256));
+    while (other_set == set || stim.set_fill[other_set] != 0);
+    pasid       = stim.new_pasid();
+    head_handle = stim.add_context_in(set, pasid, 1'b1);
+    faulting    = stim.add_context_in(other_set, pasid, 1'b0);
+
+    // queue 1 raises the fault, its response held
+    u_page.hold_pasid[pasid] = 1'b1;
+    seen = u_page.requests_seen;
+    send(1, faulting, 1'b0);
+    waited = 0;
+    while (u_page.requests_seen == seen && waited < BOUND3_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    request_cycle = core_cycle;
+    if (u_page.requests_seen != seen + 1)
+      fail($sformatf("bound3 part %0d: %0d page requests for the context of queue 1", fills,
+                     u_page.requests_seen - seen));
+
+    // queue 0 misses, its completion held until the fault is pending
+    u_host.watch_queue = 0;
+    u_host.watch_cycles.delete();
+    u_host.hold_handle[head_handle] = 1'b1;
+    send(0, head_handle, 1'b0);
+    waited = 0;
+    while (!u_host.fetches_of.exists(head_handle) && waited < BOUND3_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!u_host.fetches_of.exists(head_handle))
+      fail($sformatf("bound3 part %0d: no fetch of the head's handle", fills));
+    wait_cycles(100);
+    read_reg(R_HITS, hits_before);
+    u_host.completion_cycle.delete(head_handle);
+    u_host.hold_handle.delete(head_handle);
+    waited = 0;
+    while (!u_host.completion_cycle.exists(head_handle) && waited < BOUND3_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    completion_cycle = u_host.completion_cycle.exists(head_handle) ? u_host.completion_cycle[head_handle] : -1;
+    wait_cycles(BOUND3_SETTLE);
+    read_reg(R_HITS, hits_after);
+    read_reg(R_STATUS, status);
+
+    // One hit, no header and no second fetch: the head hit its context and
+    // waits, and with a present, allowed and resident context only the
+    // fault of its PASID makes it wait.
+    fetches = u_host.fetches_of.exists(head_handle) ? u_host.fetches_of[head_handle] : 0;
+    waiting = hits_after - hits_before == 1 && fetches == 1 && u_host.watch_cycles.size() == 0 &&
+              model.queue_depth(0) == 1 && status[17:12] == 1;
+    $display("BOUND3 part %0d: page request of queue 1 (PASID %05h, handle %08h) at core cycle %0d, response held",
+             fills, pasid, faulting, request_cycle);
+    $display("BOUND3 part %0d: fetch of queue 0 (handle %08h, set %0d) at %0d, completion at %0d",
+             fills, head_handle, set, model.fetch_times.exists(head_handle) ? model.fetch_times[head_handle][0] : -1,
+             completion_cycle);
+    $display("BOUND3 part %0d: %0d cycles later HITS +%0d, %0d headers of queue 0, %0d fetches of its handle, %0d fault pending: %0s",
+             fills, BOUND3_SETTLE, hits_after - hits_before, u_host.watch_cycles.size(), fetches, status[17:12],
+             waiting ? "head waits on the fault of queue 1 (rule 9)" : "head not waiting on the fault");
+    if (!waiting)
+      fail($sformatf("bound3 part %0d: the head of queue 0 did not hit and wait on the fault of its PASID", fills));
+
+    // queue 2 fetches contexts of the head's set, each out before the next
+    for (int i = 0; i < fills; i++) begin
+      filler = stim.add_context_in(set, stim.new_pasid(), 1'b1);
+      send(2, filler, 1'b0);
+      bound3_wait_out(2, out_cycle);
+      $display("BOUND3 part %0d: queue 2 context %0d of set %0d (handle %08h) fetched at %0d, completion at %0d, header by %0d",
+               fills, i + 1, set, filler,
+               model.fetch_times.exists(filler) ? model.fetch_times[filler][$] : -1,
+               u_host.completion_cycle.exists(filler) ? u_host.completion_cycle[filler] : -1, out_cycle);
+    end
+    wait_cycles(100);
+    if (model.queue_depth(0) != 1 || u_host.watch_cycles.size() != 0) begin
+      fail($sformatf("bound3 part %0d: the head of queue 0 left before its fault's response", fills));
+      waiting = 1'b0;
+    end
+    if (waiting && fills >= WAYS)
+      bound3_reached++;
+
+    // page response, then the head to its header
+    sent = u_page.responses_sent;
+    u_page.hold_pasid.delete(pasid);
+    waited = 0;
+    while (u_page.responses_sent == sent && waited < BOUND3_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_page.responses_sent == sent)
+      fail($sformatf("bound3 part %0d: page response never taken", fills));
+    response_cycle = u_page.response_cycle;
+    bound3_wait_out(0, out_cycle);
+    fetches = u_host.fetches_of.exists(head_handle) ? u_host.fetches_of[head_handle] : 0;
+    if (model.fetch_times.exists(head_handle))
+      times = model.fetch_times[head_handle];
+    line = "";
+    foreach (times[i])
+      line = {line, $sformatf(" %0d", times[i])};
+    $display("BOUND3 part %0d: page response at %0d, header of queue 0 at %0d, fetches of its handle at%0s",
+             fills, response_cycle, u_host.watch_cycles.size() > 0 ? u_host.watch_cycles[0] : -1, line);
+    $display("MEASURE bound3 fills %0d fetches %0d", fills, fetches);
+    if (fetches > bound3_fetches_max)
+      bound3_fetches_max = fetches;
+    u_host.watch_queue = -1;
+    drain(BOUND3_LIMIT);
+  endtask
+
+  task automatic test_bound3();
+    u_host.delay_min = 2;
+    u_host.delay_max = 12;
+    u_page.delay_min = 20;
+    u_page.delay_max = 80;
+    power_on();
+    setup(1'b1, 8);
+    for (int fills = 0; fills <= BOUND3_FILLS; fills++)
+      bound3_part(fills);
+
+    $display("FIGURE bound3_fetches_max %0d", bound3_fetches_max);
+    $display("FIGURE bound3_parts_reached %0d", bound3_reached);
+    if (bound3_reached == 0)
+      fail("bound3: no part filled the head's set past its ways while the head waited on the fault");
+    if (bound3_fetches_max > BOUND3_FETCH_BOUND)
+      fail($sformatf("bound of one fetch broken: the head waited through %0d fetches of its handle, more than %0d",
+                     bound3_fetches_max, BOUND3_FETCH_BOUND));
+    check_emitted();
+    check_errors();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2410,6 +2605,7 @@ module pasid_tb;
       "reset_reg":  test_reset_reg();
       "ecc":        test_ecc();
       "csr":        test_csr();
+      "bound3":     test_bound3();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

@@ -431,7 +431,7 @@ module pasid_tb_host
         else if (fetch.error && fetch.core_epoch == core_epoch)
           error_fills++;
         else if (fetch.core_epoch == core_epoch)
-          model.on_completion(fetch.handle, cycle);
+          model.on_completion(fetch.handle);
       end else begin
         host_cpl_valid  <= 1'b0;
         host_cpl_tag    <= CPL_TAG_W'(random32());
