@@ -24,11 +24,14 @@ Item                           Version 1.0                                     V
 =============================  ==============================================  ==============================================
 Liberty models                 94, 88 and 84 of 1,344 hold arcs over the       Every arc within the bound in ``func`` at
                                2 ps bound at SS, TT and FF, so                 SS, TT and FF and in ``shift`` at SS and FF,
-                               ``check-liberty`` failed                        worst 0.84 ps. The models are written with
-                                                                               every gate input timed alone, as the sign-off
-                                                                               timer does, and the ``shift`` session drops
-                                                                               the D-pin checks that its constraints cut
-                                                                               (runs/views-3.rst)
+                               ``check-liberty`` failed                        worst 0.84 ps on the layout of release 1.0
+                                                                               (run views-3) and 1.17 ps on the release
+                                                                               layout (run release-4). The models are
+                                                                               written with every gate input timed alone,
+                                                                               as the sign-off timer does, and the
+                                                                               ``shift`` session drops the D-pin checks
+                                                                               that its constraints cut
+                                                                               (runs/views-3.rst, runs/release11.rst)
 Reset gating at the ports      Removing the gate of six port handshakes went   The reset runs drive each port across its
                                unseen in the reset runs                        closing and opening edges. Four removals fail
                                                                                the bench and are sign-off faults. The

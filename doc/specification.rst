@@ -111,6 +111,22 @@ pseudo-LRU read and the hold compare take a copy of the cycle-4 set register
 of their own, and the count of fault entries in use is registered before it
 reaches ``STATUS``, which a read therefore sees one cycle late.
 
+The freeze was reopened a second time for finding F2 (14.4), which the
+pipeline model and the testbench case ``f2`` showed on release 1.1. Chip
+integration already held the views of release 1.1, so release 1.2 patches
+the change into the routed layout of release 1.1 as a functional ECO, and
+its pins, outline, placement and clock tree stay as they were. The change
+reaches ten registers: the stale bits of the lookup's cycles 3 and 4 and the
+stale flags of the eight fetch entries (5, 7.2). Their logic is taken from
+a synthesis of the new RTL and copied into the routed database beside the
+old, which stays in place unused, and the nets that it touches are routed
+again. The copy holds 1,639 gates, spread among the locked cells of the
+start, of which repair keeps 1,628, and the repair of the touched nets adds
+318 cells, nine of them hold buffers. Sign-off counts 1,946 cells added and
+none removed, resized or moved, and 2,741 nets routed again
+(runs/eco-1.rst). No register is added, so the scan chains and the
+clock trees are those of release 1.1.
+
 2 Hit Pipeline
 ==============
 
@@ -409,18 +425,25 @@ whose completion has already arrived is not aborted and fills as usual. A
 miss decided while the reset lasts allocates an entry that waits, and its
 fetch header is sent after the reset with the new generation.
 
-A response of the entry's handle (7.2) or a flush (7.4) marks a fetch stale
-only while its fill has not been accepted by the lookup. A stale fetch is no
-longer joined by new misses. It is freed, and its waiters woken, when its
-completion arrives, or at once when the completion has already arrived. A
-stale fetch is never written to the table.
+A response of the entry's handle (7.2) marks a fetch stale in every state
+but free and held. A flush (7.4) marks it stale only while its fill has not
+been accepted by the lookup. A stale fetch is no longer joined by new misses.
+One whose fill has not been accepted is freed, and its waiters woken, when
+its completion arrives, or at once when the completion has already arrived.
+One whose fill the lookup has accepted is made stale there too (7.2, 7.4),
+reaches the decision without a table write, and is then held for the
+waiters that it wakes (7.1), which ends its flag. A stale fetch is never
+written to the table.
 
 A completion with ``CPL_OK`` becomes a fill operation (7.1). A completion with
 any other status becomes a fill that writes the context with its present bit
 clear, records one error event with cause CAUSE_FETCH and wakes the waiters,
 which then end with CAUSE_NOT_VALID. The event carries the queue of the
 request that started the fetch. The context stays cached as not present
-until it is evicted or the table is flushed.
+until it is evicted or the table is flushed. A failed fetch made stale by a
+response or a flush writes nothing and its waiters fetch again. Its event is
+recorded when the lookup had already taken its fill, and not when the fetch
+was marked before that.
 
 6 Faults and Page Requests
 ==========================
@@ -508,20 +531,28 @@ the replay engine to reach its queue (4.4), and a head that waits for a free
 fetch entry competes for it with every other miss.
 
 The set-fill rounds of the testbench run ``test=miss`` keep five to eight
-handles of one set fetching at once and checks the bound at the ports. From the cycle in which
-a request becomes the oldest of its queue to its outcome, at most two
-fetches of its handle are sent: the one that it waits on, and at most one
-begun by another queue's head before its first lookup.
+handles of one set fetching at once and check the bound at the ports. From
+the cycle in which a request becomes the oldest of its queue to its outcome,
+at most two fetches of its handle may be sent: the one that it waits on,
+and at most one begun by another queue's head before its first lookup. The
+heads that a fill wakes are named at the ports once every fetch of a round
+is in flight, and none of them may see a fetch of its handle again before
+it is out. Section 15 lists the cases in which the RTL breaks this bound.
 
 7.2 Response invalidate
 -----------------------
 
 A response operation reads the set of the fault's handle and writes the way
 whose tag matches invalid, with correct check bits. When no way matches,
-nothing is written. A fetch of that handle whose fill the lookup has not yet
-accepted is marked stale (5), so its completion is not written to the table
-and its waiters are woken to look up again. A replay after a response
-therefore misses and fetches the updated host entry instead of faulting
+nothing is written. Its decision in cycle 7 marks every fetch of that handle
+stale (5). A fill of the handle that the lookup accepted in cycle 6 or 7 of
+the response has read the tags after the response's write and may carry the
+entry from before the response, so the lookup makes that fill stale in the
+same cycle (7.3). It writes nothing, and its decision wakes its waiters to
+look up again. A fill accepted earlier writes the table before the response
+reads the tags, and the response empties its way. No entry read before a
+response therefore stays in the table after it, and a replay after a
+response misses and fetches the updated host entry instead of faulting
 again.
 
 7.3 Write timing and conflicts
@@ -541,6 +572,13 @@ reason READY (rule 4). A flagged fill or response writes nothing and is
 redone inside the lookup: it re-enters admission from cycle 6, ahead of every
 other operation, and reads the set again.
 
+Because the lookup holds one fill or response in cycles 3 to 5, a response
+that decides in cycle 7 has no fill or response in cycles 4 to 6 behind it,
+which an assertion in the lookup checks. A fill of its handle that follows
+it is therefore in cycle 3, or is being admitted in that cycle, and the
+lookup sets the fill's stale bit at its next register. The stale bit stays
+with a fill that is redone, so a stale fill never writes the table.
+
 7.4 Flush and initialization walk
 ---------------------------------
 
@@ -549,8 +587,8 @@ every tag word of all four ways invalid with correct check bits, one set per
 admitted slot at cycle 3, in 256 slots. The walk also marks every fetch in
 flight stale (5), and a fill that has been admitted but has not reached
 cycle 6 when the flush is written does not write the table. It still reaches
-the decision, which frees its fetch entry and wakes its waiters, and they
-fetch again. No entry read before the flush is therefore written after it. A flush requested
+the decision, which wakes its waiters and holds its fetch entry for them
+(7.1), and they fetch again. No entry read before the flush is therefore written after it. A flush requested
 during a walk restarts it at set 0. The intake port stays closed until the
 walk after reset has ended (``STATUS.init_done``). A flush does not close it.
 
@@ -624,6 +662,14 @@ Sampling the hif inputs once per ``hif_clk`` cycle keeps a credit or a
 completion from being counted twice. The SRAM read of a queue entry takes
 place only after its write pointer has crossed, so the path from the write
 port to the read data is not timed.
+
+With an idle lookup the two crossings into the core take a fixed number of
+core cycles, which the testbench uses to place a completion against a page
+response from the ports alone. A completion sampled at a ``hif_clk`` edge
+reaches the fetch entry in the core cycle that ends at the next
+``core_clk`` edge. A page response taken at a ``prq_clk`` edge is admitted
+to the lookup at the fifth ``core_clk`` edge after the first one that
+follows it, when no fill is waiting.
 
 8.4 Register handshake
 ----------------------
@@ -963,8 +1009,10 @@ in sections 2 to 7: the admission priority, one fill or response in cycles
 response, the conflict flag with a flagged fill or response redone from
 cycle 6, the hold of a filled way (7.1), the dropped speculative replays,
 the successor records, the bank choice for new entries with the replay read
-delayed by a bank write, intake held while a replay is offered, and stale
-marking only of fetches whose fill has not been admitted (5). The pipeline
+delayed by a bank write, intake held while a replay is offered, and the
+stale marks of a response (5, 7.2): every fetch entry of its handle that is
+not free or held, and a fill of its handle in cycle 3 or in admission. The
+pipeline
 model checks the successor-record rule of 4.4 as the RTL builds it, a FIFO
 that is emptied when the stream stops.
 
@@ -979,8 +1027,8 @@ meet.
 =========================  ==================  ==================
 Item                       Message model       Pipeline model
 =========================  ==================  ==================
-Queues                     2                   2
-Requests                   2 per queue         3 and 1
+Queues                     2                   2 (3 for the bound)
+Requests                   2 per queue         3, then 1 per queue
 Contexts (one set)         2                   2
 PASIDs                     2, or 1 shared      2, or 1 shared
 Ways                       1 (fills evict)     1 (fills evict)
@@ -1011,17 +1059,26 @@ The runs are given below, on four threads pinned to two cores.
 ===========================================  ==========  ===========  ========  ==================================
 Model                                        States      Rules fired  Run time  Result
 ===========================================  ==========  ===========  ========  ==================================
-Message model                                7,323,360   24,512,886   182 s     No error
-Pipeline model                               361,418     1,552,120    11 s      Finding F2 in cycle 39
-Pipeline model without the checks of F2      680,349     2,320,799    85 s      No error, every cover reached
+Message model                                7,323,360   24,512,886   152 s     No error
+Pipeline model                               687,735     2,336,936    84 s      No error, every cover reached
+Pipeline model, three queues                 1,884,040   13,406,897   118 s     Bound of 7.1 broken in cycle 44
+Pipeline model of release 1.1                339,595     not kept     17 s      Finding F2 in cycle 39
 ===========================================  ==========  ===========  ========  ==================================
 
-``make model`` fails on the pipeline model for finding F2 (14.4). With the
-invariant on the response's table write and the assertion against a second
-page request removed from a copy, no other property fails, the bound of one
-fetch included, and every cover is reached: a fill redone because its only
-way is held, a fill that evicts a context, a flagged head that keeps its
-hold and a response that empties a held way among them. With the hold
+``make model`` passes on both models with the change for F2, and every
+cover is reached: a fill redone because its only way is held, a fill that
+evicts a context, a flagged head that keeps its hold, a response that
+empties a held way, a fill made stale in cycle 3 and one made stale in
+admission among them. The three-queue copy is generated by the make target
+``model-pasid_pipeline_3q``, outside ``make model``, and it fails on the
+bound (15). With the two marks of the lookup removed
+(``tests/cases/model_no_fill_mark.sed``, run by ``make model-cases``) the
+pipeline model reports "table sees the response" in cycle 39 from the same
+start as F2, and with either mark alone removed it fails in cycle 39 or 40.
+The mark of a filling fetch entry is not detected at two queues: removed,
+the three-queue model fails in cycle 40 on a request of a third queue that
+joins the fetch of a stale fill, once the bound case below is set aside by
+resetting the count at a response that wakes a fault wait. With the hold
 switched off (``tests/cases/model_no_hold.sed``, run by ``make
 model-cases``) the pipeline model reports a request that waits on a second
 fetch in cycle 23, because a second fill evicts the way that the first fill
@@ -1076,8 +1133,8 @@ response, and the head that the response wakes sends a second page request
 for a resident context. This breaks the rule of *Interface*, section 5
 (response against replay), that the waiters miss and fetch the entry as it
 is after the response. The outcomes stay correct, since the second response
-empties the way again. The pipeline model fails in cycle 39 (context 0 not
-resident, context 1 resident, one shared PASID) as below. The cycles are
+empties the way again. The pipeline model of release 1.1 fails in cycle 39
+(context 0 not resident, context 1 resident, two PASIDs) as below. The cycles are
 those of the model, in which a stream starts one or two cycles earlier than
 in the RTL.
 
@@ -1114,7 +1171,23 @@ In both the woken heads send a second page request for the resident
 context, so the case fails in the four-state simulator and in Verilator.
 With every completion four edges later (``+cpl_late=4``) each fetch is
 marked stale by its response, no page request follows and the case fails
-with ``window not reached``. The RTL is unchanged.
+with ``window not reached``.
+
+F2 is removed in release 1.2 by the marks of 7.2. When a response decides,
+the lookup makes stale a fill of its handle in cycle 3 or in admission
+(``rsp_stale4`` and ``rsp_stale3`` in ``pasid_lookup``), and the miss
+handler marks the fetch entry of such a fill stale until the fill decides,
+so that no later miss joins it (review row F2.6). The pipeline model passes
+with the change and fails without the lookup's marks (14.2). The case now
+runs as nine parts at the end of the sign-off run ``test=fault``. Seven
+drive the completion of the faulting context to the core in cycles 1 to 7
+of its response, and two that of another context, in cycles 5 and 6, which
+must be written as usual. The window is judged from the port crossing times
+of 8.3, and the run fails with ``window not reached`` unless a part reaches
+it. Five parts reach it for every seed and start state tried, and ``make
+bench-findings`` checks in every part that the probe inside the block
+agrees. With the change reverted, a sign-off fault, all five parts send a
+second page request.
 
 14.5 Decisions
 --------------
@@ -1158,15 +1231,10 @@ fetch entry are therefore not reached by the pipeline model. With two ways
 and three contexts the model passed 4.1 million states in 150 s without an
 end. For the same reason the model does not detect a flagged head that
 loses its hold, because with one way every write that flags a woken head
-follows or is a response of its handle. A head that waits on a fault of
-another context of its PASID (rule 9) has been judged, so its hold ends.
-With a third queue, a fill of that queue can evict its context during the
-wait, and after the response the head waits on a second fetch with no
-response of its own handle between, which the bound of 7.1 does not allow.
-At two queues the only fill that can follow is that of the other queue,
-written after the woken head has been looked up again, so the model cannot
-reach this case. The set-fill rounds of the testbench run ``test=miss``
-remain the check of the hold at full size.
+follows or is a response of its handle. At three queues the model reaches
+the case of 15 in which the bound breaks, in cycle 44. The set-fill rounds
+of the testbench run ``test=miss`` remain the check of the hold at full
+size.
 
 The models also differ from the RTL. The stream starts in the
 cycle in which its head becomes ready, one or two cycles earlier than in the
@@ -1191,13 +1259,26 @@ The weaknesses below are known and not removed by the design.
   ``ECC_INJECT`` flips check bits only. Correction of data bits is exercised
   by the unit testbench of the decoders (``make unit``), not by the
   testbench of the block.
-- A fill admitted while a page response is in its cycle 6 or 7 caches the
-  entry from before the response, and a second page request follows for a
-  resident context (finding F2, 14.4). The outcomes stay correct.
-- The bound of 7.1 may not hold for a head that waits on a fault of another
-  context of its PASID (rule 9 of 4.2). Such a head has been judged, so its
-  hold ends, and with a third queue a fill can evict its context during that
-  wait. After the response it would then wait on a second fetch with no
-  response of its own context in between. This follows from the RTL by
-  reasoning. The pipeline model, at two queues and one way, does not reach
-  it, and no testbench case holds it.
+- The bound of 7.1 does not hold for a head that a fill woke and that then
+  waits on a fault of another context of its PASID (rule 9 of 4.2), or for
+  a free fault entry (FAULT_FULL). Its lookup has been judged, so its hold
+  ends, and fills of a third queue's contexts can evict its context during
+  the wait. After the response it misses and waits on a second fetch, with
+  no event of 7.1 in between. The testbench case ``bound3`` builds this with
+  four fills of the set and counts two fetches of the head's handle against
+  one, in both simulators and for seeds 1 to 5. The pipeline model at three
+  queues fails on it in cycle 44. The outcomes stay correct. Keeping the
+  hold through such a wait needs a hold index per queue apart from the wait
+  reason, and a guard against four such heads holding every way of a set,
+  which would otherwise stop a fill for good: 100 new registers and new
+  logic for 162 more, which a functional ECO on the routed layout cannot
+  carry.
+- A head whose lookups are flagged by table writes again and again (rule 4)
+  joins no fetch and holds nothing, so other queues' fetches of its handle
+  and evictions can follow one another during its wait. The set-fill rounds
+  of ``test=miss`` then count three fetches of its handle in its window
+  against the two allowed above, at bench seeds 38 and 40 of 23 to 62 in
+  Verilator and at seed 7 in the four-state simulator. The sign-off run,
+  seed 1, stays within the bound. It still waits on at most one fetch.
+- ``make bound`` runs the three-queue model, ``bound3`` in both simulators
+  and ``test=miss`` at seed 38, and each of them fails.
