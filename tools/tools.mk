@@ -97,18 +97,18 @@ SIM_DIR   := $(BUILD)/sim
 SIM_SEED  ?= 1
 SIM_ARGS  ?= +test=workload
 
-# four-state run of the bench, at the time unit that sign-off gives it: the
-# cell models name a unit of their own, which would otherwise carry over
+# Four-state run of the bench, at the time unit that sign-off gives it. The
+# cell models name a unit of their own, so the file list ends with them.
 sim-rtl: $(RTL_FILES) $(BENCH_FILES) $(MODELS)
 	@mkdir -p $(SIM_DIR)
-	printf '%s\n' $(RTL_FILES) $(MODELS) $(BENCH_FILES) > $(SIM_DIR)/files.f
+	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(MODELS) > $(SIM_DIR)/files.f
 	$(POPPY) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(SIM_SEED) $(SIM_ARGS)
 
 # the bench as sign-off builds it
 sim-verilator: $(RTL_FILES) $(BENCH_FILES) $(MODELS)
 	@mkdir -p $(SIM_DIR)/verilator
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator \
-	  $(RTL_FILES) $(MODELS) $(BENCH_FILES)
+	  $(RTL_FILES) $(BENCH_FILES) $(MODELS)
 	$(SIM_DIR)/verilator/V$(BENCH_TOP) $(SIM_ARGS)
 
 .PHONY: sim-rtl sim-verilator
