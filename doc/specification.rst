@@ -1277,8 +1277,9 @@ The weaknesses below are known and not removed by the design.
   joins no fetch and holds nothing, so other queues' fetches of its handle
   and evictions can follow one another during its wait. The set-fill rounds
   of ``test=miss`` then count three fetches of its handle in its window
-  against the two allowed above, at bench seeds 38 and 40 of 23 to 62 in
-  Verilator and at seed 7 in the four-state simulator. The sign-off run,
-  seed 1, stays within the bound. It still waits on at most one fetch.
+  against the two allowed above, at bench seeds 38 and 40 of 1 to 62 in
+  Verilator, and at seed 7 in the four-state simulator when the bench runs
+  at the cell models' 1ns/10ps time unit. The sign-off run, seed 1, stays
+  within the bound. It still waits on at most one fetch.
 - ``make bound`` runs the three-queue model, ``bound3`` in both simulators
   and ``test=miss`` at seed 38, and each of them fails.
