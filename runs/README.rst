@@ -54,4 +54,10 @@ ci-4        1f89b6f     placement       n/a          n/a       n/a          n/a 
 release-4   1f89b6f     sign-off        +21.0        0         +7.9         25           0      10,670       ``release11.rst``
 release-5   1f89b6f     release         +21.0        0         +7.9         25           0      10,670       ``release11.rst``
 ci-5        2e5d870     placement       n/a          n/a       n/a          n/a          n/a    n/a          ``release11.rst``
+start-1     b1bfb7c     routing         n/a          n/a       n/a          25           0      n/a          ``eco-1.rst``
+eco-1       b1bfb7c     ECO, GDS        +7.1 (GR)    0         n/a          727          0      n/a          ``eco-1.rst``
+eco-2       b1bfb7c+    ECO, GDS        +6.5 (GR)    0         n/a          n/a          0      n/a          ``eco-1.rst``
+eco-3       a776681     ECO, GDS        +12.5 (GR)   0         n/a          45           0      n/a          ``eco-1.rst``
+eco-3s      a776681     sign-off (1)    +11.9        0         +7.9         45           0      10,844       ``eco-1.rst``
+record-6    ffceda4     record          +11.9        0         +7.9         45           0      10,844       ``eco-1.rst``
 ==========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

@@ -118,3 +118,26 @@ page-response queue). The routed netlist of release 1.1 fails the trace on
 the same three, which the trace had read only at placement. The shift
 simulation of the final netlist passes. The start cells are frozen, so the
 buffers stay in this release.
+
+Record
+======
+
+Run record-6 was one whole ``signoff run --record`` on the layout of eco-3,
+with the bench of commit ``ffceda4``, in 3,158 s. Every check passed but
+one::
+
+    PASS  frozen       5 of 5 items passed, 240 s
+    PASS  bench        19 of 19 items passed, 289 s
+    PASS  gatesim      24 of 24 items passed, 1101 s
+    PASS  mutants      2 of 2 items passed, 1324 s
+    ERROR faults       8 of 9 items passed, 568 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pasid (not signed off): 29 passed; failed: faults
+
+The fault that plants a lockup latch between synchronizer stages still
+edited the placed netlist of ``build/pasid``, which no longer exists, while
+the scan trace now reads the start's; its entry now names the start's
+netlist. The figures that the run wrote differ from release 1.1's in cell
+area (10,669.6 to 10,844 um2), setup slack (+21.0 to +11.9 ps), synthesized
+cells (55,044 to 55,139), timed endpoints (44,911 to 45,301), wire length
+(559,303 to 570,555 um) and power (139.6 to 139.8 mW).

@@ -202,11 +202,11 @@ patch = "tests/cases/faults/csr_ack_in_reset.patch"
 fails = "bench"
 
 # A lockup latch between the two stages of a synchronizer, planted in the
-# stitched netlist after placement.
+# stitched netlist of the start, which the scan trace reads.
 [[fault]]
 name    = "scan_lockup_in_sync"
-needs   = ["build/pasid/place/pasid.v"]
-build   = "sed -i -f tests/cases/faults/scan_lockup_in_sync.sed build/pasid/place/pasid.v && grep -q scan_lockup_sync build/pasid/place/pasid.v"
+needs   = ["build/start/build/pasid/place/pasid.v"]
+build   = "sed -i -f tests/cases/faults/scan_lockup_in_sync.sed build/start/build/pasid/place/pasid.v && grep -q scan_lockup_sync build/start/build/pasid/place/pasid.v"
 command = "make check-scan"
 says    = "u_csr.u_ack_sync.meta$_DFF_P_ is followed by scan_lockup_sync"
 
