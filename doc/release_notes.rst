@@ -1,9 +1,98 @@
-=====================================================
-PASID Request Generator: Release Notes, Version 1.1
-=====================================================
+=========================================
+PASID Request Generator: Release Notes
+=========================================
 
-1 Release
-=========
+A Version 1.2
+=============
+
+A.1 Release
+-----------
+
+Version 1.2 of the ``pasid`` block removes finding F2 of the pipeline model
+(*Specification*, 14.4). Chip integration already holds the views of
+version 1.1, so the change is patched into the routed layout of version 1.1
+as a functional ECO, and the pins, the outline, every placed cell and the
+clock trees of version 1.1 stay as they were. The README names the release
+commit, the runs that built and signed it off from a clean checkout, and
+their figures.
+
+A.2 Functional Change
+---------------------
+
+A fill admitted while a page response of its handle was in cycle 6 or 7
+read the tags after the response's invalidate and wrote the entry from
+before the response, so the woken request sent a second page request for a
+resident context. At the response's decision the lookup now makes such a
+fill stale, so it writes nothing and its waiters fetch the entry anew, and
+the miss handler marks its fetch entry stale until the fill decides, so
+that no later miss joins it (*Specification*, 5 and 7.2). Outcomes at the
+ports are those of version 1.1 except that the second page request no
+longer follows. A failed fetch whose fill is made stale records its cause 4
+event only when the lookup had already taken the fill (*Interface*, 3.6).
+
+The table gives what changed in the verification.
+
+=============================  ==============================================  ==============================================
+Item                           Version 1.1                                     Version 1.2
+=============================  ==============================================  ==============================================
+Pipeline model                 Fails on F2 in cycle 39                         Passes with the change; a bad input without
+                                                                               the lookup's marks fails on F2 again
+F2 testbench case              Outside sign-off, two parts of seven in the     Nine parts in the sign-off run ``test=fault``,
+                               window, both with a second page request         window judged at the ports, five parts in it
+                                                                               for every seed; a sign-off fault reverts the
+                                                                               change
+Bound of one fetch             Reasoning only                                  Broken in two cases, checked by ``make bound``
+                                                                               (section A.4)
+Woken-head check of the        Heads that had been oldest for 32 cycles        Heads named once every fetch of a round is in
+set-fill rounds                                                                flight, which no flagged lookup confuses
+=============================  ==============================================  ==============================================
+
+A.3 ECO
+-------
+
+The start is the routed layout of version 1.1, rebuilt by ``make`` from the
+committed tree with the change taken out, and byte-identical to it. The ECO
+stage copies the fan-in cones that the synthesis of the new RTL gives the
+ten changed registers, places them by incremental global placement among
+the locked start cells, repairs setup and hold on the touched nets with the
+flow's margins and routes them again. The figures below are sign-off's
+(runs/eco-1.rst).
+
+=====================  ==============================================
+Figure                 Value
+=====================  ==============================================
+Cells added            1,946 (1,628 copied gates, 318 repair cells)
+Cells removed          0
+Cells resized, moved   0, 0
+Nets rerouted          2,741
+Standard-cell area     10,844.0 um2, 1.6% above version 1.1
+Setup, worst           +11.9 ps (SS, ``func``), +21.0 ps before
+Hold, worst            +7.9 ps (FF, ``shift``), as before
+=====================  ==============================================
+
+A.4 Known Weaknesses
+--------------------
+
+*Specification*, section 15, and the README list them. New in this version:
+
+- The bound of one fetch per request (*Specification*, 7.1) breaks for a
+  head that waits on a fault of another context of its PASID while a third
+  queue's fills evict its context, and for a head whose lookups table writes
+  flag again and again. ``make bound`` fails on both, as
+  ``signoff/pending`` lists. Keeping the hold through a fault wait is
+  beyond a functional ECO and is left for the next layout.
+- The worst setup path lost 9.1 ps to the loads that the new cones put on
+  the reset status of the hif domain.
+- The routed netlist has a repair buffer between the stages of three
+  synchronizers, since version 1.1.
+- The old logic of the ten changed registers stays in place, and 36 of its
+  gates drive nothing.
+
+B Version 1.1
+=============
+
+B.1 Release
+-----------
 
 Version 1.1 of the ``pasid`` block keeps the RTL of version 1.0 and its
 frozen outline of 227.232 x 153.36 um. It changes the macro placement, the
@@ -13,8 +102,8 @@ model, which now holds a filled way as the RTL does. The README names the
 release commit, the runs that built and signed it off from a clean checkout,
 and their figures.
 
-2 Changes from Version 1.0
-==========================
+B.2 Changes from Version 1.0
+----------------------------
 
 The changes below were made for the open items of version 1.0. Each names
 the run or document that records it.
@@ -58,8 +147,8 @@ Integration notes              No skew tolerance, ``scan_in`` hold from an     T
                                                                                on every SE net while the chains shift
 =============================  ==============================================  ==============================================
 
-3 Hand-off Views
-================
+B.3 Hand-off Views
+------------------
 
 ``make views`` builds the views below into ``build/pasid/views``, with a
 manifest that names each file, its mode and corner, its SHA-256 sum and the
@@ -81,8 +170,8 @@ Stand-alone constraints                 ``pasid_func_<corner>.sdc``,
 Hold report                             ``pasid_hold.rpt``
 ======================================  ============================================
 
-4 Known Weaknesses
-==================
+B.4 Known Weaknesses
+--------------------
 
 The weaknesses below are known in this release. *Specification*, section 15,
 and the testbench notes give the design's own.
@@ -121,8 +210,8 @@ and the testbench notes give the design's own.
   the testbench notes, and the link word's queue field is written but never
   read.
 
-5 Pending Items
-===============
+B.5 Pending Items
+-----------------
 
 ``signoff/pending`` holds every item of the project's own checks that is
 open at release, with its figure and cause, and the README lists them with
