@@ -61,6 +61,16 @@ parasitics, one corner per session, by the method recorded in
 runs/holddiag-1.rst. Wherever that run's sign-off slack report gives the same
 path, the hold slack is equal.
 
+The ECO of release 1.2 loads the reset status of the hif domain with new
+logic, which takes 9.1 ps from the hif-to-core setup at SS: sign-off gives
++11.9 ps on that path (run record-6), so at SS the ``hif_clk`` edge may lie
+at most 11.9 ps after the ``core_clk`` edge. The other limits moved by less
+than 0.5 ps between the two layouts in one timer session per corner on each
+(a session that reads 2 to 5 ps below sign-off on both); the hif-to-core
+hold at FF, the other binding limit, fell by 0.4 ps. With release 1.2 the
+``hif_clk`` edge must therefore lie between 27.4 ps before and 11.9 ps after
+the ``core_clk`` edge.
+
 2 Resets
 ========
 
