@@ -60,4 +60,7 @@ eco-2       b1bfb7c+    ECO, GDS        +6.5 (GR)    0         n/a          n/a 
 eco-3       a776681     ECO, GDS        +12.5 (GR)   0         n/a          45           0      n/a          ``eco-1.rst``
 eco-3s      a776681     sign-off (1)    +11.9        0         +7.9         45           0      10,844       ``eco-1.rst``
 record-6    ffceda4     record          +11.9        0         +7.9         45           0      10,844       ``eco-1.rst``
+ci-6        066d48b     ECO, final      n/a          n/a       n/a          n/a          n/a    n/a          ``release12.rst``
+release-6   cbab6a9     sign-off        +11.9        0         +7.9         45           0      10,844       ``release12.rst``
+release-7   cbab6a9     release         +11.9        0         +7.9         45           0      10,844       ``release12.rst``
 ==========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

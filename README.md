@@ -20,7 +20,18 @@ notes are in [doc/](doc/index.rst).
 Release 1.2 removes finding F2 of the pipeline model (specification,
 section 14.4) by a functional ECO on the routed layout of release 1.1, whose
 views chip integration already holds. Pins, outline, placement and clock
-trees are those of release 1.1. **RELEASE_LINE**
+trees are those of release 1.1. **Release 1.2 is commit `cbab6a9`** (tag
+`release-1.2`). From a clean clone of that commit, with `build/` empty,
+`make signoff` (run release-6, 7,877 s) rebuilt the start, the ECO, the
+final layout and the hand-off views and gave **SIGNOFF PASS** (31 checks
+passed, the frozen check among them; antenna, rebuilt and levels do not
+apply). Every project check passed but `make bound`, which `signoff/pending`
+lists, so the make target ended with exit status 2 after the verdict. Then
+`signoff run signoff/pasid.toml --release` on the same build (run release-7,
+2,688 s) gave **SIGNOFF PASS**, and `make views` had written the hand-off
+set with its manifest at that commit. Later commits change only the
+documents and records. What changed is in the
+[release notes](doc/release_notes.rst).
 
 The change makes stale, at a page response's decision, a fill of its
 handle that the lookup admitted in cycle 6 or 7 of the response, and marks
@@ -39,33 +50,33 @@ the commit that it comes from; [runs/](runs/README.rst) holds the records.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict, `make signoff` from a clean clone | SIGNOFF PASS | **R6** | release-6, cbab6a9 |
-| Release bars, `signoff run --release` | SIGNOFF PASS | **R7** | release-7, cbab6a9 |
-| Frozen start: pins, pin order, outline, placement, clock tree | unchanged from release 1.1 | 0 changes; 1,946 cells added, none removed, resized or moved; 2,741 nets routed again | record-6, ffceda4 |
+| Sign-off verdict, `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS, 31 checks, frozen judged | release-6, cbab6a9 |
+| Release bars, `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release-7, cbab6a9 |
+| Frozen start: pins, pin order, outline, placement, clock tree | unchanged from release 1.1 | 0 changes; 1,946 cells added, none removed, resized or moved; 2,741 nets routed again | release-6, cbab6a9 |
 | Rebuilt start against release 1.1 | identical | routed DEF and netlist byte-identical (SHA-256 4063...5311) | start-1, b1bfb7c |
-| F2 in the sign-off run `test=fault` | passes, with a part in the window | 5 of 9 parts in the window, no second page request; fails with the change reverted (sign-off fault) | record-6, ffceda4 |
-| Hit throughput | at least 99.9% | 99.951% | record-6, ffceda4 |
-| Hit latency, intake register to host register | at most 12 core cycles | 11 | record-6, ffceda4 |
-| Forward progress (specification 7.1) | at most one fetch waited on per request | MISS (listed): `bound3` 2 fetches against 1, `test=miss` seed 38 3 against 2, three-queue model fails; the sign-off run stays within 2 | record-6, ffceda4 |
-| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | record-6, ffceda4 |
-| Sign-off faults | each planted fault caught | 9 of 9 | record-6, ffceda4 (scan-lockup entry fixed, faults-only run) |
-| Line and branch coverage | 90% each | 99.7% and 98.9% | record-6, ffceda4 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | record-6, ffceda4 |
-| Protocol models | no error, under 5 minutes each | message model 152 s, pipeline model 84 s, both pass | d2a2a59 |
-| Findings case with a probe (`make bench-findings`) | pass | pass, probe and ports agree in 9 of 9 parts | 7faf052 |
-| Equivalence, final netlist with synthesis and RTL | proved | proved (67 of 44,384 RTL points on random cycles) | record-6, ffceda4 |
-| Outline, 3:2 at 53% | frozen at RTL freeze | die 227.232 x 153.36 um (34,848 um2), core 222.912 x 149.04 um | record-6, ffceda4 |
-| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 55,139 synthesized; 73,145 standard cells and 17 macros in the layout | record-6, ffceda4 |
-| Setup, both modes, SS/TT/FF | no violation | +11.9 ps worst (SS, `func`) | record-6, ffceda4 |
-| Hold, both modes, SS/TT/FF | no violation | +7.9 ps worst (FF, `shift`); +22.0 ps in `func` at FF | record-6, ffceda4 |
-| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 34.6 ps, 311.3 to 345.9 ps | eco-3s, a776681 |
-| Hold buffers, share of cell area, every corner | at most 10% | 6.84% at SS, TT and FF | eco-3s, a776681 |
-| SLVT share of instances | at most 28% | 0.50% | eco-3s, a776681 |
-| Static IR drop per rail | at most 2% | 1.70% (10.7 mV) | record-6, ffceda4 |
-| Scan chains | 16, within 5% | 16 of 884 to 885 flops, shift simulated through every chain on the stitched and on the routed netlist | eco-3s, a776681 |
-| DRC and LVS | clean | clean (74 of 368 windows drawn, and two more draws) | record-6, ffceda4 |
-| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners | eco-3s, a776681 |
-| Liberty model against the block's port timing | within 2% or 2 ps | pass: `func` at SS, TT, FF and `shift` at SS, FF, worst 1.16 ps | eco-3s, a776681 |
+| F2 in the sign-off run `test=fault` | passes, with a part in the window | 5 of 9 parts in the window, no second page request; fails with the change reverted (sign-off fault) | release-6, cbab6a9 |
+| Hit throughput | at least 99.9% | 99.951% | release-6, cbab6a9 |
+| Hit latency, intake register to host register | at most 12 core cycles | 11 | release-6, cbab6a9 |
+| Forward progress (specification 7.1) | at most one fetch waited on per request | MISS (listed): `bound3` 2 fetches against 1, `test=miss` seed 38 3 against 2, three-queue model fails; the sign-off run stays within 2 | release-6, cbab6a9 |
+| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | release-6, cbab6a9 |
+| Sign-off faults | each planted fault caught | 9 of 9 | release-6, cbab6a9 |
+| Line and branch coverage | 90% each | 99.7% and 98.9% | release-6, cbab6a9 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | release-6, cbab6a9 |
+| Protocol models | no error, under 5 minutes each | message model 97 s, pipeline model 78 s, both pass | release-6, cbab6a9 |
+| Findings case with a probe (`make bench-findings`) | pass | pass, probe and ports agree in 9 of 9 parts, both simulators | release-6, cbab6a9 |
+| Equivalence, final netlist with synthesis and RTL | proved | proved (67 of 44,384 RTL points on random cycles) | release-6, cbab6a9 |
+| Outline, 3:2 at 53% | frozen at RTL freeze | die 227.232 x 153.36 um (34,848 um2), core 222.912 x 149.04 um | release-6, cbab6a9 |
+| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 55,139 synthesized; 73,145 standard cells and 17 macros in the layout | release-6, cbab6a9 |
+| Setup, both modes, SS/TT/FF | no violation | +11.9 ps worst (SS, `func`) | release-6, cbab6a9 |
+| Hold, both modes, SS/TT/FF | no violation | +7.9 ps worst (FF, `shift`); +22.0 ps in `func` at FF | release-6, cbab6a9 |
+| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 34.6 ps, 311.3 to 345.9 ps | release-6, cbab6a9 |
+| Hold buffers, share of cell area, every corner | at most 10% | 6.84% at SS, TT and FF | release-6, cbab6a9 |
+| SLVT share of instances | at most 28% | 0.50% | release-6, cbab6a9 |
+| Static IR drop per rail | at most 2% | 1.70% (10.7 mV) | release-6, cbab6a9 |
+| Scan chains | 16, within 5% | 16 of 884 to 885 flops, shift simulated through every chain with every scan enable high (stitched netlist); also on the routed netlist | release-6, cbab6a9; eco-3s |
+| DRC and LVS | clean | clean (74 of 368 windows drawn); the draws `--seed 2` and `--seed 3` on the identical layout of eco-3 clean too | release-6, cbab6a9; eco-3 |
+| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners | release-6, cbab6a9 |
+| Liberty model against the block's port timing | within 2% or 2 ps | pass: `func` at SS, TT, FF and `shift` at SS, FF, worst 1.16 ps | release-6, cbab6a9 |
 | Placed setup slack of the start, SS, `func` | no worse than -45 ps | MISS: -62.6 ps (release 1.1's placement, kept) | release-4, 1f89b6f |
 | Global route overflow | none | MISS: 25 tracks in the start; the ECO's incremental routing 45 before repair and 5 after | release-4, 1f89b6f; eco-3 |
 
@@ -179,7 +190,9 @@ stops on an unconstrained endpoint, an illegal macro or a supply pin off the
 grid (flow/place_checks.tcl, seen to fail on
 tests/cases/place_check_overlap.tcl and on a run without constraints), and
 the early run fails on a constraint that matches nothing. Every step runs
-even after another has failed, and any failure fails the whole. **CI_LINE**
+even after another has failed, and any failure fails the whole. `.ci/run`
+took 1,537 s on a clean clone of commit `066d48b` (run ci-6), on a machine
+that also ran release-6.
 
 ## Repository
 
