@@ -255,7 +255,8 @@ A fetch whose entry a page response or a flush has made stale is not
 written to the table, whatever its status, and its waiters look up again. A
 failed completion of such a fetch still records the error event when its
 fill had already been taken by the lookup, and records none when the fetch
-was marked before that, so the count of cause 4 events depends on timing
+was marked before that or while its fill waited for a way of a held set
+(*Specification*, 7.1), so the count of cause 4 events depends on timing
 there.
 
 3.7 Page request message

@@ -127,6 +127,18 @@ none removed, resized or moved, and 2,741 nets routed again
 (runs/eco-1.rst). No register is added, so the scan chains and the
 clock trees are those of release 1.1.
 
+The freeze was reopened a third time for the bound of one fetch per
+request (7.1), which broke in two cases that release 1.2 listed as known
+weaknesses (15). The fix keeps, for each queue, the index of the held fetch
+entry apart from the wait reason, so that a hold lasts through a wait on a
+fault, lets a fill that finds its set held go back to its fetch entry
+behind other fills and page responses, so that such holds never stop a
+fill for good, and lets a flagged miss join a fetch or a hold of its
+handle. It adds registers, so release 2.0 is synthesized again and
+laid out afresh on the outline and pins of release 1.2, which chip
+integration holds. Placement, macro placement, clock trees and routing are
+new. The RTL was frozen again before the layout work.
+
 2 Hit Pipeline
 ==============
 
@@ -185,7 +197,9 @@ Admission chooses one operation per core cycle, in the priority order below.
 
 1. A fill or page-response operation flagged by a table write, which is
    redone (7.3).
-2. A new fill, then a new page-response operation.
+2. A new fill, then a new page-response operation. A fill that went back
+   to its fetch entry because its set was held (7.1) comes after every
+   other fill and after a waiting response.
 3. The flush or initialization walk.
 4. Replay.
 5. Intake.
@@ -303,7 +317,8 @@ Rule  Condition                                                       Result
 1     Replay of an entry that is not the head of its list             Dropped, entry stays parked
 2     New request and its queue has parked requests                   Park at the tail of the list
 3     Replayed head marked by a failed page response                  Error CAUSE_PAGE
-4     Lookup flagged by a table write to its set (7.3)                Wait, reason READY
+4     Lookup flagged by a table write to its set (7.3)                Wait, reason READY, or on a fetch
+                                                                      of its handle in flight (7.1)
 5     Queue disabled                                                  Error CAUSE_DISABLED
 6     Miss, or uncorrectable data word in the hit way                 Wait on the fetch of the same handle,
                                                                       or allocate one, or FETCH_FULL
@@ -443,7 +458,8 @@ request that started the fetch. The context stays cached as not present
 until it is evicted or the table is flushed. A failed fetch made stale by a
 response or a flush writes nothing and its waiters fetch again. Its event is
 recorded when the lookup had already taken its fill, and not when the fetch
-was marked before that.
+was marked before that or while its fill had gone back to the entry
+because its set was held (7.1).
 
 6 Faults and Page Requests
 ==========================
@@ -504,31 +520,50 @@ decision, which wakes its waiters.
 
 The way that a fill writes is held for the waiters that it wakes. Their
 fetch entry is not freed at the fill's decision but stays held, with the set
-and way of the fill, until the lookup of every queue head woken by that fill
-has been judged. A lookup flagged by a table write (rule 4) is not judged in
-this sense, so the head keeps the hold and looks up again. A way that is
-held and valid is never a victim. A fill that finds all four ways valid and
-held, and none with its own handle, writes nothing and is redone like a
-flagged fill (7.3). No other fill or response is admitted while it is
-redone, so holds are only released meanwhile. The heads that hold the set
-are ready and need no fill to be judged, so the fill waits at most until the
-replay engine reaches them.
+and way of the fill, while any queue head holds it. Each queue keeps the
+index of the entry that it holds apart from its wait reason. A woken head
+holds the entry until its lookup is judged and emits, ends in an error,
+misses, or allocates a fault of its own (rule 10, whose response empties the
+way in any case). A lookup flagged by a table write (rule 4) keeps the hold
+and looks up again, and so does a hit that waits on a pending fault of its
+PASID (rule 9) or for a free fault entry (FAULT_FULL). A way that is held
+and valid is never a victim.
 
-A hold ends only when its head is judged or at a core reset. A flush, a
-response of the handle or an uncorrectable word can still empty a held way,
-and its waiters then miss. A held way whose tag is invalid can be taken by
-another fill. A held entry takes one of the eight fetch entries but is not
-counted in ``STATUS`` as a fetch in flight. Its release wakes the heads that
-wait for a free fetch entry (4.4).
+A lookup flagged by a table write joins a fetch of its handle that is in
+flight and not stale, and waits on it (rule 4). When there is none and
+another head holds an entry of its handle, the lookup holds that entry too
+and waits with reason READY. A flagged head therefore does not let fetches
+of its handle by other queues follow one another while it waits.
+
+Heads that wait on faults can hold all four ways of a set, and their holds
+end only after page responses. A fill that finds all four ways valid and
+held, and none with its own handle, therefore writes nothing, leaves the
+lookup without a decision in cycle 6 and goes back to its fetch entry.
+Its waiters keep waiting on the same fetch. A way of a held set can free
+only when a hold ends, a response decides or a flush starts, so the entry
+offers its fill again after the first such event since the fill was
+taken. The fills of other entries then go ahead of it, and so does a page
+response whenever one waits. Responses thus wake the heads that hold the
+set, the replay engine judges them, and the fill finds a way once one of
+their holds ends. Heads that hold ways through fault waits can never stop
+a fill for good, and no hold is given up for it.
+
+A hold ends only as above or at a core reset. A flush, a response of the
+handle or an uncorrectable word can still empty a held way, and its waiters
+then miss. A held way whose tag is invalid can be taken by another fill. A
+held entry takes one of the eight fetch entries but is not counted in
+``STATUS`` as a fetch in flight. Its release wakes the heads that wait for a
+free fetch entry (4.4).
 
 A request therefore waits on at most one fetch. The head that a fill wakes
-finds its context in the held way at its next judged lookup, unless before
-then its fetch was aborted by a ``hif_clk`` reset (5), made stale by a
-response or flush (7.2, 7.4), or its way emptied by a response, a flush or an
+finds its context in the held way at each later lookup until it leaves,
+unless its fetch was aborted by a ``hif_clk`` reset (5), made stale by a
+response or flush (7.2, 7.4), its way emptied by a response, a flush or an
 uncorrectable word (7.5). Each such event lets the request wait on one more
-fetch. The bound counts fetches and not cycles. A woken head still waits for
-the replay engine to reach its queue (4.4), and a head that waits for a free
-fetch entry competes for it with every other miss.
+fetch. The bound counts fetches and
+not cycles. A woken head still waits for the replay engine to reach its
+queue (4.4), and a head that waits for a free fetch entry competes for it
+with every other miss.
 
 The set-fill rounds of the testbench run ``test=miss`` keep five to eight
 handles of one set fetching at once and check the bound at the ports. From
@@ -537,7 +572,8 @@ at most two fetches of its handle may be sent: the one that it waits on,
 and at most one begun by another queue's head before its first lookup. The
 heads that a fill wakes are named at the ports once every fetch of a round
 is in flight, and none of them may see a fetch of its handle again before
-it is out. Section 15 lists the cases in which the RTL breaks this bound.
+it is out. The directed case ``bound3`` holds a woken head through a wait on
+a fault of its PASID while a third queue fills the set.
 
 7.2 Response invalidate
 -----------------------
@@ -1259,27 +1295,21 @@ The weaknesses below are known and not removed by the design.
   ``ECC_INJECT`` flips check bits only. Correction of data bits is exercised
   by the unit testbench of the decoders (``make unit``), not by the
   testbench of the block.
-- The bound of 7.1 does not hold for a head that a fill woke and that then
-  waits on a fault of another context of its PASID (rule 9 of 4.2), or for
-  a free fault entry (FAULT_FULL). Its lookup has been judged, so its hold
-  ends, and fills of a third queue's contexts can evict its context during
-  the wait. After the response it misses and waits on a second fetch, with
-  no event of 7.1 in between. The testbench case ``bound3`` builds this with
-  four fills of the set and counts two fetches of the head's handle against
-  one, in both simulators and for seeds 1 to 5. The pipeline model at three
-  queues fails on it in cycle 44. The outcomes stay correct. Keeping the
-  hold through such a wait needs a hold index per queue apart from the wait
-  reason, and a guard against four such heads holding every way of a set,
-  which would otherwise stop a fill for good: 100 new registers and new
-  logic for 162 more, which a functional ECO on the routed layout cannot
-  carry.
-- A head whose lookups are flagged by table writes again and again (rule 4)
-  joins no fetch and holds nothing, so other queues' fetches of its handle
-  and evictions can follow one another during its wait. The set-fill rounds
-  of ``test=miss`` then count three fetches of its handle in its window
-  against the two allowed above, at bench seeds 38 and 40 of 1 to 62 in
-  Verilator, and at seed 7 in the four-state simulator when the bench runs
-  at the cell models' 1ns/10ps time unit. The sign-off run, seed 1, stays
-  within the bound. It still waits on at most one fetch.
-- ``make bound`` runs the three-queue model, ``bound3`` in both simulators
-  and ``test=miss`` at seed 38, and each of them fails.
+- Release 2.0 removed two breaks of the bound of 7.1 that releases 1.1 and
+  1.2 listed here. A head that a fill woke and that then waited on a fault
+  of another context of its PASID (rule 9) or for a free fault entry
+  (FAULT_FULL) lost its hold, and a third queue's fills could evict its
+  context (``bound3`` counted two fetches against one). A head whose lookups
+  table writes flagged again and again joined no fetch and held nothing
+  (``test=miss`` counted three fetches against two at bench seeds 38 and 40
+  in Verilator and 7 in the four-state simulator at 1ns/10ps). The hold
+  index of each queue, kept apart from the wait reason, and the join of a
+  flagged miss (7.1) remove both. ``make bound`` runs these cases and the
+  pipeline model at three queues.
+- A fill that finds its set held goes back to its fetch entry and is offered
+  again (7.1), so while heads that wait on faults hold all four ways of a
+  set, that fill waits for their page responses, and its waiters with it.
+  Fills of other entries and the responses go ahead of it meanwhile. Held
+  entries and such fills can keep fetch entries taken for the round trip of
+  a page request, and misses of other handles then wait for a free entry
+  (FETCH_FULL).

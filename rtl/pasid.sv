@@ -232,6 +232,9 @@ module pasid
   logic                fill_error;
   logic [FETCH_W-1:0]  fill_index;
   logic [FETCHES-1:0]  fill_held;
+  logic                fill_deferred;
+  logic                fill_defer;
+  logic [FETCH_W-1:0]  fill_defer_index;
   logic                rsp_valid;
   logic                rsp_ready;
   logic [HANDLE_W-1:0] rsp_handle;
@@ -289,6 +292,9 @@ module pasid
     .fill_error           (fill_error),
     .fill_index           (fill_index),
     .fill_held            (fill_held),
+    .fill_deferred        (fill_deferred),
+    .fill_defer           (fill_defer),
+    .fill_defer_index     (fill_defer_index),
     .rsp_valid            (rsp_valid),
     .rsp_ready            (rsp_ready),
     .rsp_handle           (rsp_handle),
@@ -386,6 +392,9 @@ module pasid
     .fill_error        (fill_error),
     .fill_index        (fill_index),
     .fill_held         (fill_held),
+    .fill_deferred     (fill_deferred),
+    .fill_defer        (fill_defer),
+    .fill_defer_index  (fill_defer_index),
     .rsp_valid         (rsp_valid),
     .rsp_ready         (rsp_ready),
     .rsp_handle        (rsp_handle),

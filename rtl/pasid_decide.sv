@@ -53,6 +53,8 @@ module pasid_decide
   input  logic                     fetch_free_found,
   input  logic [FETCH_W-1:0]       fetch_free_index,
   input  logic [FETCHES-1:0]       fetch_woken,
+  input  logic                     fetch_held_found,
+  input  logic [FETCH_W-1:0]       fetch_held_index,
   input  logic [QW-1:0]            fetch_queue,
   output logic                     fetch_alloc,
   output logic                     fetch_release,
@@ -101,11 +103,13 @@ module pasid_decide
   logic [2:0]         reason_kind [QUEUES];
   logic [FAULT_W-1:0] reason_index[QUEUES];
   logic [QUEUES-1:0]  fill_waiter;
+  logic [FETCH_W-1:0] hold_index  [QUEUES];
 
   logic [PARK_W-1:0]  sel_head;
   logic [PARK_W-1:0]  sel_tail;
   logic               sel_nonempty;
   logic [2:0]         sel_kind;
+  logic               sel_holds;
   logic               sel_enable;
   logic               sel_priv;
 
@@ -115,6 +119,7 @@ module pasid_decide
   assign sel_kind     = reason_kind[dec_queue];
   assign sel_enable   = cfg_queue_enable[dec_queue];
   assign sel_priv     = cfg_queue_priv[dec_queue];
+  assign sel_holds    = fill_waiter[dec_queue];
 
   assign list_nonempty = nonempty;
 
@@ -224,6 +229,18 @@ module pasid_decide
     end
   end
 
+  // A flagged lookup joins a fetch of its handle in flight, or the hold of
+  // its handle's filled way, so that fetches of its handle by other queues
+  // cannot follow one another while table writes flag it.
+  logic       ready_fetch;
+  logic [2:0] ready_fetch_kind;
+  logic       ready_hold;
+
+  assign ready_fetch      = class_ready && fetch_match;
+  assign ready_fetch_kind = fetch_woken[fetch_match_index] ? WAIT_READY : WAIT_FETCH;
+  assign ready_hold       = class_ready && !fetch_match && fetch_held_found && !sel_holds
+                          && fetch_hold[fetch_held_index];
+
   // not resident: join a fault of the PASID, else take a free fault entry
   logic [2:0]         fault_new_kind;
   logic [2:0]         joined_kind;
@@ -256,6 +273,11 @@ module pasid_decide
       joined_index = fetch_index;
       single_kind  = fetch_kind;
       single_index = fetch_index;
+    end else if (ready_fetch) begin
+      joined_kind  = ready_fetch_kind;
+      joined_index = FAULT_W'(fetch_match_index);
+      single_kind  = ready_fetch_kind;
+      single_index = FAULT_W'(fetch_match_index);
     end else if (class_hit) begin
       joined_kind  = fault_abort ? WAIT_READY : WAIT_FAULT;
       joined_index = fault_match_index;
@@ -337,16 +359,21 @@ module pasid_decide
   assign fault_release = response_op;
 
   // A head woken by a fill keeps that fill's way from eviction until its
-  // lookup is judged, so it cannot miss again on its own handle. A lookup
-  // flagged by a table write looks up again and keeps the hold.
+  // lookup is judged and leaves or misses, so it cannot miss again on its
+  // own handle. A lookup flagged by a table write, and a hit that waits on
+  // a fault of its PASID or for a free fault entry, keep the hold.
   always_comb begin
     fetch_hold = '0;
     for (int q = 0; q < QUEUES; q++) begin
       if (fill_waiter[q]) begin
-        fetch_hold[reason_index[q][FETCH_W-1:0]] = 1'b1;
+        fetch_hold[hold_index[q]] = 1'b1;
       end
     end
   end
+
+  logic keep_hold;
+
+  assign keep_hold = class_hit && (fault_match || (!dec_context.resident && !fault_free_found));
 
   // --------------------------------------------------------------------------
   // Per-queue update
@@ -401,6 +428,7 @@ module pasid_decide
         reason_kind[q]  <= WAIT_READY;
         reason_index[q] <= '0;
         fill_waiter[q]  <= 1'b0;
+        hold_index[q]   <= '0;
       end else if (selected && judged) begin
         if (head_moves) begin
           head[q] <= head_next;
@@ -410,7 +438,15 @@ module pasid_decide
         reason_kind[q] <= kind_next;
         if (!class_ready) begin
           reason_index[q] <= index_next;
+          if (!keep_hold) begin
+            fill_waiter[q] <= 1'b0;
+          end
+        end else if (ready_fetch) begin
+          reason_index[q] <= index_next;
           fill_waiter[q]  <= 1'b0;
+        end else if (ready_hold) begin
+          fill_waiter[q] <= 1'b1;
+          hold_index[q]  <= fetch_held_index;
         end
       end else begin
         if (selected && order_park) begin
@@ -419,6 +455,7 @@ module pasid_decide
         reason_kind[q] <= kind_woken;
         if (filled) begin
           fill_waiter[q] <= 1'b1;
+          hold_index[q]  <= dec_fill_index;
         end
       end
     end
@@ -477,10 +514,10 @@ module pasid_decide
   a_reason_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     sel_kind <= WAIT_FAULT_FULL);
 
-  // a head that holds a fill's way is ready and not yet judged
+  // a head that holds a fill's way is ready, or waits on a fault
   for (genvar q = 0; q < QUEUES; q++) begin : g_check_hold
     a_hold_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-      fill_waiter[q] |-> nonempty[q] && reason_kind[q] == WAIT_READY);
+      fill_waiter[q] |-> nonempty[q] && reason_kind[q] != WAIT_FETCH && reason_kind[q] != WAIT_FETCH_FULL);
   end
 
   // a replayed head carries a valid link only while it is not the tail

@@ -49,6 +49,9 @@ module pasid_lookup
   input  logic                fill_error,
   input  logic [FETCH_W-1:0]  fill_index,
   input  logic [FETCHES-1:0]  fill_held,
+  input  logic                fill_deferred,
+  output logic                fill_defer,
+  output logic [FETCH_W-1:0]  fill_defer_index,
 
   // page response
   input  logic                rsp_valid,
@@ -162,6 +165,7 @@ module pasid_lookup
   logic [PARK_W-1:0]   s6_link_next;
   logic [SET_W-1:0]    s6_set;
   logic                s6_conflict;
+  logic                s6_full;
   logic                s6_hit;
   logic [WAY_W-1:0]    s6_way;
   logic                s6_write;
@@ -220,8 +224,12 @@ module pasid_lookup
   assign slot_blocked = s5_valid && is_rmw(s5_op);
   assign rmw_busy     = slot_blocked || (s4_valid && is_rmw(s4_op)) || (s3_valid && is_rmw(s3_op)) || retry;
 
-  assign fill_ready = !rmw_busy && fill_valid;
-  assign rsp_ready  = !rmw_busy && !fill_valid && rsp_valid;
+  // A fill that found its set held goes back to its fetch entry, and page
+  // responses go ahead of it when it is offered again. Heads that hold the
+  // set while they wait on faults are then woken, so it never stops for
+  // good.
+  assign fill_ready = !rmw_busy && fill_valid && !(fill_deferred && rsp_valid);
+  assign rsp_ready  = !rmw_busy && rsp_valid && (!fill_valid || fill_deferred);
   assign rmw_go     = retry || fill_ready || rsp_ready;
 
   assign open_slot = !slot_blocked && !rmw_go;
@@ -488,6 +496,7 @@ module pasid_lookup
   logic             all_held;
   logic             conflict5;
   logic             stale5;
+  logic             full5;
   logic             blocked5;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_tag_check
@@ -540,8 +549,9 @@ module pasid_lookup
   // and its waiters fetch again.
   assign stale5 = s5_stale || cfg_flush;
 
-  // a fill that finds every way valid and held is redone like a flagged one
-  assign blocked5 = conflict5 || (s5_op == OP_FILL && !stale5 && !hit && all_held && &way_valid);
+  // a fill that finds every way valid and held leaves without a decision
+  assign full5    = s5_op == OP_FILL && !conflict5 && !stale5 && !hit && all_held && &way_valid;
+  assign blocked5 = conflict5 || full5;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -555,6 +565,7 @@ module pasid_lookup
       s6_link_next     <= '0;
       s6_set           <= '0;
       s6_conflict      <= 1'b0;
+      s6_full          <= 1'b0;
       s6_hit           <= 1'b0;
       s6_way           <= '0;
       s6_write         <= 1'b0;
@@ -573,7 +584,8 @@ module pasid_lookup
       s6_link_valid    <= s5_link_valid;
       s6_link_next     <= s5_link_next;
       s6_set           <= s5_set;
-      s6_conflict      <= blocked5;
+      s6_conflict      <= conflict5;
+      s6_full          <= full5;
       s6_hit           <= hit;
       s6_way           <= s5_op == OP_FILL ? fill_way : hit_way;
       s6_write         <= s5_valid && !blocked5 && ((s5_op == OP_FILL && !stale5) || (s5_op == OP_RESPONSE && hit));
@@ -626,6 +638,8 @@ module pasid_lookup
   logic [FETCH_W-1:0] fill_index6;
 
   assign fill_index6 = s6_desc[R_INDEX_LSB +: FETCH_W];
+  assign fill_defer       = s6_valid && s6_full;
+  assign fill_defer_index = fill_index6;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -667,7 +681,7 @@ module pasid_lookup
       inject_data_mask <= '0;
       dec_write        <= 1'b0;
     end else begin
-      dec_valid        <= s6_valid && !retry;
+      dec_valid        <= s6_valid && !retry && !fill_defer;
       dec_op           <= s6_op;
       dec_desc         <= s6_desc;
       dec_queue        <= s6_queue;
@@ -730,6 +744,10 @@ module pasid_lookup
   // response marks reach them.
   a_rsp_marks_reach: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     rsp_decided |-> !(s4_valid && is_rmw(s4_op)) && !(s5_valid && is_rmw(s5_op)) && !(s6_valid && is_rmw(s6_op)));
+
+  // a fill that leaves without a decision carries no stale mark
+  a_defer_fresh: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    fill_defer |-> s6_op == OP_FILL && !s6_stale && !s6_conflict);
 
   // fills and responses are written only unflagged, so they never retry
   // after their own write

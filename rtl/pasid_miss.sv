@@ -27,6 +27,8 @@ module pasid_miss
   output logic                    free_found,
   output logic [FETCH_W-1:0]      free_index,
   output logic [FETCHES-1:0]      woken,
+  output logic                    held_found,
+  output logic [FETCH_W-1:0]      held_index,
   output logic [QW-1:0]           release_queue,
 
   // fetch headers
@@ -48,6 +50,9 @@ module pasid_miss
   output logic                    fill_error,
   output logic [FETCH_W-1:0]      fill_index,
   output logic [FETCHES-1:0]      fill_held,
+  output logic                    fill_deferred,
+  input  logic                    fill_defer,
+  input  logic [FETCH_W-1:0]      fill_defer_index,
 
   output logic                    ev_miss,
   output logic                    ev_cpl_dropped,
@@ -71,6 +76,9 @@ module pasid_miss
   logic [HANDLE_W-1:0]  handle [FETCHES];
   logic [CONTEXT_W-1:0] data   [FETCHES];
   logic [FETCHES-1:0]   error;
+  logic [FETCHES-1:0]   deferred;
+  logic [FETCHES-1:0]   parked;
+  logic [FETCHES-1:0]   freed_since;
   logic [QW-1:0]        queue  [FETCHES];
 
   logic [GEN_W-1:0]     generation;
@@ -89,22 +97,32 @@ module pasid_miss
   logic [FETCHES-1:0] free_map;
   logic [FETCHES-1:0] new_map;
   logic [FETCHES-1:0] fill_map;
+  logic [FETCHES-1:0] fresh_map;
   logic [FETCHES-1:0] used_map;
+  logic [FETCHES-1:0] held_map;
 
   for (genvar f = 0; f < FETCHES; f++) begin : g_map
     assign same_handle[f] = handle[f] == match_handle;
     assign match_map[f]   = state[f] != F_FREE && state[f] != F_HELD && !stale_flag[f] && same_handle[f];
     assign free_map[f]    = state[f] == F_FREE;
     assign new_map[f]     = state[f] == F_NEW;
-    assign fill_map[f]    = state[f] == F_DONE && !stale_flag[f];
+    assign fill_map[f]    = state[f] == F_DONE && !stale_flag[f] && !parked[f];
+    assign fresh_map[f]   = fill_map[f] && !deferred[f];
     assign used_map[f]    = state[f] != F_FREE && state[f] != F_HELD;
     assign fill_held[f]   = state[f] == F_HELD;
+    assign held_map[f]    = state[f] == F_HELD && same_handle[f];
   end
 
   pasid_order_first #(.WIDTH(FETCHES)) u_match (
     .bits  (match_map),
     .found (match),
     .index (match_index)
+  );
+
+  pasid_order_first #(.WIDTH(FETCHES)) u_held (
+    .bits  (held_map),
+    .found (held_found),
+    .index (held_index)
   );
 
   pasid_order_first #(.WIDTH(FETCHES)) u_free (
@@ -185,11 +203,34 @@ module pasid_miss
   assign cpl_hit   = cpl_valid && cpl_tag[CPL_TAG_W-1:FETCH_W] == generation
                   && state[cpl_index] == F_WAIT;
 
+  // A way of a held set frees only when a hold ends, a response decides or
+  // a flush starts, so a fill that found its set held waits for one of
+  // these before it is offered again.
+  logic way_event;
+
+  assign way_event = |(fill_held & ~hold) || stale || flush;
+
+  // fills that found their set held go after the others
+  logic               fresh_found;
+  logic [FETCH_W-1:0] fresh_index;
+  logic               any_found;
+  logic [FETCH_W-1:0] any_index;
+
+  pasid_order_first #(.WIDTH(FETCHES)) u_fresh (
+    .bits  (fresh_map),
+    .found (fresh_found),
+    .index (fresh_index)
+  );
+
   pasid_order_first #(.WIDTH(FETCHES)) u_fill (
     .bits  (fill_map),
-    .found (fill_valid),
-    .index (fill_index)
+    .found (any_found),
+    .index (any_index)
   );
+
+  assign fill_valid    = any_found;
+  assign fill_index    = fresh_found ? fresh_index : any_index;
+  assign fill_deferred = !fresh_found;
 
   // completions of an older generation or of an idle entry
   always_ff @(posedge clk) begin
@@ -216,6 +257,7 @@ module pasid_miss
     logic dropped;
     logic unheld;
     logic marked;
+    logic put_back;
 
     assign aborted   = abort && (state[f] == F_NEW || state[f] == F_SENDING || state[f] == F_WAIT);
     assign completed = cpl_hit && cpl_index == FETCH_W'(f);
@@ -229,6 +271,7 @@ module pasid_miss
                     || (flush && state[f] != F_FREE && state[f] != F_FILLING && state[f] != F_HELD
                         && !(fill_fire && fill_index == FETCH_W'(f)));
     assign woken[f]  = aborted || dropped || unheld;
+    assign put_back  = fill_defer && fill_defer_index == FETCH_W'(f);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -238,14 +281,21 @@ module pasid_miss
         data[f]       <= '0;
         error[f]      <= 1'b0;
         queue[f]      <= '0;
+        deferred[f]   <= 1'b0;
+        parked[f]     <= 1'b0;
+        freed_since[f] <= 1'b0;
       end else if (free_found && free_index == FETCH_W'(f)) begin
         state[f]      <= alloc ? F_NEW : F_FREE;
         stale_flag[f] <= 1'b0;
+        deferred[f]   <= 1'b0;
+        parked[f]     <= 1'b0;
         handle[f]     <= match_handle;
         queue[f]      <= alloc_queue;
       end else if (aborted || dropped || unheld) begin
         state[f]      <= F_FREE;
         stale_flag[f] <= 1'b0;
+        deferred[f]   <= 1'b0;
+        parked[f]     <= 1'b0;
       end else begin
         if (marked) begin
           stale_flag[f] <= 1'b1;
@@ -269,15 +319,32 @@ module pasid_miss
             end
           end
           F_DONE: begin
+            if (way_event) begin
+              parked[f] <= 1'b0;
+            end
             if (fill_fire && fill_index == FETCH_W'(f)) begin
-              state[f] <= F_FILLING;
+              state[f]       <= F_FILLING;
+              freed_since[f] <= 1'b0;
             end
           end
-          // the entry stays taken while the fill's waiters hold its way
+          // The entry stays taken while the fill's waiters hold its way. A
+          // fill that found its set held comes back and is offered again,
+          // and a flush in that cycle makes it stale.
           F_FILLING: begin
-            if (release_valid && release_index == FETCH_W'(f)) begin
+            if (way_event) begin
+              freed_since[f] <= 1'b1;
+            end
+            if (put_back) begin
+              state[f]    <= F_DONE;
+              deferred[f] <= 1'b1;
+              parked[f]   <= !(freed_since[f] || way_event);
+              if (flush) begin
+                stale_flag[f] <= 1'b1;
+              end
+            end else if (release_valid && release_index == FETCH_W'(f)) begin
               state[f]      <= F_HELD;
               stale_flag[f] <= 1'b0;
+              deferred[f]   <= 1'b0;
             end
           end
           default: begin
@@ -335,6 +402,8 @@ module pasid_miss
       stale_flag[f] |-> state[f] != F_FREE && state[f] != F_HELD);
     a_hold_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       hold[f] |-> state[f] == F_HELD);
+    a_put_back: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+      fill_defer && fill_defer_index == FETCH_W'(f) |-> state[f] == F_FILLING);
     a_sending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       state[f] == F_SENDING |-> send_valid && send_index == FETCH_W'(f));
   end

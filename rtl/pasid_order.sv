@@ -58,6 +58,9 @@ module pasid_order
   output logic                    fill_error,
   output logic [FETCH_W-1:0]      fill_index,
   output logic [FETCHES-1:0]      fill_held,
+  output logic                    fill_deferred,
+  input  logic                    fill_defer,
+  input  logic [FETCH_W-1:0]      fill_defer_index,
   output logic                    rsp_valid,
   input  logic                    rsp_ready,
   output logic [HANDLE_W-1:0]     rsp_handle,
@@ -131,6 +134,8 @@ module pasid_order
   logic                     fetch_free_found;
   logic [FETCH_W-1:0]       fetch_free_index;
   logic [FETCHES-1:0]       fetch_woken;
+  logic                     fetch_held_found;
+  logic [FETCH_W-1:0]       fetch_held_index;
   logic [QW-1:0]            fetch_queue;
   logic                     fetch_alloc;
   logic                     fetch_release;
@@ -185,6 +190,8 @@ module pasid_order
     .fetch_free_found  (fetch_free_found),
     .fetch_free_index  (fetch_free_index),
     .fetch_woken       (fetch_woken),
+    .fetch_held_found  (fetch_held_found),
+    .fetch_held_index  (fetch_held_index),
     .fetch_queue       (fetch_queue),
     .fetch_alloc       (fetch_alloc),
     .fetch_release     (fetch_release),
@@ -269,6 +276,8 @@ module pasid_order
     .free_found     (fetch_free_found),
     .free_index     (fetch_free_index),
     .woken          (fetch_woken),
+    .held_found     (fetch_held_found),
+    .held_index     (fetch_held_index),
     .release_queue  (fetch_queue),
     .fetch_valid    (fetch_valid),
     .fetch_ready    (fetch_ready),
@@ -284,6 +293,9 @@ module pasid_order
     .fill_error     (fill_error),
     .fill_index     (fill_index),
     .fill_held      (fill_held),
+    .fill_deferred  (fill_deferred),
+    .fill_defer     (fill_defer),
+    .fill_defer_index (fill_defer_index),
     .ev_miss        (ev_miss),
     .ev_cpl_dropped (ev_cpl_dropped),
     .fetches_used   (fetches_used)
