@@ -50,14 +50,14 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl
-	$(call run_stage,floorplan,SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)),\
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(PIN_DEF) $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl
+	$(call run_stage,floorplan,SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) PIN_DEF=$(abspath $(PIN_DEF)),\
 	  floorplan.tcl scan_swap.tcl,'write_db $@')
 
 $(PDN_DB): $(FLOORPLAN_DB) $(PNR_COMMON) flow/pdn.tcl
 	$(call run_stage,pdn,ODB_FILE=$(abspath $<),pdn.tcl,'write_db $@')
 
-$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(PDN_DB) $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(PDN_DB) $(PNR_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 	$(call run_stage,place,ODB_FILE=$(abspath $<),place.tcl,\
 	  'write_db $(PLACE_DB)' 'write_def $(PLACE_DEF)' 'write_verilog $(PLACE_NETLIST)')
 
@@ -67,14 +67,14 @@ $(CTS_DB): $(PLACE_DB) $(PNR_COMMON) flow/cts.tcl
 $(ROUTE_DB): $(CTS_DB) $(PNR_COMMON) flow/route.tcl
 	$(call run_stage,route,ODB_FILE=$(abspath $<),route.tcl,'write_db $@' 'write_def $(@D)/$(DESIGN).def')
 
-# The functional ECO starts from the routed database of the start layout
-# (Makefile), and the final stage reads its result.
-$(ECO_DB): $(START_DB) $(ECO_CONES) $(PNR_COMMON) flow/eco.mk flow/eco.tcl
-	$(call run_stage,eco,ODB_FILE=$(abspath $(START_DB)) ECO_CONES=$(abspath $(ECO_CONES)),eco.tcl,\
+# An ECO starts from the routed database, and the final stage reads the
+# ECO's database or the routed one (FINAL_SOURCE_DB, Makefile).
+$(ECO_DB): $(ROUTE_DB) $(ECO_CONES) $(PNR_COMMON) flow/eco.mk flow/eco.tcl
+	$(call run_stage,eco,ODB_FILE=$(abspath $(ROUTE_DB)) ECO_CONES=$(abspath $(ECO_CONES)),eco.tcl,\
 	  'write_db $@' 'write_def $(@D)/$(DESIGN).def')
 
-$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(ECO_DB) $(PNR_COMMON) flow/final.tcl
-	$(call run_stage,final,ODB_FILE=$(abspath $<),final.tcl,'write_db $(@D)/$(DESIGN).odb')
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(FINAL_SOURCE_DB) $(PNR_COMMON) flow/final.tcl
+	$(call run_stage,final,ODB_FILE=$(abspath $<),final.tcl,'write_db $(FINAL_DB)')
 
 .PHONY: pdn
 pdn: $(PDN_DB)
