@@ -25,32 +25,28 @@ PLACE_DEF     := $(BUILD)/place/$(DESIGN).def
 PLACE_NETLIST := $(BUILD)/place/$(DESIGN).v
 CTS_DB        := $(BUILD)/cts/$(DESIGN).odb
 ROUTE_DB      := $(BUILD)/route/$(DESIGN).odb
+FINAL_DB      := $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN).gds
 FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 
-# Release 1.2 is a functional ECO on the routed layout of release 1.1 (the
-# start), built again in a copy of this tree whose RTL START_PATCH takes back
-# to release 1.1. That is the patch of the sign-off fault that removes the
-# change for finding F2. The ECO stage copies into it the logic that the
-# new synthesis gives the registers of ECO_REGISTERS (flow/eco.mk), and
-# the final stage reads the ECO's database.
-START_DIR       := build/start
-START_PATCH     := tests/cases/faults/f2_fix_reverted.patch
-START_BUILD     := $(START_DIR)/build/$(DESIGN)
-START_DB        := $(START_BUILD)/route/$(DESIGN).odb
-START_DEF       := $(START_BUILD)/route/$(DESIGN).def
-START_PLACE_DEF := $(START_BUILD)/place/$(DESIGN).def
+# The pins, their order and the outline are those of release 1.2, whose
+# abstract chip integration holds. The floorplan makes every pin as this
+# extract of its routed DEF has it (make pins writes it again).
+PIN_DEF := flow/$(DESIGN)_pins.def
+
+# An ECO on this layout starts from its routed database when ECO_REGISTERS
+# (flow/eco.mk) names registers, and the final stage then reads the ECO's
+# database. With none named, it reads the routed one.
 ECO_DB          := $(BUILD)/eco/$(DESIGN).odb
 ECO_CONES       := $(BUILD)/eco/cones.tcl
+FINAL_SOURCE_DB  = $(if $(strip $(ECO_REGISTERS)),$(ECO_DB),$(ROUTE_DB))
 
-# The equivalence proof and the layout checks read the ECO's layout. The
-# scan trace reads the stitched netlist of the start, as in release 1.1: the
-# ECO adds no register, and the routed netlist has repair buffers between
-# three synchronizer stages, which the trace does not allow (runs/eco-1.rst).
+# The equivalence proof, the layout checks and the scan trace read the final
+# layout and its netlist.
 EQ_NETLIST    := $(FINAL_NETLIST)
-CHECK_DB      ?= $(ECO_DB)
-SCAN_NETLIST  ?= $(START_BUILD)/place/$(DESIGN).v
+CHECK_DB      ?= $(FINAL_DB)
+SCAN_NETLIST  ?= $(FINAL_NETLIST)
 
 include flow/config.mk
 include flow/eco.mk
@@ -62,8 +58,8 @@ include tb/findings.mk
 ifneq ($(wildcard tools/pnr.mk),)
 include tools/pnr.mk
 else
-$(FLOORPLAN_DB) $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) $(CTS_DB) $(ROUTE_DB) \
-$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST):
+$(FLOORPLAN_DB) $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) $(CTS_DB) $(ROUTE_DB) $(ECO_DB) \
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST):
 	@echo "layout: tools/pnr.mk is missing, so $@ can't be built" >&2; exit 1
 endif
 
@@ -85,25 +81,23 @@ eco:         $(ECO_DB)
 final:       $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 equivalence: $(EQ_DIR)/pass
 
-early: $(START_PLACE_DEF)
-	$(SIGNOFF) --early $(START_PLACE_DEF)
+early: $(PLACE_DEF)
+	$(SIGNOFF) --early $(PLACE_DEF)
 
 # ----------------------------------------------------------------------------
-# Start of the ECO
+# Pins of release 1.2 and the ECO stage
 # ----------------------------------------------------------------------------
 
-# The copy holds the committed tree as it is here, so its make redoes a stage
-# only where an input's content differs.
-.PHONY: start start-tree
-start-tree:
-	@mkdir -p $(START_DIR)
-	@rsync -a --delete --exclude /build --exclude /.git --exclude /doc --exclude /runs ./ $(START_DIR)/
-	@patch -s -p1 -d $(START_DIR) < $(START_PATCH)
+# PIN_SOURCE_DEF names the routed DEF of release 1.2 (tag release-1.2, make
+# final), which must have the sum below.
+PIN_SOURCE_DEF    ?=
+PIN_SOURCE_SHA256 := e30c02bc97e6260ccf74bf1a5e6935dc790a64c3d0eb70de73ba453f086498a8
 
-$(START_DB) $(START_DEF) $(START_PLACE_DEF) &: start-tree
-	$(MAKE) -C $(START_DIR) route BUILD=build/$(DESIGN)
-
-start: $(START_DB)
+.PHONY: pins
+pins:
+	@test -n "$(PIN_SOURCE_DEF)" || { echo "pins: PIN_SOURCE_DEF must name the routed DEF of release 1.2" >&2; exit 1; }
+	python3 scripts/pin_extract.py --def $(PIN_SOURCE_DEF) --sha256 $(PIN_SOURCE_SHA256) \
+	  --run "run release-6 of release 1.2, commit cbab6a9" $(addprefix --macro ,$(MACROS)) --out $(PIN_DEF)
 
 ECO_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -139,9 +133,9 @@ ci: ci-bench unit equivalence early ci-floorplan
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-ci-floorplan: $(START_PLACE_DEF)
+ci-floorplan: $(PLACE_DEF)
 	@test -x $(FLOORPLAN_CHECK) || { echo "ci: $(FLOORPLAN_CHECK) is missing" >&2; exit 1; }
-	$(FLOORPLAN_CHECK) $(START_PLACE_DEF)
+	$(FLOORPLAN_CHECK) $(PLACE_DEF)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -151,7 +145,7 @@ ci-floorplan: $(START_PLACE_DEF)
 
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD) $(START_DIR)
+	rm -rf $(BUILD)
 	$(MAKE) final views
 	-$(SIGNOFF); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k $(PROJECT_CHECKS)
@@ -301,4 +295,4 @@ PROJECT_CHECKS += model bench-findings bound
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) $(START_DIR)
+	rm -rf $(BUILD)

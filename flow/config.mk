@@ -45,9 +45,12 @@ export CORE_AREA         = 2.16 2.16 225.072 151.2
 # ----------------------------------------------------------------------------
 
 # The cells fill about 42% of the core outside the macros. At a target of
-# 0.60 the placer left clusters and a channel at half the average density;
-# 0.50 spreads them over every channel, for 2 ps of placed slack.
-export PLACE_DENSITY     = 0.50
+# 0.60 the placer left clusters and a channel at half the average density.
+# At 0.50 one of three seeds of the placer packed the pending-fault match
+# into the strip under the park channel, and global routing overflowed there
+# by 35 tracks. 0.45 leaves its pins room, for less placed slack but more
+# slack after the tree.
+export PLACE_DENSITY     = 0.45
 export SCAN_CHAINS       = 16
 
 # ----------------------------------------------------------------------------

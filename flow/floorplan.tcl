@@ -131,9 +131,9 @@ set x1 [expr {$margin + $core_width}]
 set y1 [expr {$margin + $core_height}]
 
 # West to east: intake column, four tag and data pairs facing two lookup
-# channels, the park pair around its channel, and the crossing macros at the
-# east edge. Free width is shared among the channels.
-set macro_width [expr {$tag_w + 6 * $ram_w + $cross_w}]
+# channels, the park pair around its channel, and the link and crossing
+# macros at the east edge. Free width is shared among the channels.
+set macro_width [expr {$tag_w + 6 * $ram_w + $tag_w}]
 set free        [expr {$core_width - $macro_width}]
 set unit        [expr {$free / 5.0}]
 if {$unit < $channel} {
@@ -161,26 +161,30 @@ foreach way {0 1 2 3} orient {MY R0 MY R0} {
   }
 }
 
-# Park data with link macros above them, the first column backed onto the
-# last pair. The park logic sits both in the channel of the pair and in the
-# south strip west of it. Standing on the south edge, the pair let that
-# traffic cross only over the first column, on M6 alone, and global routing
-# overflowed there. The pair is lifted by the height left above the link
-# macros, so a tapped strip of rows runs under it on every layer.
-set link_h   42.0
-set park_y   [expr {$y0 + [snap [expr {$y1 - $y0 - $band_h - $stack_gap - $link_h}] $y_grid]}]
-if {$park_y - $y0 < $channel} {
-  error "floorplan: no tapped strip under the park macros"
-}
+# Park data level with the context band, facing their own channel, so that
+# the strips under and over the band run the width of the core. With the
+# link macros above them, the first park column and the last context pair
+# stood as one wall 33 um wide up to the north edge, and the decision, fault
+# and park logic on its two sides met only under it.
+set park_y $band_y
 place [lindex $park_rams 0] $x $park_y MY
-place [lindex $link_rams 0] $x [expr {$park_y + $band_h + $stack_gap}] MY
 set x [snap_up [expr {$x + $ram_w + $unit}] $x_grid]
 place [lindex $park_rams 1] $x $park_y R0
-place [lindex $link_rams 1] [expr {$x + $ram_w - $tag_w}] [expr {$park_y + $band_h + $stack_gap}] R0
+
+# Link macros in the two corners of the east edge, pins to the west, below
+# and above the crossing macros.
+set link_h 42.0
+set link_x [expr {$x1 - $tag_w}]
+place [lindex $link_rams 0] $link_x $y0 R0
+place [lindex $link_rams 1] $link_x [expr {$y1 - $link_h}] R0
 
 # Crossing macros stacked at the east edge, centred on the page pins
 set cross_x [expr {$x1 - $cross_w}]
 set cross_y [snap [expr {$y0 + ($core_height - 3 * $cross_h - 2 * $stack_gap) / 2.0}] $y_grid]
+set cross_top [expr {$cross_y + 3 * $cross_h + 2 * $stack_gap}]
+if {$cross_y < $y0 + $link_h + $stack_gap || $cross_top > $y1 - $link_h - $stack_gap} {
+  error "floorplan: no room for the crossing macros between the link macros"
+}
 foreach inst $cross_rams {
   place $inst $cross_x $cross_y R0
   set cross_y [expr {$cross_y + $cross_h + $stack_gap}]
@@ -198,8 +202,81 @@ tapcell -distance 25 \
 # Pins
 # ----------------------------------------------------------------------------
 
-set_io_pin_constraint -region top:*    -pin_names [get_ports host_*]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports intake_*]
-set_io_pin_constraint -region right:*  -pin_names [get_ports page_*]
-set_io_pin_constraint -region left:*   -pin_names [get_ports {csr_* *_clk *_rst_n scan_*}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Chip integration holds the abstract of release 1.2, so every signal pin is
+# made exactly as its routed DEF has it (layer, shape, place, orientation),
+# from the extract in PIN_DEF. The supply pins come from the grid. A port
+# without a pin there, a pin without a port, or another die area stops here.
+set channel [open $::env(PIN_DEF)]
+set pin_text [read $channel]
+close $channel
+regsub -all -line {#.*$} $pin_text {} pin_text
+
+if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $pin_text -> pin_dbu] || $pin_dbu != $dbu} {
+  error "floorplan: $::env(PIN_DEF) is not in $dbu units a micron"
+}
+set number {(-?\d+)}
+if {![regexp "DIEAREA\\s*\\(\\s*$number\\s+$number\\s*\\)\\s*\\(\\s*$number\\s+$number\\s*\\)" $pin_text \
+      -> pin_x0 pin_y0 pin_x1 pin_y1]} {
+  error "floorplan: $::env(PIN_DEF) has no DIEAREA"
+}
+set die [$block getDieArea]
+if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne [list $pin_x0 $pin_y0 $pin_x1 $pin_y1]} {
+  error "floorplan: die area [$die xMin] [$die yMin] [$die xMax] [$die yMax] differs from\
+    $pin_x0 $pin_y0 $pin_x1 $pin_y1 in $::env(PIN_DEF)"
+}
+if {![regexp {\nPINS\s+\d+\s*;(.*?)\nEND PINS} $pin_text -> pin_body]} {
+  error "floorplan: $::env(PIN_DEF) has no PINS section"
+}
+
+# x' = a x + b y and y' = c x + d y for each orientation {a b c d}
+set orient_matrix {N {1 0 0 1} S {-1 0 0 -1} W {0 -1 1 0} E {0 1 -1 0}
+                   FN {-1 0 0 1} FS {1 0 0 -1} FW {0 1 1 0} FE {0 -1 -1 0}}
+
+set tech [[ord::get_db] getTech]
+set made {}
+foreach statement [split $pin_body ";"] {
+  set words [regexp -all -inline {\S+} $statement]
+  if {[llength $words] == 0} { continue }
+  set name [lindex $words 1]
+  if {"SPECIAL" in $words} { continue }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "floorplan: pin $name of $::env(PIN_DEF) is no port of the netlist" }
+
+  # each PORT is LAYER shapes followed by its place and orientation
+  set shapes {}
+  for {set i 0} {$i < [llength $words]} {incr i} {
+    switch -- [lindex $words $i] {
+      LAYER {
+        lassign [lrange $words $i+1 $i+8] layer - x0 y0 - - x1 y1
+        lappend shapes [list $layer $x0 $y0 $x1 $y1]
+        incr i 8
+      }
+      PLACED - FIXED - COVER {
+        set status [lindex $words $i]
+        lassign [lrange $words $i+2 $i+5] x y - orient
+        lassign [dict get $orient_matrix $orient] a b c d
+        set bpin [odb::dbBPin_create $bterm]
+        foreach shape $shapes {
+          lassign $shape layer x0 y0 x1 y1
+          set xs [lsort -integer [list [expr {$a * $x0 + $b * $y0}] [expr {$a * $x1 + $b * $y1}]]]
+          set ys [lsort -integer [list [expr {$c * $x0 + $d * $y0}] [expr {$c * $x1 + $d * $y1}]]]
+          odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + [lindex $xs 0]}] [expr {$y + [lindex $ys 0]}] \
+            [expr {$x + [lindex $xs 1]}] [expr {$y + [lindex $ys 1]}]
+        }
+        $bpin setPlacementStatus $status
+        set shapes {}
+        incr i 5
+      }
+    }
+  }
+  dict incr made $name
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {![dict exists $made [$bterm getName]]} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} {
+  error "floorplan: [llength $unplaced] ports have no pin in $::env(PIN_DEF): [lrange $unplaced 0 9]"
+}
+puts "floorplan: [dict size $made] pins made as in $::env(PIN_DEF)"

@@ -11,41 +11,70 @@ set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 
 # Ways 0 and 1 face the channel between their columns, and ways 2 and 3
 # theirs. The compare and select logic that all four share pulls the read
 # registers of way 2 into the first channel, so its read data would run
-# round two macros. Each way's read registers are held to its own channel.
-proc way_channel {way} {
-  set block [ord::get_db_block]
-  set left  [$block findInst "u_lookup.g_data\\\[[expr {$way & 2}]\\\].u_ram.u_ram"]
-  set right [$block findInst "u_lookup.g_data\\\[[expr {($way & 2) + 1}]\\\].u_ram.u_ram"]
-  if {$left eq "NULL" || $right eq "NULL"} {
-    error "place: data SRAMs of way $way not found"
-  }
-  # a box of 12 um about the top of the data SRAMs, between data and tag
-  # pins; the placer keeps other cells out of a region, so it stays small
-  set middle [[$left getBBox] yMax]
-  set half   [expr {6 * [$block getDbUnitsPerMicron]}]
-  return [list [[$left getBBox] xMax] [expr {$middle - $half}] [[$right getBBox] xMin] [expr {$middle + $half}]]
+# round two macros. Each way's read registers are held to its own channel,
+# level with the read pins of their macros, which sit low on each macro.
+# The read data of ways 0 and 1 then crosses the two data columns to the
+# select logic. In a box of 8 um it overflowed the M6 tracks over them, so
+# the data words take the whole height of the read pins (18 um). The tag
+# words cross only the two tag columns and keep 8 um, because the placer
+# keeps other cells out of a region.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc find_ram {kind way} {
+  set inst [[ord::get_db_block] findInst "u_lookup.g_${kind}\\\[$way\\\].u_ram.u_ram"]
+  if {$inst eq "NULL"} { error "place: $kind SRAM of way $way not found" }
+  return $inst
 }
 
-set block [ord::get_db_block]
-foreach pair {0 2} {
-  lassign [way_channel $pair] x0 y0 x1 y1
-  set region [odb::dbRegion_create $block lookup_ways_$pair]
+proc read_pins {inst} {
+  set low  1e12
+  set high -1e12
+  foreach iterm [$inst getITerms] {
+    if {![string match rd_out* [[$iterm getMTerm] getName]]} { continue }
+    set box [$iterm getBBox]
+    set low  [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+  return [list $low $high]
+}
+
+proc hold_to_box {name x0 y0 x1 y1 patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region lookup_ways_$pair]
+  set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach way [list $pair [expr {$pair + 1}]] {
-      set plain [string map {"\\" ""} $name]
-      if {[string first "u_lookup.s5_tag_word\[$way\]" $plain] == 0 ||
-          [string first "u_lookup.s6_data_word\[$way\]" $plain] == 0} {
+    set plain [string map {"\\" ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string first $pattern $plain] == 0} {
         $group addInst $inst
         incr members
+        break
       }
     }
   }
-  puts "place: [expr {$members}] read registers of ways $pair and [expr {$pair + 1}] held to x [expr {$x0 / 1000.0}] to [expr {$x1 / 1000.0}] um"
+  puts "place: $members registers of $name held to x [expr {$x0 / double($::dbu)}] to [expr {$x1 / double($::dbu)}],\
+    y [expr {$y0 / double($::dbu)}] to [expr {$y1 / double($::dbu)}] um"
+}
+
+set tag_half [expr {4 * $dbu}]
+foreach pair {0 2} {
+  set other [expr {$pair + 1}]
+  foreach kind {data tag} register {s6_data_word s5_tag_word} {
+    set left  [find_ram $kind $pair]
+    set right [find_ram $kind $other]
+    lassign [read_pins $left] y0 y1
+    if {$kind eq "tag"} {
+      set middle [expr {($y0 + $y1) / 2}]
+      set y0 [expr {$middle - $tag_half}]
+      set y1 [expr {$middle + $tag_half}]
+    }
+    hold_to_box ${kind}_words_$pair [[$left getBBox] xMax] $y0 [[$right getBBox] xMin] $y1 \
+      [list "u_lookup.$register\[$pair\]" "u_lookup.$register\[$other\]"]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -53,6 +82,9 @@ foreach pair {0 2} {
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $density
+
+# spare gates for metal-only changes, placed among the logic
+source $::env(FLOW_DIR)/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -264,7 +264,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $latch setPlacementStatus PLACED
       incr lockups
     }
+    # the output of a synchronizer's first stage is kept from change
+    # (scan_swap.tcl), which would refuse the second stage's scan input
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm SI] connect $net
+    $net setDoNotTouch $kept
     if {$previous ne "NULL"} {
       lassign [$previous getLocation] from_x from_y
       lassign [$inst getLocation] to_x to_y

@@ -95,3 +95,51 @@ foreach inst [$block getInsts] {
       ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} { incr plain }
 }
 puts "scan swap: $swapped flops to scan flops, $inverted with an output inverter, $plain sequential cells left plain"
+
+# ----------------------------------------------------------------------------
+# Synchronizer stages
+# ----------------------------------------------------------------------------
+
+# Nothing may come between the two stages of a synchronizer, where repair
+# once put a buffer on the first stage's output and hold repair delay cells
+# before the second. The net out of each first stage, the one gate of the
+# RTL before the second stage's D pin (a clear, or the inverter of a reset
+# synchronizer) and the net out of that gate are marked don't-touch here,
+# once; the database keeps the marks for every later step. The stages are
+# the wrappers' registers meta and q, and stage[0] and stage[1].
+set synchronizers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst findITerm CLK] eq "NULL"} { continue }
+  if {[regexp {^(.*)\.meta(\\?\[[0-9]+\\?\])?(\$_\w+_)?$} $name -> prefix bit suffix]} {
+    set second "$prefix.q$bit$suffix"
+  } elseif {[regexp {^(.*)\.stage(\\?\[)0(\\?\])(\$_\w+_)?$} $name -> prefix open close suffix]} {
+    set second "$prefix.stage${open}1$close$suffix"
+  } else {
+    continue
+  }
+  set later [$block findInst $second]
+  if {$later eq "NULL"} { error "scan swap: synchronizer stage $name has no second stage $second" }
+
+  set out  [output_net $inst]
+  set data [[$later findITerm D] getNet]
+  if {$data ne $out} {
+    set gate NULL
+    foreach iterm [$data getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    set reads_out 0
+    if {$gate ne "NULL"} {
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $out} { set reads_out 1 }
+      }
+    }
+    if {!$reads_out} { error "scan swap: $name reaches $second through more than one gate" }
+    $gate setDoNotTouch 1
+    $data setDoNotTouch 1
+  }
+  $out setDoNotTouch 1
+  incr synchronizers
+}
+if {$synchronizers == 0} { error "scan swap: no synchronizer stage named meta or stage\[0\]" }
+puts "scan swap: $synchronizers synchronizers, nets and gates between their stages kept from change"

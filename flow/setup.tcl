@@ -181,18 +181,43 @@ proc hold_class {inst} {
   return local
 }
 
+# Each class is numbered on from its highest number. A database id can't
+# serve: ids are given again once cells are removed, and a rename to a name
+# in use is refused without an error, so the shift pass on global routes
+# kept the repair's default names on 947 buffers in release 1.1. No such
+# name may remain.
 proc name_hold_buffers {before {mode func}} {
+  set block  [ord::get_db_block]
   set counts {sram 0 scan 0 cross 0 local 0}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} { continue }
+  set next   {sram 0 scan 0 cross 0 local 0}
+  set new    {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^hold_(sram|scan|cross|local)_([0-9]+)$} $name -> class number]} {
+      dict set next $class [expr {max([dict get $next $class], $number + 1)}]
+    } elseif {![dict exists $before $name] && [string match hold* $name]} {
+      lappend new $inst
+    }
+  }
+  foreach inst $new {
     set class [hold_class $inst]
     # Every path that shift mode times is a scan path, so a buffer that the
     # shift pass adds on a functional output still counts as scan.
     if {$mode eq "shift" && $class eq "local"} { set class scan }
     dict incr counts $class
-    $inst rename hold_${class}_[$inst getId]
+    set name hold_${class}_[dict get $next $class]
+    dict incr next $class
+    if {![$inst rename $name]} { error "hold buffers: [$inst getName] can't be renamed $name" }
   }
   puts "hold buffers: $counts"
+
+  set unnamed {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} { lappend unnamed [$inst getName] }
+  }
+  if {[llength $unnamed]} {
+    error "hold buffers: [llength $unnamed] keep the repair's default names ([lrange $unnamed 0 4])"
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -25,8 +25,8 @@ judge = status=$$?; grep -v -e '^\[WARNING' -e '^\[INFO' -e '^read ' $(1); \
 # Layout checks
 # ----------------------------------------------------------------------------
 
-# the routed database by default; any saved stage from the clock tree on
-CHECK_DB ?= $(ROUTE_DB)
+# the final database by default; any saved stage from the clock tree on
+CHECK_DB ?= $(FINAL_DB)
 SKEW_DB  ?= $(CHECK_DB)
 VT_DB    ?= $(CHECK_DB)
 HOLD_DB  ?= $(CHECK_DB)
@@ -52,13 +52,15 @@ check-hold:
 	  $(call judge,$(CHECKS_DIR)/hold_buffers.log,HOLD BUFFERS PASS)
 
 # ----------------------------------------------------------------------------
-# Scan shift on the stitched netlist
+# Scan trace and shift on the final netlist
 # ----------------------------------------------------------------------------
 
-# The kit models RVT cells only, so the netlist's copy takes every cell at
-# that flavour, which has the same function. SCAN_EDIT names a sed script
+# The trace also holds every synchronizer's stages together in functional
+# mode, so it reads the routed netlist, where repair could have come between
+# them. The kit models RVT cells only, so the netlist's copy takes every cell
+# at that flavour, which has the same function. SCAN_EDIT names a sed script
 # that alters the copy (tests/cases).
-SCAN_NETLIST ?= $(PLACE_NETLIST)
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_EDIT    ?=
 SCAN_DIR     := $(CHECKS_DIR)/scan
 

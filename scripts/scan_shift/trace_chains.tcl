@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
 # ============================================================================
-# trace_chains.tcl: scan chains of a stitched netlist
+# trace_chains.tcl: scan chains and synchronizer stages of a netlist
 # ============================================================================
 # usage: trace_chains.tcl NETLIST CHAINS INCLUDE_FILE
 
@@ -30,14 +30,23 @@ close $channel
 regsub -all -line {//.*$} $text {} text
 
 # Loads are kept only for the pins that a chain passes: SI of a scan flop, D of
-# a latch and A of a buffer or inverter. Assigns are buffers. The nets on the
-# SE pins of scan flops and clock gates are kept for the shift simulation.
+# a latch and A of a buffer or inverter (spare ones have no output). Assigns
+# are buffers. The nets on the SE pins of scan flops and clock gates are kept
+# for the shift simulation.
 set loads    {}
 set element  {}
 set enables  {}
 set flops    0
 set cells    0
 set skipped  {module input output wire inout endmodule}
+
+# Every cell's pins and every net's driver and readers, for the functional
+# paths between synchronizer stages
+set cell_pins    {}
+set flop_names   {}
+set driver_of    {}
+set readers      {}
+set output_pins  {Y Q QN CON SN GCLK H L}
 foreach statement [split $text ";"] {
   set statement [string trim $statement]
   if {$statement eq ""} { continue }
@@ -63,6 +72,15 @@ foreach statement [split $text ";"] {
   foreach {match pin net} [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} $body] {
     dict set pins $pin [plain $net]
   }
+  dict set cell_pins $name $pins
+  if {[regexp {^(SDF|DFF)} $master]} { lappend flop_names $name }
+  dict for {pin net} $pins {
+    if {$pin in $output_pins} {
+      dict set driver_of $net $name
+    } else {
+      dict lappend readers $net "$name/$pin"
+    }
+  }
   if {[regexp {^SDF[HL]x\d+_ASAP7} $master]} {
     incr flops
     if {![dict exists $pins SI] || ![dict exists $pins QN] || ![dict exists $pins SE]} {
@@ -76,10 +94,10 @@ foreach statement [split $text ";"] {
   } elseif {[regexp {^D[HL]Lx\d+_ASAP7} $master]} {
     dict set element $name [list latch [dict get $pins Q] 0]
     dict lappend loads [dict get $pins D] $name
-  } elseif {[regexp {^(BUF|HB)\w*_ASAP7} $master]} {
+  } elseif {[regexp {^(BUF|HB)\w*_ASAP7} $master] && [dict exists $pins Y]} {
     dict set element $name [list buffer [dict get $pins Y] 0]
     dict lappend loads [dict get $pins A] $name
-  } elseif {[regexp {^INV\w*_ASAP7} $master]} {
+  } elseif {[regexp {^INV\w*_ASAP7} $master] && [dict exists $pins Y]} {
     dict set element $name [list buffer [dict get $pins Y] 1]
     dict lappend loads [dict get $pins A] $name
   }
@@ -179,6 +197,64 @@ foreach name [dict keys $element] {
 }
 puts "synchronizers on chains $synchronizers, stages apart [llength $broken]"
 
+# In functional mode a first stage reaches the D pin of its second stage
+# straight, or through the one gate that the RTL puts there (a clear, or the
+# inverter of a reset synchronizer), and its output feeds nothing else but
+# the second stage's scan input. Reset synchronizers are the stages stage[0]
+# and stage[1], off the chains.
+set pairs {}
+foreach name $flop_names {
+  if {[regexp {^(.*)\.meta(\[[0-9]+\])?(\$.*)?$} $name -> prefix bit suffix]} {
+    lappend pairs $name "$prefix.q$bit$suffix"
+  } elseif {[regexp {^(.*)\.stage\[0\](\$.*)?$} $name -> prefix suffix]} {
+    lappend pairs $name "$prefix.stage\[1\]$suffix"
+  }
+}
+set functional_apart 0
+foreach {first second} $pairs {
+  set first_pins [dict get $cell_pins $first]
+  set out [expr {[dict exists $first_pins QN] ? [dict get $first_pins QN] : [dict get $first_pins Q]}]
+  if {![dict exists $cell_pins $second] || ![dict exists $cell_pins $second D]} {
+    lappend broken "$first has no second stage $second"
+    incr functional_apart
+    continue
+  }
+  set d [dict get $cell_pins $second D]
+  set allowed [list "$second/D" "$second/SI"]
+  set gate ""
+  if {$d ne $out} {
+    set gate [expr {[dict exists $driver_of $d] ? [dict get $driver_of $d] : ""}]
+    set gate_inputs {}
+    if {$gate ne ""} {
+      dict for {pin net} [dict get $cell_pins $gate] {
+        if {$net eq $out} { lappend gate_inputs "$gate/$pin" }
+      }
+    }
+    set d_readers [expr {[dict exists $readers $d] ? [dict get $readers $d] : {}}]
+    if {$gate eq ""} {
+      lappend broken "$second/D has no driver"
+    } elseif {[llength $gate_inputs] == 0} {
+      lappend broken "$first reaches $second/D through $gate and cells before it, not through one gate"
+    } elseif {$d_readers ne [list "$second/D"]} {
+      lappend broken "the gate $gate before $second/D also feeds [lrange $d_readers 0 3]"
+    }
+    if {$gate eq "" || [llength $gate_inputs] == 0 || $d_readers ne [list "$second/D"]} {
+      incr functional_apart
+      continue
+    }
+    set allowed [concat $gate_inputs [list "$second/SI"]]
+  }
+  set others {}
+  foreach reader [expr {[dict exists $readers $out] ? [dict get $readers $out] : {}}] {
+    if {$reader ni $allowed} { lappend others $reader }
+  }
+  if {[llength $others]} {
+    lappend broken "$first also feeds [lrange $others 0 3]"
+    incr functional_apart
+  }
+}
+puts "synchronizers in functional mode [expr {[llength $pairs] / 2}], stages apart $functional_apart"
+
 # ----------------------------------------------------------------------------
 # Totals
 # ----------------------------------------------------------------------------
@@ -194,6 +270,7 @@ set failures {}
 if {$chained != $flops} { lappend failures "[expr {$flops - $chained}] scan flops are on no chain" }
 if {$spread > $max_spread} { lappend failures "chain lengths differ by more than 5%" }
 if {$synchronizers == 0} { lappend failures "no synchronizer stage (meta) among the scan flops" }
+if {[llength $pairs] == 0} { lappend failures "no synchronizer (meta or stage\[0\]) in the netlist" }
 foreach item $broken { lappend failures "synchronizer stages apart: $item" }
 
 # Each SE net as the bench names it inside the netlist: a constant as it
