@@ -9,11 +9,9 @@ design  = "design.json"
 # edge, so paths between the two are timed as synchronous.
 related_clocks = [["core_clk", "hif_clk"]]
 
-# Build folder of the layout; -D build=FOLDER judges another one. The ECO's
-# start is the release 1.1 layout, built again from this tree (Makefile).
+# Build folder of the layout; -D build=FOLDER judges another one.
 [vars]
 build = "build/pasid"
-start = "build/start/build/pasid"
 
 # Synthesized netlist, and the routed layout after fill and extraction
 [files]
@@ -22,17 +20,17 @@ def   = "$build/final/pasid.def"
 gds   = "$build/final/pasid.gds"
 
 # ----------------------------------------------------------------------------
-# Functional ECO on the release 1.1 layout
+# Abstract of release 1.2
 # ----------------------------------------------------------------------------
 
-# Chip integration holds the views of release 1.1, so the change for finding
-# F2 is patched into its routed layout. The ECO adds cells and buffers and
-# reroutes the nets they touch; every cell of the start keeps its place and
-# size, and no register is added, so nothing is excepted.
+# Chip integration holds the abstract of release 1.2, so this layout keeps its
+# pins, their order and its outline. Placement, clock trees and routing are
+# new. The start is the extract of its routed DEF that the floorplan reads:
+# die area, rows (the core), macros and pins.
 [frozen]
-start  = "$start/route/pasid.def"
-keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO for finding F2 on the routed layout of release 1.1, whose pins, outline, placement and clock tree chip integration already uses"
+start  = "flow/pasid_pins.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 2.0 is laid out again on the pins, pin order and outline of release 1.2, whose abstract chip integration already uses"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -202,11 +200,11 @@ patch = "tests/cases/faults/csr_ack_in_reset.patch"
 fails = "bench"
 
 # A lockup latch between the two stages of a synchronizer, planted in the
-# stitched netlist of the start, which the scan trace reads.
+# final routed netlist, which the scan trace reads.
 [[fault]]
 name    = "scan_lockup_in_sync"
-needs   = ["build/start/build/pasid/place/pasid.v"]
-build   = "sed -i -f tests/cases/faults/scan_lockup_in_sync.sed build/start/build/pasid/place/pasid.v && grep -q scan_lockup_sync build/start/build/pasid/place/pasid.v"
+needs   = ["build/pasid/final/pasid.v"]
+build   = "sed -i -f tests/cases/faults/scan_lockup_in_sync.sed build/pasid/final/pasid.v && grep -q scan_lockup_sync build/pasid/final/pasid.v"
 command = "make check-scan"
 says    = "u_csr.u_ack_sync.meta$_DFF_P_ is followed by scan_lockup_sync"
 
