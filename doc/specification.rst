@@ -131,10 +131,10 @@ The freeze was reopened a third time for the bound of one fetch per
 request (7.1), which broke in two cases that release 1.2 listed as known
 weaknesses (15). The fix keeps, for each queue, the index of the held fetch
 entry apart from the wait reason, so that a hold lasts through a wait on a
-fault, lets a fill that finds its set held go back to its fetch entry
-behind other fills and page responses, so that such holds never stop a
-fill for good, and lets a flagged miss join a fetch or a hold of its
-handle. It adds registers, so release 2.0 is synthesized again and
+fault, lets a fill that finds its set held go back to its fetch entry,
+to be offered again after an event that can free a way and then behind
+other fills and page responses, so that such holds never stop a fill for
+good, and lets a flagged lookup join a fetch or a hold of its handle. It adds registers, so release 2.0 is synthesized again and
 laid out afresh on the outline and pins of release 1.2, which chip
 integration holds. Placement, macro placement, clock trees and routing are
 new. The RTL was frozen again before the layout work.
@@ -532,17 +532,22 @@ and valid is never a victim.
 A lookup flagged by a table write joins a fetch of its handle that is in
 flight and not stale, and waits on it (rule 4). When there is none and
 another head holds an entry of its handle, the lookup holds that entry too
-and waits with reason READY. A flagged head therefore does not let fetches
-of its handle by other queues follow one another while it waits.
+and waits with reason READY. An entry whose way has lost its handle since
+its fill (the fill wrote nothing, or a response of the handle or a flush
+came after it) is joined by no flagged lookup, and a flagged head that
+holds such an entry moves to the hold of a held entry of its handle. A
+flagged head therefore does not let fetches of its handle by other queues
+follow one another while it waits. An uncorrectable tag word does not
+mark an entry so.
 
 Heads that wait on faults can hold all four ways of a set, and their holds
 end only after page responses. A fill that finds all four ways valid and
 held, and none with its own handle, therefore writes nothing, leaves the
 lookup without a decision in cycle 6 and goes back to its fetch entry.
 Its waiters keep waiting on the same fetch. A way of a held set can free
-only when a hold ends, a response decides or a flush starts, so the entry
-offers its fill again after the first such event since the fill was
-taken. The fills of other entries then go ahead of it, and so does a page
+only when a hold ends, a response decides, a flush starts or the walk
+ends, so the entry offers its fill again after the first such event since
+the fill was taken. The fills of other entries then go ahead of it, and so does a page
 response whenever one waits. Responses thus wake the heads that hold the
 set, the replay engine judges them, and the fill finds a way once one of
 their holds ends. Heads that hold ways through fault waits can never stop
@@ -894,8 +899,8 @@ South      Intake register and buffer logic, the two intake SRAMs near the intak
 Middle     The eight context SRAMs as four tag and data pairs, each pair mirrored to face a shared
            logic channel, with the lookup and decision logic in the channels
 North      Request generator, output queue, pair register, host registers, miss handler
-East       Park data and link SRAMs and fault unit, the three crossing SRAMs at the edge beside
-           the page pins
+East       Park data SRAMs and fault unit; the link SRAMs in the east corners and the three
+           crossing SRAMs between them, beside the page pins
 West       Register unit, reset synchronizers and clock selects beside the clock pins
 =========  ===================================================================================
 
@@ -909,13 +914,20 @@ no gap is too narrow for tapped rows. Ways 0 and 1 face one channel and ways
 2 and 3 another; the read registers of each way are held to the channel its
 SRAMs face by an inclusive placement region, because the compare and select
 logic that all four ways share would otherwise pull them across a column.
-The park SRAMs face a channel of their own, with the link SRAMs above them.
-The park logic also reaches the south strip west of the pair (intake data
-in, replay data out), and that traffic can cross the 84 um park column only
-on M6, so the pair stands above a tapped strip of rows 19.44 um high, the
-height left above the link SRAMs, through which those wires pass on every
-layer. The three crossing register files are stacked at the east edge beside
-the page pins.
+The read registers of ways 0 and 1 are held in boxes level with the read
+pins of their SRAMs, which lie on the lowest 18 um of each macro, so that
+their crossings to the shared way select spread over that height of M6 (a
+box of 18.2 um for the data words, 8 um for the tag words).
+
+The park SRAMs stand level with the context band and face a channel of
+their own, so that the strips of tapped rows under and over the band run
+the width of the core. In releases 1.1 and 1.2 the link SRAMs stood above
+the park pair, which made one macro wall up to the north edge with the
+last context pair, and the decision, fault and park logic met only under
+it (runs/floorplan-1.rst). The link SRAMs now stand in the two corners of
+the east edge, pins to the west, and the three crossing register files are
+stacked between them beside the page pins. Release 2.0 keeps the outline
+and pins of release 1.2 and changed only the macro placement and regions.
 
 10.4 M7 reservation
 -------------------
@@ -1304,7 +1316,7 @@ The weaknesses below are known and not removed by the design.
   (``test=miss`` counted three fetches against two at bench seeds 38 and 40
   in Verilator and 7 in the four-state simulator at 1ns/10ps). The hold
   index of each queue, kept apart from the wait reason, and the join of a
-  flagged miss (7.1) remove both. ``make bound`` runs these cases and the
+  flagged lookup (7.1) remove both. ``make bound`` runs these cases and the
   pipeline model at three queues.
 - A fill that finds its set held goes back to its fetch entry and is offered
   again (7.1), so while heads that wait on faults hold all four ways of a

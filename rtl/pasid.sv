@@ -262,6 +262,7 @@ module pasid
   logic [FETCH_W-1:0]  dec_fill_index;
   logic [FAULT_W-1:0]  dec_rsp_index;
   logic                dec_rsp_failed;
+  logic                dec_wrote;
 
   pasid_lookup #(.QUEUES(QUEUES)) u_lookup (
     .scan_en              (scan_en),
@@ -323,7 +324,8 @@ module pasid
     .dec_fill_error       (dec_fill_error),
     .dec_fill_index       (dec_fill_index),
     .dec_rsp_index        (dec_rsp_index),
-    .dec_rsp_failed       (dec_rsp_failed)
+    .dec_rsp_failed       (dec_rsp_failed),
+    .dec_wrote            (dec_wrote)
   );
 
   // --------------------------------------------------------------------------
@@ -376,6 +378,8 @@ module pasid
     .dec_fill_index    (dec_fill_index),
     .dec_rsp_index     (dec_rsp_index),
     .dec_rsp_failed    (dec_rsp_failed),
+    .dec_wrote         (dec_wrote),
+    .flush_busy        (flush_busy),
     .replay_valid      (replay_valid),
     .replay_entry      (replay_entry),
     .replay_queue      (replay_queue),

@@ -55,6 +55,7 @@ module pasid_decide
   input  logic [FETCHES-1:0]       fetch_woken,
   input  logic                     fetch_held_found,
   input  logic [FETCH_W-1:0]       fetch_held_index,
+  input  logic [FETCHES-1:0]       fetch_held_lost,
   input  logic [QW-1:0]            fetch_queue,
   output logic                     fetch_alloc,
   output logic                     fetch_release,
@@ -238,7 +239,8 @@ module pasid_decide
 
   assign ready_fetch      = class_ready && fetch_match;
   assign ready_fetch_kind = fetch_woken[fetch_match_index] ? WAIT_READY : WAIT_FETCH;
-  assign ready_hold       = class_ready && !fetch_match && fetch_held_found && !sel_holds
+  assign ready_hold       = class_ready && !fetch_match && fetch_held_found
+                          && (!sel_holds || fetch_held_lost[hold_index[dec_queue]])
                           && fetch_hold[fetch_held_index];
 
   // not resident: join a fault of the PASID, else take a free fault entry

@@ -88,7 +88,8 @@ module pasid_lookup
   output logic                dec_fill_error,
   output logic [FETCH_W-1:0]  dec_fill_index,
   output logic [FAULT_W-1:0]  dec_rsp_index,
-  output logic                dec_rsp_failed
+  output logic                dec_rsp_failed,
+  output logic                dec_wrote
 );
 
   // --------------------------------------------------------------------------
@@ -703,6 +704,7 @@ module pasid_lookup
     end
   end
 
+  assign dec_wrote      = dec_write;
   assign dec_fill_error = dec_desc[R_ERROR];
   assign dec_fill_index = dec_desc[R_INDEX_LSB +: FETCH_W];
   assign dec_rsp_index  = dec_desc[R_INDEX_LSB +: FAULT_W];

@@ -13,6 +13,7 @@ module pasid_miss
   input  logic [ENTRY_W-1:0]      cfg_table_base,
   input  logic                    hif_in_reset,
   input  logic                    flush,
+  input  logic                    walk_busy,
 
   // decision stage
   input  logic [HANDLE_W-1:0]     match_handle,
@@ -20,6 +21,7 @@ module pasid_miss
   input  logic                    alloc,
   input  logic                    release_valid,
   input  logic [FETCH_W-1:0]      release_index,
+  input  logic                    release_wrote,
   input  logic                    stale,
   input  logic [FETCHES-1:0]      hold,
   output logic                    match,
@@ -29,6 +31,7 @@ module pasid_miss
   output logic [FETCHES-1:0]      woken,
   output logic                    held_found,
   output logic [FETCH_W-1:0]      held_index,
+  output logic [FETCHES-1:0]      held_lost,
   output logic [QW-1:0]           release_queue,
 
   // fetch headers
@@ -78,6 +81,7 @@ module pasid_miss
   logic [FETCHES-1:0]   error;
   logic [FETCHES-1:0]   deferred;
   logic [FETCHES-1:0]   parked;
+  logic [FETCHES-1:0]   lost;
   logic [FETCHES-1:0]   freed_since;
   logic [QW-1:0]        queue  [FETCHES];
 
@@ -110,7 +114,7 @@ module pasid_miss
     assign fresh_map[f]   = fill_map[f] && !deferred[f];
     assign used_map[f]    = state[f] != F_FREE && state[f] != F_HELD;
     assign fill_held[f]   = state[f] == F_HELD;
-    assign held_map[f]    = state[f] == F_HELD && same_handle[f];
+    assign held_map[f]    = state[f] == F_HELD && same_handle[f] && !lost[f];
   end
 
   pasid_order_first #(.WIDTH(FETCHES)) u_match (
@@ -207,8 +211,20 @@ module pasid_miss
   // a flush starts, so a fill that found its set held waits for one of
   // these before it is offered again.
   logic way_event;
+  logic walk_was_busy;
+  logic walk_end;
 
-  assign way_event = |(fill_held & ~hold) || stale || flush;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_was_busy <= 1'b0;
+    end else begin
+      walk_was_busy <= walk_busy;
+    end
+  end
+
+  assign walk_end  = walk_was_busy && !walk_busy;
+  assign way_event = |(fill_held & ~hold) || stale || flush || walk_end;
+  assign held_lost = lost;
 
   // fills that found their set held go after the others
   logic               fresh_found;
@@ -284,6 +300,7 @@ module pasid_miss
         deferred[f]   <= 1'b0;
         parked[f]     <= 1'b0;
         freed_since[f] <= 1'b0;
+        lost[f]       <= 1'b0;
       end else if (free_found && free_index == FETCH_W'(f)) begin
         state[f]      <= alloc ? F_NEW : F_FREE;
         stale_flag[f] <= 1'b0;
@@ -327,6 +344,13 @@ module pasid_miss
               freed_since[f] <= 1'b0;
             end
           end
+          // A held entry whose way no longer has its handle is lost, so no
+          // flagged lookup joins its hold.
+          F_HELD: begin
+            if ((stale && same_handle[f]) || flush) begin
+              lost[f] <= 1'b1;
+            end
+          end
           // The entry stays taken while the fill's waiters hold its way. A
           // fill that found its set held comes back and is offered again,
           // and a flush in that cycle makes it stale.
@@ -345,6 +369,7 @@ module pasid_miss
               state[f]      <= F_HELD;
               stale_flag[f] <= 1'b0;
               deferred[f]   <= 1'b0;
+              lost[f]       <= !release_wrote || flush;
             end
           end
           default: begin

@@ -36,6 +36,8 @@ module pasid_order
   input  logic [FETCH_W-1:0]      dec_fill_index,
   input  logic [FAULT_W-1:0]      dec_rsp_index,
   input  logic                    dec_rsp_failed,
+  input  logic                    dec_wrote,
+  input  logic                    flush_busy,
 
   // replay read port
   output logic                    replay_valid,
@@ -136,6 +138,7 @@ module pasid_order
   logic [FETCHES-1:0]       fetch_woken;
   logic                     fetch_held_found;
   logic [FETCH_W-1:0]       fetch_held_index;
+  logic [FETCHES-1:0]       fetch_held_lost;
   logic [QW-1:0]            fetch_queue;
   logic                     fetch_alloc;
   logic                     fetch_release;
@@ -192,6 +195,7 @@ module pasid_order
     .fetch_woken       (fetch_woken),
     .fetch_held_found  (fetch_held_found),
     .fetch_held_index  (fetch_held_index),
+    .fetch_held_lost   (fetch_held_lost),
     .fetch_queue       (fetch_queue),
     .fetch_alloc       (fetch_alloc),
     .fetch_release     (fetch_release),
@@ -264,11 +268,13 @@ module pasid_order
     .cfg_table_base (cfg_table_base),
     .hif_in_reset   (hif_in_reset),
     .flush          (cfg_flush),
+    .walk_busy      (flush_busy),
     .match_handle   (dec_desc[D_HANDLE_LSB +: HANDLE_W]),
     .alloc_queue    (dec_queue),
     .alloc          (fetch_alloc),
     .release_valid  (fetch_release),
     .release_index  (dec_fill_index),
+    .release_wrote  (dec_wrote),
     .stale          (fetch_stale),
     .hold           (fetch_hold),
     .match          (fetch_match),
@@ -278,6 +284,7 @@ module pasid_order
     .woken          (fetch_woken),
     .held_found     (fetch_held_found),
     .held_index     (fetch_held_index),
+    .held_lost      (fetch_held_lost),
     .release_queue  (fetch_queue),
     .fetch_valid    (fetch_valid),
     .fetch_ready    (fetch_ready),
