@@ -12,7 +12,9 @@ findings of the first review are numbered R1 to R10 and those of the second
 S1 to S6. F1 is the finding of the protocol models (*Specification*, 14.3).
 N1 to N3 come from a review of the frozen design (*Specification*, 1.5).
 Rows F2.1 to F2.16 review the change that removes finding F2 (section 4).
-The rules that settle them are stated in *Specification* and *Interface*.
+Rows B.1 to B.30 review the change of release 2.0 that restores the bound
+of one fetch per request (section 5). The rules that settle them are stated
+in *Specification* and *Interface*.
 
 2 Findings
 ==========
@@ -379,3 +381,460 @@ it.
 |        |                                | ``pasid_lookup``.                                  |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
 
+5 Review of the Bound Fix
+=========================
+
+Release 2.0 restores the bound of one fetch per request (*Specification*,
+7.1) in ``pasid_decide``, ``pasid_miss`` and ``pasid_lookup``. Each queue
+keeps the index of the fetch entry that its head holds (``hold_index``)
+apart from its wait reason, so that a hit that waits on a fault of its PASID
+(rule 9) or for a free fault entry keeps its hold. Heads that wait on faults
+can then hold every way of a set, so a fill that finds all four ways valid
+and held leaves the lookup without a decision and goes back to its fetch
+entry, marked deferred. There it is parked until a hold ends, a response
+decides or a flush starts, unless one of these came while the fill was in
+the lookup (``parked``, ``freed_since``, ``way_event``). Fills that are not
+deferred and waiting page responses go ahead of it. A flagged lookup, hit
+or miss, joins a fetch of its handle in flight (``ready_fetch``), or else
+the hold of a held entry of its handle that ``pasid_miss`` finds
+(``ready_hold``).
+
+A first form of the change let a fault-waiting head's hold go when such
+holds would cover its set (a guard), and the deferral replaced it. The first
+pass of this review, on the deferral without parking, found that a deferred
+fill was offered again at once (B.5), that the guard parts of the testbench
+expected the guard (B.6) and that a flagged hit joined nothing (B.21). The
+RTL and the testbench were changed for all three, and the rows below review
+the change as it now stands. They were worked from *Specification*,
+*Interface* and the change itself, and ``pasid_decide``, ``pasid_miss`` and
+``pasid_lookup`` were read around the changed lines for the wake-ups, entry
+states and way choice that each row names, and the testbench where a row
+says so. Nothing was model-checked for this review.
+
+With the change, every run of the sign-off testbench, ``bound3``,
+``held4`` and ``flagged`` were run in Verilator at seed 1, ``bound3``,
+``held4``, ``flagged`` and ``test=fault`` at seeds 1 to 5, and ``test=miss``
+at seeds 1 to 62. A probe in a scratch copy of the testbench counted the
+fills that went back, the parked ones and their passes, and the joins of
+flagged lookups. Every run passed, ``test=workload`` measured 99.951% of
+hits, and no request of ``test=miss`` saw more than one fetch of its handle
+in its window.
+
+The table below gives each case with what the changed RTL does, the
+verdict, the fix or the reason for none, and the test or run that covers
+it.
+
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| No.    | Case                           | What happens                                       | Verdict    | Fix, or reason for none                | Covering test or run       |
++========+================================+====================================================+============+========================================+============================+
+| B.1    | A head woken by a fill hits    | The lookup is judged with ``class_hit`` and        | Fine       | None needed. This is the first break   | ``bound3`` in both         |
+|        | its context and waits on a     | ``fault_match``, so ``keep_hold`` is set, and      |            | of the bound that release 2.0 removes  | simulators at seeds 1 to 5 |
+|        | fault of another context of    | ``fill_waiter`` and ``hold_index`` keep their      |            | (*Specification*, 15).                 | (``make bound``)           |
+|        | its PASID (rule 9), while a    | values while the reason becomes FAULT. The entry   |            |                                        |                            |
+|        | third queue fetches other      | stays held and its way is never a victim, so the   |            |                                        |                            |
+|        | contexts of its set            | third queue's fills take the other ways or go back |            |                                        |                            |
+|        | (``bound3``).                  | to their entries (B.4). After the response the     |            |                                        |                            |
+|        |                                | head hits the held way and emits, which ends the   |            |                                        |                            |
+|        |                                | hold. Release 1.2 ended the hold at this decision. |            |                                        |                            |
+|        |                                | Read in ``pasid_decide``.                          |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.2    | The part of ``test=fault``     | Queue 0 raises the fault and lets its hold go      | Defect in  | The part now expects another queue to  | ``test=fault`` at seeds 1  |
+|        | that evicts a context while    | (rule 10), so six fills of the set evict the       | the        | hit the held context, then flushes the | to 5 in Verilator          |
+|        | its page request is pending    | context, and queue 4 fetches it again. The head of | testbench, | table while the fault is pending, so   |                            |
+|        | (finding S6).                  | queue 4, woken by that fill, now waits on the      | high,      | that a fetch of the context is in      |                            |
+|        |                                | pending fault with its hold, so six more fills     | fixed      | flight at the response.                |                            |
+|        |                                | cannot evict the context, and the part as written  |            |                                        |                            |
+|        |                                | for release 1.2 fails at seed 1 with ``no fetch of |            |                                        |                            |
+|        |                                | the evicted context in flight at its page          |            |                                        |                            |
+|        |                                | response``. The RTL does what 7.1 states. Read in  |            |                                        |                            |
+|        |                                | ``pasid_decide`` and the testbench.                |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.3    | A head whose lookups are       | A flagged lookup, whether it hit or missed, joins  | Fine       | None needed. B.21 gives the flagged    | Set-fill rounds of         |
+|        | flagged by table writes again  | a fetch of its handle in flight that is not stale  |            | hit, and B.27 a head whose hold has    | ``test=miss``, seeds 38    |
+|        | and again (``test=miss`` at    | (``ready_fetch``), waits on it and is given the    |            | lost its handle.                       | and 40 in Verilator and 7  |
+|        | seeds 38 and 40 of release     | hold by its fill. When there is none, it takes the |            |                                        | in the four-state          |
+|        | 1.2).                          | hold of a held entry of its handle that another    |            |                                        | simulator (``make          |
+|        |                                | head holds (``ready_hold``) and waits with reason  |            |                                        | bound``). Seeds 1 to 62    |
+|        |                                | READY. It then finds its context at each later     |            |                                        | pass in Verilator, with at |
+|        |                                | lookup until it leaves, unless an event of 7.1     |            |                                        | most one fetch in a        |
+|        |                                | comes first. A flagged lookup that finds neither   |            |                                        | window.                    |
+|        |                                | holds nothing, as before, and a fetch of another   |            |                                        |                            |
+|        |                                | queue must then go from miss to release between    |            |                                        |                            |
+|        |                                | two of its lookups for a second one to follow.     |            |                                        |                            |
+|        |                                | Read in ``pasid_decide`` and ``pasid_miss``.       |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.4    | Four queues whose heads hold   | No hold is given up. The fill finds all four ways  | Fine       | None needed.                           | ``held4`` in both          |
+|        | the four ways of one set       | valid and held, leaves cycle 6 without a decision  |            |                                        | simulators (``make         |
+|        | through fault waits, and a     | and goes back to its fetch entry, marked deferred, |            |                                        | bound``) and the held      |
+|        | fill of a fifth handle of the  | where it waits until a way can have freed (B.5,    |            |                                        | parts of ``test=fault``.   |
+|        | set.                           | B.25). Its waiters keep waiting on the same fetch, |            |                                        | The set-fill rounds of     |
+|        |                                | and new misses of its handle join it. Fills that   |            |                                        | ``test=miss`` defer fills  |
+|        |                                | are not deferred go first, and a waiting response  |            |                                        | whose ways ready heads     |
+|        |                                | goes ahead of it, so it never holds a response     |            |                                        | hold.                      |
+|        |                                | back. Each response wakes its holders, which are   |            |                                        |                            |
+|        |                                | judged and let their holds go when they leave, and |            |                                        |                            |
+|        |                                | the next pass of the fill takes the freed way. A   |            |                                        |                            |
+|        |                                | request therefore never waits on a second fetch    |            |                                        |                            |
+|        |                                | for want of a way, and *Interface* 5 needs no new  |            |                                        |                            |
+|        |                                | event. Read in ``pasid_lookup`` and                |            |                                        |                            |
+|        |                                | ``pasid_miss``.                                    |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.5    | A fill that went back to its   | It is no longer offered again at once. At its      | Weakness,  | Fixed in ``pasid_miss`` by ``parked``, | ``held4`` (``make          |
+|        | entry while its set stays      | return the entry is parked (``parked``) unless a   | medium,    | ``freed_since`` and ``way_event``.     | bound``), the held parts   |
+|        | held.                          | hold ended, a response decided or a flush started  | fixed      | *Specification* 7.1 and 2.3 state it.  | of ``test=fault``,         |
+|        |                                | since the fill was taken (``freed_since``) or in   |            |                                        | set-fill rounds of         |
+|        |                                | that cycle (``way_event``), and a parked entry is  |            |                                        | ``test=miss``              |
+|        |                                | left out of the fills offered until the next such  |            |                                        |                            |
+|        |                                | event. Each further pass therefore follows an      |            |                                        |                            |
+|        |                                | event, and takes two admission slots (*Interface*, |            |                                        |                            |
+|        |                                | 8.1). In ``held4`` the fills that go back make six |            |                                        |                            |
+|        |                                | passes in all, where the first form made about 800 |            |                                        |                            |
+|        |                                | in each part, and in ``test=miss`` at seed 1, 752  |            |                                        |                            |
+|        |                                | of 853 returns park at once, as counted by a probe |            |                                        |                            |
+|        |                                | in a scratch copy of the testbench. An event       |            |                                        |                            |
+|        |                                | anywhere in the block wakes every parked fill, and |            |                                        |                            |
+|        |                                | at most four fills can be parked (B.28). Read in   |            |                                        |                            |
+|        |                                | ``pasid_miss`` and ``pasid_lookup``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.6    | The two guard parts that ended | They were written for the guard of the first form  | Defect in  | The parts expect the deferral, and     | ``held4`` and              |
+|        | ``test=fault`` and the run     | of this change, in which the fourth fault-waiting  | the        | ``make bound`` runs ``held4`` in both  | ``test=fault`` at seeds 1  |
+|        | ``guard4``.                    | head let its hold go, and failed with the          | testbench, | simulators.                            | to 5 in Verilator pass.    |
+|        |                                | deferral. They are now held parts, run as          | high,      |                                        | The fifth request leaves   |
+|        |                                | ``held4`` and at the end of ``test=fault``. Four   | fixed      |                                        | 46 or 47 cycles after the  |
+|        |                                | heads hold a set through fault waits, the fill of  |            |                                        | response.                  |
+|        |                                | a fifth handle must wait while the responses are   |            |                                        |                            |
+|        |                                | held and let a fill of another set go ahead, and   |            |                                        |                            |
+|        |                                | one response must let it take a way. Each handle   |            |                                        |                            |
+|        |                                | of the set is then fetched once. Read in the       |            |                                        |                            |
+|        |                                | testbench.                                         |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.7    | Fetch entries held through     | A held entry stays taken while any of its holders  | Fine,      | None in the RTL. *Specification* 15    | None yet                   |
+|        | fault waits.                   | waits on a page request, and a fill that went back | stated     | states that held entries and fills     |                            |
+|        |                                | keeps its entry until a way frees. All eight       |            | that went back can keep fetch entries  |                            |
+|        |                                | entries can be taken so, by the heads of eight     |            | for the round trip of a page request.  |                            |
+|        |                                | queues whose PASIDs have faults pending and by     |            |                                        |                            |
+|        |                                | fills of the sets that they hold. Every miss of    |            |                                        |                            |
+|        |                                | another handle then waits with reason FETCH_FULL   |            |                                        |                            |
+|        |                                | until a response wakes a holder and its next       |            |                                        |                            |
+|        |                                | lookup lets the entry go. ``STATUS`` counts a fill |            |                                        |                            |
+|        |                                | that went back as a fetch in flight and a held     |            |                                        |                            |
+|        |                                | entry as none. Responses need no fetch entry, so   |            |                                        |                            |
+|        |                                | nothing deadlocks. Read in ``pasid_decide`` and    |            |                                        |                            |
+|        |                                | ``pasid_miss``.                                    |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.8    | A flush and its walk while     | The walk writes every way invalid but frees no     | Fine       | None needed.                           | None yet with a held way   |
+|        | heads hold ways and a fill     | held entry, since the flush mark skips held        |            |                                        | or a parked fill. The S6   |
+|        | waits in its entry.            | entries. A holder misses at its next lookup and    |            |                                        | part of ``test=fault``     |
+|        |                                | fetches again, which the flush allows              |            |                                        | flushes a held way.        |
+|        |                                | (*Specification*, 7.1). A fill takes the first     |            |                                        |                            |
+|        |                                | invalid way, held or not, so no fill goes back     |            |                                        |                            |
+|        |                                | until the set is full again. A fill waiting in its |            |                                        |                            |
+|        |                                | entry, parked or not, is marked stale by the       |            |                                        |                            |
+|        |                                | flush, and one that goes back in the cycle of the  |            |                                        |                            |
+|        |                                | flush is made stale there, so either is dropped    |            |                                        |                            |
+|        |                                | and its waiters fetch again. The start of the      |            |                                        |                            |
+|        |                                | flush therefore wakes no fill that then writes,    |            |                                        |                            |
+|        |                                | and the walk that empties the sets is no event     |            |                                        |                            |
+|        |                                | (B.26). A flagged lookup after the flush can join  |            |                                        |                            |
+|        |                                | a held entry whose way the flush emptied, or a     |            |                                        |                            |
+|        |                                | filling fetch that the lookup made stale (7.4),    |            |                                        |                            |
+|        |                                | and it then misses once more unless it is flagged  |            |                                        |                            |
+|        |                                | again (B.27). Read in ``pasid_miss`` and           |            |                                        |                            |
+|        |                                | ``pasid_lookup``.                                  |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.9    | A page response of the held    | A head that holds the way of handle *h* waits on   | Fine       | None needed.                           | ``bound3``,                |
+|        | handle, of a deferred fill's   | fault *p* of its PASID. When *p* is the fault of   |            |                                        | ``test=fault``. None yet   |
+|        | handle, and a failed response. | *h* itself, raised by another queue's head, the    |            |                                        | for a failed response to a |
+|        |                                | response writes the way of *h* invalid and wakes   |            |                                        | holding head or a deferred |
+|        |                                | the head. It still holds the entry, misses at its  |            |                                        | fill.                      |
+|        |                                | lookup, lets the hold go and fetches the entry as  |            |                                        |                            |
+|        |                                | it is after the response, which is the response    |            |                                        |                            |
+|        |                                | event of 7.1. When *p* belongs to another handle   |            |                                        |                            |
+|        |                                | of the PASID, the way of *h* is untouched and the  |            |                                        |                            |
+|        |                                | head hits it after the response (``bound3``). A    |            |                                        |                            |
+|        |                                | response never marks a held entry, so a flagged    |            |                                        |                            |
+|        |                                | lookup can join the hold of *h* while its way is   |            |                                        |                            |
+|        |                                | invalid (B.27). A fill of *h* waiting in its       |            |                                        |                            |
+|        |                                | entry, parked or not, is marked stale like any     |            |                                        |                            |
+|        |                                | fetch that is not free or held, dropped in the     |            |                                        |                            |
+|        |                                | next cycle, and its waiters fetch again. Every     |            |                                        |                            |
+|        |                                | response decision is an event, so the parked fills |            |                                        |                            |
+|        |                                | of other handles are offered again. A failed       |            |                                        |                            |
+|        |                                | response wakes the head with reason PAGE, which is |            |                                        |                            |
+|        |                                | ready, and rule 3 ends the request and its hold.   |            |                                        |                            |
+|        |                                | Read in ``pasid_decide`` and ``pasid_miss``.       |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.10   | A failed fetch (completion     | The fill writes nothing while it waits in its      | Defect in  | *Interface* 3.6 and *Specification* 5  | None yet                   |
+|        | status 1 to 3) whose fill is   | entry, and the cause 4 event is recorded only at   | the        | now record no event for a fetch marked |                            |
+|        | deferred.                      | its decision. When a response of its handle or a   | documents, | while its fill waited for a way of a   |                            |
+|        |                                | flush marks it there, parked or not, it is dropped | low, fixed | held set.                              |                            |
+|        |                                | with no event, although the lookup had taken one   |            |                                        |                            |
+|        |                                | of its passes. Read in ``pasid_miss`` and          |            |                                        |                            |
+|        |                                | ``pasid_decide``.                                  |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.11   | An uncorrectable tag or data   | An uncorrectable tag makes the held way read       | Fine       | None needed.                           | ``test=ecc`` (the extra    |
+|        | word (*Specification*, 7.5).   | invalid, so another fill may take it while the     |            |                                        | fetch of each              |
+|        |                                | holder waits on a fault. The holder then misses    |            |                                        | uncorrectable word), with  |
+|        |                                | and fetches again. A deferred fill that reads such |            |                                        | no holding head            |
+|        |                                | a tag finds an invalid way and takes it. An        |            |                                        |                            |
+|        |                                | uncorrectable data word in the hit way makes a     |            |                                        |                            |
+|        |                                | miss (rule 6), which ends a hold. A flagged lookup |            |                                        |                            |
+|        |                                | that meets such a word counts as a miss and can    |            |                                        |                            |
+|        |                                | join the hold of its own handle's entry, whose way |            |                                        |                            |
+|        |                                | holds the bad word. It then misses at its next     |            |                                        |                            |
+|        |                                | lookup, and the new fetch rewrites that way, whose |            |                                        |                            |
+|        |                                | tag matches. These are events of 7.1. Read in      |            |                                        |                            |
+|        |                                | ``pasid_lookup`` and ``pasid_decide``.             |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.12   | An abort at a ``hif_clk``      | The abort frees only entries that wait to be sent  | Fine       | None needed.                           | ``test=reset_hif``         |
+|        | reset (*Specification*, 5).    | or to complete. Held entries and their holds stay, |            |                                        | (fetches in flight, no     |
+|        |                                | fault waits included. A fill that went back has    |            |                                        | hold through a fault wait) |
+|        |                                | its completion, so it is not aborted and stays     |            |                                        |                            |
+|        |                                | parked or offered as before. The abort frees no    |            |                                        |                            |
+|        |                                | way, and it is no event. A flagged lookup that     |            |                                        |                            |
+|        |                                | joins an entry aborted in the same cycle takes     |            |                                        |                            |
+|        |                                | reason READY from ``fetch_woken``, as a miss that  |            |                                        |                            |
+|        |                                | joins it does, and one decided while the reset     |            |                                        |                            |
+|        |                                | lasts joins an entry that is sent after it. Read   |            |                                        |                            |
+|        |                                | in ``pasid_miss`` and ``pasid_decide``.            |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.13   | An abort at a ``prq_clk``      | ``fault_abort`` wakes every head that waits on a   | Fine       | None needed.                           | ``test=reset_prq``, whose  |
+|        | reset (*Specification*, 6.3).  | fault, so every hold through a fault wait becomes  |            |                                        | heads keep holds through   |
+|        |                                | a hold of a ready head in that cycle. Those heads  |            |                                        | fault waits                |
+|        |                                | look up again, hit their held way and raise the    |            |                                        |                            |
+|        |                                | page request again or wait on the new fault of     |            |                                        |                            |
+|        |                                | their PASID with their hold. The abort is no       |            |                                        |                            |
+|        |                                | event, since no way frees, and a parked fill of a  |            |                                        |                            |
+|        |                                | set that they held is offered again when the first |            |                                        |                            |
+|        |                                | of them leaves. A hit judged in the cycle of the   |            |                                        |                            |
+|        |                                | abort takes reason READY and keeps its hold. Read  |            |                                        |                            |
+|        |                                | in ``pasid_decide`` and ``pasid_miss``.            |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.14   | A core reset.                  | ``fill_waiter``, ``hold_index``, every fetch entry | Fine       | None needed.                           | ``test=reset_core``        |
+|        |                                | with its ``deferred``, ``parked`` and              |            |                                        |                            |
+|        |                                | ``freed_since`` bits, and the lookup pipeline are  |            |                                        |                            |
+|        |                                | reset together, so no hold or parked fill outlives |            |                                        |                            |
+|        |                                | the reset. Read in ``pasid_decide``,               |            |                                        |                            |
+|        |                                | ``pasid_miss`` and ``pasid_lookup``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.15   | A full park buffer.            | A hold needs no park entry. A head that keeps its  | Fine       | None needed.                           | ``test=parkfull``          |
+|        |                                | hold through a fault wait keeps its own park entry |            |                                        |                            |
+|        |                                | as before. A flagged intake that joins a fetch or  |            |                                        |                            |
+|        |                                | a hold becomes the head of its empty list in the   |            |                                        |                            |
+|        |                                | entry that admission reserved for it. Replay still |            |                                        |                            |
+|        |                                | needs no entry, so a full buffer stops only        |            |                                        |                            |
+|        |                                | intake. Read in ``pasid_decide``.                  |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.16   | Replay order within a queue.   | The change writes only ``reason_kind``,            | Fine       | None needed.                           | ``test=replay``,           |
+|        |                                | ``reason_index``, ``fill_waiter`` and              |            |                                        | ``test=miss``, pipeline    |
+|        |                                | ``hold_index``. A flagged lookup that now waits on |            |                                        | model (per-queue order)    |
+|        |                                | a fetch stays in place as the head and stops the   |            |                                        |                            |
+|        |                                | stream, as every wait does, and the replays behind |            |                                        |                            |
+|        |                                | it are dropped by rule 1. A flagged intake whose   |            |                                        |                            |
+|        |                                | list is not empty parks at the tail by rule 2 and  |            |                                        |                            |
+|        |                                | is not judged. List pointers and pops are          |            |                                        |                            |
+|        |                                | unchanged. Read in ``pasid_decide``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.17   | The F2 marks of release 1.2    | A flagged lookup joins only an entry that matches, | Fine       | None needed.                           | ``test=fault`` (parts of   |
+|        | (section 4): the stale bits of | which is neither stale nor held, so it never joins |            |                                        | F2) at seeds 1 to 5,       |
+|        | cycles 3 and 4 and the marks   | a fetch that a response or the mark of F2.6 made   |            |                                        | pipeline model             |
+|        | of the miss handler.           | stale. A response never marks a held entry, and a  |            |                                        |                            |
+|        |                                | flagged lookup can join the hold of a window fill  |            |                                        |                            |
+|        |                                | (F2.5), whose way does not hold the handle. That   |            |                                        |                            |
+|        |                                | head misses at its next lookup that is not         |            |                                        |                            |
+|        |                                | flagged, after the response, which 7.1 counts      |            |                                        |                            |
+|        |                                | (B.27). A fill goes back only when it is not stale |            |                                        |                            |
+|        |                                | (``a_defer_fresh``), and no response decides while |            |                                        |                            |
+|        |                                | a fill is in cycles 4 to 6                         |            |                                        |                            |
+|        |                                | (``a_rsp_marks_reach``), so no return meets a      |            |                                        |                            |
+|        |                                | response. When a response decides, a fill of its   |            |                                        |                            |
+|        |                                | handle is waiting in its entry, parked or not,     |            |                                        |                            |
+|        |                                | which the mark makes stale, or in cycle 3 or       |            |                                        |                            |
+|        |                                | admission, where the marks of the lookup reach it. |            |                                        |                            |
+|        |                                | Read in ``pasid_lookup`` and ``pasid_miss``.       |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.18   | A flagged lookup that races a  | One operation decides per cycle, so the flagged    | Fine       | None needed.                           | ``a_hold_entry``,          |
+|        | fill decision, a return to the | lookup and the fill never decide together. Before  |            |                                        | ``a_put_back``, the        |
+|        | entry or an entry freed in the | the fill decides its entry is filling or done and  |            |                                        | flagged parts of           |
+|        | same cycle.                    | matches, and the lookup waits on it, also while    |            |                                        | ``test=miss``              |
+|        |                                | the fill waits in its entry, parked or not, and is |            |                                        |                            |
+|        |                                | given the hold by ``filled``. From the fill's      |            |                                        |                            |
+|        |                                | decision on the entry is held and its holders are  |            |                                        |                            |
+|        |                                | registered, so ``ready_hold`` finds them.          |            |                                        |                            |
+|        |                                | ``ready_hold`` needs ``fetch_hold`` of the entry,  |            |                                        |                            |
+|        |                                | so it never joins an entry freed in that cycle for |            |                                        |                            |
+|        |                                | want of holders, and only the decided queue can    |            |                                        |                            |
+|        |                                | drop a hold in a cycle. A fill that is not stale   |            |                                        |                            |
+|        |                                | always wakes the head that began its fetch, which  |            |                                        |                            |
+|        |                                | cannot be judged within five cycles of the fill's  |            |                                        |                            |
+|        |                                | decision, so a lookup flagged by its own handle's  |            |                                        |                            |
+|        |                                | fill always finds the hold. Read in                |            |                                        |                            |
+|        |                                | ``pasid_decide`` and ``pasid_miss``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.19   | Two held entries of one        | After a response, a flush or an uncorrectable word | See B.27   | See B.27.                              | None yet                   |
+|        | handle.                        | a handle can have two held entries, one whose way  |            |                                        |                            |
+|        |                                | no longer holds it and one of a later fetch.       |            |                                        |                            |
+|        |                                | ``held_index`` names the lowest. When that one has |            |                                        |                            |
+|        |                                | no holder left, ``ready_hold`` takes nothing. When |            |                                        |                            |
+|        |                                | it is the one with the wrong way, a flagged lookup |            |                                        |                            |
+|        |                                | takes a hold that keeps nothing of its own (B.27). |            |                                        |                            |
+|        |                                | Read in ``pasid_miss``.                            |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.20   | The hold index of a queue      | A head that emits or ends in an error is judged    | Fine       | None needed.                           | ``a_hold_ready`` in every  |
+|        | whose list empties, and the    | with ``keep_hold`` clear, so ``fill_waiter`` falls |            |                                        | run                        |
+|        | next intake.                   | with the pop and ``a_hold_ready`` holds.           |            |                                        |                            |
+|        |                                | ``hold_index`` keeps its old value but is read     |            |                                        |                            |
+|        |                                | only while ``fill_waiter`` is set. A judged intake |            |                                        |                            |
+|        |                                | finds ``fill_waiter`` clear and can set it only    |            |                                        |                            |
+|        |                                | through ``ready_hold``, which makes it the head of |            |                                        |                            |
+|        |                                | its list with reason READY. Read in                |            |                                        |                            |
+|        |                                | ``pasid_decide``.                                  |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.21   | A flagged lookup that hit.     | ``ready_fetch`` and ``ready_hold`` no longer need  | Defect,    | Fixed in ``pasid_decide``. The miss    | Set-fill rounds of         |
+|        |                                | a miss, so a flagged lookup that hit joins a fetch | medium,    | term of ``ready_fetch`` and            | ``test=miss`` (``make      |
+|        |                                | of its handle or the hold of a held entry of its   | fixed      | ``ready_hold`` is removed.             | bound``), ``test=flagged`` |
+|        |                                | handle as a miss does. In the sequence traced on   |            |                                        |                            |
+|        |                                | the first form at seed 17 (round ``rotation_6``),  |            |                                        |                            |
+|        |                                | the flagged hit of queue 26 now takes the hold of  |            |                                        |                            |
+|        |                                | the entry that wrote its context, and its way      |            |                                        |                            |
+|        |                                | stays until it leaves. A flagged hit can meet a    |            |                                        |                            |
+|        |                                | fetch of its handle in flight only when its handle |            |                                        |                            |
+|        |                                | left the table after its tag read and a miss of    |            |                                        |                            |
+|        |                                | the handle decided before it. A response or a walk |            |                                        |                            |
+|        |                                | that empties the way flags the lookup, the         |            |                                        |                            |
+|        |                                | response marks every fetch of the handle, and a    |            |                                        |                            |
+|        |                                | miss that read the tags after either decides after |            |                                        |                            |
+|        |                                | the lookup, so this does not occur. An             |            |                                        |                            |
+|        |                                | uncorrectable data word makes a miss, not a hit. A |            |                                        |                            |
+|        |                                | flagged hit can hold an entry whose way has lost   |            |                                        |                            |
+|        |                                | its handle only in the case of B.19 (B.27). In     |            |                                        |                            |
+|        |                                | ``test=miss`` at seeds 1 to 62, 733 flagged hits   |            |                                        |                            |
+|        |                                | took a hold, each of the entry whose way they hit, |            |                                        |                            |
+|        |                                | and none joined a fetch (probe). Read in           |            |                                        |                            |
+|        |                                | ``pasid_decide`` and ``pasid_miss``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.22   | A hit that waits for a free    | At 32 queues the 32 fault entries are never all    | Fine, not  | None in the RTL. A run needs 64 or 128 | None at full size. The     |
+|        | fault entry (FAULT_FULL) keeps | taken when a head needs one (*Specification*,      | covered    | queues.                                | pipeline model has one     |
+|        | its hold.                      | 6.1), so this term of ``keep_hold`` is never true  |            |                                        | fault entry.               |
+|        |                                | in a run, and a mutant that removes it survives.   |            |                                        |                            |
+|        |                                | Read in ``pasid_decide``.                          |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.23   | The assertions of the change.  | ``a_hold_ready`` now allows a holder with reason   | Fine       | None needed.                           | ``a_hold_ready``,          |
+|        |                                | READY, PAGE, FAULT or FAULT_FULL.                  |            |                                        | ``a_defer_fresh``,         |
+|        |                                | ``a_defer_fresh`` checks that a fill that goes     |            |                                        | ``a_put_back``,            |
+|        |                                | back carries no stale mark and was not flagged,    |            |                                        | ``a_hold_entry``,          |
+|        |                                | and ``a_put_back`` that only a filling entry goes  |            |                                        | ``a_hold_kept`` in every   |
+|        |                                | back. No assertion checks that a parked fill is    |            |                                        | run                        |
+|        |                                | offered again after an event, or that a fill that  |            |                                        |                            |
+|        |                                | went back decides, which is a property of the      |            |                                        |                            |
+|        |                                | whole ordering engine and is left to the bench's   |            |                                        |                            |
+|        |                                | time limits (B.29). Read in ``pasid_decide``,      |            |                                        |                            |
+|        |                                | ``pasid_lookup`` and ``pasid_miss``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.24   | Timing of the changed decision | ``keep_hold`` takes the pending-fault match, the   | Fine       | None needed.                           | None yet. The placed setup |
+|        | and admission.                 | latest input of the decision (*Specification*,     |            |                                        | report of release 2.0.     |
+|        |                                | 2.2), through one more gate into the hold flag of  |            |                                        |                            |
+|        |                                | the selected queue. ``ready_fetch`` and            |            |                                        |                            |
+|        |                                | ``ready_hold`` no longer wait on the hit.          |            |                                        |                            |
+|        |                                | ``fill_ready`` now also waits on the search for a  |            |                                        |                            |
+|        |                                | fill that is not deferred among the eight entries, |            |                                        |                            |
+|        |                                | which settles from registers, ``parked`` among     |            |                                        |                            |
+|        |                                | them. ``way_event`` takes ``fetch_hold``, which    |            |                                        |                            |
+|        |                                | already fed the free of an unheld entry, into      |            |                                        |                            |
+|        |                                | registers of the miss handler. Read in             |            |                                        |                            |
+|        |                                | ``pasid_decide`` and ``pasid_miss``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.25   | The events that let a parked   | A fill reads the tags in cycle 3 and the held ways | Fine       | None needed.                           | ``held4``, the set-fill    |
+|        | fill be offered again, against | in cycle 4, from the state of the held entries. A  |            |                                        | rounds of ``test=miss``.   |
+|        | the cycles of its pass.        | hold that ends in cycle 2 or 3 frees its entry     |            |                                        | Only the time limits of    |
+|        |                                | before cycle 4, so the fill sees that way free,    |            |                                        | the runs would show a lost |
+|        |                                | and one that ends in cycle 4 is still seen held. A |            |                                        | event.                     |
+|        |                                | response decides only with no fill in cycles 4 to  |            |                                        |                            |
+|        |                                | 6, so its write comes before the tag read. A flush |            |                                        |                            |
+|        |                                | in cycles 2 to 5 makes the fill stale, and in      |            |                                        |                            |
+|        |                                | cycle 6 makes it stale as it goes back.            |            |                                        |                            |
+|        |                                | ``freed_since`` records every event from cycle 3   |            |                                        |                            |
+|        |                                | on, over the passes of a fill redone after a       |            |                                        |                            |
+|        |                                | conflict flag too, since only a new offer clears   |            |                                        |                            |
+|        |                                | it, and the return also takes the event of its own |            |                                        |                            |
+|        |                                | cycle. No event after the held sample is lost. One |            |                                        |                            |
+|        |                                | before it costs a pass at most. Read in            |            |                                        |                            |
+|        |                                | ``pasid_miss`` and ``pasid_lookup``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.26   | A flush walk that empties a    | Replay and intake are not admitted during the      | Weakness,  | The end of the walk is an event of     | None yet: no testbench     |
+|        | held set while a fill of that  | walk, and every fetch waiting at the flush is      | low, fixed | way_event in pasid_miss (commit        | case parks a fill during a |
+|        | set is parked.                 | dropped or made stale, so only the fetch of a      |            | 906249a), and 7.1 names it.            | walk                       |
+|        |                                | lookup that decides in the first cycles after the  |            |                                        |                            |
+|        |                                | flush write can fill during the walk. Four heads   |            |                                        |                            |
+|        |                                | hold set 200 through fault waits, as in ``held4``, |            |                                        |                            |
+|        |                                | and a lookup of a fifth handle of that set decides |            |                                        |                            |
+|        |                                | just after the flush write and misses. Its fill    |            |                                        |                            |
+|        |                                | arrives while the walk is near set 30, finds set   |            |                                        |                            |
+|        |                                | 200 valid and held, and parks. The walk then       |            |                                        |                            |
+|        |                                | writes the set invalid with no event, and the fill |            |                                        |                            |
+|        |                                | is offered again only at the next hold end,        |            |                                        |                            |
+|        |                                | response or flush in the block, here the first     |            |                                        |                            |
+|        |                                | page response, while fills of other handles take   |            |                                        |                            |
+|        |                                | the emptied ways. *Specification* 7.1 names the    |            |                                        |                            |
+|        |                                | start of a flush as the event, which wakes no fill |            |                                        |                            |
+|        |                                | that then writes (B.8). No fill stops for good,    |            |                                        |                            |
+|        |                                | since the holders leave or are answered. Read in   |            |                                        |                            |
+|        |                                | ``pasid_lookup`` and ``pasid_miss``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.27   | A flagged head that holds an   | A held way can lose its handle while holders of    | Defect,    | pasid_miss keeps a lost bit per entry  | None yet. test=miss has no |
+|        | entry whose way has lost its   | its entry wait, by a response of the handle (a     | medium,    | (commit 906249a), set at the release   | response or flush; the     |
+|        | handle, and whose lookups are  | window fill of F2.5 included), a flush or an       | fixed      | of a fill that wrote nothing and by a  | sign-off runs and make     |
+|        | flagged again and again.       | uncorrectable tag. For example, the head of queue  |            | response of the handle or a flush      | bound pass with the fix.   |
+|        |                                | 1 holds entry 0, way 0 of handle *h*, and waits on |            | while held; held_map skips lost        |                            |
+|        |                                | the fault of *h* that queue 2 raised. The response |            | entries, and ready_hold replaces the   |                            |
+|        |                                | empties way 0 and wakes it, and it waits for the   |            | hold of a lost entry (7.1). An         |                            |
+|        |                                | replay engine. The request of *h* that is now the  |            | uncorrectable tag does not set it.     |                            |
+|        |                                | oldest of queue 3 is flagged by a fill of the set, |            |                                        |                            |
+|        |                                | finds no fetch of *h* and takes the hold of entry  |            |                                        |                            |
+|        |                                | 0 (B.19). Queue 4 then misses *h*, and its fetch   |            |                                        |                            |
+|        |                                | fills way 1 and decides between two lookups of     |            |                                        |                            |
+|        |                                | queue 3. The next lookup of queue 3 hits way 1 but |            |                                        |                            |
+|        |                                | is flagged again, and ``!sel_holds`` keeps it on   |            |                                        |                            |
+|        |                                | entry 0. When queue 4 leaves, way 1 can be         |            |                                        |                            |
+|        |                                | evicted, and a fetch of queue 5 can pass queue 3   |            |                                        |                            |
+|        |                                | likewise before it misses and waits on a third.    |            |                                        |                            |
+|        |                                | The window rule of 7.1 is exceeded with no event   |            |                                        |                            |
+|        |                                | in the request's window, as in release 1.2, though |            |                                        |                            |
+|        |                                | the request waits on one fetch only. Read in       |            |                                        |                            |
+|        |                                | ``pasid_decide`` and ``pasid_miss``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.28   | The order of parked fills, new | A parked fill takes no admission slot. After an    | Fine,      | None needed. *Specification* 15 bounds | ``held4`` (a fill of       |
+|        | fills and page responses.      | event every parked fill is offered again, after    | stated     | the wait in fetches and not in cycles, | another set goes ahead),   |
+|        |                                | every new fill and every waiting response, the     |            | and lists fills and responses going    | set-fill rounds of         |
+|        |                                | lowest entry first, and one that finds its set     |            | ahead.                                 | ``test=miss``              |
+|        |                                | still held parks again, so the next gets its pass  |            |                                        |                            |
+|        |                                | before the following event. A full set needs four  |            |                                        |                            |
+|        |                                | held entries of the eight, so at most four fills   |            |                                        |                            |
+|        |                                | are parked, and ``test=miss`` reaches four. A new  |            |                                        |                            |
+|        |                                | fill of another handle of the same set goes ahead  |            |                                        |                            |
+|        |                                | and can take the way that an event freed, and      |            |                                        |                            |
+|        |                                | responses keep going ahead, so a fill that went    |            |                                        |                            |
+|        |                                | back waits a time that neither bounds. Its waiters |            |                                        |                            |
+|        |                                | still wait on the same fetch. Read in              |            |                                        |                            |
+|        |                                | ``pasid_miss`` and ``pasid_lookup``.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.29   | The checks of the parking and  | No assertion checks that a parked fill is offered  | Fine,      | None in the RTL. B.26 and B.27 need    | Pipeline model (``make     |
+|        | of the flagged hit.            | again after an event. The pipeline model in the    | partly     | cases of the testbench.                | bound``), ``held4``        |
+|        |                                | tree has the parking, with a response decision and | covered    |                                        |                            |
+|        |                                | the release of an unheld entry as its events, and  |            |                                        |                            |
+|        |                                | the join of any flagged lookup, but it was not run |            |                                        |                            |
+|        |                                | for this review. It leaves out the flush (14.6),   |            |                                        |                            |
+|        |                                | so B.26 is beyond it at any size, and its bound    |            |                                        |                            |
+|        |                                | counts the fetches that a request waits on, which  |            |                                        |                            |
+|        |                                | B.27 keeps at one, so it cannot show B.27 either.  |            |                                        |                            |
+|        |                                | At full size the time limits of the testbench and  |            |                                        |                            |
+|        |                                | ``held4`` check the parking. Read in the pipeline  |            |                                        |                            |
+|        |                                | model.                                             |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| B.30   | The documents of the change.   | *Specification* 1.5 and 15 still say that a        | Defect in  | 1.5 and 15 say a flagged lookup, 1.5   | None needed                |
+|        |                                | flagged miss joins a fetch or a hold, where 7.1,   | the        | gives the wait for an event, and 7.1   |                            |
+|        |                                | rule 4 and the RTL join any flagged lookup, and    | documents, | names the end of the walk.             |                            |
+|        |                                | 1.5 gives the return of a fill to its entry        | low, fixed |                                        |                            |
+|        |                                | without the wait for an event. 7.1 lacks the walk  |            |                                        |                            |
+|        |                                | among the events that free a way (B.26).           |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+

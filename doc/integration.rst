@@ -354,3 +354,36 @@ an SRAM is therefore an estimate: setup and hold slack at the SRAM pins, the
 SRAM hold buffers, the clock-to-output of the SRAM read paths inside the
 Liberty models, and the macro power behind the IR drop, which adds the fixed
 figures of section 9 for the macros.
+
+12 Spare Cells
+==============
+
+The layout holds spare gates for a later metal-only change. They are placed
+after global placement in 24 clusters, one at each point of a 6 by 4 grid
+over the core or at the nearest free spot outside the macros, their halos
+and the placement regions. Each cluster holds one gate of each kind below,
+all LVT, 192 gates in all, about one for every 310 logic cells. No
+flip-flop is spared.
+
+=========  ======================  =================================
+Kind       Cell                    Use
+=========  ======================  =================================
+inv        ``INVx2_ASAP7_75t_L``   Inversion
+buf        ``BUFx2_ASAP7_75t_L``   Buffering, a delay
+nand2      ``NAND2x1_ASAP7_75t_L`` Two-input logic
+nor2       ``NOR2x1_ASAP7_75t_L``  Two-input logic
+aoi21      ``AOI21x1_ASAP7_75t_L`` Three-input logic
+oai21      ``OAI21x1_ASAP7_75t_L`` Three-input logic
+xor2       ``XOR2x1_ASAP7_75t_L``  Parity, compare
+ao22       ``AO22x1_ASAP7_75t_L``  A select, with the inverter
+=========  ======================  =================================
+
+Every input of a spare gate is tied low by a ``TIELOx1_ASAP7_75t_L`` of its
+own (432 tie cells), and its output is left open. Gates and ties are marked
+do-not-touch, so repair, the clock-tree builder and the fill leave them in
+place and unsized. A spare gate is named ``spare_NN_KIND`` (``NN`` the
+cluster, 00 to 23) and its tie cells ``spare_NN_KIND_PIN_tie``, so a change
+finds the nearest free gate of a kind by name and location in the routed
+database, removes the tie wire of each input that it uses and connects the
+new nets. The ECO stage of the flow (``flow/eco.tcl``) serves a functional
+change that needs new cells instead.
