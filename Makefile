@@ -128,7 +128,7 @@ MAKEFLAGS += -k
 endif
 
 .PHONY: ci ci-bench ci-floorplan
-ci: ci-bench unit equivalence early ci-floorplan
+ci: ci-bench unit equivalence early ci-floorplan bound
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants

@@ -174,3 +174,35 @@ decision, lookup and miss units, so these figures must be taken again on
 the frozen netlist. No trial was routed in detail, timed after extraction
 or signed off, and skew and insertion delay were not measured with the
 project's check.
+
+Frozen netlist (run pnr-7)
+==========================
+
+The floorplan of fp-5 was then built by the committed flow on the netlist
+of the frozen RTL (commit ``906249a``: 55,929 cells, 14,292 registers), at
+seed 1 only, through detailed routing and the final stage. The figures
+below are the flow's own. The layout of this run is the one that the
+release sign-off rebuilds.
+
+=====================================  =============================
+Figure                                 pnr-7
+=====================================  =============================
+Placed setup slack, SS ``func``        -38.3 ps
+Setup slack after the tree's repair    +27.9 ps
+Global routing, before repair          11 tracks on 11 gcell edges
+Global routing, after repair           8 tracks on 8 gcell edges
+Detailed routing violations, last      0
+=====================================  =============================
+
+Five of the eight edges left over after repair lie in one gcell row,
+y = 38.19 to 38.76 um, over the data SRAMs of ways 1 and 2 (x = 78 to
+95 um) and at x = 95 um one row higher. That row holds an M6 strap pair and
+keeps 2 tracks, and the nets crossing it are the read words between the
+lookup channels, as in fp-0, now one track over each. The other three lie
+in the strip under the first park column and the last data SRAM (x = 143 to
+154 um, y = 15 to 21 um), where the edges keep 11 to 16 tracks and 12 to 17
+nets of the park and fault logic meet. Every edge still has free tracks for
+the detailed router (GRT-9010), which routed without a violation. The
+count changes from one netlist to the next as much as from one seed to the
+next: fp-5 at seed 1 gave one track on the netlist of the trials. Nothing
+further was tried.
