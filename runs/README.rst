@@ -64,5 +64,5 @@ ci-6        066d48b     ECO, final      n/a          n/a       n/a          n/a 
 release-6   cbab6a9     sign-off        +11.9        0         +7.9         45           0      10,844       ``release12.rst``
 release-7   cbab6a9     release         +11.9        0         +7.9         45           0      10,844       ``release12.rst``
 fp-0..5     f2ec5b1+    global route    see record   n/a       n/a          1 to 59      n/a    n/a          ``floorplan-1.rst``
-pnr-7       906249a     GDS             +30.9 (GR)   0         n/a          8            0      n/a          ``floorplan-1.rst``
+pnr-9       906249a     GDS             +30.9 (GR)   0         n/a          8            0      n/a          ``floorplan-1.rst``
 ==========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

@@ -175,8 +175,8 @@ the frozen netlist. No trial was routed in detail, timed after extraction
 or signed off, and skew and insertion delay were not measured with the
 project's check.
 
-Frozen netlist (run pnr-7)
-==========================
+Frozen netlist (run pnr-9)
+===========================
 
 The floorplan of fp-5 was then built by the committed flow on the netlist
 of the frozen RTL (commit ``906249a``: 55,929 cells, 14,292 registers), at
@@ -185,7 +185,7 @@ below are the flow's own. The layout of this run is the one that the
 release sign-off rebuilds.
 
 =====================================  =============================
-Figure                                 pnr-7
+Figure                                 pnr-9
 =====================================  =============================
 Placed setup slack, SS ``func``        -38.3 ps
 Setup slack after the tree's repair    +27.9 ps
