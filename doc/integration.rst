@@ -365,18 +365,18 @@ and the placement regions. Each cluster holds one gate of each kind below,
 all LVT, 192 gates in all, about one for every 310 logic cells. No
 flip-flop is spared.
 
-=========  ======================  =================================
-Kind       Cell                    Use
-=========  ======================  =================================
-inv        ``INVx2_ASAP7_75t_L``   Inversion
-buf        ``BUFx2_ASAP7_75t_L``   Buffering, a delay
-nand2      ``NAND2x1_ASAP7_75t_L`` Two-input logic
-nor2       ``NOR2x1_ASAP7_75t_L``  Two-input logic
-aoi21      ``AOI21x1_ASAP7_75t_L`` Three-input logic
-oai21      ``OAI21x1_ASAP7_75t_L`` Three-input logic
-xor2       ``XOR2x1_ASAP7_75t_L``  Parity, compare
-ao22       ``AO22x1_ASAP7_75t_L``  A select, with the inverter
-=========  ======================  =================================
+=====  =======================  ===========================
+Kind   Cell                     Use
+=====  =======================  ===========================
+inv    ``INVx2_ASAP7_75t_L``    Inversion
+buf    ``BUFx2_ASAP7_75t_L``    Buffering, a delay
+nand2  ``NAND2x1_ASAP7_75t_L``  Two-input logic
+nor2   ``NOR2x1_ASAP7_75t_L``   Two-input logic
+aoi21  ``AOI21x1_ASAP7_75t_L``  Three-input logic
+oai21  ``OAI21x1_ASAP7_75t_L``  Three-input logic
+xor2   ``XOR2x1_ASAP7_75t_L``   Parity, compare
+ao22   ``AO22x1_ASAP7_75t_L``   A select, with the inverter
+=====  =======================  ===========================
 
 Every input of a spare gate is tied low by a ``TIELOx1_ASAP7_75t_L`` of its
 own (432 tie cells), and its output is left open. Gates and ties are marked
