@@ -71,8 +71,8 @@ type
     fetches : 0..1;
   end;
 
-  -- per-queue list registers; holder: the head was woken by the fill of
-  -- fetch ref and has not yet been judged
+  -- per-queue list registers; ref: the entry of the wait reason; holder:
+  -- the head holds the way of fetch entry hold
   queue_r : record
     issued : count_t;
     done   : count_t;
@@ -82,6 +82,7 @@ type
     reason : reason_t;
     ref    : index_t;
     holder : boolean;
+    hold   : fetch_t;
   end;
 
   -- descriptor and link SRAM words of one park entry
@@ -99,13 +100,18 @@ type
     resident : boolean;
   end;
 
-  -- way: the way of the last pass of its fill through S6
+  -- way: the way of the last pass of its fill through S6; deferred: its
+  -- fill found every way held and came back; parked: it waits for a way
+  -- event; freed: a way event came while its fill was in flight
   fetch_r : record
     state    : fetch_state_t;
     handle   : handle_t;
     stale    : boolean;
     resident : boolean;
     way      : way_t;
+    deferred : boolean;
+    parked   : boolean;
+    freed    : boolean;
   end;
 
   fault_r : record
@@ -114,12 +120,14 @@ type
     pasid  : pasid_t;
   end;
 
-  -- stale: a fill that reaches the decision without writing the table
+  -- stale: a fill that reaches the decision without writing the table;
+  -- deferred: a fill that leaves from S6 and goes back to its entry
   op_r : record
     kind       : op_kind_t;
     request    : request_t;
     replay     : boolean;
     stale      : boolean;
+    deferred   : boolean;
     entry      : entry_t;
     next_valid : boolean;
     next       : entry_t;
@@ -211,12 +219,34 @@ begin
   return queues[q].reason = W_READY;
 end;
 
--- a woken head keeps the entry of the fill that woke it
 function held_by_head(f: fetch_t): boolean;
 begin
   return exists q: queue_t do
-    queues[q].count > 0 & queues[q].holder & queues[q].ref = f
+    queues[q].count > 0 & queues[q].holder & queues[q].hold = f
   endexists;
+end;
+
+-- held by a head that waits on a fault
+function fault_held(f: fetch_t): boolean;
+begin
+  return exists q: queue_t do
+    queues[q].count > 0 & queues[q].holder & queues[q].hold = f &
+    (queues[q].reason = W_FAULT | queues[q].reason = W_FAULT_FULL)
+  endexists;
+end;
+
+-- first held entry of the handle, as the miss handler finds it
+function held_entry(h: handle_t; var f: fetch_t): boolean;
+var found: boolean;
+begin
+  found := false;
+  for i: fetch_t do
+    if !found & fetches[i].state = F_HELD & fetches[i].handle = h then
+      found := true;
+      f := i;
+    end;
+  end;
+  return found;
 end;
 
 function fill_of(op: op_r; h: handle_t): boolean;
@@ -247,7 +277,8 @@ begin
   queues[q].done := queues[q].done + 1;
 end;
 
--- Heads woken by a fill hold its entry. Other wake-ups leave no hold.
+-- Heads woken by a fill hold its entry. Other wake-ups leave a hold as it
+-- is.
 procedure wake(reason: reason_t; ref: index_t; fill: boolean);
 begin
   for q: queue_t do
@@ -257,15 +288,21 @@ begin
           queues[q].reason := W_READY;
         elsif queues[q].ref = ref then
           queues[q].reason := W_READY;
+          undefine queues[q].ref;
           if fill & HOLD then
             queues[q].holder := true;
-          else
-            undefine queues[q].ref;
+            queues[q].hold := ref;
           end;
         end;
       end;
     end;
   end;
+end;
+
+procedure release(q: queue_t);
+begin
+  queues[q].holder := false;
+  undefine queues[q].hold;
 end;
 
 procedure stop_stream(q: queue_t);
@@ -356,7 +393,7 @@ var e: entry_t;
 begin
   e := op.entry;
   queues[q].count := queues[q].count - 1;
-  queues[q].holder := false;
+  release(q);
   if queues[q].count = 0 then
     undefine entries[e];
     entries[e].free := true;
@@ -404,24 +441,62 @@ begin
 end;
 
 -- A waiting request parks as the head (new) or stays in place (replayed
--- head). A head sent back by a table write keeps its hold.
+-- head). The hold is the caller's.
 procedure wait(op: op_r; q: queue_t; reason: reason_t; ref: index_t; var written: array [bank_t] of boolean);
 begin
   if !op.replay then
     assert queues[q].count = 0 "new request waits behind parked requests";
     append(op.request, q, written);
-    queues[q].holder := false;
+    release(q);
   else
     stop_stream(q);
   end;
   queues[q].reason := reason;
   if reason = W_FETCH | reason = W_FAULT then
     queues[q].ref := ref;
-    queues[q].holder := false;
-  elsif !(op.conflict & queues[q].holder) then
+  else
     undefine queues[q].ref;
-    queues[q].holder := false;
   end;
+end;
+
+-- A flagged lookup joins a fetch of its handle in flight, giving up any
+-- hold, or else the hold of a held entry of its handle that another head
+-- holds.
+procedure flagged(op: op_r; q: queue_t; h: handle_t; var written: array [bank_t] of boolean);
+var
+  r     : request_t;
+  found : boolean;
+  f     : fetch_t;
+begin
+  r := op.request;
+  found := false;
+  for i: fetch_t do
+    if fetches[i].state != F_FREE & fetches[i].state != F_HELD then
+      if fetches[i].handle = h & !fetches[i].stale then
+        found := true;
+        f := i;
+      end;
+    end;
+  end;
+  if found then
+    if op.replay then
+      release(q);
+    end;
+    assert requests[r].fetches = 0 "request waits on a second fetch";
+    requests[r].fetches := 1;
+    wait(op, q, W_FETCH, f, written);
+    return;
+  end;
+
+  found := held_entry(h, f);
+  if found & (!op.replay | !queues[q].holder) & held_by_head(f) then
+    cover "flagged lookup joins a hold" true;
+    wait(op, q, W_READY, 0, written);
+    queues[q].holder := true;
+    queues[q].hold := f;
+    return;
+  end;
+  wait(op, q, W_READY, 0, written);
 end;
 
 -- ---------------------------------------------------------------------------
@@ -466,7 +541,11 @@ begin
     cover "conflict sends a replayed head back" op.replay;
     cover "conflict parks a new request" !op.replay;
     cover "head sent back by a table write keeps its hold" op.replay & queues[q].holder;
-    wait(op, q, W_READY, 0, written);
+    if HOLD then
+      flagged(op, q, h, written);
+    else
+      wait(op, q, W_READY, 0, written);
+    end;
     return;
   end;
 
@@ -490,8 +569,14 @@ begin
           fetches[f].handle := h;
           fetches[f].stale := false;
           fetches[f].resident := host_resident[h];
+          fetches[f].deferred := false;
+          fetches[f].parked := false;
+          fetches[f].freed := false;
         end;
       end;
+    end;
+    if op.replay then
+      release(q);
     end;
     if !found then
       wait(op, q, W_FETCH_FULL, 0, written);
@@ -511,6 +596,7 @@ begin
     if faults[i].state != P_FREE then
       if faults[i].pasid = pasid_of[h] then
         cover "hit waits on a fault of another context" faults[i].handle != h;
+        cover "head holds its way through a fault wait" op.replay & queues[q].holder;
         wait(op, q, W_FAULT, i, written);
         return;
       end;
@@ -530,6 +616,11 @@ begin
       cover "wait for a free fault entry" true;
       wait(op, q, W_FAULT_FULL, 0, written);
       return;
+    end;
+
+    -- the response empties the way, so the hold ends
+    if op.replay then
+      release(q);
     end;
     assert !host_resident[h] "second page request for one fault";
     faults[p].state := P_SENT;
@@ -565,7 +656,10 @@ begin
   case OP_FILL:
     assert fetches[op.index].state = F_FILLING "fill decides for an entry that is not filling";
     cover "stale fill decides" op.stale;
+    cover "deferred fill decides" fetches[op.index].deferred;
     fetches[op.index].stale := false;
+    fetches[op.index].deferred := false;
+    fetches[op.index].freed := false;
     if HOLD then
       fetches[op.index].state := F_HELD;
     else
@@ -640,7 +734,8 @@ end;
 
 -- Victim: the way of the handle, else the first invalid way, else the
 -- pseudo-LRU way when it is not held, else the first way that is not held.
--- A fill that finds every way valid and held is redone unless it is stale.
+-- A fill that finds every way valid and held goes back to its fetch entry
+-- unless it is stale or flagged.
 procedure choose_way(var op: op_r);
 var
   victim  : way_t;
@@ -668,23 +763,43 @@ begin
     end;
   end;
   op.way := victim;
-  if op.stale then
+  if op.stale | op.conflict then
     return;
   end;
   if !invalid & forall i: way_t do op.held[i] endforall then
-    cover "fill redone, every way held" true;
-    op.conflict := true;
+    cover "fill deferred, every way held" true;
+
+    -- With two queues no fill is in flight while a head holds the set
+    -- through a fault wait, so this cover is asked for from three queues on.
+    cover "fill deferred behind a fault wait" QUEUES < 3 | exists f: fetch_t do fault_held(f) endexists;
+    op.deferred := true;
+    return;
   end;
-  if !op.conflict & ways[victim].valid then
+  if ways[victim].valid then
     cover "fill evicts a context" true;
     assert !op.held[victim] "fill evicts a held way";
   end;
 end;
 
-procedure table_write(var op: op_r);
+procedure table_write(var op: op_r; way_event: boolean);
 var wrote: boolean;
 begin
   wrote := false;
+
+  -- A deferred fill leaves the pipeline here. Its waiters keep waiting on
+  -- the entry, which is offered again after the first way event since the
+  -- fill was taken.
+  if op.kind = OP_FILL & op.deferred then
+    assert !op.stale & !op.conflict "deferred fill is stale or flagged";
+    cover "deferred fill waits for a way event" !fetches[op.index].freed & !way_event;
+    cover "way event while a deferred fill is in flight" fetches[op.index].freed | way_event;
+    fetches[op.index].state := F_DONE;
+    fetches[op.index].deferred := true;
+    fetches[op.index].parked := !(fetches[op.index].freed | way_event);
+    fetches[op.index].freed := false;
+    return;
+  end;
+
   if op.kind = OP_FILL then
     fetches[op.index].way := op.way;
     if !op.conflict & !op.stale then
@@ -783,8 +898,11 @@ var
   written      : array [bank_t] of boolean;
   woken        : fetch_set_t;
   completed    : fetch_set_t;
+  filling      : fetch_set_t;
+  way_event    : boolean;
   held         : array [way_t] of boolean;
   retry        : boolean;
+  deferred     : boolean;
   slot_blocked : boolean;
   rmw_busy     : boolean;
   rmw_go       : boolean;
@@ -802,6 +920,7 @@ begin
 
   -- registered state of this cycle
   retry := is_rmw(pipe[S6]) & pipe[S6].conflict;
+  deferred := pipe[S6].kind = OP_FILL & pipe[S6].deferred;
   slot_blocked := is_rmw(pipe[S5]);
   rmw_busy := slot_blocked | is_rmw(pipe[S4]) | is_rmw(pipe[S3]) | retry;
   assert !(retry & slot_blocked) "redone fill or response finds its slot taken";
@@ -819,6 +938,7 @@ begin
   for f: fetch_t do
     completed[f] := false;
     woken[f] := false;
+    filling[f] := fetches[f].state = F_FILLING;
     if fetches[f].state = F_HELD & !held_by_head(f) then
       woken[f] := true;
     end;
@@ -827,7 +947,14 @@ begin
     end;
   end;
 
-  -- admission of a redone operation, a fill or a response
+  -- A way of a held set frees only when a hold ends or a response decides
+  -- (or a flush starts, which the model leaves out).
+  way_event := pipe[DEC].kind = OP_RESPONSE |
+    exists f: fetch_t do fetches[f].state = F_HELD & !held_by_head(f) endexists;
+
+  -- Admission of a redone operation, a new fill, a response, then a
+  -- deferred fill. A response goes ahead of a deferred fill to wake the
+  -- heads that may hold the set while they wait on faults.
   clear_op(admitted);
   rmw_go := false;
   if retry then
@@ -837,24 +964,38 @@ begin
     undefine admitted.hit;
     undefine admitted.way;
     undefine admitted.held;
-    cover "fill redone" admitted.kind = OP_FILL;
   elsif !rmw_busy then
     for f: fetch_t do
-      if !rmw_go & fetches[f].state = F_DONE & !fetches[f].stale then
+      if !rmw_go & fetches[f].state = F_DONE & !fetches[f].stale & !fetches[f].parked & !fetches[f].deferred then
         rmw_go := true;
         fetches[f].state := F_FILLING;
         admitted.kind := OP_FILL;
         admitted.index := f;
         admitted.stale := false;
+        admitted.deferred := false;
         admitted.conflict := false;
       end;
     end;
     for p: fault_t do
       if !rmw_go & faults[p].state = P_RESPONDED then
+        cover "response goes ahead of a deferred fill" exists f: fetch_t do
+          fetches[f].state = F_DONE & !fetches[f].stale & !fetches[f].parked & fetches[f].deferred endexists;
         rmw_go := true;
         faults[p].state := P_IN_PIPE;
         admitted.kind := OP_RESPONSE;
         admitted.index := p;
+        admitted.conflict := false;
+      end;
+    end;
+    for f: fetch_t do
+      if !rmw_go & fetches[f].state = F_DONE & !fetches[f].stale & !fetches[f].parked then
+        cover "deferred fill offered again" true;
+        rmw_go := true;
+        fetches[f].state := F_FILLING;
+        admitted.kind := OP_FILL;
+        admitted.index := f;
+        admitted.stale := false;
+        admitted.deferred := false;
         admitted.conflict := false;
       end;
     end;
@@ -912,7 +1053,17 @@ begin
   end;
 
   -- table write, way choice, held ways, table read
-  table_write(pipe[S6]);
+  table_write(pipe[S6], way_event);
+  if way_event then
+    for f: fetch_t do
+      if filling[f] & fetches[f].state = F_FILLING then
+        fetches[f].freed := true;
+      end;
+      if !filling[f] & fetches[f].state = F_DONE then
+        fetches[f].parked := false;
+      end;
+    end;
+  end;
   if pipe[S5].kind = OP_FILL then
     choose_way(pipe[S5]);
   end;
@@ -1006,9 +1157,10 @@ begin
     end;
   end;
 
-  -- advance; a redone operation leaves S6 without a decision
+  -- advance; a redone operation or deferred fill leaves S6 without a
+  -- decision
   pipe[DEC] := pipe[S6];
-  if retry then
+  if retry | deferred then
     clear_op(pipe[DEC]);
   end;
   for s := S6 to 1 by -1 do
@@ -1101,12 +1253,13 @@ invariant "waiting head has its entry"
     (queues[q].count > 0 & queues[q].reason = W_FAULT -> faults[queues[q].ref].state != P_FREE)
   endforall;
 
--- a head that holds a way is ready and its entry is held (a_hold_ready,
--- a_hold_entry)
-invariant "holding head is ready and its entry held"
+-- a head that holds a way is ready or waits on a fault, and its entry is
+-- held (a_hold_ready, a_hold_entry)
+invariant "holding head waits on no fetch and its entry is held"
   forall q: queue_t do
     queues[q].holder ->
-      queues[q].count > 0 & queues[q].reason = W_READY & fetches[queues[q].ref].state = F_HELD
+      queues[q].count > 0 & queues[q].reason != W_FETCH & queues[q].reason != W_FETCH_FULL &
+      fetches[queues[q].hold].state = F_HELD
   endforall;
 
 -- one fetch of a handle joined by new misses
