@@ -289,8 +289,8 @@ check-liberty: $(LIB_PAIRS) scripts/views/compare_ports.tcl
 
 PROJECT_CHECKS += check-sdc check-liberty
 
-# The protocol models and the findings cases run after sign-off too, and so
-# do the checks of the bound of one fetch, which fail as signoff/pending says.
+# The protocol models, the findings cases and the checks of the bound of one
+# fetch run after sign-off too.
 PROJECT_CHECKS += model bench-findings bound
 
 .PHONY: clean

@@ -235,3 +235,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/f2_fix_reverted.patch"
 fails = "bench"
+
+# The bound of one fetch per request (Specification, 7.1): with the change of
+# release 2.0 taken out, a head woken by a fill loses its hold while it waits
+# on a fault of its PASID, and a flagged miss joins neither the fetch in
+# flight nor the hold of its handle. The fault and miss runs catch it.
+[[fault]]
+patch = "tests/cases/faults/bound_fix_reverted.patch"
+fails = "bench"
+
+# The guard of Specification 7.1: a fill that finds every way of its set
+# held must go back to its fetch entry. Redone ahead of every other
+# operation, it stops the block for good while the heads wait on faults; the
+# held-set parts of the fault run catch it.
+[[fault]]
+patch = "tests/cases/faults/defer_removed.patch"
+fails = "bench"

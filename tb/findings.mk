@@ -47,13 +47,22 @@ bench-findings: $(FINDINGS_FILES)
 # Bound of one fetch per request
 # ----------------------------------------------------------------------------
 
-# Three checks of the bound of Specification 7.1 that the RTL does not keep
-# (Specification, 15): the pipeline model with three queues, the directed
-# case bound3 in both simulators, and the set-fill rounds of the miss run at
-# bench seed 38 in Verilator, where a head flagged again and again by table
-# writes sees a third fetch of its handle. Every check runs, and the target
-# passes only when all of them pass.
-BOUND_DIR ?= $(BUILD)/bound
+# Checks of the bound of Specification 7.1: the pipeline model with three
+# queues, the directed cases bound3 and held4 in both simulators, and the
+# set-fill rounds of the miss run at the bench seeds that broke the bound on
+# release 1.2. Seed 7 broke it only with the bench at the time unit of the
+# cell models, so its four-state run takes that unit. Every check runs and
+# prints its figure, and the target passes only when all of them pass.
+BOUND_DIR             ?= $(BUILD)/bound
+BOUND_SEEDS           := 1 2 3 4 5
+BOUND_MISS_VERILATOR  := 38 40
+BOUND_MISS_FOUR_STATE := 7
+CELL_TIMESCALE        := 1ns/10ps
+
+BOUND_RUNS := $(foreach seed,$(BOUND_SEEDS),bound3_s$(seed)_four_state) held4_four_state \
+              $(foreach seed,$(BOUND_MISS_FOUR_STATE),miss_s$(seed)_four_state) \
+              $(foreach seed,$(BOUND_SEEDS),bound3_s$(seed)_verilator) held4_verilator \
+              $(foreach seed,$(BOUND_MISS_VERILATOR),miss_s$(seed)_verilator)
 
 .PHONY: bound
 bound: $(FINDINGS_FILES) model/pasid_pipeline.m
@@ -65,27 +74,42 @@ bound: $(FINDINGS_FILES) model/pasid_pipeline.m
 	@-$(MAKE) --no-print-directory model-pasid_pipeline_3q > $(BOUND_DIR)/model.log 2>&1; \
 	  echo $$? > $(BOUND_DIR)/model.status
 
-	@echo "bound: bound3 in the four-state simulator"
-	@-$(call findings_sim,$(BOUND_DIR)/files.f,$(BENCH_TOP),+test=bound3) > $(BOUND_DIR)/bound3_four_state.log 2>&1
+	@echo "bound: bound3 at seeds $(BOUND_SEEDS), held4, miss at seed $(BOUND_MISS_FOUR_STATE) in the four-state simulator"
+	@-for seed in $(BOUND_SEEDS); do \
+	  $(call findings_sim,$(BOUND_DIR)/files.f,$(BENCH_TOP),+test=bound3 +seed=$$seed) \
+	    > $(BOUND_DIR)/bound3_s$${seed}_four_state.log 2>&1; \
+	done
+	@-$(call findings_sim,$(BOUND_DIR)/files.f,$(BENCH_TOP),+test=held4) > $(BOUND_DIR)/held4_four_state.log 2>&1
+	@-for seed in $(BOUND_MISS_FOUR_STATE); do \
+	  $(call findings_sim,$(BOUND_DIR)/files.f,$(BENCH_TOP),+test=miss +seed=$$seed,$(CELL_TIMESCALE)) \
+	    > $(BOUND_DIR)/miss_s$${seed}_four_state.log 2>&1; \
+	done
 
-	@echo "bound: bound3 and miss at seed 38 in Verilator"
-	@-$(call findings_build,$(BOUND_DIR)/files.f,$(BENCH_TOP),$(BOUND_DIR)/verilator) \
-	  > $(BOUND_DIR)/verilator_build.log 2>&1 \
-	  && $(call findings_run,$(BENCH_TOP),$(BOUND_DIR)/verilator,+test=bound3) > $(BOUND_DIR)/bound3_verilator.log 2>&1
+	@echo "bound: bound3 at seeds $(BOUND_SEEDS), held4, miss at seeds $(BOUND_MISS_VERILATOR) in Verilator"
+	@-$(call findings_build,$(BOUND_DIR)/files.f,$(BENCH_TOP),$(BOUND_DIR)/verilator) > $(BOUND_DIR)/verilator_build.log 2>&1
+	@-test -x $(BOUND_DIR)/verilator/V$(BENCH_TOP) && for seed in $(BOUND_SEEDS); do \
+	  $(call findings_run,$(BENCH_TOP),$(BOUND_DIR)/verilator,+test=bound3 +seed=$$seed) \
+	    > $(BOUND_DIR)/bound3_s$${seed}_verilator.log 2>&1; \
+	done
 	@-test -x $(BOUND_DIR)/verilator/V$(BENCH_TOP) \
-	  && $(call findings_run,$(BENCH_TOP),$(BOUND_DIR)/verilator,+test=miss +seed=38) > $(BOUND_DIR)/miss_seed38.log 2>&1
+	  && $(call findings_run,$(BENCH_TOP),$(BOUND_DIR)/verilator,+test=held4) > $(BOUND_DIR)/held4_verilator.log 2>&1
+	@-test -x $(BOUND_DIR)/verilator/V$(BENCH_TOP) && for seed in $(BOUND_MISS_VERILATOR); do \
+	  $(call findings_run,$(BENCH_TOP),$(BOUND_DIR)/verilator,+test=miss +seed=$$seed) \
+	    > $(BOUND_DIR)/miss_s$${seed}_verilator.log 2>&1; \
+	done
 
-	@failed=0; summary=""; \
+	@failed=0; \
 	status=$$(cat $(BOUND_DIR)/model.status); \
 	result=$$(grep -E 'states, .* rules fired|FAILED|timed out' $(BOUND_DIR)/model.log | tail -1 | sed 's/^ *model: //'); \
 	test "$$status" = 0 || failed=1; \
-	summary="$$summary [model: $${result:-no result}]"; \
-	for run in bound3_four_state bound3_verilator miss_seed38; do \
+	echo "bound: model $${result:-no result}"; \
+	for run in $(BOUND_RUNS); do \
 	  log=$(BOUND_DIR)/$$run.log; \
-	  figure=$$(grep -E '^FIGURE (bound3_fetches_max|setfill_request_fetches_max) ' $$log 2>/dev/null | tail -1 | cut -d' ' -f2-); \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log 2>/dev/null | sort -u); \
-	  test "$$verdict" = "BENCH PASS" || failed=1; \
-	  summary="$$summary [$$run: $${figure:-no figure}, $${verdict:-no verdict}]"; \
+	  figure=$$(grep -E '^FIGURE (bound3_fetches_max|held4_fill_cycles_max|setfill_request_fetches_max) ' $$log 2>/dev/null \
+	    | tail -1 | cut -d' ' -f2-); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log 2>/dev/null | sort -u | paste -sd ' '); \
+	  test "$$verdict" = "BENCH PASS" && test -n "$$figure" || failed=1; \
+	  echo "bound: $$run $${figure:-no figure}, $${verdict:-no verdict}"; \
 	done; \
-	if [ $$failed = 0 ]; then echo "BOUND PASS$$summary"; else echo "BOUND FAIL$$summary"; fi; \
+	if [ $$failed = 0 ]; then echo "BOUND PASS"; else echo "BOUND FAIL"; fi; \
 	test $$failed = 0

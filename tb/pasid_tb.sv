@@ -421,6 +421,20 @@ module pasid_tb;
     u_host.clear_counts();
   endtask
 
+  // CONTROL.flush, and the walk to its end
+  task automatic flush_table();
+    logic [31:0] status;
+    int          tries;
+    u_csr.write(R_CONTROL, 32'h3);
+    tries = 0;
+    do begin
+      u_csr.read(R_STATUS, status);
+      tries++;
+    end while (status[1] && tries < 100);
+    if (status[1])
+      fail("STATUS flush busy still set long after a flush");
+  endtask
+
   task automatic expect_at_least(logic [11:0] addr, int value, string name);
     logic [31:0] data;
     read_reg(addr, data);
@@ -630,6 +644,11 @@ module pasid_tb;
 
     // more handles of one set fetched at once than the set has ways
     setfill_rounds();
+
+    // flagged misses of a handle in flight or held
+    flagged_parts();
+    check_emitted();
+    check_errors();
   endtask
 
   // --------------------------------------------------------------------------
@@ -932,31 +951,48 @@ module pasid_tb;
     wait_cycles(400);
     if (u_host.fetches_of[faulting] != 2)
       fail($sformatf("evicted context fetched %0d times, expected 2", u_host.fetches_of[faulting]));
+
+    // The head of queue 4, woken by that fill, waits on the fault of its
+    // PASID (rule 9) and keeps the hold of its way (Specification, 7.1), so
+    // six more contexts of the set leave the context in place and queue 5
+    // hits it.
     for (int i = 0; i < 6; i++)
       send(1 + i % 3, stim.add_context_in(set, stim.new_pasid(), 1'b1), 1'b0);
     wait_sent(4000);
     wait_cycles(400);
-    u_host.hold_handle[faulting] = 1'b1;
     send(5, faulting, 1'b0);
     send(5, any_warm(), 1'b0);
     wait_sent(4000);
     wait_cycles(200);
+    if (u_host.fetches_of[faulting] != 2 || model.queue_depth(4) != 1 || model.queue_depth(5) != 2)
+      fail($sformatf("context held through a wait on its fault was evicted (%0d fetches, queues 4 and 5 hold %0d and %0d)",
+                     u_host.fetches_of[faulting], model.queue_depth(4), model.queue_depth(5)));
+
+    // a flush empties the held way, so queue 6 misses and its fetch is in
+    // flight at the response
+    flush_table();
+    u_host.hold_handle[faulting] = 1'b1;
+    send(6, faulting, 1'b0);
+    send(6, any_warm(), 1'b0);
+    wait_sent(4000);
+    wait_cycles(200);
     if (u_host.fetches_of[faulting] != 3)
-      fail("no fetch of the evicted context in flight at its page response");
+      fail("no fetch of the context in flight at its page response");
     u_host.hold_older[faulting] = core_cycle;
     u_host.hold_handle.delete(faulting);
 
-    // the response wakes queues 0 and 4, which fetch again past the stale fetch
+    // the response wakes queues 0, 4 and 5, which fetch again past the stale fetch
     u_page.hold_pasid.delete(pasid);
     while (u_page.waiting() > 0)
       wait_cycles(8);
     wait_cycles(300);
-    if (u_host.fetches_of[faulting] != 4 || model.queue_depth(0) != 0 || model.queue_depth(4) != 0)
+    if (u_host.fetches_of[faulting] != 4 || model.queue_depth(0) != 0 || model.queue_depth(4) != 0 ||
+        model.queue_depth(5) != 0)
       fail($sformatf("waiters of the response still wait behind the stale fetch (%0d fetches)",
                      u_host.fetches_of[faulting]));
     u_host.hold_older.delete(faulting);
     wait_cycles(300);
-    send(6, faulting, 1'b0);
+    send(7, faulting, 1'b0);
     drain(20000);
     if (u_page.requests_seen != seen + 1)
       fail($sformatf("%0d page requests for the evicted context, expected one", u_page.requests_seen - seen));
@@ -1013,6 +1049,7 @@ module pasid_tb;
     drain(20000);
 
     f2_parts();
+    held_parts();
 
     expect_reg(R_FAULTS, 32'(u_page.requests_seen));
     expect_reg(R_RSP_DROPPED, 32'(u_page.forced_accepted));
@@ -2386,15 +2423,16 @@ module pasid_tb;
   // Bound of one fetch with a third queue, outside the sign-off runs
   // ==========================================================================
 
-  // Specification 7.1 and 15. The head of queue 0 misses, and its fill wakes
-  // it while queue 1 waits on a page request for another context of the same
-  // PASID, so its lookup hits and waits on that fault (rule 9). Queue 2 then
-  // fetches further contexts of the head's set, one after another, and the
-  // page response is held until they have come out. No other queue uses the
-  // head's handle and no event of 7.1 touches it (hif reset, response of the
-  // handle, flush, uncorrectable word), so every fetch of the handle from the
-  // head's intake to its header is one that the head waits on, and the bound
-  // allows one. Part n has queue 2 fetch n contexts of the set, 0 to 6.
+  // Specification 7.1. The head of queue 0 misses, and its fill wakes it
+  // while queue 1 waits on a page request for another context of the same
+  // PASID, so its lookup hits and waits on that fault (rule 9) and keeps the
+  // hold of its way. Queue 2 then fetches further contexts of the head's
+  // set, one after another, and the page response is held until they have
+  // come out. No other queue uses the head's handle and no event of 7.1
+  // touches it (hif reset, response of the handle, flush, uncorrectable
+  // word), so every fetch of the handle from the head's intake to its header
+  // is one that the head waits on, and the bound allows one. Part n has
+  // queue 2 fetch n contexts of the set, 0 to 6.
   localparam int BOUND3_FETCH_BOUND = 1;
   localparam int BOUND3_FILLS       = 6;
   localparam int BOUND3_SETTLE      = 300;
@@ -2576,6 +2614,383 @@ module pasid_tb;
   endtask
 
   // ==========================================================================
+  // Fills of a set held through fault waits
+  // ==========================================================================
+
+  // Specification 7.1. Queues 8 to 11 each raise a page request for a
+  // context of a PASID of their own, and the responses are held. The heads
+  // of queues 12 to 15 then miss on four handles of one empty set, one of
+  // each PASID, and the fills wake them. Each head hits, waits on the fault
+  // of its PASID (rule 9) and keeps the hold of its way, so every way of the
+  // set is held. Queue 16 then misses on a fifth handle of the set, whose
+  // fill finds the set held and goes back to its fetch entry, and queue 17
+  // on a context of another set, whose fill must go ahead of it. Queue 16
+  // waits as long as the responses are held, and hits of that other context
+  // from queues 18 to 21 flow at one a cycle meanwhile. The response of queue 8 then
+  // wakes the head of queue 12, whose hold ends when it leaves, and the fifth
+  // handle's fill must take that way. After the other responses every head
+  // leaves, and each handle of the set is fetched once. In the first part
+  // the four heads are woken one at a time, in the second their fills come
+  // back together.
+  localparam int  HELD_SETTLE   = 300;
+  localparam int  HELD_LIMIT    = 4000;
+  localparam int  HELD_HITS     = 256;
+  localparam real HELD_HIT_RATE = 95.0;
+
+  int  held_parts_run       = 0;
+  int  held_fill_cycles_max = 0;
+  real held_hit_rate_min    = 100.0;
+
+  task automatic held_wait_fetch(logic [31:0] handle);
+    int waited;
+    waited = 0;
+    while (!u_host.fetches_of.exists(handle) && waited < HELD_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!u_host.fetches_of.exists(handle))
+      fail($sformatf("held set part %0d: no fetch of handle %08h", held_parts_run, handle));
+  endtask
+
+  task automatic held_wait_out(int queue, output bit out);
+    int waited;
+    waited = 0;
+    while ((u_intake.waiting() > 0 || model.queue_depth(queue) > 0) && waited < HELD_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    out = model.queue_depth(queue) == 0;
+  endtask
+
+  task automatic held_part(bit together, int extra, int entry);
+    logic [31:0] blocker  [$];
+    logic [31:0] held     [WAYS];
+    logic [31:0] faulting [WAYS];
+    logic [19:0] pasid    [WAYS];
+    logic [19:0] failing  [$];
+    logic [31:0] fifth;
+    logic [31:0] elsewhere;
+    logic [31:0] status;
+    int          set;
+    int          seen;
+    int          sent;
+    int          waiting;
+    int          fill_cycles;
+    bit          out;
+    int          gap;
+    real         rate;
+    string       counts;
+
+    do
+      set = int'(random_below(256));
+    while (stim.set_fill[set] != 0);
+    for (int i = 0; i < WAYS; i++) begin
+      int other_set;
+      do
+        other_set = int'(random_below(256));
+      while (other_set == set || stim.set_fill[other_set] >= WAYS);
+      pasid[i]    = stim.new_pasid();
+      held[i]     = stim.add_context_in(set, pasid[i], 1'b1);
+      faulting[i] = stim.add_context_in(other_set, pasid[i], 1'b0);
+    end
+    fifth     = stim.add_context_in(set, stim.new_pasid(), 1'b1);
+    elsewhere = stim.add_context(1'b1);
+
+    // four faults pending, the first failing in the parts with failing responses
+    seen = u_page.requests_seen;
+    if (extra > 0)
+      u_page.next_code[pasid[0]] = 1;
+    for (int i = 0; i < WAYS; i++) begin
+      u_page.hold_pasid[pasid[i]] = 1'b1;
+      send(8 + i, faulting[i], 1'b0);
+    end
+    wait_page_requests(seen + WAYS, HELD_LIMIT);
+
+    // Fetch entries are taken lowest first. Blocking fetches of queues 27
+    // to 30, their completions held, keep entries so that the fifth handle's
+    // fetch takes entry `entry`: ahead of the four holders' fetches when it
+    // is 4 or more, else four of them and then all but the lowest `entry`
+    // let go once the holders have theirs.
+    for (int i = 0; i < (entry < WAYS ? WAYS : entry - WAYS); i++) begin
+      blocker.push_back(stim.add_context(1'b1));
+      u_host.hold_handle[blocker[i]] = 1'b1;
+      send(27 + i, blocker[i], 1'b0);
+      held_wait_fetch(blocker[i]);
+    end
+
+    // four heads woken on the set, each waiting on its PASID's fault
+    for (int i = 0; i < WAYS; i++) begin
+      if (together)
+        u_host.hold_handle[held[i]] = 1'b1;
+      send(12 + i, held[i], 1'b0);
+      held_wait_fetch(held[i]);
+      if (!together)
+        wait_cycles(HELD_SETTLE);
+    end
+    if (together) begin
+      wait_cycles(100);
+      for (int i = 0; i < WAYS; i++)
+        u_host.hold_handle.delete(held[i]);
+      wait_cycles(HELD_SETTLE);
+    end
+    read_reg(R_STATUS, status);
+    waiting = 0;
+    for (int i = 0; i < WAYS; i++)
+      if (model.queue_depth(12 + i) == 1 && u_host.fetches_of.exists(held[i]) && u_host.fetches_of[held[i]] == 1)
+        waiting++;
+    if (waiting != WAYS || status[17:12] != WAYS)
+      fail($sformatf("held set part %0d: %0d of the four heads wait, %0d faults pending", held_parts_run, waiting,
+                     status[17:12]));
+
+    if (entry < WAYS) begin
+      for (int i = entry; i < WAYS; i++)
+        u_host.hold_handle.delete(blocker[i]);
+      for (int i = entry; i < WAYS; i++)
+        held_wait_out(27 + i, out);
+    end
+
+    // the fifth handle's fill waits, another set's fill goes ahead of it
+    send(16, fifth, 1'b0);
+    held_wait_fetch(fifth);
+    foreach (blocker[i])
+      u_host.hold_handle.delete(blocker[i]);
+    foreach (blocker[i])
+      held_wait_out(27 + i, out);
+    wait_cycles(HELD_SETTLE);
+    send(17, elsewhere, 1'b0);
+    held_wait_out(17, out);
+    if (!out)
+      fail($sformatf("held set part %0d: a fill of another set waits behind the fill of held set %0d",
+                     held_parts_run, set));
+    wait_cycles(HELD_SETTLE);
+    if (model.queue_depth(16) != 1 || u_host.fetches_of[fifth] != 1)
+      fail($sformatf("held set part %0d: the fifth handle's request left or fetched again (%0d fetches) while every way of set %0d was held",
+                     held_parts_run, u_host.fetches_of[fifth], set));
+
+    // The waiting fill is offered again only after a way may have freed, so
+    // hits of other sets flow at one a cycle meanwhile.
+    gap = u_intake.gap_percent;
+    u_intake.gap_percent = 0;
+    u_host.measured      = 0;
+    u_host.measuring     = 1'b1;
+    for (int i = 0; i < HELD_HITS; i++)
+      send(18 + i % 4, elsewhere, 1'b0);
+    for (int q = 18; q < 22; q++)
+      held_wait_out(q, out);
+    u_host.measuring     = 1'b0;
+    u_intake.gap_percent = gap;
+    rate = 100.0 * real'(u_host.measured) / real'(u_host.measure_last - u_host.measure_first + 2);
+    if (u_host.measured != HELD_HITS || rate < HELD_HIT_RATE)
+      fail($sformatf("held set part %0d: %0d hits of another set at %0.1f%% of the core cycles while the fill of set %0d waited",
+                     held_parts_run, u_host.measured, rate, set));
+    if (rate < held_hit_rate_min)
+      held_hit_rate_min = rate;
+
+    // Failing page requests of other queues, whose responses follow the
+    // first one and go ahead of the waiting fill. Each delays the fill's
+    // next offer by four cycles, so that with four or five of them the hold
+    // of queue 12 ends before the fill is taken again, and the last of them
+    // decides while it is in the lookup. The first response fails too, so
+    // that every head it wakes ends with cause PAGE and no later fill or
+    // hold frees a way. The fill must still be offered again once it has
+    // gone back.
+    seen = u_page.requests_seen;
+    for (int i = 0; i < extra; i++) begin
+      failing.push_back(stim.new_pasid());
+      u_page.hold_pasid[failing[i]] = 1'b1;
+      u_page.next_code[failing[i]]  = 1;
+      send(22 + i, stim.add_context_in(-1, failing[i], 1'b0), 1'b0);
+    end
+    wait_page_requests(seen + extra, HELD_LIMIT);
+    wait_cycles(HELD_SETTLE);
+
+    // one response frees a way, the failing ones right behind it
+    sent = u_page.responses_sent;
+    u_page.hold_pasid.delete(pasid[0]);
+    while (u_page.responses_sent == sent)
+      wait_cycles(1);
+    foreach (failing[i])
+      u_page.hold_pasid.delete(failing[i]);
+    held_wait_out(16, out);
+    if (!out) begin
+      fail($sformatf("held set part %0d: the fill of the fifth handle stopped, its request waits %0d cycles after a response",
+                     held_parts_run, HELD_LIMIT));
+      fill_cycles = -1;
+    end else begin
+      fill_cycles = int'(core_cycle - u_page.response_cycle);
+      if (fill_cycles > held_fill_cycles_max)
+        held_fill_cycles_max = fill_cycles;
+    end
+
+    // the other responses, then every head out
+    for (int i = 1; i < WAYS; i++)
+      u_page.hold_pasid.delete(pasid[i]);
+    drain(20000);
+    counts = "";
+    for (int i = 0; i < WAYS; i++) begin
+      int fetches;
+      fetches = u_host.fetches_of.exists(held[i]) ? u_host.fetches_of[held[i]] : 0;
+      counts  = {counts, $sformatf(" %0d", fetches)};
+      if (fetches != 1)
+        fail($sformatf("held set part %0d: handle %08h of queue %0d fetched %0d times", held_parts_run, held[i], 12 + i,
+                       fetches));
+    end
+    if (u_host.fetches_of[fifth] != 1)
+      fail($sformatf("held set part %0d: the fifth handle fetched %0d times", held_parts_run, u_host.fetches_of[fifth]));
+    $display("MEASURE held set part %0d %0s, %0d failing responses, fifth fetch in entry %0d, set %0d fifth request out %0d cycles after the response, fetches of the four handles%0s",
+             held_parts_run, together ? "together" : "one at a time", extra, entry, set, fill_cycles, counts);
+    held_parts_run++;
+  endtask
+
+  task automatic held_parts();
+    held_part(1'b0, 0, WAYS);
+    held_part(1'b1, 0, WAYS);
+    for (int entry = 0; entry < FETCHES; entry++)
+      held_part(1'b0, 4, entry);
+  endtask
+
+  task automatic test_held4();
+    u_host.delay_min = 2;
+    u_host.delay_max = 12;
+    u_page.delay_min = 20;
+    u_page.delay_max = 80;
+    power_on();
+    setup(1'b1, 8);
+    held_parts();
+    $display("FIGURE held4_fill_cycles_max %0d", held_fill_cycles_max);
+    $display("FIGURE held4_hit_rate_min_pct %0.1f", held_hit_rate_min);
+    check_emitted();
+    check_errors();
+  endtask
+
+  // ==========================================================================
+  // Flagged misses that join a fetch or a hold
+  // ==========================================================================
+
+  // Specification 7.1 and 4.2, rule 4. In each part the head of queue 22
+  // misses on a handle of an empty set, and queue 31 sends a request of the
+  // same handle at a swept offset around two fills of that set: one of
+  // another handle, waited on by queue 21, and two hif_clk cycles later the
+  // handle's own. At some offsets the lookup of queue 31 misses and is
+  // flagged by one of these table writes, so it must join the fetch in
+  // flight or the hold of the filled way. Queues 23 to 30 wait on a fetch in
+  // another set that completes right after, each with eight hits behind, so
+  // that the replay engine reaches queue 31 only after queue 22 has left and
+  // five more fills of the set have taken every way that is not held.
+  // Whatever the offset, the request of queue 31 must then find its
+  // context, and the handle is fetched exactly once.
+  localparam int FLAGGED_OFFSETS = 16;
+  localparam int FLAGGED_CHURN   = 5;
+  localparam int FLAGGED_LIMIT   = 4000;
+
+  int flagged_fetches_max = 0;
+  int flagged_parts_over  = 0;
+
+  task automatic flagged_part(int offset);
+    logic [31:0] handle;
+    logic [31:0] first;
+    logic [31:0] other;
+    logic [31:0] churn [FLAGGED_CHURN];
+    logic [31:0] all [$];
+    longint      start;
+    int          set;
+    int          other_set;
+    int          waited;
+    int          fetches;
+
+    do
+      set = int'(random_below(256));
+    while (stim.set_fill[set] != 0);
+    do
+      other_set = int'(random_below(256));
+    while (other_set == set || stim.set_fill[other_set] != 0);
+    handle = stim.add_context_in(set, stim.new_pasid(), 1'b1);
+    first  = stim.add_context_in(set, stim.new_pasid(), 1'b1);
+    other  = stim.add_context_in(other_set, stim.new_pasid(), 1'b1);
+    all    = {handle, first, other};
+    for (int k = 0; k < FLAGGED_CHURN; k++) begin
+      churn[k] = stim.add_context_in(set, stim.new_pasid(), 1'b1);
+      all.push_back(churn[k]);
+    end
+
+    // every miss in flight, completions held
+    foreach (all[i])
+      u_host.hold_handle[all[i]] = 1'b1;
+    send(22, handle, 1'b0);
+    send(21, first, 1'b0);
+    for (int q = 23; q <= 30; q++) begin
+      send(q, other, 1'b0);
+      for (int k = 0; k < 8; k++)
+        send(q, any_warm(), 1'b0);
+    end
+    for (int k = 0; k < FLAGGED_CHURN; k++)
+      send(16 + k, churn[k], 1'b0);
+    wait_sent(4000);
+    waited = 0;
+    while (u_host.outstanding() < all.size() && waited < FLAGGED_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_host.outstanding() != all.size())
+      fail($sformatf("flagged offset %0d: %0d fetches in flight, expected %0d", offset, u_host.outstanding(), all.size()));
+    wait_cycles(50);
+
+    // completions two hif_clk cycles apart, queue 31 at the offset
+    @(posedge hif_clk);
+    @(negedge core_clk);
+    start = u_host.hif_cycle;
+    u_host.release_at[first]  = start + 1;
+    u_host.release_at[handle] = start + 3;
+    u_host.release_at[other]  = start + 5;
+    for (int k = 0; k < FLAGGED_CHURN; k++)
+      u_host.release_at[churn[k]] = start + 15 + 2 * k;
+    repeat (offset)
+      @(negedge core_clk);
+    send(31, handle, 1'b0);
+
+    waited = 0;
+    while ((u_intake.waiting() > 0 || model.queue_depth(31) > 0) && waited < FLAGGED_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    drain(20000);
+    foreach (all[i]) begin
+      u_host.hold_handle.delete(all[i]);
+      u_host.release_at.delete(all[i]);
+    end
+    fetches = u_host.fetches_of.exists(handle) ? u_host.fetches_of[handle] : 0;
+    $display("MEASURE flagged offset %0d set %0d fetches of the handle %0d", offset, set, fetches);
+    if (fetches > flagged_fetches_max)
+      flagged_fetches_max = fetches;
+    if (fetches != 1) begin
+      flagged_parts_over++;
+      fail($sformatf("flagged offset %0d: handle %08h fetched %0d times, the request of queue 31 lost its context",
+                     offset, handle, fetches));
+    end
+  endtask
+
+  // Queue 0 replays last, so that the replay engine turns from queue 1
+  // upwards and reaches queue 31 last.
+  task automatic flagged_parts();
+    send(0, stim.add_context(1'b1), 1'b0);
+    drain(4000);
+    for (int offset = 0; offset < FLAGGED_OFFSETS; offset++)
+      flagged_part(offset);
+  endtask
+
+  task automatic test_flagged();
+    u_host.delay_min = 2;
+    u_host.delay_max = 12;
+    power_on();
+    setup(1'b1, 8);
+    warm_up(32);
+    flagged_parts();
+    $display("FIGURE flagged_fetches_max %0d", flagged_fetches_max);
+    check_emitted();
+    check_errors();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2606,6 +3021,8 @@ module pasid_tb;
       "ecc":        test_ecc();
       "csr":        test_csr();
       "bound3":     test_bound3();
+      "held4":      test_held4();
+      "flagged":    test_flagged();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 
