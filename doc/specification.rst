@@ -137,7 +137,13 @@ other fills and page responses, so that such holds never stop a fill for
 good, and lets a flagged lookup join a fetch or a hold of its handle. It adds registers, so release 2.0 is synthesized again and
 laid out afresh on the outline and pins of release 1.2, which chip
 integration holds. Placement, macro placement, clock trees and routing are
-new. The RTL was frozen again before the layout work.
+new. The RTL was frozen again before the layout work, at commit
+``906249a``. Synthesis at the slow corner gives it 55,929 cells, 14,292 of
+them registers, against 55,156 and 14,162 for the RTL of release 1.2 in the
+same synthesis (runs synth-r12 and pnr-9): the change costs 773 cells, 130
+of them registers. Against the counts at 32 queues in 1.4 (55,910 cells and
+13,962 registers, the first synthesis, before the findings' changes) the
+block is 19 cells and 330 registers larger.
 
 2 Hit Pipeline
 ==============
@@ -1328,7 +1334,7 @@ The weaknesses below are known and not removed by the design.
   (``test=miss`` counted three fetches against two at bench seeds 38 and 40
   in Verilator and 7 in the four-state simulator at 1ns/10ps). The hold
   index of each queue, kept apart from the wait reason, and the join of a
-  flagged lookup (7.1) remove both. ``make bound`` runs these cases and the
+  flagged lookup (7.1) remove both (commits ``919dbd0`` and ``906249a``). ``make bound`` runs these cases and the
   pipeline model at three queues.
 - A fill that finds its set held goes back to its fetch entry and is offered
   again (7.1), so while heads that wait on faults hold all four ways of a

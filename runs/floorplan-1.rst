@@ -206,3 +206,38 @@ the detailed router (GRT-9010), which routed without a violation. The
 count changes from one netlist to the next as much as from one seed to the
 next: fp-5 at seed 1 gave one track on the netlist of the trials. Nothing
 further was tried.
+
+Layer adjustment trials (runs gr-1 to gr-3)
+===========================================
+
+Three global routes were then tried on the tree-stage database of the
+layout that pnr-9 gives (rebuilt at commit ``e106117``, the same RTL, with
+the same figures), each with the flow's settings and one change to the
+reserve of M6, the only horizontal layer over the SRAMs. Each ran in a
+session of three threads beside the flow, with the functional constraints
+and propagated clocks, and stopped after global routing and the estimate of
+its slack. The flow was not changed.
+
+==========  ==========================================  =================  ==============================  ==========
+Run         Change to the global route of the flow      Overflow (tracks)  Tightest gcell                  Setup (GR)
+==========  ==========================================  =================  ==============================  ==========
+pnr-9       none: 25% off M2 to M7                      11 on 11 edges     96% (147.1, 17.1 um)            +30.9 ps
+gr-1        M6 15% off                                  5 on 5 edges       99% (147.1, 17.1 um)            +28.1 ps
+gr-2        M6 15% off, and nothing off M6 over the     601 on 301 edges   95% (145.9, 18.2 um)            +28.9 ps
+            SRAMs (region adjustment)
+gr-3        M6 nothing off                              5 on 5 edges       115% (88.9, 77.5 um), 0.1% of   +30.3 ps
+                                                                           the die above 100%
+==========  ==========================================  =================  ==============================  ==========
+
+A smaller reserve on M6 halves the overflow but leaves the edges of the
+strap row over ways 1 and 2 (capacity 2, usage 3, the same three nets: two
+park read bits and one data word bit of way 1, whose register sits west of
+the SRAM of way 1 and whose decision gate east of way 2), and one edge of
+the strip at x = 143 um. With no reserve at all, the router piles wires in
+the column at x = 89 um to 115% of what the detailed router can fill, a
+worse outcome for detailed routing than one track over on five edges. A
+region adjustment over the SRAMs raised the overflow to 601 tracks, which
+shows that the router reads such a region otherwise than as a reserve of
+that layer alone; it was not pursued. None of the three was taken into the
+flow: the overflow of pnr-9 stays listed, with its cause, the crossing of
+the data SRAMs of ways 1 and 2 by read words whose logic sits on both sides.
