@@ -39,7 +39,7 @@ moves all of these paths at once. A ``hif_clk`` edge that arrives later than
 its ``core_clk`` edge takes slack from hold on the core-to-hif paths and from
 setup on the hif-to-core paths, and an earlier one takes it from the other
 two checks. The table below gives the worst slack of each check in the
-layout of release 1.1 and the skew that the block tolerates in each
+layout of release 2.0 and the skew that the block tolerates in each
 direction, in ps. The slacks already include the block's clock uncertainty
 and derates, so the skew is allowed on top of them.
 
@@ -47,29 +47,26 @@ and derates, so the skew is allowed on top of them.
 Corner  Core to hif  Core to hif  Hif to core  Hif to core  ``hif_clk``       ``hif_clk``
         setup        hold         setup        hold         later, at most    earlier, at most
 ======  ===========  ===========  ===========  ===========  ================  ================
-SS      317.6        49.6         21.0         95.2         21.0              95.2
-TT      482.7        33.7         288.5        53.3         33.7              53.3
-FF      572.9        24.7         434.0        27.8         24.7              27.8
+SS      805.2        81.0         72.2         121.7        72.2              121.7
+TT      832.3        54.1         310.6        71.8         54.1              71.8
+FF      847.1        39.5         443.0        43.7         39.5              43.7
 ======  ===========  ===========  ===========  ===========  ================  ================
 
 At all three corners together, the ``hif_clk`` edge at its pin must
-therefore lie between 27.8 ps before and 21.0 ps after the ``core_clk`` edge
-at its pin. The port budgets of section 4 count from each port's own clock
-and do not change with this skew. The figures come from timer sessions on
-the routed layout of run park-1, the layout of release 1.1, with its sign-off
-parasitics, one corner per session, by the method recorded in
-runs/holddiag-1.rst. Wherever that run's sign-off slack report gives the same
-path, the hold slack is equal.
+therefore lie between 43.7 ps before and 39.5 ps after the ``core_clk`` edge
+at its pin. The binding paths end at the host header register
+(``host_hdr[223]``, core to hif hold) and at a data register of the miss
+handler's fetch entries (``u_miss.data[0][25]``, hif to core hold). The port budgets of
+section 4 count from each port's own clock and do not change with this
+skew. The figures come from ``scripts/views/crossing_slack.tcl``, one timer
+session per corner on the routed netlist of run release-8 and the SPEF of
+its hand-off views, with the functional constraints and propagated clocks
+(run skew-1).
 
-The ECO of release 1.2 loads the reset status of the hif domain with new
-logic, which takes 9.1 ps from the hif-to-core setup at SS: sign-off gives
-+11.9 ps on that path (run record-6), so at SS the ``hif_clk`` edge may lie
-at most 11.9 ps after the ``core_clk`` edge. The other limits moved by less
-than 0.5 ps between the two layouts in one timer session per corner on each
-(a session that reads 2 to 5 ps below sign-off on both); the hif-to-core
-hold at FF, the other binding limit, fell by 0.4 ps. With release 1.2 the
-``hif_clk`` edge must therefore lie between 27.4 ps before and 11.9 ps after
-the ``core_clk`` edge.
+Release 1.2 allowed 27.4 ps before and 11.9 ps after, and release 1.1
+27.8 ps before and 21.0 ps after, on the layout of release 1.1. The new
+layout has other clock trees, so a top that was balanced for release 1.2
+must be checked again against this window.
 
 2 Resets
 ========
@@ -191,8 +188,12 @@ arrival, the minimum input delay at ``scan_in`` may fall to -2.2 ps at SS,
 ps with the assumed ``BUFx2`` driver), and the maximum may rise to 9.68 ns
 at every corner. At ``scan_out`` the minimum output delay may fall to
 -139.0, -90.5 and -63.7 ps and the maximum may rise to 9.56, 9.68 and 9.76
-ns. The constraints give 0 and 3 ns at both. The figures come from the same
-timer sessions as those of section 1.1.
+ns. The constraints give 0 and 3 ns at both. The figures come from timer
+sessions on the layout of release 1.1 (run park-1), by the method of
+runs/holddiag-1.rst, and were not measured again on the layout of release
+2.0, whose scan trees are new. For release 2.0 the shift-mode Liberty
+models at SS and FF (section 10) give the timing of these ports, and
+``check-liberty`` compares their arcs with the routed block.
 
 5 Exceptions at the Ports
 =========================
@@ -225,9 +226,9 @@ Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every
 output to drive 2 fF. The top must buffer an output next to the pin where
 its load exceeds 2 fF. A stronger driver on an input only helps setup. Hold
 at the ``scan_in`` pins in shift mode is thin (+10.6 ps at SS with the assumed
-driver, +2.2 ps with an ideal edge, on the layout of run park-1),
-so the top's scan-input path must not arrive earlier than a ``BUFx2`` driver
-would.
+driver, +2.2 ps with an ideal edge, on the layout of run park-1, not
+measured again on the layout of release 2.0), so the top's scan-input path
+must not arrive earlier than a ``BUFx2`` driver would.
 
 7 Routing Over the Block
 ========================
