@@ -5,6 +5,12 @@
 include = "signoff/pasid.limits.toml"
 design  = "design.json"
 
+# The timer's audit of the functional constraints at SS runs on one core for
+# about an hour at this size (run release-8), and went past the sixty
+# minutes that the default patience of 3 gives when other runs shared the
+# machine (run record-7). Five gives it 100 minutes.
+patience = 5
+
 # hif_clk is divided from the core PLL and rises on every second core_clk
 # edge, so paths between the two are timed as synchronous.
 related_clocks = [["core_clk", "hif_clk"]]
