@@ -2,10 +2,139 @@
 PASID Request Generator: Release Notes
 =========================================
 
-A Version 1.2
+A Version 2.0
 =============
 
 A.1 Release
+-----------
+
+Version 2.0 of the ``pasid`` block restores the bound of one fetch per
+request (*Specification*, 7.1), which version 1.2 listed as broken in two
+cases. The change adds registers and reaches several units, more than a
+functional ECO can carry, so the block is synthesized again and laid out
+afresh on the outline and pins of version 1.2, whose abstract chip
+integration holds. The README names the release commit, the runs that
+built and signed it off from a clean checkout, and their figures.
+
+A.2 Functional Change
+---------------------
+
+- A head that a fill woke keeps the hold of its way while it waits on a
+  fault of another context of its PASID (rule 9 of 4.2) or for a free fault
+  entry (``FAULT_FULL``). Each queue keeps the index of the fetch entry that
+  it holds apart from its wait reason, so a third queue's fills no longer
+  evict the context (*Specification*, 7.1).
+- A fill that finds every way of its set valid and held no longer retries
+  ahead of every other operation. It goes back to its fetch entry, which
+  waits for an event that can free a way (a holder leaves or its hold ends,
+  a page response decides, a flush walk ends), and is then offered again
+  behind new fills and page responses (*Specification*, 2.3 and 7.1).
+  Holds through fault waits therefore never stop a fill for good.
+- A lookup that a table write flagged joins the fetch of its handle that is
+  in flight, or the hold of the way that its fill wrote, instead of
+  fetching again (rule 4 of 4.2, 7.1). A held way whose handle was lost to
+  a response or a flush is marked, so that no flagged lookup joins it.
+
+Outcomes at the ports are those of version 1.2. A request sees at most the
+fetches that the window rule of 7.1 allows, and a fill that waits on a held
+set waits for the page responses of its holders, with its waiters. The
+review by reading of the change is rows B.1 to B.30 of the *Design Review*.
+
+The table gives what changed in the verification.
+
+=============================  ==============================================  ==============================================
+Item                           Version 1.2                                     Version 2.0
+=============================  ==============================================  ==============================================
+Pipeline model, three queues   Fails in cycle 44 (a request waits on a second  Passes (1,136,185 states in 140 s); bad inputs
+                               fetch)                                          that redo a fill of a held set ahead of all,
+                                                                               or forget a way freed while a deferred fill
+                                                                               is in flight, fail on liveness
+``bound3``                     2 fetches against 1                             1 at seeds 1 to 5, both simulators
+``test=miss``, seeds 38 and    3 fetches against 2                             1 at most
+40 in Verilator, 7 in the
+four-state simulator at
+1ns/10ps
+Sign-off run ``test=fault``    F2 parts                                        Also a context held through a fault wait and
+                                                                               ten parts of a set held through fault waits
+Sign-off run ``test=miss``     Set-fill rounds                                 Also 16 parts of flagged misses that must join
+                                                                               a fetch or a hold
+Sign-off faults                9                                               11: the change taken out, and the held-set
+                                                                               fill redone ahead of all
+``make bound``                 Fails, listed as pending                        Passes; runs in ``make signoff`` and
+                                                                               ``make ci``
+=============================  ==============================================  ==============================================
+
+A.3 What Changed for Integration
+--------------------------------
+
+- Unchanged: the pins, their layers and positions, their order and the
+  outline (die 227.232 x 153.36 um). Sign-off judges them against an extract
+  of the routed DEF of version 1.2 (``flow/pasid_pins.def``, which names the
+  SHA-256 of that DEF). The LEF abstract is byte for byte that of version
+  1.2, rebuilt from its tag (run lef-1), so the top's abstract stands.
+- New: macro placement, cell placement, clock trees and routing, and with
+  them every timing view (Liberty models, SPEF, stand-alone SDC), the
+  netlists, the GDS and the hold report. A top that timed version 1.2 must
+  take the new views and time again.
+- The window of ``hif_clk`` against ``core_clk`` at the block's pins is now
+  43.7 ps before to 39.5 ps after the ``core_clk`` edge, against 27.4 ps
+  before to 11.9 ps after in version 1.2 (*Integration Notes*, 1.1).
+- The layout holds 192 spare gates with tied inputs in 24 clusters for a
+  metal-only change (*Integration Notes*, 12). The ECO stage of version 1.2
+  stays in the flow for a functional change on this layout.
+- No cell stands between the two stages of any synchronizer, and every hold
+  buffer is named by its class.
+
+The figures below are sign-off's, on the layout that every run of the
+release rebuilds (runs/release20.rst).
+
+=====================  ==============================================
+Figure                 Value
+=====================  ==============================================
+Setup, worst           +28.1 ps (SS, ``func``), +11.9 ps in version 1.2
+Hold, worst            +4.7 ps (FF, ``shift``), +7.9 ps in version 1.2
+Placed setup slack     -38.3 ps (SS, ``func``; version 1.1: -62.6 ps)
+Global-route overflow  11 tracks before repair, 8 after (version 1.1: 25)
+``core_clk`` skew      28.3 ps at SS, insertion 300.9 to 329.2 ps
+Hold buffers           8,144, 6.19% of the cell area, each named by class
+Standard-cell area     10,692.0 um2, 1.4% below version 1.2
+SLVT share             0.20% of instances
+IR drop                1.70% (10.7 mV)
+=====================  ==============================================
+
+A.4 Known Weaknesses
+--------------------
+
+*Specification*, section 15, and the README list them. New or changed in
+this version:
+
+- Global routing still ends with overflow: 11 tracks on 11 gcell edges
+  before repair and 8 after, each with free tracks, routed without a
+  violation. Most lie in an M6 strap row over the data SRAMs of ways 1 and
+  2.
+- Coverage (99.27% of lines, 98.46% of branches) and the control mutants
+  caught (16 of 20) are below version 1.2's figures. The lines that no run
+  reaches include a flush in the cycle in which a fill goes back and the
+  wait for a free fault entry, and both new control survivors are
+  equivalent.
+- Review rows B.26 and B.27 have no testbench case, an uncorrectable tag
+  does not set the lost mark of B.27, and the pipeline model leaves out the
+  flush and the lost mark.
+- The scan port figures of the *Integration Notes* (4.1, 6) are those of
+  version 1.1's layout; the shift Liberty models give this layout's.
+- The surplus hold buffers of the shift-mode output constraints stay, for
+  the next version.
+
+No longer listed: the broken bound (fixed), the repair buffers between
+synchronizer stages (none in this layout), the hold buffers with default
+names (none), and the old logic that the ECO of version 1.2 left in place
+(the layout is new).
+
+
+B Version 1.2
+=============
+
+B.1 Release
 -----------
 
 Version 1.2 of the ``pasid`` block removes finding F2 of the pipeline model
@@ -16,7 +145,7 @@ clock trees of version 1.1 stay as they were. The README names the release
 commit, the runs that built and signed it off from a clean checkout, and
 their figures.
 
-A.2 Functional Change
+B.2 Functional Change
 ---------------------
 
 A fill admitted while a page response of its handle was in cycle 6 or 7
@@ -42,12 +171,12 @@ F2 testbench case              Outside sign-off, two parts of seven in the     N
                                                                                for every seed; a sign-off fault reverts the
                                                                                change
 Bound of one fetch             Reasoning only                                  Broken in two cases, checked by ``make bound``
-                                                                               (section A.4)
+                                                                               (section B.4)
 Woken-head check of the        Heads that had been oldest for 32 cycles        Heads named once every fetch of a round is in
 set-fill rounds                                                                flight, which no flagged lookup confuses
 =============================  ==============================================  ==============================================
 
-A.3 ECO
+B.3 ECO
 -------
 
 The start is the routed layout of version 1.1, rebuilt by ``make`` from the
@@ -70,7 +199,7 @@ Setup, worst           +11.9 ps (SS, ``func``), +21.0 ps before
 Hold, worst            +7.9 ps (FF, ``shift``), as before
 =====================  ==============================================
 
-A.4 Known Weaknesses
+B.4 Known Weaknesses
 --------------------
 
 *Specification*, section 15, and the README list them. New in this version:
@@ -88,10 +217,10 @@ A.4 Known Weaknesses
 - The old logic of the ten changed registers stays in place, and 36 of its
   gates drive nothing.
 
-B Version 1.1
+C Version 1.1
 =============
 
-B.1 Release
+C.1 Release
 -----------
 
 Version 1.1 of the ``pasid`` block keeps the RTL of version 1.0 and its
@@ -102,7 +231,7 @@ model, which now holds a filled way as the RTL does. The README names the
 release commit, the runs that built and signed it off from a clean checkout,
 and their figures.
 
-B.2 Changes from Version 1.0
+C.2 Changes from Version 1.0
 ----------------------------
 
 The changes below were made for the open items of version 1.0. Each names
@@ -147,7 +276,7 @@ Integration notes              No skew tolerance, ``scan_in`` hold from an     T
                                                                                on every SE net while the chains shift
 =============================  ==============================================  ==============================================
 
-B.3 Hand-off Views
+C.3 Hand-off Views
 ------------------
 
 ``make views`` builds the views below into ``build/pasid/views``, with a
@@ -170,7 +299,7 @@ Stand-alone constraints                 ``pasid_func_<corner>.sdc``,
 Hold report                             ``pasid_hold.rpt``
 ======================================  ============================================
 
-B.4 Known Weaknesses
+C.4 Known Weaknesses
 --------------------
 
 The weaknesses below are known in this release. *Specification*, section 15,
@@ -210,7 +339,7 @@ and the testbench notes give the design's own.
   the testbench notes, and the link word's queue field is written but never
   read.
 
-B.5 Pending Items
+C.5 Pending Items
 -----------------
 
 ``signoff/pending`` holds every item of the project's own checks that is
