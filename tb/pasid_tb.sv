@@ -1048,6 +1048,28 @@ module pasid_tb;
     u_page.hold_all = 1'b0;
     drain(20000);
 
+    // Faults of 32 contexts of one set, whose responses are released just
+    // after a flush write. They reach the lookup every fourth cycle, and the
+    // walk writes a set only in the two slots between them, so the walk
+    // writes their set while one of them is in cycle 4 or 5. That response
+    // is redone (Specification, 7.3), and every fault must still end. The
+    // walk meets the stream for sets 40 to 100, so set 70 leaves room.
+    seen = u_page.requests_seen;
+    set  = 70;
+    u_page.hold_all = 1'b1;
+    for (int q = 0; q < QUEUES; q++) begin
+      send(q, stim.add_context_in(set, stim.new_pasid(), 1'b0), 1'b0);
+      send(q, any_warm(), 1'b0);
+    end
+    wait_page_requests(seen + QUEUES, 20000);
+    wait_cycles(600);
+    u_csr.write(R_CONTROL, 32'h3);
+    u_page.hold_all = 1'b0;
+    drain(20000);
+    if (u_page.requests_seen != seen + QUEUES)
+      fail($sformatf("%0d page requests for %0d faults answered during a walk", u_page.requests_seen - seen,
+                     QUEUES));
+
     f2_parts();
     held_parts();
 
@@ -1625,6 +1647,26 @@ module pasid_tb;
     wait_cycles(200);
     if (u_host.credits_held() != 16)
       fail($sformatf("block holds %0d credits at the end, expected 16", u_host.credits_held()));
+
+    // Returns past 63 in hand, which Interface 9 rules out, to check the
+    // saturation that Interface 2.2 gives: 76 returned, 63 headers leave.
+    u_host.auto_return = 1'b0;
+    repeat (30)
+      u_host.script.push_back(2'b11);
+    wait_cycles(120);
+    base = u_host.received;
+    for (int i = 0; i < 70; i++)
+      send(int'(random_below(QUEUES)), any_warm(), 1'b0);
+    expect_headers(base + 63, "saturated count");
+
+    // the block holds none of the 13 left over
+    u_host.granted -= 13;
+    u_host.auto_return = 1'b1;
+    u_host.grant(16);
+    drain(4000);
+    wait_cycles(200);
+    if (u_host.credits_held() != 16)
+      fail($sformatf("block holds %0d credits after the saturation, expected 16", u_host.credits_held()));
     check_emitted();
     check_errors();
   endtask
@@ -1911,8 +1953,62 @@ module pasid_tb;
     u_host.auto_return = 1'b1;
     u_host.grant(4);
     drain(4000);
+    abort_sweep();
+    expect_reg(R_CPL_DROPPED, 32'(u_host.stale_sent));
     check_emitted();
     check_errors();
+  endtask
+
+  // Misses of one handle from queues 1 to 16, one a cycle, decided around
+  // the core cycle in which a hif reset aborts the fetch that they join. The
+  // miss decided in that cycle must look up again (Specification, 5). The
+  // fetch sits in entry 1 and entry 0 is free at the abort, so the fetch
+  // sent after the reset takes another entry than the aborted one.
+  task automatic abort_sweep();
+    logic [31:0] first;
+    logic [31:0] handle;
+    longint      start;
+    int          waited;
+    first  = stim.add_context(1'b1);
+    handle = stim.add_context(1'b1);
+    u_intake.gap_percent = 0;
+    u_host.hold_handle[first]  = 1'b1;
+    u_host.hold_handle[handle] = 1'b1;
+    send(20, first, 1'b0);
+    wait_cycles(40);
+    send(0, handle, 1'b0);
+    waited = 0;
+    while (!u_host.fetches_of.exists(handle) && waited < 2000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    if (!u_host.fetches_of.exists(handle))
+      fail("no fetch of the swept handle before the hif reset");
+    u_host.hold_handle.delete(first);
+    wait_cycles(200);
+
+    // The abort meets the misses of queues 1 to 16 for waits of 2 to 16
+    // cycles here, so 9 leaves room on both sides.
+    start = u_intake.transfers;
+    for (int q = 1; q <= 16; q++)
+      send(q, handle, 1'b0);
+    while (u_intake.transfers == start)
+      @(posedge core_clk);
+    wait_cycles(9);
+
+    // reset 100 ps after a hif_clk edge
+    @(posedge hif_clk);
+    #(100ps);
+    hif_rst_n = 1'b0;
+    wait_cycles(30);
+    @(posedge hif_clk);
+    #(100ps);
+    hif_rst_n = 1'b1;
+    u_host.hold_handle.delete(handle);
+    drain(20000);
+    if (u_host.fetches_of[handle] != 2)
+      fail($sformatf("swept handle fetched %0d times, expected once before and once after the hif reset",
+                     u_host.fetches_of[handle]));
   endtask
 
   // --------------------------------------------------------------------------
