@@ -65,4 +65,20 @@ release-6   cbab6a9     sign-off        +11.9        0         +7.9         45  
 release-7   cbab6a9     release         +11.9        0         +7.9         45           0      10,844       ``release12.rst``
 fp-0..5     f2ec5b1+    global route    see record   n/a       n/a          1 to 59      n/a    n/a          ``floorplan-1.rst``
 pnr-9       906249a     GDS             +30.9 (GR)   0         n/a          8            0      n/a          ``floorplan-1.rst``
+bound-1     6527976+    bound checks    n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
+synth-r12   cbab6a9     synthesis       n/a          n/a       n/a          n/a          n/a    16,541       ``release20.rst``
+gr-1..3     e106117+    global route    see record   n/a       n/a          5 to 601     n/a    n/a          ``floorplan-1.rst``
+release-8   e106117     sign-off        +28.1        0         +4.7         11           0      10,692       ``release20.rst``
+trace-1     cbab6a9     scan trace      n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
+skew-1      e106117     timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
+lef-1       cbab6a9     LEF abstract    n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
+record-7    eb26d91     record (fail)   n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
+record-8    7f9afc4     record          +28.1        0         +4.7         11           0      10,692       ``release20.rst``
+ci-7        cf50cb1     CI              n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
+release-9   d91e409     sign-off        +28.1        0         +4.7         11           0      10,692       ``release20.rst``
+release-10  d91e409     release         +28.1        0         +4.7         11           0      10,692       ``release20.rst``
+views-4     d91e409     views           n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
+cov-1       7883448     coverage        n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
+bench-1     7883448     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
+mut-1       7883448     mutants         n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 ==========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================
