@@ -77,6 +77,7 @@ record-8    7f9afc4     record          +28.1        0         +4.7         11  
 ci-7        cf50cb1     CI              n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 release-9   d91e409     sign-off        +28.1        0         +4.7         11           0      10,692       ``release20.rst``
 release-10  d91e409     release         +28.1        0         +4.7         11           0      10,692       ``release20.rst``
+drc-2, -3   d91e409     DRC draws       n/a          n/a       n/a          n/a          0      n/a          ``release20.rst``
 views-4     d91e409     views           n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 cov-1       7883448     coverage        n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 bench-1     7883448     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``

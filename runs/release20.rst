@@ -172,7 +172,12 @@ the set again and gave the manifest::
 
     manifest: 20 views, commit d91e409bfdefe3ee234424be74c3589ab183394b
 
-@@DRC
+Runs drc-2 and drc-3 drew two further samples of 74 windows from the same
+layout, ``signoff run signoff/pasid.toml --only drc --seed 2`` and
+``--seed 3``, each with a folder of its own. Both passed::
+
+    PASS  drc          3 of 3 items passed, 391 s     (--seed 2)
+    PASS  drc          3 of 3 items passed, 423 s     (--seed 3)
 
 Runs cov-1, bench-1 and mut-1 judged the three bench parts of commit
 ``7883448`` (tb/README.rst, section 2), which came after the release:
@@ -239,4 +244,3 @@ Run skew-1 timed the routed netlist of release-8 with the SPEF of its
 views, one ``sta`` session per corner, by ``scripts/views/crossing_slack.tcl``,
 for the ``hif_clk`` window of the integration notes (1.1).
 
-Not run on this layout: the DRC draws ``--seed 2`` and ``--seed 3``.

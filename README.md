@@ -91,7 +91,7 @@ gr-1 to gr-3 ran have the same routed DEF (SHA-256 `8943a403...`).
 | Scan chains | 16, within 5% | 16 of 892 to 893 flops, shift simulated through every chain with every scan enable high, on the final routed netlist | release-9, d91e409 |
 | Nothing between the stages of a synchronizer, final netlist | none | 0 of 36; the trace fails on release 1.2's routed netlist (11 apart) | release-9, d91e409; trace-1, cbab6a9 |
 | Spare cells | a mix, spread, tied, kept | 192 gates of 8 kinds in 24 clusters, 432 tie cells, no flops | release-9, d91e409 |
-| DRC and LVS | clean | clean (74 of 368 windows drawn) | release-9, d91e409 |
+| DRC and LVS | clean | clean in three draws of 74 of the 368 windows (seeds 1 to 3) | release-9, d91e409; drc-2, drc-3 |
 | Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners, worst setup and hold equal | release-9, d91e409 |
 | Liberty model against the block's port timing | within 2% or 2 ps | pass: `func` at SS, TT, FF and `shift` at SS, FF, worst 0.756 ps | release-9, d91e409 |
 | `hif_clk` window at the pins (integration notes, 1.1) | none | 43.7 ps before to 39.5 ps after `core_clk` | skew-1, e106117 |
@@ -152,8 +152,8 @@ not judged.
 - In `shift`, 666 Liberty arcs have no block figure to compare with in
   `check-liberty`, because their registers sit behind clock gates through
   which the check's timer passes no clock edge.
-- Not judged by sign-off: the DRC deck ran on a sample of the windows of the
-  die (the draws `--seed 2` and `--seed 3` were not run on this layout); 59
+- Not judged by sign-off: the DRC deck ran on three samples of 74 of the
+  368 windows of the die (runs release-9, drc-2 and drc-3), not on all; 59
   of the 44,773 points of the RTL comparison rest on random cycles rather
   than proof; every figure on an SRAM path rests on the typical-only SRAM
   views with a 10% derate.
