@@ -82,4 +82,5 @@ views-4     d91e409     views           n/a          n/a       n/a          n/a 
 cov-1       7883448     coverage        n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 bench-1     7883448     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 mut-1       7883448     mutants         n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
+ci-8        4aee228     CI              n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 ==========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

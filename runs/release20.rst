@@ -225,6 +225,20 @@ placed layout, the floorplan check and the bound checks all ran. rumur was
 already installed, so the run did not exercise the install step of
 ``.ci/run``.
 
+Run ci-8 was ``.ci/run`` on a clean clone of commit ``4aee228``, which holds
+the bench parts of ``7883448``, with an empty environment but ``PATH`` and
+with rumur removed from the machine beforehand. ``.ci/run`` printed ``ci:
+installing rumur``, installed it, and ran every step, beside the two DRC
+runs::
+
+    SIGNOFF PARTIAL pasid (not signed off): 5 passed; ...   (RTL checks)
+    UNIT PASS
+    (equivalence proof of the final netlist: passed)
+    SIGNOFF PARTIAL pasid (not signed off): 5 passed; ...   (early run, placed layout)
+    floorplan check: all passed
+    BOUND PASS
+    ci: make ci ended with 0 after 2296 s
+
 Run synth-r12 was ``make synth`` on a worktree of tag ``release-1.2``: 55,156
 cells, 14,162 registers, the count against which specification 1.5 gives
 the cost of the change. Run trace-1 then built that tag's flow to its final

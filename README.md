@@ -230,8 +230,9 @@ unconstrained endpoint, an illegal macro or a supply pin off the grid
 (flow/place_checks.tcl, seen to fail on tests/cases/place_check_overlap.tcl
 and on a run without constraints), and the early run fails on a constraint
 that matches nothing. Every step runs even after another has failed, and
-any failure fails the whole. `.ci/run` took 3,672 s on a clean clone of
-commit `cf50cb1` (run ci-7), on a machine that ran two other runs beside it.
+any failure fails the whole. On a clean clone of commit `4aee228`, with
+rumur removed beforehand so that `.ci/run` installed it, `make ci` ended
+with 0 after 2,296 s (run ci-8), beside two DRC runs of sign-off.
 
 ## Repository
 
