@@ -118,8 +118,8 @@ not judged.
   99.27% and 98.46%. Commit `7883448`, after the release, adds three parts
   to the runs `fault`, `reset_hif` and `credit` (tb/README.rst, section 2),
   which take it to 99.54% of lines and 99.12% of branches (run cov-1), so
-  lines stay below release 1.2's figure. Four points stay unreached: a
-  flush in the core cycle in which a fill goes back to its fetch entry
+  lines stay below release 1.2's figure. The five lines and four branches
+  left lie in two places of the RTL: a flush in the core cycle in which a fill goes back to its fetch entry
   (`pasid_miss.sv`, line 365), which the ports can reach but no run does,
   and the wait for a free fault entry (`FAULT_FULL`, `pasid_decide.sv`,
   lines 414 and 415). The control mutants caught fell from 18 to 16 of
