@@ -67,10 +67,11 @@ $(CTS_DB): $(PLACE_DB) $(PNR_COMMON) flow/cts.tcl
 $(ROUTE_DB): $(CTS_DB) $(PNR_COMMON) flow/route.tcl
 	$(call run_stage,route,ODB_FILE=$(abspath $<),route.tcl,'write_db $@' 'write_def $(@D)/$(DESIGN).def')
 
-# An ECO starts from the routed database, and the final stage reads the
-# ECO's database or the routed one (FINAL_SOURCE_DB, Makefile).
-$(ECO_DB): $(ROUTE_DB) $(ECO_CONES) $(PNR_COMMON) flow/eco.mk flow/eco.tcl
-	$(call run_stage,eco,ODB_FILE=$(abspath $(ROUTE_DB)) ECO_CONES=$(abspath $(ECO_CONES)),eco.tcl,\
+# An ECO starts from the routed database of its start (ECO_START_DB), and
+# the final stage reads the ECO's database or the routed one
+# (FINAL_SOURCE_DB, Makefile).
+$(ECO_DB): $(ECO_START_DB) $(ECO_CONES) $(PNR_COMMON) flow/eco.mk flow/eco.tcl
+	$(call run_stage,eco,ODB_FILE=$(abspath $(ECO_START_DB)) ECO_CONES=$(abspath $(ECO_CONES)),eco.tcl,\
 	  'write_db $@' 'write_def $(@D)/$(DESIGN).def')
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(FINAL_SOURCE_DB) $(PNR_COMMON) flow/final.tcl
