@@ -35,11 +35,24 @@ FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 # extract of its routed DEF has it (make pins writes it again).
 PIN_DEF := flow/$(DESIGN)_pins.def
 
-# An ECO on this layout starts from its routed database when ECO_REGISTERS
-# (flow/eco.mk) names registers, and the final stage then reads the ECO's
-# database. With none named, it reads the routed one.
+# Release 2.1 is a functional ECO on the routed layout of release 2.0 (the
+# start), built again in a copy of this tree whose RTL START_PATCH takes back
+# to release 2.0. That is the patch of the sign-off fault that removes the
+# lost mark of an uncorrectable held tag. The start's routed DEF must have
+# the SHA-256 of release 2.0's (runs release-8 and release-9). The ECO stage
+# copies into it the logic that the new synthesis gives the registers of
+# ECO_REGISTERS (flow/eco.mk), and the final stage reads the ECO's database.
+START_DIR       := build/start
+START_PATCH     := tests/cases/faults/held_tag_lost_removed.patch
+START_BUILD     := $(START_DIR)/build/$(DESIGN)
+START_DB        := $(START_BUILD)/route/$(DESIGN).odb
+START_DEF       := $(START_BUILD)/route/$(DESIGN).def
+START_PLACE_DEF := $(START_BUILD)/place/$(DESIGN).def
+START_SHA256    := START_SHA_TBD
+
 ECO_DB          := $(BUILD)/eco/$(DESIGN).odb
 ECO_CONES       := $(BUILD)/eco/cones.tcl
+ECO_START_DB    := $(START_DB)
 FINAL_SOURCE_DB  = $(if $(strip $(ECO_REGISTERS)),$(ECO_DB),$(ROUTE_DB))
 
 # The equivalence proof, the layout checks and the scan trace read the final
@@ -81,8 +94,27 @@ eco:         $(ECO_DB)
 final:       $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 equivalence: $(EQ_DIR)/pass
 
-early: $(PLACE_DEF)
-	$(SIGNOFF) --early $(PLACE_DEF)
+early: $(START_PLACE_DEF)
+	$(SIGNOFF) --early $(START_PLACE_DEF)
+
+# ----------------------------------------------------------------------------
+# Start of the ECO
+# ----------------------------------------------------------------------------
+
+# The copy holds the committed tree as it is here, so its make redoes a stage
+# only where an input's content differs. Its own ECO is left out.
+.PHONY: start start-tree
+start-tree:
+	@mkdir -p $(START_DIR)
+	@rsync -a --delete --exclude /build --exclude /.git --exclude /doc --exclude /runs ./ $(START_DIR)/
+	@patch -s -p1 -d $(START_DIR) < $(START_PATCH)
+
+$(START_DB) $(START_DEF) $(START_PLACE_DEF) &: start-tree
+	$(MAKE) -C $(START_DIR) route BUILD=build/$(DESIGN) ECO_REGISTERS=
+	@echo "$(START_SHA256)  $(START_DEF)" | sha256sum --check --status \
+	  || { echo "start: $(START_DEF) is not the routed DEF of release 2.0" >&2; exit 1; }
+
+start: $(START_DB)
 
 # ----------------------------------------------------------------------------
 # Pins of release 1.2 and the ECO stage
@@ -133,9 +165,9 @@ ci: ci-bench unit equivalence early ci-floorplan bound
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-ci-floorplan: $(PLACE_DEF)
+ci-floorplan: $(START_PLACE_DEF)
 	@test -x $(FLOORPLAN_CHECK) || { echo "ci: $(FLOORPLAN_CHECK) is missing" >&2; exit 1; }
-	$(FLOORPLAN_CHECK) $(PLACE_DEF)
+	$(FLOORPLAN_CHECK) $(START_PLACE_DEF)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -145,7 +177,7 @@ ci-floorplan: $(PLACE_DEF)
 
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(START_DIR)
 	$(MAKE) final views
 	-$(SIGNOFF); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k $(PROJECT_CHECKS)
@@ -295,4 +327,4 @@ PROJECT_CHECKS += model bench-findings bound
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(START_DIR)

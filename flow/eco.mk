@@ -9,6 +9,7 @@
 # (u_lookup.s3_stale, say). Sign-off's equivalence check compares every
 # register of the patched netlist with the new synthesis, so a register
 # missing here fails it. Empty, the stage is left out and the final stage
-# reads the routed database.
-ECO_REGISTERS       =
-export ECO_PREFIX   = eco_
+# reads the routed database. Release 2.1 alters only the lost mark of the
+# fetch entries (Specification, 7.1).
+ECO_REGISTERS       = $(foreach entry,0 1 2 3 4 5 6 7,u_order.u_miss.lost[$(entry)])
+export ECO_PREFIX   = eco_lost_

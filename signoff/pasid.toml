@@ -18,6 +18,7 @@ related_clocks = [["core_clk", "hif_clk"]]
 # Build folder of the layout; -D build=FOLDER judges another one.
 [vars]
 build = "build/pasid"
+start = "build/start/build/pasid"
 
 # Synthesized netlist, and the routed layout after fill and extraction
 [files]
@@ -26,17 +27,18 @@ def   = "$build/final/pasid.def"
 gds   = "$build/final/pasid.gds"
 
 # ----------------------------------------------------------------------------
-# Abstract of release 1.2
+# Layout of release 2.0
 # ----------------------------------------------------------------------------
 
-# Chip integration holds the abstract of release 1.2, so this layout keeps its
-# pins, their order and its outline. Placement, clock trees and routing are
-# new. The start is the extract of its routed DEF that the floorplan reads:
-# die area, rows (the core), macros and pins.
+# Chip integration holds the views of release 2.0, so the lost mark of an
+# uncorrectable held tag is patched into its routed layout. The change needs
+# more gates of a kind than the spare clusters near its cone hold, so the
+# ECO adds cells and buffers and reroutes the nets they touch. Every cell of
+# the start keeps its place and size, and no register is added.
 [frozen]
-start  = "flow/pasid_pins.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "release 2.0 is laid out again on the pins, pin order and outline of release 1.2, whose abstract chip integration already uses"
+start  = "$start/route/pasid.def"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "functional ECO on the routed layout of release 2.0, whose pins, outline, placement and clock tree chip integration already uses"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -256,4 +258,12 @@ fails = "bench"
 # held-set parts of the fault run catch it.
 [[fault]]
 patch = "tests/cases/faults/defer_removed.patch"
+fails = "bench"
+
+# The lost mark of Specification 7.1 for a held way whose tag word a read
+# finds uncorrectable: without it a flagged lookup joins the hold of the
+# emptied way, and other queues fetch its handle one after another. The
+# uncorrectable form of the lost-way parts of the fault run catches it.
+[[fault]]
+patch = "tests/cases/faults/held_tag_lost_removed.patch"
 fails = "bench"
