@@ -48,7 +48,7 @@ START_BUILD     := $(START_DIR)/build/$(DESIGN)
 START_DB        := $(START_BUILD)/route/$(DESIGN).odb
 START_DEF       := $(START_BUILD)/route/$(DESIGN).def
 START_PLACE_DEF := $(START_BUILD)/place/$(DESIGN).def
-START_SHA256    := START_SHA_TBD
+START_SHA256    := 8943a403d26065408ac48062e2ff1e6f3736c85a9423395698ff63f64f84bf20
 
 ECO_DB          := $(BUILD)/eco/$(DESIGN).odb
 ECO_CONES       := $(BUILD)/eco/cones.tcl
