@@ -113,3 +113,57 @@ bound: $(FINDINGS_FILES) model/pasid_pipeline.m
 	done; \
 	if [ $$failed = 0 ]; then echo "BOUND PASS"; else echo "BOUND FAIL"; fi; \
 	test $$failed = 0
+
+# ----------------------------------------------------------------------------
+# Held way that loses its handle
+# ----------------------------------------------------------------------------
+
+# The three forms of review row B.27 (run lost) with the probe of the judged
+# lookups bound in, in the four-state simulator at bench seed 1 and in
+# Verilator at bench seeds 1 to 5. LOST_PATCH names a patch of
+# tests/cases/faults, which is applied to a copy of the RTL in the build
+# folder. Each run prints, for every form, the most fetches of the handle in
+# a window, the parts that reached the sequence and the parts over the bound,
+# and the target passes only when every run passes.
+LOST_DIR   ?= $(BUILD)/lost
+LOST_SEEDS := 1 2 3 4 5
+LOST_PATCH ?=
+LOST_FORMS := response flush ecc
+LOST_RUNS  := s1_four_state $(foreach seed,$(LOST_SEEDS),s$(seed)_verilator)
+
+.PHONY: lost
+lost: $(FINDINGS_FILES) $(LOST_PATCH)
+	@rm -rf $(LOST_DIR)
+	@mkdir -p $(LOST_DIR)
+	@cp -r rtl $(LOST_DIR)/rtl
+	@$(if $(LOST_PATCH),patch -s -d $(LOST_DIR) -p1 < $(LOST_PATCH),true)
+	@printf '%s\n' $(addprefix $(LOST_DIR)/,$(RTL_FILES)) $(BENCH_FILES) tb/pasid_tb_window.sv $(MODELS) \
+	  > $(LOST_DIR)/files.f
+
+	@echo "lost: four-state simulator, seed 1$(if $(LOST_PATCH), with $(LOST_PATCH))"
+	@-$(call findings_sim,$(LOST_DIR)/files.f,$(BENCH_TOP),+test=lost +seed=1) > $(LOST_DIR)/s1_four_state.log 2>&1
+
+	@echo "lost: Verilator, seeds $(LOST_SEEDS)"
+	@-$(call findings_build,$(LOST_DIR)/files.f,$(BENCH_TOP),$(LOST_DIR)/verilator) > $(LOST_DIR)/verilator_build.log 2>&1
+	@-test -x $(LOST_DIR)/verilator/V$(BENCH_TOP) && for seed in $(LOST_SEEDS); do \
+	  $(call findings_run,$(BENCH_TOP),$(LOST_DIR)/verilator,+test=lost +seed=$$seed) \
+	    > $(LOST_DIR)/s$${seed}_verilator.log 2>&1; \
+	done
+
+	@failed=0; \
+	for run in $(LOST_RUNS); do \
+	  log=$(LOST_DIR)/$$run.log; \
+	  line=""; \
+	  for form in $(LOST_FORMS); do \
+	    most=$$(sed -n "s/^FIGURE lost_$${form}_fetches_max //p" $$log 2>/dev/null | tail -1); \
+	    reached=$$(sed -n "s/^FIGURE lost_$${form}_parts_reached //p" $$log 2>/dev/null | tail -1); \
+	    over=$$(sed -n "s/^FIGURE lost_$${form}_parts_over //p" $$log 2>/dev/null | tail -1); \
+	    test -n "$$most" && test -n "$$reached" && test -n "$$over" || failed=1; \
+	    line="$$line $$form $${most:-none} fetches, $${reached:-no} reached, $${over:-no} over;"; \
+	  done; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log 2>/dev/null | sort -u | paste -sd ' '); \
+	  test "$$verdict" = "BENCH PASS" || failed=1; \
+	  echo "lost: $$run$$line $${verdict:-no verdict}"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "LOST PASS"; else echo "LOST FAIL"; fi; \
+	test $$failed = 0

@@ -185,6 +185,12 @@ package pasid_ref_pkg;
     static longint      response_decided = -1;
     static longint      completion_taken = -1;
     static longint      fill_taken = -1;
+    static int          lost_queue = -1;
+    static int          lost_lookups = 0;
+    static int          lost_flagged = 0;
+    static int          lost_entry = -1;
+    static int          lost_entry_lost = 0;
+    static int          lost_kept = 0;
 
     static function void watch(logic [31:0] watched_handle, logic [7:0] watched_tag,
                                logic [31:0] responding_handle);
@@ -196,6 +202,15 @@ package pasid_ref_pkg;
       response_decided = -1;
       completion_taken = -1;
       fill_taken       = -1;
+    endfunction
+
+    static function void lost_watch(int queue);
+      lost_queue      = queue;
+      lost_lookups    = 0;
+      lost_flagged    = 0;
+      lost_entry      = -1;
+      lost_entry_lost = 0;
+      lost_kept       = 0;
     endfunction
   endclass
 

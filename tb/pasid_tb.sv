@@ -1072,6 +1072,7 @@ module pasid_tb;
 
     f2_parts();
     held_parts();
+    lost_parts(LOST_FAULT_LATE, LOST_FAULT_OFFSET, LOST_FAULT_PARTS);
 
     expect_reg(R_FAULTS, 32'(u_page.requests_seen));
     expect_reg(R_RSP_DROPPED, 32'(u_page.forced_accepted));
@@ -3087,6 +3088,539 @@ module pasid_tb;
   endtask
 
   // ==========================================================================
+  // Held way that loses its handle (review row B.27)
+  // ==========================================================================
+
+  // Specification 7.1. The head of queue 2 misses on handle h of an empty
+  // set, and its fill wakes it while queue 1 waits on a page request for
+  // another context of the same PASID, so it hits, waits on that fault
+  // (rule 9) and keeps the hold of way 0. The way then loses h, by a flush
+  // or by a double error written into its stored tag word. Queue 9 fetches
+  // another handle of the set and queue 8 fetches h again, its fill two
+  // hif_clk cycles behind, and queue 10 sends h at a swept offset around these
+  // fills, so that at some offsets its lookup misses and is flagged by the
+  // fill of h (rule 4) while both entries of h are held. It then hits and
+  // waits on the fault with whatever hold it took. Every request of h from
+  // queue 8 on is privileged on a queue without that permission or is
+  // queue 10's, so the woken heads of queues 8 and 16 to 18 end in an error
+  // at once, and fills of four other handles of the set come between them.
+  // A hold of an entry whose way no longer has h keeps nothing, and the
+  // others then fetch h one after another while queue 10 waits.
+  localparam int LOST_OFFSETS = 9;
+  localparam int LOST_PASSERS = 3;
+  localparam int LOST_CHURN   = 4;
+  localparam int LOST_MARGIN  = 64;
+  localparam int LOST_LIMIT   = 4000;
+  localparam int LOST_BOUND   = 2;
+  localparam int LOST_FAULT_OFFSET = 5;
+  localparam int LOST_FAULT_LATE   = 12;
+  localparam int LOST_FAULT_PARTS  = 3;
+
+  localparam int LOST_RESPONSE = 0;
+  localparam int LOST_FLUSH    = 1;
+  localparam int LOST_ECC      = 2;
+
+  string  lost_names [3] = '{"response", "flush", "ecc"};
+  int     lost_fetches_max [3] = '{0, 0, 0};
+  int     lost_reached [3] = '{0, 0, 0};
+  int     lost_over [3] = '{0, 0, 0};
+  int     lost_flagged [3] = '{0, 0, 0};
+  longint lost_events [$];
+
+  // tag word as the specification lays it out: five Hamming bits over the
+  // positions that are not powers of two, then the overall parity
+  function automatic logic [31:0] lost_tag_code(logic [25:0] data);
+    logic [4:0] check;
+    int         count;
+    check = '0;
+    count = 0;
+    for (int position = 3; position < 32; position++)
+      if ((position & (position - 1)) != 0) begin
+        for (int j = 0; j < 5; j++)
+          if (((position >> j) & 1) != 0)
+            check[j] ^= data[count];
+        count++;
+      end
+    return {^{data, check}, check, data};
+  endfunction
+
+  function automatic logic [31:0] lost_tag_read(int way, int set);
+    case (way)
+      0:       return dut.u_lookup.g_tag[0].u_ram.u_ram.mem[set];
+      1:       return dut.u_lookup.g_tag[1].u_ram.u_ram.mem[set];
+      2:       return dut.u_lookup.g_tag[2].u_ram.u_ram.mem[set];
+      default: return dut.u_lookup.g_tag[3].u_ram.u_ram.mem[set];
+    endcase
+  endfunction
+
+  task automatic lost_tag_write(int way, int set, logic [31:0] word);
+    @(negedge core_clk);
+    case (way)
+      0:       dut.u_lookup.g_tag[0].u_ram.u_ram.mem[set] = word;
+      1:       dut.u_lookup.g_tag[1].u_ram.u_ram.mem[set] = word;
+      2:       dut.u_lookup.g_tag[2].u_ram.u_ram.mem[set] = word;
+      default: dut.u_lookup.g_tag[3].u_ram.u_ram.mem[set] = word;
+    endcase
+  endtask
+
+  // Flip two data bits of the stored word. The syndrome is then nonzero with
+  // even overall parity, which the decoder takes as uncorrectable.
+  task automatic lost_uncorrectable(logic [31:0] handle, int set, output bit done);
+    logic [31:0] word;
+    logic [31:0] broken;
+    done = 1'b0;
+    for (int way = 0; way < WAYS; way++) begin
+      word = lost_tag_read(way, set);
+      if (word[24] && word[23:0] == handle[31:8] && word == lost_tag_code(word[25:0])) begin
+        broken = word ^ 32'h0000_0003;
+        lost_tag_write(way, set, broken);
+        lost_events.push_back(core_cycle);
+        $display("LOST ecc: tag word of way %0d, set %0d, %08h written as %08h, %0d bits from that code word",
+                 way, set, word, broken, $countones(broken ^ word));
+        done = way == 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic lost_wait_out(int queue, output bit out);
+    int waited;
+    waited = 0;
+    while ((u_intake.waiting() > 0 || model.queue_depth(queue) > 0) && waited < LOST_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    out = model.queue_depth(queue) == 0;
+  endtask
+
+  // A request that ends in an error shows only in the count of ERROR_EVENT
+  task automatic lost_wait_error(int previous, output bit out);
+    logic [31:0] word;
+    int          waited;
+    waited = 0;
+    do begin
+      read_reg(R_ERROR_EVENT, word);
+      waited += 32;
+    end while (int'(word[30:16]) <= previous && waited < LOST_LIMIT);
+    out = int'(word[30:16]) == previous + 1;
+  endtask
+
+  task automatic lost_error_count(output int count);
+    logic [31:0] word;
+    read_reg(R_ERROR_EVENT, word);
+    count = int'(word[30:16]);
+  endtask
+
+  task automatic lost_wait_fetch(logic [31:0] handle, int count);
+    int waited;
+    waited = 0;
+    while ((!u_host.fetches_of.exists(handle) || u_host.fetches_of[handle] < count) && waited < LOST_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic lost_part(int form, int offset);
+    logic [31:0]  handle;
+    logic [31:0]  faulting;
+    logic [31:0]  first;
+    logic [31:0]  churn [$];
+    logic [31:0]  status;
+    logic [19:0]  pasid;
+    int unsigned  serial;
+    longint       opened;
+    longint       start;
+    int           set;
+    int           other_set;
+    int           seen;
+    int           gap;
+    int           errors;
+    bit           out;
+    bit           waits;
+    bit           emptied;
+    string        name;
+
+    name = $sformatf("lost %s offset %0d", lost_names[form], offset);
+    do
+      set = int'(random_below(256));
+    while (stim.set_fill[set] != 0);
+    do
+      other_set = int'(random_below(256));
+    while (other_set == set || stim.set_fill[other_set] != 0);
+    pasid    = stim.new_pasid();
+    handle   = stim.add_context_in(set, pasid, 1'b1);
+    faulting = stim.add_context_in(other_set, pasid, 1'b0);
+    first    = stim.add_context_in(set, stim.new_pasid(), 1'b1);
+    for (int k = 0; k < LOST_CHURN * (LOST_PASSERS + 1); k++)
+      churn.push_back(stim.add_context_in(set, stim.new_pasid(), 1'b1));
+    lost_events.delete();
+
+    // queue 1 raises the fault, its response held
+    u_page.hold_pasid[pasid] = 1'b1;
+    seen = u_page.requests_seen;
+    send(1, faulting, 1'b0);
+    wait_page_requests(seen + 1, LOST_LIMIT);
+
+    // the head of queue 2 holds way 0 through the wait on that fault
+    send(2, handle, 1'b0);
+    lost_wait_fetch(handle, 1);
+    wait_cycles(200);
+    read_reg(R_STATUS, status);
+    waits = model.queue_depth(2) == 1 && u_host.fetches_of[handle] == 1 && status[17:12] == 1;
+    if (!waits)
+      fail($sformatf("%s: the head of queue 2 does not wait on the fault of its PASID", name));
+
+    // the way loses the handle
+    emptied = 1'b1;
+    if (form == LOST_FLUSH) begin
+      lost_events.push_back(core_cycle);
+      flush_table();
+      lost_events.push_back(core_cycle);
+    end else begin
+      lost_uncorrectable(handle, set, emptied);
+      if (!emptied)
+        fail($sformatf("%s: handle %08h not found valid in way 0 of set %0d", name, handle, set));
+    end
+    wait_cycles(100);
+
+    // another handle of the set and h fetched, completions held
+    u_host.hold_handle[first]  = 1'b1;
+    u_host.hold_handle[handle] = 1'b1;
+    send(9, first, 1'b0);
+    lost_error_count(errors);
+    u_intake.push(8, stim.make_desc(handle, 1'b0, 1'b0, 1'b1), 1'b0);
+    lost_wait_fetch(first, 1);
+    lost_wait_fetch(handle, 2);
+    if (u_host.fetches_of[handle] != 2)
+      fail($sformatf("%s: no second fetch of handle %08h after its way lost it", name, handle));
+    wait_cycles(50);
+
+    // fills two hif_clk cycles apart, queue 10 at the offset
+    gap = u_intake.gap_percent;
+    u_intake.gap_percent = 0;
+    @(posedge hif_clk);
+    @(negedge core_clk);
+    start = u_host.hif_cycle;
+    u_host.release_at[first]  = start + 1;
+    u_host.release_at[handle] = start + 3;
+    repeat (offset)
+      @(negedge core_clk);
+    u_host.watch_queue = 10;
+    u_host.watch_cycles.delete();
+    send(10, handle, 1'b0);
+    while (u_intake.waiting() > 0)
+      wait_cycles(1);
+    u_intake.gap_percent = gap;
+    serial = model.order[10][0];
+    opened = model.requests[serial].intake_cycle;
+    lost_wait_out(9, out);
+    lost_wait_error(errors, out);
+    if (!out)
+      fail($sformatf("%s: the privileged request of queue 8 did not end in an error", name));
+    u_host.hold_handle.delete(first);
+    u_host.hold_handle.delete(handle);
+    u_host.release_at.delete(first);
+    u_host.release_at.delete(handle);
+    wait_cycles(200);
+
+    lost_tail(form, name, handle, churn, pasid, 2, waits && emptied, opened);
+  endtask
+
+  // The response form. Queue 30 raises the fault on h itself and six fills
+  // evict h, so that the head of queue 20 fetches it again, is woken by the
+  // fill and holds its way through the wait on that fault. Queues 8 and 9
+  // have heads of the PASID that wait on the fault too, queue 8 with a
+  // privileged request of h behind and queue 9 with a list of
+  // LOST_RESPONSE_HITS hits. The response fails, because the model takes no
+  // page request of a PASID after a successful response and a second fault
+  // of the PASID follows, and it empties the held way. The heads that
+  // it wakes end with cause PAGE, and the replay engine, turned to start at
+  // queue 0, takes them in order. Queue 8 then misses on h, queue 9 replays
+  // its list, and queue 10, whose head waited on a fetch of another set,
+  // looks h up before queue 20 replays. The fills of another handle of the
+  // set and of h are released as queue 9's list nears its end, `late`
+  // headers before it, so that at some settings the lookup of queue 10 is
+  // flagged by the fill of h while the old entry of queue 20 and the new one
+  // of queue 8 are both held. Queue 15 meanwhile raises a second fault of
+  // the PASID, on which queue 10 then waits after it hits h.
+  localparam int LOST_RESPONSE_HITS  = 100;
+  localparam int LOST_RESPONSE_LATES = 15;
+
+  function automatic int lost_other_set(int set);
+    int chosen;
+    do
+      chosen = int'(random_below(256));
+    while (chosen == set || stim.set_fill[chosen] >= WAYS);
+    return chosen;
+  endfunction
+
+  task automatic lost_response_part(int late);
+    logic [31:0] handle;
+    logic [31:0] second;
+    logic [31:0] first;
+    logic [31:0] turn;
+    logic [31:0] ahead;
+    logic [31:0] heads [2];
+    logic [31:0] churn [$];
+    logic [31:0] status;
+    logic [19:0] pasid;
+    longint      opened;
+    longint      start;
+    int          set;
+    int          seen;
+    int          sent;
+    int          emitted;
+    int          waited;
+    bit          out;
+    bit          ready;
+    string       name;
+
+    name = $sformatf("lost response late %0d", late);
+    do
+      set = int'(random_below(256));
+    while (stim.set_fill[set] != 0);
+    pasid  = stim.new_pasid();
+    handle = stim.add_context_in(set, pasid, 1'b0);
+    second = stim.add_context_in(lost_other_set(set), pasid, 1'b0);
+    for (int i = 0; i < 2; i++)
+      heads[i] = stim.add_context_in(lost_other_set(set), pasid, 1'b1);
+    first = stim.add_context_in(set, stim.new_pasid(), 1'b1);
+    turn  = stim.add_context_in(lost_other_set(set), stim.new_pasid(), 1'b1);
+    ahead = stim.add_context_in(lost_other_set(set), stim.new_pasid(), 1'b1);
+    for (int k = 0; k < 6 + LOST_CHURN * (LOST_PASSERS + 1); k++)
+      churn.push_back(stim.add_context_in(set, stim.new_pasid(), 1'b1));
+    lost_events.delete();
+
+    // the fault on h, then h evicted by six fills of its set
+    u_page.hold_pasid[pasid] = 1'b1;
+    u_page.next_code[pasid]  = 1;
+    seen = u_page.requests_seen;
+    send(30, handle, 1'b0);
+    wait_page_requests(seen + 1, LOST_LIMIT);
+    for (int k = 0; k < 6; k++) begin
+      send(11 + k % 4, churn.pop_front(), 1'b0);
+      lost_wait_out(11 + k % 4, out);
+    end
+
+    // the head of queue 20 holds the new way of h through the fault wait
+    send(20, handle, 1'b0);
+    lost_wait_fetch(handle, 2);
+    wait_cycles(200);
+    ready = model.queue_depth(20) == 1 && u_host.fetches_of[handle] == 2;
+
+    // heads waiting on the fault, and fetches held for queues 10, 12 and 15
+    send(8, heads[0], 1'b0);
+    u_intake.push(8, stim.make_desc(handle, 1'b0, 1'b0, 1'b1), 1'b0);
+    send(9, heads[1], 1'b0);
+    for (int i = 0; i < LOST_RESPONSE_HITS; i++)
+      send(9, any_warm(), 1'b0);
+    u_host.hold_handle[ahead]  = 1'b1;
+    u_host.hold_handle[first]  = 1'b1;
+    u_host.hold_handle[second] = 1'b1;
+    send(10, ahead, 1'b0);
+    send(10, handle, 1'b0);
+    send(12, first, 1'b0);
+    send(15, second, 1'b0);
+    wait_sent(LOST_LIMIT);
+    lost_wait_fetch(ahead, 1);
+    lost_wait_fetch(first, 1);
+    lost_wait_fetch(second, 1);
+    wait_cycles(300);
+    read_reg(R_STATUS, status);
+    ready = ready && model.queue_depth(8) == 2 && model.queue_depth(9) == LOST_RESPONSE_HITS + 1 &&
+            model.queue_depth(10) == 2 && status[17:12] == 1;
+    if (!ready)
+      fail($sformatf("%s: the heads do not wait as placed (queues 20, 8, 9, 10 hold %0d %0d %0d %0d, %0d faults)",
+                     name, model.queue_depth(20), model.queue_depth(8), model.queue_depth(9), model.queue_depth(10),
+                     status[17:12]));
+
+    // queue 31 replays last, so the engine starts at queue 0 after the response
+    send(31, turn, 1'b0);
+    lost_wait_out(31, out);
+    wait_cycles(50);
+
+    // the failed response of h, the PASID held again for the second fault
+    u_host.hold_handle[handle] = 1'b1;
+    u_host.watch_queue = 10;
+    u_host.watch_cycles.delete();
+    emitted = model.emitted[9];
+    sent    = u_page.responses_sent;
+    u_page.hold_pasid.delete(pasid);
+    while (u_page.responses_sent == sent)
+      wait_cycles(1);
+    u_page.hold_pasid[pasid] = 1'b1;
+    lost_events.push_back(u_page.response_cycle);
+
+    // The host entry of h is made resident, so that later hits of h wait on
+    // the second fault instead of raising one.
+    model.set_resident(handle);
+    wait_cycles(40);
+    u_host.hold_handle.delete(ahead);
+    u_host.hold_handle.delete(second);
+
+    // both fills released `late` headers before queue 9's list ends
+    waited = 0;
+    while (model.emitted[9] < emitted + LOST_RESPONSE_HITS - late && waited < LOST_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    @(negedge core_clk);
+    start = u_host.hif_cycle;
+    u_host.release_at[first]  = start + 1;
+    u_host.release_at[handle] = start + 2;
+    waited = 0;
+    while (u_host.watch_cycles.size() == 0 && waited < LOST_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    opened = u_host.watch_cycles.size() > 0 ? u_host.watch_cycles[0] : core_cycle;
+    lost_wait_out(12, out);
+    u_host.hold_handle.delete(first);
+    u_host.hold_handle.delete(handle);
+    u_host.release_at.delete(first);
+    u_host.release_at.delete(handle);
+    wait_cycles(300);
+    read_reg(R_STATUS, status);
+    ready = ready && model.queue_depth(10) == 1 && status[17:12] == 1 && u_host.fetches_of[handle] == 3;
+    if (!ready)
+      fail($sformatf("%s: queue 10 does not wait on the second fault (%0d requests, %0d faults, %0d fetches of h)",
+                     name, model.queue_depth(10), status[17:12], u_host.fetches_of[handle]));
+    lost_tail(LOST_RESPONSE, name, handle, churn, pasid, 10, ready, opened);
+  endtask
+
+  // Fills of the set, then a privileged request of h from another queue,
+  // and the response that wakes the judged head of queue 10. The window of
+  // its request runs from opened to its header.
+  task automatic lost_tail(int form, string name, logic [31:0] handle, logic [31:0] churn [$], logic [19:0] pasid,
+                           int holder_queue, bit ready, longint opened);
+    longint times [$];
+    longint closed;
+    int     fetches;
+    int     events;
+    int     churned;
+    int     passed;
+    int     errors;
+    int     depth;
+    int     holder;
+    bit     out;
+    bit     waits;
+    string  line;
+
+    churned = 0;
+    passed  = 0;
+    for (int round = 0; round <= LOST_PASSERS; round++) begin
+      for (int k = 0; k < LOST_CHURN; k++) begin
+        send(11 + k, churn[round * LOST_CHURN + k], 1'b0);
+        lost_wait_out(11 + k, out);
+        if (out)
+          churned++;
+      end
+      if (round < LOST_PASSERS) begin
+        lost_error_count(errors);
+        u_intake.push(16 + round, stim.make_desc(handle, 1'b0, 1'b0, 1'b1), 1'b0);
+        lost_wait_error(errors, out);
+        if (out)
+          passed++;
+      end
+    end
+    wait_cycles(100);
+    depth  = model.queue_depth(10);
+    holder = model.queue_depth(holder_queue);
+    waits  = ready && depth == 1 && holder == 1 && churned == LOST_CHURN * (LOST_PASSERS + 1) &&
+             passed == LOST_PASSERS;
+
+    // the response wakes the head of queue 10
+    u_page.hold_pasid.delete(pasid);
+    lost_wait_out(10, out);
+    closed = u_host.watch_cycles.size() > 0 ? u_host.watch_cycles[$] : core_cycle;
+    u_host.watch_queue = -1;
+    drain(20000);
+
+    // the bound of Specification 7.1 over the window of queue 10's request
+    fetches = 0;
+    line    = "";
+    if (model.fetch_times.exists(handle))
+      times = model.fetch_times[handle];
+    foreach (times[i])
+      if (times[i] >= opened && times[i] <= closed) begin
+        fetches++;
+        line = {line, $sformatf(" %0d", times[i])};
+      end
+    // An event made by the bench counts from LOST_MARGIN core cycles before
+    // the window opens, since it acts inside the block some cycles after the
+    // port.
+    events = 0;
+    foreach (lost_events[i])
+      if (lost_events[i] >= opened - LOST_MARGIN && lost_events[i] <= closed)
+        events++;
+    $display("MEASURE %s: window %0d to %0d, fetches of h%0s, %0d in the window against %0d, events %0d, queue 10 waited through %0d fills and %0d requests of h: %0s",
+             name, opened, closed, line, fetches, LOST_BOUND + events, events, churned, passed,
+             waits ? "reached" : "not reached");
+    if (pasid_window::probed)
+      $display("PROBE %s: queue 10 lookups of h %0d, flagged %0d, hold taken of entry %0d (way lost %0d), kept on a flagged hit %0d",
+               name, pasid_window::lost_lookups, pasid_window::lost_flagged, pasid_window::lost_entry,
+               pasid_window::lost_entry_lost, pasid_window::lost_kept);
+    if (pasid_window::probed && pasid_window::lost_entry >= 0)
+      lost_flagged[form]++;
+    if (waits)
+      lost_reached[form]++;
+    else
+      fail($sformatf("%s: sequence not reached (requests in queues 10 and %0d %0d and %0d, fills %0d, requests of h out %0d)",
+                     name, holder_queue, depth, holder, churned, passed));
+    if (fetches > lost_fetches_max[form])
+      lost_fetches_max[form] = fetches;
+    if (fetches > LOST_BOUND + events) begin
+      lost_over[form]++;
+      fail($sformatf("%s: %0d fetches of handle %08h from queue 10's request becoming the oldest to its header, more than %0d with %0d events",
+                     name, fetches, handle, LOST_BOUND + events, events));
+    end
+  endtask
+
+  // The fault run takes `count` settings of each form from first_late and
+  // first_offset on, where the lookup is flagged at every seed tried, to
+  // keep within its time.
+  task automatic lost_parts(int first_late, int first_offset, int count);
+    int offsets;
+    int first;
+    int last;
+    if (!$value$plusargs("lost_offsets=%d", offsets))
+      offsets = LOST_OFFSETS;
+    for (int form = LOST_RESPONSE; form <= LOST_ECC; form++) begin
+      first = form == LOST_RESPONSE ? first_late : first_offset;
+      last  = form == LOST_RESPONSE ? LOST_RESPONSE_LATES : offsets;
+      if (count > 0 && first + count < last)
+        last = first + count;
+      for (int offset = first; offset < last; offset++) begin
+        pasid_window::lost_watch(10);
+        if (form == LOST_RESPONSE)
+          lost_response_part(offset);
+        else
+          lost_part(form, offset);
+      end
+      $display("FIGURE lost_%s_fetches_max %0d", lost_names[form], lost_fetches_max[form]);
+      $display("FIGURE lost_%s_parts_reached %0d", lost_names[form], lost_reached[form]);
+      $display("FIGURE lost_%s_parts_over %0d", lost_names[form], lost_over[form]);
+      if (pasid_window::probed)
+        $display("FIGURE lost_%s_parts_flagged %0d", lost_names[form], lost_flagged[form]);
+      if (lost_reached[form] == 0)
+        fail($sformatf("lost %s: no part reached the sequence", lost_names[form]));
+    end
+  endtask
+
+  task automatic test_lost();
+    u_host.delay_min = 2;
+    u_host.delay_max = 12;
+    u_page.delay_min = 20;
+    u_page.delay_max = 80;
+    power_on();
+    setup(1'b1, 8);
+    warm_up(24);
+    lost_parts(0, 0, 0);
+    check_emitted();
+    check_errors();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3119,6 +3653,7 @@ module pasid_tb;
       "bound3":     test_bound3();
       "held4":      test_held4();
       "flagged":    test_flagged();
+      "lost":       test_lost();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

@@ -64,3 +64,49 @@ bind pasid_order pasid_tb_window u_window (
   .fill_ready  (fill_ready),
   .fill_handle (fill_handle)
 );
+
+// judged lookups of one queue, for the held-way parts
+module pasid_tb_lost
+  import pasid_pkg::*;
+  import pasid_ref_pkg::*;
+#(
+  parameter int QW = 5
+) (
+  input logic               clk,
+  input logic               judged,
+  input logic [QW-1:0]      dec_queue,
+  input logic               class_ready,
+  input logic               ready_fetch,
+  input logic               ready_hold,
+  input logic               sel_holds,
+  input logic [FETCH_W-1:0] fetch_held_index,
+  input logic [FETCHES-1:0] fetch_held_lost
+);
+
+  always @(posedge clk)
+    if (judged === 1'b1 && int'(dec_queue) == pasid_window::lost_queue) begin
+      pasid_window::lost_lookups++;
+      if (class_ready === 1'b1) begin
+        pasid_window::lost_flagged++;
+        if (ready_hold === 1'b1) begin
+          pasid_window::lost_entry      = int'(fetch_held_index);
+          pasid_window::lost_entry_lost = int'(fetch_held_lost[fetch_held_index]);
+        end else if (ready_fetch !== 1'b1 && sel_holds === 1'b1) begin
+          pasid_window::lost_kept++;
+        end
+      end
+    end
+
+endmodule
+
+bind pasid_decide pasid_tb_lost #(.QW(QW)) u_lost (
+  .clk              (clk),
+  .judged           (judged),
+  .dec_queue        (dec_queue),
+  .class_ready      (class_ready),
+  .ready_fetch      (ready_fetch),
+  .ready_hold       (ready_hold),
+  .sel_holds        (sel_holds),
+  .fetch_held_index (fetch_held_index),
+  .fetch_held_lost  (fetch_held_lost)
+);
