@@ -321,6 +321,36 @@ check-liberty: $(LIB_PAIRS) scripts/views/compare_ports.tcl
 
 PROJECT_CHECKS += check-sdc check-liberty
 
+# ----------------------------------------------------------------------------
+# Scan port timing in shift
+# ----------------------------------------------------------------------------
+
+# One session per corner times the scan ports of the routed netlist with that
+# corner's parasitics and its stand-alone shift SDC, whose copy the sed script
+# SCAN_PORTS_EDIT may alter (tests/cases/views). The sessions always run and
+# never rebuild their inputs, so BUILD may name another worktree's build. The
+# logs stay in this worktree's own build folder.
+SCAN_PORTS_EDIT    ?=
+SCAN_PORTS_CORNERS := ss tt ff
+SCAN_PORTS_DIR     := build/$(DESIGN)/scan_ports/$(if $(SCAN_PORTS_EDIT),$(basename $(notdir $(SCAN_PORTS_EDIT))),written)
+SCAN_PORTS_LOGS    := $(foreach corner,$(SCAN_PORTS_CORNERS),$(SCAN_PORTS_DIR)/shift_$(corner).log)
+
+define scan_ports
+$(SCAN_PORTS_DIR)/shift_$(1).log: FORCE
+	@mkdir -p $$(@D)
+	@sed $(if $(SCAN_PORTS_EDIT),-E -f $(SCAN_PORTS_EDIT),-n p) $(SDC_DIR)/$(DESIGN)_shift_$(1).sdc > $$(@D)/$(DESIGN)_shift_$(1).sdc
+	@echo "scan-ports $(1): $(STA)"
+	@$(call view_env,$(1)) CHECK_SDC=$$(@D)/$(DESIGN)_shift_$(1).sdc $(STA_RUN) scripts/views/scan_ports.tcl > $$@ 2>&1 \
+	  && grep -q '^scan-note $(1): 32 ports in both passes' $$@ \
+	  || { grep -v '^Warning' $$@ | tail -20; mv $$@ $$@.failed; echo "scan-ports: the $(1) session failed, see $$@.failed" >&2; exit 1; }
+endef
+$(foreach corner,$(SCAN_PORTS_CORNERS),$(eval $(call scan_ports,$(corner))))
+
+.PHONY: scan-ports FORCE
+FORCE:
+scan-ports: $(SCAN_PORTS_LOGS)
+	@grep -h '^scan-figure' $(SCAN_PORTS_LOGS) | tee $(SCAN_PORTS_DIR)/figures.txt
+
 # The protocol models, the findings cases and the checks of the bound of one
 # fetch run after sign-off too.
 PROJECT_CHECKS += model bench-findings bound
