@@ -163,37 +163,46 @@ of the block is driven from or captured by a register next to its pins.
 ----------------------------
 
 In shift mode the 16 ``scan_in`` and 16 ``scan_out`` ports are timed on
-``scan_clk``. The clock reaches the registers through the block's trees
-197 to 309 ps after its pin, so ``scan_in`` must be held well after each
-edge at the pins, and that hold is the only tight figure at these ports. The
-table below gives the timing at the pins in ps, counted from the
-``scan_clk`` rising edge at the ``scan_clk`` pin, for an ideal edge at
-``scan_in``. A new ``scan_in`` value must be valid at the pin from the first
-figure after the capturing edge and held until the second. ``scan_out``
-changes between the two clock-to-output figures after the launching edge.
+``scan_clk``. The clock reaches the scan flip-flops through the block's
+trees, on average 192 ps after its pin at FF and 296 ps at SS, so
+``scan_in`` must be held well after each edge at the pins, and that hold is
+the only tight figure at these ports. The table below gives the timing at
+the pins in ps, counted from the ``scan_clk`` rising edge at the
+``scan_clk`` pin. A new ``scan_in`` value must be valid at the pin from the
+first figure after the capturing edge and held until the second. Each is
+the earliest or the latest of the 16 ports, so one input timing meets them
+all. ``scan_out`` changes between the two clock-to-output figures after the
+launching edge. The rows with the assumed ``BUFx2`` driver place it on
+every input, ``scan_clk`` included, and count from the edge at the
+drivers' inputs.
 
-=================================================  =========  =========  =========
-Figure                                             SS         TT         FF
-=================================================  =========  =========  =========
-Mean ``scan_clk`` arrival at the registers         309.0      236.6      197.0
-``scan_in`` valid from, after the capturing edge   34.2       26.9       22.4
-``scan_in`` held until, after the capturing edge   278.9      206.2      167.5
-``scan_out`` clock to output, minimum              428.1      315.7      252.9
-``scan_out`` clock to output, maximum              750.3      545.7      429.3
-=================================================  =========  =========  =========
+===================================================  =========  =========  =========
+Figure                                               SS         TT         FF
+===================================================  =========  =========  =========
+Mean ``scan_clk`` arrival at the scan flip-flops     296.2      228.5      191.5
+``scan_in`` valid from, ideal edge                   43.8       43.1       44.9
+``scan_in`` held until, ideal edge                   260.6      196.8      163.5
+``scan_in`` valid from, ``BUFx2`` driver             36.0       37.6       40.9
+``scan_in`` held until, ``BUFx2`` driver             255.0      192.7      160.4
+``scan_out`` clock to output, minimum                439.3      323.4      246.6
+``scan_out`` clock to output, maximum                761.4      541.9      416.4
+===================================================  =========  =========  =========
 
 Counted as the shift constraints count them, from the mean ``scan_clk``
-arrival, the minimum input delay at ``scan_in`` may fall to -2.2 ps at SS,
--11.0 ps at TT and -13.7 ps at FF with an ideal edge (-10.6, -17.0 and -18.0
-ps with the assumed ``BUFx2`` driver), and the maximum may rise to 9.68 ns
-at every corner. At ``scan_out`` the minimum output delay may fall to
--139.0, -90.5 and -63.7 ps and the maximum may rise to 9.56, 9.68 and 9.76
-ns. The constraints give 0 and 3 ns at both. The figures come from timer
-sessions on the layout of release 1.1 (run park-1), by the method of
-runs/holddiag-1.rst, and were not measured again on the layout of release
-2.0, whose scan trees are new. For release 2.0 the shift-mode Liberty
-models at SS and FF (section 10) give the timing of these ports, and
-``check-liberty`` compares their arcs with the routed block.
+arrival, the minimum input delay at ``scan_in`` may fall to -6.7 ps at SS,
+-8.1 ps at TT and -6.6 ps at FF with an ideal edge (-12.3, -12.2 and -9.7
+ps with the assumed ``BUFx2`` driver), and the maximum may rise to 9.68,
+9.76 and 9.80 ns. At ``scan_out`` the minimum output delay may fall to
+-160.9, -105.9 and -62.9 ps and the maximum may rise to 9.53, 9.68 and 9.76
+ns. The constraints give 0 and 3 ns at both. Except for the ideal-edge
+minimum at ``scan_in``, the bounds are taken with the drivers of the
+stand-alone SDC, as sign-off times the block. The figures come from ``make
+scan-ports``, one timer session per corner on the routed netlist and
+parasitics of the layout of release 2.1 (the functional ECO on release
+2.0's layout) with its stand-alone shift SDC (run scanports-1). The timer
+passes no rising edge through a clock gate while ``scan_en`` is held at 1,
+so these sessions leave ``scan_en`` free, which also times the scan
+flip-flops behind the gates.
 
 5 Exceptions at the Ports
 =========================
@@ -225,10 +234,11 @@ The stand-alone SDC of each mode (section 10) holds these lines as written.
 Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every
 output to drive 2 fF. The top must buffer an output next to the pin where
 its load exceeds 2 fF. A stronger driver on an input only helps setup. Hold
-at the ``scan_in`` pins in shift mode is thin (+10.6 ps at SS with the assumed
-driver, +2.2 ps with an ideal edge, on the layout of run park-1, not
-measured again on the layout of release 2.0), so the top's scan-input path
-must not arrive earlier than a ``BUFx2`` driver would.
+at the ``scan_in`` pins in shift mode is thin. On the layout of release 2.1
+(the functional ECO on release 2.0's layout) it is +9.7 ps with the assumed
+driver and +6.6 ps with an ideal edge, both at FF, the tightest corner (run
+scanports-1). The top's scan-input path must therefore not arrive earlier
+than a ``BUFx2`` driver would.
 
 7 Routing Over the Block
 ========================
