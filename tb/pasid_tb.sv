@@ -2080,6 +2080,7 @@ module pasid_tb;
       fail($sformatf("%0d responses offered in reset were taken after it, expected 3", u_page.forced_accepted));
     check_emitted();
     check_errors();
+    faultfull_part(1'b0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3087,6 +3088,202 @@ module pasid_tb;
   endtask
 
   // ==========================================================================
+  // Wait for a free fault entry at 32 queues
+  // ==========================================================================
+
+  // Specification 6.1 and 6.3. The privileged head of queue 0 faults, and
+  // its page response reaches the core while eight fills are offered, which
+  // admission takes ahead of it. A prq reset then frees every other fault
+  // entry and wakes the head, which ends with CAUSE_PERMISSION because
+  // QUEUE_CONFIG[0].privileged was cleared while it waited. Its entry stays
+  // taken until the response decides. The eight filled heads (queues 1 to
+  // 8) and 23 requests of queues 9 to 31, whose contexts are cached as not
+  // resident, then allocate the other 31 entries, and the next request of
+  // queue 0 finds none free only if all of them do so before that decision.
+  // Entries are taken lowest first, so a page request sent after the reset
+  // and before the first one that reuses the held index names an entry
+  // taken while that index was still held. The fills hold the response
+  // back for about 30 core cycles only, so faultfull, which judges the
+  // wait, fails, and reset_prq runs the part without that judgement.
+  localparam int FAULTFULL_STOCK  = FETCHES;
+  localparam int FAULTFULL_CACHED = QUEUES - 1 - FETCHES;
+  localparam int FAULTFULL_LIMIT  = 40000;
+
+  bit          faultfull_watching = 1'b0;
+  int          faultfull_indices [$];
+  logic [19:0] faultfull_pasids [$];
+  int unsigned faultfull_serials [$];
+
+  always @(posedge prq_clk)
+    if (faultfull_watching && prq_rst_n && core_rst_n && page_req_valid === 1'b1 && page_req_ready === 1'b1) begin
+      faultfull_indices.push_back(int'(page_req_msg[80:76]));
+      faultfull_pasids.push_back(page_req_msg[71:52]);
+      faultfull_serials.push_back(page_req_msg[31:0]);
+    end
+
+  task automatic faultfull_wait_requests(int count, string step);
+    int waited;
+    waited = 0;
+    while (u_page.requests_seen < count && waited < FAULTFULL_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_page.requests_seen < count)
+      fail($sformatf("faultfull: %0d page requests by %s, expected %0d", u_page.requests_seen, step, count));
+  endtask
+
+  // Queue 0 must allow privileged requests and queues 9 to 31 must not.
+  // With judge set, the part fails unless the ports show the wait.
+  task automatic faultfull_part(bit judge);
+    logic [31:0]  cached [$];
+    logic [31:0]  stock [$];
+    logic [31:0]  head_handle;
+    logic [31:0]  next_handle;
+    logic [31:0]  faults_counted;
+    logic [19:0]  head_pasid;
+    int unsigned  head_serial;
+    int unsigned  next_serial;
+    int           held_index;
+    int           requests_before;
+    int           taken;
+    int           reuse_at;
+    int           sent;
+    int           waited;
+    bit           pasid_seen [logic [19:0]];
+
+    u_host.delay_min      = 1;
+    u_host.delay_max      = 1;
+    u_page.delay_min      = 2;
+    u_page.delay_max      = 6;
+    u_page.ready_percent  = 100;
+    u_page.noise_in_reset = 1'b0;
+    u_intake.gap_percent  = 0;
+
+    // contexts of queues 9 to 31 cached as not resident: each is fetched for
+    // a privileged request of a queue without the permission, which ends
+    // with CAUSE_PERMISSION (rule 8) ahead of the fault rule
+    for (int i = 0; i < FAULTFULL_CACHED; i++) begin
+      cached.push_back(stim.add_context(1'b0));
+      u_intake.push(FAULTFULL_STOCK + 1 + i, stim.make_desc(cached[i], 1'b0, 1'b0, 1'b1), 1'b0);
+    end
+    drain(FAULTFULL_LIMIT);
+    clear_counters();
+    check_errors();
+
+    // the privileged head of queue 0 faults, its response held
+    head_handle = stim.add_context(1'b0);
+    head_pasid  = model.host_table[head_handle].pasid;
+    u_page.hold_pasid[head_pasid] = 1'b1;
+    requests_before = u_page.requests_seen;
+    u_intake.push(0, stim.make_desc(head_handle, 1'b0, 1'b0, 1'b1), 1'b0);
+    faultfull_wait_requests(requests_before + 1, "the head of queue 0");
+    held_index  = u_page.last_index;
+    head_serial = model.order[0][0];
+
+    // the next request of queue 0, on a context of a PASID of its own
+    next_handle = stim.add_context(1'b0);
+    u_intake.push(0, stim.make_desc(next_handle, 1'b0, 1'b0, 1'b0), 1'b0);
+    wait_sent(FAULTFULL_LIMIT);
+    next_serial = model.order[0][1];
+
+    // The head is judged again only after the write is acknowledged, so it
+    // must end with CAUSE_PERMISSION.
+    u_csr.write(R_QUEUE_CONFIG, 32'h1);
+    model.queue_priv[0] = 1'b0;
+    model.requests[head_serial].outcome = EXPECT_ERROR;
+    model.requests[head_serial].cause   = CAUSE_PERMISSION;
+
+    // eight fetches of queues 1 to 8, completions held
+    for (int i = 0; i < FAULTFULL_STOCK; i++) begin
+      stock.push_back(stim.add_context(1'b0));
+      u_host.hold_handle[stock[i]] = 1'b1;
+      u_intake.push(1 + i, stim.make_desc(stock[i], 1'b0, 1'b0, 1'b0), 1'b0);
+    end
+    waited = 0;
+    while (u_host.outstanding() < FAULTFULL_STOCK && waited < FAULTFULL_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_host.outstanding() < FAULTFULL_STOCK)
+      fail($sformatf("faultfull: %0d fetches in flight, expected %0d", u_host.outstanding(), FAULTFULL_STOCK));
+    wait_cycles(50);
+
+    // fills and response together, the reset three prq_clk edges after the
+    // port has taken the response, and the requests of queues 9 to 31 just
+    // after the abort
+    sent = u_page.responses_sent;
+    foreach (stock[i])
+      u_host.hold_handle.delete(stock[i]);
+    u_page.hold_pasid.delete(head_pasid);
+    waited = 0;
+    while (u_page.responses_sent == sent && waited < FAULTFULL_LIMIT) begin
+      @(posedge prq_clk);
+      waited++;
+    end
+    if (u_page.responses_sent == sent)
+      fail("faultfull: page response of queue 0 never taken");
+    u_page.hold_all = 1'b1;
+    repeat (3)
+      @(posedge prq_clk);
+    #(500ps);
+    faultfull_indices.delete();
+    faultfull_pasids.delete();
+    faultfull_serials.delete();
+    faultfull_watching = 1'b1;
+    prq_rst_n = 1'b0;
+    wait_cycles(10);
+    foreach (cached[i])
+      u_intake.push(FAULTFULL_STOCK + 1 + i, stim.make_desc(cached[i], 1'b0, 1'b0, 1'b0), 1'b0);
+    wait_cycles(20);
+    #(700ps);
+    prq_rst_n = 1'b1;
+    wait_cycles(1000);
+
+    // page requests after the reset, up to the first that reuses the held
+    // index
+    reuse_at = -1;
+    foreach (faultfull_indices[i])
+      if (faultfull_indices[i] == held_index) begin
+        reuse_at = i;
+        break;
+      end
+    taken = 1 + (reuse_at < 0 ? faultfull_indices.size() : reuse_at);
+    $display("FAULTFULL: head of queue 0 (serial %0d) faulted on index %0d, %0d page requests after the reset",
+             head_serial, held_index, faultfull_indices.size());
+    $display("FAULTFULL: index %0d first reused by page request %0d after the reset (serial %0d, next request of queue 0 is %0d)",
+             held_index, reuse_at + 1, reuse_at < 0 ? 0 : faultfull_serials[reuse_at], next_serial);
+    $display("FIGURE faultfull_entries_taken %0d", taken);
+    if (judge && !(taken == FAULTS && reuse_at >= 0 && faultfull_serials[reuse_at] == next_serial))
+      fail($sformatf("faultfull: FAULT_FULL wait not reached, %0d of %0d fault entries taken before the held one was reused",
+                     taken, FAULTS));
+
+    // responses, then every request out, with one page request per PASID
+    // after the reset
+    u_page.hold_all = 1'b0;
+    drain(FAULTFULL_LIMIT);
+    faultfull_watching = 1'b0;
+    foreach (faultfull_pasids[i]) begin
+      if (pasid_seen.exists(faultfull_pasids[i]))
+        fail($sformatf("faultfull: second page request for PASID %05h after the reset", faultfull_pasids[i]));
+      pasid_seen[faultfull_pasids[i]] = 1'b1;
+    end
+    if (faultfull_pasids.size() != FAULTS)
+      fail($sformatf("faultfull: %0d page requests after the reset, expected %0d", faultfull_pasids.size(), FAULTS));
+    read_reg(R_FAULTS, faults_counted);
+    if (int'(faults_counted) != u_page.requests_seen - requests_before)
+      fail($sformatf("faultfull: FAULTS counts %0d, %0d page requests seen", faults_counted,
+                     u_page.requests_seen - requests_before));
+    check_emitted();
+    check_errors();
+  endtask
+
+  task automatic test_faultfull();
+    power_on();
+    setup(1'b1, 1);
+    faultfull_part(1'b1);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3119,6 +3316,7 @@ module pasid_tb;
       "bound3":     test_bound3();
       "held4":      test_held4();
       "flagged":    test_flagged();
+      "faultfull":  test_faultfull();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 
