@@ -113,3 +113,46 @@ bound: $(FINDINGS_FILES) model/pasid_pipeline.m
 	done; \
 	if [ $$failed = 0 ]; then echo "BOUND PASS"; else echo "BOUND FAIL"; fi; \
 	test $$failed = 0
+
+# ----------------------------------------------------------------------------
+# Wait for a free fault entry at 32 queues
+# ----------------------------------------------------------------------------
+
+# The faultfull run with the probes bound, in both simulators, at the seeds
+# below in Verilator and seed 1 in the four-state simulator. Each run prints
+# its figure, the probe's line for the held response and any queue that
+# waited for a free fault entry. The target passes only when every run
+# passes.
+FAULTFULL_DIR   ?= $(BUILD)/faultfull
+FAULTFULL_SEEDS := 1 2 3 4 5
+
+.PHONY: bench-faultfull
+bench-faultfull: $(FINDINGS_FILES)
+	@rm -rf $(FAULTFULL_DIR)
+	@mkdir -p $(FAULTFULL_DIR)
+	@printf '%s\n' $(FINDINGS_FILES) > $(FAULTFULL_DIR)/files.f
+
+	@echo "bench-faultfull: seed 1 in the four-state simulator"
+	@-$(call findings_sim,$(FAULTFULL_DIR)/files.f,$(BENCH_TOP),+test=faultfull) \
+	  > $(FAULTFULL_DIR)/s1_four_state.log 2>&1
+
+	@echo "bench-faultfull: seeds $(FAULTFULL_SEEDS) in Verilator"
+	@-$(call findings_build,$(FAULTFULL_DIR)/files.f,$(BENCH_TOP),$(FAULTFULL_DIR)/verilator) \
+	  > $(FAULTFULL_DIR)/verilator_build.log 2>&1
+	@-test -x $(FAULTFULL_DIR)/verilator/V$(BENCH_TOP) && for seed in $(FAULTFULL_SEEDS); do \
+	  $(call findings_run,$(BENCH_TOP),$(FAULTFULL_DIR)/verilator,+test=faultfull +seed=$$seed) \
+	    > $(FAULTFULL_DIR)/s$${seed}_verilator.log 2>&1; \
+	done
+
+	@failed=0; \
+	for run in s1_four_state $(foreach seed,$(FAULTFULL_SEEDS),s$(seed)_verilator); do \
+	  log=$(FAULTFULL_DIR)/$$run.log; \
+	  figure=$$(grep -E '^FIGURE faultfull_entries_taken ' $$log 2>/dev/null | tail -1 | cut -d' ' -f2-); \
+	  held=$$(grep -E '^PROBE response admitted' $$log 2>/dev/null | tail -1 | sed 's/^PROBE response //'); \
+	  waits=$$(grep -c '^PROBE fault_full' $$log 2>/dev/null); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log 2>/dev/null | sort -u | paste -sd ' '); \
+	  test "$$verdict" = "BENCH PASS" && test -n "$$figure" || failed=1; \
+	  echo "bench-faultfull: $$run $${figure:-no figure}, response $${held:-not seen}, $${waits:-0} FAULT_FULL waits, $${verdict:-no verdict}"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "FAULTFULL PASS"; else echo "FAULTFULL FAIL"; fi; \
+	test $$failed = 0

@@ -64,3 +64,84 @@ bind pasid_order pasid_tb_window u_window (
   .fill_ready  (fill_ready),
   .fill_handle (fill_handle)
 );
+
+// ----------------------------------------------------------------------------
+// Fault entry waits of the faultfull case
+// ----------------------------------------------------------------------------
+
+module pasid_tb_full_probe #(
+  parameter int QUEUES = 32
+) (
+  input logic       clk,
+  input logic       rst,
+  input logic [2:0] reason_kind [QUEUES]
+);
+
+  localparam logic [2:0] WAIT_FAULT_FULL = 3'd5;
+
+  longint count = 0;
+  bit     waiting [QUEUES];
+
+  initial
+    foreach (waiting[q])
+      waiting[q] = 1'b0;
+
+  always @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst === 1'b0 && reason_kind[q] === WAIT_FAULT_FULL && !waiting[q])
+        $display("PROBE fault_full queue %0d waits for a free fault entry from core cycle %0d", q, count);
+      waiting[q] = rst === 1'b0 && reason_kind[q] === WAIT_FAULT_FULL;
+    end
+    count++;
+  end
+
+endmodule
+
+module pasid_tb_response_probe
+  import pasid_pkg::*;
+(
+  input logic             clk,
+  input logic             rsp_valid,
+  input logic             rsp_ready,
+  input logic             fault_abort,
+  input logic [FAULT_W:0] faults_used
+);
+
+  longint count = 0;
+  int     offered = 0;
+  int     abort_at = 0;
+  bit     aborted = 1'b0;
+
+  // a response that waits across a prq reset abort
+  always @(posedge clk) begin
+    if (rsp_valid === 1'b1 && rsp_ready !== 1'b1) begin
+      offered++;
+      if (fault_abort === 1'b1 && !aborted) begin
+        aborted  = 1'b1;
+        abort_at = offered;
+      end
+    end else if (rsp_valid === 1'b1) begin
+      if (aborted)
+        $display("PROBE response admitted at core cycle %0d, %0d cycles after it was offered, abort in cycle %0d, %0d fault entries taken",
+                 count, offered, abort_at, faults_used);
+      offered = 0;
+      aborted = 1'b0;
+    end
+    count++;
+  end
+
+endmodule
+
+bind pasid_decide pasid_tb_full_probe #(.QUEUES(QUEUES)) u_full_probe (
+  .clk         (clk),
+  .rst         (rst),
+  .reason_kind (reason_kind)
+);
+
+bind pasid_order pasid_tb_response_probe u_response_probe (
+  .clk         (clk),
+  .rsp_valid   (rsp_valid),
+  .rsp_ready   (rsp_ready),
+  .fault_abort (fault_abort),
+  .faults_used (faults_used)
+);
