@@ -186,6 +186,13 @@ package pasid_ref_pkg;
     static longint      completion_taken = -1;
     static longint      fill_taken = -1;
 
+    // fill entries around a flush walk
+    static longint      flush_cycle = -1;
+    static longint      walk_end_cycle = -1;
+    static int          put_back_in_flush = 0;
+    static int          parked_in_walk = 0;
+    static longint      put_back_cycle = -1;
+
     static function void watch(logic [31:0] watched_handle, logic [7:0] watched_tag,
                                logic [31:0] responding_handle);
       handle           = watched_handle;

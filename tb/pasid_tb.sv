@@ -1072,6 +1072,8 @@ module pasid_tb;
 
     f2_parts();
     held_parts();
+    walk_parked_parts();
+    walk_meet_parts();
 
     expect_reg(R_FAULTS, 32'(u_page.requests_seen));
     expect_reg(R_RSP_DROPPED, 32'(u_page.forced_accepted));
@@ -3087,6 +3089,371 @@ module pasid_tb;
   endtask
 
   // ==========================================================================
+  // Fills of a held set around a flush walk
+  // ==========================================================================
+
+  // Specification 7.1 and 7.4. In each part queues 8 to 11 hold a fault of a
+  // PASID of their own, and the heads of queues 12 to 15 hold every way of
+  // one set through waits on those faults, as in the held set parts. The
+  // responses stay held while CONTROL.flush is written and the walk runs.
+  //
+  // The block takes csr_req at the reg_clk rising edge after it rises, and
+  // the write takes effect in the core cycle that ends at the fourth core_clk
+  // edge after the first one that follows that edge (two synchronizer
+  // stages, the access start and the CONTROL register). The ports bound that
+  // cycle only by csr_ack, so the parts sweep their timing around this
+  // estimate, and the findings build checks it against a probe. A fill whose
+  // completion reaches the core in a cycle ending at edge n is taken at edge
+  // n + 1 and leaves cycle 6 at edge n + 5.
+  localparam int WALK_CROSSING   = 4;
+  localparam int WALK_FILL_BACK  = 5;
+  localparam int WALK_SLOTS      = 256;
+  localparam int WALK_FILL_SLOTS = 2;
+  localparam int WALK_FILL_LIMIT = 32;
+  localparam int WALK_WAIT       = 800;
+
+  int walk_parts_run       = 0;
+  int walk_parked_count    = 0;
+  int walk_fill_cycles_max = -1;
+  int walk_meet_count      = 0;
+  int walk_disagreed       = 0;
+
+  // Four faults pending and four heads holding every way of a set
+  task automatic walk_hold_set(int set, output logic [19:0] pasid [WAYS]);
+    logic [31:0] held     [WAYS];
+    logic [31:0] faulting [WAYS];
+    logic [31:0] status;
+    int          seen;
+    int          waiting;
+
+    for (int i = 0; i < WAYS; i++) begin
+      int other_set;
+      do
+        other_set = int'(random_below(256));
+      while (other_set == set || stim.set_fill[other_set] >= WAYS);
+      pasid[i]    = stim.new_pasid();
+      held[i]     = stim.add_context_in(set, pasid[i], 1'b1);
+      faulting[i] = stim.add_context_in(other_set, pasid[i], 1'b0);
+    end
+
+    seen = u_page.requests_seen;
+    for (int i = 0; i < WAYS; i++) begin
+      u_page.hold_pasid[pasid[i]] = 1'b1;
+      send(8 + i, faulting[i], 1'b0);
+    end
+    wait_page_requests(seen + WAYS, HELD_LIMIT);
+
+    for (int i = 0; i < WAYS; i++) begin
+      u_host.hold_handle[held[i]] = 1'b1;
+      send(12 + i, held[i], 1'b0);
+      held_wait_fetch(held[i]);
+    end
+    wait_cycles(100);
+    for (int i = 0; i < WAYS; i++)
+      u_host.hold_handle.delete(held[i]);
+    wait_cycles(HELD_SETTLE);
+
+    read_reg(R_STATUS, status);
+    waiting = 0;
+    for (int i = 0; i < WAYS; i++)
+      if (model.queue_depth(12 + i) == 1 && u_host.fetches_of[held[i]] == 1)
+        waiting++;
+    if (waiting != WAYS || status[17:12] != WAYS)
+      fail($sformatf("walk part %0d: %0d of the four heads hold set %0d, %0d faults pending", walk_parts_run, waiting,
+                     set, status[17:12]));
+  endtask
+
+  // An empty set that the walk reaches late
+  function automatic int walk_set_pick();
+    int set;
+    do
+      set = 128 + int'(random_below(128));
+    while (stim.set_fill[set] != 0);
+    return set;
+  endfunction
+
+  // Starts the write of CONTROL.flush two reg_clk cycles after a falling
+  // edge, so that the parts can place stimulus ahead of csr_req. The edge is
+  // one whose request the block takes clear of a core_clk edge and, with a
+  // parity of 0 or more, whose first core_clk edge after that is that many
+  // edges off a hif_clk edge. csr_req rises at the next falling edge after
+  // the write starts. Returns the edge that ends the estimated flush cycle.
+  localparam int WALK_LEAD_PS = 10000;
+
+  int walk_write_done = 0;
+
+  task automatic walk_flush_start(int parity, output longint flush_edge);
+    realtime taken;
+    longint  first;
+    if (u_csr.busy || u_csr.pending.size() > 0)
+      fail("walk part: register port busy at the flush write");
+    do begin
+      @(negedge reg_clk);
+      taken = $realtime + 7500ps + WALK_LEAD_PS * 1ps;
+      first = core_edge_after(taken);
+    end while (!clear_of_core(taken) || (parity >= 0 && (first - hif_rise_number + longint'(parity)) % 2 != 0));
+    flush_edge = first + WALK_CROSSING;
+    walk_write_done = u_csr.issued + 1;
+    fork
+      begin
+        #(WALK_LEAD_PS * 1ps);
+        u_csr.write(R_CONTROL, 32'h3);
+      end
+    join_none
+  endtask
+
+  task automatic walk_ack_edge(output longint ack_at);
+    @(posedge csr_ack);
+    ack_at = core_cycle;
+  endtask
+
+  task automatic walk_wait_out(int queue, longint limit_edge);
+    while (model.queue_depth(queue) > 0 && core_cycle < limit_edge)
+      wait_cycles(1);
+  endtask
+
+  task automatic walk_release(logic [19:0] pasid [WAYS]);
+    for (int i = 0; i < WAYS; i++)
+      u_page.hold_pasid.delete(pasid[i]);
+    drain(20000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fill parked during a walk
+  // --------------------------------------------------------------------------
+
+  // The request of queue 16 for a fifth handle of the held set is taken at
+  // intake `offset` core cycles after the first core_clk edge that sees the
+  // flush request. At offsets -3 to 2 its lookup is admitted before the walk
+  // and decides after the flush, so its fetch is not made stale. Its fill
+  // then comes while the walk is far from the set, finds every way valid and
+  // held, and goes back to its fetch entry. The walk then empties the set,
+  // and its end is an event (Specification, 7.1), so the fill must be
+  // offered again and written while every response is held. From the ports
+  // such a part is one whose handle is fetched once and whose completion
+  // reaches the core before the walk can reach the set. Its request must
+  // come out within WALK_FILL_LIMIT core cycles of the latest end of the
+  // walk, 259 cycles after csr_ack of the flush write: one cycle to start,
+  // 256 slots, and the two slots of the fill.
+  task automatic walk_parked_part(int offset);
+    logic [19:0] pasid [WAYS];
+    logic [31:0] fifth;
+    int          set;
+    longint      flush_edge;
+    longint      ack_edge;
+    longint      intake_edge;
+    longint      walk_end;
+    longint      completion_edge;
+    longint      header_edge;
+    int          parked_before;
+    int          fill_cycles;
+    int          gap;
+    bit          reached;
+    bit          probe_reached;
+
+    gap   = u_intake.gap_percent;
+    u_intake.gap_percent = 0;
+    set   = walk_set_pick();
+    walk_hold_set(set, pasid);
+    fifth = stim.add_context_in(set, stim.new_pasid(), 1'b1);
+    u_host.completion_cycle.delete(fifth);
+    u_host.watch_cycles.delete();
+    u_host.watch_queue = 16;
+    parked_before = pasid_window::parked_in_walk;
+
+    walk_flush_start(-1, flush_edge);
+    fork
+      walk_ack_edge(ack_edge);
+    join_none
+    intake_edge = flush_edge - WALK_CROSSING + longint'(offset);
+    do
+      @(negedge core_clk);
+    while (core_cycle < intake_edge - 1);
+    send(16, fifth, 1'b0);
+    wait_cycles(3);
+    if (u_intake.last_transfer != intake_edge)
+      fail($sformatf("walk part %0d: request taken at edge %0d, planned %0d", walk_parts_run,
+                     u_intake.last_transfer, intake_edge));
+    wait (u_csr.completed >= walk_write_done);
+
+    // judged at the latest end of the walk, responses still held
+    walk_end = ack_edge + WALK_SLOTS + WALK_FILL_SLOTS + 1;
+    walk_wait_out(16, walk_end + WALK_WAIT);
+    completion_edge = u_host.completion_cycle.exists(fifth) ? u_host.completion_cycle[fifth] + 3 : -1;
+    header_edge     = u_host.watch_cycles.size() > 0 ? u_host.watch_cycles[0] : -1;
+    reached = u_host.fetches_of.exists(fifth) && u_host.fetches_of[fifth] == 1 && completion_edge >= 0 &&
+              completion_edge + WALK_FILL_BACK < flush_edge - WALK_CROSSING + longint'(set);
+    fill_cycles = header_edge < 0 ? -1 :
+                  int'(header_edge - (flush_edge + WALK_SLOTS + WALK_FILL_SLOTS + 1));
+    $display("MEASURE walk parked part %0d offset %0d set %0d: flush at edge %0d, ack %0d, completion %0d, header %0d, %0d fetches, %0s",
+             walk_parts_run, offset, set, flush_edge, ack_edge, completion_edge, header_edge,
+             u_host.fetches_of.exists(fifth) ? u_host.fetches_of[fifth] : 0,
+             reached ? "parked during the walk" : "not parked during the walk");
+    if (header_edge < 0)
+      fail($sformatf("walk part %0d: the request of queue 16 still waits %0d cycles after the walk, every response held",
+                     walk_parts_run, WALK_WAIT));
+    if (reached) begin
+      walk_parked_count++;
+      if (header_edge > walk_end + WALK_FILL_LIMIT)
+        fail($sformatf("walk part %0d: fill parked during the walk, request out %0d cycles after the latest end of the walk, more than %0d",
+                       walk_parts_run, header_edge - walk_end, WALK_FILL_LIMIT));
+      if (fill_cycles > walk_fill_cycles_max)
+        walk_fill_cycles_max = fill_cycles;
+    end
+
+    // the probe, in the findings build
+    if (pasid_window::probed) begin
+      probe_reached = pasid_window::parked_in_walk > parked_before;
+      $display("MEASURE walk probe %0d: flush at %0d, fill back at %0d, walk ends at %0d, %0s", walk_parts_run,
+               pasid_window::flush_cycle, pasid_window::put_back_cycle, pasid_window::walk_end_cycle,
+               probe_reached ? "parked during the walk" : "not parked during the walk");
+      if (probe_reached != reached || pasid_window::flush_cycle != flush_edge) begin
+        walk_disagreed++;
+        fail($sformatf("walk part %0d: the ports and the probe disagree", walk_parts_run));
+      end
+    end
+
+    u_host.watch_queue = -1;
+    u_intake.gap_percent = gap;
+    walk_release(pasid);
+    if (reached && u_host.fetches_of[fifth] != 1)
+      fail($sformatf("walk part %0d: handle %08h parked during the walk fetched %0d times", walk_parts_run, fifth,
+                     u_host.fetches_of[fifth]));
+    walk_parts_run++;
+  endtask
+
+  task automatic walk_parked_parts();
+    for (int offset = -5; offset <= 4; offset++)
+      walk_parked_part(offset);
+    $display("FIGURE walk_parked_parts %0d", walk_parked_count);
+    $display("FIGURE walk_fill_cycles_max %0d", walk_fill_cycles_max);
+    if (walk_parked_count == 0)
+      fail("walk parts: no fill parked during a walk");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Flush in the cycle of a put-back
+  // --------------------------------------------------------------------------
+
+  // The request of queue 16 for a fifth handle of the held set misses, and
+  // its completion is held. The host entry is then changed to a new PASID,
+  // and the completion is driven so that its fill, which finds the set held,
+  // goes back to its fetch entry `offset` cycles after the estimated flush
+  // cycle. At offset 0 the flush meets the put-back. The fill carries the
+  // entry read before the flush, so it must not be written after it
+  // (Specification, 7.4): the request must fetch again and come out with
+  // the new context. Queue 17 sends the handle after csr_ack, and must see
+  // the new context too (Interface, 5).
+  task automatic walk_meet_part(int offset);
+    logic [19:0] pasid [WAYS];
+    logic [31:0] fifth;
+    int          set;
+    int          put_backs;
+    longint      flush_edge;
+    longint      ack_edge;
+    longint      drive_edge;
+    longint      completion_edge;
+    bit          meets;
+    bit          probe_meets;
+
+    set   = walk_set_pick();
+    walk_hold_set(set, pasid);
+    fifth = stim.add_context_in(set, stim.new_pasid(), 1'b1);
+    u_host.hold_handle[fifth] = 1'b1;
+    send(16, fifth, 1'b0);
+    held_wait_fetch(fifth);
+    model.host_table[fifth].pasid = stim.new_pasid();
+    u_host.completion_cycle.delete(fifth);
+    wait_cycles(100);
+    put_backs = pasid_window::put_back_in_flush;
+
+    // completion driven at the hif_clk edge before the one that samples it
+    walk_flush_start(offset < 0 ? -offset : offset, flush_edge);
+    fork
+      walk_ack_edge(ack_edge);
+    join_none
+    drive_edge = flush_edge + longint'(offset) - WALK_FILL_BACK - 3;
+    do
+      @(negedge core_clk);
+    while (core_cycle < drive_edge);
+    if (core_cycle != drive_edge)
+      fail($sformatf("walk meet part %0d: completion released after core_clk edge %0d", walk_parts_run, drive_edge));
+    u_host.hold_handle.delete(fifth);
+    wait (u_csr.completed >= walk_write_done);
+    send(17, fifth, 1'b0);
+
+    completion_edge = u_host.completion_cycle.exists(fifth) ? u_host.completion_cycle[fifth] + 3 : -1;
+    meets = completion_edge >= 0 && completion_edge + WALK_FILL_BACK == flush_edge;
+    if (completion_edge + WALK_FILL_BACK != flush_edge + longint'(offset))
+      fail($sformatf("walk meet part %0d: completion reached the core at edge %0d, planned %0d", walk_parts_run,
+                     completion_edge, flush_edge + longint'(offset) - WALK_FILL_BACK));
+    if (meets)
+      walk_meet_count++;
+
+    // both requests out with the new context, responses still held
+    walk_wait_out(16, ack_edge + WALK_SLOTS + WALK_WAIT);
+    walk_wait_out(17, ack_edge + WALK_SLOTS + WALK_WAIT);
+    $display("MEASURE walk meet part %0d offset %0d set %0d: flush at edge %0d, completion %0d, %0d fetches, %0s",
+             walk_parts_run, offset, set, flush_edge, completion_edge, u_host.fetches_of[fifth],
+             meets ? "put back in the flush cycle" : "put back in another cycle");
+    if (model.queue_depth(16) > 0 || model.queue_depth(17) > 0)
+      fail($sformatf("walk meet part %0d: requests of queues 16 and 17 still wait after the walk, every response held",
+                     walk_parts_run));
+    if (u_host.fetches_of[fifth] != 2)
+      fail($sformatf("walk meet part %0d: handle %08h fetched %0d times, expected once before the flush and once after it",
+                     walk_parts_run, fifth, u_host.fetches_of[fifth]));
+
+    if (pasid_window::probed) begin
+      probe_meets = pasid_window::put_back_in_flush > put_backs;
+      $display("MEASURE walk probe %0d: flush at %0d, fill back at %0d, %0s", walk_parts_run,
+               pasid_window::flush_cycle, pasid_window::put_back_cycle, probe_meets ? "put back in the flush cycle" : "put back in another cycle");
+      if (probe_meets != meets || pasid_window::flush_cycle != flush_edge) begin
+        walk_disagreed++;
+        fail($sformatf("walk meet part %0d: the ports and the probe disagree", walk_parts_run));
+      end
+    end
+
+    walk_release(pasid);
+    walk_parts_run++;
+  endtask
+
+  task automatic walk_meet_parts();
+    for (int offset = -2; offset <= 2; offset++)
+      walk_meet_part(offset);
+    $display("FIGURE walk_meet_parts %0d", walk_meet_count);
+    if (walk_meet_count == 0)
+      fail("walk parts: no fill went back in the cycle of the flush");
+  endtask
+
+  task automatic walk_start();
+    u_host.delay_min = 2;
+    u_host.delay_max = 12;
+    u_page.delay_min = 20;
+    u_page.delay_max = 80;
+    power_on();
+    setup(1'b1, 8);
+  endtask
+
+  task automatic walk_end_checks();
+    if (pasid_window::probed)
+      $display("MEASURE walk probe agrees in %0d of %0d parts", walk_parts_run - walk_disagreed, walk_parts_run);
+    check_emitted();
+    check_errors();
+  endtask
+
+  task automatic test_walk_parked();
+    walk_start();
+    walk_parked_parts();
+    walk_end_checks();
+  endtask
+
+  task automatic test_walk_meet();
+    walk_start();
+    walk_meet_parts();
+    walk_end_checks();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3119,6 +3486,8 @@ module pasid_tb;
       "bound3":     test_bound3();
       "held4":      test_held4();
       "flagged":    test_flagged();
+      "walk_parked": test_walk_parked();
+      "walk_meet":  test_walk_meet();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

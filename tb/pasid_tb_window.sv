@@ -64,3 +64,57 @@ bind pasid_order pasid_tb_window u_window (
   .fill_ready  (fill_ready),
   .fill_handle (fill_handle)
 );
+
+// ----------------------------------------------------------------------------
+// Fill entries around a flush walk
+// ----------------------------------------------------------------------------
+
+module pasid_tb_walk_probe
+  import pasid_pkg::*;
+  import pasid_ref_pkg::*;
+(
+  input logic               clk,
+  input logic               flush,
+  input logic               walk_busy,
+  input logic               walk_end,
+  input logic               way_event,
+  input logic               fill_defer,
+  input logic [FETCH_W-1:0] fill_defer_index,
+  input logic [FETCHES-1:0] freed_since
+);
+
+  longint count = 0;
+
+  always @(posedge clk) begin
+    if (flush === 1'b1)
+      pasid_window::flush_cycle = count;
+    if (walk_end === 1'b1)
+      pasid_window::walk_end_cycle = count;
+
+    if (fill_defer === 1'b1)
+      pasid_window::put_back_cycle = count;
+
+    // a fill that goes back to its entry in the cycle of the flush
+    if (fill_defer === 1'b1 && flush === 1'b1)
+      pasid_window::put_back_in_flush++;
+
+    // a fill that goes back and parks while the walk runs
+    if (fill_defer === 1'b1 && walk_busy === 1'b1 && flush === 1'b0 && way_event === 1'b0 &&
+        freed_since[fill_defer_index] === 1'b0)
+      pasid_window::parked_in_walk++;
+
+    count++;
+  end
+
+endmodule
+
+bind pasid_miss pasid_tb_walk_probe u_walk_probe (
+  .clk              (clk),
+  .flush            (flush),
+  .walk_busy        (walk_busy),
+  .walk_end         (walk_end),
+  .way_event        (way_event),
+  .fill_defer       (fill_defer),
+  .fill_defer_index (fill_defer_index),
+  .freed_since      (freed_since)
+);
