@@ -3367,11 +3367,12 @@ module pasid_tb;
     wait_cycles(100);
     put_backs = pasid_window::put_back_in_flush;
 
-    // completion driven at the hif_clk edge before the one that samples it
     walk_flush_start(offset < 0 ? -offset : offset, flush_edge);
     fork
       walk_ack_edge(ack_edge);
     join_none
+
+    // completion driven at the hif_clk edge before the one that samples it
     drive_edge = flush_edge + longint'(offset) - WALK_FILL_BACK - 3;
     do
       @(negedge core_clk);
@@ -3406,7 +3407,8 @@ module pasid_tb;
     if (pasid_window::probed) begin
       probe_meets = pasid_window::put_back_in_flush > put_backs;
       $display("MEASURE walk probe %0d: flush at %0d, fill back at %0d, %0s", walk_parts_run,
-               pasid_window::flush_cycle, pasid_window::put_back_cycle, probe_meets ? "put back in the flush cycle" : "put back in another cycle");
+               pasid_window::flush_cycle, pasid_window::put_back_cycle,
+               probe_meets ? "put back in the flush cycle" : "put back in another cycle");
       if (probe_meets != meets || pasid_window::flush_cycle != flush_edge) begin
         walk_disagreed++;
         fail($sformatf("walk meet part %0d: the ports and the probe disagree", walk_parts_run));

@@ -120,9 +120,10 @@ not judged.
   which take it to 99.54% of lines and 99.12% of branches (run cov-1), so
   lines stay below release 1.2's figure. The five lines and four branches
   left lie in two places of the RTL: a flush in the core cycle in which a fill goes back to its fetch entry
-  (`pasid_miss.sv`, line 365), which the ports can reach but no run does,
-  and the wait for a free fault entry (`FAULT_FULL`, `pasid_decide.sv`,
-  lines 414 and 415). The control mutants caught fell from 18 to 16 of
+  (`pasid_miss.sv`, line 365), and the wait for a free fault entry
+  (`FAULT_FULL`, `pasid_decide.sv`, lines 414 and 415). The walk parts at
+  the end of `fault` now reach the first of them, as a probe counts
+  (tb/README.rst, section 5), and coverage has not been measured since. The control mutants caught fell from 18 to 16 of
   20, and the new parts leave both draws as they were (run mut-1): the
   draw follows the RTL, and its two new mutants in the logic of the change
   are equivalent, with no test that can catch them (tb/README.rst,
