@@ -83,4 +83,6 @@ cov-1       7883448     coverage        n/a          n/a       n/a          n/a 
 bench-1     7883448     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 mut-1       7883448     mutants         n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 ci-8        4aee228     CI              n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
+cov-2       0c9de05     coverage        n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
+bench-2     eeb17f7     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
 ==========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

@@ -71,7 +71,7 @@ gr-1 to gr-3 ran have the same routed DEF (SHA-256 `8943a403...`).
 | Hit latency, intake register to host register | at most 12 core cycles | 11 | release-9, d91e409 |
 | Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | release-9, d91e409 |
 | Sign-off faults | each planted fault caught | 11 of 11 | release-9, d91e409 |
-| Line and branch coverage | 90% each; release 1.2 99.7% and 98.9% | 99.27% and 98.46%: MISS against release 1.2; 99.54% and 99.12% with the bench parts added after the release, lines still below (below) | release-9, d91e409; cov-1, 7883448 |
+| Line and branch coverage | 90% each; release 1.2 99.7% and 98.9% | 99.27% and 98.46%: MISS against release 1.2; 99.54% and 99.12% with the bench parts added after the release, lines still below; 99.73% and 99.34% with the walk parts (below) | release-9, d91e409; cov-1, 7883448; cov-2, 0c9de05 |
 | Mutants caught | 26 of 30, 14 of 20; release 1.2 26 and 18 | 26 of 30, 16 of 20: MISS against release 1.2; both new survivors equivalent (tb/README.rst, 6); unchanged by the later bench parts | release-9, d91e409; mut-1, 7883448 |
 | Protocol models | no error, under 5 minutes each | message model 103 s, pipeline model 86 s, three-queue model 133 s, all pass | release-9, d91e409 |
 | Findings case with a probe (`make bench-findings`) | pass | pass, probe and ports agree in 9 of 9 parts, both simulators | release-9, d91e409 |
@@ -122,8 +122,10 @@ not judged.
   left lie in two places of the RTL: a flush in the core cycle in which a fill goes back to its fetch entry
   (`pasid_miss.sv`, line 365), and the wait for a free fault entry
   (`FAULT_FULL`, `pasid_decide.sv`, lines 414 and 415). The walk parts at
-  the end of `fault` now reach the first of them, as a probe counts
-  (tb/README.rst, section 5), and coverage has not been measured since. The control mutants caught fell from 18 to 16 of
+  the end of `fault` (tb/README.rst, section 5) reach the first of them,
+  and run cov-2 at commit `0c9de05` gives 99.73% of lines (1,089 of 1,092)
+  and 99.34% of branches (453 of 456), with only the wait for a free fault
+  entry left. The control mutants caught fell from 18 to 16 of
   20, and the new parts leave both draws as they were (run mut-1): the
   draw follows the RTL, and its two new mutants in the logic of the change
   are equivalent, with no test that can catch them (tb/README.rst,
