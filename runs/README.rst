@@ -84,7 +84,6 @@ bench-1      7883448     bench           n/a          n/a       n/a          n/a
 mut-1        7883448     mutants         n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 ci-8         4aee228     CI              n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 scanports-1  b9a300e     timing          n/a          n/a       n/a          n/a          n/a    n/a          ``scanports-1.rst``
-bench-1      7883448     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``release20.rst``
 cov-2        0c9de05     coverage        n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
 bench-2      eeb17f7     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
 mut-2        ac6dcf4     mutants         n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
