@@ -43,7 +43,7 @@ PIN_DEF := flow/$(DESIGN)_pins.def
 # copies into it the logic that the new synthesis gives the registers of
 # ECO_REGISTERS (flow/eco.mk), and the final stage reads the ECO's database.
 START_DIR       := build/start
-START_PATCH     := tests/cases/faults/held_tag_lost_removed.patch
+START_PATCH     := tests/cases/faults/held_way_empty_removed.patch
 START_BUILD     := $(START_DIR)/build/$(DESIGN)
 START_DB        := $(START_BUILD)/route/$(DESIGN).odb
 START_DEF       := $(START_BUILD)/route/$(DESIGN).def

@@ -235,7 +235,7 @@ module pasid
   logic                fill_deferred;
   logic                fill_defer;
   logic [FETCH_W-1:0]  fill_defer_index;
-  logic [FETCHES-1:0]  held_tag_lost;
+  logic [FETCHES-1:0]  held_way_empty;
   logic                rsp_valid;
   logic                rsp_ready;
   logic [HANDLE_W-1:0] rsp_handle;
@@ -297,7 +297,7 @@ module pasid
     .fill_deferred        (fill_deferred),
     .fill_defer           (fill_defer),
     .fill_defer_index     (fill_defer_index),
-    .held_tag_lost        (held_tag_lost),
+    .held_way_empty        (held_way_empty),
     .rsp_valid            (rsp_valid),
     .rsp_ready            (rsp_ready),
     .rsp_handle           (rsp_handle),
@@ -401,7 +401,7 @@ module pasid
     .fill_deferred     (fill_deferred),
     .fill_defer        (fill_defer),
     .fill_defer_index  (fill_defer_index),
-    .held_tag_lost     (held_tag_lost),
+    .held_way_empty     (held_way_empty),
     .rsp_valid         (rsp_valid),
     .rsp_ready         (rsp_ready),
     .rsp_handle        (rsp_handle),

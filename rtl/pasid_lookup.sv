@@ -52,7 +52,7 @@ module pasid_lookup
   input  logic                fill_deferred,
   output logic                fill_defer,
   output logic [FETCH_W-1:0]  fill_defer_index,
-  output logic [FETCHES-1:0]  held_tag_lost,
+  output logic [FETCHES-1:0]  held_way_empty,
 
   // page response
   input  logic                rsp_valid,
@@ -516,12 +516,12 @@ module pasid_lookup
 
   assign hit = |way_match;
 
-  // A held way whose tag word is uncorrectable has lost its handle, as after
-  // a response or a flush. A read flagged by a table write may predate the
-  // fill that the hold names, so only an unflagged read marks the entry.
-  for (genvar f = 0; f < FETCHES; f++) begin : g_held_tag
-    assign held_tag_lost[f] = s5_valid && s5_op != OP_FLUSH && !conflict5 && fill_held[f]
-                           && hold_set[f] == s5_set && tag_uncorrectable[hold_way[f]];
+  // A held way found invalid, its tag word uncorrectable included, has lost
+  // its handle. A read flagged by a table write may predate the fill that
+  // the hold names, so only an unflagged read marks the entry.
+  for (genvar f = 0; f < FETCHES; f++) begin : g_held_way
+    assign held_way_empty[f] = s5_valid && s5_op != OP_FLUSH && !conflict5 && fill_held[f]
+                            && hold_set[f] == s5_set && !way_valid[hold_way[f]];
   end
 
   // A held way is replaced only when its tag is invalid, since its waiters

@@ -56,7 +56,7 @@ module pasid_miss
   output logic                    fill_deferred,
   input  logic                    fill_defer,
   input  logic [FETCH_W-1:0]      fill_defer_index,
-  input  logic [FETCHES-1:0]      held_tag_lost,
+  input  logic [FETCHES-1:0]      held_way_empty,
 
   output logic                    ev_miss,
   output logic                    ev_cpl_dropped,
@@ -348,7 +348,7 @@ module pasid_miss
           // A held entry whose way no longer has its handle is lost, so no
           // flagged lookup joins its hold.
           F_HELD: begin
-            if ((stale && same_handle[f]) || flush || held_tag_lost[f]) begin
+            if ((stale && same_handle[f]) || flush || held_way_empty[f]) begin
               lost[f] <= 1'b1;
             end
           end

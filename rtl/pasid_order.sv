@@ -63,7 +63,7 @@ module pasid_order
   output logic                    fill_deferred,
   input  logic                    fill_defer,
   input  logic [FETCH_W-1:0]      fill_defer_index,
-  input  logic [FETCHES-1:0]      held_tag_lost,
+  input  logic [FETCHES-1:0]      held_way_empty,
   output logic                    rsp_valid,
   input  logic                    rsp_ready,
   output logic [HANDLE_W-1:0]     rsp_handle,
@@ -304,7 +304,7 @@ module pasid_order
     .fill_deferred  (fill_deferred),
     .fill_defer     (fill_defer),
     .fill_defer_index (fill_defer_index),
-    .held_tag_lost  (held_tag_lost),
+    .held_way_empty  (held_way_empty),
     .ev_miss        (ev_miss),
     .ev_cpl_dropped (ev_cpl_dropped),
     .fetches_used   (fetches_used)

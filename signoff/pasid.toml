@@ -265,5 +265,5 @@ fails = "bench"
 # emptied way, and other queues fetch its handle one after another. The
 # uncorrectable form of the lost-way parts of the fault run catches it.
 [[fault]]
-patch = "tests/cases/faults/held_tag_lost_removed.patch"
+patch = "tests/cases/faults/held_way_empty_removed.patch"
 fails = "bench"
