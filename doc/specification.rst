@@ -539,14 +539,14 @@ A lookup flagged by a table write joins a fetch of its handle that is in
 flight and not stale, and waits on it (rule 4). When there is none and
 another head holds an entry of its handle, the lookup holds that entry too
 and waits with reason READY. An entry whose way has lost its handle since
-its fill is marked lost: the fill wrote nothing, a response of the handle
-or a flush came after it, or a tag read found the held way's tag word
-uncorrectable. Only a read that no table write has flagged marks an entry
-so, in its cycle 5, because a flagged read may predate the fill that the
-hold names. A lost entry is joined by no flagged lookup, and a flagged head
-that holds one moves to the hold of a held entry of its handle. A flagged
-head therefore does not let fetches of its handle by other queues follow
-one another while it waits.
+its fill is marked lost: the fill wrote nothing, a response of the handle or
+a flush came after it, or a tag read found the held way invalid, its tag
+word uncorrectable included. Only a read that no table write has flagged
+marks an entry so, in its cycle 5, because a flagged read may predate the
+fill that the hold names. A lost entry is joined by no flagged lookup, and a
+flagged head that holds one moves to the hold of a held entry of its handle.
+A flagged head therefore does not let fetches of its handle by other queues
+follow one another while it waits.
 
 Heads that wait on faults can hold all four ways of a set, and their holds
 end only after page responses. A fill that finds all four ways valid and
