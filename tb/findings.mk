@@ -166,6 +166,9 @@ lost: $(FINDINGS_FILES) $(LOST_PATCH)
 	  echo "lost: $$run$$line $${verdict:-no verdict}"; \
 	done; \
 	if [ $$failed = 0 ]; then echo "LOST PASS"; else echo "LOST FAIL"; fi; \
+	test $$failed = 0
+
+# ----------------------------------------------------------------------------
 # Wait for a free fault entry at 32 queues
 # ----------------------------------------------------------------------------
 

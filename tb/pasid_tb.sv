@@ -3619,6 +3619,11 @@ module pasid_tb;
     setup(1'b1, 8);
     warm_up(24);
     lost_parts(0, 0, 0);
+    check_emitted();
+    check_errors();
+  endtask
+
+  // ==========================================================================
   // Wait for a free fault entry at 32 queues
   // ==========================================================================
 

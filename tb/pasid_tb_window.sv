@@ -109,6 +109,8 @@ bind pasid_decide pasid_tb_lost #(.QW(QW)) u_lost (
   .sel_holds        (sel_holds),
   .fetch_held_index (fetch_held_index),
   .fetch_held_lost  (fetch_held_lost)
+);
+
 // ----------------------------------------------------------------------------
 // Fault entry waits of the faultfull case
 // ----------------------------------------------------------------------------
