@@ -175,6 +175,16 @@ package pasid_ref_pkg;
   // Only the findings build binds the probe that fills this record. The
   // sign-off runs leave it empty, and the fault run compares it with its own
   // judgement from the ports only when the probe is bound.
+  // A request to the tag RAM models (pasid_tb_poke.sv) to flip bits of the
+  // stored word that holds a tag, counted by the models that took it
+  int unsigned  tag_poke_request = 0;
+  int           tag_poke_set     = 0;
+  logic [23:0]  tag_poke_tag     = '0;
+  logic [31:0]  tag_poke_flip    = '0;
+  int           tag_poke_hits    = 0;
+  int           tag_poke_way     = -1;
+  logic [31:0]  tag_poke_word    = '0;
+
   class pasid_window;
     static bit          probed = 1'b0;
     static logic [31:0] handle = '0;

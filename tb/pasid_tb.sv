@@ -3147,43 +3147,28 @@ module pasid_tb;
     return {^{data, check}, check, data};
   endfunction
 
-  function automatic logic [31:0] lost_tag_read(int way, int set);
-    case (way)
-      0:       return dut.u_lookup.g_tag[0].u_ram.u_ram.mem[set];
-      1:       return dut.u_lookup.g_tag[1].u_ram.u_ram.mem[set];
-      2:       return dut.u_lookup.g_tag[2].u_ram.u_ram.mem[set];
-      default: return dut.u_lookup.g_tag[3].u_ram.u_ram.mem[set];
-    endcase
-  endfunction
-
-  task automatic lost_tag_write(int way, int set, logic [31:0] word);
-    @(negedge core_clk);
-    case (way)
-      0:       dut.u_lookup.g_tag[0].u_ram.u_ram.mem[set] = word;
-      1:       dut.u_lookup.g_tag[1].u_ram.u_ram.mem[set] = word;
-      2:       dut.u_lookup.g_tag[2].u_ram.u_ram.mem[set] = word;
-      default: dut.u_lookup.g_tag[3].u_ram.u_ram.mem[set] = word;
-    endcase
-  endtask
-
   // Flip two data bits of the stored word. The syndrome is then nonzero with
-  // even overall parity, which the decoder takes as uncorrectable.
+  // even overall parity, which the decoder takes as uncorrectable. The tag
+  // SRAM models make the flip (pasid_tb_poke.sv).
   task automatic lost_uncorrectable(logic [31:0] handle, int set, output bit done);
-    logic [31:0] word;
-    logic [31:0] broken;
     done = 1'b0;
-    for (int way = 0; way < WAYS; way++) begin
-      word = lost_tag_read(way, set);
-      if (word[24] && word[23:0] == handle[31:8] && word == lost_tag_code(word[25:0])) begin
-        broken = word ^ 32'h0000_0003;
-        lost_tag_write(way, set, broken);
-        lost_events.push_back(core_cycle);
-        $display("LOST ecc: tag word of way %0d, set %0d, %08h written as %08h, %0d bits from that code word",
-                 way, set, word, broken, $countones(broken ^ word));
-        done = way == 0;
-        return;
-      end
+    @(negedge core_clk);
+    tag_poke_set  = set;
+    tag_poke_tag  = handle[31:8];
+    tag_poke_flip = 32'h0000_0003;
+    tag_poke_hits = 0;
+    tag_poke_way  = -1;
+    tag_poke_request++;
+    #0.01;
+    if (tag_poke_hits != 1 || tag_poke_word != lost_tag_code(tag_poke_word[25:0])) begin
+      $display("LOST ecc: %0d stored words of set %0d held handle %08h, not one valid code word",
+               tag_poke_hits, set, handle);
+      return;
     end
+    lost_events.push_back(core_cycle);
+    $display("LOST ecc: tag word of way %0d, set %0d, %08h written as %08h, %0d bits from that code word",
+             tag_poke_way, set, tag_poke_word, tag_poke_word ^ tag_poke_flip, $countones(tag_poke_flip));
+    done = tag_poke_way == 0;
   endtask
 
   task automatic lost_wait_out(int queue, output bit out);
