@@ -522,10 +522,10 @@ it.
 |        |                                | nothing deadlocks. Read in ``pasid_decide`` and    |            |                                        |                            |
 |        |                                | ``pasid_miss``.                                    |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
-| B.8    | A flush and its walk while     | The walk writes every way invalid but frees no     | Fine       | None needed.                           | None yet with a held way   |
-|        | heads hold ways and a fill     | held entry, since the flush mark skips held        |            |                                        | or a parked fill. The S6   |
-|        | waits in its entry.            | entries. A holder misses at its next lookup and    |            |                                        | part of ``test=fault``     |
-|        |                                | fetches again, which the flush allows              |            |                                        | flushes a held way.        |
+| B.8    | A flush and its walk while     | The walk writes every way invalid but frees no     | Fine       | None needed.                           | walk_meet (a flush in the  |
+|        | heads hold ways and a fill     | held entry, since the flush mark skips held        |            |                                        | cycle a fill goes back)    |
+|        | waits in its entry.            | entries. A holder misses at its next lookup and    |            |                                        | and walk_parked, at the    |
+|        |                                | fetches again, which the flush allows              |            |                                        | end of test=fault          |
 |        |                                | (*Specification*, 7.1). A fill takes the first     |            |                                        |                            |
 |        |                                | invalid way, held or not, so no fill goes back     |            |                                        |                            |
 |        |                                | until the set is full again. A fill waiting in its |            |                                        |                            |
@@ -671,7 +671,7 @@ it.
 |        |                                | fill always finds the hold. Read in                |            |                                        |                            |
 |        |                                | ``pasid_decide`` and ``pasid_miss``.               |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
-| B.19   | Two held entries of one        | After a response, a flush or an uncorrectable word | See B.27   | See B.27.                              | None yet                   |
+| B.19   | Two held entries of one        | After a response, a flush or an uncorrectable word | See B.27   | See B.27.                              | Run lost (see B.27)        |
 |        | handle.                        | a handle can have two held entries, one whose way  |            |                                        |                            |
 |        |                                | no longer holds it and one of a later fetch.       |            |                                        |                            |
 |        |                                | ``held_index`` names the lowest. When that one has |            |                                        |                            |
@@ -761,16 +761,16 @@ it.
 |        |                                | before it costs a pass at most. Read in            |            |                                        |                            |
 |        |                                | ``pasid_miss`` and ``pasid_lookup``.               |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
-| B.26   | A flush walk that empties a    | Replay and intake are not admitted during the      | Weakness,  | The end of the walk is an event of     | None yet: no testbench     |
-|        | held set while a fill of that  | walk, and every fetch waiting at the flush is      | low, fixed | way_event in pasid_miss (commit        | case parks a fill during a |
-|        | set is parked.                 | dropped or made stale, so only the fetch of a      |            | 906249a), and 7.1 names it.            | walk                       |
-|        |                                | lookup that decides in the first cycles after the  |            |                                        |                            |
-|        |                                | flush write can fill during the walk. Four heads   |            |                                        |                            |
-|        |                                | hold set 200 through fault waits, as in ``held4``, |            |                                        |                            |
-|        |                                | and a lookup of a fifth handle of that set decides |            |                                        |                            |
-|        |                                | just after the flush write and misses. Its fill    |            |                                        |                            |
-|        |                                | arrives while the walk is near set 30, finds set   |            |                                        |                            |
-|        |                                | 200 valid and held, and parks. The walk then       |            |                                        |                            |
+| B.26   | A flush walk that empties a    | Replay and intake are not admitted during the      | Weakness,  | The end of the walk is an event of     | walk_parked: the end of    |
+|        | held set while a fill of that  | walk, and every fetch waiting at the flush is      | low, fixed | way_event in pasid_miss (commit        | test=fault and             |
+|        | set is parked.                 | dropped or made stale, so only the fetch of a      |            | 906249a), and 7.1 names it.            | +test=walk_parked, 6 of 10 |
+|        |                                | lookup that decides in the first cycles after the  |            |                                        | parts park during the      |
+|        |                                | flush write can fill during the walk. Four heads   |            |                                        | walk, in Verilator at      |
+|        |                                | hold set 200 through fault waits, as in ``held4``, |            |                                        | seeds 1 to 5 and the       |
+|        |                                | and a lookup of a fifth handle of that set decides |            |                                        | four-state simulator at    |
+|        |                                | just after the flush write and misses. Its fill    |            |                                        | seed 1; fails with the end |
+|        |                                | arrives while the walk is near set 30, finds set   |            |                                        | of the walk taken out of   |
+|        |                                | 200 valid and held, and parks. The walk then       |            |                                        | way_event                  |
 |        |                                | writes the set invalid with no event, and the fill |            |                                        |                            |
 |        |                                | is offered again only at the next hold end,        |            |                                        |                            |
 |        |                                | response or flush in the block, here the first     |            |                                        |                            |
@@ -781,15 +781,15 @@ it.
 |        |                                | since the holders leave or are answered. Read in   |            |                                        |                            |
 |        |                                | ``pasid_lookup`` and ``pasid_miss``.               |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
-| B.27   | A flagged head that holds an   | A held way can lose its handle while holders of    | Defect,    | pasid_miss keeps a lost bit per entry  | None yet. test=miss has no |
-|        | entry whose way has lost its   | its entry wait, by a response of the handle (a     | medium,    | (commit 906249a), set at the release   | response or flush; the     |
-|        | handle, and whose lookups are  | window fill of F2.5 included), a flush or an       | fixed      | of a fill that wrote nothing and by a  | sign-off runs and make     |
-|        | flagged again and again.       | uncorrectable tag. For example, the head of queue  |            | response of the handle or a flush      | bound pass with the fix.   |
-|        |                                | 1 holds entry 0, way 0 of handle *h*, and waits on |            | while held; held_map skips lost        |                            |
-|        |                                | the fault of *h* that queue 2 raised. The response |            | entries, and ready_hold replaces the   |                            |
-|        |                                | empties way 0 and wakes it, and it waits for the   |            | hold of a lost entry (7.1). An         |                            |
-|        |                                | replay engine. The request of *h* that is now the  |            | uncorrectable tag does not set it.     |                            |
-|        |                                | oldest of queue 3 is flagged by a fill of the set, |            |                                        |                            |
+| B.27   | A flagged head that holds an   | A held way can lose its handle while holders of    | Defect,    | pasid_miss keeps a lost bit per entry  | Run lost (make lost) and   |
+|        | entry whose way has lost its   | its entry wait, by a response of the handle (a     | medium,    | (commit 906249a), set at the release   | the end of test=fault:     |
+|        | handle, and whose lookups are  | window fill of F2.5 included), a flush or an       | fixed      | of a fill that wrote nothing and by a  | response, flush and ECC    |
+|        | flagged again and again.       | uncorrectable tag. For example, the head of queue  |            | response of the handle or a flush      | forms. The ECC form broke  |
+|        |                                | 1 holds entry 0, way 0 of handle *h*, and waits on |            | while held; held_map skips lost        | the bound on release 2.0   |
+|        |                                | the fault of *h* that queue 2 raised. The response |            | entries, and ready_hold replaces the   | (L.1)                      |
+|        |                                | empties way 0 and wakes it, and it waits for the   |            | hold of a lost entry (7.1). Release    |                            |
+|        |                                | replay engine. The request of *h* that is now the  |            | 2.1 also sets it when an unflagged     |                            |
+|        |                                | oldest of queue 3 is flagged by a fill of the set, |            | read finds the held way invalid (L.1). |                            |
 |        |                                | finds no fetch of *h* and takes the hold of entry  |            |                                        |                            |
 |        |                                | 0 (B.19). Queue 4 then misses *h*, and its fetch   |            |                                        |                            |
 |        |                                | fills way 1 and decides between two lookups of     |            |                                        |                            |
@@ -837,4 +837,88 @@ it.
 |        |                                | 1.5 gives the return of a fill to its entry        | low, fixed |                                        |                            |
 |        |                                | without the wait for an event. 7.1 lacks the walk  |            |                                        |                            |
 |        |                                | among the events that free a way (B.26).           |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+
+6 Review of the Lost Mark of Release 2.1
+=========================================
+
+Release 2.1 extends the lost mark of a held entry (*Specification*, 7.1).
+The testbench run ``lost`` showed that a held way whose stored tag word
+becomes uncorrectable breaks the bound of 7.1 in the sequence of row B.27,
+because release 2.0 set the mark only at a response of the handle, a flush
+or a fill that wrote nothing. Release 2.1 marks an entry lost also when a
+tag read that no table write has flagged finds its way invalid. The rows
+below were worked from *Specification*, the change and the runs that they
+name, and ``pasid_lookup``, ``pasid_miss`` and ``pasid_decide`` were read
+around the changed lines.
+
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| Row    | Case                           | Reading                                            | Verdict    | Change                                 | Covering test or run       |
++========+================================+====================================================+============+========================================+============================+
+| L.1    | An uncorrectable tag word in a | A head woken by the fill of handle h holds way 0   | Defect,    | pasid_lookup marks a held entry lost   | Run lost (ECC form, 0      |
+|        | held way (review row B.27,     | of its set through a wait on a pending fault of    | medium,    | (held_way_empty) when a tag read in    | fetches in every window    |
+|        | third form).                   | its PASID (rule 9). The stored tag word of way 0   | fixed      | cycle 5 that no table write has        | after the fix), the ECC    |
+|        |                                | becomes uncorrectable. Another handle's fill takes |            | flagged finds its way invalid, an      | parts at the end of        |
+|        |                                | the way, which now counts as invalid, and queue 8  |            | uncorrectable word included;           | test=fault, sign-off fault |
+|        |                                | fetches h again. The flagged lookup of queue 10    |            | pasid_miss sets lost from it.          | held_way_empty_removed     |
+|        |                                | finds no fetch of h in flight and takes the hold   |            | Specification 7.1 and 7.5 say so.      |                            |
+|        |                                | of entry 0, whose way no longer holds h, because   |            |                                        |                            |
+|        |                                | release 2.0 set the lost mark only at a response   |            |                                        |                            |
+|        |                                | of the handle, a flush or a fill that wrote        |            |                                        |                            |
+|        |                                | nothing. Privileged requests of h from other       |            |                                        |                            |
+|        |                                | queues then fetch h one after another, and queue   |            |                                        |                            |
+|        |                                | 10 sees 4 fetches of h in its window against the 2 |            |                                        |                            |
+|        |                                | of 7.1, with no event in it (run lost, ECC form,   |            |                                        |                            |
+|        |                                | offsets 5 to 8, in both simulators at every seed). |            |                                        |                            |
+|        |                                | Read in pasid_miss and pasid_lookup.               |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| L.2    | A flagged read and the new     | Only an unflagged read marks an entry, because a   | Fine       | None needed.                           | Run lost, ECC form         |
+|        | mark.                          | read flagged by a table write may have read the    |            |                                        |                            |
+|        |                                | set before the fill that the hold names wrote it,  |            |                                        |                            |
+|        |                                | and would then see the way as it was. A flagged    |            |                                        |                            |
+|        |                                | lookup can therefore still join an entry whose way |            |                                        |                            |
+|        |                                | became invalid when no unflagged read of the set   |            |                                        |                            |
+|        |                                | came between, as in the first lookup of queue 10   |            |                                        |                            |
+|        |                                | in L.1. The next unflagged read of the set, by a   |            |                                        |                            |
+|        |                                | miss of another queue or by a fill, marks the      |            |                                        |                            |
+|        |                                | entry, and the flagged head then moves to another  |            |                                        |                            |
+|        |                                | hold of its handle through fetch_held_lost, so     |            |                                        |                            |
+|        |                                | fetches by other queues cannot follow one another. |            |                                        |                            |
+|        |                                | Read in pasid_lookup and pasid_decide.             |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| L.3    | A fill in cycle 6 in the cycle | Such a fill writes its way, and its decision comes | Weakness,  | None beyond L.1.                       | Pipeline model (make       |
+|        | in which a flush is written.   | one cycle later, when flush is low, so release 2.0 | low,       |                                        | bound)                     |
+|        |                                | held its entry without the lost mark although the  | removed by |                                        |                            |
+|        |                                | walk then empties the way. A flagged lookup could  | L.1        |                                        |                            |
+|        |                                | then join it as in L.1. Found by reading and by    |            |                                        |                            |
+|        |                                | the pipeline model (its copy with the flush fails  |            |                                        |                            |
+|        |                                | in cycle 14 on the lost-mark assertion). With the  |            |                                        |                            |
+|        |                                | change of L.1 the first unflagged read of the set  |            |                                        |                            |
+|        |                                | after the walk passes it marks the entry, as in    |            |                                        |                            |
+|        |                                | L.2. Not built in the testbench.                   |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| L.4    | A head that hits and waits on  | A request whose lookup is not flagged and hits a   | Weakness,  | A hold for such a hit needs the set    | Run lost with              |
+|        | a fault without a hold.        | context, then waits on a pending fault of its      | open       | and way of the hit kept for each queue | +lost_offsets=14 (not in   |
+|        |                                | PASID (rule 9), holds nothing, because only a      |            | without a fetch entry, which is new    | sign-off)                  |
+|        |                                | fill's waiters and flagged lookups take a hold.    |            | registers and not an ECO. Listed in    |                            |
+|        |                                | While it waits, other queues can miss its handle   |            | Specification 15.                      |                            |
+|        |                                | one after another once fills evict the way. With   |            |                                        |                            |
+|        |                                | the sweep of run lost widened to 14 offsets        |            |                                        |                            |
+|        |                                | (+lost_offsets=14), offsets 9 to 13 of the flush   |            |                                        |                            |
+|        |                                | and ECC forms give 4 fetches against 2 on the RTL  |            |                                        |                            |
+|        |                                | of release 2.0, because the lookup of queue 10     |            |                                        |                            |
+|        |                                | then comes after the fill. The request itself      |            |                                        |                            |
+|        |                                | still waits on one fetch. Read in pasid_decide.    |            |                                        |                            |
++--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
+| L.5    | The copy of the lost-mark      | The ECO copies the logic that the new synthesis    | Fine       | See release notes 2.1.                 | Sign-off frozen, equiv and |
+|        | logic into the routed layout.  | gives the eight lost registers, and that of the    |            |                                        | slack (run eco-2)          |
+|        |                                | six bits of the count of fault entries in use,     |            |                                        |                            |
+|        |                                | whose new adder tree the equivalence check could   |            |                                        |                            |
+|        |                                | not prove equal to the start's within its conflict |            |                                        |                            |
+|        |                                | limit (run record-9). The lost cone needs 8-bit    |            |                                        |                            |
+|        |                                | set compares for eight entries and the tag         |            |                                        |                            |
+|        |                                | decoders, far more gates of each kind than the     |            |                                        |                            |
+|        |                                | spare clusters near the cone hold (24 XOR2 in the  |            |                                        |                            |
+|        |                                | whole block), so it is made with new cells and no  |            |                                        |                            |
+|        |                                | cell of the start moves.                           |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+

@@ -393,8 +393,11 @@ Fetch entries full                 A miss of a new handle waits until any fetch 
                                    its fetch. A miss of a handle being fetched joins that fetch.
 Fault entries full                 A request that needs a 33rd page request waits until any fault entry
                                    frees and then sends it. Requests of a pending PASID wait as usual.
-                                   Only a queue's oldest request waits on a page request, so this case
-                                   arises only when ``QUEUES`` is 64 or 128.
+                                   Only a queue's oldest request waits on a page request. At 32 queues
+                                   an entry can stay taken with no head waiting on it only after a
+                                   ``prq_clk`` reset, and it frees before the other queues can take the
+                                   rest (*Specification*, 6.1), so this case arises only when
+                                   ``QUEUES`` is 64 or 128.
 No credits                         Headers wait in the output queue (16 entries), then admission stops and
                                    ``intake_ready`` falls once the intake buffer is full.
 =================================  ===========================================================================

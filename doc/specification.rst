@@ -484,9 +484,22 @@ at a time, so ``page_req_valid`` carries at most one message every two
 the prq-to-core queue has room.
 
 Only a queue head waits on a fault, and it waits on one fault at most. At 32
-queues the 32 fault entries can therefore never all be taken when a head
-needs one, and the FAULT_FULL wait is reachable only at 64 or 128 queues.
-Coverage of that wait needs one of those sizes.
+queues the 32 fault entries can all be taken when a head needs one only if
+an entry stays taken with no head waiting on it. That happens only after a
+prq reset (6.3), which wakes every head that waits on a fault, also one
+whose response has already reached the core, and that entry stays taken
+until its response operation decides. If that head then ends in an error,
+the next request of its queue needs a new entry, and the other 31 queues
+must each have been judged again and have taken an entry before that
+response decides. Only fills hold a response back (2.3), and each fill
+beyond the eight fetch entries needs an entry freed by a judged replay,
+while replay streams run one at a time at least seven cycles apart (4.4).
+The fills can therefore hold the response back for about 30 core cycles,
+far less than the 33 judgements take, and the FAULT_FULL wait is reachable
+only at 64 or 128 queues. This is an argument from the rules and the
+testbench case ``faultfull``, which builds the corner (*Testbench*, 5),
+and not a formal proof. Coverage of that wait needs one of the
+larger sizes.
 
 6.2 Responses
 -------------
