@@ -899,16 +899,19 @@ around the changed lines.
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
 | L.4    | A head that hits and waits on  | A request whose lookup is not flagged and hits a   | Weakness,  | A hold for such a hit needs the set    | Run lost with              |
 |        | a fault without a hold.        | context, then waits on a pending fault of its      | open       | and way of the hit kept for each queue | +lost_offsets=14 (not in   |
-|        |                                | PASID (rule 9), holds nothing, because only a      |            | without a fetch entry, which is new    | sign-off)                  |
-|        |                                | fill's waiters and flagged lookups take a hold.    |            | registers and not an ECO. Listed in    |                            |
-|        |                                | While it waits, other queues can miss its handle   |            | Specification 15.                      |                            |
-|        |                                | one after another once fills evict the way. With   |            |                                        |                            |
-|        |                                | the sweep of run lost widened to 14 offsets        |            |                                        |                            |
+|        |                                | PASID (rule 9), holds nothing, because only a      |            | apart from the fetch entries, which is | sign-off)                  |
+|        |                                | fill's waiters and flagged lookups take a hold.    |            | new registers in every queue and not   |                            |
+|        |                                | While it waits, other queues can miss its handle   |            | an ECO. Left to the next release,      |                            |
+|        |                                | one after another once fills evict the way. With   |            | which is laid out anew; listed in      |                            |
+|        |                                | the sweep of run lost widened to 14 offsets        |            | Specification 15.                      |                            |
 |        |                                | (+lost_offsets=14), offsets 9 to 13 of the flush   |            |                                        |                            |
 |        |                                | and ECC forms give 4 fetches against 2 on the RTL  |            |                                        |                            |
-|        |                                | of release 2.0, because the lookup of queue 10     |            |                                        |                            |
-|        |                                | then comes after the fill. The request itself      |            |                                        |                            |
-|        |                                | still waits on one fetch. Read in pasid_decide.    |            |                                        |                            |
+|        |                                | of release 2.0 and on that of release 2.1          |            |                                        |                            |
+|        |                                | (Verilator, seed 1), because the lookup of queue   |            |                                        |                            |
+|        |                                | 10 then comes after the fill. The request itself   |            |                                        |                            |
+|        |                                | still waits on one fetch, so the bound holds in    |            |                                        |                            |
+|        |                                | fetches waited on and not in the window rule of    |            |                                        |                            |
+|        |                                | 7.1. Read in pasid_decide.                         |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
 | L.5    | The copy of the lost-mark      | The ECO copies the logic that the new synthesis    | Fine       | See release notes 2.1.                 | Sign-off frozen, equiv and |
 |        | logic into the routed layout.  | gives the eight lost registers, and that of the    |            |                                        | slack (run eco-2)          |
