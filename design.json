@@ -93,7 +93,6 @@
       "tb/pasid_tb_host.sv",
       "tb/pasid_tb_page.sv",
       "tb/pasid_tb_csr.sv",
-      "tb/pasid_tb_poke.sv",
       "tb/pasid_tb.sv"
     ],
     "inc": [],

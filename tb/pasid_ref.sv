@@ -175,8 +175,10 @@ package pasid_ref_pkg;
   // Only the findings build binds the probe that fills this record. The
   // sign-off runs leave it empty, and the fault run compares it with its own
   // judgement from the ports only when the probe is bound.
-  // A request to the tag RAM models (pasid_tb_poke.sv) to flip bits of the
-  // stored word that holds a tag, counted by the models that took it
+  // A request to the tag RAM models to flip bits of the stored word that
+  // holds a tag, counted by the models that took it. Only the findings
+  // build binds the module that does it (pasid_tb_window.sv).
+  bit           tag_poke_bound   = 1'b0;
   int unsigned  tag_poke_request = 0;
   int           tag_poke_set     = 0;
   logic [23:0]  tag_poke_tag     = '0;
