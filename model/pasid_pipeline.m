@@ -42,6 +42,29 @@ const
   -- Stand-in for the pseudo-LRU way, which a held way overrides.
   VICTIM     : 0;
 
+  -- Flush writes and uncorrectable tag words in one run, 0 or 1 each:
+  -- none in this model and one in a copy of the bound checks. The walk
+  -- takes WALK admission slots and writes the set of the model in the
+  -- last one.
+  FLUSHES    : 0;
+  WALK       : 4;
+  ECC_ERRORS : 0;
+
+  -- With ECC_LOST an uncorrectable tag word on a held way sets the lost
+  -- mark of the entries that hold it. The RTL does not.
+  ECC_LOST   : false;
+
+  -- With FLUSH_FILL_LOST a fill that writes the table in the cycle of a
+  -- flush is held with the lost mark. The RTL marks it only when the flush
+  -- comes with its decision.
+  FLUSH_FILL_LOST : false;
+
+  -- Room of the fetch window of a request: one fetch, plus one per event
+  -- in the window, counted up to WINDOW_MAX. Without WINDOW the window is
+  -- not counted, which keeps the liveness proofs of the bad inputs short.
+  WINDOW     : true;
+  WINDOW_MAX : 3;
+
 type
   queue_t   : 0..QUEUES-1;
   count_t   : 0..Q0_REQUESTS;
@@ -57,18 +80,26 @@ type
   reserve_t : 0..PARK;
   record_t  : 0..RECORDS-1;
   index_t   : 0..1;
+  slot_t    : 0..WALK-1;
+  room_t    : 0..WINDOW_MAX;
 
   request_state_t : enum { R_IDLE, R_ACTIVE, R_DONE };
   reason_t        : enum { W_READY, W_FETCH, W_FETCH_FULL, W_FAULT, W_FAULT_FULL };
-  op_kind_t       : enum { OP_NONE, OP_LOOKUP, OP_FILL, OP_RESPONSE };
+  op_kind_t       : enum { OP_NONE, OP_LOOKUP, OP_FILL, OP_RESPONSE, OP_WALK };
   fetch_state_t   : enum { F_FREE, F_SENT, F_DONE, F_FILLING, F_HELD };
   fault_state_t   : enum { P_FREE, P_SENT, P_RESPONDED, P_IN_PIPE };
 
-  -- fetches: fetches waited on since the last response of the handle
+  -- fetches: fetches waited on since the last event of the handle; room:
+  -- fetches of the handle still allowed in the window of the oldest request
+  -- of a queue; looked: its first lookup as the oldest is judged; early: a
+  -- fetch of another queue's head came before that lookup
   request_r : record
     state   : request_state_t;
     handle  : handle_t;
     fetches : 0..1;
+    room    : room_t;
+    looked  : boolean;
+    early   : boolean;
   end;
 
   -- per-queue list registers; ref: the entry of the wait reason; holder:
@@ -94,15 +125,21 @@ type
     next       : entry_t;
   end;
 
+  -- broken: an uncorrectable tag word that no write has replaced
   way_r : record
     valid    : boolean;
     tag      : handle_t;
     resident : boolean;
+    broken   : boolean;
   end;
 
   -- way: the way of the last pass of its fill through S6; deferred: its
   -- fill found every way held and came back; parked: it waits for a way
-  -- event; freed: a way event came while its fill was in flight
+  -- event; freed: a way event came while its fill was in flight; lost: a
+  -- held entry whose way no longer has its handle; emptied: the same as
+  -- Specification 7.1 defines it (a fill that wrote nothing, a response of
+  -- the handle or a flush after the fill's write), kept apart from lost to
+  -- check it
   fetch_r : record
     state    : fetch_state_t;
     handle   : handle_t;
@@ -112,6 +149,8 @@ type
     deferred : boolean;
     parked   : boolean;
     freed    : boolean;
+    lost     : boolean;
+    emptied  : boolean;
   end;
 
   fault_r : record
@@ -167,6 +206,11 @@ var
   host_resident : array [handle_t] of boolean;
   pasid_of      : array [handle_t] of pasid_t;
   replay_stalls : 0..6;
+  walk_busy     : boolean;
+  walk_was_busy : boolean;
+  walk_slot     : slot_t;
+  flushes       : 0..FLUSHES;
+  ecc_errors    : 0..ECC_ERRORS;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -189,6 +233,11 @@ end;
 function head_request(q: queue_t): request_t;
 begin
   return first_of(q) + queues[q].done;
+end;
+
+function oldest(r: request_t): boolean;
+begin
+  return requests[r].state = R_ACTIVE & r = head_request(queue_of(r));
 end;
 
 function bank_of(e: entry_t): bank_t;
@@ -235,13 +284,14 @@ begin
   endexists;
 end;
 
--- first held entry of the handle, as the miss handler finds it
+-- first held entry of the handle that is not lost, as the miss handler
+-- finds it
 function held_entry(h: handle_t; var f: fetch_t): boolean;
 var found: boolean;
 begin
   found := false;
   for i: fetch_t do
-    if !found & fetches[i].state = F_HELD & fetches[i].handle = h then
+    if !found & fetches[i].state = F_HELD & fetches[i].handle = h & !fetches[i].lost then
       found := true;
       f := i;
     end;
@@ -261,6 +311,81 @@ procedure clear_op(var op: op_r);
 begin
   undefine op;
   op.kind := OP_NONE;
+end;
+
+-- An event of the bound for handle h: a fetch of h made stale or the way
+-- of h emptied. Each request of h may wait on one more fetch. A response or
+-- a flush leaves no entry of h fetched before it of any use, so the window
+-- of each oldest request of h starts again. An uncorrectable word lets one
+-- more fetch of h into the window.
+procedure handle_event(h: handle_t; restart: boolean);
+begin
+  for r: request_t do
+    if requests[r].state = R_ACTIVE then
+      if requests[r].handle = h then
+        requests[r].fetches := 0;
+        if WINDOW & oldest(r) then
+          if restart then
+            requests[r].room := 1;
+            requests[r].looked := false;
+            requests[r].early := false;
+          elsif requests[r].room < WINDOW_MAX then
+            requests[r].room := requests[r].room + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- A fetch of handle h sent for request x, counted in the window of every
+-- oldest request of h. One fetch begun by another queue's head before the
+-- first lookup of the request is allowed on top. A request that waits on a
+-- page request of its own handle has let its way go, and the response
+-- makes any entry fetched before it useless, so nothing is counted then.
+function own_fault(r: request_t): boolean;
+var q: queue_t;
+begin
+  q := queue_of(r);
+  if queues[q].count = 0 then
+    return false;
+  end;
+  if queues[q].reason != W_FAULT then
+    return false;
+  end;
+  return faults[queues[q].ref].handle = requests[r].handle;
+end;
+
+procedure window_fetch(x: request_t; h: handle_t);
+begin
+  if !WINDOW then
+    return;
+  end;
+  for r: request_t do
+    if oldest(r) & !own_fault(r) then
+      if requests[r].handle = h then
+        if r != x & !requests[r].looked & !requests[r].early then
+          requests[r].early := true;
+        else
+          assert requests[r].room > 0 "window of a request holds more fetches than the bound";
+          requests[r].room := requests[r].room - 1;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- A request waits on fetch f. The flush does not mark the entry of a fill
+-- that it makes stale in the pipeline, so a miss may still join it, and
+-- that fetch counts as made stale by the flush.
+procedure join(r: request_t; f: fetch_t; doomed: fetch_set_t);
+begin
+  cover "miss joins a fetch whose fill the flush made stale" FLUSHES = 0 | doomed[f];
+  if doomed[f] then
+    return;
+  end;
+  assert requests[r].fetches = 0 "request waits on a second fetch";
+  requests[r].fetches := 1;
 end;
 
 procedure finish(r: request_t; emitted: boolean);
@@ -462,10 +587,11 @@ end;
 -- A flagged lookup joins a fetch of its handle in flight, giving up any
 -- hold, or else the hold of a held entry of its handle that another head
 -- holds.
-procedure flagged(op: op_r; q: queue_t; h: handle_t; var written: array [bank_t] of boolean);
+procedure flagged(op: op_r; q: queue_t; h: handle_t; doomed: fetch_set_t; var written: array [bank_t] of boolean);
 var
   r     : request_t;
   found : boolean;
+  moves : boolean;
   f     : fetch_t;
 begin
   r := op.request;
@@ -482,27 +608,46 @@ begin
     if op.replay then
       release(q);
     end;
-    assert requests[r].fetches = 0 "request waits on a second fetch";
-    requests[r].fetches := 1;
+    join(r, f, doomed);
     wait(op, q, W_FETCH, f, written);
     return;
   end;
 
+  -- A head that holds a lost entry moves to a held entry that is not lost.
+  -- Two queues never reach the move.
   found := held_entry(h, f);
-  if found & (!op.replay | !queues[q].holder) & held_by_head(f) then
-    cover "flagged lookup joins a hold" true;
-    wait(op, q, W_READY, 0, written);
-    queues[q].holder := true;
-    queues[q].hold := f;
-    return;
+  moves := false;
+  if found & held_by_head(f) & op.replay & queues[q].holder then
+    moves := fetches[queues[q].hold].lost;
   end;
+  cover "flagged head moves from a lost hold" QUEUES < 3 | moves;
+  if found & held_by_head(f) then
+    if !op.replay | !queues[q].holder then
+      assert !fetches[f].emptied "flagged lookup joins an entry whose way lost its handle";
+      cover "flagged lookup joins a hold" true;
+      cover "flagged lookup joins a way that lost its handle" WAYS = 1 | ECC_LOST | ECC_ERRORS = 0 |
+        !(ways[fetches[f].way].valid & ways[fetches[f].way].tag = h);
+      wait(op, q, W_READY, 0, written);
+      queues[q].holder := true;
+      queues[q].hold := f;
+      return;
+    end;
+    if fetches[queues[q].hold].lost then
+      assert !fetches[f].emptied "flagged lookup joins an entry whose way lost its handle";
+      wait(op, q, W_READY, 0, written);
+      queues[q].hold := f;
+      return;
+    end;
+  end;
+  cover "flagged lookup passes a lost entry" exists i: fetch_t do
+    fetches[i].state = F_HELD & fetches[i].handle = h & fetches[i].lost & held_by_head(i) endexists;
   wait(op, q, W_READY, 0, written);
 end;
 
 -- ---------------------------------------------------------------------------
 -- Decision (rules 1 to 11 that apply here)
 -- ---------------------------------------------------------------------------
-procedure decide_lookup(op: op_r; var written: array [bank_t] of boolean);
+procedure decide_lookup(op: op_r; doomed: fetch_set_t; var written: array [bank_t] of boolean);
 var
   r     : request_t;
   q     : queue_t;
@@ -510,6 +655,7 @@ var
   found : boolean;
   f     : fetch_t;
   p     : fault_t;
+  sent  : boolean;
 begin
   r := op.request;
   q := queue_of(r);
@@ -530,6 +676,13 @@ begin
     end;
   end;
 
+  -- Once the first lookup is judged, early no longer counts and is set so
+  -- that states do not split on it.
+  if WINDOW & oldest(r) then
+    requests[r].looked := true;
+    requests[r].early := true;
+  end;
+
   -- rule 2
   if !op.replay & queues[q].count > 0 then
     append(r, q, written);
@@ -542,7 +695,7 @@ begin
     cover "conflict parks a new request" !op.replay;
     cover "head sent back by a table write keeps its hold" op.replay & queues[q].holder;
     if HOLD then
-      flagged(op, q, h, written);
+      flagged(op, q, h, doomed, written);
     else
       wait(op, q, W_READY, 0, written);
     end;
@@ -560,10 +713,12 @@ begin
         end;
       end;
     end;
+    sent := false;
     if !found then
       for i: fetch_t do
         if !found & fetches[i].state = F_FREE then
           found := true;
+          sent := true;
           f := i;
           fetches[f].state := F_SENT;
           fetches[f].handle := h;
@@ -572,8 +727,13 @@ begin
           fetches[f].deferred := false;
           fetches[f].parked := false;
           fetches[f].freed := false;
+          fetches[f].lost := false;
+          fetches[f].emptied := false;
         end;
       end;
+    end;
+    if sent then
+      window_fetch(r, h);
     end;
     if op.replay then
       release(q);
@@ -585,8 +745,7 @@ begin
 
     -- The fill of a fetch wakes its waiters, and the hold keeps the way for
     -- them, so a request misses again only after a response of its handle.
-    assert requests[r].fetches = 0 "request waits on a second fetch";
-    requests[r].fetches := 1;
+    join(r, f, doomed);
     wait(op, q, W_FETCH, f, written);
     return;
   end;
@@ -642,17 +801,18 @@ begin
   end;
 end;
 
-procedure decide(op: op_r; var written: array [bank_t] of boolean);
+procedure decide(op: op_r; flush: boolean; doomed: fetch_set_t; var written: array [bank_t] of boolean);
 var h: handle_t;
 begin
   switch op.kind
   case OP_NONE:
 
   case OP_LOOKUP:
-    decide_lookup(op, written);
+    decide_lookup(op, doomed, written);
 
   -- A fill wakes its waiters, and its entry stays held until their lookups
-  -- are judged. A stale fill does the same, and its waiters miss.
+  -- are judged. A stale fill does the same, and its waiters miss. The entry
+  -- is lost when the fill wrote nothing or a flush comes with the decision.
   case OP_FILL:
     assert fetches[op.index].state = F_FILLING "fill decides for an entry that is not filling";
     cover "stale fill decides" op.stale;
@@ -662,6 +822,8 @@ begin
     fetches[op.index].freed := false;
     if HOLD then
       fetches[op.index].state := F_HELD;
+      fetches[op.index].lost := op.stale | flush | (FLUSH_FILL_LOST & fetches[op.index].emptied);
+      fetches[op.index].emptied := fetches[op.index].emptied | op.stale | flush;
     else
       undefine fetches[op.index];
       fetches[op.index].state := F_FREE;
@@ -685,13 +847,13 @@ begin
         end;
       end;
     end;
-    for r: request_t do
-      if requests[r].state = R_ACTIVE then
-        if requests[r].handle = h then
-          requests[r].fetches := 0;
-        end;
+    for f: fetch_t do
+      if fetches[f].state = F_HELD & fetches[f].handle = h then
+        fetches[f].lost := true;
+        fetches[f].emptied := true;
       end;
     end;
+    handle_event(h, true);
     wake(W_FAULT, op.index, false);
     wake(W_FAULT_FULL, 0, false);
   end;
@@ -781,7 +943,7 @@ begin
   end;
 end;
 
-procedure table_write(var op: op_r; way_event: boolean);
+procedure table_write(var op: op_r; way_event: boolean; flush: boolean);
 var wrote: boolean;
 begin
   wrote := false;
@@ -797,6 +959,9 @@ begin
     fetches[op.index].deferred := true;
     fetches[op.index].parked := !(fetches[op.index].freed | way_event);
     fetches[op.index].freed := false;
+    if flush then
+      fetches[op.index].stale := true;
+    end;
     return;
   end;
 
@@ -806,6 +971,7 @@ begin
       ways[op.way].valid := true;
       ways[op.way].tag := fetches[op.index].handle;
       ways[op.way].resident := fetches[op.index].resident;
+      ways[op.way].broken := false;
       wrote := true;
     end;
   end;
@@ -829,6 +995,28 @@ begin
       end;
     end;
   end;
+end;
+
+-- The walk writes every way of the set invalid in cycle 3 and flags the
+-- operations of the set in cycles 4 to 6. Slot three cycles behind a fill
+-- or response is never a walk slot, so no fill or response is in cycle 6.
+procedure walk_write();
+begin
+  assert !is_rmw(pipe[S6]) "walk write meets a fill or response in cycle 6";
+  for w: way_t do
+    if ways[w].valid then
+      handle_event(ways[w].tag, true);
+    end;
+    undefine ways[w];
+    ways[w].valid := false;
+    ways[w].broken := false;
+  end;
+  for s: stage_t do
+    if (s = S4 | s = S5 | s = S6) & pipe[s].kind != OP_NONE then
+      pipe[s].conflict := true;
+    end;
+  end;
+  clear_op(pipe[S3]);
 end;
 
 -- ---------------------------------------------------------------------------
@@ -855,6 +1043,7 @@ startstate "reset"
   for w: way_t do
     undefine ways[w];
     ways[w].valid := false;
+    ways[w].broken := false;
   end;
   for f: fetch_t do
     undefine fetches[f];
@@ -874,6 +1063,11 @@ startstate "reset"
   pasid_of[0] := 0;
   pasid_of[1] := shared_pasid;
   replay_stalls := 0;
+  walk_busy := false;
+  walk_was_busy := false;
+  walk_slot := 0;
+  flushes := 0;
+  ecc_errors := 0;
 end;
 end;
 
@@ -883,15 +1077,21 @@ end;
 -- offer: queue offering a descriptor (QUEUES = none); h: its handle;
 -- completion: fetch entry whose completion arrives (FETCHES = none);
 -- response: the page response arrives; start: queue whose stream starts if
--- the engine is idle.
+-- the engine is idle; flush_write: CONTROL.flush is written (1); broken:
+-- held way whose tag word turns uncorrectable, plus one (0 = none). Their
+-- ranges are empty of writes and words when FLUSHES and ECC_ERRORS are 0,
+-- so that the checker does not weigh rules that can never fire.
 ruleset offer: 0..QUEUES; h: handle_t; completion: 0..FETCHES; response: boolean;
-        start: queue_t do
+        start: queue_t; flush_write: 0..FLUSHES; broken: 0..ECC_ERRORS * WAYS do
 rule "cycle"
   (offer < QUEUES | h = 0) &
   (offer = QUEUES | queues[offer].issued < total_of(offer)) &
   (completion = FETCHES | fetches[completion].state = F_SENT) &
   (!response | exists p: fault_t do faults[p].state = P_SENT endexists) &
   (start = 0 | !stream.active) &
+  (flush_write = 0 | (flushes < FLUSHES & exists f: fetch_t do fetches[f].state != F_FREE endexists)) &
+  (broken = 0 | (ecc_errors < ECC_ERRORS & ways[broken - 1].valid &
+                 exists f: fetch_t do fetches[f].state = F_HELD & fetches[f].way = broken - 1 endexists)) &
   !(forall r: request_t do requests[r].state = R_DONE endforall)
 ==>
 var
@@ -914,9 +1114,36 @@ var
   q            : queue_t;
   stalled      : boolean;
   handle       : handle_t;
+  walk_end     : boolean;
+  walk_go      : boolean;
+  flushed      : array [handle_t] of boolean;
+  marked       : fetch_set_t;
+  doomed       : fetch_set_t;
+  flush        : boolean;
+  w            : way_t;
 begin
   written[0] := false;
   written[1] := false;
+  flush := flush_write > 0;
+
+  -- An uncorrectable tag word makes its way read as invalid until the way
+  -- is written again. No write takes place, so nothing is flagged.
+  cover "uncorrectable word on a held way" ECC_ERRORS = 0 | broken > 0;
+  if broken > 0 then
+    w := broken - 1;
+    handle_event(ways[w].tag, false);
+    if ECC_LOST then
+      for f: fetch_t do
+        if fetches[f].state = F_HELD & fetches[f].way = w then
+          fetches[f].lost := true;
+        end;
+      end;
+    end;
+    undefine ways[w];
+    ways[w].valid := false;
+    ways[w].broken := true;
+    ecc_errors := ecc_errors + 1;
+  end;
 
   -- registered state of this cycle
   retry := is_rmw(pipe[S6]) & pipe[S6].conflict;
@@ -947,9 +1174,10 @@ begin
     end;
   end;
 
-  -- A way of a held set frees only when a hold ends or a response decides
-  -- (or a flush starts, which the model leaves out).
-  way_event := pipe[DEC].kind = OP_RESPONSE |
+  -- A way of a held set frees only when a hold ends, a response decides, a
+  -- flush starts or the walk ends.
+  walk_end := walk_was_busy & !walk_busy;
+  way_event := pipe[DEC].kind = OP_RESPONSE | flush | walk_end |
     exists f: fetch_t do fetches[f].state = F_HELD & !held_by_head(f) endexists;
 
   -- Admission of a redone operation, a new fill, a response, then a
@@ -1001,6 +1229,12 @@ begin
     end;
   end;
 
+  -- walk slot, after a fill or response and ahead of replay and intake
+  walk_go := walk_busy & !rmw_go & !slot_blocked;
+  if walk_go & walk_slot = WALK - 1 then
+    admitted.kind := OP_WALK;
+  end;
+
   -- host and operating system
   if completion < FETCHES then
     if fetches[completion].stale then
@@ -1038,8 +1272,78 @@ begin
     end;
   end;
 
-  -- decision, then the wake-ups of freed entries
-  decide(pipe[DEC], written);
+  -- A flush marks stale every fetch that waits for its completion or its
+  -- fill, makes stale the fills in admission and cycles 3 to 5, and marks
+  -- every held entry lost. A fill in cycle 6 that goes back is made stale
+  -- there, and one that writes is emptied by the walk. The stale marks are
+  -- registered, so a lookup decided in the cycle of the flush still joins
+  -- a marked fetch, and an entry taken by that lookup is not marked.
+  for i: handle_t do
+    flushed[i] := false;
+  end;
+  for f: fetch_t do
+    marked[f] := false;
+  end;
+  cover "flush with a held entry" FLUSHES = 0 | flush & exists f: fetch_t do fetches[f].state = F_HELD endexists;
+  if flush then
+    flushes := flushes + 1;
+    for f: fetch_t do
+      if fetches[f].state = F_SENT | fetches[f].state = F_DONE then
+        if !fetches[f].stale then
+          flushed[fetches[f].handle] := true;
+        end;
+        marked[f] := true;
+      end;
+      if fetches[f].state = F_HELD then
+        fetches[f].lost := true;
+        fetches[f].emptied := true;
+      end;
+    end;
+    if pipe[S6].kind = OP_FILL & !pipe[S6].deferred & !pipe[S6].stale & !pipe[S6].conflict then
+      fetches[pipe[S6].index].emptied := true;
+    end;
+    for s: stage_t do
+      if (s = S3 | s = S4 | s = S5) & pipe[s].kind = OP_FILL then
+        if !pipe[s].stale then
+          flushed[fetches[pipe[s].index].handle] := true;
+        end;
+        pipe[s].stale := true;
+      end;
+    end;
+    if admitted.kind = OP_FILL then
+      if !admitted.stale then
+        flushed[fetches[admitted.index].handle] := true;
+      end;
+      admitted.stale := true;
+    end;
+    if pipe[S6].kind = OP_FILL & pipe[S6].deferred then
+      flushed[fetches[pipe[S6].index].handle] := true;
+    end;
+  end;
+
+  -- decision, then the wake-ups of freed entries. A lookup that joins a
+  -- fetch as the flush makes it stale may wait on one more.
+  for f: fetch_t do
+    doomed[f] := false;
+  end;
+  if admitted.kind = OP_FILL then
+    if admitted.stale then
+      doomed[admitted.index] := true;
+    end;
+  end;
+  for s: stage_t do
+    if s != DEC & pipe[s].kind = OP_FILL then
+      if pipe[s].stale then
+        doomed[pipe[s].index] := true;
+      end;
+    end;
+  end;
+  decide(pipe[DEC], flush, doomed, written);
+  for i: handle_t do
+    if flushed[i] then
+      handle_event(i, true);
+    end;
+  end;
   for f: fetch_t do
     if woken[f] then
       wake(W_FETCH, f, false);
@@ -1050,10 +1354,20 @@ begin
     if completed[f] then
       fetches[f].state := F_DONE;
     end;
+    if marked[f] & fetches[f].state != F_FREE then
+      fetches[f].stale := true;
+    end;
   end;
 
   -- table write, way choice, held ways, table read
-  table_write(pipe[S6], way_event);
+  table_write(pipe[S6], way_event, flush);
+  cover "walk empties a held way" FLUSHES = 0 | pipe[S3].kind = OP_WALK &
+    exists f: fetch_t do fetches[f].state = F_HELD & ways[fetches[f].way].valid endexists;
+  if pipe[S3].kind = OP_WALK then
+    walk_write();
+  end;
+  cover "walk end offers a parked fill" FLUSHES = 0 | walk_end & exists f: fetch_t do
+    fetches[f].state = F_DONE & fetches[f].parked & !fetches[f].stale endexists;
   if way_event then
     for f: fetch_t do
       if filling[f] & fetches[f].state = F_FILLING then
@@ -1074,7 +1388,7 @@ begin
 
   -- a fill or response holds the slot, and the slot three cycles behind it
   -- stays empty so that no tag read meets its write
-  taken := rmw_go | slot_blocked;
+  taken := rmw_go | slot_blocked | walk_go;
 
   -- stream start
   if !stream.active then
@@ -1101,7 +1415,7 @@ begin
 
   -- replay read, delayed by a decision write to its bank
   stalled := false;
-  if !taken & stream.active then
+  if !taken & !walk_busy & stream.active then
     if stream.pending then
       if written[bank_of(stream.next)] then
         cover "replay read waits for a bank write" true;
@@ -1140,7 +1454,7 @@ begin
 
   -- Intake is held while a replay read waits for a bank write, to keep
   -- parking from starving the stream.
-  if !taken & !stalled & offer < QUEUES then
+  if !taken & !walk_busy & !stalled & offer < QUEUES then
     if free_entries() > reserved then
       taken := true;
       r := first_of(offer) + queues[offer].issued;
@@ -1148,6 +1462,9 @@ begin
       requests[r].state := R_ACTIVE;
       requests[r].handle := h;
       requests[r].fetches := 0;
+      requests[r].room := 1;
+      requests[r].looked := false;
+      requests[r].early := false;
       reserved := reserved + 1;
       admitted.kind := OP_LOOKUP;
       admitted.request := r;
@@ -1167,6 +1484,20 @@ begin
     pipe[s] := pipe[s-1];
   end;
   pipe[S3] := admitted;
+
+  -- A flush during the walk starts it again.
+  walk_was_busy := walk_busy;
+  if flush then
+    walk_busy := true;
+    walk_slot := 0;
+  elsif walk_go then
+    if walk_slot = WALK - 1 then
+      walk_busy := false;
+      walk_slot := 0;
+    else
+      walk_slot := walk_slot + 1;
+    end;
+  end;
 end;
 end;
 
@@ -1269,6 +1600,20 @@ invariant "one open fetch per handle"
      fetches[f].state != F_HELD & fetches[g].state != F_HELD &
      !fetches[f].stale & !fetches[g].stale) -> fetches[f].handle != fetches[g].handle
   endforall endforall;
+
+-- A fill goes back to its entry only when every way of its set is valid
+-- and held, and it is offered again at the first event that can free one.
+-- Until then the set stays full, but for a walk in progress, a response
+-- about to decide, or a way whose tag word has turned uncorrectable.
+invariant "parked fill finds its set full"
+  forall f: fetch_t do
+    (fetches[f].state = F_DONE & fetches[f].deferred & fetches[f].parked & !fetches[f].stale) ->
+      (walk_busy | pipe[DEC].kind = OP_RESPONSE |
+       forall w: way_t do
+         ways[w].broken |
+         (ways[w].valid & exists g: fetch_t do fetches[g].state = F_HELD & fetches[g].way = w endexists)
+       endforall)
+  endforall;
 
 -- Intakes admitted before the stream offered its read may delay it on
 -- consecutive cycles as they decide.

@@ -48,11 +48,12 @@ bench-findings: $(FINDINGS_FILES)
 # ----------------------------------------------------------------------------
 
 # Checks of the bound of Specification 7.1: the pipeline model with three
-# queues, the directed cases bound3 and held4 in both simulators, and the
-# set-fill rounds of the miss run at the bench seeds that broke the bound on
-# release 1.2. Seed 7 broke it only with the bench at the time unit of the
-# cell models, so its four-state run takes that unit. Every check runs and
-# prints its figure, and the target passes only when all of them pass.
+# queues, with a flush and with two ways, the directed cases bound3 and
+# held4 in both simulators, and the set-fill rounds of the miss run at the
+# bench seeds that broke the bound on release 1.2. Seed 7 broke it only
+# with the bench at the time unit of the cell models, so its four-state run
+# takes that unit. Every check runs and prints its figure, and the target
+# passes only when all of them pass.
 BOUND_DIR             ?= $(BUILD)/bound
 BOUND_SEEDS           := 1 2 3 4 5
 BOUND_MISS_VERILATOR  := 38 40
@@ -65,14 +66,16 @@ BOUND_RUNS := $(foreach seed,$(BOUND_SEEDS),bound3_s$(seed)_four_state) held4_fo
               $(foreach seed,$(BOUND_MISS_VERILATOR),miss_s$(seed)_verilator)
 
 .PHONY: bound
-bound: $(FINDINGS_FILES) model/pasid_pipeline.m
+bound: $(FINDINGS_FILES) model/pasid_pipeline.m model/pasid_pipeline_2w.sed
 	@rm -rf $(BOUND_DIR)
 	@mkdir -p $(BOUND_DIR)
 	@printf '%s\n' $(RTL_FILES) $(BENCH_FILES) $(MODELS) > $(BOUND_DIR)/files.f
 
-	@echo "bound: pipeline model with three queues"
-	@-$(MAKE) --no-print-directory model-pasid_pipeline_3q > $(BOUND_DIR)/model.log 2>&1; \
-	  echo $$? > $(BOUND_DIR)/model.status
+	@echo "bound: pipeline model with three queues, with a flush and with two ways"
+	@-for copy in 3q flush 2w; do \
+	  $(MAKE) --no-print-directory model-pasid_pipeline_$$copy > $(BOUND_DIR)/model_$$copy.log 2>&1; \
+	  echo $$? > $(BOUND_DIR)/model_$$copy.status; \
+	done
 
 	@echo "bound: bound3 at seeds $(BOUND_SEEDS), held4, miss at seed $(BOUND_MISS_FOUR_STATE) in the four-state simulator"
 	@-for seed in $(BOUND_SEEDS); do \
@@ -99,10 +102,13 @@ bound: $(FINDINGS_FILES) model/pasid_pipeline.m
 	done
 
 	@failed=0; \
-	status=$$(cat $(BOUND_DIR)/model.status); \
-	result=$$(grep -E 'states, .* rules fired|FAILED|timed out' $(BOUND_DIR)/model.log | tail -1 | sed 's/^ *model: //'); \
-	test "$$status" = 0 || failed=1; \
-	echo "bound: model $${result:-no result}"; \
+	for copy in 3q flush 2w; do \
+	  status=$$(cat $(BOUND_DIR)/model_$$copy.status); \
+	  result=$$(grep -E 'states, .* rules fired|FAILED|timed out' $(BOUND_DIR)/model_$$copy.log | tail -1 | sed 's/^ *model: //'); \
+	  error=$$(grep -E -m1 '(failed|violated|not hit)' $(MODEL_BUILD)/pasid_pipeline_$$copy.log 2>/dev/null | sed 's/^[[:space:]]*//'); \
+	  test "$$status" = 0 || failed=1; \
+	  echo "bound: model $$copy $${result:-no result}$${error:+, $$error}"; \
+	done; \
 	for run in $(BOUND_RUNS); do \
 	  log=$(BOUND_DIR)/$$run.log; \
 	  figure=$$(grep -E '^FIGURE (bound3_fetches_max|held4_fill_cycles_max|setfill_request_fetches_max) ' $$log 2>/dev/null \

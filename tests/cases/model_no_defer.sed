@@ -19,3 +19,4 @@ s/^  Q0_REQUESTS: 3;/  Q0_REQUESTS: 1;/
 /cover "tail bypass gives the new head"/d
 /cover "speculative replay dropped"/d
 /cover "replay read waits two cycles in a row"/d
+s/^  WINDOW     : true;/  WINDOW     : false;/

@@ -7,3 +7,4 @@
 # hold that ends while the fill is in cycles 3 to 6 is lost, and the fill
 # waits for an event that may never come.
 s/^    fetches\[op\.index\]\.parked := !(fetches\[op\.index\]\.freed | way_event);$/    fetches[op.index].parked := !way_event;/
+s/^  WINDOW     : true;/  WINDOW     : false;/

@@ -1,6 +1,6 @@
 # ============================================================================
 # model_no_hold.sed: pipeline model without the hold of a filled way
 # ============================================================================
-# fails: request waits on a second fetch
+# fails: window of a request holds more fetches than the bound
 
 s/^  HOLD       : true;/  HOLD       : false;/
