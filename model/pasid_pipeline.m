@@ -1275,9 +1275,10 @@ begin
   -- A flush marks stale every fetch that waits for its completion or its
   -- fill, makes stale the fills in admission and cycles 3 to 5, and marks
   -- every held entry lost. A fill in cycle 6 that goes back is made stale
-  -- there, and one that writes is emptied by the walk. The stale marks are
-  -- registered, so a lookup decided in the cycle of the flush still joins
-  -- a marked fetch, and an entry taken by that lookup is not marked.
+  -- there, and one that writes is emptied by the walk. The stale and lost
+  -- marks are registered, so a lookup decided in the cycle of the flush
+  -- still joins a marked fetch or hold, and an entry taken by that lookup
+  -- is not marked.
   for i: handle_t do
     flushed[i] := false;
   end;
@@ -1295,8 +1296,7 @@ begin
         marked[f] := true;
       end;
       if fetches[f].state = F_HELD then
-        fetches[f].lost := true;
-        fetches[f].emptied := true;
+        marked[f] := true;
       end;
     end;
     if pipe[S6].kind = OP_FILL & !pipe[S6].deferred & !pipe[S6].stale & !pipe[S6].conflict then
@@ -1354,7 +1354,10 @@ begin
     if completed[f] then
       fetches[f].state := F_DONE;
     end;
-    if marked[f] & fetches[f].state != F_FREE then
+    if marked[f] & fetches[f].state = F_HELD then
+      fetches[f].lost := true;
+      fetches[f].emptied := true;
+    elsif marked[f] & fetches[f].state != F_FREE then
       fetches[f].stale := true;
     end;
   end;

@@ -1,7 +1,7 @@
 # ============================================================================
 # model_no_flight_event.sed: deferred fill forgets events while in flight
 # ============================================================================
-# fails: every request leaves
+# fails: parked fill finds its set full
 
 # Only a way event in the cycle of the deferral keeps the fill offered. A
 # hold that ends while the fill is in cycles 3 to 6 is lost, and the fill
