@@ -145,6 +145,25 @@ of them registers. Against the counts at 32 queues in 1.4 (55,910 cells and
 13,962 registers, the first synthesis, before the findings' changes) the
 block is 19 cells and 330 registers larger.
 
+The freeze was reopened a fourth time for the lost mark of a held entry
+(7.1). The testbench run ``lost`` showed on release 2.0 that a held way
+whose stored tag word becomes uncorrectable breaks the bound of 7.1, since
+a flagged lookup could still join its hold (*Design Review*, L.1). Chip
+integration holds the views of release 2.0, so release 2.1 patches the
+change into its routed layout as a functional ECO, as release 1.2 did, and
+the pins, outline, placement and clock trees stay. The change reaches the
+eight lost marks of the fetch entries. Their new logic compares the set of
+each held entry with the set that a lookup reads and needs more gates of a
+kind than the spare clusters hold (eight 8-bit compares against 24 spare
+XOR2 in the whole block), so the ECO copies the logic that a synthesis of
+the new RTL gives the eight registers, and that of the six-bit count of
+fault entries in use, whose new adder tree the equivalence check could not
+prove equal to the old one. The copy holds 2,180 gates, and sign-off counts
+2,500 cells added, none removed, resized or moved, and 3,590 nets routed
+again (run eco-2). No register is added, so the scan chains and clock
+trees are those of release 2.0. Synthesis gives the new RTL 56,113 cells,
+184 more than release 2.0's, with the same 14,292 registers.
+
 2 Hit Pipeline
 ==============
 
@@ -1352,6 +1371,22 @@ The weaknesses below are known and not removed by the design.
   index of each queue, kept apart from the wait reason, and the join of a
   flagged lookup (7.1) remove both (commits ``919dbd0`` and ``906249a``). ``make bound`` runs these cases and the
   pipeline model at three queues.
+- Release 2.1 marks a held entry lost also when an unflagged tag read finds
+  its way invalid, an uncorrectable tag word included (7.1). On release 2.0
+  a held way whose tag word became uncorrectable let a flagged lookup join a
+  hold that kept nothing, and the run ``lost`` counted 4 fetches of the
+  handle in a request's window against 2. A flagged lookup can still join
+  such an entry before the first unflagged read of its set marks it, and
+  the next unflagged read moves it off.
+- A head whose lookup is not flagged, hits and then waits on a fault of its
+  PASID (rule 9) holds nothing, because only the waiters of a fill and
+  flagged lookups take a hold. It waits on one fetch at most, but while it
+  waits other queues can fetch its handle one after another once fills
+  evict the way, so the window rule of 7.1 does not hold for it. The run
+  ``lost`` with 14 offsets counts 4 fetches against 2 at offsets 9 to 13
+  (*Design Review*, L.4). A hold for such a hit needs the set and way kept
+  for each queue apart from the fetch entries, which is new registers, and
+  is left to the next layout.
 - A fill that finds its set held goes back to its fetch entry and is offered
   again (7.1), so while heads that wait on faults hold all four ways of a
   set, that fill waits for their page responses, and its waiters with it.
