@@ -39,7 +39,7 @@ moves all of these paths at once. A ``hif_clk`` edge that arrives later than
 its ``core_clk`` edge takes slack from hold on the core-to-hif paths and from
 setup on the hif-to-core paths, and an earlier one takes it from the other
 two checks. The table below gives the worst slack of each check in the
-layout of release 2.0 and the skew that the block tolerates in each
+layout of release 2.1 and the skew that the block tolerates in each
 direction, in ps. The slacks already include the block's clock uncertainty
 and derates, so the skew is allowed on top of them.
 
@@ -47,21 +47,22 @@ and derates, so the skew is allowed on top of them.
 Corner  Core to hif  Core to hif  Hif to core  Hif to core  ``hif_clk``       ``hif_clk``
         setup        hold         setup        hold         later, at most    earlier, at most
 ======  ===========  ===========  ===========  ===========  ================  ================
-SS      805.2        81.0         72.2         121.7        72.2              121.7
-TT      832.3        54.1         310.6        71.8         54.1              71.8
-FF      847.1        39.5         443.0        43.7         39.5              43.7
+SS      805.2        80.7         62.8         122.2        62.8              122.2
+TT      832.3        53.9         304.3        72.2         53.9              72.2
+FF      847.1        39.2         436.8        44.1         39.2              44.1
 ======  ===========  ===========  ===========  ===========  ================  ================
 
 At all three corners together, the ``hif_clk`` edge at its pin must
-therefore lie between 43.7 ps before and 39.5 ps after the ``core_clk`` edge
+therefore lie between 44.1 ps before and 39.2 ps after the ``core_clk`` edge
 at its pin. The binding paths end at the host header register
 (``host_hdr[223]``, core to hif hold) and at a data register of the miss
 handler's fetch entries (``u_miss.data[0][25]``, hif to core hold). The port budgets of
 section 4 count from each port's own clock and do not change with this
 skew. The figures come from ``scripts/views/crossing_slack.tcl``, one timer
-session per corner on the routed netlist of run release-8 and the SPEF of
-its hand-off views, with the functional constraints and propagated clocks
-(run skew-1).
+session per corner on the routed netlist of the ECO of release 2.1 and the
+SPEF of its hand-off views, with the functional constraints and propagated
+clocks (run skew-2). On the layout of release 2.0 the window was 43.7 ps
+before to 39.5 ps after (run skew-1); the ECO moved it by less than 0.5 ps.
 
 Release 1.2 allowed 27.4 ps before and 11.9 ps after, and release 1.1
 27.8 ps before and 21.0 ps after, on the layout of release 1.1. The new
@@ -398,3 +399,34 @@ finds the nearest free gate of a kind by name and location in the routed
 database, removes the tie wire of each input that it uses and connects the
 new nets. The ECO stage of the flow (``flow/eco.tcl``) serves a functional
 change that needs new cells instead.
+
+13 Changes in Release 2.1
+=========================
+
+Release 2.1 is a functional ECO on the routed layout of release 2.0. Its
+logic needs more gates of each kind than the spare clusters hold, so it is
+made of new cells, placed among the cells of release 2.0, none of which
+moves or changes size, and the spare gates stay unused. The table below
+gives what a top that holds the views of release 2.0 must take again.
+
+==========================  ===============================================================
+View                        Release 2.1 against release 2.0
+==========================  ===============================================================
+LEF abstract                Byte for byte the same (SHA-256 ``2b766f64...``), so pins, pin
+                            order, outline, obstructions and supply pins stand
+Pins and outline            Unchanged, judged by sign-off against release 2.0's routed DEF
+GDS and DEF                 New: 2,500 cells added, 3,590 nets routed again, new fill
+Netlists                    New, with the added cells; the same registers and scan chains
+SPEF                        New at SS, TT and FF
+Liberty models              New for ``func`` at SS, TT and FF and ``shift`` at SS and FF
+Stand-alone SDC             Written again; the constraints themselves are unchanged
+Hold report                 New
+Clock trees                 Unchanged cells, places and sinks
+==========================  ===============================================================
+
+The worst setup slack of the block falls to +2.9 ps (SS, ``func``), on a
+path from a fetch entry's state to its new lost mark, and the worst hold
+slack stays +4.8 ps (FF, ``shift``) (run eco-2). The window of ``hif_clk``
+against ``core_clk`` (1.1) narrows by 0.3 ps on the late side and widens by
+0.4 ps on the early side (run skew-2). The scan port timing (4.1) was
+measured on this layout.
