@@ -351,9 +351,9 @@ FORCE:
 scan-ports: $(SCAN_PORTS_LOGS)
 	@grep -h '^scan-figure' $(SCAN_PORTS_LOGS) | tee $(SCAN_PORTS_DIR)/figures.txt
 
-# The protocol models, the findings cases and the checks of the bound of one
-# fetch run after sign-off too.
-PROJECT_CHECKS += model bench-findings bound
+# The protocol models, the findings cases, the checks of the bound of one
+# fetch and the lost run with its bit flips run after sign-off too.
+PROJECT_CHECKS += model bench-findings bound lost
 
 .PHONY: clean
 clean:
