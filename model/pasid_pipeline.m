@@ -50,9 +50,11 @@ const
   WALK       : 4;
   ECC_ERRORS : 0;
 
-  -- With ECC_LOST an uncorrectable tag word on a held way sets the lost
-  -- mark of the entries that hold it. The RTL does not.
-  ECC_LOST   : false;
+  -- With ECC_LOST a tag read that no table write has flagged and that
+  -- finds a held way invalid, an uncorrectable word included, sets the
+  -- lost mark of that entry in its cycle 5, as the RTL does. Without it
+  -- only a fill, a response and a flush set the mark (release 2.0).
+  ECC_LOST   : true;
 
   -- With FLUSH_FILL_LOST a fill that writes the table in the cycle of a
   -- flush is held with the lost mark. The RTL marks it only when the flush
@@ -135,22 +137,22 @@ type
 
   -- way: the way of the last pass of its fill through S6; deferred: its
   -- fill found every way held and came back; parked: it waits for a way
-  -- event; freed: a way event came while its fill was in flight; lost: a
-  -- held entry whose way no longer has its handle; emptied: the same as
-  -- Specification 7.1 defines it (a fill that wrote nothing, a response of
-  -- the handle or a flush after the fill's write), kept apart from lost to
-  -- check it
+  -- event; freed: a way event came while its fill was in flight; lost: the
+  -- mark of pasid_miss; expected: the mark as Specification 7.1 states it,
+  -- kept apart from lost to check it; flush_write: a flush came in the
+  -- cycle of its fill's table write
   fetch_r : record
-    state    : fetch_state_t;
-    handle   : handle_t;
-    stale    : boolean;
-    resident : boolean;
-    way      : way_t;
-    deferred : boolean;
-    parked   : boolean;
-    freed    : boolean;
-    lost     : boolean;
-    emptied  : boolean;
+    state       : fetch_state_t;
+    handle      : handle_t;
+    stale       : boolean;
+    resident    : boolean;
+    way         : way_t;
+    deferred    : boolean;
+    parked      : boolean;
+    freed       : boolean;
+    lost        : boolean;
+    expected    : boolean;
+    flush_write : boolean;
   end;
 
   fault_r : record
@@ -177,6 +179,7 @@ type
     resident   : boolean;
     index      : index_t;
     held       : array [way_t] of boolean;
+    valid      : array [way_t] of boolean;
   end;
 
   -- at_tail: the last read was the tail and no entry was appended since;
@@ -623,9 +626,9 @@ begin
   cover "flagged head moves from a lost hold" QUEUES < 3 | moves;
   if found & held_by_head(f) then
     if !op.replay | !queues[q].holder then
-      assert !fetches[f].emptied "flagged lookup joins an entry whose way lost its handle";
+      assert !fetches[f].expected "flagged lookup joins a lost entry";
       cover "flagged lookup joins a hold" true;
-      cover "flagged lookup joins a way that lost its handle" WAYS = 1 | ECC_LOST | ECC_ERRORS = 0 |
+      cover "flagged lookup joins a way that lost its handle" WAYS = 1 | ECC_ERRORS = 0 |
         !(ways[fetches[f].way].valid & ways[fetches[f].way].tag = h);
       wait(op, q, W_READY, 0, written);
       queues[q].holder := true;
@@ -633,7 +636,7 @@ begin
       return;
     end;
     if fetches[queues[q].hold].lost then
-      assert !fetches[f].emptied "flagged lookup joins an entry whose way lost its handle";
+      assert !fetches[f].expected "flagged lookup joins a lost entry";
       wait(op, q, W_READY, 0, written);
       queues[q].hold := f;
       return;
@@ -641,6 +644,19 @@ begin
   end;
   cover "flagged lookup passes a lost entry" exists i: fetch_t do
     fetches[i].state = F_HELD & fetches[i].handle = h & fetches[i].lost & held_by_head(i) endexists;
+
+  -- A flagged head keeps a lost hold only when no other head holds an
+  -- entry of its handle that is not lost.
+  if op.replay & queues[q].holder then
+    assert !fetches[queues[q].hold].expected |
+      !exists i: fetch_t do
+        fetches[i].state = F_HELD & fetches[i].handle = h & !fetches[i].expected &
+        exists o: queue_t do
+          o != q & queues[o].count > 0 & queues[o].holder & queues[o].hold = i
+        endexists
+      endexists
+      "flagged head stays on a lost entry";
+  end;
   wait(op, q, W_READY, 0, written);
 end;
 
@@ -728,7 +744,8 @@ begin
           fetches[f].parked := false;
           fetches[f].freed := false;
           fetches[f].lost := false;
-          fetches[f].emptied := false;
+          fetches[f].expected := false;
+          fetches[f].flush_write := false;
         end;
       end;
     end;
@@ -822,8 +839,9 @@ begin
     fetches[op.index].freed := false;
     if HOLD then
       fetches[op.index].state := F_HELD;
-      fetches[op.index].lost := op.stale | flush | (FLUSH_FILL_LOST & fetches[op.index].emptied);
-      fetches[op.index].emptied := fetches[op.index].emptied | op.stale | flush;
+      fetches[op.index].lost := op.stale | flush | (FLUSH_FILL_LOST & fetches[op.index].flush_write);
+      fetches[op.index].expected := op.stale | flush | (FLUSH_FILL_LOST & fetches[op.index].flush_write);
+      fetches[op.index].flush_write := false;
     else
       undefine fetches[op.index];
       fetches[op.index].state := F_FREE;
@@ -850,7 +868,7 @@ begin
     for f: fetch_t do
       if fetches[f].state = F_HELD & fetches[f].handle = h then
         fetches[f].lost := true;
-        fetches[f].emptied := true;
+        fetches[f].expected := true;
       end;
     end;
     handle_event(h, true);
@@ -877,6 +895,7 @@ begin
   end;
   op.hit := false;
   for i: way_t do
+    op.valid[i] := ways[i].valid;
     if ways[i].valid then
       if ways[i].tag = h then
         assert !op.hit "two ways hold one handle";
@@ -1118,6 +1137,8 @@ var
   walk_go      : boolean;
   flushed      : array [handle_t] of boolean;
   marked       : fetch_set_t;
+  was_held     : fetch_set_t;
+  newly_lost   : boolean;
   doomed       : fetch_set_t;
   flush        : boolean;
   w            : way_t;
@@ -1127,18 +1148,12 @@ begin
   flush := flush_write > 0;
 
   -- An uncorrectable tag word makes its way read as invalid until the way
-  -- is written again. No write takes place, so nothing is flagged.
+  -- is written again. No write takes place, so nothing is flagged, and the
+  -- entries that hold the way are marked by the next tag read of the set.
   cover "uncorrectable word on a held way" ECC_ERRORS = 0 | broken > 0;
   if broken > 0 then
     w := broken - 1;
     handle_event(ways[w].tag, false);
-    if ECC_LOST then
-      for f: fetch_t do
-        if fetches[f].state = F_HELD & fetches[f].way = w then
-          fetches[f].lost := true;
-        end;
-      end;
-    end;
     undefine ways[w];
     ways[w].valid := false;
     ways[w].broken := true;
@@ -1156,7 +1171,8 @@ begin
     held[w] := false;
   end;
   for f: fetch_t do
-    if fetches[f].state = F_HELD then
+    was_held[f] := fetches[f].state = F_HELD;
+    if was_held[f] then
       held[fetches[f].way] := true;
     end;
   end;
@@ -1192,6 +1208,7 @@ begin
     undefine admitted.hit;
     undefine admitted.way;
     undefine admitted.held;
+    undefine admitted.valid;
   elsif !rmw_busy then
     for f: fetch_t do
       if !rmw_go & fetches[f].state = F_DONE & !fetches[f].stale & !fetches[f].parked & !fetches[f].deferred then
@@ -1300,7 +1317,7 @@ begin
       end;
     end;
     if pipe[S6].kind = OP_FILL & !pipe[S6].deferred & !pipe[S6].stale & !pipe[S6].conflict then
-      fetches[pipe[S6].index].emptied := true;
+      fetches[pipe[S6].index].flush_write := true;
     end;
     for s: stage_t do
       if (s = S3 | s = S4 | s = S5) & pipe[s].kind = OP_FILL then
@@ -1356,7 +1373,7 @@ begin
     end;
     if marked[f] & fetches[f].state = F_HELD then
       fetches[f].lost := true;
-      fetches[f].emptied := true;
+      fetches[f].expected := true;
     elsif marked[f] & fetches[f].state != F_FREE then
       fetches[f].stale := true;
     end;
@@ -1381,6 +1398,28 @@ begin
       end;
     end;
   end;
+
+  -- A tag read that no table write has flagged marks a held entry lost
+  -- when it finds the entry's way invalid, in its cycle 5. A flagged read
+  -- may predate the fill that the hold names, so it marks nothing.
+  newly_lost := false;
+  if pipe[S5].kind != OP_NONE & pipe[S5].kind != OP_WALK then
+    if !pipe[S5].conflict then
+      for f: fetch_t do
+        if was_held[f] & fetches[f].state = F_HELD then
+          if !pipe[S5].valid[fetches[f].way] then
+            newly_lost := newly_lost | !fetches[f].expected;
+            fetches[f].expected := true;
+            if ECC_LOST then
+              fetches[f].lost := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+    undefine pipe[S5].valid;
+  end;
+  cover "tag read marks a held entry lost" (FLUSHES = 0 & ECC_ERRORS = 0) | newly_lost;
   if pipe[S5].kind = OP_FILL then
     choose_way(pipe[S5]);
   end;

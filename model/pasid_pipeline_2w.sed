@@ -19,7 +19,7 @@ s/^  host_resident\[0\] := false;/  host_resident[0] := true;\n  host_resident[2
 s/^  host_resident\[1\] := resident_one;/  host_resident[1] := true;/
 s/^  pasid_of\[1\] := shared_pasid;/  pasid_of[1] := 0;/
 s/^  (offer < QUEUES | h = 0) &/  (offer < QUEUES | h = 0) \&\n  (offer = QUEUES | (offer = 0 \& queues[0].issued = 0 \& h = 0) | (offer = 0 \& queues[0].issued = 1 \& h = 2) |\n   (offer = 1 \& h = 0) | (offer = 2 \& h = 1)) \&/
-/cover "\(uncorrectable word on a held way\|flagged lookup joins a hold\|flagged lookup joins a way that lost its handle\)"/b
+/cover "\(uncorrectable word on a held way\|flagged lookup joins a hold\|flagged lookup joins a way that lost its handle\|tag read marks a held entry lost\|flagged head moves from a lost hold\)"/b
 /^ *cover "/{
 :a
 /;$/!{

@@ -1,7 +1,7 @@
 # ============================================================================
 # model_no_lost.sed: held entries never get the lost mark
 # ============================================================================
-# fails: flagged lookup joins an entry whose way lost its handle
+# fails: flagged lookup joins a lost entry
 
 # Three queues of one request each, one flush, and the fill that writes in
 # the cycle of the flush held lost as the other entries. A response of the
