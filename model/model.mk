@@ -120,8 +120,9 @@ $(MODEL_THREE).c $(MODEL_WAYS).c: %.c: %.m
 # -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
-# Each case edits a copy of the pipeline model, which must then fail with the
-# error named on the "fails:" line of the case.
+# Each case edits a copy of the pipeline model, which must then fail with an
+# error named on a "fails:" line of the case. A case whose checker can stop
+# at either of two errors, depending on the order of its threads, names both.
 MODEL_CASES := $(basename $(notdir $(wildcard tests/cases/model_*.sed)))
 MODEL_CASE_RUNS := $(MODEL_CASES:%=model-case-%)
 
@@ -136,12 +137,15 @@ $(MODEL_CASE_RUNS): model-case-%: tests/cases/%.sed model/pasid_pipeline.m
 	@if cmp -s model/pasid_pipeline.m $(MODEL_BUILD)/$*.m; then echo "model: $* changes nothing"; exit 1; fi
 	rumur $(MODEL_FLAGS) --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
-	@expected=$$(sed -n 's/^# fails: //p' $<); \
+	@sed -n 's/^# fails: \(.*\)$$/"\1" failed\n"\1" violated\n: \1/p' $< > $(MODEL_BUILD)/$*.fails; \
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1; \
 	status=$$?; \
-	if [ -z "$$expected" ] || [ $$status -ne 1 ] || ! grep -qF -e "\"$$expected\" failed" -e "\"$$expected\" violated" -e ": $$expected" $(MODEL_BUILD)/$*.log; then \
+	if [ ! -s $(MODEL_BUILD)/$*.fails ] || [ $$status -ne 1 ] || ! grep -qF -f $(MODEL_BUILD)/$*.fails $(MODEL_BUILD)/$*.log; then \
 	  tail -20 $(MODEL_BUILD)/$*.log; \
-	  echo "model: $* FAILED to give \"$$expected\" (exit $$status, log $(MODEL_BUILD)/$*.log)"; \
+	  echo "model: $* FAILED to give \"$$(sed -n 's/^# fails: //p' $< | paste -sd '|')\" (exit $$status, log $(MODEL_BUILD)/$*.log)"; \
 	  exit 1; \
 	fi
-	@echo "model: $* gives \"$$(sed -n 's/^# fails: //p' $<)\" as expected"
+	@sed -n 's/^# fails: //p' $< | while read -r error; do \
+	  grep -qF -e "\"$$error\" failed" -e "\"$$error\" violated" -e ": $$error" $(MODEL_BUILD)/$*.log \
+	    && echo "model: $* gives \"$$error\" as expected"; \
+	done; true

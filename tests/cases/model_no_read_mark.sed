@@ -1,11 +1,13 @@
 # ============================================================================
 # model_no_read_mark.sed: tag read marks no held entry lost
 # ============================================================================
+# fails: flagged lookup joins a lost entry
 # fails: flagged head stays on a lost entry
 
 # The two-way copy with its uncorrectable word, and the lost mark set only
-# by a fill, a response and a flush, as in release 2.0. A head whose way an
-# unflagged read has found invalid keeps that hold at a flagged lookup,
+# by a fill, a response and a flush, as in release 2.0. After an unflagged
+# read has found the held way invalid, a flagged lookup of another queue
+# joins the hold, or a head that holds it keeps it at a flagged lookup
 # although another queue holds the handle's new way.
 s/^  ECC_LOST   : true;/  ECC_LOST   : false;/
 s/^  QUEUES     : 2;/  QUEUES     : 3;/
