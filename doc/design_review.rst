@@ -914,7 +914,7 @@ around the changed lines.
 |        |                                | 7.1. Read in pasid_decide.                         |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
 | L.5    | The copy of the lost-mark      | The ECO copies the logic that the new synthesis    | Fine       | See release notes 2.1.                 | Sign-off frozen, equiv and |
-|        | logic into the routed layout.  | gives the eight lost registers, and that of the    |            |                                        | slack (run eco-2)          |
+|        | logic into the routed layout.  | gives the eight lost registers, and that of the    |            |                                        | slack (run eco-5)          |
 |        |                                | six bits of the count of fault entries in use,     |            |                                        |                            |
 |        |                                | whose new adder tree the equivalence check could   |            |                                        |                            |
 |        |                                | not prove equal to the start's within its conflict |            |                                        |                            |

@@ -181,26 +181,27 @@ drivers' inputs.
 Figure                                               SS         TT         FF
 ===================================================  =========  =========  =========
 Mean ``scan_clk`` arrival at the scan flip-flops     296.2      228.5      191.5
-``scan_in`` valid from, ideal edge                   43.8       43.1       44.9
+``scan_in`` valid from, ideal edge                   43.7       43.1       44.8
 ``scan_in`` held until, ideal edge                   260.6      196.8      163.5
-``scan_in`` valid from, ``BUFx2`` driver             36.0       37.6       40.9
+``scan_in`` valid from, ``BUFx2`` driver             35.9       37.5       40.9
 ``scan_in`` held until, ``BUFx2`` driver             255.0      192.7      160.4
 ``scan_out`` clock to output, minimum                439.3      323.4      246.6
-``scan_out`` clock to output, maximum                761.4      541.9      416.4
+``scan_out`` clock to output, maximum                759.7      540.8      415.7
 ===================================================  =========  =========  =========
 
 Counted as the shift constraints count them, from the mean ``scan_clk``
-arrival, the minimum input delay at ``scan_in`` may fall to -6.7 ps at SS,
--8.1 ps at TT and -6.6 ps at FF with an ideal edge (-12.3, -12.2 and -9.7
+arrival, the minimum input delay at ``scan_in`` may fall to -7.4 ps at SS,
+-7.6 ps at TT and -6.3 ps at FF with an ideal edge (-13.0, -11.8 and -9.4
 ps with the assumed ``BUFx2`` driver), and the maximum may rise to 9.68,
 9.76 and 9.80 ns. At ``scan_out`` the minimum output delay may fall to
--160.9, -105.9 and -62.9 ps and the maximum may rise to 9.53, 9.68 and 9.76
+-160.2, -106.3 and -63.2 ps and the maximum may rise to 9.53, 9.68 and 9.76
 ns. The constraints give 0 and 3 ns at both. Except for the ideal-edge
 minimum at ``scan_in``, the bounds are taken with the drivers of the
 stand-alone SDC, as sign-off times the block. The figures come from ``make
 scan-ports``, one timer session per corner on the routed netlist and
 parasitics of the layout of release 2.1 (the functional ECO on release
-2.0's layout) with its stand-alone shift SDC (run scanports-1). The timer
+2.0's layout) with its stand-alone shift SDC (run scanports-2; run
+scanports-1 on the first form of the ECO differed by less than 1 ps). The timer
 passes no rising edge through a clock gate while ``scan_en`` is held at 1,
 so these sessions leave ``scan_en`` free, which also times the scan
 flip-flops behind the gates.
@@ -236,9 +237,9 @@ Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every
 output to drive 2 fF. The top must buffer an output next to the pin where
 its load exceeds 2 fF. A stronger driver on an input only helps setup. Hold
 at the ``scan_in`` pins in shift mode is thin. On the layout of release 2.1
-(the functional ECO on release 2.0's layout) it is +9.7 ps with the assumed
-driver and +6.6 ps with an ideal edge, both at FF, the tightest corner (run
-scanports-1). The top's scan-input path must therefore not arrive earlier
+(the functional ECO on release 2.0's layout) it is +9.4 ps with the assumed
+driver and +6.3 ps with an ideal edge, both at FF, the tightest corner (run
+scanports-2). The top's scan-input path must therefore not arrive earlier
 than a ``BUFx2`` driver would.
 
 7 Routing Over the Block
@@ -426,7 +427,7 @@ Clock trees                 Unchanged cells, places and sinks
 
 The worst setup slack of the block falls to +2.9 ps (SS, ``func``), on a
 path from a fetch entry's state to its new lost mark, and the worst hold
-slack stays +4.8 ps (FF, ``shift``) (run eco-2). The window of ``hif_clk``
+slack stays +4.8 ps (FF, ``shift``) (run eco-5). The window of ``hif_clk``
 against ``core_clk`` (1.1) narrows by 0.3 ps on the late side and widens by
 0.4 ps on the early side (run skew-2). The scan port timing (4.1) was
 measured on this layout.

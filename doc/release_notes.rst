@@ -2,10 +2,125 @@
 PASID Request Generator: Release Notes
 =========================================
 
-A Version 2.0
+A Version 2.1
 =============
 
 A.1 Release
+-----------
+
+Version 2.1 of the ``pasid`` block closes the cases of the bound of one
+fetch per request (*Specification*, 7.1) that version 2.0 shipped without a
+testbench case, and fixes the one of them that broke the bound. The fix is
+a functional ECO on the routed layout of version 2.0, whose views chip
+integration holds, so the pins, outline, placement and clock trees stay.
+The README names the release commit, the runs that built and signed it off
+from a clean checkout, and their figures.
+
+A.2 Functional Change
+---------------------
+
+- A held fetch entry is marked lost also when a tag read that no table
+  write has flagged finds its way invalid, an uncorrectable tag word
+  included (*Specification*, 7.1 and 7.5). On version 2.0 a held way whose
+  stored tag word became uncorrectable let a flagged lookup join a hold that
+  kept nothing, and other queues then fetched its handle one after another:
+  the run ``lost`` counted 4 fetches in a request's window against 2
+  (*Design Review*, L.1). The same mark covers a fill that writes its way in
+  the cycle in which a flush is written, whose entry version 2.0 held
+  without the mark (L.3).
+
+Outcomes at the ports are those of version 2.0 wherever no held way loses
+its handle.
+
+The table gives what changed in the verification.
+
+=============================  ==============================================  ==============================================
+Item                           Version 2.0                                     Version 2.1
+=============================  ==============================================  ==============================================
+Review row B.27                No testbench case                               Run ``lost`` in three forms (page response,
+                                                                               flush, uncorrectable tag word), ``make lost``
+                                                                               in both simulators; the response and flush
+                                                                               forms also end ``test=fault``
+Review row B.26                No testbench case                               ``walk_parked``: a fill parked during a flush
+                                                                               walk is written after the walk, at the end of
+                                                                               ``test=fault``
+Flush in the cycle a fill      Not reached                                     ``walk_meet``, at the end of ``test=fault``
+goes back
+Wait for a free fault entry    Said reachable at 32 queues after a prq reset   Built (``faultfull``), not reached, and argued
+(``FAULT_FULL``)                                                               unreachable at 32 queues (*Specification*,
+                                                                               6.1)
+Pipeline model                 No flush, no lost mark                          Flush, walk, lost mark, uncorrectable word and
+                                                                               the window bound of 7.1 (``make bound``)
+=============================  ==============================================  ==============================================
+
+A.3 What Changed for Integration
+--------------------------------
+
+The *Integration Notes* (13) list the views. The LEF abstract is byte for
+byte that of version 2.0, and the pins, pin order and outline are judged by
+sign-off against version 2.0's routed DEF. The GDS, DEF, netlists, SPEF,
+Liberty models, stand-alone SDC and hold report are new. The window of
+``hif_clk`` against ``core_clk`` is now 44.1 ps before to 39.2 ps after the
+``core_clk`` edge (run skew-2), and the scan port figures (*Integration
+Notes*, 4.1 and 6) are measured on this layout (run scanports-2).
+
+A.4 ECO
+-------
+
+The start is the routed layout of version 2.0, rebuilt by ``make`` from the
+committed tree with the change taken out (the patch of the sign-off fault
+``held_way_empty_removed``). The build stops unless its routed DEF has the
+SHA-256 of version 2.0's (``8943a403...``). The ECO stage copies the fan-in
+cones that the synthesis of the new RTL gives the eight lost marks and the
+six bits of the count of fault entries in use, places them by incremental
+global placement among the locked start cells, repairs setup and hold on
+the touched nets and routes them again. The spare gates were not used: the
+cone needs eight 8-bit set compares, and the block holds 24 spare XOR2 in
+all. The figures below are sign-off's (run eco-5).
+
+=====================  ==============================================
+Figure                 Value
+=====================  ==============================================
+Cells added            2,500 (2,180 copied gates, 320 repair cells)
+Cells removed          0
+Cells resized, moved   0, 0
+Nets rerouted          3,590
+Setup, worst           +2.9 ps (SS, ``func``), +28.1 ps in version 2.0
+Hold, worst            +4.8 ps (FF, ``shift``), +4.7 ps in version 2.0
+=====================  ==============================================
+
+A.5 Known Weaknesses
+--------------------
+
+*Specification*, section 15, and the README list them. New or changed in
+this version:
+
+- The worst setup path, +2.9 ps at SS, runs from a fetch entry's state
+  through the copied cone to its lost mark. The copied gates lie where
+  incremental placement found room, and several nets of the cone carry
+  14 to 15 fF.
+- A head that hits and waits on a fault without having been woken by a
+  fill holds nothing, so the window rule of 7.1 fails for it (*Design
+  Review*, L.4). It waits on one fetch. A fix needs registers and is left
+  to the next layout.
+- The ECO copies whole cones, so the old logic of the 14 registers stays in
+  place unused, and much of the copy repeats unchanged logic.
+- The uncorrectable-tag form of ``lost`` needs a bit flip inside the tag
+  SRAM model, which only the findings build makes, because sign-off's
+  bench may not reach inside the design. Sign-off's fault that takes the
+  change out is therefore judged by ``make lost`` on the patched copy, not
+  by sign-off's bench.
+- The wait for a free fault entry stays unreached at 32 queues, by an
+  argument and a testbench case, not a formal proof.
+
+No longer listed: review rows B.26 and B.27 without testbench cases, the
+uncorrectable tag that did not set the lost mark, the pipeline model
+without the flush, and the scan port figures of version 1.1's layout.
+
+B Version 2.0
+=============
+
+B.1 Release
 -----------
 
 Version 2.0 of the ``pasid`` block restores the bound of one fetch per
@@ -16,7 +131,7 @@ afresh on the outline and pins of version 1.2, whose abstract chip
 integration holds. The README names the release commit, the runs that
 built and signed it off from a clean checkout, and their figures.
 
-A.2 Functional Change
+B.2 Functional Change
 ---------------------
 
 - A head that a fill woke keeps the hold of its way while it waits on a
@@ -64,7 +179,7 @@ Sign-off faults                9                                               1
                                                                                ``make ci``
 =============================  ==============================================  ==============================================
 
-A.3 What Changed for Integration
+B.3 What Changed for Integration
 --------------------------------
 
 - Unchanged: the pins, their layers and positions, their order and the
@@ -102,7 +217,7 @@ SLVT share             0.20% of instances
 IR drop                1.70% (10.7 mV)
 =====================  ==============================================
 
-A.4 Known Weaknesses
+B.4 Known Weaknesses
 --------------------
 
 *Specification*, section 15, and the README list them. New or changed in
@@ -131,10 +246,10 @@ names (none), and the old logic that the ECO of version 1.2 left in place
 (the layout is new).
 
 
-B Version 1.2
+C Version 1.2
 =============
 
-B.1 Release
+C.1 Release
 -----------
 
 Version 1.2 of the ``pasid`` block removes finding F2 of the pipeline model
@@ -145,7 +260,7 @@ clock trees of version 1.1 stay as they were. The README names the release
 commit, the runs that built and signed it off from a clean checkout, and
 their figures.
 
-B.2 Functional Change
+C.2 Functional Change
 ---------------------
 
 A fill admitted while a page response of its handle was in cycle 6 or 7
@@ -176,7 +291,7 @@ Woken-head check of the        Heads that had been oldest for 32 cycles        H
 set-fill rounds                                                                flight, which no flagged lookup confuses
 =============================  ==============================================  ==============================================
 
-B.3 ECO
+C.3 ECO
 -------
 
 The start is the routed layout of version 1.1, rebuilt by ``make`` from the
@@ -199,7 +314,7 @@ Setup, worst           +11.9 ps (SS, ``func``), +21.0 ps before
 Hold, worst            +7.9 ps (FF, ``shift``), as before
 =====================  ==============================================
 
-B.4 Known Weaknesses
+C.4 Known Weaknesses
 --------------------
 
 *Specification*, section 15, and the README list them. New in this version:
@@ -217,10 +332,10 @@ B.4 Known Weaknesses
 - The old logic of the ten changed registers stays in place, and 36 of its
   gates drive nothing.
 
-C Version 1.1
+D Version 1.1
 =============
 
-C.1 Release
+D.1 Release
 -----------
 
 Version 1.1 of the ``pasid`` block keeps the RTL of version 1.0 and its
@@ -231,7 +346,7 @@ model, which now holds a filled way as the RTL does. The README names the
 release commit, the runs that built and signed it off from a clean checkout,
 and their figures.
 
-C.2 Changes from Version 1.0
+D.2 Changes from Version 1.0
 ----------------------------
 
 The changes below were made for the open items of version 1.0. Each names
@@ -276,7 +391,7 @@ Integration notes              No skew tolerance, ``scan_in`` hold from an     T
                                                                                on every SE net while the chains shift
 =============================  ==============================================  ==============================================
 
-C.3 Hand-off Views
+D.3 Hand-off Views
 ------------------
 
 ``make views`` builds the views below into ``build/pasid/views``, with a
@@ -299,7 +414,7 @@ Stand-alone constraints                 ``pasid_func_<corner>.sdc``,
 Hold report                             ``pasid_hold.rpt``
 ======================================  ============================================
 
-C.4 Known Weaknesses
+D.4 Known Weaknesses
 --------------------
 
 The weaknesses below are known in this release. *Specification*, section 15,
@@ -339,7 +454,7 @@ and the testbench notes give the design's own.
   the testbench notes, and the link word's queue field is written but never
   read.
 
-C.5 Pending Items
+D.5 Pending Items
 -----------------
 
 ``signoff/pending`` holds every item of the project's own checks that is

@@ -87,4 +87,14 @@ scanports-1  b9a300e     timing          n/a          n/a       n/a          n/a
 cov-2        0c9de05     coverage        n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
 bench-2      eeb17f7     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
 mut-2        ac6dcf4     mutants         n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
+start-2      a68cb77     route           n/a          n/a       n/a          11           0      n/a          ``release21.rst``
+eco-4        a68cb77     ECO (1)         +17.0        0         +4.7         n/a          0      n/a          ``release21.rst``
+record-9     a68cb77     sign-off        +17.0        0         +4.7         n/a          0      10,901       ``release21.rst``
+eco-5        0d628b6+    ECO (1)         +2.9         0         +4.8         n/a          0      n/a          ``release21.rst``
+lef-2        0d628b6+    views           n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
+skew-2       0d628b6+    timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
+scanports-2  0d628b6+    timing          n/a          n/a       n/a          n/a          n/a    n/a          ``scanports-1.rst``
+lost-1       33fcf10     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
+bench-3      33fcf10     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
+model-3      6ed3313     models          n/a          n/a       n/a          n/a          n/a    n/a          ``model/README.rst``
 ===========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

@@ -115,3 +115,13 @@ of this layout were not compared with these figures, and no sign-off run
 was made. Each port was judged on its worst path only, and the mean
 arrival leaves out the three lockup latches and the eight reset
 synchronizer flip-flops, which are no scan flip-flops.
+
+Run scanports-2
+===============
+
+Run scanports-2 was ``make scan-ports`` on the build of the second form of
+the ECO (run eco-5, commit ``0d628b6`` with ``400d0e8``), which is the
+layout of the release. Every figure lies within 1.7 ps of scanports-1: the
+``scan_out`` clock-to-output maximum at SS is 759.7 ps against 761.4, and
+the ``scan_in`` hold at FF +9.4 ps with the driver and +6.3 ps with an ideal
+edge, against +9.7 and +6.6. The integration notes give these figures.

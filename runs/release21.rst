@@ -1,0 +1,105 @@
+=============
+Release 2.1
+=============
+
+Release 2.1 is a functional ECO on the routed layout of release 2.0 for the
+lost mark of a held entry (*Specification*, 7.1), with the testbench cases
+and the pipeline model of the bound of one fetch. The runs below built and
+judged it. Each names the commit it ran on.
+
+Start and ECO
+=============
+
+Run start-2 built the start in a worktree of commit ``a68cb77``: ``make``
+copied the tree with rsync into ``build/start``, applied the patch that
+takes the change out, and ran synthesis and the layout stages there, in 5
+minutes at eight threads. The routed DEF has the SHA-256
+``8943a403d26065408ac48062e2ff1e6f3736c85a9423395698ff63f64f84bf20``, that of
+release 2.0 (runs release-8 and release-9), and the Makefile now stops the
+build when the start's DEF differs.
+
+Run eco-4 was the ECO of the first form of the change, which marked a held
+entry lost only when a read found its tag word uncorrectable (commit
+``a68cb77``): 2,023 gates copied for the eight lost marks, 0 start cells
+changed, routed with 0 violations. Sign-off's frozen, slack and electrical
+groups passed, with +17.0 ps of setup at SS. Run record-9 was one whole
+``signoff run --record`` on that build:
+
+    FAIL  faults       11 of 12 items passed
+            fail held_tag_lost_removed: no item of bench went from pass to fail
+    ERROR equiv        5 of 6 items passed
+            error registers: 1 of 14293 registers' next states are undecided:
+                  u_order.u_fault.faults_used[2]
+    SIGNOFF FAIL pasid (not signed off): 28 passed; failed: equiv, faults
+
+The fault failed because that build's bench predated the lost run. The
+equivalence point is the count of fault entries in use: the new synthesis
+builds its adder tree differently, and the check's conflict limit ran out
+before it proved the start's tree equal to it. Its 17 figures were written
+to runs/signoff.csv.
+
+The change was then widened to mark a held entry whose way a read finds
+invalid, an uncorrectable word included, and the ECO also copies the six
+bits of that count (commits ``d9ac4e3`` and ``400d0e8``). Run eco-5 is that
+ECO, built at ``0d628b6`` with the change of ``400d0e8`` on top and checked by
+sign-off's frozen, equiv and slack groups:
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        39 of 39 items passed
+
+=====================  ==============================================
+Figure                 eco-5
+=====================  ==============================================
+Cells copied           2,180 for 14 registers
+Cells added            2,500 (with 320 repair cells), none removed,
+                       resized or moved
+Nets rerouted          3,590
+Setup, worst           +2.9 ps, SS ``func``, ``u_order.u_miss.state[0][1]``
+                       to ``u_order.u_miss.lost[0]``
+Setup, next            +16.7 ps, ``u_miss.state[6][0]`` to
+                       ``u_lookup.s3_stale``, a start path
+Hold, worst            +4.8 ps, FF ``shift``; +14.7 ps in ``func`` at FF
+=====================  ==============================================
+
+The worst path crosses seven copied gates, of which several drive nets of
+14 to 15 fF, because the copied cone lies where incremental placement found
+room. The ECO's repair reached +18.9 ps on global-route estimates, against
+its 25 ps margin, and the routed figure is 16 ps lower.
+
+Bench, cases and models
+=======================
+
+Run lost-1 was ``make lost`` on commit ``33fcf10`` and with the patches of
+``tests/cases/faults`` (tb/README.rst, section 5). Run bench-3 was
+``signoff run signoff/pasid.toml --only design,bench,coverage,mutants,faults,gatesim``
+on the same commit:
+
+    PASS  design       14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        19 of 19 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  faults       11 of 12 items passed
+            fail held_way_empty_removed: no item of bench went from pass to fail
+
+Coverage is 99.725% of lines (1,089 of 1,092) and 99.342% of branches (453
+of 456); the points left are the wait for a free fault entry
+(``pasid_decide.sv``, lines 414 to 416). Mutants: 26 of 30 and 16 of 20,
+the same survivors as release 2.0. The fault that takes
+the change out was not caught, because the uncorrectable-tag form of the
+lost run needs a bit flip inside the tag SRAM model and sign-off's bench
+may not reach inside the design (its design check failed on a first bench
+that bound the flip into the model). The fault now runs ``make lost`` on
+the patched copy, whose ECC form fails.
+
+Views and integration
+=====================
+
+Run skew-2 timed the routed netlist of eco-5 with the SPEF of its views by
+``scripts/views/crossing_slack.tcl``, one session per corner: the
+``hif_clk`` window is 44.1 ps before to 39.2 ps after ``core_clk``
+(*Integration Notes*, 1.1). Run lef-2 built the LEF abstract of the start
+and compared it with that of eco-5: identical byte for byte (SHA-256
+``2b766f64...``). Run scanports-1 (runs/scanports-1.rst) measured the scan
+port timing on the same layout.
