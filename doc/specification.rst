@@ -1154,6 +1154,34 @@ Pipeline model, three queues                 1,136,185   2,761,420    132 s     
 Pipeline model of release 1.1                339,595     not kept     17 s      Finding F2 in cycle 39
 ===========================================  ==========  ===========  ========  ==================================
 
+Release 2.1 adds to the pipeline model the flush and its walk, whose end
+is an event for a parked fill, the lost mark of a held entry with the read
+mark of 7.1, an uncorrectable tag word on a held way, and the fetch window
+of 7.1 as the testbench counts it, beside the earlier checks. Two copies
+search what the base size cannot: one with a flush (searched to 25
+cycles), and one with two ways, three contexts and an uncorrectable word.
+The runs of release 2.1 (run model-3) are given below, on two threads.
+
+===========================================  ==========  ========  ==========================================
+Model                                        States      Run time  Result
+===========================================  ==========  ========  ==========================================
+Message model                                7,323,360   129 s     No error
+Pipeline model                               938,604     122 s     No error, liveness holds, every cover
+Pipeline model, three queues                 1,598,166   51 s      No error (safety only, see below)
+Pipeline model with a flush                  1,419,600   64 s      No error to 25 cycles
+Pipeline model with two ways                 667,076     56 s      No error, window bound held
+===========================================  ==========  ========  ==========================================
+
+On the RTL of release 2.0 the copy with a flush fails in cycle 14: a fill in
+cycle 6 in the cycle in which a flush is written is held without the lost
+mark, and a flagged lookup joins it (*Design Review*, L.3). With the read
+mark it passes. The three-queue copy now checks safety only, because its
+liveness proof no longer ends within the time limit; liveness is proved at
+two queues. The bad inputs of ``make model-cases`` (the hold, the fill mark,
+the return of a fill, the event in flight, the end of the walk, the lost
+mark and the read mark removed) each fail. The paragraph below describes
+the models of release 2.0.
+
 ``make model`` passes on both models with the changes of release 2.0, and
 every cover is reached: a fill that evicts a context, a flagged head that
 keeps its hold, a head that holds its way through a fault wait, a fill that
