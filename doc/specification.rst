@@ -1346,8 +1346,10 @@ the RTL builds them.
 14.6 Not covered
 ----------------
 
-The models leave out the core reset, the flush and initialization walk, queue
-enable and permission errors, ECC errors, the output queue and host credits
+The models leave out the core reset, the initialization walk, queue
+enable and permission errors, ECC errors other than an uncorrectable tag
+word on a held way (pipeline model, since release 2.1), the flush (except
+in the pipeline model, since release 2.1), the output queue and host credits
 (always available), pseudo-LRU (the victim is way 0 unless it is held) and
 the hif and prq clock crossings. The pipeline model also leaves out domain
 resets, failed fetches and failed page responses, which the message model
