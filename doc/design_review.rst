@@ -818,12 +818,12 @@ it.
 |        |                                | still wait on the same fetch. Read in              |            |                                        |                            |
 |        |                                | ``pasid_miss`` and ``pasid_lookup``.               |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
-| B.29   | The checks of the parking and  | No assertion checks that a parked fill is offered  | Fine,      | None in the RTL. B.26 and B.27 need    | Pipeline model (``make     |
-|        | of the flagged hit.            | again after an event. The pipeline model in the    | partly     | cases of the testbench.                | bound``), ``held4``        |
-|        |                                | tree has the parking, with a response decision and | covered    |                                        |                            |
-|        |                                | the release of an unheld entry as its events, and  |            |                                        |                            |
-|        |                                | the join of any flagged lookup, but it was not run |            |                                        |                            |
-|        |                                | for this review. It leaves out the flush (14.6),   |            |                                        |                            |
+| B.29   | The checks of the parking and  | No assertion checks that a parked fill is offered  | Fine,      | None in the RTL. Since release 2.1     | Pipeline model (make       |
+|        | of the flagged hit.            | again after an event. The pipeline model in the    | partly     | B.26 and B.27 have testbench cases     | bound, run model-3),       |
+|        |                                | tree has the parking, with a response decision and | covered    | (walk_parked, run lost), and the       | held4, walk_parked, run    |
+|        |                                | the release of an unheld entry as its events, and  |            | pipeline model has the flush, the lost | lost                       |
+|        |                                | the join of any flagged lookup, but it was not run |            | and read marks and the fetch window of |                            |
+|        |                                | for this review. It leaves out the flush (14.6),   |            | 7.1.                                   |                            |
 |        |                                | so B.26 is beyond it at any size, and its bound    |            |                                        |                            |
 |        |                                | counts the fetches that a request waits on, which  |            |                                        |                            |
 |        |                                | B.27 keeps at one, so it cannot show B.27 either.  |            |                                        |                            |
