@@ -260,10 +260,14 @@ fails = "bench"
 patch = "tests/cases/faults/defer_removed.patch"
 fails = "bench"
 
-# The lost mark of Specification 7.1 for a held way whose tag word a read
-# finds uncorrectable: without it a flagged lookup joins the hold of the
-# emptied way, and other queues fetch its handle one after another. The
-# uncorrectable form of the lost-way parts of the fault run catches it.
+# The lost mark of Specification 7.1 for a held way that a read finds
+# invalid: without it a flagged lookup joins the hold of a way whose tag
+# word became uncorrectable, and other queues fetch its handle one after
+# another. Only a bit flip inside the tag SRAM model makes that word, and
+# the bench that sign-off builds may not reach inside the design, so the
+# lost run of the findings build judges it (make lost, a project check).
 [[fault]]
-patch = "tests/cases/faults/held_way_empty_removed.patch"
-fails = "bench"
+name    = "held_way_empty_removed"
+build   = "patch -p1 < tests/cases/faults/held_way_empty_removed.patch"
+command = "make lost"
+says    = "ecc 4 fetches, 9 reached, 4 over; BENCH FAIL"
