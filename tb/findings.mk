@@ -210,3 +210,50 @@ bench-faultfull: $(FINDINGS_FILES)
 	done; \
 	if [ $$failed = 0 ]; then echo "FAULTFULL PASS"; else echo "FAULTFULL FAIL"; fi; \
 	test $$failed = 0
+
+# ----------------------------------------------------------------------------
+# Fill written in the flush cycle
+# ----------------------------------------------------------------------------
+
+# The run walk_lost with the probes bound in, in the four-state simulator at
+# bench seed 1 and in Verilator at the seeds below. WALK_LOST_PATCH names a
+# patch of tests/cases/faults, applied to a copy of the RTL in the build
+# folder. Each run prints its figures and the probe's line of the part at
+# offset 0, and the target passes only when every run passes.
+WALK_LOST_DIR   ?= $(BUILD)/walk_lost
+WALK_LOST_SEEDS := 1 2 3
+WALK_LOST_PATCH ?=
+
+.PHONY: walk-lost
+walk-lost: $(FINDINGS_FILES) $(WALK_LOST_PATCH)
+	@rm -rf $(WALK_LOST_DIR)
+	@mkdir -p $(WALK_LOST_DIR)
+	@cp -r rtl $(WALK_LOST_DIR)/rtl
+	@$(if $(WALK_LOST_PATCH),patch -s -d $(WALK_LOST_DIR) -p1 < $(WALK_LOST_PATCH),true)
+	@printf '%s\n' $(addprefix $(WALK_LOST_DIR)/,$(RTL_FILES)) $(BENCH_FILES) tb/pasid_tb_window.sv $(MODELS) \
+	  > $(WALK_LOST_DIR)/files.f
+
+	@echo "walk-lost: four-state simulator, seed 1$(if $(WALK_LOST_PATCH), with $(WALK_LOST_PATCH))"
+	@-$(call findings_sim,$(WALK_LOST_DIR)/files.f,$(BENCH_TOP),+test=walk_lost +seed=1) \
+	  > $(WALK_LOST_DIR)/s1_four_state.log 2>&1
+
+	@echo "walk-lost: Verilator, seeds $(WALK_LOST_SEEDS)"
+	@-$(call findings_build,$(WALK_LOST_DIR)/files.f,$(BENCH_TOP),$(WALK_LOST_DIR)/verilator) \
+	  > $(WALK_LOST_DIR)/verilator_build.log 2>&1
+	@-test -x $(WALK_LOST_DIR)/verilator/V$(BENCH_TOP) && for seed in $(WALK_LOST_SEEDS); do \
+	  $(call findings_run,$(BENCH_TOP),$(WALK_LOST_DIR)/verilator,+test=walk_lost +seed=$$seed) \
+	    > $(WALK_LOST_DIR)/s$${seed}_verilator.log 2>&1; \
+	done
+
+	@failed=0; \
+	for run in s1_four_state $(foreach seed,$(WALK_LOST_SEEDS),s$(seed)_verilator); do \
+	  log=$(WALK_LOST_DIR)/$$run.log; \
+	  meets=$$(sed -n 's/^FIGURE walk_lost_meets //p' $$log 2>/dev/null | tail -1); \
+	  reached=$$(sed -n 's/^FIGURE walk_lost_parts_reached //p' $$log 2>/dev/null | tail -1); \
+	  probe=$$(grep -E '^PROBE walk lost offset 0:' $$log 2>/dev/null | tail -1 | sed 's/^PROBE walk lost offset 0: //'); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log 2>/dev/null | sort -u | paste -sd ' '); \
+	  test "$$verdict" = "BENCH PASS" && test -n "$$meets" && test -n "$$reached" || failed=1; \
+	  echo "walk-lost: $$run $${meets:-no} met, $${reached:-no} reached, probe $${probe:-none}, $${verdict:-no verdict}"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "WALK LOST PASS"; else echo "WALK LOST FAIL"; fi; \
+	test $$failed = 0

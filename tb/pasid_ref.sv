@@ -211,6 +211,14 @@ package pasid_ref_pkg;
     static int          parked_in_walk = 0;
     static longint      put_back_cycle = -1;
 
+    // entry released in the cycle after a flush, and its woken head
+    static int          release_queue = -1;
+    static longint      release_after_flush = -1;
+    static int          release_lost = -1;
+    static longint      holder_judged = -1;
+    static int          holder_missed = -1;
+    static int          holder_entry_lost = -1;
+
     static function void watch(logic [31:0] watched_handle, logic [7:0] watched_tag,
                                logic [31:0] responding_handle);
       handle           = watched_handle;

@@ -4191,6 +4191,203 @@ module pasid_tb;
   endtask
 
   // ==========================================================================
+  // Fill written in the flush cycle
+  // ==========================================================================
+
+  // Specification 7.1 and 7.4. Queue 1 holds a fault of a PASID, and the
+  // head of queue 2 misses on a handle h of that PASID in an empty set that
+  // the walk reaches late. Its completion is driven so that the fill leaves
+  // cycle 6, its tag write, `offset` cycles after the estimated flush cycle.
+  // At offset 0 the fill writes the table in the flush cycle and decides in
+  // the next, when the flush is low, so its entry is held without the lost
+  // mark although the walk then empties its way. The sequence of review row
+  // B.27 needs the woken head to hit h and wait on the fault before the way
+  // is emptied, and a part reaches it when, after the latest end of the
+  // walk, h has been fetched once and queue 2 still waits with one fault
+  // pending. Such a part then goes on as the flush parts of the lost run,
+  // with queue 10 at offset WALK_LOST_FIRST.
+  localparam int WALK_LOST_SETTLE = 200;
+  localparam int WALK_LOST_FIRST  = 5;
+
+  int walk_lost_meets   = 0;
+  int walk_lost_reached = 0;
+
+  task automatic walk_lost_part(int offset, int judged_offset);
+    logic [31:0] handle;
+    logic [31:0] faulting;
+    logic [31:0] first;
+    logic [31:0] churn [$];
+    logic [31:0] status;
+    logic [19:0] pasid;
+    int unsigned serial;
+    longint      times [$];
+    longint      flush_edge;
+    longint      ack_edge;
+    longint      drive_edge;
+    longint      completion_edge;
+    longint      walk_end;
+    longint      opened;
+    longint      start;
+    int          set;
+    int          other_set;
+    int          seen;
+    int          gap;
+    int          errors;
+    int          fetches;
+    bit          meets;
+    bit          holds;
+    bit          out;
+    string       line;
+    string       name;
+
+    name = $sformatf("walk lost offset %0d", offset);
+    set  = walk_set_pick();
+    do
+      other_set = int'(random_below(256));
+    while (other_set == set || stim.set_fill[other_set] >= WAYS);
+    pasid    = stim.new_pasid();
+    handle   = stim.add_context_in(set, pasid, 1'b1);
+    faulting = stim.add_context_in(other_set, pasid, 1'b0);
+    first    = stim.add_context_in(set, stim.new_pasid(), 1'b1);
+    for (int k = 0; k < LOST_CHURN * (LOST_PASSERS + 1); k++)
+      churn.push_back(stim.add_context_in(set, stim.new_pasid(), 1'b1));
+    lost_events.delete();
+
+    // queue 1 raises the fault, its response held
+    u_page.hold_pasid[pasid] = 1'b1;
+    seen = u_page.requests_seen;
+    send(1, faulting, 1'b0);
+    wait_page_requests(seen + 1, LOST_LIMIT);
+
+    // the head of queue 2 misses on h, its completion held
+    u_host.hold_handle[handle] = 1'b1;
+    send(2, handle, 1'b0);
+    lost_wait_fetch(handle, 1);
+    u_host.completion_cycle.delete(handle);
+    wait_cycles(100);
+    pasid_window::release_queue       = 2;
+    pasid_window::release_after_flush = -1;
+    pasid_window::release_lost        = -1;
+    pasid_window::holder_judged       = -1;
+    pasid_window::holder_missed       = -1;
+    pasid_window::holder_entry_lost   = -1;
+
+    // flush, and the completion driven so that the fill meets it
+    lost_events.push_back(core_cycle);
+    walk_flush_start(offset < 0 ? -offset : offset, flush_edge);
+    fork
+      walk_ack_edge(ack_edge);
+    join_none
+    drive_edge = flush_edge + longint'(offset) - WALK_FILL_BACK - 3;
+    do
+      @(negedge core_clk);
+    while (core_cycle < drive_edge);
+    if (core_cycle != drive_edge)
+      fail($sformatf("%s: completion released after core_clk edge %0d", name, drive_edge));
+    u_host.hold_handle.delete(handle);
+    wait (u_csr.completed >= walk_write_done);
+    lost_events.push_back(core_cycle);
+    completion_edge = u_host.completion_cycle.exists(handle) ? u_host.completion_cycle[handle] + 3 : -1;
+    if (completion_edge + WALK_FILL_BACK != flush_edge + longint'(offset))
+      fail($sformatf("%s: completion reached the core at edge %0d, planned %0d", name, completion_edge,
+                     flush_edge + longint'(offset) - WALK_FILL_BACK));
+    meets = completion_edge >= 0 && completion_edge + WALK_FILL_BACK == flush_edge;
+    if (meets)
+      walk_lost_meets++;
+
+    // judged after the latest end of the walk, the response still held
+    walk_end = ack_edge + WALK_SLOTS + WALK_FILL_SLOTS + 1;
+    while (core_cycle < walk_end + WALK_LOST_SETTLE)
+      wait_cycles(1);
+    read_reg(R_STATUS, status);
+    fetches = u_host.fetches_of[handle];
+    holds   = model.queue_depth(2) == 1 && fetches == 1 && status[17:12] == 1;
+    line    = "";
+    if (model.fetch_times.exists(handle))
+      times = model.fetch_times[handle];
+    foreach (times[i])
+      line = {line, $sformatf(" %0d", times[i])};
+    $display("MEASURE %s: flush at edge %0d, completion %0d, walk over by %0d, fetches of h at%0s, queue 2 holds %0d, %0d faults, %0s",
+             name, flush_edge, completion_edge, walk_end, line, model.queue_depth(2), status[17:12],
+             !meets ? "fill outside the flush cycle" :
+             holds ? "head holds the emptied way" : "head fetched h again after the walk");
+    if (pasid_window::probed)
+      $display("PROBE %s: flush at %0d, entry released at %0d with lost %0d, queue 2 judged first at %0d, miss %0d, its entry lost %0d",
+               name, pasid_window::flush_cycle, pasid_window::release_after_flush, pasid_window::release_lost,
+               pasid_window::holder_judged, pasid_window::holder_missed, pasid_window::holder_entry_lost);
+    pasid_window::release_queue = -1;
+
+    if (!(meets && holds)) begin
+      if (meets)
+        fail($sformatf("%s: sequence not reached, the head of queue 2 fetched h %0d times by the end of the walk",
+                       name, fetches));
+      u_page.hold_pasid.delete(pasid);
+      drain(20000);
+      return;
+    end
+    walk_lost_reached++;
+
+    // another handle of the set and h fetched, completions held
+    u_host.hold_handle[first]  = 1'b1;
+    u_host.hold_handle[handle] = 1'b1;
+    send(9, first, 1'b0);
+    lost_error_count(errors);
+    u_intake.push(8, stim.make_desc(handle, 1'b0, 1'b0, 1'b1), 1'b0);
+    lost_wait_fetch(first, 1);
+    lost_wait_fetch(handle, 2);
+    wait_cycles(50);
+
+    // fills two hif_clk cycles apart, queue 10 at the judged offset
+    gap = u_intake.gap_percent;
+    u_intake.gap_percent = 0;
+    @(posedge hif_clk);
+    @(negedge core_clk);
+    start = u_host.hif_cycle;
+    u_host.release_at[first]  = start + 1;
+    u_host.release_at[handle] = start + 3;
+    repeat (judged_offset)
+      @(negedge core_clk);
+    u_host.watch_queue = 10;
+    u_host.watch_cycles.delete();
+    send(10, handle, 1'b0);
+    while (u_intake.waiting() > 0)
+      wait_cycles(1);
+    u_intake.gap_percent = gap;
+    serial = model.order[10][0];
+    opened = model.requests[serial].intake_cycle;
+    lost_wait_out(9, out);
+    lost_wait_error(errors, out);
+    if (!out)
+      fail($sformatf("%s: the privileged request of queue 8 did not end in an error", name));
+    u_host.hold_handle.delete(first);
+    u_host.hold_handle.delete(handle);
+    u_host.release_at.delete(first);
+    u_host.release_at.delete(handle);
+    wait_cycles(200);
+
+    lost_tail(LOST_FLUSH, name, handle, churn, pasid, 2, 1'b1, opened);
+  endtask
+
+  // The flush offsets -2 to 2 around the fill's tag write
+  task automatic walk_lost_parts(int first_offset, int count);
+    for (int offset = first_offset; offset < first_offset + count; offset++)
+      walk_lost_part(offset, WALK_LOST_FIRST);
+    $display("%s walk_lost_meets %0d", figure_word, walk_lost_meets);
+    $display("%s walk_lost_parts_reached %0d", figure_word, walk_lost_reached);
+    if (walk_lost_meets == 0)
+      fail("walk lost: no fill wrote its tag in the flush cycle");
+    if (walk_lost_reached == 0)
+      fail("walk lost: no part reached the sequence of review row B.27");
+  endtask
+
+  task automatic test_walk_lost();
+    walk_start();
+    warm_up(24);
+    walk_lost_parts(-2, 5);
+    walk_end_checks();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -4227,6 +4424,7 @@ module pasid_tb;
       "faultfull":  test_faultfull();
       "walk_parked": test_walk_parked();
       "walk_meet":  test_walk_meet();
+      "walk_lost":  test_walk_lost();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

@@ -279,3 +279,73 @@ module pasid_tb_tag_poke;
 endmodule
 
 bind fakeram7_256x32 pasid_tb_tag_poke u_tag_poke ();
+
+// ----------------------------------------------------------------------------
+// Fill written in the flush cycle
+// ----------------------------------------------------------------------------
+
+// The release one cycle after a flush, with the lost mark that it sets, and
+// the first judged lookup of the watched queue after it.
+module pasid_tb_release_probe
+  import pasid_pkg::*;
+  import pasid_ref_pkg::*;
+(
+  input logic clk,
+  input logic flush,
+  input logic release_valid,
+  input logic release_wrote
+);
+  longint count = 0;
+  bit     flush_before = 1'b0;
+  always @(posedge clk) begin
+    if (release_valid === 1'b1 && flush_before) begin
+      pasid_window::release_after_flush = count;
+      pasid_window::release_lost        = int'(!release_wrote || flush);
+    end
+    flush_before = flush === 1'b1;
+    count++;
+  end
+endmodule
+
+module pasid_tb_holder_probe
+  import pasid_pkg::*;
+  import pasid_ref_pkg::*;
+#(
+  parameter int QW = 5
+) (
+  input logic               clk,
+  input logic               judged,
+  input logic [QW-1:0]      dec_queue,
+  input logic               class_miss,
+  input logic               sel_holds,
+  input logic [FETCHES-1:0] fetch_held_lost,
+  input logic [FETCH_W-1:0] hold_entry
+);
+  longint count = 0;
+  always @(posedge clk) begin
+    if (judged === 1'b1 && int'(dec_queue) == pasid_window::release_queue &&
+        pasid_window::release_after_flush >= 0 && pasid_window::holder_judged < 0) begin
+      pasid_window::holder_judged     = count;
+      pasid_window::holder_missed     = int'(class_miss === 1'b1);
+      pasid_window::holder_entry_lost = sel_holds === 1'b1 ? int'(fetch_held_lost[hold_entry]) : -1;
+    end
+    count++;
+  end
+endmodule
+
+bind pasid_miss pasid_tb_release_probe u_release_probe (
+  .clk           (clk),
+  .flush         (flush),
+  .release_valid (release_valid),
+  .release_wrote (release_wrote)
+);
+
+bind pasid_decide pasid_tb_holder_probe #(.QW(QW)) u_holder_probe (
+  .clk             (clk),
+  .judged          (judged),
+  .dec_queue       (dec_queue),
+  .class_miss      (class_miss),
+  .sel_holds       (sel_holds),
+  .fetch_held_lost (fetch_held_lost),
+  .hold_entry      (hold_index[dec_queue])
+);
