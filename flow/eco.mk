@@ -18,4 +18,11 @@ ECO_REGISTERS       = $(foreach entry,0 1 2 3 4 5 6 7,u_order.u_miss.lost[$(entr
 # start's within its conflict limit (run record-9). Its logic is copied too,
 # so that both netlists hold the same tree.
 ECO_REGISTERS      += $(foreach bit,0 1 2 3 4 5,u_order.u_fault.faults_used[$(bit)])
+
+# Setup margin of the ECO's repair, in ps. The copied cones sit where
+# incremental placement found room, and their long nets routed 30 ps slower
+# than the global-route estimate that the repair reads: with the flow's
+# 25 ps the worst copied path kept +2.9 ps in sign-off and -11.3 ps with the
+# hand-off parasitics (run eco-5). 60 ps covers that gap.
+export ECO_SETUP_MARGIN = 60
 export ECO_PREFIX   = eco_lost_
