@@ -914,8 +914,8 @@ around the changed lines.
 |        |                                | 7.1. Read in pasid_decide.                         |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
 | L.5    | The copy of the lost-mark      | The ECO copies the logic that the new synthesis    | Fine       | See release notes 2.1.                 | Sign-off frozen, equiv and |
-|        | logic into the routed layout.  | gives the eight lost registers, and that of the    |            |                                        | slack (run eco-5)          |
-|        |                                | six bits of the count of fault entries in use,     |            |                                        |                            |
+|        | logic into the routed layout.  | gives the eight lost registers, and that of the    |            |                                        | slack (runs eco-5 and      |
+|        |                                | six bits of the count of fault entries in use,     |            |                                        | eco-6)                     |
 |        |                                | whose new adder tree the equivalence check could   |            |                                        |                            |
 |        |                                | not prove equal to the start's within its conflict |            |                                        |                            |
 |        |                                | limit (run record-9). The lost cone needs 8-bit    |            |                                        |                            |

@@ -416,7 +416,7 @@ View                        Release 2.1 against release 2.0
 LEF abstract                Byte for byte the same (SHA-256 ``2b766f64...``), so pins, pin
                             order, outline, obstructions and supply pins stand
 Pins and outline            Unchanged, judged by sign-off against release 2.0's routed DEF
-GDS and DEF                 New: 2,500 cells added, 3,590 nets routed again, new fill
+GDS and DEF                 New: 2,616 cells added, 3,730 nets routed again, new fill
 Netlists                    New, with the added cells; the same registers and scan chains
 SPEF                        New at SS, TT and FF
 Liberty models              New for ``func`` at SS, TT and FF and ``shift`` at SS and FF
@@ -425,9 +425,11 @@ Hold report                 New
 Clock trees                 Unchanged cells, places and sinks
 ==========================  ===============================================================
 
-The worst setup slack of the block falls to +2.9 ps (SS, ``func``), on a
-path from a fetch entry's state to its new lost mark, and the worst hold
-slack stays +4.8 ps (FF, ``shift``) (run eco-5). The window of ``hif_clk``
+The worst setup slack of the block falls from +28.1 ps to +17.3 ps (SS,
+``func``), on a path of release 2.0 whose start register, a fetch entry's
+state, now also drives the copied cones, and the worst hold slack stays
++4.8 ps (FF, ``shift``) (run eco-6). Timed with the hand-off SPEF in
+OpenSTA, the same path keeps +11.6 ps (release 2.0: +23.4 ps). The window of ``hif_clk``
 against ``core_clk`` (1.1) narrows by 0.3 ps on the late side and widens by
 0.4 ps on the early side (run skew-2). The scan port timing (4.1) was
 measured on this layout.

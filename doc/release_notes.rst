@@ -76,16 +76,16 @@ six bits of the count of fault entries in use, places them by incremental
 global placement among the locked start cells, repairs setup and hold on
 the touched nets and routes them again. The spare gates were not used: the
 cone needs eight 8-bit set compares, and the block holds 24 spare XOR2 in
-all. The figures below are sign-off's (run eco-5).
+all. The figures below are sign-off's (run eco-6).
 
 =====================  ==============================================
 Figure                 Value
 =====================  ==============================================
-Cells added            2,500 (2,180 copied gates, 320 repair cells)
+Cells added            2,616 (2,180 copied gates, 436 repair cells)
 Cells removed          0
 Cells resized, moved   0, 0
-Nets rerouted          3,590
-Setup, worst           +2.9 ps (SS, ``func``), +28.1 ps in version 2.0
+Nets rerouted          3,730
+Setup, worst           +17.3 ps (SS, ``func``), +28.1 ps in version 2.0
 Hold, worst            +4.8 ps (FF, ``shift``), +4.7 ps in version 2.0
 =====================  ==============================================
 
@@ -95,10 +95,11 @@ A.5 Known Weaknesses
 *Specification*, section 15, and the README list them. New or changed in
 this version:
 
-- The worst setup path, +2.9 ps at SS, runs from a fetch entry's state
-  through the copied cone to its lost mark. The copied gates lie where
-  incremental placement found room, and several nets of the cone carry
-  14 to 15 fF.
+- The worst setup slack fell from +28.1 ps to +17.3 ps at SS, on a path of
+  version 2.0 whose start register also drives the copied cones. The ECO's
+  repair keeps a 60 ps margin on estimates, because the copied cones' long
+  nets routed 30 ps slower than estimated with the flow's 25 ps (run
+  eco-5: +2.9 ps, and -11.3 ps with the hand-off parasitics).
 - A head that hits and waits on a fault without having been woken by a
   fill holds nothing, so the window rule of 7.1 fails for it (*Design
   Review*, L.4). It waits on one fetch. A fix needs registers and is left

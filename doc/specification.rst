@@ -159,8 +159,8 @@ XOR2 in the whole block), so the ECO copies the logic that a synthesis of
 the new RTL gives the eight registers, and that of the six-bit count of
 fault entries in use, whose new adder tree the equivalence check could not
 prove equal to the old one. The copy holds 2,180 gates, and sign-off counts
-2,500 cells added, none removed, resized or moved, and 3,590 nets routed
-again (run eco-5). No register is added, so the scan chains and clock
+2,616 cells added, none removed, resized or moved, and 3,730 nets routed
+again (run eco-6). No register is added, so the scan chains and clock
 trees are those of release 2.0. Synthesis gives the new RTL 56,113 cells,
 184 more than release 2.0's, with the same 14,292 registers.
 

@@ -67,6 +67,37 @@ The worst path crosses seven copied gates, of which several drive nets of
 room. The ECO's repair reached +18.9 ps on global-route estimates, against
 its 25 ps margin, and the routed figure is 16 ps lower.
 
+Timed with the SPEF of the hand-off views in OpenSTA (``scripts/views/
+worst_slack.tcl``), the same path had -11.3 ps, against +23.4 ps for the
+worst path of release 2.0's layout with its own views, so the copied nets
+routed about 30 ps slower than the repair's estimate. The ECO's repair now
+keeps a margin of 60 ps (``ECO_SETUP_MARGIN``, flow/eco.mk). Run eco-6 is
+that ECO, built at ``4cd364e`` with the margin of the next commit and
+checked by the same groups:
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        39 of 39 items passed
+
+=====================  ==============================================
+Figure                 eco-6
+=====================  ==============================================
+Cells added            2,616 (with 436 repair cells), none removed,
+                       resized or moved
+Nets rerouted          3,730
+Setup, worst           +17.3 ps, SS ``func``, ``u_miss.state[6][0]`` to
+                       ``u_lookup.s3_stale``, a path of release 2.0 whose
+                       start register also drives the copied cones
+Setup, hand-off SPEF   +11.6 ps, the same path
+Hold, worst            +4.8 ps, FF ``shift``; +14.7 ps in ``func`` at FF
+=====================  ==============================================
+
+Run checks-2 ran the project's clock, threshold, hold-buffer and scan
+checks on that build: skew 28.3 ps at SS (insertion 301.1 to 329.3 ps),
+SLVT 0.41% of 74,709 cells, 8,148 hold buffers (6.06% of the cell area at
+every corner), 16 chains of 892 to 893 flops, no cell between synchronizer
+stages. All pass.
+
 Bench, cases and models
 =======================
 
