@@ -10,156 +10,157 @@ wait in a 512-entry park buffer, so every queue keeps its order. The block is
 one flat level in ASAP7 with 17 SRAMs, timed at 1.125 GHz (`core_clk`), with
 `hif_clk`, `prq_clk`, `reg_clk` and scan shift on `scan_clk`.
 
-![Placed layout](doc/layout_placed.png)
+![Placed layout of release 2.0, kept by the ECO](doc/layout_placed.png)
 
 The specification, interface, review table, integration notes and release
 notes are in [doc/](doc/index.rst).
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 restores the bound of one fetch per request (specification,
-7.1), which release 1.2 listed as broken in two cases, and lays the block
-out again on the pins, pin order and outline of release 1.2, whose abstract
-chip integration holds. Placement, macro placement, clock trees and routing
-are new. **Release 2.0 is commit `d91e409`** (tag `release-2.0`). From a
-clean clone of it with `build/` empty, `make signoff` (run release-9)
-rebuilt the layout and the hand-off views, the sign-off gave SIGNOFF PASS
-(31 checks passed, frozen judged), and every project check passed. `signoff
-run signoff/pasid.toml --release` (run release-10) then gave SIGNOFF PASS
-(31 checks passed) on the same build, and `make views` (run views-4) wrote
-the hand-off set of 20 views with a manifest naming the commit. The record
-of the sign-off figures was renewed by one whole `--record` run (record-8)
-on the build of an earlier clean-clone run (release-8, at `e106117`), whose
-routed DEF is the same file. Commit `7883448`, after the release, adds three
-parts to the bench that raise its coverage (below); it changes no file of
-the design, the constraints or the flow, and `.ci/run` judges it with the
-rest of the checks on the RTL.
-What changed is in the [release notes](doc/release_notes.rst).
+Release 2.1 builds in the testbench the cases of the bound of one fetch per
+request (specification, 7.1) that release 2.0 shipped without a case, and
+fixes the one that broke the bound: a held way whose stored tag word
+becomes uncorrectable let a flagged lookup join a hold that kept nothing,
+so that other queues fetched its handle one after another (4 fetches in a
+request's window against 2, run `lost`; review row L.1). A held entry is
+now also marked lost when a tag read that no table write has flagged finds
+its way invalid. The fix is a functional ECO on the routed layout of
+release 2.0, which chip integration holds: `make` rebuilds that layout in
+a patched copy of the tree, stops unless its routed DEF has release 2.0's
+SHA-256 (`8943a403...`), and copies in the cones that a synthesis of the
+new RTL gives the eight lost marks and the count of fault entries in use.
+Pins, pin order, outline, placement and clock trees stay. The spare gates
+were not used, because the change needs eight 8-bit set compares and the
+block holds 24 spare XOR2 in all.
 
-The RTL change keeps, for each queue, the index of the fetch entry whose way
-it holds apart from its wait reason, so that the hold of a head that a fill
-woke lasts through a wait on a fault (rule 9 or `FAULT_FULL`); lets a fill
-that finds every way of its set held go back to its fetch entry, to be
-offered again after an event that can free a way and then behind other
-fills and page responses, so that such holds never stop a fill for good;
-and lets a flagged lookup join the fetch in flight or the hold of its handle
-(specification, 2.3, 4.2 and 7.1; review rows B.1 to B.30). The RTL freeze
-was reopened for it and frozen again at commit `906249a` before the layout
-work (specification, 1.5). The floorplan was chosen from the data flow and
-from placement and global-route trials (runs/floorplan-1.rst): the park
-pair level with the context band, the link SRAMs in the east corners, and
-the read registers of each way held level with its SRAM's read pins.
+The release is judged by `make signoff` from a clean clone of the release
+commit with `build/` empty, which rebuilds the start, the ECO and the
+hand-off views, runs the whole sign-off and then every project check
+(`make bound` and `make lost` among them), and by `signoff run
+signoff/pasid.toml --release` on the same build; runs/release21.rst
+records those runs and the release commit. The figures below come from the
+runs that built this layout and judged its parts, each named with its
+commit. The record of the sign-off figures was renewed by one whole
+`--record` run (record-9) on the first form of the ECO, which marked only
+an uncorrectable tag; the release run compares its figures with it. What
+changed is in the [release notes](doc/release_notes.rst), and the review
+of the change in rows L.1 to L.5 of the [design review](doc/design_review.rst).
+
+Release 2.0 was commit `d91e409` (runs release-9 and release-10,
+runs/release20.rst), release 1.2 commit `cbab6a9` (runs release-6 and
+release-7, runs/release12.rst), release 1.1 commit `1f89b6f` (runs
+release-4 and release-5, runs/release11.rst), and release 1.0 commit
+`809e822` (runs release-2 and release-3, runs/release.rst). The project
+labels these commits `release-1.0` to `release-2.1` with tags, which a
+clone does not carry: check out the commit to rebuild a release, for
+example `git checkout cbab6a9 && make signoff` for release 1.2.
 
 The table gives each target against its measured figure, with the run and
 the commit that it comes from; [runs/](runs/README.rst) holds the records.
-Runs release-9 and release-10 judge one build, made from a clean clone of
-the release commit by release-9. The layout stages repeat exactly at their
-fixed eight threads: release-8, release-9 and the build in which the trials
-gr-1 to gr-3 ran have the same routed DEF (SHA-256 `8943a403...`).
+The layout runs eco-6 and checks-2 judge one build, made at commit
+`4cd364e` with the repair margin of `8ac6782`, whose routed DEF the
+release runs rebuild.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict, `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed, frozen judged, 11 of 11 faults caught, record compared (19 of 19); every project check passed; exit status 0 after 6,798 s | release-9, d91e409 |
-| Release bars, `signoff run --release`, same build | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed, record compared (19 of 19), the same figures | release-10, d91e409 |
-| Record of the sign-off figures, one whole `--record` run, same build | written | SIGNOFF PASS, 30 checks passed, 11 of 11 faults caught; 17 figures written to runs/signoff.csv | record-8, 7f9afc4 |
-| Frozen pins, pin order, outline against release 1.2 | unchanged | 0 changes in each (extract of release 1.2's routed DEF, SHA-256 `e30c02bc...`) | release-9, d91e409 |
-| LEF abstract against release 1.2's, rebuilt from its tag | chip integration's abstract stands | identical byte for byte | lef-1, cbab6a9 and e106117 |
-| Bound of one fetch per request (specification, 7.1), `make bound` | passes | BOUND PASS: three-queue model 1,136,185 states in 133 s; `bound3` seeds 1 to 5 and `held4` in both simulators, `test=miss` seeds 38 and 40 (Verilator) and 7 (four-state, 1ns/10ps): 1 fetch at most | release-9, d91e409; bound-1, 6527976 |
-| Sign-off fault that reverts the bound fix | fails `bench` | caught by `test=miss` (flagged offset 2 fetched twice); the held-set fill redone ahead of all caught by `test=fault` | release-9, d91e409 |
-| F2 in the sign-off run `test=fault` | passes, with a part in the window | 5 of 9 parts in the window, no second page request | release-9, d91e409 |
-| Hit throughput | at least 99.9% | 99.951% | release-9, d91e409 |
-| Hit latency, intake register to host register | at most 12 core cycles | 11 | release-9, d91e409 |
-| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | release-9, d91e409 |
-| Sign-off faults | each planted fault caught | 11 of 11 | release-9, d91e409 |
-| Line and branch coverage | 90% each; release 1.2 99.7% and 98.9% | 99.27% and 98.46%: MISS against release 1.2; 99.54% and 99.12% with the bench parts added after the release, lines still below; 99.73% and 99.34% with the walk parts (below) | release-9, d91e409; cov-1, 7883448; cov-2, 0c9de05 |
-| Mutants caught | 26 of 30, 14 of 20; release 1.2 26 and 18 | 26 of 30, 16 of 20: MISS against release 1.2; both new survivors equivalent (tb/README.rst, 6); unchanged by the later bench parts | release-9, d91e409; mut-1, 7883448 |
-| Protocol models | no error, under 5 minutes each | message model 103 s, pipeline model 86 s, three-queue model 133 s, all pass | release-9, d91e409 |
-| Findings case with a probe (`make bench-findings`) | pass | pass, probe and ports agree in 9 of 9 parts, both simulators | release-9, d91e409 |
-| Equivalence, final netlist with synthesis and RTL | proved | proved (59 of 44,773 RTL points on random cycles) | release-9, d91e409 |
-| Outline, 3:2 at 53% | frozen at RTL freeze | die 227.232 x 153.36 um (34,848 um2), core 222.912 x 149.04 um | release-9, d91e409 |
-| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 55,929 synthesized (sign-off counts 55,749 without buffers and ties); 72,093 cells in the layout | release-9, d91e409 |
-| Cell count of the change against specification 1.4 | none | +773 cells and +130 registers against release 1.2's RTL in the same synthesis; +19 cells and +330 registers against the first count of 1.4 | pnr-9, synth-r12 |
-| Placed setup slack, SS, `func` | no worse than -45 ps | -38.3 ps | release-9, d91e409 (flow report) |
-| Global route overflow | none | MISS: 11 tracks on 11 gcell edges before repair, 8 after; routed without a violation | release-9, d91e409 (flow report); gr-1 to gr-3 |
-| Setup, both modes, SS/TT/FF | no violation | +28.1 ps worst (SS, `func`, `u_miss.state[6][1]` to `u_lookup.s3_stale`) | release-9, d91e409 |
-| Hold, both modes, SS/TT/FF | no violation | +4.7 ps worst (FF, `shift`); +14.8 ps in `func` at FF | release-9, d91e409 |
-| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 28.3 ps, 300.9 to 329.2 ps | release-9, d91e409 |
-| Hold buffers, share of cell area, every corner | at most 10% | 6.19% at SS, TT and FF | release-9, d91e409 |
-| Hold buffers named by class | every one | 8,144, none with a default name | release-9, d91e409 |
-| SLVT share of instances | at most 28% | 0.20% | release-9, d91e409 |
-| Static IR drop per rail | at most 2% | 1.70% (10.7 mV) | release-9, d91e409 |
-| Scan chains | 16, within 5% | 16 of 892 to 893 flops, shift simulated through every chain with every scan enable high, on the final routed netlist | release-9, d91e409 |
-| Nothing between the stages of a synchronizer, final netlist | none | 0 of 36; the trace fails on release 1.2's routed netlist (11 apart) | release-9, d91e409; trace-1, cbab6a9 |
-| Spare cells | a mix, spread, tied, kept | 192 gates of 8 kinds in 24 clusters, 432 tie cells, no flops | release-9, d91e409 |
-| DRC and LVS | clean | clean in three draws of 74 of the 368 windows (seeds 1 to 3) | release-9, d91e409; drc-2, drc-3 |
-| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners, worst setup and hold equal | release-9, d91e409 |
-| Liberty model against the block's port timing | within 2% or 2 ps | pass: `func` at SS, TT, FF and `shift` at SS, FF, worst 0.756 ps | release-9, d91e409 |
-| `hif_clk` window at the pins (integration notes, 1.1) | none | 43.7 ps before to 39.5 ps after `core_clk` | skew-1, e106117 |
+| Record of the sign-off figures, one whole `--record` run | written | 17 figures written to runs/signoff.csv on the first form of the ECO (SIGNOFF FAIL there on equiv and on the fault of the change, both mended since, runs/release21.rst); the release figures lie within 2% | record-9, a68cb77 |
+| Start of the ECO: release 2.0's routed layout rebuilt | the same DEF | SHA-256 `8943a403...`, equal to release 2.0's; `make` stops on any other | start-2, a68cb77; start-2, a68cb77 |
+| Frozen pins, pin order, outline, placement, clock trees against release 2.0 | unchanged | 0 changes; 2,616 cells added, 0 removed, resized or moved, 3,730 nets rerouted | eco-6, 4cd364e+ |
+| LEF abstract against release 2.0's | chip integration's abstract stands | identical byte for byte | lef-2, 0d628b6 |
+| Spare gates for a metal-only change | used where they serve | not used: the change needs eight 8-bit set compares, and the block holds 24 spare XOR2; made with new cells instead | eco-6, 4cd364e+ |
+| Bound of one fetch per request (specification, 7.1), `make bound` | passes | BOUND PASS: models and copies as in model-3; `bound3` seeds 1 to 5 and `held4` in both simulators, `test=miss` seeds 38 and 40 (Verilator) and 7 (four-state, 1ns/10ps): 1 fetch at most | model-3, 6ed3313 |
+| Review row B.27, three forms, `make lost` | passes, each form seen to fail on a one-line change | LOST PASS: response 15, flush 9, ECC 9 parts reached, no fetch of *h* in any window, both simulators, seeds 1 to 5; the ECC form failed on release 2.0 (4 fetches against 2) | lost-1, 33fcf10; lost-1, 33fcf10 |
+| Review row B.26 and the flush in the cycle a fill goes back | reached and passing | `walk_parked` 6 of 10 parts parked during the walk, `walk_meet` 1 of 5 in the put-back cycle, at the end of `test=fault` | bench-3, 33fcf10 |
+| Wait for a free fault entry at 32 queues | built | MISS: `faultfull` builds the prq-reset corner and never reaches the wait (at most 6 of 32 entries taken); argued unreachable (specification 6.1) | faultfull runs, 6ecf48d |
+| Sign-off fault that reverts the change | fails a check | caught by `make lost` on the patched copy (ECC form, 4 fetches against 2); the bench of sign-off cannot build that form | faults-6, 4cd364e |
+| Hit throughput | at least 99.9% | 99.951% | bench-3, 33fcf10 |
+| Hit latency, intake register to host register | at most 12 core cycles | 11 | bench-3, 33fcf10 |
+| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | bench-3, 33fcf10 |
+| Sign-off faults | each planted fault caught | 12 of 12 | faults-6, 4cd364e |
+| Line and branch coverage | 90% each; release 1.2 99.7% and 98.9% | 99.725% (1,089 of 1,092) and 99.342% (453 of 456); the points left are the wait for a free fault entry | bench-3, 33fcf10 |
+| Mutants caught | 26 of 30, 14 of 20; this release at least 26 and 16 | 26 of 30, 16 of 20, the survivors of release 2.0 | bench-3, 33fcf10 |
+| Protocol models | no error, under 5 minutes each | message model 129 s; pipeline model 122 s (liveness); three-queue 51 s (safety); flush copy 64 s; two-way copy 56 s; all pass | model-3, 6ed3313 |
+| Equivalence, final netlist with synthesis and RTL | proved | proved, after the count of fault entries in use was copied too | eco-6, 4cd364e+ |
+| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 56,113 synthesized; 74,709 standard cells in the layout | checks-2, 4cd364e+ |
+| Setup, both modes, SS/TT/FF | no violation | +17.3 ps worst (SS, `func`, `u_miss.state[6][0]` to `u_lookup.s3_stale`; release 2.0 +28.1 ps); +11.6 ps with the hand-off SPEF in OpenSTA | eco-6, 4cd364e+ |
+| Hold, both modes, SS/TT/FF | no violation | +4.8 ps worst (FF, `shift`); +14.7 ps in `func` at FF | eco-6, 4cd364e+ |
+| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 28.3 ps, 301.1 to 329.3 ps | checks-2, 4cd364e+ |
+| Hold buffers, share of cell area, every corner | at most 10% | 8,148, 6.06% at SS, TT and FF | checks-2, 4cd364e+ |
+| SLVT share of instances | at most 28% | 0.41% (release 2.0 0.20%: the copied cones keep the synthesis flavours) | checks-2, 4cd364e+ |
+| Static IR drop per rail | at most 2% | 1.70% in the whole run record-9 on the first form of the ECO | record-9, a68cb77 |
+| Scan chains | 16, within 5% | 16 of 892 to 893 flops, shift simulated through every chain | checks-2, 4cd364e+ |
+| Nothing between the stages of a synchronizer, final netlist | none | 0 of 36 | checks-2, 4cd364e+ |
+| DRC and LVS | clean | clean in the sample of 74 of the 368 windows | record-9, a68cb77 |
+| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners, worst setup and hold equal, on the build of eco-5 | checks-1, 0d628b6+ |
+| Liberty model against the block's port timing | within 2% or 2 ps | pass: `func` at SS, TT, FF and `shift` at SS, FF, worst 0.753 ps, on the build of eco-5 | checks-1, 0d628b6+ |
+| `hif_clk` window at the pins (integration notes, 1.1) | none | 44.1 ps before to 39.2 ps after `core_clk` | skew-2, 0d628b6+ |
+| Scan port timing (integration notes, 4.1) | measured on the release layout | `scan_in` hold +6.3 ps ideal, +9.4 ps with the BUFx2 driver (FF) | scanports-2, 0d628b6+ |
 
 ![Routed layout](doc/layout_routed.png)
 
-The pictures show the placed layout (above) and the routed one, drawn from
-the build of the commits in the table.
+The pictures show the placed layout of release 2.0 (above), which the ECO
+keeps, and the routed layout of release 2.1; the cells that the ECO added
+are drawn in doc/layout_eco.png.
 
 ## What is open
 
 No row is pending in `signoff/pending`. The items below are open or were
 not judged.
 
+- A head whose lookup is not flagged, hits and then waits on a fault of its
+  PASID holds nothing, so other queues can fetch its handle one after
+  another while it waits, and the window rule of 7.1 fails for it: the run
+  `lost` with 14 offsets counts 4 fetches against 2 at offsets 9 to 13 on
+  this release's RTL (review row L.4, specification 15). The request itself
+  waits on one fetch. A hold for such a hit needs registers in every queue,
+  which no ECO can add here, so it is left to the next layout. The run is a
+  probe, not part of sign-off or of `make lost`.
+- The worst setup slack fell from +28.1 ps to +17.3 ps (SS, `func`), and to
+  +11.6 ps with the hand-off SPEF, on a path of release 2.0 whose start
+  register now also drives the copied cones. The copied cones sit where
+  incremental placement found room; with the flow's 25 ps repair margin
+  their long nets left +2.9 ps in sign-off and -11.3 ps with the hand-off
+  SPEF (run eco-5), so the ECO's repair keeps 60 ps.
+- The uncorrectable-tag form of the run `lost` needs a bit flip inside the
+  tag SRAM model, which only the findings build makes (`make lost`, a
+  project check), because sign-off's design check does not let the bench
+  reach inside the design. Sign-off's fault that takes the change out is
+  therefore judged by `make lost` on the patched copy (run faults-6), not by
+  its bench, and the case `walk_lost`, which builds the flush in the cycle
+  of a fill's tag write at the ports, reaches that cycle but not the rest
+  of the sequence and fails on every RTL, a listed miss outside sign-off
+  (tb/README.rst, section 5).
+- The wait for a free fault entry (`FAULT_FULL`, `pasid_decide.sv` lines
+  414 and 415) stays unreached: the case `faultfull` builds the prq-reset
+  corner at 32 queues and fails with `FAULT_FULL wait not reached`, a
+  listed miss outside sign-off (`make bench-faultfull`), and specification
+  6.1 argues that no input reaches the wait at 32 queues. That argument is
+  not a formal proof. The hold kept through that wait is therefore not
+  checked either.
 - Global routing ends with 11 tracks over the adjusted capacity on 11 gcell
-  edges, and 8 after the repair on global routes, against none. Every edge
-  has free tracks, and the detailed router routes them without a
-  violation. Five lie in one M6 strap row over the data SRAMs of ways 1 and
-  2, where read words of way 1 and of the park cross both SRAMs; the rest
-  in the strip under the first park column. A smaller M6 reserve left 5;
-  neither it nor the other trials were taken into the flow
-  (runs/floorplan-1.rst, gr-1 to gr-3).
-- Coverage of release 2.0 fell from 99.7% and 98.9% (release 1.2) to
-  99.27% and 98.46%. Commit `7883448`, after the release, adds three parts
-  to the runs `fault`, `reset_hif` and `credit` (tb/README.rst, section 2),
-  which take it to 99.54% of lines and 99.12% of branches (run cov-1), so
-  lines stay below release 1.2's figure. The five lines and four branches
-  left lie in two places of the RTL: a flush in the core cycle in which a fill goes back to its fetch entry
-  (`pasid_miss.sv`, line 365), and the wait for a free fault entry
-  (`FAULT_FULL`, `pasid_decide.sv`, lines 414 and 415). The walk parts at
-  the end of `fault` (tb/README.rst, section 5) reach the first of them,
-  and run cov-2 at commit `0c9de05` gives 99.73% of lines (1,089 of 1,092)
-  and 99.34% of branches (453 of 456), with only the wait for a free fault
-  entry left. The control mutants caught fell from 18 to 16 of
-  20, and the new parts leave both draws as they were (run mut-1): the
-  draw follows the RTL, and its two new mutants in the logic of the change
-  are equivalent, with no test that can catch them (tb/README.rst,
-  section 6).
-- Specification 6.1 and the row "Fault entries full" of Interface 5 say
-  that a request waits for a free fault entry only with 64 or 128 queues.
-  Reading the RTL shows one corner at 32 queues too: a prq reset wakes a
-  head whose page response has already reached the core, that entry stays
-  taken until the response decides, and if the head then ends in an error
-  the next request of its queue can find every entry taken once 31 other
-  heads have faulted again (tb/README.rst, section 5). No run builds that
-  corner, and neither document was corrected in this release.
-- Review rows B.26 and B.27 (a flush walk that empties a held set while a
-  fill is parked, a flagged head on an entry whose way lost its handle)
-  have no testbench case, and an uncorrectable tag does not set the lost
-  mark of B.27. The pipeline model leaves out the flush and the lost mark.
-- The hold kept through a wait for a free fault entry is not checked by
-  the bench, which never fills the fault table.
+  edges, and 8 after the repair on global routes, in the start layout of
+  release 2.0, against none; the ECO routes its nets without a violation.
+  This and the surplus hold buffers of the shift-mode output constraints
+  (runs/holddiag-1.rst) go to the next release, a new layout.
+- The control mutants caught stay at 16 of 20, against release 1.2's 18.
+  The two survivors in the logic of release 2.0's change (the reset of
+  `parked`, the `F_FILLING` match) are equivalent (tb/README.rst, 6).
+- The ECO copies whole cones, so the old logic of the 14 registers stays in
+  place unused and much of the copy repeats unchanged logic.
+- The pipeline model checks liveness at two queues; at three queues it now
+  checks safety only, because the liveness proof no longer ends within its
+  time limit (model/README.rst).
+- In `shift`, 4,553 of the 14,284 scan flip-flops sit behind clock gates
+  through which the timer passes no rising `scan_clk` edge while `scan_en`
+  is held at 1, so 666 Liberty arcs have no block figure in
+  `check-liberty`, and the scan port figures were timed with `scan_en`
+  free (runs/scanports-1.rst).
 - The response's mark of a filling fetch entry (review row F2.6) changes
   only latency at the ports, so a mutant of it would survive the bench.
-- The surplus hold buffers of the shift-mode output constraints
-  (runs/holddiag-1.rst) stay: an area recovery for the next release, to be
-  judged against a testbench held fixed.
-- The scan port timing of the integration notes (4.1, 6) is that of
-  release 1.1's layout and was not measured again; the shift Liberty models
-  of this release give it.
-- In `shift`, 666 Liberty arcs have no block figure to compare with in
-  `check-liberty`, because their registers sit behind clock gates through
-  which the check's timer passes no clock edge.
-- Not judged by sign-off: the DRC deck ran on three samples of 74 of the
-  368 windows of the die (runs release-9, drc-2 and drc-3), not on all; 59
-  of the 44,773 points of the RTL comparison rest on random cycles rather
-  than proof; every figure on an SRAM path rests on the typical-only SRAM
-  views with a 10% derate.
+- Not judged by sign-off: the DRC deck ran on a sample of 74 of the 368
+  windows of the die, not on all; some points of the RTL comparison rest on
+  random cycles rather than proof; every figure on an SRAM path rests on
+  the typical-only SRAM views with a 10% derate.
 - The planned size of about 48,000 instances is not met: 32 queues is the
   smallest value that the specification allows and already gives 55,910
   cells before scan, trees and repair (specification, section 1.4). Nothing
@@ -172,13 +173,6 @@ not judged.
   generation is reused after 32 `hif_clk` resets (specification, section 15).
   The link word's queue field is written but never read.
 - Flat timing across levels does not apply: the block is one flat level.
-
-Release 1.2 was commit `cbab6a9` (runs release-6 and release-7,
-runs/release12.rst), release 1.1 commit `1f89b6f` (runs release-4 and
-release-5, runs/release11.rst), and release 1.0 commit `809e822` (runs
-release-2 and release-3, runs/release.rst). Each is tagged, and its tag
-still builds it: `git checkout release-1.2 && make signoff` rebuilds the
-release 1.1 start, the ECO of release 1.2 and its sign-off.
 
 ## Hand-off views
 
@@ -206,7 +200,8 @@ when the content of their inputs changes.
 | `make synth` | Netlist of the RTL at the slow corner |
 | `make floorplan`, `place`, `cts`, `route` | The layout stages, each saving its database in `build/pasid/<stage>` |
 | `make final` | GDS, DEF, netlist and parasitics of the routed layout |
-| `make eco` | A functional ECO on the routed layout, when `flow/eco.mk` names registers (none in release 2.0) |
+| `make start` | The start of the ECO: release 2.0's layout, rebuilt in `build/start` from a patched copy of the tree and checked by its DEF's SHA-256 |
+| `make eco` | The functional ECO of release 2.1 on the start's routed layout, for the registers that `flow/eco.mk` names |
 | `make pins` | The extract of pins and outline from release 1.2's routed DEF (`PIN_SOURCE_DEF`), which the floorplan reads |
 | `make views` | Hand-off views with manifest (section above) |
 | `make check-sdc`, `make check-liberty` | Stand-alone SDC and Liberty models against the routed block |
@@ -217,6 +212,9 @@ when the content of their inputs changes.
 | `make model-cases` | Protocol model on its bad inputs, each of which must fail |
 | `make bench-findings` | The F2 parts of the fault run with a probe inside the block, which must agree with the bench's port judgement |
 | `make bound` | The checks of the bound of one fetch (tb/README.rst, section 5) |
+| `make lost` | The three forms of review row B.27 in both simulators, with the bit flip of the findings build |
+| `make bench-faultfull`, `make walk-lost` | Cases that build a corner and fail, listed misses (tb/README.rst, section 5) |
+| `make scan-ports` | Scan port timing of the routed block in shift mode (integration notes, 4.1) |
 | `make signoff` | Rebuild from a clean tree to GDS, then sign-off and the project's own checks |
 
 A later metal-only ECO finds the spare gates by name and place in the
