@@ -47,13 +47,13 @@ and derates, so the skew is allowed on top of them.
 Corner  Core to hif  Core to hif  Hif to core  Hif to core  ``hif_clk``       ``hif_clk``
         setup        hold         setup        hold         later, at most    earlier, at most
 ======  ===========  ===========  ===========  ===========  ================  ================
-SS      805.2        80.7         62.8         122.2        62.8              122.2
-TT      832.3        53.9         304.3        72.2         53.9              72.2
-FF      847.1        39.2         436.8        44.1         39.2              44.1
+SS      805.2        80.8         61.5         122.2        61.5              122.2
+TT      832.3        53.9         303.6        72.2         53.9              72.2
+FF      847.1        39.3         436.5        44.0         39.3              44.0
 ======  ===========  ===========  ===========  ===========  ================  ================
 
 At all three corners together, the ``hif_clk`` edge at its pin must
-therefore lie between 44.1 ps before and 39.2 ps after the ``core_clk`` edge
+therefore lie between 44.0 ps before and 39.3 ps after the ``core_clk`` edge
 at its pin. The binding paths end at the host header register
 (``host_hdr[223]``, core to hif hold) and at a data register of the miss
 handler's fetch entries (``u_miss.data[0][25]``, hif to core hold). The port budgets of
@@ -61,7 +61,7 @@ section 4 count from each port's own clock and do not change with this
 skew. The figures come from ``scripts/views/crossing_slack.tcl``, one timer
 session per corner on the routed netlist of the ECO of release 2.1 and the
 SPEF of its hand-off views, with the functional constraints and propagated
-clocks (run skew-2). On the layout of release 2.0 the window was 43.7 ps
+clocks (run skew-3). On the layout of release 2.0 the window was 43.7 ps
 before to 39.5 ps after (run skew-1); the ECO moved it by less than 0.5 ps.
 
 Release 1.2 allowed 27.4 ps before and 11.9 ps after, and release 1.1
@@ -183,25 +183,26 @@ Figure                                               SS         TT         FF
 Mean ``scan_clk`` arrival at the scan flip-flops     296.2      228.5      191.5
 ``scan_in`` valid from, ideal edge                   43.7       43.1       44.8
 ``scan_in`` held until, ideal edge                   260.6      196.8      163.5
-``scan_in`` valid from, ``BUFx2`` driver             35.9       37.5       40.9
+``scan_in`` valid from, ``BUFx2`` driver             36.0       37.6       40.9
 ``scan_in`` held until, ``BUFx2`` driver             255.0      192.7      160.4
 ``scan_out`` clock to output, minimum                439.3      323.4      246.6
-``scan_out`` clock to output, maximum                759.7      540.8      415.7
+``scan_out`` clock to output, maximum                760.2      541.1      415.9
 ===================================================  =========  =========  =========
 
 Counted as the shift constraints count them, from the mean ``scan_clk``
-arrival, the minimum input delay at ``scan_in`` may fall to -7.4 ps at SS,
--7.6 ps at TT and -6.3 ps at FF with an ideal edge (-13.0, -11.8 and -9.4
+arrival, the minimum input delay at ``scan_in`` may fall to -6.9 ps at SS,
+-7.9 ps at TT and -6.5 ps at FF with an ideal edge (-12.5, -12.0 and -9.5
 ps with the assumed ``BUFx2`` driver), and the maximum may rise to 9.68,
 9.76 and 9.80 ns. At ``scan_out`` the minimum output delay may fall to
--160.2, -106.3 and -63.2 ps and the maximum may rise to 9.53, 9.68 and 9.76
+-160.7, -106.1 and -63.1 ps and the maximum may rise to 9.53, 9.68 and 9.76
 ns. The constraints give 0 and 3 ns at both. Except for the ideal-edge
 minimum at ``scan_in``, the bounds are taken with the drivers of the
 stand-alone SDC, as sign-off times the block. The figures come from ``make
 scan-ports``, one timer session per corner on the routed netlist and
 parasitics of the layout of release 2.1 (the functional ECO on release
-2.0's layout) with its stand-alone shift SDC (run scanports-2; run
-scanports-1 on the first form of the ECO differed by less than 1 ps). The timer
+2.0's layout) with its stand-alone shift SDC (run scanports-3; runs
+scanports-1 and scanports-2 on earlier forms of the ECO differed by less
+than 2 ps). The timer
 passes no rising edge through a clock gate while ``scan_en`` is held at 1,
 so these sessions leave ``scan_en`` free, which also times the scan
 flip-flops behind the gates.
@@ -237,9 +238,9 @@ Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every
 output to drive 2 fF. The top must buffer an output next to the pin where
 its load exceeds 2 fF. A stronger driver on an input only helps setup. Hold
 at the ``scan_in`` pins in shift mode is thin. On the layout of release 2.1
-(the functional ECO on release 2.0's layout) it is +9.4 ps with the assumed
-driver and +6.3 ps with an ideal edge, both at FF, the tightest corner (run
-scanports-2). The top's scan-input path must therefore not arrive earlier
+(the functional ECO on release 2.0's layout) it is +9.5 ps with the assumed
+driver and +6.5 ps with an ideal edge, both at FF, the tightest corner (run
+scanports-3). The top's scan-input path must therefore not arrive earlier
 than a ``BUFx2`` driver would.
 
 7 Routing Over the Block
@@ -430,6 +431,6 @@ The worst setup slack of the block falls from +28.1 ps to +17.3 ps (SS,
 state, now also drives the copied cones, and the worst hold slack stays
 +4.8 ps (FF, ``shift``) (run eco-6). Timed with the hand-off SPEF in
 OpenSTA, the same path keeps +11.6 ps (release 2.0: +23.4 ps). The window of ``hif_clk``
-against ``core_clk`` (1.1) narrows by 0.3 ps on the late side and widens by
-0.4 ps on the early side (run skew-2). The scan port timing (4.1) was
+against ``core_clk`` (1.1) narrows by 0.2 ps on the late side and widens by
+0.3 ps on the early side (run skew-3). The scan port timing (4.1) was
 measured on this layout.

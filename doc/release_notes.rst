@@ -60,9 +60,9 @@ The *Integration Notes* (13) list the views. The LEF abstract is byte for
 byte that of version 2.0, and the pins, pin order and outline are judged by
 sign-off against version 2.0's routed DEF. The GDS, DEF, netlists, SPEF,
 Liberty models, stand-alone SDC and hold report are new. The window of
-``hif_clk`` against ``core_clk`` is now 44.1 ps before to 39.2 ps after the
-``core_clk`` edge (run skew-2), and the scan port figures (*Integration
-Notes*, 4.1 and 6) are measured on this layout (run scanports-2).
+``hif_clk`` against ``core_clk`` is now 44.0 ps before to 39.3 ps after the
+``core_clk`` edge (run skew-3), and the scan port figures (*Integration
+Notes*, 4.1 and 6) are measured on this layout (run scanports-3).
 
 A.4 ECO
 -------

@@ -97,4 +97,11 @@ scanports-2  0d628b6+    timing          n/a          n/a       n/a          n/a
 lost-1       33fcf10     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``tb/README.rst``
 bench-3      33fcf10     bench           n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
 model-3      6ed3313     models          n/a          n/a       n/a          n/a          n/a    n/a          ``model/README.rst``
+eco-6        4cd364e+    ECO (1)         +17.3        0         +4.8         n/a          0      n/a          ``release21.rst``
+checks-1     0d628b6+    checks          n/a          n/a       n/a          n/a          n/a    10,921.6     ``release21.rst``
+checks-2     4cd364e+    checks          n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
+faults-6     4cd364e     faults          n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
+views-5a     4cd364e+    views           n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
+skew-3       4cd364e+    timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
+scanports-3  4cd364e+    timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
 ===========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

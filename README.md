@@ -93,8 +93,8 @@ release runs rebuild.
 | DRC and LVS | clean | clean in the sample of 74 of the 368 windows | record-9, a68cb77 |
 | Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners, worst setup and hold equal, on the build of eco-5 | checks-1, 0d628b6+ |
 | Liberty model against the block's port timing | within 2% or 2 ps | pass: `func` at SS, TT, FF and `shift` at SS, FF, worst 0.753 ps, on the build of eco-5 | checks-1, 0d628b6+ |
-| `hif_clk` window at the pins (integration notes, 1.1) | none | 44.1 ps before to 39.2 ps after `core_clk` | skew-2, 0d628b6+ |
-| Scan port timing (integration notes, 4.1) | measured on the release layout | `scan_in` hold +6.3 ps ideal, +9.4 ps with the BUFx2 driver (FF) | scanports-2, 0d628b6+ |
+| `hif_clk` window at the pins (integration notes, 1.1) | none | 44.0 ps before to 39.3 ps after `core_clk` | skew-3, 4cd364e+ |
+| Scan port timing (integration notes, 4.1) | measured on the release layout | `scan_in` hold +6.5 ps ideal, +9.5 ps with the BUFx2 driver (FF) | scanports-3, 4cd364e+ |
 
 ![Routed layout](doc/layout_routed.png)
 
