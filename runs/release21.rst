@@ -133,4 +133,10 @@ Run skew-2 timed the routed netlist of eco-5 with the SPEF of its views by
 (*Integration Notes*, 1.1). Run lef-2 built the LEF abstract of the start
 and compared it with that of eco-5: identical byte for byte (SHA-256
 ``2b766f64...``). Run scanports-1 (runs/scanports-1.rst) measured the scan
-port timing on the same layout.
+port timing on the build of eco-4, and scanports-2 on that of eco-5.
+
+Runs skew-3 and scanports-3 repeated both on the build of eco-6, after
+``make views`` there (run views-5a, the 20 views with a manifest): the
+window is 44.0 ps before to 39.3 ps after, and every scan port figure lies
+within 0.6 ps of scanports-2 (``scan_in`` hold at FF +9.5 ps with the driver
+and +6.5 ps with an ideal edge). The integration notes give these figures.
