@@ -89,6 +89,29 @@ Setup, worst           +17.3 ps (SS, ``func``), +28.1 ps in version 2.0
 Hold, worst            +4.8 ps (FF, ``shift``), +4.7 ps in version 2.0
 =====================  ==============================================
 
+The table gives every figure of version 2.0 that moved, with its cause,
+from the release run (runs/release21.rst). The others hold: hold at every
+corner and mode, clock skew and insertion, IR drop, the pins, outline and
+LEF abstract, global-route overflow of the start, the bench figures and
+the mutants caught.
+
+=====================  ==================  ==================  ==========================================
+Figure                 Version 2.0         Version 2.1         Cause
+=====================  ==================  ==================  ==========================================
+Setup, worst (SS)      +28.1 ps            +17.3 ps            The start register of that path, a fetch
+                                                               entry's state, also drives the copied
+                                                               cones
+Standard-cell area     10,692.0 um2        10,931.6 um2        2,616 cells of the ECO, 2.2%
+Cells in the layout    72,093              74,709              The same
+SLVT share             0.20%               0.41%               The copied cones keep the flavours of
+                                                               synthesis
+Hold buffers           8,144               8,148               Repair of the ECO's nets
+Wire length            565,421 um          579,680 um          The ECO's 3,730 nets
+Coverage               99.27%, 98.46%      99.725%, 99.342%    The new cases
+``hif_clk`` window     43.7 before,        44.0 before,        Loads of the copied cones on the crossing
+                       39.5 after          39.3 after          paths
+=====================  ==================  ==================  ==========================================
+
 A.5 Known Weaknesses
 --------------------
 

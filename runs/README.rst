@@ -104,4 +104,8 @@ faults-6     4cd364e     faults          n/a          n/a       n/a          n/a
 views-5a     4cd364e+    views           n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
 skew-3       4cd364e+    timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
 scanports-3  4cd364e+    timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
+release-11   f67b4dd     sign-off        +17.3        0         +4.8         11           0      10,931.6     ``release21.rst``
+views-6      f67b4dd     views           n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
+release-12   f67b4dd     sign-off        +17.3        0         +4.8         11           0      10,931.6     ``release21.rst``
+ci-9         533c175     CI              n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
 ===========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

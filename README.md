@@ -33,16 +33,21 @@ Pins, pin order, outline, placement and clock trees stay. The spare gates
 were not used, because the change needs eight 8-bit set compares and the
 block holds 24 spare XOR2 in all.
 
-The release is judged by `make signoff` from a clean clone of the release
-commit with `build/` empty, which rebuilds the start, the ECO and the
-hand-off views, runs the whole sign-off and then every project check
-(`make bound` and `make lost` among them), and by `signoff run
-signoff/pasid.toml --release` on the same build; runs/release21.rst
-records those runs and the release commit. The figures below come from the
-runs that built this layout and judged its parts, each named with its
-commit. The record of the sign-off figures was renewed by one whole
-`--record` run (record-9) on the first form of the ECO, which marked only
-an uncorrectable tag; the release run compares its figures with it. What
+**Release 2.1 is commit `f67b4dd`** (the project labels it `release-2.1`).
+From a clean clone of it with `build/` empty, `make signoff` (run
+release-11, 6,941 s) rebuilt the start, checked its DEF against release
+2.0's, built the ECO and the hand-off views, and the sign-off gave
+**SIGNOFF PASS** (31 checks passed, frozen judged against release 2.0's
+routed DEF, faults 12 of 12, record compared 19 of 19); every project check
+passed, `make bound` and `make lost` among them, and the target ended with
+exit status 0. Its routed DEF is the same file as the build of run eco-6
+(SHA-256 `7010dd00...`). `signoff run signoff/pasid.toml --release` on the same build (run
+release-12, 2,884 s) then gave **SIGNOFF PASS** (31 checks passed, faults 12
+of 12, record 19 of 19). `make views` within release-11
+(run views-6) wrote the 20 views with a manifest naming `f67b4dd`. The
+record of the sign-off figures was renewed by one whole `--record` run
+(record-9) on the first form of the ECO, which marked only an uncorrectable
+tag; release-11 found each of its figures within 2%. What
 changed is in the [release notes](doc/release_notes.rst), and the review
 of the change in rows L.1 to L.5 of the [design review](doc/design_review.rst).
 
@@ -57,42 +62,44 @@ example `git checkout cbab6a9 && make signoff` for release 1.2.
 
 The table gives each target against its measured figure, with the run and
 the commit that it comes from; [runs/](runs/README.rst) holds the records.
-The layout runs eco-6 and checks-2 judge one build, made at commit
-`4cd364e` with the repair margin of `8ac6782`, whose routed DEF the
-release runs rebuild.
+Runs release-11 and release-12 judge one build, made from a clean clone of
+the release commit by release-11; eco-6 and checks-2 ran on a build of the
+same routed DEF before the release commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
+| Sign-off verdict, `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed, frozen judged, 12 of 12 faults caught, record compared (19 of 19); every project check passed; exit status 0 after 6,941 s | release-11, f67b4dd |
+| Release bars, `signoff run --release`, same build | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed, 12 of 12 faults caught, record compared (19 of 19), the same figures | release-12, f67b4dd |
 | Record of the sign-off figures, one whole `--record` run | written | 17 figures written to runs/signoff.csv on the first form of the ECO (SIGNOFF FAIL there on equiv and on the fault of the change, both mended since, runs/release21.rst); the release figures lie within 2% | record-9, a68cb77 |
-| Start of the ECO: release 2.0's routed layout rebuilt | the same DEF | SHA-256 `8943a403...`, equal to release 2.0's; `make` stops on any other | start-2, a68cb77; start-2, a68cb77 |
-| Frozen pins, pin order, outline, placement, clock trees against release 2.0 | unchanged | 0 changes; 2,616 cells added, 0 removed, resized or moved, 3,730 nets rerouted | eco-6, 4cd364e+ |
+| Start of the ECO: release 2.0's routed layout rebuilt | the same DEF | SHA-256 `8943a403...`, equal to release 2.0's; `make` stops on any other | start-2, a68cb77; release-11, f67b4dd |
+| Frozen pins, pin order, outline, placement, clock trees against release 2.0 | unchanged | 0 changes; 2,616 cells added, 0 removed, resized or moved, 3,730 nets rerouted | release-11, f67b4dd |
 | LEF abstract against release 2.0's | chip integration's abstract stands | identical byte for byte | lef-2, 0d628b6 |
 | Spare gates for a metal-only change | used where they serve | not used: the change needs eight 8-bit set compares, and the block holds 24 spare XOR2; made with new cells instead | eco-6, 4cd364e+ |
-| Bound of one fetch per request (specification, 7.1), `make bound` | passes | BOUND PASS: models and copies as in model-3; `bound3` seeds 1 to 5 and `held4` in both simulators, `test=miss` seeds 38 and 40 (Verilator) and 7 (four-state, 1ns/10ps): 1 fetch at most | model-3, 6ed3313 |
-| Review row B.27, three forms, `make lost` | passes, each form seen to fail on a one-line change | LOST PASS: response 15, flush 9, ECC 9 parts reached, no fetch of *h* in any window, both simulators, seeds 1 to 5; the ECC form failed on release 2.0 (4 fetches against 2) | lost-1, 33fcf10; lost-1, 33fcf10 |
+| Bound of one fetch per request (specification, 7.1), `make bound` | passes | BOUND PASS: three-queue copy 1,598,166 states in 28 s, flush copy 1,419,724 in 35 s, two-way copy 667,076 in 31 s; `bound3` seeds 1 to 5 and `held4` in both simulators, `test=miss` seeds 38 and 40 (Verilator) and 7 (four-state, 1ns/10ps): 1 fetch at most | release-11, f67b4dd |
+| Review row B.27, three forms, `make lost` | passes, each form seen to fail on a one-line change | LOST PASS: response 15, flush 9, ECC 9 parts reached, no fetch of *h* in any window, both simulators, seeds 1 to 5; the ECC form failed on release 2.0 (4 fetches against 2) | lost-1, 33fcf10; release-11, f67b4dd |
 | Review row B.26 and the flush in the cycle a fill goes back | reached and passing | `walk_parked` 6 of 10 parts parked during the walk, `walk_meet` 1 of 5 in the put-back cycle, at the end of `test=fault` | bench-3, 33fcf10 |
 | Wait for a free fault entry at 32 queues | built | MISS: `faultfull` builds the prq-reset corner and never reaches the wait (at most 6 of 32 entries taken); argued unreachable (specification 6.1) | faultfull runs, 6ecf48d |
-| Sign-off fault that reverts the change | fails a check | caught by `make lost` on the patched copy (ECC form, 4 fetches against 2); the bench of sign-off cannot build that form | faults-6, 4cd364e |
-| Hit throughput | at least 99.9% | 99.951% | bench-3, 33fcf10 |
-| Hit latency, intake register to host register | at most 12 core cycles | 11 | bench-3, 33fcf10 |
-| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | bench-3, 33fcf10 |
-| Sign-off faults | each planted fault caught | 12 of 12 | faults-6, 4cd364e |
-| Line and branch coverage | 90% each; release 1.2 99.7% and 98.9% | 99.725% (1,089 of 1,092) and 99.342% (453 of 456); the points left are the wait for a free fault entry | bench-3, 33fcf10 |
-| Mutants caught | 26 of 30, 14 of 20; this release at least 26 and 16 | 26 of 30, 16 of 20, the survivors of release 2.0 | bench-3, 33fcf10 |
-| Protocol models | no error, under 5 minutes each | message model 129 s; pipeline model 122 s (liveness); three-queue 51 s (safety); flush copy 64 s; two-way copy 56 s; all pass | model-3, 6ed3313 |
-| Equivalence, final netlist with synthesis and RTL | proved | proved, after the count of fault entries in use was copied too | eco-6, 4cd364e+ |
-| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 56,113 synthesized; 74,709 standard cells in the layout | checks-2, 4cd364e+ |
-| Setup, both modes, SS/TT/FF | no violation | +17.3 ps worst (SS, `func`, `u_miss.state[6][0]` to `u_lookup.s3_stale`; release 2.0 +28.1 ps); +11.6 ps with the hand-off SPEF in OpenSTA | eco-6, 4cd364e+ |
-| Hold, both modes, SS/TT/FF | no violation | +4.8 ps worst (FF, `shift`); +14.7 ps in `func` at FF | eco-6, 4cd364e+ |
-| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 28.3 ps, 301.1 to 329.3 ps | checks-2, 4cd364e+ |
-| Hold buffers, share of cell area, every corner | at most 10% | 8,148, 6.06% at SS, TT and FF | checks-2, 4cd364e+ |
-| SLVT share of instances | at most 28% | 0.41% (release 2.0 0.20%: the copied cones keep the synthesis flavours) | checks-2, 4cd364e+ |
-| Static IR drop per rail | at most 2% | 1.70% in the whole run record-9 on the first form of the ECO | record-9, a68cb77 |
-| Scan chains | 16, within 5% | 16 of 892 to 893 flops, shift simulated through every chain | checks-2, 4cd364e+ |
-| Nothing between the stages of a synchronizer, final netlist | none | 0 of 36 | checks-2, 4cd364e+ |
-| DRC and LVS | clean | clean in the sample of 74 of the 368 windows | record-9, a68cb77 |
-| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners, worst setup and hold equal, on the build of eco-5 | checks-1, 0d628b6+ |
-| Liberty model against the block's port timing | within 2% or 2 ps | pass: `func` at SS, TT, FF and `shift` at SS, FF, worst 0.753 ps, on the build of eco-5 | checks-1, 0d628b6+ |
+| Sign-off fault that reverts the change | fails a check | caught by `make lost` on the patched copy (ECC form, 4 fetches against 2); the bench of sign-off cannot build that form | release-11, f67b4dd |
+| Hit throughput | at least 99.9% | 99.951% | release-11, f67b4dd |
+| Hit latency, intake register to host register | at most 12 core cycles | 11 | release-11, f67b4dd |
+| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | release-11, f67b4dd |
+| Sign-off faults | each planted fault caught | 12 of 12 | release-11, f67b4dd |
+| Line and branch coverage | 90% each; release 1.2 99.7% and 98.9% | 99.725% (1,089 of 1,092) and 99.342% (453 of 456); the points left are the wait for a free fault entry | release-11, f67b4dd |
+| Mutants caught | 26 of 30, 14 of 20; this release at least 26 and 16 | 26 of 30, 16 of 20, the survivors of release 2.0 | release-11, f67b4dd |
+| Protocol models | no error, under 5 minutes each | message model 89 s, pipeline model 107 s (liveness), three-queue 28 s (safety), flush copy 35 s, two-way copy 31 s; all pass | release-11, f67b4dd |
+| Equivalence, final netlist with synthesis and RTL | proved | proved, after the count of fault entries in use was copied too | release-11, f67b4dd |
+| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 56,113 synthesized; 74,709 standard cells in the layout | release-11, f67b4dd |
+| Setup, both modes, SS/TT/FF | no violation | +17.3 ps worst (SS, `func`, `u_miss.state[6][0]` to `u_lookup.s3_stale`; release 2.0 +28.1 ps); +11.6 ps with the hand-off SPEF in OpenSTA | release-11, f67b4dd |
+| Hold, both modes, SS/TT/FF | no violation | +4.8 ps worst (FF, `shift`); +14.7 ps in `func` at FF | release-11, f67b4dd |
+| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 28.3 ps, 301.1 to 329.3 ps | release-11, f67b4dd |
+| Hold buffers, share of cell area, every corner | at most 10% | 8,148, 6.06% at SS, TT and FF | release-11, f67b4dd |
+| SLVT share of instances | at most 28% | 0.41% (release 2.0 0.20%: the copied cones keep the synthesis flavours) | release-11, f67b4dd |
+| Static IR drop per rail | at most 2% | 1.70% (10.7 mV) | release-11, f67b4dd |
+| Scan chains | 16, within 5% | 16 of 892 to 893 flops, shift simulated through every chain | release-11, f67b4dd |
+| Nothing between the stages of a synchronizer, final netlist | none | 0 of 36 | release-11, f67b4dd |
+| DRC and LVS | clean | clean in the sample of 74 of the 368 windows | release-11, f67b4dd |
+| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners, worst setup and hold equal | release-11, f67b4dd |
+| Liberty model against the block's port timing | within 2% or 2 ps | pass: `func` at SS, TT, FF and `shift` at SS, FF, worst 0.752 ps | release-11, f67b4dd |
 | `hif_clk` window at the pins (integration notes, 1.1) | none | 44.0 ps before to 39.3 ps after `core_clk` | skew-3, 4cd364e+ |
 | Scan port timing (integration notes, 4.1) | measured on the release layout | `scan_in` hold +6.5 ps ideal, +9.5 ps with the BUFx2 driver (FF) | scanports-3, 4cd364e+ |
 
@@ -225,15 +232,20 @@ The test command is `make ci`, which `.ci/run` runs with an empty HOME
 after installing the Debian packages that it uses where they are missing.
 It runs the sign-off lock, design, bench, coverage and mutant checks on the
 RTL, the SEC-DED unit testbench, the equivalence proof of the final netlist
-(which builds the layout), the early sign-off run and the floorplan check on
-the placed layout, and the bound checks. The placement stage stops on an
+(which builds the start of the ECO and the ECO), the early sign-off run and
+the floorplan check on the start's placed layout, and the bound checks. The placement stage stops on an
 unconstrained endpoint, an illegal macro or a supply pin off the grid
 (flow/place_checks.tcl, seen to fail on tests/cases/place_check_overlap.tcl
 and on a run without constraints), and the early run fails on a constraint
 that matches nothing. Every step runs even after another has failed, and
-any failure fails the whole. On a clean clone of commit `4aee228`, with
-rumur removed beforehand so that `.ci/run` installed it, `make ci` ended
-with 0 after 2,296 s (run ci-8), beside two DRC runs of sign-off.
+any failure fails the whole. Building the start needs rsync, patch and
+sha256sum. On a clean clone of commit `533c175`,
+with an empty HOME, `.ci/run` ended with `make ci` at exit status 0 after
+1,857 s (run ci-9), beside the release bars run of sign-off. A first
+attempt of that run was stopped by hand in its first minute, and its
+leftover build of the start wrote a few errors into the same log before it
+ended; the verdict is that of the second attempt, which built everything
+again in an emptied build folder.
 
 ## Repository
 
