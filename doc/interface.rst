@@ -235,7 +235,8 @@ Bits        Field
 
 The generation starts at 0 after a core reset and advances by one at each
 ``hif_clk`` reset, so a completion of a fetch sent before a ``hif_clk`` reset
-is dropped.
+is dropped. A ``hif_clk`` reset whose port is still closed when the core
+leaves reset counts, so the generation then starts at 1.
 
 3.6 Completion status
 ---------------------
@@ -381,14 +382,17 @@ Counter clear against event        An event in the core cycle of the clear is ke
 Completion against hif reset       Completions during the reset are ignored. A completion that reached the
                                    core before the reset is used as usual. Later completions of fetches sent
                                    before it are dropped and counted, and their requests fetch again after it.
+                                   A completion taken at the first edge is discarded with its aborted fetch,
+                                   uncounted, and the fetch is sent again.
 Response against prq reset         Messages in flight are lost. A response that reached the core before the
                                    reset is applied as usual. The other requests that waited send their page
                                    requests again after it, in fault entries that may reuse an index. A later
                                    response that matches no pending page request is dropped and counted in
                                    ``RSP_DROPPED``.
 Park buffer full                   Intake stops for every queue, and ``intake_ready`` falls once the intake
-                                   buffer is full. Replay, fills and responses go on, and intake resumes
-                                   when an entry frees.
+                                   buffer is full. With the 512 park entries taken, intake takes 128 more
+                                   descriptors and ``intake_ready`` falls. Replay, fills and responses go
+                                   on, and intake resumes when an entry frees.
 Fetch entries full                 A miss of a new handle waits until any fetch entry frees and then sends
                                    its fetch. A miss of a handle being fetched joins that fetch.
 Fault entries full                 A request that needs a 33rd page request waits until any fault entry
@@ -439,7 +443,8 @@ Address       Register              Bits     Access  Reset        Field
 0x024         ``HITS``              [31:0]   WC      0            Table lookups that hit, whatever their outcome
                                                                     (lookups that then wait, replays included)
 0x028         ``MISSES``            [31:0]   WC      0            Fetch headers sent
-0x02C         ``FAULTS``            [31:0]   WC      0            Page requests sent
+0x02C         ``FAULTS``            [31:0]   WC      0            Page requests written into the crossing queue,
+                                                                    including any that a ``prq_clk`` reset then loses
 0x030         ``REPLAYS``           [31:0]   WC      0            Replays decided, without speculative replays
                                                                     dropped behind a head that waits again
 0x034         ``RSP_DROPPED``       [31:0]   WC      0            Page responses matching no pending page request
@@ -489,7 +494,9 @@ Reset falls     Port outputs                                 Low after
 ``core_rst_n``  ``page_req_valid``                           One ``prq_clk`` edge after ``page_rsp_ready``
 ``core_rst_n``  ``csr_ack``                                  No new acknowledge rises after the third
                                                              ``reg_clk`` edge. One already high stays high
-                                                             until ``csr_req`` falls.
+                                                             until ``csr_req`` falls. A read acknowledged
+                                                             by then returns the value from before the
+                                                             reset.
 ``hif_rst_n``   ``host_hdr_valid``                           First ``hif_clk`` edge, credits and
                                                              completions ignored from the second
 ``prq_rst_n``   ``page_req_valid``, ``page_rsp_ready``       First ``prq_clk`` edge

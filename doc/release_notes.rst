@@ -124,8 +124,8 @@ this version:
   nets routed 30 ps slower than estimated with the flow's 25 ps (run
   eco-5: +2.9 ps, and -11.3 ps with the hand-off parasitics).
 - A head that hits and waits on a fault without having been woken by a
-  fill holds nothing, so the window rule of 7.1 fails for it (*Design
-  Review*, L.4). It waits on one fetch. A fix needs registers and is left
+  fill holds nothing, so other queues can fetch its handle any number of
+  times while it waits (7.1; *Design Review*, L.4). It waits on one fetch. A fix needs registers and is left
   to the next layout.
 - The ECO copies whole cones, so the old logic of the 14 registers stays in
   place unused, and much of the copy repeats unchanged logic.
@@ -174,8 +174,9 @@ B.2 Functional Change
   fetching again (rule 4 of 4.2, 7.1). A held way whose handle was lost to
   a response or a flush is marked, so that no flagged lookup joins it.
 
-Outcomes at the ports are those of version 1.2. A request sees at most the
-fetches that the window rule of 7.1 allows, and a fill that waits on a held
+Outcomes at the ports are those of version 1.2. A request that waits on a
+fetch or holds a way sees at most the fetches that the bound of 7.1 allows;
+one that holds nothing can see its handle fetched any number of times. A fill that waits on a held
 set waits for the page responses of its holders, with its waiters. The
 review by reading of the change is rows B.1 to B.30 of the *Design Review*.
 

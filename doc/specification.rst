@@ -610,12 +610,18 @@ not cycles. A woken head still waits for the replay engine to reach its
 queue (4.4), and a head that waits for a free fetch entry competes for it
 with every other miss.
 
+From the later of its first lookup and the cycle in which it becomes the
+oldest of its queue, a request that waits on a fetch or holds a way sees at
+most two fetches of its handle: the one that it waits on, and at most one
+begun before that cycle. Before its first lookup, and while it waits with
+reason READY without a hold, for a free fetch entry, or on a fault after a
+hit that no fill woke, a request holds nothing, and other queues can fetch
+its handle any number of times.
+
 The set-fill rounds of the testbench run ``test=miss`` keep five to eight
-handles of one set fetching at once and check the bound at the ports. From
-the cycle in which a request becomes the oldest of its queue to its outcome,
-at most two fetches of its handle may be sent: the one that it waits on,
-and at most one begun by another queue's head before its first lookup. The
-heads that a fill wakes are named at the ports once every fetch of a round
+handles of one set fetching at once and check the bound at the ports: they
+count the fetches of a request's handle from the cycle in which it becomes
+the oldest of its queue, and fail above two. The heads that a fill wakes are named at the ports once every fetch of a round
 is in flight, and none of them may see a fetch of its handle again before
 it is out. The directed case ``bound3`` holds a woken head through a wait on
 a fault of its PASID while a third queue fills the set.
@@ -1380,8 +1386,9 @@ seen. Generation reuse after 32 hif resets is not modelled.
 
 The weaknesses below are known and not removed by the design.
 
-- The time a request waits is bounded in fetches (7.1) but not in cycles. A
-  woken head waits for the replay streams of other queues (4.4), and a head
+- The wait of a request that waits on a fetch or holds a way is bounded in
+  fetches (7.1) but not in cycles. The wait of a request that holds nothing
+  (7.1) is bounded neither in cycles nor in fetches. A woken head waits for the replay streams of other queues (4.4), and a head
   that waits for a free fetch entry can lose each freed entry to a new miss
   of another queue.
 - The 5-bit completion generation is reused after 32 ``hif_clk`` resets, so a
@@ -1412,7 +1419,7 @@ The weaknesses below are known and not removed by the design.
   PASID (rule 9) holds nothing, because only the waiters of a fill and
   flagged lookups take a hold. It waits on one fetch at most, but while it
   waits other queues can fetch its handle one after another once fills
-  evict the way, so the window rule of 7.1 does not hold for it. The run
+  evict the way, any number of times (7.1). The run
   ``lost`` with 14 offsets counts 4 fetches against 2 at offsets 9 to 13
   (*Design Review*, L.4). A hold for such a hit needs the set and way kept
   for each queue apart from the fetch entries, which is new registers, and

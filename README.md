@@ -115,10 +115,11 @@ No row is pending in `signoff/pending`. The items below are open or were
 not judged.
 
 - A head whose lookup is not flagged, hits and then waits on a fault of its
-  PASID holds nothing, so other queues can fetch its handle one after
-  another while it waits, and the window rule of 7.1 fails for it: the run
-  `lost` with 14 offsets counts 4 fetches against 2 at offsets 9 to 13 on
-  this release's RTL (review row L.4, specification 15). The request itself
+  PASID holds nothing, so other queues can fetch its handle any number of
+  times while it waits (specification 7.1 and 15, review row L.4): the run
+  `lost` with 14 offsets counts 4 fetches of it, from the cycle in which the
+  request became the oldest of its queue, at offsets 9 to 13 on this
+  release's RTL. The request itself
   waits on one fetch. A hold for such a hit needs registers in every queue,
   which no ECO can add here, so it is left to the next layout. The run is a
   probe, not part of sign-off or of `make lost`.
