@@ -67,13 +67,7 @@ $(CTS_DB): $(PLACE_DB) $(PNR_COMMON) flow/cts.tcl
 $(ROUTE_DB): $(CTS_DB) $(PNR_COMMON) flow/route.tcl
 	$(call run_stage,route,ODB_FILE=$(abspath $<),route.tcl,'write_db $@' 'write_def $(@D)/$(DESIGN).def')
 
-# An ECO starts from the routed database of its start (ECO_START_DB), and
-# the final stage reads the ECO's database or the routed one
-# (FINAL_SOURCE_DB, Makefile).
-$(ECO_DB): $(ECO_START_DB) $(ECO_CONES) $(PNR_COMMON) flow/eco.mk flow/eco.tcl
-	$(call run_stage,eco,ODB_FILE=$(abspath $(ECO_START_DB)) ECO_CONES=$(abspath $(ECO_CONES)),eco.tcl,\
-	  'write_db $@' 'write_def $(@D)/$(DESIGN).def')
-
+# The final stage reads the database that FINAL_SOURCE_DB names (Makefile).
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(FINAL_SOURCE_DB) $(PNR_COMMON) flow/final.tcl
 	$(call run_stage,final,ODB_FILE=$(abspath $<),final.tcl,'write_db $(FINAL_DB)')
 
