@@ -35,25 +35,12 @@ FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 # extract of its routed DEF has it (make pins writes it again).
 PIN_DEF := flow/$(DESIGN)_pins.def
 
-# Release 2.1 is a functional ECO on the routed layout of release 2.0 (the
-# start), built again in a copy of this tree whose RTL START_PATCH takes back
-# to release 2.0. That is the patch of the sign-off fault that removes the
-# lost mark of an uncorrectable held tag. The start's routed DEF must have
-# the SHA-256 of release 2.0's (runs release-8 and release-9). The ECO stage
-# copies into it the logic that the new synthesis gives the registers of
-# ECO_REGISTERS (flow/eco.mk), and the final stage reads the ECO's database.
-START_DIR       := build/start
-START_PATCH     := tests/cases/faults/held_way_empty_removed.patch
-START_BUILD     := $(START_DIR)/build/$(DESIGN)
-START_DB        := $(START_BUILD)/route/$(DESIGN).odb
-START_DEF       := $(START_BUILD)/route/$(DESIGN).def
-START_PLACE_DEF := $(START_BUILD)/place/$(DESIGN).def
-START_SHA256    := 8943a403d26065408ac48062e2ff1e6f3736c85a9423395698ff63f64f84bf20
-
-ECO_DB          := $(BUILD)/eco/$(DESIGN).odb
-ECO_CONES       := $(BUILD)/eco/cones.tcl
-ECO_START_DB    := $(START_DB)
-FINAL_SOURCE_DB  = $(if $(strip $(ECO_REGISTERS)),$(ECO_DB),$(ROUTE_DB))
+# The final stage reads the routed database. The functional ECO of release
+# 2.1 (flow/eco.mk, flow/eco.tcl, scripts/eco_cones.py and
+# scripts/eco_picture.py, on the start that
+# tests/cases/faults/held_way_empty_removed.patch makes) is no stage of this
+# build: it runs at commit f67b4dd.
+FINAL_SOURCE_DB := $(ROUTE_DB)
 
 # The equivalence proof, the layout checks and the scan trace read the final
 # layout and its netlist.
@@ -62,7 +49,6 @@ CHECK_DB      ?= $(FINAL_DB)
 SCAN_NETLIST  ?= $(FINAL_NETLIST)
 
 include flow/config.mk
-include flow/eco.mk
 include tools/tools.mk
 include model/model.mk
 include tb/unit.mk
@@ -71,7 +57,7 @@ include tb/findings.mk
 ifneq ($(wildcard tools/pnr.mk),)
 include tools/pnr.mk
 else
-$(FLOORPLAN_DB) $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) $(CTS_DB) $(ROUTE_DB) $(ECO_DB) \
+$(FLOORPLAN_DB) $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) $(CTS_DB) $(ROUTE_DB) \
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST):
 	@echo "layout: tools/pnr.mk is missing, so $@ can't be built" >&2; exit 1
 endif
@@ -83,41 +69,21 @@ include scripts/checks.mk
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco final equivalence early
+.PHONY: synth floorplan place cts route final equivalence early
 
 synth:       $(SYNTH_NETLIST)
 floorplan:   $(FLOORPLAN_DB)
 place:       $(PLACE_DEF) $(PLACE_NETLIST)
 cts:         $(CTS_DB)
 route:       $(ROUTE_DB)
-eco:         $(ECO_DB)
 final:       $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 equivalence: $(EQ_DIR)/pass
 
-early: $(START_PLACE_DEF)
-	$(SIGNOFF) --early $(START_PLACE_DEF)
+early: $(PLACE_DEF)
+	$(SIGNOFF) --early $(PLACE_DEF)
 
 # ----------------------------------------------------------------------------
-# Start of the ECO
-# ----------------------------------------------------------------------------
-
-# The copy holds the committed tree as it is here, so its make redoes a stage
-# only where an input's content differs. Its own ECO is left out.
-.PHONY: start start-tree
-start-tree:
-	@mkdir -p $(START_DIR)
-	@rsync -a --delete --exclude /build --exclude /.git --exclude /doc --exclude /runs ./ $(START_DIR)/
-	@patch -s -p1 -d $(START_DIR) < $(START_PATCH)
-
-$(START_DB) $(START_DEF) $(START_PLACE_DEF) &: start-tree
-	$(MAKE) -C $(START_DIR) route BUILD=build/$(DESIGN) ECO_REGISTERS=
-	@echo "$(START_SHA256)  $(START_DEF)" | sha256sum --check --status \
-	  || { echo "start: $(START_DEF) is not the routed DEF of release 2.0" >&2; exit 1; }
-
-start: $(START_DB)
-
-# ----------------------------------------------------------------------------
-# Pins of release 1.2 and the ECO stage
+# Pins of release 1.2
 # ----------------------------------------------------------------------------
 
 # PIN_SOURCE_DEF names the routed DEF of release 1.2 (tag release-1.2, make
@@ -130,20 +96,6 @@ pins:
 	@test -n "$(PIN_SOURCE_DEF)" || { echo "pins: PIN_SOURCE_DEF must name the routed DEF of release 1.2" >&2; exit 1; }
 	python3 scripts/pin_extract.py --def $(PIN_SOURCE_DEF) --sha256 $(PIN_SOURCE_SHA256) \
 	  --run "run release-6 of release 1.2, commit cbab6a9" $(addprefix --macro ,$(MACROS)) --out $(PIN_DEF)
-
-ECO_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-            $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-
-# The ECO's cells in red among the macros, drawn from the final DEF
-doc/layout_eco.png: $(FINAL_DEF) scripts/eco_picture.py
-	python3 scripts/eco_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(filter-out %_1x_220121a.lef,$(ECO_LEFS))) \
-	  --prefix $(ECO_PREFIX) --out $(BUILD)/final/picture_eco.svg
-	convert $(BUILD)/final/picture_eco.svg -colors 16 PNG8:$@
-
-$(ECO_CONES): $(SYNTH_NETLIST) scripts/eco_cones.py flow/eco.mk
-	@mkdir -p $(@D)
-	python3 scripts/eco_cones.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(ECO_LEFS)) \
-	  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --prefix $(ECO_PREFIX) --out $@ --report $(@D)/cones.rpt
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -165,9 +117,9 @@ ci: ci-bench unit equivalence early ci-floorplan bound
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-ci-floorplan: $(START_PLACE_DEF)
+ci-floorplan: $(PLACE_DEF)
 	@test -x $(FLOORPLAN_CHECK) || { echo "ci: $(FLOORPLAN_CHECK) is missing" >&2; exit 1; }
-	$(FLOORPLAN_CHECK) $(START_PLACE_DEF)
+	$(FLOORPLAN_CHECK) $(PLACE_DEF)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -177,7 +129,7 @@ ci-floorplan: $(START_PLACE_DEF)
 
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD) $(START_DIR)
+	rm -rf $(BUILD)
 	$(MAKE) final views
 	-$(SIGNOFF); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k $(PROJECT_CHECKS)
@@ -357,4 +309,4 @@ PROJECT_CHECKS += model bench-findings bound lost
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) $(START_DIR)
+	rm -rf $(BUILD)

@@ -25,8 +25,18 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports {core_clk hif_clk prq_clk reg_clk}]
 
 # scan_en is high while shifting, so every scan flip-flop loads its scan input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# and every clock gate is open. It is held at 1 on the SE pins of the scan
+# flip-flops, not on the port: the clock gates' SE pins stay free. Held at 1
+# there, it would make true the condition of the gates' CLK to GCLK arcs
+# that carry only the falling edge, the timer would then disable the plain
+# arcs beside them, and no rising scan_clk edge would reach a register
+# behind a gate. Free, it is timed from the port to each gate against the
+# tester's budget below. Before the flip-flops are swapped for scan
+# flip-flops there are no such pins, and nothing is held.
+set scan_enable_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enable_pins]} {
+  set_case_analysis 1 $scan_enable_pins
+}
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -53,6 +63,10 @@ foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram_256x64 fakeram_256x128
 source /opt/signoff/sdc.tcl
 
 set outside [at_mean_arrival scan_clk]
+
+# scan enable, which reaches the clock gates
+set_input_delay  {*}$outside -max 3000 [get_ports scan_en]
+set_input_delay  {*}$outside -min    0 [get_ports scan_en]
 
 # chains
 set_input_delay  {*}$outside -max 3000 [get_ports scan_in*]
@@ -87,7 +101,7 @@ set_false_path -hold -from $reset_ports
 # ----------------------------------------------------------------------------
 
 # The D pin of the scan flip-flop has an unconditional setup and hold arc
-# beside the arcs qualified by SE. With scan_en held at 1 above, SE is a
+# beside the arcs qualified by SE. With SE held at 1 above, it is a
 # constant 1 at every scan flip-flop and its own mux passes SI alone, so
 # nothing that reaches D is captured while the chains shift. Without this the
 # functional paths between domains, whose trees differ on scan_clk, read as

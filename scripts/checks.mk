@@ -7,10 +7,10 @@ include tools/checks.mk
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-PROJECT_CHECKS += check-skew check-vt check-hold check-scan check-xprop check-lef
+PROJECT_CHECKS += check-skew check-vt check-hold check-scan check-xprop check-lef check-shift-clocks
 
-.PHONY: checks check-skew check-vt check-hold check-scan check-xprop check-lef
-checks: check-skew check-vt check-hold check-scan check-xprop check-lef
+.PHONY: checks check-skew check-vt check-hold check-scan check-xprop check-lef check-shift-clocks
+checks: check-skew check-vt check-hold check-scan check-xprop check-lef check-shift-clocks
 
 # A check passes only when its tool exits 0 and it printed its own PASS line.
 # A missing input fails it, and no check builds the layout it reads.
@@ -82,19 +82,48 @@ check-scan:
 	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS$$' $(SCAN_DIR)/sim.log
 
 # ----------------------------------------------------------------------------
+# Every register clocked in shift mode
+# ----------------------------------------------------------------------------
+
+# The routed netlist with its SS parasitics and the shift constraints, in the
+# timer. SHIFT_CLOCKS_EDIT names a sed script that alters a copy of the
+# shift constraints (tests/cases).
+SHIFT_CLOCKS_EDIT ?=
+SHIFT_CLOCKS_DIR  := $(CHECKS_DIR)/shift_clocks
+
+check-shift-clocks:
+	$(call need_file,$(FINAL_NETLIST),check-shift-clocks)
+	$(call need_file,$(BUILD)/timing/func_ss/$(DESIGN)_ss.spef,check-shift-clocks)
+	@mkdir -p $(SHIFT_CLOCKS_DIR)
+	@sed $(if $(SHIFT_CLOCKS_EDIT),-f $(SHIFT_CLOCKS_EDIT),-n p) $(SDC_SHIFT) > $(SHIFT_CLOCKS_DIR)/$(notdir $(SDC_SHIFT))
+	@$(if $(SHIFT_CLOCKS_EDIT),! cmp -s $(SDC_SHIFT) $(SHIFT_CLOCKS_DIR)/$(notdir $(SDC_SHIFT)) \
+	  || { echo "$@: $(SHIFT_CLOCKS_EDIT) changes nothing" >&2; exit 1; },true)
+	@$(call view_env,ss) CHECK_SDC=$(SHIFT_CLOCKS_DIR)/$(notdir $(SDC_SHIFT)) \
+	  $(STA_RUN) scripts/shift_clocks.tcl > $(SHIFT_CLOCKS_DIR)/shift_clocks.log 2>&1; \
+	  status=$$?; grep -e '^shift-clocks' -e '^SHIFT CLOCKS' -e '^[a-zA-Z -]*  *[0-9]' -e '^kind' -e 'Error' \
+	    $(SHIFT_CLOCKS_DIR)/shift_clocks.log | grep -v -e '^Warning' -e '^worst' ; \
+	  test $$status -eq 0 || echo "$@: exit status $$status, see $(SHIFT_CLOCKS_DIR)/shift_clocks.log" >&2; \
+	  test $$status -eq 0 && grep -q '^SHIFT CLOCKS PASS$$' $(SHIFT_CLOCKS_DIR)/shift_clocks.log
+
+# ----------------------------------------------------------------------------
 # Unknown control outputs after reset, on the RTL
 # ----------------------------------------------------------------------------
 
-# XPROP_EDIT names a sed script that alters a copy of the RTL (tests/cases).
-XPROP_EDIT ?=
+# XPROP_EDIT names a sed script that alters a copy of the RTL, and
+# XPROP_TB_EDIT one that alters a copy of the testbench (tests/cases).
+XPROP_EDIT    ?=
+XPROP_TB_EDIT ?=
 XPROP_DIR  := $(CHECKS_DIR)/xprop
 XPROP_RTL   = $(if $(XPROP_EDIT),$(addprefix $(XPROP_DIR)/,$(notdir $(RTL_FILES))),$(RTL_FILES))
+XPROP_TB    = $(if $(XPROP_TB_EDIT),$(XPROP_DIR)/pasid_xprop_tb.sv,scripts/xprop/pasid_xprop_tb.sv)
 
 check-xprop: $(RTL_FILES) $(wildcard models/*.v) scripts/xprop/pasid_xprop_tb.sv
 	@mkdir -p $(XPROP_DIR)
 	@$(if $(XPROP_EDIT),$(foreach file,$(RTL_FILES),sed -f $(XPROP_EDIT) $(file) > $(XPROP_DIR)/$(notdir $(file)) &&) true)
+	@$(if $(XPROP_TB_EDIT),sed -f $(XPROP_TB_EDIT) scripts/xprop/pasid_xprop_tb.sv > $(XPROP_TB) && \
+	  ! cmp -s scripts/xprop/pasid_xprop_tb.sv $(XPROP_TB) || { echo "$@: $(XPROP_TB_EDIT) changes nothing" >&2; exit 1; },true)
 	@printf '%s\n' $(XPROP_RTL) $(wildcard models/*.v) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  scripts/xprop/pasid_xprop_tb.sv > $(XPROP_DIR)/files.f
+	  $(XPROP_TB) > $(XPROP_DIR)/files.f
 	@$(call check_rtl_sim,pasid_xprop_tb,$(XPROP_DIR)/files.f) > $(XPROP_DIR)/sim.log 2>&1; \
 	  status=$$?; grep -v -e 'warning' $(XPROP_DIR)/sim.log | tail -40; \
 	  test $$status -eq 0 || echo "$@: the simulator exited $$status, see $(XPROP_DIR)/sim.log" >&2; \

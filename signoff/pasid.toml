@@ -18,7 +18,6 @@ related_clocks = [["core_clk", "hif_clk"]]
 # Build folder of the layout; -D build=FOLDER judges another one.
 [vars]
 build = "build/pasid"
-start = "build/start/build/pasid"
 
 # Synthesized netlist, and the routed layout after fill and extraction
 [files]
@@ -27,18 +26,16 @@ def   = "$build/final/pasid.def"
 gds   = "$build/final/pasid.gds"
 
 # ----------------------------------------------------------------------------
-# Layout of release 2.0
+# Pins and outline of release 1.2
 # ----------------------------------------------------------------------------
 
-# Chip integration holds the views of release 2.0, so the lost mark of an
-# uncorrectable held tag is patched into its routed layout. The change needs
-# more gates of a kind than the spare clusters near its cone hold, so the
-# ECO adds cells and buffers and reroutes the nets they touch. Every cell of
-# the start keeps its place and size, and no register is added.
+# The layout is made anew from the RTL on the pins, their order and the
+# outline of release 1.2, whose abstract chip integration holds. The start is
+# the extract of release 1.2's routed DEF that the floorplan reads.
 [frozen]
-start  = "$start/route/pasid.def"
-keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO on the routed layout of release 2.0, whose pins, outline, placement and clock tree chip integration already uses"
+start  = "flow/pasid_pins.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "laid out anew on the pins, pin order and outline of release 1.2, whose abstract chip integration already uses"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -22,11 +22,10 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# With scan_en held at 1, the clock gates' arcs under the condition that it
-# makes true pass only the falling CLK edge, and the timer then disables the
-# plain arcs beside them, so no rising edge reaches a register behind a gate
-# (4,553 of the 14,284 scan flip-flops). scan_en is left free here instead.
-# SI is timed either way, and every D pin is a false path in the SDC.
+# The shift constraints hold SE at 1 on the scan flip-flops and leave the
+# clock gates' SE pins free, so both scan_clk edges reach every register.
+# SI is timed, and every D pin is a false path in the SDC. The session reads
+# the SDC as it is, without its driving cells, which it sets per pass below.
 set ::clock_tree_built 1
 set driving_cells {}
 set scan_enable_held 0
@@ -35,9 +34,11 @@ foreach command $commands {
     lappend driving_cells $command
     continue
   }
-  if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$} $command]} {
+  if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]} $command]} {
+    error "scan_ports: the SDC holds the scan_en port at 1, which stops the rising scan_clk edge at every clock gate"
+  }
+  if {[regexp {set_case_analysis\s+1\s+\$scan_enable_pins} $command]} {
     set scan_enable_held 1
-    continue
   }
   eval $command
 }
@@ -47,7 +48,7 @@ if {[llength [get_clocks -quiet scan_clk]] != 1} {
   error "scan_ports: the SDC defines no scan_clk"
 }
 if {!$scan_enable_held} {
-  error "scan_ports: the SDC does not hold scan_en at 1, so it is no shift SDC"
+  error "scan_ports: the SDC does not hold SE at 1 on the scan flip-flops, so it is no shift SDC"
 }
 if {[llength $driving_cells] == 0} {
   error "scan_ports: the SDC sets no driving cell"

@@ -111,6 +111,16 @@ foreach line $output {
     }
   }
 }
+# Held at the port in shift mode, scan_en would also hold the clock gates'
+# SE pins and stop the rising scan_clk edge at every gate; the shift
+# constraints hold it on the scan flip-flops' SE pins instead.
+if {$mode eq "shift"} {
+  foreach line $output {
+    if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]} $line]} {
+      error "write_sdc: the shift constraints hold the scan_en port at 1: '$line'"
+    }
+  }
+}
 set text [join $output "\n"]
 if {!$propagated} {
   error "write_sdc: $source_sdc has no set_clock_uncertainty to place the propagated clocks before"

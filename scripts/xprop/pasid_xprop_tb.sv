@@ -78,9 +78,17 @@ module pasid_xprop_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
-  // hif_clk rises on every second core_clk edge, in the same time step
-  always #444.45 core_clk = !core_clk;
-  always #888.9  hif_clk  = !hif_clk;
+  // hif_clk rises on every second rising edge of core_clk, in the same time
+  // step, as on the chip (integration notes, section 1)
+  initial begin
+    forever begin
+      #444.45;
+      core_clk = 1'b1;
+      hif_clk  = !hif_clk;
+      #444.45;
+      core_clk = 1'b0;
+    end
+  end
   always #1000   prq_clk  = !prq_clk;
   always #2500   reg_clk  = !reg_clk;
   always #5000   scan_clk = !scan_clk;
@@ -110,6 +118,31 @@ module pasid_xprop_tb;
       unknown[name]++;
     end
   endfunction
+
+  // Each rising edge of hif_clk must come with a rising edge of core_clk in
+  // the same time step. The check is made at the next falling core_clk edge,
+  // so the order of the two rising edges within their step does not matter.
+  realtime core_rose_at = -1.0;
+  realtime hif_rose_at  = -1.0;
+  realtime hif_checked  = -1.0;
+  int      hif_rises;
+  int      hif_apart;
+
+  always @(posedge core_clk) core_rose_at = $realtime;
+  always @(posedge hif_clk)  hif_rose_at  = $realtime;
+
+  always @(negedge core_clk) begin
+    if (hif_rose_at > hif_checked) begin
+      hif_rises++;
+      if (hif_rose_at != core_rose_at) begin
+        if (hif_apart < 5) begin
+          $display("xprop: hif_clk rose at %0.2f ps, core_clk last rose at %0.2f ps", hif_rose_at, core_rose_at);
+        end
+        hif_apart++;
+      end
+      hif_checked = hif_rose_at;
+    end
+  end
 
   always @(negedge core_clk) begin
     core_edges++;
@@ -185,8 +218,13 @@ module pasid_xprop_tb;
       $display("%16s %8d %8d", outputs[i], samples[outputs[i]], unknown[outputs[i]]);
       if (samples[outputs[i]] == 0 || unknown[outputs[i]] != 0) failures++;
     end
+    $display("%16s %8d %8d", "hif_clk rises", hif_rises, hif_apart);
+    if (hif_rises == 0 || hif_apart != 0) begin
+      $display("xprop: %0d of %0d hif_clk rises without a core_clk rise", hif_apart, hif_rises);
+      failures++;
+    end
     if (failures != 0) begin
-      $error("XPROP FAIL: %0d control outputs unknown or never sampled", failures);
+      $error("XPROP FAIL: %0d checks failed (control outputs unknown or never sampled, clock phase)", failures);
     end else begin
       $display("XPROP PASS");
     end
