@@ -39,7 +39,7 @@ moves all of these paths at once. A ``hif_clk`` edge that arrives later than
 its ``core_clk`` edge takes slack from hold on the core-to-hif paths and from
 setup on the hif-to-core paths, and an earlier one takes it from the other
 two checks. The table below gives the worst slack of each check in the
-layout of release 2.1 and the skew that the block tolerates in each
+layout of release 2.2 and the skew that the block tolerates in each
 direction, in ps. The slacks already include the block's clock uncertainty
 and derates, so the skew is allowed on top of them.
 
@@ -47,27 +47,27 @@ and derates, so the skew is allowed on top of them.
 Corner  Core to hif  Core to hif  Hif to core  Hif to core  ``hif_clk``       ``hif_clk``
         setup        hold         setup        hold         later, at most    earlier, at most
 ======  ===========  ===========  ===========  ===========  ================  ================
-SS      805.2        80.8         61.5         122.2        61.5              122.2
-TT      832.3        53.9         303.6        72.2         53.9              72.2
-FF      847.1        39.3         436.5        44.0         39.3              44.0
+SS      822.9        60.0         49.2         111.1        49.2              111.1
+TT      841.8        37.0         294.2        70.2         37.0              70.2
+FF      852.8        22.9         425.6        43.2         22.9              43.2
 ======  ===========  ===========  ===========  ===========  ================  ================
 
 At all three corners together, the ``hif_clk`` edge at its pin must
-therefore lie between 44.0 ps before and 39.3 ps after the ``core_clk`` edge
+therefore lie between 43.2 ps before and 22.9 ps after the ``core_clk`` edge
 at its pin. The binding paths end at the host header register
-(``host_hdr[223]``, core to hif hold) and at a data register of the miss
-handler's fetch entries (``u_miss.data[0][25]``, hif to core hold). The port budgets of
+(``host_hdr[62]``, core to hif hold) and at a data register of the miss
+handler's fetch entries (``u_miss.data[4][9]``, hif to core hold). The port budgets of
 section 4 count from each port's own clock and do not change with this
 skew. The figures come from ``scripts/views/crossing_slack.tcl``, one timer
-session per corner on the routed netlist of the ECO of release 2.1 and the
-SPEF of its hand-off views, with the functional constraints and propagated
-clocks (run skew-3). On the layout of release 2.0 the window was 43.7 ps
-before to 39.5 ps after (run skew-1); the ECO moved it by less than 0.5 ps.
+session per corner on the routed netlist of release 2.2 and the SPEF of its
+hand-off views, with the stand-alone functional SDC and propagated clocks
+(run skew-4).
 
-Release 1.2 allowed 27.4 ps before and 11.9 ps after, and release 1.1
-27.8 ps before and 21.0 ps after, on the layout of release 1.1. The new
-layout has other clock trees, so a top that was balanced for release 1.2
-must be checked again against this window.
+Release 2.1 allowed 44.0 ps before and 39.3 ps after (run skew-3), release
+2.0 43.7 ps and 39.5 ps (run skew-1), release 1.2 27.4 ps and 11.9 ps, and
+release 1.1 27.8 ps and 21.0 ps. The layout of release 2.2 has new clock
+trees, so a top that was balanced for release 2.1 must be checked again
+against this window: the late side is 16.4 ps narrower.
 
 2 Resets
 ========
@@ -165,7 +165,7 @@ of the block is driven from or captured by a register next to its pins.
 
 In shift mode the 16 ``scan_in`` and 16 ``scan_out`` ports are timed on
 ``scan_clk``. The clock reaches the scan flip-flops through the block's
-trees, on average 192 ps after its pin at FF and 296 ps at SS, so
+trees, on average 187 ps after its pin at FF and 294 ps at SS, so
 ``scan_in`` must be held well after each edge at the pins, and that hold is
 the only tight figure at these ports. The table below gives the timing at
 the pins in ps, counted from the ``scan_clk`` rising edge at the
@@ -180,32 +180,31 @@ drivers' inputs.
 ===================================================  =========  =========  =========
 Figure                                               SS         TT         FF
 ===================================================  =========  =========  =========
-Mean ``scan_clk`` arrival at the scan flip-flops     296.2      228.5      191.5
-``scan_in`` valid from, ideal edge                   43.7       43.1       44.8
-``scan_in`` held until, ideal edge                   260.6      196.8      163.5
-``scan_in`` valid from, ``BUFx2`` driver             36.0       37.6       40.9
-``scan_in`` held until, ``BUFx2`` driver             255.0      192.7      160.4
-``scan_out`` clock to output, minimum                439.3      323.4      246.6
-``scan_out`` clock to output, maximum                760.2      541.1      415.9
+Mean ``scan_clk`` arrival at the scan flip-flops     294.1      224.5      186.5
+``scan_in`` valid from, ideal edge                   65.3       55.4       48.1
+``scan_in`` held until, ideal edge                   242.8      175.9      150.5
+``scan_in`` valid from, ``BUFx2`` driver             57.0       50.7       43.9
+``scan_in`` held until, ``BUFx2`` driver             236.9      171.7      146.9
+``scan_out`` clock to output, minimum                416.8      307.2      240.9
+``scan_out`` clock to output, maximum                700.8      504.5      396.2
 ===================================================  =========  =========  =========
 
 Counted as the shift constraints count them, from the mean ``scan_clk``
-arrival, the minimum input delay at ``scan_in`` may fall to -6.9 ps at SS,
--7.9 ps at TT and -6.5 ps at FF with an ideal edge (-12.5, -12.0 and -9.5
-ps with the assumed ``BUFx2`` driver), and the maximum may rise to 9.68,
-9.76 and 9.80 ns. At ``scan_out`` the minimum output delay may fall to
--160.7, -106.1 and -63.1 ps and the maximum may rise to 9.53, 9.68 and 9.76
+arrival, the minimum input delay at ``scan_in`` may fall to -22.9 ps at SS,
+-25.3 ps at TT and -15.1 ps at FF with an ideal edge (-28.8, -29.5 and -18.7
+ps with the assumed ``BUFx2`` driver), and the maximum may rise to 9.71,
+9.78 and 9.81 ns. At ``scan_out`` the minimum output delay may fall to
+-139.4, -93.0 and -61.4 ps and the maximum may rise to 9.59, 9.71 and 9.78
 ns. The constraints give 0 and 3 ns at both. Except for the ideal-edge
 minimum at ``scan_in``, the bounds are taken with the drivers of the
 stand-alone SDC, as sign-off times the block. The figures come from ``make
 scan-ports``, one timer session per corner on the routed netlist and
-parasitics of the layout of release 2.1 (the functional ECO on release
-2.0's layout) with its stand-alone shift SDC (run scanports-3; runs
-scanports-1 and scanports-2 on earlier forms of the ECO differed by less
-than 2 ps). The timer
-passes no rising edge through a clock gate while ``scan_en`` is held at 1,
-so these sessions leave ``scan_en`` free, which also times the scan
-flip-flops behind the gates.
+parasitics of the layout of release 2.2 with its stand-alone shift SDC, as
+written, which holds SE at 1 on the scan flip-flops and leaves the clock
+gates' SE pins free, so that ``scan_clk`` reaches every scan flip-flop
+(run scanports-4). In shift mode ``scan_en`` is timed from its pin to the
+test enable of every clock gate against the same budget of 0 and 3 ns, and
+the ``shift`` model carries its arcs.
 
 5 Exceptions at the Ports
 =========================
@@ -237,10 +236,9 @@ The stand-alone SDC of each mode (section 10) holds these lines as written.
 Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every
 output to drive 2 fF. The top must buffer an output next to the pin where
 its load exceeds 2 fF. A stronger driver on an input only helps setup. Hold
-at the ``scan_in`` pins in shift mode is thin. On the layout of release 2.1
-(the functional ECO on release 2.0's layout) it is +9.5 ps with the assumed
-driver and +6.5 ps with an ideal edge, both at FF, the tightest corner (run
-scanports-3). The top's scan-input path must therefore not arrive earlier
+at the ``scan_in`` pins in shift mode is thin. On the layout of release 2.2
+it is +18.7 ps with the assumed driver and +15.1 ps with an ideal edge, both
+at FF, the tightest corner (run scanports-4). The top's scan-input path must therefore not arrive earlier
 than a ``BUFx2`` driver would.
 
 7 Routing Over the Block
@@ -337,11 +335,13 @@ faster than the sign-off timer reads them. The models are therefore written
 with every input timed alone. In the ``shift`` session the D-pin checks of
 the scan flip-flops are disabled before the model is written, since the
 writer would otherwise keep the checks that the shift constraints cut with
-``-to``. In run release-4, on the layout of release 1.1, every arc agreed, the
-worst by 1.17 ps (``shift`` at SS). In ``shift``, 666 arcs on 333 ports (the ``host_hdr`` outputs and a few
-scan ports) exist in the model only. Their registers sit behind clock gates
-whose test enable is held at 1, through which the timer passes no clock
-edge, so the check has no figure of the block to compare them with.
+``-to``. On the layout of release 2.2 every arc agreed, 1,344 in ``func``
+at each corner and 1,066 in ``shift`` at SS and FF, the worst by 0.906 ps
+(``func`` at SS), and no arc exists in the model only (run checks-3). The
+shift constraints hold SE at 1 on the scan flip-flops and leave the clock
+gates' test enable free, so ``scan_clk`` reaches the registers behind the
+gates, and ``scan_en`` has setup and hold arcs against ``scan_clk`` in the
+``shift`` model.
 
 The SDC files are written from the project's constraints for each mode and
 corner. The project's constraints count each port budget from the mean clock
@@ -399,38 +399,39 @@ place and unsized. A spare gate is named ``spare_NN_KIND`` (``NN`` the
 cluster, 00 to 23) and its tie cells ``spare_NN_KIND_PIN_tie``, so a change
 finds the nearest free gate of a kind by name and location in the routed
 database, removes the tie wire of each input that it uses and connects the
-new nets. The ECO stage of the flow (``flow/eco.tcl``) serves a functional
-change that needs new cells instead.
+new nets. A functional change that needs new cells instead can take the
+ECO scripts of release 2.1 (``flow/eco.tcl``, which runs at commit
+``f67b4dd``).
 
-13 Changes in Release 2.1
+13 Changes in Release 2.2
 =========================
 
-Release 2.1 is a functional ECO on the routed layout of release 2.0. Its
-logic needs more gates of each kind than the spare clusters hold, so it is
-made of new cells, placed among the cells of release 2.0, none of which
-moves or changes size, and the spare gates stay unused. The table below
-gives what a top that holds the views of release 2.0 must take again.
+Release 2.2 changes the shift constraints so that every register is timed
+and repaired in shift mode (section 10), and lays out the RTL of release
+2.1, unchanged, anew on the pins, pin order and outline of release 1.2. The
+table below gives what a top that holds the views of release 2.1 must take
+again.
 
 ==========================  ===============================================================
-View                        Release 2.1 against release 2.0
+View                        Release 2.2 against release 2.1
 ==========================  ===============================================================
 LEF abstract                Byte for byte the same (SHA-256 ``2b766f64...``), so pins, pin
                             order, outline, obstructions and supply pins stand
-Pins and outline            Unchanged, judged by sign-off against release 2.0's routed DEF
-GDS and DEF                 New: 2,616 cells added, 3,730 nets routed again, new fill
-Netlists                    New, with the added cells; the same registers and scan chains
+Pins and outline            Unchanged, judged by sign-off against release 1.2's pins and
+                            outline
+GDS and DEF                 New layout: placement, clock trees and routing
+Netlists                    New; the same registers and 16 chains of 892 to 893 flops
 SPEF                        New at SS, TT and FF
-Liberty models              New for ``func`` at SS, TT and FF and ``shift`` at SS and FF
-Stand-alone SDC             Written again; the constraints themselves are unchanged
+Liberty models              New; the ``shift`` models now carry the arcs of the registers
+                            behind the clock gates and of ``scan_en``
+Stand-alone SDC             New; in ``shift`` SE is held on the scan flip-flops, and
+                            ``scan_en`` is timed to the clock gates
 Hold report                 New
-Clock trees                 Unchanged cells, places and sinks
+Clock trees                 New; skew at SS 37.0 ps, insertion 292.5 to 329.5 ps
 ==========================  ===============================================================
 
-The worst setup slack of the block falls from +28.1 ps to +17.3 ps (SS,
-``func``), on a path of release 2.0 whose start register, a fetch entry's
-state, now also drives the copied cones, and the worst hold slack stays
-+4.8 ps (FF, ``shift``) (run eco-6). Timed with the hand-off SPEF in
-OpenSTA, the same path keeps +11.6 ps (release 2.0: +23.4 ps). The window of ``hif_clk``
-against ``core_clk`` (1.1) narrows by 0.2 ps on the late side and widens by
-0.3 ps on the early side (run skew-3). The scan port timing (4.1) was
-measured on this layout.
+The worst setup slack of the block is +9.9 ps (SS, ``func``), and the worst
+hold slack +3.6 ps (FF, ``shift``) (run record-10). The window of
+``hif_clk`` against ``core_clk`` (1.1) is 43.2 ps before to 22.9 ps after
+(run skew-4), and the scan port timing (4.1) was measured on this layout
+(run scanports-4).

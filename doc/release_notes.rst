@@ -2,10 +2,110 @@
 PASID Request Generator: Release Notes
 =========================================
 
-A Version 2.1
+A Version 2.2
 =============
 
 A.1 Release
+-----------
+
+Version 2.2 of the ``pasid`` block times and repairs shift mode on every
+register. The shift constraints of version 2.1 held ``scan_en`` at 1 on the
+port, which also held the clock gates' test enable, and the timer then
+passed no rising ``scan_clk`` edge through a gate: 4,553 of the 14,284 scan
+flip-flops and 2 of the 3 lockup latches were neither timed nor repaired in
+shift mode, in the flow, in sign-off and in the hand-off views. The shift
+hold repair of the whole layout changes with the mend, so the RTL of
+version 2.1, unchanged, is laid out anew on the pins, pin order and outline
+of version 1.2, as version 2.0 was. The README names the release commit,
+the runs that built and signed it off from a clean checkout, and their
+figures.
+
+A.2 Changes
+-----------
+
+- The shift constraints hold SE at 1 on the scan flip-flops' SE pins and
+  leave the clock gates' SE pins free, and time ``scan_en`` from its pin to
+  each gate against the tester's budget of 0 and 3 ns (*Specification*,
+  8.2). Every register now gets both ``scan_clk`` edges in shift mode, in
+  the flow's shift hold repair, in sign-off, in the stand-alone shift SDC
+  and in the ``shift`` Liberty models. ``make check-shift-clocks`` fails
+  when any register lacks an edge; on the constraints of version 2.1 it
+  counts 4,553 scan flip-flops and 2 lockup latches with the falling edge
+  only (run shiftclk-1).
+- The four-state check raises ``hif_clk`` with every second rising edge of
+  ``core_clk``, as the chip does; its generator of version 2.1 raised it on
+  falling edges of ``core_clk``. The check now fails when ``hif_clk`` rises
+  without ``core_clk``, which it did at all 2,795 rises with the old
+  generator (run xprop-1), and passes with the new one.
+- The layout is made anew: placement, clock trees and routing are new, and
+  the copied cones of version 2.1's ECO are gone, since the layout holds
+  the synthesis of the RTL itself. The scripts of that ECO stay in the
+  tree and run at commit ``f67b4dd``.
+
+Outcomes at the ports are those of version 2.1; no RTL changed.
+
+A.3 What Changed for Integration
+--------------------------------
+
+The *Integration Notes* (13) list the views. The LEF abstract is byte for
+byte that of version 2.1, and the pins, pin order and outline are judged by
+sign-off against those of version 1.2. The GDS, DEF, netlists, SPEF,
+Liberty models, stand-alone SDC and hold report are new, and the ``shift``
+SDC and models differ in kind: ``scan_en`` is timed in shift mode, and the
+``shift`` models carry the arcs of the registers behind the clock gates. The
+window of ``hif_clk`` against ``core_clk`` is 43.2 ps before to 22.9 ps
+after the ``core_clk`` edge (run skew-4), 16.4 ps narrower on the late side
+than version 2.1's, so a top balanced for version 2.1 must be checked
+again.
+
+A.4 Figures That Moved
+----------------------
+
+The table gives every figure of version 2.1 that moved, with its cause,
+from the runs on the layout of version 2.2 (runs/release22.rst).
+
+=====================  ==================  ==================  ==========================================
+Figure                 Version 2.1         Version 2.2         Cause
+=====================  ==================  ==================  ==========================================
+Setup, worst (SS)      +17.3 ps            +9.9 ps             New placement; the worst path runs from a
+                                                               fetch entry's state to the entry address
+                                                               of its fetch header
+Hold, worst            +4.8 ps (FF,        +3.6 ps (FF,        The chain hops at the registers behind the
+                       ``shift``)          ``shift``)          clock gates are now timed and repaired
+Standard-cell area     10,931.6 um2        10,753.1 um2        No copied cones
+Cells in the layout    74,709              72,012              The same
+SLVT share             0.41%               0.30%               The same
+Hold buffers           8,148, 6.06%        8,236, 6.41%        Shift repair of the gated registers
+Clock skew (SS)        28.3 ps             37.0 ps             New clock trees
+Shift Liberty arcs     666 in the model    0 in the model      The gated registers are clocked in shift
+                       only                only, 1,066         mode
+                                           compared
+``hif_clk`` window     44.0 before,        43.2 before,        New clock trees
+                       39.3 after          22.9 after
+``scan_in`` hold (FF)  +9.5 ps driven,     +18.7 ps driven,    New clock trees
+                       +6.5 ps ideal       +15.1 ps ideal
+=====================  ==================  ==================  ==========================================
+
+A.5 Known Weaknesses
+--------------------
+
+*Specification*, section 15, and the README list them. New or changed in
+this version:
+
+- The worst setup slack is +9.9 ps at SS in ``func``, the smallest of any
+  release, on a path from a fetch entry's state through the
+  adder of the entry address to the fetch header's address register.
+- The late side of the ``hif_clk`` window is 22.9 ps at FF.
+
+No longer listed: the ECO's copied cones and the unused logic beside them,
+the setup slack that the copied cones cost, the registers behind clock
+gates that shift mode did not time, and the 666 ``shift`` Liberty arcs
+without a block figure.
+
+B Version 2.1
+=============
+
+B.1 Release
 -----------
 
 Version 2.1 of the ``pasid`` block closes the cases of the bound of one
@@ -16,7 +116,7 @@ integration holds, so the pins, outline, placement and clock trees stay.
 The README names the release commit, the runs that built and signed it off
 from a clean checkout, and their figures.
 
-A.2 Functional Change
+B.2 Functional Change
 ---------------------
 
 - A held fetch entry is marked lost also when a tag read that no table
@@ -53,7 +153,7 @@ Pipeline model                 No flush, no lost mark                          F
                                                                                the window bound of 7.1 (``make bound``)
 =============================  ==============================================  ==============================================
 
-A.3 What Changed for Integration
+B.3 What Changed for Integration
 --------------------------------
 
 The *Integration Notes* (13) list the views. The LEF abstract is byte for
@@ -64,7 +164,7 @@ Liberty models, stand-alone SDC and hold report are new. The window of
 ``core_clk`` edge (run skew-3), and the scan port figures (*Integration
 Notes*, 4.1 and 6) are measured on this layout (run scanports-3).
 
-A.4 ECO
+B.4 ECO
 -------
 
 The start is the routed layout of version 2.0, rebuilt by ``make`` from the
@@ -112,7 +212,7 @@ Coverage               99.27%, 98.46%      99.725%, 99.342%    The new cases
                        39.5 after          39.3 after          paths
 =====================  ==================  ==================  ==========================================
 
-A.5 Known Weaknesses
+B.5 Known Weaknesses
 --------------------
 
 *Specification*, section 15, and the README list them. New or changed in
@@ -141,10 +241,10 @@ No longer listed: review rows B.26 and B.27 without testbench cases, the
 uncorrectable tag that did not set the lost mark, the pipeline model
 without the flush, and the scan port figures of version 1.1's layout.
 
-B Version 2.0
+C Version 2.0
 =============
 
-B.1 Release
+C.1 Release
 -----------
 
 Version 2.0 of the ``pasid`` block restores the bound of one fetch per
@@ -155,7 +255,7 @@ afresh on the outline and pins of version 1.2, whose abstract chip
 integration holds. The README names the release commit, the runs that
 built and signed it off from a clean checkout, and their figures.
 
-B.2 Functional Change
+C.2 Functional Change
 ---------------------
 
 - A head that a fill woke keeps the hold of its way while it waits on a
@@ -204,7 +304,7 @@ Sign-off faults                9                                               1
                                                                                ``make ci``
 =============================  ==============================================  ==============================================
 
-B.3 What Changed for Integration
+C.3 What Changed for Integration
 --------------------------------
 
 - Unchanged: the pins, their layers and positions, their order and the
@@ -242,7 +342,7 @@ SLVT share             0.20% of instances
 IR drop                1.70% (10.7 mV)
 =====================  ==============================================
 
-B.4 Known Weaknesses
+C.4 Known Weaknesses
 --------------------
 
 *Specification*, section 15, and the README list them. New or changed in
@@ -271,10 +371,10 @@ names (none), and the old logic that the ECO of version 1.2 left in place
 (the layout is new).
 
 
-C Version 1.2
+D Version 1.2
 =============
 
-C.1 Release
+D.1 Release
 -----------
 
 Version 1.2 of the ``pasid`` block removes finding F2 of the pipeline model
@@ -285,7 +385,7 @@ clock trees of version 1.1 stay as they were. The README names the release
 commit, the runs that built and signed it off from a clean checkout, and
 their figures.
 
-C.2 Functional Change
+D.2 Functional Change
 ---------------------
 
 A fill admitted while a page response of its handle was in cycle 6 or 7
@@ -311,12 +411,12 @@ F2 testbench case              Outside sign-off, two parts of seven in the     N
                                                                                for every seed; a sign-off fault reverts the
                                                                                change
 Bound of one fetch             Reasoning only                                  Broken in two cases, checked by ``make bound``
-                                                                               (section B.4)
+                                                                               (section D.4)
 Woken-head check of the        Heads that had been oldest for 32 cycles        Heads named once every fetch of a round is in
 set-fill rounds                                                                flight, which no flagged lookup confuses
 =============================  ==============================================  ==============================================
 
-C.3 ECO
+D.3 ECO
 -------
 
 The start is the routed layout of version 1.1, rebuilt by ``make`` from the
@@ -339,7 +439,7 @@ Setup, worst           +11.9 ps (SS, ``func``), +21.0 ps before
 Hold, worst            +7.9 ps (FF, ``shift``), as before
 =====================  ==============================================
 
-C.4 Known Weaknesses
+D.4 Known Weaknesses
 --------------------
 
 *Specification*, section 15, and the README list them. New in this version:
@@ -357,10 +457,10 @@ C.4 Known Weaknesses
 - The old logic of the ten changed registers stays in place, and 36 of its
   gates drive nothing.
 
-D Version 1.1
+E Version 1.1
 =============
 
-D.1 Release
+E.1 Release
 -----------
 
 Version 1.1 of the ``pasid`` block keeps the RTL of version 1.0 and its
@@ -371,7 +471,7 @@ model, which now holds a filled way as the RTL does. The README names the
 release commit, the runs that built and signed it off from a clean checkout,
 and their figures.
 
-D.2 Changes from Version 1.0
+E.2 Changes from Version 1.0
 ----------------------------
 
 The changes below were made for the open items of version 1.0. Each names
@@ -416,7 +516,7 @@ Integration notes              No skew tolerance, ``scan_in`` hold from an     T
                                                                                on every SE net while the chains shift
 =============================  ==============================================  ==============================================
 
-D.3 Hand-off Views
+E.3 Hand-off Views
 ------------------
 
 ``make views`` builds the views below into ``build/pasid/views``, with a
@@ -439,7 +539,7 @@ Stand-alone constraints                 ``pasid_func_<corner>.sdc``,
 Hold report                             ``pasid_hold.rpt``
 ======================================  ============================================
 
-D.4 Known Weaknesses
+E.4 Known Weaknesses
 --------------------
 
 The weaknesses below are known in this release. *Specification*, section 15,
@@ -479,7 +579,7 @@ and the testbench notes give the design's own.
   the testbench notes, and the link word's queue field is written but never
   read.
 
-D.5 Pending Items
+E.5 Pending Items
 -----------------
 
 ``signoff/pending`` holds every item of the project's own checks that is

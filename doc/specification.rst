@@ -164,6 +164,12 @@ again (run eco-6). No register is added, so the scan chains and clock
 trees are those of release 2.0. Synthesis gives the new RTL 56,113 cells,
 184 more than release 2.0's, with the same 14,292 registers.
 
+Release 2.2 changes no RTL. Its shift constraints (8.2) change the shift
+hold repair of the whole layout, so the RTL of release 2.1 is laid out
+afresh on the outline and pins of release 1.2, as release 2.0 was:
+placement, clock trees and routing are new, and the layout holds the
+synthesis of that RTL without the copied cones of release 2.1.
+
 2 Hit Pipeline
 ==============
 
@@ -723,6 +729,12 @@ Mode       ``scan_mode``  ``scan_en``  Clocks
 ``func``   0              0            Four functional clocks
 ``shift``  1              1            ``scan_clk`` into all four trees, the only clock
 =========  =============  ===========  ===================================================
+
+The shift constraints hold ``scan_en`` at 1 on the SE pins of the scan
+flip-flops, not on the port, and time it from the port to the test enable
+of every clock gate. Held on the port, it would stop the rising edge of
+``scan_clk`` at every gate in the timer, and the registers behind the gates
+would be neither timed nor repaired in shift mode.
 
 8.3 Crossings
 -------------

@@ -108,4 +108,14 @@ release-11   f67b4dd     sign-off        +17.3        0         +4.8         11 
 views-6      f67b4dd     views           n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
 release-12   f67b4dd     sign-off        +17.3        0         +4.8         11           0      10,931.6     ``release21.rst``
 ci-9         533c175     CI              n/a          n/a       n/a          n/a          n/a    n/a          ``release21.rst``
+xprop-1      ddab584+    checks          n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
+pnr-11       ddab584+    GDS             +17.5 (GR)   0         n/a          18           0      n/a          ``release22.rst``
+timing-1     ddab584+    sign-off (1)    +9.9         0         +3.6         18           0      10,753.1     ``release22.rst``
+shiftclk-1   ddab584+    checks          n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
+pnr-12       8cee554     GDS             +17.5 (GR)   0         n/a          18           0      n/a          ``release22.rst``
+views-7      8cee554     views           n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
+checks-3     8cee554     checks          n/a          n/a       n/a          n/a          n/a    10,753.1     ``release22.rst``
+scanports-4  8cee554     timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
+skew-4       8cee554     timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
+record-10    8cee554     sign-off        +9.9         0         +3.6         18           0      10,753.1     ``release22.rst``
 ===========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

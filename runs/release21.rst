@@ -85,7 +85,7 @@ again in an emptied build folder.
 The record (runs/signoff.csv) was written by the whole ``--record`` run
 record-9 on the first form of the ECO; release-11 compared its 17 figures
 and found each within 2%. Every release 2.0 figure holds or moved for the
-cause given in the release notes (A.4).
+cause given in the release notes (B.4).
 
 Start and ECO
 =============

@@ -10,104 +10,90 @@ wait in a 512-entry park buffer, so every queue keeps its order. The block is
 one flat level in ASAP7 with 17 SRAMs, timed at 1.125 GHz (`core_clk`), with
 `hif_clk`, `prq_clk`, `reg_clk` and scan shift on `scan_clk`.
 
-![Placed layout of release 2.0, kept by the ECO](doc/layout_placed.png)
+![Placed layout of release 2.2](doc/layout_placed.png)
 
 The specification, interface, review table, integration notes and release
 notes are in [doc/](doc/index.rst).
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 builds in the testbench the cases of the bound of one fetch per
-request (specification, 7.1) that release 2.0 shipped without a case, and
-fixes the one that broke the bound: a held way whose stored tag word
-becomes uncorrectable let a flagged lookup join a hold that kept nothing,
-so that other queues fetched its handle one after another (4 fetches in a
-request's window against 2, run `lost`; review row L.1). A held entry is
-now also marked lost when a tag read that no table write has flagged finds
-its way invalid. The fix is a functional ECO on the routed layout of
-release 2.0, which chip integration holds: `make` rebuilds that layout in
-a patched copy of the tree, stops unless its routed DEF has release 2.0's
-SHA-256 (`8943a403...`), and copies in the cones that a synthesis of the
-new RTL gives the eight lost marks and the count of fault entries in use.
-Pins, pin order, outline, placement and clock trees stay. The spare gates
-were not used, because the change needs eight 8-bit set compares and the
-block holds 24 spare XOR2 in all.
+Release 2.2 times and repairs shift mode on every register. The shift
+constraints up to release 2.1 held `scan_en` at 1 on the port, which also
+held the test enable of every clock gate, and the timer then passed no
+rising `scan_clk` edge through a gate: 4,553 of the 14,284 scan flip-flops
+and 2 of the 3 lockup latches were neither timed nor hold-repaired in shift
+mode, by the flow, by sign-off or in the hand-off views. The constraints
+now hold SE at 1 on the scan flip-flops' SE pins and time `scan_en` from
+its port to the gates (specification, 8.2), and `make check-shift-clocks`
+fails when any register lacks a `scan_clk` edge. The four-state check now
+raises `hif_clk` with every second rising edge of `core_clk`, as the chip
+does, and fails when the two do not rise together. The RTL of release 2.1,
+unchanged, is laid out anew on the pins, pin order and outline of release
+1.2, as release 2.0 was, so the copied cones of release 2.1's ECO are gone.
+The scripts of that ECO stay in the tree (`flow/eco.tcl`, `flow/eco.mk`,
+`scripts/eco_cones.py`, `scripts/eco_picture.py`) and run at commit
+`f67b4dd`; this build does not use them. What changed is in the [release
+notes](doc/release_notes.rst).
 
-**Release 2.1 is commit `f67b4dd`** (the project labels it `release-2.1`).
-From a clean clone of it with `build/` empty, `make signoff` (run
-release-11, 6,941 s) rebuilt the start, checked its DEF against release
-2.0's, built the ECO and the hand-off views, and the sign-off gave
-**SIGNOFF PASS** (31 checks passed, frozen judged against release 2.0's
-routed DEF, faults 12 of 12, record compared 19 of 19); every project check
-passed, `make bound` and `make lost` among them, and the target ended with
-exit status 0. Its routed DEF is the same file as the build of run eco-6
-(SHA-256 `7010dd00...`). `signoff run signoff/pasid.toml --release` on the same build (run
-release-12, 2,884 s) then gave **SIGNOFF PASS** (31 checks passed, faults 12
-of 12, record 19 of 19). `make views` within release-11
-(run views-6) wrote the 20 views with a manifest naming `f67b4dd`. The
-record of the sign-off figures was renewed by one whole `--record` run
-(record-9) on the first form of the ECO, which marked only an uncorrectable
-tag; release-11 found each of its figures within 2%. What
-changed is in the [release notes](doc/release_notes.rst), and the review
-of the change in rows L.1 to L.5 of the [design review](doc/design_review.rst).
+Release 2.2 is the commit that brings this section. Its figures below come
+from the build of commit `8cee554`, whose layout the release commit
+rebuilds unchanged (the commits between change documents and records only):
+run record-10, one whole `signoff run --record` on that build, gave
+**SIGNOFF PASS** (30 checks passed, frozen judged against release 1.2's
+pins and outline, faults 12 of 12) and wrote the record; run checks-3 ran
+the project's layout and view checks there. The release run from a clean
+clone follows in runs/release22.rst.
 
-Release 2.0 was commit `d91e409` (runs release-9 and release-10,
-runs/release20.rst), release 1.2 commit `cbab6a9` (runs release-6 and
-release-7, runs/release12.rst), release 1.1 commit `1f89b6f` (runs
-release-4 and release-5, runs/release11.rst), and release 1.0 commit
+Release 2.1 was commit `f67b4dd` (runs release-11 and release-12,
+runs/release21.rst), release 2.0 commit `d91e409` (runs release-9 and
+release-10, runs/release20.rst), release 1.2 commit `cbab6a9` (runs
+release-6 and release-7, runs/release12.rst), release 1.1 commit `1f89b6f`
+(runs release-4 and release-5, runs/release11.rst), and release 1.0 commit
 `809e822` (runs release-2 and release-3, runs/release.rst). The project
 labels these commits `release-1.0` to `release-2.1` with tags, which a
 clone does not carry: check out the commit to rebuild a release, for
-example `git checkout cbab6a9 && make signoff` for release 1.2.
+example `git checkout f67b4dd && make signoff` for release 2.1, whose make
+also rebuilds the start of its ECO.
 
 The table gives each target against its measured figure, with the run and
 the commit that it comes from; [runs/](runs/README.rst) holds the records.
-Runs release-11 and release-12 judge one build, made from a clean clone of
-the release commit by release-11; eco-6 and checks-2 ran on a build of the
-same routed DEF before the release commit.
+Runs on `f67b4dd` judged the same RTL on release 2.1's layout.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict, `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed, frozen judged, 12 of 12 faults caught, record compared (19 of 19); every project check passed; exit status 0 after 6,941 s | release-11, f67b4dd |
-| Release bars, `signoff run --release`, same build | SIGNOFF PASS | SIGNOFF PASS: 31 checks passed, 12 of 12 faults caught, record compared (19 of 19), the same figures | release-12, f67b4dd |
-| Record of the sign-off figures, one whole `--record` run | written | 17 figures written to runs/signoff.csv on the first form of the ECO (SIGNOFF FAIL there on equiv and on the fault of the change, both mended since, runs/release21.rst); the release figures lie within 2% | record-9, a68cb77 |
-| Start of the ECO: release 2.0's routed layout rebuilt | the same DEF | SHA-256 `8943a403...`, equal to release 2.0's; `make` stops on any other | start-2, a68cb77; release-11, f67b4dd |
-| Frozen pins, pin order, outline, placement, clock trees against release 2.0 | unchanged | 0 changes; 2,616 cells added, 0 removed, resized or moved, 3,730 nets rerouted | release-11, f67b4dd |
-| LEF abstract against release 2.0's | chip integration's abstract stands | identical byte for byte | lef-2, 0d628b6 |
-| Spare gates for a metal-only change | used where they serve | not used: the change needs eight 8-bit set compares, and the block holds 24 spare XOR2; made with new cells instead | eco-6, 4cd364e+ |
-| Bound of one fetch per request (specification, 7.1), `make bound` | passes | BOUND PASS: three-queue copy 1,598,166 states in 28 s, flush copy 1,419,724 in 35 s, two-way copy 667,076 in 31 s; `bound3` seeds 1 to 5 and `held4` in both simulators, `test=miss` seeds 38 and 40 (Verilator) and 7 (four-state, 1ns/10ps): 1 fetch at most | release-11, f67b4dd |
-| Review row B.27, three forms, `make lost` | passes, each form seen to fail on a one-line change | LOST PASS: response 15, flush 9, ECC 9 parts reached, no fetch of *h* in any window, both simulators, seeds 1 to 5; the ECC form failed on release 2.0 (4 fetches against 2) | lost-1, 33fcf10; release-11, f67b4dd |
-| Review row B.26 and the flush in the cycle a fill goes back | reached and passing | `walk_parked` 6 of 10 parts parked during the walk, `walk_meet` 1 of 5 in the put-back cycle, at the end of `test=fault` | bench-3, 33fcf10 |
+| Sign-off verdict, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, frozen judged, 12 of 12 faults caught; record written (17 figures) | record-10, 8cee554 |
+| Frozen pins, pin order and outline against release 1.2 | unchanged | 0 changes | record-10, 8cee554 |
+| LEF abstract against release 2.1's | chip integration's abstract stands | identical byte for byte | views-7, 8cee554 |
+| Every register clocked by `scan_clk` in shift mode, `make check-shift-clocks` | all, and seen to fail on a bad input | 14,312 of 14,312 registers get both edges; with `scan_en` held on the port, 4,553 scan flip-flops and 2 lockup latches get only the falling edge, fails | checks-3, 8cee554; shiftclk-1, ddab584+ |
+| Four-state check, no unknown control output; `hif_clk` rising with `core_clk` | passes, and seen to fail on a bad input | XPROP PASS, 2,795 `hif_clk` rises all with `core_clk`; the old generator fails (2,795 of 2,795 apart) | xprop-1, ddab584+ |
+| Bound of one fetch per request (specification, 7.1), `make bound` | passes | BOUND PASS on this RTL | release-11, f67b4dd |
+| Review row B.27, three forms, `make lost` | passes | LOST PASS: response 15, flush 9, ECC 9 parts reached, no fetch of *h* in any window, both simulators | release-11, f67b4dd |
 | Wait for a free fault entry at 32 queues | built | MISS: `faultfull` builds the prq-reset corner and never reaches the wait (at most 6 of 32 entries taken); argued unreachable (specification 6.1) | faultfull runs, 6ecf48d |
-| Sign-off fault that reverts the change | fails a check | caught by `make lost` on the patched copy (ECC form, 4 fetches against 2); the bench of sign-off cannot build that form | release-11, f67b4dd |
-| Hit throughput | at least 99.9% | 99.951% | release-11, f67b4dd |
+| Hit throughput | at least 99.9% | 99.951% | record-10, 8cee554 |
 | Hit latency, intake register to host register | at most 12 core cycles | 11 | release-11, f67b4dd |
-| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | release-11, f67b4dd |
-| Sign-off faults | each planted fault caught | 12 of 12 | release-11, f67b4dd |
-| Line and branch coverage | 90% each; release 1.2 99.7% and 98.9% | 99.725% (1,089 of 1,092) and 99.342% (453 of 456); the points left are the wait for a free fault entry | release-11, f67b4dd |
-| Mutants caught | 26 of 30, 14 of 20; this release at least 26 and 16 | 26 of 30, 16 of 20, the survivors of release 2.0 | release-11, f67b4dd |
-| Protocol models | no error, under 5 minutes each | message model 89 s, pipeline model 107 s (liveness), three-queue 28 s (safety), flush copy 35 s, two-way copy 31 s; all pass | release-11, f67b4dd |
-| Equivalence, final netlist with synthesis and RTL | proved | proved, after the count of fault entries in use was copied too | release-11, f67b4dd |
-| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 56,113 synthesized; 74,709 standard cells in the layout | release-11, f67b4dd |
-| Setup, both modes, SS/TT/FF | no violation | +17.3 ps worst (SS, `func`, `u_miss.state[6][0]` to `u_lookup.s3_stale`; release 2.0 +28.1 ps); +11.6 ps with the hand-off SPEF in OpenSTA | release-11, f67b4dd |
-| Hold, both modes, SS/TT/FF | no violation | +4.8 ps worst (FF, `shift`); +14.7 ps in `func` at FF | release-11, f67b4dd |
-| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 28.3 ps, 301.1 to 329.3 ps | release-11, f67b4dd |
-| Hold buffers, share of cell area, every corner | at most 10% | 8,148, 6.06% at SS, TT and FF | release-11, f67b4dd |
-| SLVT share of instances | at most 28% | 0.41% (release 2.0 0.20%: the copied cones keep the synthesis flavours) | release-11, f67b4dd |
-| Static IR drop per rail | at most 2% | 1.70% (10.7 mV) | release-11, f67b4dd |
-| Scan chains | 16, within 5% | 16 of 892 to 893 flops, shift simulated through every chain | release-11, f67b4dd |
-| Nothing between the stages of a synchronizer, final netlist | none | 0 of 36 | release-11, f67b4dd |
-| DRC and LVS | clean | clean in the sample of 74 of the 368 windows | release-11, f67b4dd |
-| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners, worst setup and hold equal | release-11, f67b4dd |
-| Liberty model against the block's port timing | within 2% or 2 ps | pass: `func` at SS, TT, FF and `shift` at SS, FF, worst 0.752 ps | release-11, f67b4dd |
-| `hif_clk` window at the pins (integration notes, 1.1) | none | 44.0 ps before to 39.3 ps after `core_clk` | skew-3, 4cd364e+ |
-| Scan port timing (integration notes, 4.1) | measured on the release layout | `scan_in` hold +6.5 ps ideal, +9.5 ps with the BUFx2 driver (FF) | scanports-3, 4cd364e+ |
+| Bench runs on the RTL and both netlists | all pass | 19 of 19 bench items, gate level 24 of 24 | record-10, 8cee554 |
+| Sign-off faults | each planted fault caught | 12 of 12 | record-10, 8cee554 |
+| Line and branch coverage | 90% each; release 1.2 99.7% and 98.9% | 99.725% (1,089 of 1,092) and 99.342% (453 of 456); the points left are the wait for a free fault entry | record-10, 8cee554 |
+| Mutants caught | 26 of 30, 14 of 20; at least 26 and 16 | 26 of 30, 16 of 20 | record-10, 8cee554 |
+| Equivalence, final netlist with synthesis and RTL | proved | proved | record-10, 8cee554 |
+| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 56,096 synthesized; 72,012 standard cells in the layout | record-10, 8cee554 |
+| Setup, both modes, SS/TT/FF | no violation | +9.9 ps worst (SS, `func`, `u_miss.state[3][1]` to `u_miss.send_address[63]`); TT +187.9, FF +269.4 ps | record-10, 8cee554 |
+| Hold, both modes, SS/TT/FF | no violation | +3.6 ps worst (FF, `shift`, every register timed); `func` +36.9, +23.1, +14.8 ps at SS, TT, FF | record-10, 8cee554 |
+| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 37.0 ps, 292.5 to 329.5 ps | checks-3, 8cee554 |
+| Hold buffers, share of cell area, every corner | at most 10% | 8,236, 6.41% at SS, TT and FF, by class in the hold report | checks-3, 8cee554 |
+| SLVT share of instances | at most 28% | 0.30% | checks-3, 8cee554 |
+| Static IR drop per rail | at most 2% | 1.70% (10.7 mV) | record-10, 8cee554 |
+| Scan chains | 16, within 5% | 16 of 892 to 893 flops, shift simulated through every chain | checks-3, 8cee554 |
+| Nothing between the stages of a synchronizer, final netlist | none | 0 of 36 | checks-3, 8cee554 |
+| DRC and LVS | clean | clean in the sample of 74 of the 368 windows | record-10, 8cee554 |
+| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners | checks-3, 8cee554 |
+| Liberty model against the block's port timing | within 2% or 2 ps | pass: 1,344 `func` arcs at SS, TT, FF and 1,066 `shift` arcs at SS, FF, worst 0.906 ps, none in the model only | checks-3, 8cee554 |
+| `hif_clk` window at the pins (integration notes, 1.1) | none | 43.2 ps before to 22.9 ps after `core_clk` | skew-4, 8cee554 |
+| Scan port timing (integration notes, 4.1) | measured on the release layout | `scan_in` hold +15.1 ps ideal, +18.7 ps with the BUFx2 driver (FF) | scanports-4, 8cee554 |
 
 ![Routed layout](doc/layout_routed.png)
 
-The pictures show the placed layout of release 2.0 (above), which the ECO
-keeps, and the routed layout of release 2.1; the cells that the ECO added
-are drawn in doc/layout_eco.png.
+The pictures show the placed (above) and routed layout of release 2.2.
 
 ## What is open
 
@@ -121,14 +107,17 @@ not judged.
   request became the oldest of its queue, at offsets 9 to 13 on this
   release's RTL. The request itself
   waits on one fetch. A hold for such a hit needs registers in every queue,
-  which no ECO can add here, so it is left to the next layout. The run is a
-  probe, not part of sign-off or of `make lost`.
-- The worst setup slack fell from +28.1 ps to +17.3 ps (SS, `func`), and to
-  +11.6 ps with the hand-off SPEF, on a path of release 2.0 whose start
-  register now also drives the copied cones. The copied cones sit where
-  incremental placement found room; with the flow's 25 ps repair margin
-  their long nets left +2.9 ps in sign-off and -11.3 ps with the hand-off
-  SPEF (run eco-5), so the ECO's repair keeps 60 ps.
+  a change of function that this release, which changes constraints and
+  layout only, does not make. The run is a probe, not part of sign-off or
+  of `make lost`.
+- The worst setup slack is +9.9 ps (SS, `func`; +8.4 ps with the hand-off
+  SPEF in OpenSTA, run checks-3), the smallest of any release, on a path of
+  24 cells from a fetch entry's state through the adder of the entry
+  address to the top bit of the fetch header's address register. Release
+  2.1 had +17.3 ps on its ECO layout and release 2.0 +28.1 ps.
+- The late side of the `hif_clk` window at the pins is 22.9 ps at FF (run
+  skew-4), against 39.3 ps for release 2.1, so a top balanced for release
+  2.1 must be checked again (integration notes, 1.1).
 - The uncorrectable-tag form of the run `lost` needs a bit flip inside the
   tag SRAM model, which only the findings build makes (`make lost`, a
   project check), because sign-off's design check does not let the bench
@@ -145,24 +134,22 @@ not judged.
   6.1 argues that no input reaches the wait at 32 queues. That argument is
   not a formal proof. The hold kept through that wait is therefore not
   checked either.
-- Global routing ends with 11 tracks over the adjusted capacity on 11 gcell
-  edges, and 8 after the repair on global routes, in the start layout of
-  release 2.0, against none; the ECO routes its nets without a violation.
-  This and the surplus hold buffers of the shift-mode output constraints
-  (runs/holddiag-1.rst) go to the next release, a new layout.
+- Global routing ends with 18 tracks over the adjusted capacity on 18 gcell
+  edges, and 9 on 9 after the repair on global routes, each with free
+  tracks, against none; detailed routing ends with 0 violations (run
+  pnr-12). This and the surplus hold buffers of the shift-mode output
+  constraints (runs/holddiag-1.rst) were not taken up in this release,
+  which changes the shift constraints only.
 - The control mutants caught stay at 16 of 20, against release 1.2's 18.
   The two survivors in the logic of release 2.0's change (the reset of
   `parked`, the `F_FILLING` match) are equivalent (tb/README.rst, 6).
-- The ECO copies whole cones, so the old logic of the 14 registers stays in
-  place unused and much of the copy repeats unchanged logic.
 - The pipeline model checks liveness at two queues; at three queues it now
   checks safety only, because the liveness proof no longer ends within its
   time limit (model/README.rst).
-- In `shift`, 4,553 of the 14,284 scan flip-flops sit behind clock gates
-  through which the timer passes no rising `scan_clk` edge while `scan_en`
-  is held at 1, so 666 Liberty arcs have no block figure in
-  `check-liberty`, and the scan port figures were timed with `scan_en`
-  free (runs/scanports-1.rst).
+- In shift mode `scan_en` is held at 1 on the scan flip-flops' SE pins by
+  case analysis, so its paths to those pins are not timed; only its paths
+  to the clock gates are. The block has no capture mode, in which they
+  would matter.
 - The response's mark of a filling fetch entry (review row F2.6) changes
   only latency at the ports, so a mutant of it would survive the bench.
 - Not judged by sign-off: the DRC deck ran on a sample of 74 of the 368
@@ -208,11 +195,10 @@ when the content of their inputs changes.
 | `make synth` | Netlist of the RTL at the slow corner |
 | `make floorplan`, `place`, `cts`, `route` | The layout stages, each saving its database in `build/pasid/<stage>` |
 | `make final` | GDS, DEF, netlist and parasitics of the routed layout |
-| `make start` | The start of the ECO: release 2.0's layout, rebuilt in `build/start` from a patched copy of the tree and checked by its DEF's SHA-256 |
-| `make eco` | The functional ECO of release 2.1 on the start's routed layout, for the registers that `flow/eco.mk` names |
 | `make pins` | The extract of pins and outline from release 1.2's routed DEF (`PIN_SOURCE_DEF`), which the floorplan reads |
 | `make views` | Hand-off views with manifest (section above) |
 | `make check-sdc`, `make check-liberty` | Stand-alone SDC and Liberty models against the routed block |
+| `make checks` | The layout checks of scripts/README.rst: skew, Vt share, hold buffers by class, scan trace and shift, four-state check, LEF, both `scan_clk` edges at every register in shift mode |
 | `make unit` | SEC-DED unit testbench |
 | `make equivalence` | Proof that the final netlist equals the RTL |
 | `make early` | Sign-off constraint and tap checks on the placed layout |
@@ -233,20 +219,15 @@ The test command is `make ci`, which `.ci/run` runs with an empty HOME
 after installing the Debian packages that it uses where they are missing.
 It runs the sign-off lock, design, bench, coverage and mutant checks on the
 RTL, the SEC-DED unit testbench, the equivalence proof of the final netlist
-(which builds the start of the ECO and the ECO), the early sign-off run and
-the floorplan check on the start's placed layout, and the bound checks. The placement stage stops on an
+(which builds the layout), the early sign-off run and the floorplan check
+on the placed layout, and the bound checks. The placement stage stops on an
 unconstrained endpoint, an illegal macro or a supply pin off the grid
 (flow/place_checks.tcl, seen to fail on tests/cases/place_check_overlap.tcl
 and on a run without constraints), and the early run fails on a constraint
 that matches nothing. Every step runs even after another has failed, and
-any failure fails the whole. Building the start needs rsync, patch and
-sha256sum. On a clean clone of commit `533c175`,
-with an empty HOME, `.ci/run` ended with `make ci` at exit status 0 after
-1,857 s (run ci-9), beside the release bars run of sign-off. A first
-attempt of that run was stopped by hand in its first minute, and its
-leftover build of the start wrote a few errors into the same log before it
-ended; the verdict is that of the second attempt, which built everything
-again in an emptied build folder.
+any failure fails the whole. The run of `.ci/run` on the release commit
+follows in runs/release22.rst; on release 2.1 (clean clone of `533c175`,
+empty HOME) `make ci` ended with exit status 0 after 1,857 s (run ci-9).
 
 ## Repository
 
