@@ -337,7 +337,8 @@ the scan flip-flops are disabled before the model is written, since the
 writer would otherwise keep the checks that the shift constraints cut with
 ``-to``. On the layout of release 2.2 every arc agreed, 1,344 in ``func``
 at each corner and 1,066 in ``shift`` at SS and FF, the worst by 0.906 ps
-(``func`` at SS), and no arc exists in the model only (run checks-3). The
+(``func`` at SS), and no arc exists in the model only (run checks-3), which
+the check now fails on (run libcheck-1). The
 shift constraints hold SE at 1 on the scan flip-flops and leave the clock
 gates' test enable free, so ``scan_clk`` reaches the registers behind the
 gates, and ``scan_en`` has setup and hold arcs against ``scan_clk`` in the

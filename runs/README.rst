@@ -118,4 +118,5 @@ checks-3     8cee554     checks          n/a          n/a       n/a          n/a
 scanports-4  8cee554     timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
 skew-4       8cee554     timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
 record-10    8cee554     sign-off        +9.9         0         +3.6         18           0      10,753.1     ``release22.rst``
+libcheck-1   622e611+    checks          n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
 ===========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

@@ -49,6 +49,14 @@ of ``hif_clk`` without a ``core_clk`` rise (``hif_clk rose at 888.90 ps,
 core_clk last rose at 444.45 ps``). No control output was unknown in
 either run.
 
+Run libcheck-1 ran ``make check-liberty`` on the build of pnr-12 at commit
+``622e611+`` (the comparison now failing on an arc that only the model has).
+With ``LIB_EDIT=tests/cases/views/liberty_model_only.sed``, which gives
+``intake_desc[0]`` a setup arc against ``scan_clk`` in the model copies, the
+``shift`` views failed at SS and FF (``intake_desc[0] max side block none
+model an arc``) and the ``func`` views passed; without it, all five views
+passed with no arc in the model only.
+
 Layout
 ======
 

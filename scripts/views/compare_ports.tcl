@@ -82,6 +82,13 @@ foreach {block_log model_log} $logs {
       lappend details [format "%-9s %-24s %-22s block %9.3f  model %9.3f" $corner $name $kind $value [lindex $other 2]]
     }
   }
+  # An arc that the model times and the block does not is a model of timing
+  # that the block lacks, so it fails the view as a miss does.
+  incr failed [llength $extra]
+  foreach item $extra {
+    lappend details [format "%-9s %-24s %-22s block %9s  model %s" $corner [lindex $item 0] "[lindex $item 1] side" \
+      none "an arc"]
+  }
   if {$compared == 0} { incr failed }
   if {$failed} { incr failures }
   puts [format "%-9s %7d %7d %11.3f %9d %9d  %s" $corner $compared $failed $worst [llength $none] [llength $extra] \

@@ -35,9 +35,11 @@ The scripts of that ECO stay in the tree (`flow/eco.tcl`, `flow/eco.mk`,
 `f67b4dd`; this build does not use them. What changed is in the [release
 notes](doc/release_notes.rst).
 
-Release 2.2 is the commit that brings this section. Its figures below come
-from the build of commit `8cee554`, whose layout the release commit
-rebuilds unchanged (the commits between change documents and records only):
+Release 2.2 is the commit that makes the Liberty comparison fail on an arc
+that only the model has, the last before the records of its release runs,
+which name it. Its figures below come from the build of commit `8cee554`,
+whose layout the release commit rebuilds unchanged (the commits between
+change documents, records and that comparison only):
 run record-10, one whole `signoff run --record` on that build, gave
 **SIGNOFF PASS** (30 checks passed, frozen judged against release 1.2's
 pins and outline, faults 12 of 12) and wrote the record; run checks-3 ran
@@ -87,7 +89,7 @@ Runs on `f67b4dd` judged the same RTL on release 2.1's layout.
 | Nothing between the stages of a synchronizer, final netlist | none | 0 of 36 | checks-3, 8cee554 |
 | DRC and LVS | clean | clean in the sample of 74 of the 368 windows | record-10, 8cee554 |
 | Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners | checks-3, 8cee554 |
-| Liberty model against the block's port timing | within 2% or 2 ps | pass: 1,344 `func` arcs at SS, TT, FF and 1,066 `shift` arcs at SS, FF, worst 0.906 ps, none in the model only | checks-3, 8cee554 |
+| Liberty model against the block's port timing | within 2% or 2 ps | pass: 1,344 `func` arcs at SS, TT, FF and 1,066 `shift` arcs at SS, FF, worst 0.906 ps, none in the model only (which now fails, libcheck-1) | checks-3, 8cee554 |
 | `hif_clk` window at the pins (integration notes, 1.1) | none | 43.2 ps before to 22.9 ps after `core_clk` | skew-4, 8cee554 |
 | Scan port timing (integration notes, 4.1) | measured on the release layout | `scan_in` hold +15.1 ps ideal, +18.7 ps with the BUFx2 driver (FF) | scanports-4, 8cee554 |
 
