@@ -3,7 +3,9 @@
 # ============================================================================
 
 # Kept apart from config.mk, which every layout stage reads, so that a change
-# here redoes only the ECO and what follows it.
+# here redoes only the ECO and what follows it. The Makefile no longer reads
+# this file: the layout of release 2.2 is made anew, and the ECO of release
+# 2.1 with these settings runs at commit f67b4dd.
 
 # Registers whose next state an ECO on the routed layout alters, in RTL names
 # (u_lookup.s3_stale, say). Sign-off's equivalence check compares every

@@ -2,6 +2,9 @@
 # eco.tcl: functional ECO on the routed layout
 # ============================================================================
 
+# No stage of the build since release 2.2, which is laid out anew; the ECO
+# of release 2.1 runs it at commit f67b4dd.
+
 set results $::env(RESULTS_DIR)
 set block   [ord::get_db_block]
 set prefix  $::env(ECO_PREFIX)

@@ -119,4 +119,8 @@ scanports-4  8cee554     timing          n/a          n/a       n/a          n/a
 skew-4       8cee554     timing          n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
 record-10    8cee554     sign-off        +9.9         0         +3.6         18           0      10,753.1     ``release22.rst``
 libcheck-1   622e611+    checks          n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
+release-13   0e563a9     sign-off        +9.9         0         +3.6         18           0      10,753.1     ``release22.rst``
+views-8      0e563a9     views           n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
+ci-10        0e563a9     CI              n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
+release-14   0e563a9     sign-off        +9.9         0         +3.6         18           0      10,753.1     ``release22.rst``
 ===========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================

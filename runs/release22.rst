@@ -117,3 +117,44 @@ Its figures: setup +9.9 ps (SS ``func``; TT +187.9, FF +269.4), hold
 (10.7 mV). The worst setup path runs from ``u_miss.state[3][1]`` through
 24 cells to ``u_miss.send_address[63]``, the top bit of the entry address
 of a fetch header.
+
+Release
+=======
+
+Run release-13 was ``make signoff`` on a clean clone of the release commit
+``0e563a9`` with ``build/`` empty (a link to an empty folder). It
+synthesized the RTL, built the layout (routed DEF SHA-256 ``78862b08...``,
+the same file as pnr-11 and pnr-12), the hand-off views (run views-8, 20
+views with a manifest naming ``0e563a9``), ran the whole sign-off and then
+every project check, and ended with exit status 0 after 6,195 s. Sign-off
+ended::
+
+    PASS  frozen       3 of 3 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  bench        19 of 19 items passed
+    PASS  faults       12 of 12 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS pasid: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The clone stood where sign-off finds no locked limits, so the lock check
+had nothing to judge. The figures are those of record-10. The project
+checks that ``make signoff`` runs after the verdict gave::
+
+    CLOCK SKEW PASS    (SS: skew 37.0 ps, insertion 292.5 to 329.5 ps)
+    VT SHARE PASS      (SLVT 0.30% of 72,012 cells)
+    HOLD BUFFERS PASS  (8,236 buffers, 6.41% at SS, TT and FF)
+    SCAN TRACE PASS, SCAN SHIFT PASS, XPROP PASS, LEF CHECK PASS
+    SHIFT CLOCKS PASS  (14,312 registers, each with both scan_clk edges)
+    SDC CHECK PASS, LIBERTY CHECK PASS
+    model              (message model 7,323,360 states in 77 s, pipeline
+                        model 938,604 states in 107 s)
+    F2 PASS            (5 parts in the window, probe agrees in 9 of 9)
+    BOUND PASS, LOST PASS
+
+Run release-14 was ``signoff run signoff/pasid.toml --release`` on the same
+build, with its own output folder: SIGNOFF PASS, 30 checks passed, faults
+12 of 12, record 19 of 19, the same figures, after 2,459 s.
+
+Run ci-10 was ``.ci/run`` on a clean clone of ``0e563a9`` with an empty
+HOME, beside release-13: it installed rumur, which was missing, and
+``make ci`` ended with exit status 0 after 2,028 s.

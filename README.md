@@ -35,16 +35,23 @@ The scripts of that ECO stay in the tree (`flow/eco.tcl`, `flow/eco.mk`,
 `f67b4dd`; this build does not use them. What changed is in the [release
 notes](doc/release_notes.rst).
 
-Release 2.2 is the commit that makes the Liberty comparison fail on an arc
-that only the model has, the last before the records of its release runs,
-which name it. Its figures below come from the build of commit `8cee554`,
-whose layout the release commit rebuilds unchanged (the commits between
-change documents, records and that comparison only):
-run record-10, one whole `signoff run --record` on that build, gave
-**SIGNOFF PASS** (30 checks passed, frozen judged against release 1.2's
-pins and outline, faults 12 of 12) and wrote the record; run checks-3 ran
-the project's layout and view checks there. The release run from a clean
-clone follows in runs/release22.rst.
+**Release 2.2 is commit `0e563a9`** (the project labels it `release-2.2`).
+From a clean clone of it with `build/` empty, `make signoff` (run
+release-13, 6,195 s) synthesized the RTL, built the layout and the hand-off
+views, and the sign-off gave **SIGNOFF PASS** (30 checks passed, frozen
+judged against release 1.2's pins and outline, faults 12 of 12, record
+compared 19 of 19); every project check passed, `make check-shift-clocks`,
+`make bound` and `make lost` among them, and the target ended with exit
+status 0. Its routed DEF is the same file as the builds of runs pnr-11 and
+pnr-12 (SHA-256 `78862b08...`). `signoff run signoff/pasid.toml --release`
+on the same build (run release-14, 2,459 s) then gave **SIGNOFF PASS** (30
+checks passed, faults 12 of 12, record 19 of 19). `make views` within release-13
+(run views-8) wrote the 20 views with a manifest naming `0e563a9`. The
+record of the sign-off figures was renewed by one whole `--record` run
+(record-10) on the build of `8cee554`, the same layout. `.ci/run` on a
+clean clone of `0e563a9` with an empty HOME ended with `make ci` at exit
+status 0 after 2,028 s (run ci-10). Later commits change records and
+comments of files outside the build.
 
 Release 2.1 was commit `f67b4dd` (runs release-11 and release-12,
 runs/release21.rst), release 2.0 commit `d91e409` (runs release-9 and
@@ -59,37 +66,42 @@ also rebuilds the start of its ECO.
 
 The table gives each target against its measured figure, with the run and
 the commit that it comes from; [runs/](runs/README.rst) holds the records.
-Runs on `f67b4dd` judged the same RTL on release 2.1's layout.
+Runs release-13 and record-10 judge the same routed layout, the first built
+from a clean clone of the release commit; runs on `f67b4dd` judged the same
+RTL on release 2.1's layout.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, frozen judged, 12 of 12 faults caught; record written (17 figures) | record-10, 8cee554 |
-| Frozen pins, pin order and outline against release 1.2 | unchanged | 0 changes | record-10, 8cee554 |
-| LEF abstract against release 2.1's | chip integration's abstract stands | identical byte for byte | views-7, 8cee554 |
-| Every register clocked by `scan_clk` in shift mode, `make check-shift-clocks` | all, and seen to fail on a bad input | 14,312 of 14,312 registers get both edges; with `scan_en` held on the port, 4,553 scan flip-flops and 2 lockup latches get only the falling edge, fails | checks-3, 8cee554; shiftclk-1, ddab584+ |
+| Sign-off verdict, `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, frozen judged, 12 of 12 faults caught, record compared (19 of 19); every project check passed; exit status 0 after 6,195 s | release-13, 0e563a9 |
+| Release bars, `signoff run --release`, same build | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, 12 of 12 faults caught, record compared (19 of 19), the same figures | release-14, 0e563a9 |
+| Record of the sign-off figures, one whole `--record` run | written | SIGNOFF PASS, 17 figures written to runs/signoff.csv | record-10, 8cee554 |
+| Frozen pins, pin order and outline against release 1.2 | unchanged | 0 changes | release-13, 0e563a9 |
+| LEF abstract against release 2.1's | chip integration's abstract stands | identical byte for byte | views-8, 0e563a9 |
+| Every register clocked by `scan_clk` in shift mode, `make check-shift-clocks` | all, and seen to fail on a bad input | 14,312 of 14,312 registers get both edges; with `scan_en` held on the port, 4,553 scan flip-flops and 2 lockup latches get only the falling edge, fails | release-13, 0e563a9; shiftclk-1, ddab584+ |
 | Four-state check, no unknown control output; `hif_clk` rising with `core_clk` | passes, and seen to fail on a bad input | XPROP PASS, 2,795 `hif_clk` rises all with `core_clk`; the old generator fails (2,795 of 2,795 apart) | xprop-1, ddab584+ |
-| Bound of one fetch per request (specification, 7.1), `make bound` | passes | BOUND PASS on this RTL | release-11, f67b4dd |
-| Review row B.27, three forms, `make lost` | passes | LOST PASS: response 15, flush 9, ECC 9 parts reached, no fetch of *h* in any window, both simulators | release-11, f67b4dd |
+| Bound of one fetch per request (specification, 7.1), `make bound` | passes | BOUND PASS: three-queue, flush and two-way model copies; `bound3` seeds 1 to 5 and `held4` in both simulators, `test=miss` seeds 38, 40 and 7: 1 fetch at most | release-13, 0e563a9 |
+| Review row B.27, three forms, `make lost` | passes | LOST PASS: response 15, flush 9, ECC 9 parts reached, no fetch of *h* in any window, both simulators | release-13, 0e563a9 |
+| Protocol models | no error, under 5 minutes each | message model 77 s, pipeline model 107 s; all pass | release-13, 0e563a9 |
 | Wait for a free fault entry at 32 queues | built | MISS: `faultfull` builds the prq-reset corner and never reaches the wait (at most 6 of 32 entries taken); argued unreachable (specification 6.1) | faultfull runs, 6ecf48d |
-| Hit throughput | at least 99.9% | 99.951% | record-10, 8cee554 |
+| Hit throughput | at least 99.9% | 99.951% | release-13, 0e563a9 |
 | Hit latency, intake register to host register | at most 12 core cycles | 11 | release-11, f67b4dd |
-| Bench runs on the RTL and both netlists | all pass | 19 of 19 bench items, gate level 24 of 24 | record-10, 8cee554 |
-| Sign-off faults | each planted fault caught | 12 of 12 | record-10, 8cee554 |
-| Line and branch coverage | 90% each; release 1.2 99.7% and 98.9% | 99.725% (1,089 of 1,092) and 99.342% (453 of 456); the points left are the wait for a free fault entry | record-10, 8cee554 |
-| Mutants caught | 26 of 30, 14 of 20; at least 26 and 16 | 26 of 30, 16 of 20 | record-10, 8cee554 |
-| Equivalence, final netlist with synthesis and RTL | proved | proved | record-10, 8cee554 |
-| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 56,096 synthesized; 72,012 standard cells in the layout | record-10, 8cee554 |
-| Setup, both modes, SS/TT/FF | no violation | +9.9 ps worst (SS, `func`, `u_miss.state[3][1]` to `u_miss.send_address[63]`); TT +187.9, FF +269.4 ps | record-10, 8cee554 |
-| Hold, both modes, SS/TT/FF | no violation | +3.6 ps worst (FF, `shift`, every register timed); `func` +36.9, +23.1, +14.8 ps at SS, TT, FF | record-10, 8cee554 |
-| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 37.0 ps, 292.5 to 329.5 ps | checks-3, 8cee554 |
-| Hold buffers, share of cell area, every corner | at most 10% | 8,236, 6.41% at SS, TT and FF, by class in the hold report | checks-3, 8cee554 |
-| SLVT share of instances | at most 28% | 0.30% | checks-3, 8cee554 |
-| Static IR drop per rail | at most 2% | 1.70% (10.7 mV) | record-10, 8cee554 |
-| Scan chains | 16, within 5% | 16 of 892 to 893 flops, shift simulated through every chain | checks-3, 8cee554 |
-| Nothing between the stages of a synchronizer, final netlist | none | 0 of 36 | checks-3, 8cee554 |
-| DRC and LVS | clean | clean in the sample of 74 of the 368 windows | record-10, 8cee554 |
-| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners | checks-3, 8cee554 |
-| Liberty model against the block's port timing | within 2% or 2 ps | pass: 1,344 `func` arcs at SS, TT, FF and 1,066 `shift` arcs at SS, FF, worst 0.906 ps, none in the model only (which now fails, libcheck-1) | checks-3, 8cee554 |
+| Bench runs on the RTL and both netlists | all pass | 19 of 19 bench items, gate level 24 of 24 | release-13, 0e563a9 |
+| Sign-off faults | each planted fault caught | 12 of 12 | release-13, 0e563a9 |
+| Line and branch coverage | 90% each; release 1.2 99.7% and 98.9% | 99.725% (1,089 of 1,092) and 99.342% (453 of 456); the points left are the wait for a free fault entry | release-13, 0e563a9 |
+| Mutants caught | 26 of 30, 14 of 20; at least 26 and 16 | 26 of 30, 16 of 20 | release-13, 0e563a9 |
+| Equivalence, final netlist with synthesis and RTL | proved | proved | release-13, 0e563a9 |
+| Instances (planned about 70,000, see specification 1.4) | at most 96,000 cells | 56,096 synthesized; 72,012 standard cells in the layout | release-13, 0e563a9 |
+| Setup, both modes, SS/TT/FF | no violation | +9.9 ps worst (SS, `func`, `u_miss.state[3][1]` to `u_miss.send_address[63]`); TT +187.9, FF +269.4 ps | release-13, 0e563a9 |
+| Hold, both modes, SS/TT/FF | no violation | +3.6 ps worst (FF, `shift`, every register timed); `func` +36.9, +23.1, +14.8 ps at SS, TT, FF | release-13, 0e563a9 |
+| `core_clk` skew and insertion at SS | 80 ps, 350 ps | 37.0 ps, 292.5 to 329.5 ps | release-13, 0e563a9 |
+| Hold buffers, share of cell area, every corner | at most 10% | 8,236, 6.41% at SS, TT and FF, by class in the hold report | release-13, 0e563a9 |
+| SLVT share of instances | at most 28% | 0.30% | release-13, 0e563a9 |
+| Static IR drop per rail | at most 2% | 1.70% (10.7 mV) | release-13, 0e563a9 |
+| Scan chains | 16, within 5% | 16 of 892 to 893 flops, shift simulated through every chain | release-13, 0e563a9 |
+| Nothing between the stages of a synchronizer, final netlist | none | 0 of 36 | release-13, 0e563a9 |
+| DRC and LVS | clean | clean in the sample of 74 of the 368 windows | release-13, 0e563a9 |
+| Stand-alone SDC against the project's | within 1 ps | pass, both modes, 3 corners | release-13, 0e563a9 |
+| Liberty model against the block's port timing | within 2% or 2 ps | pass: 1,344 `func` arcs at SS, TT, FF and 1,066 `shift` arcs at SS, FF, worst 0.906 ps, none in the model only (which now fails, libcheck-1) | release-13, 0e563a9 |
 | `hif_clk` window at the pins (integration notes, 1.1) | none | 43.2 ps before to 22.9 ps after `core_clk` | skew-4, 8cee554 |
 | Scan port timing (integration notes, 4.1) | measured on the release layout | `scan_in` hold +15.1 ps ideal, +18.7 ps with the BUFx2 driver (FF) | scanports-4, 8cee554 |
 
@@ -227,9 +239,9 @@ unconstrained endpoint, an illegal macro or a supply pin off the grid
 (flow/place_checks.tcl, seen to fail on tests/cases/place_check_overlap.tcl
 and on a run without constraints), and the early run fails on a constraint
 that matches nothing. Every step runs even after another has failed, and
-any failure fails the whole. The run of `.ci/run` on the release commit
-follows in runs/release22.rst; on release 2.1 (clean clone of `533c175`,
-empty HOME) `make ci` ended with exit status 0 after 1,857 s (run ci-9).
+any failure fails the whole. On a clean clone of the release commit
+`0e563a9`, with an empty HOME, `.ci/run` installed rumur, which was
+missing, and `make ci` ended with exit status 0 after 2,028 s (run ci-10).
 
 ## Repository
 
