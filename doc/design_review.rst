@@ -804,10 +804,10 @@ it.
 |        |                                | ``pasid_decide`` and ``pasid_miss``.               |            |                                        |                            |
 +--------+--------------------------------+----------------------------------------------------+------------+----------------------------------------+----------------------------+
 | B.28   | The order of parked fills, new | A parked fill takes no admission slot. After an    | Fine,      | None needed. *Specification* 15 bounds | ``held4`` (a fill of       |
-|        | fills and page responses.      | event every parked fill is offered again, after    | stated     | the wait in fetches and not in cycles, | another set goes ahead),   |
-|        |                                | every new fill and every waiting response, the     |            | and lists fills and responses going    | set-fill rounds of         |
-|        |                                | lowest entry first, and one that finds its set     |            | ahead.                                 | ``test=miss``              |
-|        |                                | still held parks again, so the next gets its pass  |            |                                        |                            |
+|        | fills and page responses.      | event every parked fill is offered again, after    | stated     | the wait of a request that waits on a  | another set goes ahead),   |
+|        |                                | every new fill and every waiting response, the     |            | fetch or holds a way in fetches and    | set-fill rounds of         |
+|        |                                | lowest entry first, and one that finds its set     |            | not in cycles, and lists fills and     | ``test=miss``              |
+|        |                                | still held parks again, so the next gets its pass  |            | responses going ahead.                 |                            |
 |        |                                | before the following event. A full set needs four  |            |                                        |                            |
 |        |                                | held entries of the eight, so at most four fills   |            |                                        |                            |
 |        |                                | are parked, and ``test=miss`` reaches four. A new  |            |                                        |                            |

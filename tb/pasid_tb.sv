@@ -659,10 +659,12 @@ module pasid_tb;
   // setfill: more handles of one set fetched at once than the set has ways
   // --------------------------------------------------------------------------
 
-  // A request waits on at most one fetch (Specification, 7.1). Seen from the
-  // ports, the fetches of its handle from the cycle in which it became the
-  // oldest of its queue to its header are that one, and at most one more
-  // begun by another queue's head before its first lookup.
+  // Specification 7.1 bounds the fetches of a request's handle from the later
+  // of its first lookup and the cycle in which it becomes the oldest of its
+  // queue, for a request that waits on a fetch or holds a way, at two. These
+  // rounds count from the cycle in which it becomes the oldest, which can
+  // also take in fetches before its first lookup that 7.1 leaves unbounded,
+  // and fail above two.
   localparam int SETFILL_FETCH_BOUND = 2;
 
   int setfill_set;

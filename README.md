@@ -178,9 +178,11 @@ not judged.
   control draw survive, for the reasons in tb/README.rst. Removing the gate
   of `page_rsp_ready` or of the register request cannot be seen at any
   port, for the reasons given there.
-- The request wait is bounded in fetches, not in cycles, and the completion
-  generation is reused after 32 `hif_clk` resets (specification, section 15).
-  The link word's queue field is written but never read.
+- The wait of a request that waits on a fetch or holds a way is bounded in
+  fetches but not in cycles, and that of a request that holds nothing in
+  neither (specification, section 15). The completion generation is reused
+  after 32 `hif_clk` resets. The link word's queue field is written but
+  never read.
 - Flat timing across levels does not apply: the block is one flat level.
 
 ## Hand-off views
