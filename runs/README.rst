@@ -123,4 +123,5 @@ release-13   0e563a9     sign-off        +9.9         0         +3.6         18 
 views-8      0e563a9     views           n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
 ci-10        0e563a9     CI              n/a          n/a       n/a          n/a          n/a    n/a          ``release22.rst``
 release-14   0e563a9     sign-off        +9.9         0         +3.6         18           0      10,753.1     ``release22.rst``
+ci-11        e41dc5e     CI              n/a          n/a       n/a          n/a          n/a    n/a          ``ci-11.rst``
 ===========  ==========  ==============  ===========  ========  ===========  ===========  =====  ===========  ===================
